@@ -1,0 +1,588 @@
+electrum-scan specification
+===========================
+
+electrum-scan stitches the scan chains of a placed block and reorders them
+after clock-tree synthesis. It is a Tcl package that runs inside OpenROAD on
+the open database, so it uses the session's OpenDB, OpenSTA and detailed
+placer. You run ``escan stitch`` once on the globally placed design, before the
+flow's own ``repair_design``, and ``escan reorder`` once the clock tree is
+built, before post-tree timing repair. Every run plans its edits, checks them,
+applies them as one transaction and writes four results: the edited database
+(saved by the caller), a SCANDEF, a change list and a report.
+
+This document is the reference for the commands, their inputs and results.
+Tests are written from it.
+
+Commands
+--------
+
+Inside OpenROAD, add the repository's ``tool`` folder to ``auto_path`` and
+load the package::
+
+    lappend auto_path /path/to/electrum-scan/tool
+    package require escan
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Stage
+     - Effect
+   * - ``escan stitch``
+     - after global placement
+     - Builds balanced chains, inserts lockup latches, connects scan data,
+       scan enable and the scan-out ports.
+   * - ``escan reorder``
+     - after clock-tree synthesis
+     - Reorders within the stitched chains with the real placement and clock
+       arrivals, adds hold cells, lists what stays open.
+   * - ``escan check``
+     - any stage, read-only
+     - Traces every chain from its scan-in port, compares it with a SCANDEF
+       and reports lengths, balance, latches and, with timing loaded, every
+       shift-mode hold endpoint by class.
+   * - ``escan replay``
+     - any stage
+     - Applies a change list to the database it was made from.
+
+Options
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Commands
+     - Meaning
+   * - ``-spec FILE``
+     - stitch, reorder, check
+     - Chain specification (required).
+   * - ``-slow_liberty LIST``, ``-fast_liberty LIST``
+     - stitch, reorder, check
+     - Liberty files of the slow and fast corners, standard cells and every
+       macro (required for stitch and reorder). Corners are known by the
+       list they are given in, never by file names.
+   * - ``-out DIR``
+     - stitch, reorder, check
+     - Folder for the results (required for stitch and reorder). It is
+       created if missing. Existing result files of the same command are
+       overwritten.
+   * - ``-scandef FILE``
+     - reorder, check
+     - SCANDEF of the chains as stitched (required).
+   * - ``-previous FILE``
+     - stitch
+     - SCANDEF of an earlier netlist, to seed the chains after a netlist drop.
+   * - ``-func_sdc FILE``, ``-shift_sdc FILE``
+     - reorder, check
+     - Constraints of the functional and shift modes. ``check`` times the
+       shift mode only when both Liberty lists and ``-shift_sdc`` are given.
+   * - ``-hold_margin NS``
+     - reorder
+     - Hold margin in ns (default 0.05).
+   * - ``-seed N``
+     - stitch, reorder
+     - Seed of the tie-breaking order (default 1). The same inputs and seed
+       give the same result.
+
+``escan stitch`` takes no SDC because it uses no timing. It runs before the
+flow's ``repair_design``, which buffers every net that stitching takes over a
+Liberty limit. ``escan reorder`` runs after the resizer and must keep every
+net within the limits itself (see `Link cost`_).
+
+The command-line wrapper ``bin/escan`` runs the same commands on a saved
+database in a fresh ``openroad -exit`` process::
+
+    bin/escan stitch -db START.odb -write_db OUT.odb -spec chains.tcl \
+        -slow_liberty "a_slow.lib b_slow.lib" -fast_liberty "a_fast.lib b_fast.lib" \
+        -out build/run
+
+``-db`` is required. ``-write_db`` is required for stitch, reorder and replay,
+and the database is written only when the command succeeds. The exit status is
+0 on success, 1 on an input error (with the message on standard error and no
+database written) and 2 on an internal error.
+
+Inputs
+------
+
+Every input is read and checked before the first edit. A failed check stops
+the command with an error, and the database is left exactly as it was. The
+error is a Tcl error whose message starts with ``escan:`` and whose error code
+is ``ESCAN INPUT CLASS``, with CLASS from this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CLASS
+     - Raised when
+   * - ``option``
+     - an unknown option, a missing required option or a bad value
+   * - ``file``
+     - an input file does not exist or cannot be read
+   * - ``spec``
+     - the chain specification has a syntax error, an unknown command, a
+       missing required command or a bad value
+   * - ``name``
+     - a name in the chain specification matches nothing: a port, an
+       exclusion pattern or a segment element
+   * - ``segment``
+     - a segment names a non-scan cell, names a cell twice, or shares a cell
+       with another segment
+   * - ``liberty``
+     - a Liberty list is empty, a file does not parse, or a master used by
+       the design's scan cells, the lockup latch, the tie cell or a hold cell
+       is missing from either corner
+   * - ``sdc``
+     - an SDC file does not read
+   * - ``scandef``
+     - a SCANDEF does not parse, or (reorder, check) names an instance or
+       pin that the database lacks
+   * - ``state``
+     - the design is not in the state that the command needs: stitch on a
+       design whose scan-in ports already drive scan data pins, reorder on a
+       design whose chains differ from the SCANDEF, a scan port that is
+       dont-touch, or no scan cell at all
+   * - ``changes``
+     - a change list does not parse, or its first line names another design
+
+Shortage of room is not an input error. Where the flops, a gating group or a
+segment cannot fit within the maximum length, the chains are still built, and
+each chain over its limit carries its reason in the report.
+
+Names in a ``-previous`` SCANDEF that the netlist lacks are not errors (see
+`Netlist drops`_).
+
+Chain specification
+-------------------
+
+The chain specification is a Tcl file evaluated in a safe interpreter that
+knows only the commands below. Any other command is a ``spec`` error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Required
+     - Meaning
+   * - ``chains COUNT``
+     - yes
+     - Number of chains M (a positive integer).
+   * - ``max_length FLOPS``
+     - yes
+     - Maximum length L of a chain in flops. Must be at least 1.
+   * - ``scan_ports IN OUT``
+     - yes
+     - Scan-in and scan-out ports. Each is a bus name (``scan_in``) whose bits
+       ``scan_in[0]`` to ``scan_in[M-1]`` pair by index, or a list of exactly
+       M port names. May be given once.
+   * - ``scan_enable PORT``
+     - yes
+     - The port that drives every scan cell's scan-enable pin.
+   * - ``test_mode PORT``
+     - no
+     - The test-mode port. Recorded in the report.
+   * - ``test_clock PORT``
+     - no
+     - The test-clock port. Recorded in the report.
+   * - ``segment NAME ELEMENT ...``
+     - no
+     - A fixed-order segment. Elements are instance names or glob patterns
+       (``*``, ``?``). A pattern's matches are taken in ascending order of
+       the last bracketed index in their names, then by name. Each element
+       must match at least one scan cell. The first cell is nearest the
+       scan-in port.
+   * - ``exclude PATTERN ?REASON?``
+     - no
+     - Scan cells that stay off every chain. Must match at least one scan
+       cell.
+   * - ``lockup_cell MASTER``
+     - no
+     - Lockup latch master, default ``sg13g2_dllrq_1``.
+   * - ``tie_high_cell MASTER PIN``
+     - no
+     - Tie cell for the latch reset, default ``sg13g2_tiehi L_HI``.
+   * - ``hold_cells MASTER ...``
+     - no
+     - Delay cells for hold repair, smallest first, default
+       ``sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1``.
+
+An example::
+
+    chains 16
+    max_length 375
+    scan_ports scan_in scan_out
+    scan_enable scan_en
+    test_mode test_mode
+    test_clock test_clk
+    segment status {u_ni.status_shift_q[*]}
+    exclude {u_dbg.*} "debug registers are observed by their own port"
+
+Scan cells
+----------
+
+A scan cell is an instance whose master has a Liberty ``test_cell`` group in
+both corners. Its scan-data, scan-enable and scan-out pins are the pins whose
+``signal_type`` in the test cell is ``test_scan_in``, ``test_scan_enable`` and
+``test_scan_out`` (or, where the test cell has no scan-out pin, the first
+non-inverted output of the test cell). In the kit these are ``SCD``, ``SCE``
+and ``Q`` of ``sg13g2_sdfrbp_1``, ``sg13g2_sdfrbp_2``, ``sg13g2_sdfrbpq_1``,
+``sg13g2_sdfrbpq_2`` and ``sg13g2_sdfbbp_1``. Pin locations are the centres
+of the pins' shapes in the placed database.
+
+Clock keys
+~~~~~~~~~~
+
+The clock of a scan cell is traced from its clock pin backwards through
+buffers, inverters and clock-gating cells (Liberty
+``clock_gating_integrated_cell``) to the tree root. The root is the first
+other driver: a multiplexer output, another cell's output or a top-level
+port. The edge is ``rise`` when the number of inverters on the way is even
+and ``fall`` when it is odd. The clock key is the pair (root, edge) and is
+written ``ROOT_EDGE``, with ROOT the root's instance name or port name
+(``u_clk_mux_rise``, ``test_clk_fall``).
+
+Cells are on the same tree when their roots are equal. In shift mode every
+tree is driven by the test clock through its multiplexer, so a chain crosses
+a clock wherever two neighbours sit on different trees or edges.
+
+Gating groups, segments and units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gating group is every scan cell whose clock trace passes through one
+clock-gating cell, taking the nearest gate to the flop, of either edge.
+
+A unit is the smallest set of cells that stays together on one chain:
+
+- every gating group and every segment that share a cell are merged into one
+  unit, repeatedly, so a unit is closed under both relations;
+- a scan cell in no group and no segment is a unit of its own.
+
+Inside a unit, each segment is an indivisible run in its stated order, and
+the other cells are free. A unit that holds both edges is placed on one chain
+as two runs: its falling-edge cells in the chain's falling part and its
+rising-edge cells in the rising part (see `Lockup latches`_). A segment
+that itself holds both edges keeps its order, and the report lists any link
+that it forces.
+
+A unit longer than the chain target ``ceil(N/M)`` is split into the fewest
+pieces that fit, only between segments and never inside one, and each split
+is reported. A segment longer than the maximum length is not split: its chain
+goes over the limit with the reason ``segment NAME has K flops``.
+
+Dont-touch
+~~~~~~~~~~
+
+Dont-touch is read from the database (``dbInst`` and ``dbNet``
+dont-touch flags). A dont-touch instance or net is never edited: no pin of a
+dont-touch instance is connected or disconnected, and no pin is connected to
+or disconnected from a dont-touch net.
+
+- A dont-touch scan cell whose scan-data pin is already driven by another
+  scan cell or a scan-in port stays where it is. Its two links are pinned and
+  the chain is built around them.
+- A dont-touch scan cell that is not on a chain stays out of every chain and
+  is listed in the report with the reason ``dont-touch``.
+- A scan cell whose scan-out net is dont-touch can only end a chain where the
+  port is on that net already. Otherwise it is excluded with the reason
+  ``dont-touch scan-out net``.
+
+Link cost
+---------
+
+The cost of a link from cell A to cell B estimates the routed wire that the
+link adds. The scan-out pin of A already drives a functional net, so the cost
+is the rectilinear distance from B's scan-data pin to the nearest point of a
+rectilinear spanning tree of the pins of A's scan-out net. The tree is the
+minimum spanning tree of those pins under the Manhattan metric, each edge
+drawn as an L (horizontal first). A net with no other pin has a tree of one
+point. Links from and to ports use the port's pin location. A link that
+needs a lockup latch adds 20 um to its cost.
+
+``escan stitch`` adds one scan-data load to each scan-out net and leaves
+Liberty's fanout, capacitance and slew limits to the flow's following
+``repair_design``. ``escan reorder`` keeps every net within the limits by
+construction: the scan-data pin that it moves goes onto the same net that
+drove the old successor's scan-data pin (the tap net, which may be the output
+of a buffer that repair added), so no net gains a load.
+
+The report gives both the cost total and the pin-to-pin Manhattan total of
+every chain. The pin-to-pin length of a link is the Manhattan distance from
+A's scan-out pin to B's scan-data pin.
+
+Chain building
+--------------
+
+``escan stitch`` works on units in five steps. N is the number of scan cells
+on chains and M the chain count.
+
+1. Clustering. Constrained single linkage (the single-linkage scan clustering
+   paper, Section II.B) merges the nearest units while a cluster stays within
+   the target ``ceil(N/M)``. The distance between two units is the smallest
+   pin-to-pin distance between their cells. Units of different clock keys
+   are merged last, after every merge within a key.
+2. Balancing. Geometry-based balancing (same paper, Section II.C) moves units
+   along the line from the smallest cluster to the nearest cluster with room,
+   until there are exactly M clusters.
+3. Exact repair. Moves and swaps of whole units between neighbouring
+   clusters, and a dynamic programme over unit sizes where these stall, bring
+   every length to ``floor(N/M)`` or ``ceil(N/M)``. Where the units allow no
+   such split, the smallest spread found is kept and the report names the
+   units that force it.
+4. Port assignment. Each scan-in and scan-out pair is assigned to a cluster
+   by minimum total distance from the ports to the cluster's nearest cells.
+5. Ordering. Each chain is a directed open path from its scan-in pin to its
+   scan-out pin, falling part first (see `Lockup latches`_). A
+   nearest-neighbour start is improved by asymmetric 2-opt and Or-opt (moves
+   of one to three units) over the 12 nearest candidates, then by moves and
+   swaps of units between neighbouring chains that keep every length within
+   one of the others. A unit's free cells are ordered inside it as a short
+   path between the entry and exit that the outer order chooses.
+
+Chain lengths count scan cells only. Lockup latches and hold cells add no
+bit.
+
+Lockup latches
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Element
+   * - same tree, same edge
+     -
+     - none
+   * - rise
+     - rise, other tree
+     - lockup latch
+   * - fall
+     - fall, other tree
+     - lockup latch
+   * - rise
+     - fall, same tree
+     - lockup latch
+   * - rise
+     - fall, other tree
+     - not built unless a segment forces it; then a lockup latch, with its
+       hold fixed against the real skew and the link reported
+   * - fall
+     - rise, any tree
+     - none
+
+A lockup latch is the ``lockup_cell`` master with its active-low gate pin
+(``GATE_N``) on the net at the launching cell's clock pin, its data pin on
+the launching cell's scan-out net, its output driving the next scan-data pin
+on a new net, and its reset pin (``RESET_B``) on a new net driven by its own
+tie-high cell. Both new cells are placed at the launching cell's location and
+legalised by the flow's detailed placement (stitch) or by the tool with every
+other cell locked (reorder). New instances are named ``escan_lockup_K`` and
+``escan_tie_K``, and new nets ``escan_net_K``.
+
+Each chain therefore runs its falling-edge sections ahead of its rising-edge
+ones, and crosses each tree as few times as balance allows.
+
+Reordering
+----------
+
+``escan reorder`` reads the chains back from the netlist and checks them
+against ``-scandef``. It keeps each chain's sequence of clock sections and
+its lockup latches, and reorders units within a section, and between chains
+within sections of the same clock key, using the real placement and the real
+clock arrivals. Timing uses two modes (``func`` and ``shift``) at the slow
+and fast corners, propagated clocks, 5% early and late derates and placement
+parasitics. The link cost adds the link's estimated hold shortfall at the
+fast corner in shift mode.
+
+After the reorder, every scan endpoint (scan-data pins, latch data pins and
+scan-out ports) is timed in shift mode at both corners. An endpoint below
+the hold margin gets hold cells on a new net that drives only its scan-data
+pin, while shift setup slack allows. New cells are legalised with every other
+cell locked. A path that cannot be fixed is listed with its reason (a
+dont-touch net, a setup limit, a port budget).
+
+Netlist drops
+-------------
+
+With ``-previous``, cells that survive keep their chain and relative order,
+new scan cells go to their cheapest positions, and the chains are rebalanced
+with the fewest moves. Names in the previous SCANDEF that the netlist lacks,
+old lockup latches among them, are reported and dropped. Latches are derived
+again. The report counts the cells that changed chain or neighbour.
+
+Edits and the change list
+-------------------------
+
+Every edit is a primitive in one journal. The tool plans all edits, checks
+them (no dont-touch instance or net is touched, every new master has slow and
+fast Liberty, every new name is unused), and applies them. An error during
+the apply undoes the journal in reverse, so the database is either fully
+edited or untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Primitive
+     - Arguments
+   * - ``net_create``
+     - NET
+   * - ``net_delete``
+     - NET (the net must have no pin left)
+   * - ``inst_create``
+     - INST MASTER
+   * - ``inst_delete``
+     - INST (its pins are disconnected first by their own primitives)
+   * - ``pin_connect``
+     - INST PIN NET
+   * - ``pin_disconnect``
+     - INST PIN
+   * - ``port_connect``
+     - PORT NET
+   * - ``port_disconnect``
+     - PORT
+   * - ``inst_place``
+     - INST X Y ORIENT (database units, status PLACED)
+
+The change list is the journal written as a Tcl script, one primitive per
+line, each prefixed by the namespace ``escan::replay::``, between a first line
+``escan::replay::begin DESIGN DBU_PER_MICRON`` and a last line
+``escan::replay::end COUNT``. Comment lines start with ``#``. ``escan replay
+FILE`` checks the whole list against the session's database before the first
+edit, then applies it through the same journal. Replaying the change list of
+a run on the database that the run started from gives the same netlist and
+placement.
+
+SCANDEF
+-------
+
+The SCANDEF is a DEF file holding only ``VERSION``, ``DIVIDERCHAR``,
+``BUSBITCHARS``, ``DESIGN``, the ``SCANCHAINS`` section and ``END DESIGN``.
+Instance names are escaped as in DEF (``\[`` inside a name that is not a bus
+bit is not used by the tool; names are written as the database holds them).
+
+A physical chain is written as a sequence of DEF chains, its pieces, in
+chain order. A new piece begins at every change of clock key, and before and
+after every fixed segment. Piece ``K`` of chain ``C`` is named ``chainC_K``
+(``chain3_0``, ``chain3_1``). Each piece has:
+
+- ``+ PARTITION KEY MAXBITS L`` with KEY its clock key and L the maximum
+  length;
+- ``+ START`` the element that drives the piece's first scan-data pin:
+  ``PIN scan_in[3]`` for the first piece, otherwise the boundary element
+  (``escan_lockup_7 Q`` for a lockup latch, or the previous piece's last
+  cell and its scan-out pin);
+- ``+ ORDERED`` for a fixed segment, otherwise ``+ FLOATING``, followed by
+  the piece's cells in shift order, each with ``( IN SCD ) ( OUT Q )``;
+- ``+ STOP`` the element that the piece's last cell drives: ``PIN
+  scan_out[3]`` for the last piece, otherwise ``escan_lockup_7 D`` or the next
+  piece's first cell and its scan-data pin.
+
+A FLOATING list is always written in the chain's physical order, so a
+reader can take positions from it. FLOATING says only that a later reorder
+may change that order. Consecutive pieces of one chain are joined by their
+boundary: the STOP of one names the same element as the START of the next
+(a lockup latch), or names the next piece's first cell while that piece's
+START names the previous piece's last cell.
+
+Report
+------
+
+Each run writes ``COMMAND.rpt`` (text) and ``COMMAND.json`` into ``-out``,
+beside ``COMMAND.scandef`` and ``COMMAND.changes.tcl`` (COMMAND is
+``stitch`` or ``reorder``; ``check`` writes ``check.rpt`` and
+``check.json``). The JSON holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Contents
+   * - ``tool``, ``version``, ``command``, ``design``
+     - identification
+   * - ``spec``
+     - ``chains``, ``max_length``, ``scan_enable``, ``test_mode``,
+       ``test_clock``
+   * - ``totals``
+     - ``scan_cells``, ``chained``, ``excluded``, ``chains``,
+       ``min_length``, ``max_length``, ``lockup_latches``, ``hold_cells``,
+       ``crossings``, ``cost_um``, ``manhattan_um``, ``units``,
+       ``gating_groups``, ``segments``, ``edits``
+   * - ``chains``
+     - one object for each chain: ``name``, ``scan_in``, ``scan_out``,
+       ``length``, ``units``, ``sections`` (list of ``clock`` and
+       ``length``), ``crossings``, ``lockup_latches``, ``hold_cells``,
+       ``cost_um``, ``manhattan_um``, ``over_limit`` (null or the reason)
+   * - ``excluded``
+     - ``instance`` and ``reason`` for each scan cell left off the chains
+   * - ``splits``
+     - ``unit``, ``pieces`` and ``reason`` for each split unit
+   * - ``open``
+     - every open item: ``kind`` (``over_limit``, ``balance``,
+       ``forced_link``, ``hold``, ``dropped_name``), ``object`` and
+       ``reason``
+   * - ``hold``
+     - (reorder, check with timing) shift-mode hold endpoints below zero at
+       each corner, with ``corner``, ``endpoint``, ``slack_ns`` and
+       ``class`` (``scan_link``, ``port``, ``functional_input``, ``other``)
+   * - ``runtime_s``
+     - seconds for each step and ``total``
+
+The text report gives the same figures for a person: a header, one line for
+each chain, the totals, the open items with their reasons and the run time by
+step.
+
+Data model
+----------
+
+The tool reads the database once into arrays in the namespace
+``::escan::model`` and the optimisers work on those arrays alone. They never
+call OpenDB or OpenSTA inside their loops. Coordinates are in microns (Tcl
+doubles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Meaning
+   * - ``cells``
+     - number of scan cells; ids are 0 to cells-1
+   * - ``cell(I,name)``, ``cell(I,master)``
+     - instance and master names
+   * - ``cell(I,in)``, ``cell(I,enable)``, ``cell(I,out)``
+     - scan-data, scan-enable and scan-out pin names
+   * - ``cell(I,in_xy)``, ``cell(I,out_xy)``
+     - ``{x y}`` of the scan-data and scan-out pins
+   * - ``cell(I,root)``, ``cell(I,edge)``, ``cell(I,key)``
+     - tree root, ``rise`` or ``fall``, and the clock key
+   * - ``cell(I,gate)``
+     - nearest clock-gating instance, or empty
+   * - ``cell(I,segment)``
+     - segment name, or empty
+   * - ``cell(I,tree)``
+     - spanning tree of the scan-out net: a list of ``{x1 y1 x2 y2}``
+       rectilinear segments (a point is a segment of zero length)
+   * - ``cell(I,fanout)``
+     - loads on the scan-out net
+   * - ``cell(I,dont_touch)``, ``cell(I,excluded)``
+     - 1 or 0; the reason of an exclusion is in ``cell(I,reason)``
+   * - ``cell(I,pinned_prev)``, ``cell(I,pinned_next)``
+     - for a dont-touch cell already on a chain: the id of the cell (or
+       ``in:PORT``) that drives its scan-data pin and the id (or
+       ``out:PORT``) that its scan-out drives, else empty
+   * - ``chains``, ``max_length``
+     - M and L
+   * - ``port(C,in)``, ``port(C,out)``, ``port(C,in_xy)``, ``port(C,out_xy)``
+     - port pair C as the specification lists it
+   * - ``segment(NAME)``
+     - ordered list of cell ids
+   * - ``units``, ``unit(U,cells)``, ``unit(U,runs)``
+     - unit count; a unit's cells; its fixed runs (each an ordered list of
+       ids), the other cells being free
+   * - ``chain(C,in)``, ``chain(C,out)``
+     - ports assigned to chain C
+   * - ``chain(C,elements)``
+     - the result: the chain in shift order, a list of ``{cell I}`` and
+       ``{latch}`` elements, a latch standing between the two cells it joins
+
+The edit planner turns ``chain(C,elements)`` into journal primitives, and the
+SCANDEF and report writers read the same arrays.
