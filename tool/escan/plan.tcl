@@ -278,12 +278,17 @@ proc ::escan::plan::Lockup {launch driver} {
     set launch_name $cell($launch,name)
 
     # Find the clock net at the launching cell
-    set clock [::escan::liberty::clock_pin $cell($launch,master)]
-    if {$clock eq ""} {
-        error "escan: scan cell master $cell($launch,master) has no clock\
-            pin in Liberty" {} {ESCAN INPUT liberty}
+    if {[info exists cell($launch,clock)]} {
+        set clock_pin $cell($launch,clock)
+    } else {
+        set clock_pin [::escan::liberty::clock_pin $cell($launch,master)]
+        if {$clock_pin eq ""} {
+            error "escan: scan cell master $cell($launch,master) has no clock\
+                pin in Liberty" {} {ESCAN INPUT liberty}
+        }
+        set clock_pin [dict get $clock_pin pin]
     }
-    set clock_net [PinNet $launch_name [dict get $clock pin]]
+    set clock_net [PinNet $launch_name $clock_pin]
     if {$clock_net eq ""} {
         error "escan: the clock pin of $launch_name is not connected" {} \
             {ESCAN INPUT state}
