@@ -10,6 +10,7 @@ namespace eval ::escan::read {
   variable master_gate
   # Clock trace of each net already seen: {root parity gate}
   variable net_trace
+  variable need_placement 1
 }
 
 proc ::escan::read::clear_model {} {
@@ -56,8 +57,12 @@ proc ::escan::read::box_centre {box} {
 }
 
 proc ::escan::read::port_xy {bterm} {
+  variable need_placement
   foreach bpin [$bterm getBPins] {
     return [box_centre [$bpin getBBox]]
+  }
+  if {!$need_placement} {
+    return {0.0 0.0}
   }
   ::escan::fail state "port [$bterm getName] has no placed pin"
 }
@@ -326,8 +331,10 @@ proc ::escan::read::port_exists {name} {
 }
 
 # Fill ::escan::model from the open database. COMMAND is the command that
-# reads it; stitch also checks that the chains are not built yet.
+# reads it. Stitch also checks that the chains are not built yet, and check
+# reads designs that are not placed.
 proc ::escan::read::model {spec command} {
+  variable need_placement [expr {$command ne "check"}]
   clear_model
   clear_caches
   set block [::escan::block]
@@ -414,7 +421,7 @@ proc ::escan::read::model {spec command} {
   if {[llength $scan_insts] == 0} {
     ::escan::fail state "[$block getName] has no scan cell"
   }
-  if {[llength $unplaced] > 0} {
+  if {$need_placement && [llength $unplaced] > 0} {
     ::escan::fail state "[llength $unplaced] scan cells are not placed, [lindex $unplaced 0] among them"
   }
 
