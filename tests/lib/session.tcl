@@ -1,0 +1,226 @@
+# OpenROAD test session
+
+namespace eval ::test {
+    variable platform ""
+    variable slow_libs {}
+    variable fast_libs {}
+    variable case_name ""
+    variable escan_loaded 0
+}
+
+# Locate the kit
+proc ::test::platform {} {
+    variable platform
+    variable slow_libs
+    variable fast_libs
+    if {$platform ne ""} {
+        return $platform
+    }
+    if {![info exists ::env(FLOW_HOME)]} {
+        error "FLOW_HOME is not set, so the kit cannot be found"
+    }
+    set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+    set slow_libs [list [file join $platform lib sg13g2_stdcell_slow_1p08V_125C.lib]]
+    set fast_libs [list [file join $platform lib sg13g2_stdcell_fast_1p32V_m40C.lib]]
+    foreach file [concat [list [file join $platform lef sg13g2_tech.lef] \
+                              [file join $platform lef sg13g2_stdcell.lef]] \
+                      $slow_libs $fast_libs] {
+        if {![file readable $file]} {
+            error "kit file $file is missing"
+        }
+    }
+    return $platform
+}
+
+proc ::test::slow_libs {} {
+    platform
+    return $::test::slow_libs
+}
+
+proc ::test::fast_libs {} {
+    platform
+    return $::test::fast_libs
+}
+
+# Build a case from tests/cases into the session database
+proc ::test::case_open {name} {
+    variable cases
+    variable work
+    variable case_name $name
+    set platform [platform]
+    set script [file join $cases $name.tcl]
+    if {![file exists $script]} {
+        error "case script $script is missing"
+    }
+
+    # Describe the case
+    ::case::reset
+    namespace eval ::case [list source $script]
+    if {$::case::design eq ""} {
+        error "case $name names no design"
+    }
+    if {$::case::verilog ne ""} {
+        set netlist [file join $cases $::case::verilog]
+    } else {
+        set netlist [file join $work $name.v]
+        ::case::write_verilog $netlist
+    }
+
+    # Read and link the netlist
+    read_lef [file join $platform lef sg13g2_tech.lef]
+    read_lef [file join $platform lef sg13g2_stdcell.lef]
+    read_verilog $netlist
+    link_design $::case::design
+
+    # Floorplan with a 10 um margin
+    lassign $::case::die width height
+    initialize_floorplan -die_area [list 0 0 $width $height] \
+        -core_area [list 10 10 [expr {$width - 10}] [expr {$height - 10}]] \
+        -site CoreSite
+    place_case
+    return [ord::get_db_block]
+}
+
+# Place every instance on the site grid and every port on the boundary
+proc ::test::place_case {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set x0 [$core xMin]
+    set y0 [$core yMin]
+    set site_width [expr {round(0.48 * $dbu)}]
+    set row_height [expr {round(3.78 * $dbu)}]
+    foreach name [array names ::case::inst_at] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "case places $name, which the netlist lacks"
+        }
+        lassign $::case::inst_at($name) x y
+        set column [expr {max(0, round(($x * $dbu - $x0) / double($site_width)))}]
+        set row [expr {max(0, round(($y * $dbu - $y0) / double($row_height)))}]
+        $inst setLocation [expr {$x0 + $column * $site_width}] [expr {$y0 + $row * $row_height}]
+        $inst setOrient R0
+        $inst setPlacementStatus PLACED
+    }
+
+    # Flag the case's unplaced instances, which no test expects
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE"} {
+            error "case leaves [$inst getName] unplaced"
+        }
+    }
+
+    set layer [[ord::get_db_tech] findLayer Metal3]
+    set die [$block getDieArea]
+    set half [expr {round(0.14 * $dbu)}]
+    foreach name [array names ::case::port_at] {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "case places port $name, which the netlist lacks"
+        }
+        lassign $::case::port_at($name) x y
+        set cx [expr {min(max(round($x * $dbu), [$die xMin] + $half), [$die xMax] - $half)}]
+        set cy [expr {min(max(round($y * $dbu), [$die yMin] + $half), [$die yMax] - $half)}]
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer [expr {$cx - $half}] [expr {$cy - $half}] \
+            [expr {$cx + $half}] [expr {$cy + $half}]
+        $pin setPlacementStatus PLACED
+    }
+
+    foreach entry $::case::dont_touch {
+        lassign $entry kind name
+        if {$kind eq "inst"} {
+            set object [$block findInst $name]
+        } else {
+            set object [$block findNet $name]
+        }
+        if {$object eq "NULL"} {
+            error "case marks $kind $name dont-touch, which the netlist lacks"
+        }
+        $object setDoNotTouch 1
+    }
+}
+
+# Save the session database for a run in another process
+proc ::test::save_db {name} {
+    variable work
+    set path [file join $work $name]
+    write_db $path
+    return $path
+}
+
+# Load the tool
+proc ::test::load_escan {} {
+    variable root
+    variable escan_loaded
+    if {$escan_loaded} {
+        return
+    }
+    set tool [file join $root tool]
+    if {[lsearch -exact $::auto_path $tool] < 0} {
+        lappend ::auto_path $tool
+    }
+    package require escan
+    set escan_loaded 1
+}
+
+# Run an escan command and return its outcome as a dict
+proc ::test::escan_run {args} {
+    load_escan
+    set code [catch {uplevel #0 [list escan {*}$args]} result options]
+    set errorcode ""
+    if {$code == 1} {
+        set errorcode [dict get $options -errorcode]
+        puts "escan [lindex $args 0] failed: $result ($errorcode)"
+    }
+    return [dict create code $code result $result errorcode $errorcode]
+}
+
+# Fail with the message when a run did not succeed
+proc ::test::escan_ok {args} {
+    set outcome [escan_run {*}$args]
+    if {[dict get $outcome code] != 0} {
+        error "escan [lindex $args 0] failed: [dict get $outcome result]\
+            ([dict get $outcome errorcode])"
+    }
+    return $outcome
+}
+
+# Case spec path
+proc ::test::spec {name} {
+    variable cases
+    set path [file join $cases $name.spec.tcl]
+    if {![file exists $path]} {
+        error "chain specification $path is missing"
+    }
+    return $path
+}
+
+# Stitch the open case with the kit's Liberty
+proc ::test::stitch {spec args} {
+    variable work
+    return [escan_ok stitch -spec $spec -slow_liberty [slow_libs] \
+                -fast_liberty [fast_libs] -out [file join $work out] {*}$args]
+}
+
+# Open a case, stitch it, and keep the database before and after
+proc ::test::stitch_case {case spec args} {
+    variable before
+    variable after
+    case_open $case
+    set before [db_dump]
+    set outcome [stitch [spec $spec] {*}$args]
+    set after [db_dump]
+    return $outcome
+}
+
+# Read a result of the last run
+proc ::test::out_file {name} {
+    variable work
+    return [file join $work out $name]
+}
+
+proc ::test::report_json {{command stitch}} {
+    package require json
+    return [json::json2dict [read_file [out_file $command.json]]]
+}
