@@ -224,3 +224,38 @@ proc ::test::report_json {{command stitch}} {
     package require json
     return [json::json2dict [read_file [out_file $command.json]]]
 }
+
+# Options of a stitch run on the kit's Liberty
+proc ::test::stitch_options {spec} {
+    variable work
+    return [list -spec $spec -slow_liberty [slow_libs] -fast_liberty [fast_libs] \
+                -out [file join $work out]]
+}
+
+# Run a command that must fail on its input, and list what went wrong
+proc ::test::input_error {class args} {
+    set before [db_dump]
+    set outcome [escan_run {*}$args]
+    set after [db_dump]
+    set problems {}
+    if {[dict get $outcome code] != 1} {
+        lappend problems "the command returned code [dict get $outcome code], not an error"
+    } else {
+        if {[dict get $outcome errorcode] ne [list ESCAN INPUT $class]} {
+            lappend problems "error code is '[dict get $outcome errorcode]', not 'ESCAN INPUT $class'"
+        }
+        if {![string match "escan:*" [dict get $outcome result]]} {
+            lappend problems "message does not start with 'escan:': [dict get $outcome result]"
+        }
+    }
+    set difference [dump_diff $before $after]
+    if {[llength $difference]} {
+        lappend problems "database changed in [llength $difference] lines: [lrange $difference 0 4]"
+    }
+    return $problems
+}
+
+# Write a chain specification into the test's folder
+proc ::test::spec_text {text} {
+    return [write_file chains.tcl $text]
+}
