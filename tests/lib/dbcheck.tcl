@@ -807,3 +807,61 @@ proc ::test::scandef_problems {parsed in_ports out_ports max_length segments} {
     }
     return $problems
 }
+
+# The tool's model
+proc ::test::model_id {name} {
+    if {![info exists ::escan::model::cells]} {
+        error "the tool's model ::escan::model::cells is missing"
+    }
+    for {set id 0} {$id < $::escan::model::cells} {incr id} {
+        if {$::escan::model::cell($id,name) eq $name} {
+            return $id
+        }
+    }
+    return -1
+}
+
+proc ::test::model_cell {name field} {
+    set id [model_id $name]
+    if {$id < 0} {
+        error "cell $name is not in the tool's model"
+    }
+    if {![info exists ::escan::model::cell($id,$field)]} {
+        error "the tool's model has no cell($id,$field)"
+    }
+    return [set ::escan::model::cell($id,$field)]
+}
+
+proc ::test::model_names {ids} {
+    return [lmap id $ids {set ::escan::model::cell($id,name)}]
+}
+
+# Cells of the unit that holds a cell
+proc ::test::model_unit_of {name} {
+    set id [model_id $name]
+    for {set unit 0} {$unit < $::escan::model::units} {incr unit} {
+        if {$id in $::escan::model::unit($unit,cells)} {
+            return [lsort [model_names $::escan::model::unit($unit,cells)]]
+        }
+    }
+    error "cell $name is in no unit of the tool's model"
+}
+
+# Chains of the design as the specification's ports give them
+proc ::test::traced {spec_path} {
+    set spec [read_spec $spec_path]
+    return [trace_chains [dict get $spec in] [dict get $spec out]]
+}
+
+proc ::test::chain_lengths {spec_path} {
+    return [lmap chain [traced $spec_path] {llength [chain_cells $chain]}]
+}
+
+proc ::test::chain_of {cell chains} {
+    foreach chain $chains {
+        if {$cell in [chain_cells $chain]} {
+            return $chain
+        }
+    }
+    return ""
+}

@@ -93,6 +93,9 @@ proc ::test::place_case {} {
     foreach name [array names ::case::inst_at] {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+        }
+        if {$inst eq "NULL"} {
             error "case places $name, which the netlist lacks"
         }
         lassign $::case::inst_at($name) x y
@@ -258,4 +261,29 @@ proc ::test::input_error {class args} {
 # Write a chain specification into the test's folder
 proc ::test::spec_text {text} {
     return [write_file chains.tcl $text]
+}
+
+# Run a script in a fresh OpenROAD process on a saved database
+proc ::test::child {name odb script} {
+    variable work
+    variable lib
+    set folder [file join $work $name]
+    file mkdir $folder
+    set out [file join $folder result.tcl]
+    file delete $out
+    set request [dict create name $name work $folder odb $odb script $script out $out]
+    set log [file join $folder child.log]
+    puts "running child session $name"
+    set status [catch {
+        exec env ESCAN_CHILD_REQUEST=$request ESCAN_TEST_MATCH= timeout 600 \
+            openroad -no_init -exit [file join $lib child.tcl] < /dev/null > $log 2>@1
+    } message]
+    if {![file exists $out]} {
+        error "child session $name gave no result ($message), see $log"
+    }
+    lassign [read_file $out] code result
+    if {$code != 0} {
+        error "child session $name failed: $result"
+    }
+    return $result
 }

@@ -80,3 +80,11 @@ if {[llength [info commands ::ord::get_db]]} {
     source [file join $::test::lib session.tcl]
     source [file join $::test::lib dbcheck.tcl]
 }
+
+proc ::test::range {count} {
+    set values {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend values $index
+    }
+    return $values
+}

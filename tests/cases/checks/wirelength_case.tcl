@@ -41,9 +41,10 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -exclude left:* -exclude bottom
   -exclude top:*
 check_placement -verbose
 
+write_db $out_dir/wirelength_case_placed.odb
+
 # Route
 set_routing_layers -signal Metal2-Metal5
 global_route
 detailed_route -droute_end_iter 10 -verbose 0
 write_db $out_dir/wirelength_case.odb
-write_verilog $out_dir/wirelength_case_routed.v
