@@ -54,7 +54,10 @@ proc ::escan::stitch::run {args} {
       error "escan: the optimiser left chain $c without elements" {} {ESCAN INTERNAL}
     }
   }
-  dict set times optimise [::escan::seconds_since $step]
+  # Keep the optimiser's own laps where it records them, so no step counts twice
+  if {[array size ::escan::model::runtime] == 0} {
+    dict set times optimise [::escan::seconds_since $step]
+  }
 
   # Plan, check and apply the edits
   set step [::escan::now]
