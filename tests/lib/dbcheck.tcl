@@ -865,3 +865,78 @@ proc ::test::chain_of {cell chains} {
     }
     return ""
 }
+
+# Pin centres of a net, ports included, the driver first. The tree is grown
+# from the driver, so that each horizontal-first L starts on the driver's side.
+proc ::test::net_points {net_name} {
+    set net [[block] findNet $net_name]
+    if {$net eq "NULL"} {
+        error "net $net_name is missing"
+    }
+    set drivers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            lappend drivers [box_centre [$iterm getBBox]]
+        } else {
+            lappend loads [box_centre [$iterm getBBox]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend drivers [box_centre [$bterm getBBox]]
+        } else {
+            lappend loads [box_centre [$bterm getBBox]]
+        }
+    }
+    return [concat $drivers $loads]
+}
+
+# Record what the link cost needs from the start database
+proc ::test::cost_inputs {spec_path} {
+    set spec [read_spec $spec_path]
+    set inputs [dict create]
+    foreach cell [scan_cells] {
+        dict set inputs tree $cell [::cost::tree [net_points [net_of $cell Q]]]
+        dict set inputs in $cell [pin_xy $cell SCD]
+        dict set inputs out $cell [pin_xy $cell Q]
+    }
+    foreach port [dict get $spec in] {
+        dict set inputs tree $port [::cost::tree [net_points [port_net $port]]]
+        dict set inputs out $port [port_xy $port]
+    }
+    foreach port [dict get $spec out] {
+        dict set inputs in $port [port_xy $port]
+    }
+    return $inputs
+}
+
+# Cost and pin-to-pin length of every traced chain, by the specification's rule
+proc ::test::chain_costs {inputs chains} {
+    set costs {}
+    foreach chain $chains {
+        set cost 0.0
+        set manhattan 0.0
+        set from [dict get $chain in]
+        set latches 0
+        foreach element [concat [dict get $chain elements] [list [list port [dict get $chain out]]]] {
+            lassign $element kind name
+            if {$kind eq "latch"} {
+                incr latches
+                continue
+            }
+            if {$kind ni {cell port}} {
+                continue
+            }
+            set cost [expr {$cost + [::cost::distance [dict get $inputs in $name] \
+                                          [dict get $inputs tree $from]] + 20.0 * $latches}]
+            set manhattan [expr {$manhattan + [::cost::manhattan [dict get $inputs out $from] \
+                                                    [dict get $inputs in $name]]}]
+            set from $name
+            set latches 0
+        }
+        lappend costs [list [dict get $chain in] $cost $manhattan \
+                           [expr {[llength [chain_cells $chain]] + 1}]]
+    }
+    return $costs
+}
