@@ -512,14 +512,11 @@ proc ::test::stitch_problems {spec_path before args} {
         }
     }
 
-    # Links, latches and section order
+    # Links, latches and section order. Outside segments no link may run
+    # from a rising to a falling cell, so that free cells keep the falling
+    # part of each chain ahead of its rising part.
     set segments [dict get $spec segments]
     foreach chain $chains {
-        set risen 0
-        set cells [chain_cells $chain]
-        if {[llength $cells] && [dict get [clock_key [lindex $cells 0]] edge] eq "rise"} {
-            set risen 1
-        }
         foreach link [chain_links $chain] {
             lassign $link launch capture latches
             set needed [lockup_needed $launch $capture]
@@ -530,19 +527,13 @@ proc ::test::stitch_problems {spec_path before args} {
             if {$needed ne "none" && [llength $latches] != 1} {
                 lappend problems "link $launch -> $capture needs one lockup latch, has [llength $latches]"
             }
-            if {$needed eq "forced" && $segment eq ""} {
-                lappend problems "link $launch -> $capture is rise to fall across trees outside a segment"
-            }
             foreach latch $latches {
                 lappend problems {*}[latch_problems $latch $launch $capture \
                                          [dict get $spec lockup_cell]]
             }
-            set edge [dict get [clock_key $capture] edge]
-            if {$edge eq "fall" && $risen && $segment eq ""} {
-                lappend problems "falling cell $capture follows a rising cell on the chain from [dict get $chain in]"
-            }
-            if {$edge eq "rise"} {
-                set risen 1
+            if {[dict get [clock_key $launch] edge] eq "rise" && [dict get [clock_key $capture] edge] eq "fall"
+                && $segment eq ""} {
+                lappend problems "link $launch -> $capture runs from rise to fall outside a segment"
             }
         }
     }

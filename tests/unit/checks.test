@@ -74,7 +74,7 @@ test check_flags_rise_before_fall {a falling flop after a rising one on a chain 
     set before [::test::db_dump]
     ::test::hand_stitch scan_en {{scan_in scan_out {a_r0 a_r1 a_r2 latch a_f0 a_f1 latch b_f0 b_f1 b_r0 b_r1 b_r2}}}
     lsort [::test::stitch_problems [::test::spec two_gates] $before]
-} -result {{falling cell a_f0 follows a rising cell on the chain from scan_in} {falling cell a_f1 follows a rising cell on the chain from scan_in} {falling cell b_f0 follows a rising cell on the chain from scan_in} {falling cell b_f1 follows a rising cell on the chain from scan_in}}
+} -result {{link a_r2 -> a_f0 runs from rise to fall outside a segment}}
 
 test check_clock_keys_of_the_clocks_case {the test's own clock trace gives the stated roots, edges and gates} -body {
     ::test::case_open clocks
