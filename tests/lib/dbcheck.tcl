@@ -466,7 +466,7 @@ proc ::test::latch_problems {latch launch capture lockup_cell} {
 
 # Check a stitched design against a chain specification and the start dump
 proc ::test::stitch_problems {spec_path before args} {
-    set options [dict merge {-over_limit {} -split_units {}} $args]
+    set options [dict merge {-over_limit {} -split_units {} -excluded {}} $args]
     set spec [read_spec $spec_path]
     set in_ports [dict get $spec in]
     set out_ports [dict get $spec out]
@@ -490,7 +490,7 @@ proc ::test::stitch_problems {spec_path before args} {
     }
 
     # Cover every scan cell once, bar exclusions and dont-touch cells
-    set excluded [dict get $spec excluded]
+    set excluded [concat [dict get $spec excluded] [dict get $options -excluded]]
     foreach cell [scan_cells] {
         set count [expr {[dict exists $placed $cell] ? [llength [dict get $placed $cell]] : 0}]
         if {$cell in $excluded} {
