@@ -287,3 +287,36 @@ proc ::test::child {name odb script} {
     }
     return $result
 }
+
+# Edit commands that a failure can be forced on. Object methods do not pass
+# through these commands, so creation commands, which are always static, are
+# what a forced failure relies on.
+namespace eval ::test {
+    variable edit_commands {
+        ::odb::dbInst_create ::odb::dbNet_create ::odb::dbInst_destroy ::odb::dbNet_destroy
+        ::odb::dbITerm_connect ::odb::dbITerm_disconnect ::odb::dbBTerm_connect ::odb::dbBTerm_disconnect
+        ::make_net ::make_instance ::connect_pin ::disconnect_pin ::delete_instance ::delete_net
+    }
+    variable edit_calls 0
+    variable fail_at 0
+}
+
+proc ::test::edit_trace {args} {
+    variable edit_calls
+    variable fail_at
+    incr edit_calls
+    if {$edit_calls == $fail_at} {
+        error "forced failure at edit call $edit_calls"
+    }
+}
+
+proc ::test::trace_edits {fail_at_call} {
+    variable edit_commands
+    variable edit_calls 0
+    variable fail_at $fail_at_call
+    foreach command $edit_commands {
+        if {[llength [info commands $command]]} {
+            trace add execution $command enter ::test::edit_trace
+        }
+    }
+}
