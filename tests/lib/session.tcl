@@ -320,3 +320,32 @@ proc ::test::trace_edits {fail_at_call} {
         }
     }
 }
+
+# Write the session's netlist and run the shift testbench generator on it
+proc ::test::shift_bench {spec_path scandef args} {
+    variable root
+    variable work
+    set spec [read_spec $spec_path]
+    set netlist [file join $work shift.v]
+    write_verilog $netlist
+    set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+    set command [list $python [file join $root scripts shift_bench.py] \
+        --scandef $scandef --netlist $netlist --top [[block] getName] \
+        --scan-in {*}[dict get $spec in] --scan-out {*}[dict get $spec out] \
+        --scan-enable [dict get $spec scan_enable] --test-mode [dict get $spec test_mode] \
+        --test-clock [dict get $spec test_clock] --max-length [dict get $spec max_length] \
+        --liberty {*}[slow_libs] --hold rst_n=1:reset_held_off_while_shifting \
+        --out [file join $work bench] --run {*}$args]
+    puts "running the shift testbench"
+    set status [catch {exec {*}$command < /dev/null 2>@1} output options]
+    set code 0
+    if {$status} {
+        set errorcode [dict get $options -errorcode]
+        set code [expr {[lindex $errorcode 0] eq "CHILDSTATUS" ? [lindex $errorcode 2] : "error"}]
+    }
+    set channel [open [file join $work bench.log] w]
+    puts $channel $output
+    close $channel
+    set verdict [lsearch -inline -regexp [split $output \n] {^SHIFT (PASS|FAIL)}]
+    return [list $code $verdict]
+}

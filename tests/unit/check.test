@@ -1,0 +1,101 @@
+# Chain check
+
+source [file join [file dirname [file normalize [info script]]] .. lib setup.tcl]
+
+proc run_check {args} {
+    ::test::escan_run check -spec [::test::spec small] -scandef [::test::out_file stitch.scandef] \
+        -out [file join $::test::work check] {*}$args
+}
+
+proc check_json {} {
+    package require json
+    json::json2dict [::test::read_file [file join $::test::work check check.json]]
+}
+
+# Exchange the scan-data nets of two cells, one on each chain
+proc swap_links {a b} {
+    set net_a [[::test::iterm $a SCD] getNet]
+    set net_b [[::test::iterm $b SCD] getNet]
+    [::test::iterm $a SCD] disconnect
+    [::test::iterm $b SCD] disconnect
+    [::test::iterm $a SCD] connect $net_b
+    [::test::iterm $b SCD] connect $net_a
+}
+
+test check_passes_on_stitched_design {check agrees with the SCANDEF that stitch wrote} -body {
+    ::test::stitch_case small small
+    set outcome [run_check]
+    list [dict get $outcome code] [file exists [file join $::test::work check check.rpt]]
+} -result {0 1}
+
+test check_reports_lengths {check reports the chain lengths of the netlist} -body {
+    ::test::stitch_case grid grid
+    ::test::escan_ok check -spec [::test::spec grid] -scandef [::test::out_file stitch.scandef] \
+        -out [file join $::test::work check]
+    set reported [lsort -integer [lmap chain [dict get [check_json] chains] {dict get $chain length}]]
+    expr {$reported eq [lsort -integer [::test::chain_lengths [::test::spec grid]]]}
+} -result 1
+
+test check_is_read_only {check leaves the database as it was} -body {
+    ::test::stitch_case small small
+    set before [::test::db_dump]
+    run_check
+    ::test::dump_diff $before [::test::db_dump]
+} -result {}
+
+test check_fails_on_two_swapped_links {check fails when two links no longer match the SCANDEF} -body {
+    ::test::stitch_case small small
+    set chains [::test::traced [::test::spec small]]
+    swap_links [lindex [::test::chain_cells [lindex $chains 0]] 1] [lindex [::test::chain_cells [lindex $chains 1]] 1]
+    set before [::test::db_dump]
+    set outcome [run_check]
+    list [dict get $outcome code] [::test::dump_diff $before [::test::db_dump]]
+} -result {1 {}}
+
+test check_fails_on_links_swapped_within_a_chain {check fails when two cells of one chain change places} -body {
+    ::test::stitch_case sandwich sandwich
+    set cells [::test::chain_cells [lindex [::test::traced [::test::spec sandwich]] 0]]
+    lassign $cells first second third
+    set into_first [[::test::iterm $first SCD] getNet]
+    set into_second [[::test::iterm $second SCD] getNet]
+    set into_third [[::test::iterm $third SCD] getNet]
+    foreach {cell net} [list $first $into_second $second $into_first $third $into_second] {
+        [::test::iterm $cell SCD] disconnect
+    }
+    [::test::iterm $second SCD] connect $into_first
+    [::test::iterm $first SCD] connect [[::test::iterm $second Q] getNet]
+    [::test::iterm $third SCD] connect [[::test::iterm $first Q] getNet]
+    set outcome [::test::escan_run check -spec [::test::spec sandwich] \
+        -scandef [::test::out_file stitch.scandef] -out [file join $::test::work check]]
+    dict get $outcome code
+} -result 1
+
+test check_with_timing_lists_hold_endpoints {with Liberty and a shift SDC, check lists shift-mode hold endpoints by class} -body {
+    ::test::stitch_case two_gates two_gates
+    ::test::escan_ok check -spec [::test::spec two_gates] -scandef [::test::out_file stitch.scandef] \
+        -slow_liberty [::test::slow_libs] -fast_liberty [::test::fast_libs] \
+        -func_sdc [file join $::test::cases two_gates.func.sdc] \
+        -shift_sdc [file join $::test::cases two_gates.shift.sdc] -out [file join $::test::work check]
+    set json [check_json]
+    set problems {}
+    if {![dict exists $json hold]} {
+        lappend problems "check.json has no hold list"
+    } else {
+        foreach item [dict get $json hold] {
+            foreach key {corner endpoint slack_ns class} {
+                if {![dict exists $item $key]} {
+                    lappend problems "hold item lacks $key"
+                }
+            }
+            if {[dict exists $item class] && [dict get $item class] ni {scan_link port functional_input other}} {
+                lappend problems "hold item of unknown class [dict get $item class]"
+            }
+            if {[dict exists $item slack_ns] && [dict get $item slack_ns] >= 0} {
+                lappend problems "hold item with slack [dict get $item slack_ns] is not below zero"
+            }
+        }
+    }
+    set problems
+} -result {}
+
+::test::finish
