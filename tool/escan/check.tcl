@@ -740,10 +740,7 @@ proc ::escan::check::time_shift {block sdc slow_list fast_list} {
   if {[catch {sta::scenes} scenes]} {
     set scenes {}
   }
-  if {[catch {get_libs *} libraries]} {
-    set libraries {}
-  }
-  if {[llength $libraries] == 0} {
+  if {![sta::liberty_libraries_exist]} {
     define_corners slow fast
     foreach path $slow_list {
       read_liberty -corner slow $path

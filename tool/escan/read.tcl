@@ -88,8 +88,9 @@ proc ::escan::read::gate_of {master} {
   return $master_gate($master)
 }
 
-# Scan pins of a master, or empty for a non-scan master. A master with a
-# test cell in one corner only is a Liberty error.
+# Scan pins of a master, or empty for a non-scan master. A master is a
+# scan master only with a test cell in both corners. One that has a test
+# cell in one corner and is missing from the other is a Liberty error.
 proc ::escan::read::scan_of {master} {
   variable master_scan
   variable master_clock
@@ -98,13 +99,17 @@ proc ::escan::read::scan_of {master} {
   }
   set slow [::escan::liberty::corner_scan_pins slow $master]
   set fast [::escan::liberty::corner_scan_pins fast $master]
-  if {$slow eq "" && $fast eq ""} {
-    set master_scan($master) {}
-    return {}
-  }
   if {$slow eq "" || $fast eq ""} {
+    set master_scan($master) {}
+    if {$slow eq "" && $fast eq ""} {
+      return {}
+    }
     set corner [expr {$slow eq "" ? "slow" : "fast"}]
-    ::escan::fail liberty "scan master $master has no test cell in the $corner corner"
+    if {$corner ni [::escan::liberty::corners_of $master]} {
+      ::escan::fail liberty "scan master $master is missing from the $corner Liberty"
+    }
+    ::escan::log "$master has no test cell in the $corner Liberty, so its instances are no scan cells"
+    return {}
   }
   if {$slow ne $fast} {
     ::escan::fail liberty "scan master $master has different scan pins in the two corners"
