@@ -4,7 +4,20 @@ source [file join [file dirname [file normalize [info script]]] .. lib setup.tcl
 
 proc run_check {args} {
     ::test::escan_run check -spec [::test::spec small] -scandef [::test::out_file stitch.scandef] \
+        -slow_liberty [::test::slow_libs] -fast_liberty [::test::fast_libs] \
         -out [file join $::test::work check] {*}$args
+}
+
+# Whether a check run failed: an error, or a result whose pass flag is 0
+proc check_failed {outcome} {
+    if {[dict get $outcome code] == 1} {
+        return 1
+    }
+    set result [dict get $outcome result]
+    if {[catch {dict get $result pass} pass]} {
+        return "no pass flag in the result '$result'"
+    }
+    return [expr {!$pass}]
 }
 
 proc check_json {} {
@@ -25,7 +38,7 @@ proc swap_links {a b} {
 test check_passes_on_stitched_design {check agrees with the SCANDEF that stitch wrote} -body {
     ::test::stitch_case small small
     set outcome [run_check]
-    list [dict get $outcome code] [file exists [file join $::test::work check check.rpt]]
+    list [check_failed $outcome] [file exists [file join $::test::work check check.rpt]]
 } -result {0 1}
 
 test check_reports_lengths {check reports the chain lengths of the netlist} -body {
@@ -49,7 +62,7 @@ test check_fails_on_two_swapped_links {check fails when two links no longer matc
     swap_links [lindex [::test::chain_cells [lindex $chains 0]] 1] [lindex [::test::chain_cells [lindex $chains 1]] 1]
     set before [::test::db_dump]
     set outcome [run_check]
-    list [dict get $outcome code] [::test::dump_diff $before [::test::db_dump]]
+    list [check_failed $outcome] [::test::dump_diff $before [::test::db_dump]]
 } -result {1 {}}
 
 test check_fails_on_links_swapped_within_a_chain {check fails when two cells of one chain change places} -body {
@@ -66,8 +79,9 @@ test check_fails_on_links_swapped_within_a_chain {check fails when two cells of 
     [::test::iterm $first SCD] connect [[::test::iterm $second Q] getNet]
     [::test::iterm $third SCD] connect [[::test::iterm $first Q] getNet]
     set outcome [::test::escan_run check -spec [::test::spec sandwich] \
-        -scandef [::test::out_file stitch.scandef] -out [file join $::test::work check]]
-    dict get $outcome code
+        -scandef [::test::out_file stitch.scandef] -slow_liberty [::test::slow_libs] \
+        -fast_liberty [::test::fast_libs] -out [file join $::test::work check]]
+    check_failed $outcome
 } -result 1
 
 test check_with_timing_lists_hold_endpoints {with Liberty and a shift SDC, check lists shift-mode hold endpoints by class} -body {
