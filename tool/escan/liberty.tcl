@@ -82,7 +82,7 @@ proc ::escan::liberty::scan_text {corner path text} {
 
   set stack {}
   set master ""
-  set pin_name ""
+  set pin_group {}
   set bus_name ""
   set in_test 0
   set line_number 0
@@ -91,7 +91,7 @@ proc ::escan::liberty::scan_text {corner path text} {
   foreach line [split $text \n] {
     incr line_number
     if {[string first "\{" $line] < 0 && [string first "\}" $line] < 0
-        && [string first ":" $line] < 0} {
+        && [string first ":" $line] < 0 && [string first "load_unit" $line] < 0} {
       continue
     }
 
@@ -127,19 +127,23 @@ proc ::escan::liberty::scan_text {corner path text} {
         } elseif {$master eq ""} {
           continue
         } elseif {$in_test} {
-          if {$pin_name ne "" && [lindex $stack end] eq "pin"} {
-            if {$name eq "signal_type"} {
-              set test($corner,$master,$pin_name) $value
-            } elseif {$name in {direction function}} {
-              set test($corner,$master,$pin_name,$name) $value
+          if {[llength $pin_group] > 0 && [lindex $stack end] eq "pin"} {
+            foreach pin_name $pin_group {
+              if {$name eq "signal_type"} {
+                set test($corner,$master,$pin_name) $value
+              } elseif {$name in {direction function}} {
+                set test($corner,$master,$pin_name,$name) $value
+              }
             }
           }
-        } elseif {$pin_name ne "" && [lindex $stack end] in {pin bus bundle}} {
+        } elseif {[llength $pin_group] > 0 && [lindex $stack end] in {pin bus bundle}} {
           if {$name in $pin_attributes} {
             if {$name eq "max_capacitance"} {
               set value [expr {$value * $capacitance_unit}]
             }
-            set pin($corner,$master,$pin_name,$name) $value
+            foreach pin_name $pin_group {
+              set pin($corner,$master,$pin_name,$name) $value
+            }
           }
         } elseif {[lindex $stack end] in {ff latch}} {
           if {$name in $sequential_attributes} {
@@ -171,21 +175,22 @@ proc ::escan::liberty::scan_text {corner path text} {
           set in_test 1
         } elseif {$master ne "" && $group in {pin bus bundle}} {
           if {$group eq "pin"} {
-            set pin_name [lindex [split $arguments ,] 0]
-            set pin_name [string trim $pin_name]
+            set pin_group [lmap one [split $arguments ,] {string trim $one}]
           } else {
             set bus_name $arguments
-            set pin_name $arguments
+            set pin_group [list $arguments]
           }
-          if {$in_test} {
-            lappend test_pins($corner,$master) $pin_name
-          } elseif {![info exists pin($corner,$master,$pin_name,direction)]} {
-            lappend pins($corner,$master) $pin_name
-            if {$group eq "pin" && $bus_name ne ""} {
-              set pin($corner,$master,$pin_name,bus) $bus_name
-              if {[info exists pin($corner,$master,$bus_name,direction)]} {
-                set pin($corner,$master,$pin_name,direction) \
-                  $pin($corner,$master,$bus_name,direction)
+          foreach pin_name $pin_group {
+            if {$in_test} {
+              lappend test_pins($corner,$master) $pin_name
+            } elseif {![info exists pin($corner,$master,$pin_name,direction)]} {
+              lappend pins($corner,$master) $pin_name
+              if {$group eq "pin" && $bus_name ne ""} {
+                set pin($corner,$master,$pin_name,bus) $bus_name
+                if {[info exists pin($corner,$master,$bus_name,direction)]} {
+                  set pin($corner,$master,$pin_name,direction) \
+                    $pin($corner,$master,$bus_name,direction)
+                }
               }
             }
           }
@@ -207,10 +212,10 @@ proc ::escan::liberty::scan_text {corner path text} {
         } elseif {$group eq "test_cell"} {
           set in_test 0
         } elseif {$group eq "pin"} {
-          set pin_name [expr {$bus_name ne "" && !$in_test ? $bus_name : ""}]
+          set pin_group [expr {$bus_name ne "" && !$in_test ? [list $bus_name] : {}}]
         } elseif {$group in {bus bundle}} {
           set bus_name ""
-          set pin_name ""
+          set pin_group {}
         }
         continue
       }
