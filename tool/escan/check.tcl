@@ -95,7 +95,7 @@ proc ::escan::check::run {args} {
   set summary [lengths $chains $spec $with_liberty]
   if {$with_liberty} {
     set links [check_links $block $chains]
-    check_pieces $scandef
+    check_pieces $scandef [dict get $spec max_length]
     check_cover $chains
   } else {
     set links {}
@@ -669,10 +669,14 @@ proc ::escan::check::check_latch {block latch from} {
   return ""
 }
 
-# Each SCANDEF piece holds one clock key, named by its partition
-proc ::escan::check::check_pieces {scandef} {
+# Each SCANDEF piece holds one clock key, named by its partition, and
+# carries the maximum length
+proc ::escan::check::check_pieces {scandef limit} {
   foreach piece [dict get $scandef pieces] {
     set name [dict get $piece name]
+    if {[llength [dict get $piece cells]] > 0 && [dict get $piece maxbits] ne $limit} {
+      failure "SCANDEF chain $name has MAXBITS '[dict get $piece maxbits]', not the maximum length $limit"
+    }
     set keys {}
     foreach cell_name [dict get $piece cells] {
       if {[info exists ::escan::model::id($cell_name)]} {
