@@ -758,6 +758,9 @@ proc ::escan::check::time_shift {block sdc slow_list fast_list} {
   if {[llength [all_clocks]] > 0} {
     ::escan::fail state "the session already has clocks; time the shift mode in a session without an SDC"
   }
+  # Derate before the SDC, so that an SDC with its own derates wins
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
   if {[catch {read_sdc $sdc} message]} {
     ::escan::fail sdc "shift SDC $sdc does not read: $message"
   }
@@ -775,6 +778,7 @@ proc ::escan::check::time_shift {block sdc slow_list fast_list} {
     lappend notes "wire RC of $layer from the technology, since the session set none"
   }
   estimate_parasitics -placement
+  lappend notes "shift mode timed with propagated clocks, 5% early and late derates and placement parasitics"
 
   set endpoints {}
   foreach corner {slow fast} {
