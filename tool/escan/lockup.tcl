@@ -4,7 +4,7 @@ namespace eval ::escan::lockup {}
 
 proc ::escan::lockup::split_key {key} {
   set cut [string last _ $key]
-  if {$cut <= 0} {
+  if {$cut < 0} {
     error "escan: clock key '$key' has no edge" {} {ESCAN INTERNAL}
   }
   set root [string range $key 0 [expr {$cut - 1}]]

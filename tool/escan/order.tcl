@@ -190,10 +190,32 @@ proc ::escan::order::visit_cost {start points finish} {
   return $total
 }
 
-proc ::escan::order::best_sequence {keys centre start finish} {
+proc ::escan::order::best_sequence {keys centre start finish {earlier {}}} {
   if {[llength $keys] <= 1} {
     return $keys
   }
+
+  # Keep the sections that held survivors in their previous order
+  if {[dict size $earlier]} {
+    set known {}
+    set rest {}
+    foreach key $keys {
+      if {[dict exists $earlier $key]} {
+        lappend known [list $key [dict get $earlier $key]]
+      } else {
+        lappend rest $key
+      }
+    }
+    if {[llength $known]} {
+      set known [lmap entry [lsort -integer -index 1 $known] {lindex $entry 0}]
+      set at $start
+      if {[llength $known]} {
+        set at [dict get $centre [lindex $known end]]
+      }
+      return [concat $known [best_sequence $rest $centre $at $finish]]
+    }
+  }
+
   set best {}
   set best_cost Inf
   if {[llength $keys] <= 5} {
@@ -234,7 +256,8 @@ proc ::escan::order::best_sequence {keys centre start finish} {
 
 # Rank the clock sections of a chain: its falling part first, then any
 # mixed-key segments, then its rising part, each tree in one section.
-proc ::escan::order::layout {chain parts} {
+# EARLIER gives, for some keys, the position of their first survivor.
+proc ::escan::order::layout {chain parts {earlier {}}} {
   upvar #0 ::escan::units::part part ::escan::model::cell cell \
     ::escan::model::port port
   variable rank_of
@@ -284,14 +307,14 @@ proc ::escan::order::layout {chain parts} {
   } elseif {[llength $all_rise]} {
     set middle [::escan::units::centre $all_rise]
   }
-  set falls [best_sequence $falls $centre $start $middle]
+  set falls [best_sequence $falls $centre $start $middle $earlier]
   set from $start
   if {[llength $mixed]} {
     set from $middle
   } elseif {[llength $falls]} {
     set from [dict get $centre [lindex $falls end]]
   }
-  set rises [best_sequence $rises $centre $from $finish]
+  set rises [best_sequence $rises $centre $from $finish $earlier]
 
   set level 1
   foreach key $falls {
@@ -318,14 +341,14 @@ proc ::escan::order::part_rank {chain p} {
 }
 
 # Make the items of one chain and rank them
-proc ::escan::order::setup_chain {chain units} {
+proc ::escan::order::setup_chain {chain units {earlier {}}} {
   upvar #0 ::escan::model::unit unit ::escan::units::part part
   variable path
   set parts {}
   foreach u $units {
     lappend parts {*}$unit($u,parts)
   }
-  layout $chain $parts
+  layout $chain $parts $earlier
   set items {}
   foreach p $parts {
     lappend items [new_item $chain $p $part($p,unit) $part($p,key) \

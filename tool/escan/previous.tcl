@@ -93,7 +93,7 @@ proc ::escan::previous::run {previous} {
     }
     lset clusters $c [concat [lindex $clusters $c] $u]
   }
-  ::escan::optimise::lap previous
+  ::escan::optimise::lap survivors
 
   # Rebalance with the fewest moves, taking new units first
   ::escan::balance::setup $clusters
@@ -265,7 +265,7 @@ proc ::escan::previous::rebalance {chains total} {
 }
 
 proc ::escan::previous::build {assignment} {
-  upvar #0 ::escan::model::cell cell
+  upvar #0 ::escan::model::cell cell ::escan::model::unit unit
   variable chain_of
   variable position
   set chains [llength $assignment]
@@ -273,7 +273,20 @@ proc ::escan::previous::build {assignment} {
   ::escan::order::reset
   set orders {}
   for {set c 0} {$c < $chains} {incr c} {
-    set items [::escan::order::setup_chain $c [lindex $assignment $c]]
+
+    # Find where each clock section's survivors began
+    set earlier [dict create]
+    foreach u [lindex $assignment $c] {
+      foreach id $unit($u,cells) {
+        if {[info exists chain_of($id)] && $chain_of($id) == $c} {
+          set key $cell($id,key)
+          if {![dict exists $earlier $key] || $position($id) < [dict get $earlier $key]} {
+            dict set earlier $key $position($id)
+          }
+        }
+      }
+    }
+    set items [::escan::order::setup_chain $c [lindex $assignment $c] $earlier]
     ::escan::order::near_lists [::escan::order::cells_of $items]
 
     # Order each item's surviving atoms as before and hold back the new ones

@@ -119,17 +119,14 @@ proc ::escan::units::build {} {
     }
   }
 
-  # Keep the links of dont-touch cells that are already on a chain
+  # Keep the links that dont-touch cells and nets fix in place
   foreach id $active {
-    if {![field $id dont_touch 0]} {
-      continue
-    }
     set from [field $id pinned_prev ""]
     set to [field $id pinned_next ""]
     if {[string is entier -strict $from]} {
       if {!$on($from)} {
         ::escan::optimise::open_item forced_link $cell($id,name) \
-          "dont-touch cell is driven by excluded cell $cell($from,name)"
+          "dont-touch link comes from excluded cell $cell($from,name)"
       } else {
         pin_link $from $id next prior
       }
@@ -139,7 +136,7 @@ proc ::escan::units::build {} {
     if {[string is entier -strict $to]} {
       if {!$on($to)} {
         ::escan::optimise::open_item forced_link $cell($id,name) \
-          "dont-touch cell drives excluded cell $cell($to,name)"
+          "dont-touch link goes to excluded cell $cell($to,name)"
       } else {
         pin_link $id $to next prior
       }
