@@ -35,6 +35,7 @@ file mkdir $log_dir
 
 # Read the known misses
 set known [dict create]
+set known_pattern [dict create]
 set known_file [file join $unit_dir known_misses.txt]
 if {[file exists $known_file]} {
     set channel [open $known_file r]
@@ -43,12 +44,12 @@ if {[file exists $known_file]} {
         if {$line eq "" || [string index $line 0] eq "#"} {
             continue
         }
-        regexp {^(\S+)\s*(.*)$} $line -> name reason
-        if {$reason eq ""} {
-            puts stderr "known_misses.txt: $name gives no reason"
+        if {![regexp {^(\S+)\s+\{([^\}]*)\}\s+(\S.*)$} $line -> name pattern reason]} {
+            puts stderr "known_misses.txt: '$line' is not 'NAME {FAILURE PATTERN} REASON'"
             exit 2
         }
         dict set known $name $reason
+        dict set known_pattern $name $pattern
     }
     close $channel
 }
@@ -195,7 +196,11 @@ proc finish_job {job text problem log seconds {status 0}} {
             set detail "no result (exit status $status); the last lines were:\n[join [lrange $lines end-8 end] \n]"
         }
         if {$outcome eq "fail" && [dict exists $known $name]} {
-            set outcome miss
+            if {[string match [dict get $::known_pattern $name] $detail]} {
+                set outcome miss
+            } else {
+                set detail "listed as a known miss, but fails otherwise than listed:\n$detail"
+            }
         }
         dict set results $name $outcome
         dict set details $name [list $detail $log]

@@ -1,0 +1,137 @@
+# Reorder after the clock tree
+
+source [file join [file dirname [file normalize [info script]]] .. lib setup.tcl]
+
+proc reorder_options {case} {
+    list -spec [::test::spec $case] -scandef [::test::out_file stitch.scandef] \
+        -slow_liberty [::test::slow_libs] -fast_liberty [::test::fast_libs] \
+        -func_sdc [file join $::test::cases $case.func.sdc] \
+        -shift_sdc [file join $::test::cases $case.shift.sdc] -out [file join $::test::work reorder]
+}
+
+# Clock sections and latches of each chain
+proc sections {spec} {
+    lmap chain [::test::traced $spec] {
+        set runs {}
+        foreach element [dict get $chain elements] {
+            lassign $element kind name
+            if {$kind eq "latch"} {
+                lappend runs $name
+            } elseif {$kind eq "cell"} {
+                set key [dict get [::test::clock_key $name] key]
+                if {[lindex $runs end] ne $key} {
+                    lappend runs $key
+                }
+            }
+        }
+        set runs
+    }
+}
+
+test reorder_keeps_sections_and_latches {reorder keeps each chain's clock sections and its lockup latches} -body {
+    ::test::stitch_case two_gates two_gates
+    set before [sections [::test::spec two_gates]]
+    ::test::escan_ok reorder {*}[reorder_options two_gates]
+    set after [sections [::test::spec two_gates]]
+    expr {$before eq $after ? "same" : "before $before, after $after"}
+} -result same
+
+test reorder_chains_stay_whole {after reorder every scan cell is on one chain and each chain ends at its own port} -body {
+    ::test::stitch_case grid grid
+    ::test::escan_ok reorder -spec [::test::spec grid] -scandef [::test::out_file stitch.scandef] \
+        -slow_liberty [::test::slow_libs] -fast_liberty [::test::fast_libs] \
+        -func_sdc [file join $::test::cases two_gates.func.sdc] \
+        -shift_sdc [file join $::test::cases two_gates.shift.sdc] -out [file join $::test::work reorder]
+    set problems {}
+    foreach chain [::test::traced [::test::spec grid]] {
+        lappend problems {*}[dict get $chain problems]
+    }
+    set cells [lsort [concat {*}[lmap chain [::test::traced [::test::spec grid]] {::test::chain_cells $chain}]]]
+    if {$cells ne [::test::scan_cells]} {
+        lappend problems "chained cells differ from the scan cells"
+    }
+    set problems
+} -result {}
+
+test reorder_writes_results {reorder writes its SCANDEF, change list and a report with the hold list} -body {
+    ::test::stitch_case two_gates two_gates
+    ::test::escan_ok reorder {*}[reorder_options two_gates]
+    package require json
+    set folder [file join $::test::work reorder]
+    set json [json::json2dict [::test::read_file [file join $folder reorder.json]]]
+    set parsed [::scandef::read [file join $folder reorder.scandef]]
+    list [dict get $json command] [dict exists $json hold] \
+        [::test::scandef_problems $parsed {scan_in} {scan_out} 10 {}] \
+        [catch {::changes::read [file join $folder reorder.changes.tcl]}]
+} -result {reorder 1 {} 0}
+
+test reorder_replay_matches {the reorder change list replayed on the stitched database gives the reordered netlist} -body {
+    ::test::stitch_case two_gates two_gates
+    set stitched [::test::save_db stitched.odb]
+    ::test::escan_ok reorder {*}[reorder_options two_gates]
+    set reordered [::test::db_dump]
+    set changes [file join $::test::work reorder reorder.changes.tcl]
+    set replayed [::test::child replay $stitched [list apply {{changes} {
+        ::test::escan_ok replay $changes
+        ::test::db_dump
+    }} $changes]]
+    ::test::dump_diff $reordered $replayed
+} -result {}
+
+test reorder_rejects_chains_that_differ {reorder on chains that differ from the SCANDEF is a state error} -body {
+    ::test::stitch_case small small
+    set chains [::test::traced [::test::spec small]]
+    set a [lindex [::test::chain_cells [lindex $chains 0]] 1]
+    set b [lindex [::test::chain_cells [lindex $chains 1]] 1]
+    set net_a [[::test::iterm $a SCD] getNet]
+    set net_b [[::test::iterm $b SCD] getNet]
+    [::test::iterm $a SCD] disconnect
+    [::test::iterm $b SCD] disconnect
+    [::test::iterm $a SCD] connect $net_b
+    [::test::iterm $b SCD] connect $net_a
+    ::test::input_error state reorder -spec [::test::spec small] -scandef [::test::out_file stitch.scandef] \
+        -slow_liberty [::test::slow_libs] -fast_liberty [::test::fast_libs] \
+        -func_sdc [file join $::test::cases fanout.func.sdc] \
+        -shift_sdc [file join $::test::cases fanout.shift.sdc] -out [file join $::test::work reorder]
+} -result {}
+
+test reorder_missing_scandef {reorder without -scandef is an option error} -body {
+    ::test::stitch_case two_gates two_gates
+    set options [reorder_options two_gates]
+    set at [lsearch -exact $options -scandef]
+    ::test::input_error option reorder {*}[lreplace $options $at [expr {$at + 1}]]
+} -result {}
+
+test reorder_bad_hold_margin {a hold margin that is not a number is an option error} -body {
+    ::test::stitch_case two_gates two_gates
+    ::test::input_error option reorder {*}[reorder_options two_gates] -hold_margin fast
+} -result {}
+
+test reorder_bad_shift_sdc {a shift SDC that does not read is an sdc error} -body {
+    ::test::stitch_case two_gates two_gates
+    set sdc [::test::write_file bad.sdc "set_bogus_constraint 1\n"]
+    set options [reorder_options two_gates]
+    lset options [expr {[lsearch -exact $options -shift_sdc] + 1}] $sdc
+    ::test::input_error sdc reorder {*}$options
+} -result {}
+
+test reorder_keeps_dont_touch {reorder connects and disconnects no pin of a dont-touch cell or net} -body {
+    ::test::stitch_case dont_touch dont_touch
+    set before [::test::db_dump]
+    ::test::escan_ok reorder -spec [::test::spec dont_touch] -scandef [::test::out_file stitch.scandef] \
+        -slow_liberty [::test::slow_libs] -fast_liberty [::test::fast_libs] \
+        -func_sdc [file join $::test::cases fanout.func.sdc] \
+        -shift_sdc [file join $::test::cases fanout.shift.sdc] -out [file join $::test::work reorder]
+    set after [::test::db_dump]
+    set frozen {dt_on dt_free u_sync}
+    set lines {}
+    foreach line [::test::dump_diff $before $after] {
+        set entry [string range $line 2 end]
+        if {([lindex $entry 0] eq "pin" && ([lindex $entry 1] in $frozen || [lindex $entry 3] eq "dt_net_q"))} {
+            lappend lines $line
+        }
+    }
+    set lines
+} -result {}
+
+::test::finish
