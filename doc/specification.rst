@@ -64,8 +64,9 @@ Options
        list they are given in, never by file names.
    * - ``-out DIR``
      - stitch, reorder, check
-     - Folder for the results (required for stitch and reorder). It is
-       created if missing. Existing result files of the same command are
+     - Folder for the results (required for stitch and reorder, optional for
+       check). It is created if missing, and checked for writing before the
+       first edit. Existing result files of the same command are
        overwritten.
    * - ``-scandef FILE``
      - reorder, check
@@ -75,8 +76,9 @@ Options
      - SCANDEF of an earlier netlist, to seed the chains after a netlist drop.
    * - ``-func_sdc FILE``, ``-shift_sdc FILE``
      - reorder, check
-     - Constraints of the functional and shift modes. ``check`` times the
-       shift mode only when both Liberty lists and ``-shift_sdc`` are given.
+     - Constraints of the functional and shift modes. ``check`` takes both Liberty lists or neither, and times the
+       shift mode only when both lists and ``-shift_sdc`` are given.
+       ``-func_sdc`` is accepted by ``check`` and not used.
    * - ``-hold_margin NS``
      - reorder
      - Hold margin in ns (default 0.05).
@@ -99,8 +101,14 @@ database in a fresh ``openroad -exit`` process::
 
 ``-db`` is required. ``-write_db`` is required for stitch, reorder and replay,
 and the database is written only when the command succeeds. The exit status is
-0 on success, 1 on an input error (with the message on standard error and no
-database written) and 2 on an internal error.
+0 on success, 1 on an input error or a failed check (with the message on
+standard error and no database written) and 2 on an internal error or an
+unsupported command.
+
+Inside OpenROAD, ``escan stitch`` returns a dict with the keys ``scandef``,
+``changes``, ``report``, ``json`` (the files written) and ``edits`` (the
+number of primitives). ``escan check`` returns a dict with ``pass`` (1 or 0)
+and, with ``-out``, ``report`` and ``json``.
 
 Inputs
 ------
@@ -126,8 +134,8 @@ is ``ESCAN INPUT CLASS``, with CLASS from this table.
      - a name in the chain specification matches nothing: a port, an
        exclusion pattern or a segment element
    * - ``segment``
-     - a segment names a non-scan cell, names a cell twice, or shares a cell
-       with another segment
+     - a segment names a non-scan cell or an excluded cell, names a cell
+       twice, or shares a cell with another segment
    * - ``liberty``
      - a Liberty list is empty, a file does not parse, or a master used by
        the design's scan cells, the lockup latch, the tie cell or a hold cell
@@ -139,9 +147,11 @@ is ``ESCAN INPUT CLASS``, with CLASS from this table.
        pin that the database lacks
    * - ``state``
      - the design is not in the state that the command needs: stitch on a
-       design whose scan-in ports already drive scan data pins, reorder on a
-       design whose chains differ from the SCANDEF, a scan port that is
-       dont-touch, or no scan cell at all
+       design whose scan-in ports already drive scan data pins, stitch on a
+       design with an unplaced scan cell or a scan port without a placed
+       pin, reorder on a design whose chains differ from the SCANDEF, a scan
+       port net that is dont-touch and carries no pinned link, or no scan
+       cell at all
    * - ``changes``
      - a change list does not parse, or its first line names another design
 
@@ -188,8 +198,11 @@ knows only the commands below. Any other command is a ``spec`` error.
      - no
      - A fixed-order segment. Elements are instance names or glob patterns
        (``*``, ``?``). A pattern's matches are taken in ascending order of
-       the last bracketed index in their names, then by name. Each element
-       must match at least one scan cell. The first cell is nearest the
+       the last bracketed index in their names, then by name, and matches
+       without a bracketed index follow in name order. A pattern also
+       matches a database name whose brackets are escaped
+       (``status_q\[3\]``). Each element must match at least one scan
+       cell, and no element may be excluded. The first cell is nearest the
        scan-in port.
    * - ``exclude PATTERN ?REASON?``
      - no
@@ -228,6 +241,10 @@ non-inverted output of the test cell). In the kit these are ``SCD``, ``SCE``
 and ``Q`` of ``sg13g2_sdfrbp_1``, ``sg13g2_sdfrbp_2``, ``sg13g2_sdfrbpq_1``,
 ``sg13g2_sdfrbpq_2`` and ``sg13g2_sdfbbp_1``. Pin locations are the centres
 of the pins' shapes in the placed database.
+
+A master with a test cell in one corner and none in the other is not a scan
+master. A master used by a scan cell that one corner lacks altogether is a
+``liberty`` error.
 
 Clock keys
 ~~~~~~~~~~
@@ -283,8 +300,12 @@ or disconnected from a dont-touch net.
 - A dont-touch scan cell that is not on a chain stays out of every chain and
   is listed in the report with the reason ``dont-touch``.
 - A scan cell whose scan-out net is dont-touch can only end a chain where the
-  port is on that net already. Otherwise it is excluded with the reason
-  ``dont-touch scan-out net``.
+  port is on that net already (its ``pinned_next`` is then ``out:PORT``,
+  whether or not the cell itself is dont-touch). Otherwise it is excluded
+  with the reason ``dont-touch scan-out net``.
+- A scan cell whose scan-data or scan-enable net is dont-touch is excluded
+  with the reason ``dont-touch scan-data net`` or ``dont-touch scan-enable
+  net``, unless that net already carries its pinned link.
 
 Link cost
 ---------
@@ -409,6 +430,24 @@ new scan cells go to their cheapest positions, and the chains are rebalanced
 with the fewest moves. Names in the previous SCANDEF that the netlist lacks,
 old lockup latches among them, are reported and dropped. Latches are derived
 again. The report counts the cells that changed chain or neighbour.
+
+Checking chains
+---------------
+
+``escan check`` traces every chain forward from its scan-in port through the
+netlist: scan-data pins of scan cells, data pins of lockup latches, and
+buffers, inverters and delay cells whose every load lies on the scan path,
+until a scan-out port. It compares each chain with the SCANDEF (order, ports,
+pieces, ``MAXBITS``, segment order) and checks the lockup table, each latch's
+gate and reset connection, that every scan cell not excluded is on a chain,
+the maximum length and the balance.
+
+The check fails on any difference, on a chain over its limit or a spread of
+more than one flop unless a segment or gating group forces it, and on any
+shift-mode hold endpoint below zero when timing is loaded. Timing uses
+propagated clocks, 5% early and late derates and placement parasitics.
+Scan-out ports are classed ``scan_link``. Without Liberty, the clock-dependent
+checks are listed as not checked, and the check fails.
 
 Edits and the change list
 -------------------------
@@ -569,6 +608,19 @@ doubles).
      - for a dont-touch cell already on a chain: the id of the cell (or
        ``in:PORT``) that drives its scan-data pin and the id (or
        ``out:PORT``) that its scan-out drives, else empty
+   * - ``design``, ``dbu``, ``spec``
+     - block name, database units per micron, the chain specification as a
+       dict
+   * - ``id(NAME)``, ``cell(I,clock)``
+     - cell id by instance name; the net at the cell's clock pin
+   * - ``scan_in_ports``, ``scan_out_ports``, ``scan_enable``,
+       ``test_mode``, ``test_clock``
+     - ports from the specification
+   * - ``lockup_cell``, ``tie_high_cell``, ``tie_high_pin``, ``hold_cells``,
+       ``max_fanout``
+     - cells and limits in use
+   * - ``segments``, ``gates``
+     - segment names; clock-gating instances that drive scan cells
    * - ``chains``, ``max_length``
      - M and L
    * - ``port(C,in)``, ``port(C,out)``, ``port(C,in_xy)``, ``port(C,out_xy)``
