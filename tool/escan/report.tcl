@@ -402,7 +402,10 @@ proc ::escan::report::write {dir command} {
 
     # Order the steps as a run takes them, with the total last
     set runtime [dict get $report runtime]
-    set steps {spec liberty read previous optimise plan validate apply write}
+    set steps {
+        spec liberty read previous units cluster balance repair ports order
+        exchange lockup optimise plan validate apply write
+    }
     set ordered {}
     foreach step [concat $steps [lsort [dict keys $runtime]]] {
         if {$step ne "total" && [dict exists $runtime $step]
