@@ -23,6 +23,14 @@ dont_touch inst dt_free
 flop dt_net clk -at {160 35}
 dont_touch net dt_net_q
 
+# Tie the scan-data pin of dt_scd and the scan-enable pin of dt_sce to dont-touch nets
+cell u_tie_scd sg13g2_tielo {L_LO dt_zero} -at {130 65}
+flop dt_scd clk -scd dt_zero -at {100 80}
+dont_touch net dt_zero
+cell u_tie_sce sg13g2_tielo {L_LO dt_se_zero} -at {130 35}
+flop dt_sce clk -sce dt_se_zero -at {100 20}
+dont_touch net dt_se_zero
+
 # Freeze a plain synchroniser
 flop u_sync clk -master sg13g2_dfrbp_1 -at {160 65}
 dont_touch inst u_sync

@@ -36,10 +36,15 @@ proc ::test::last_index {name} {
     return $index
 }
 
+# Names with a bracketed index come first, by index, and the rest follow by name
 proc ::test::compare_elements {a b} {
-    set difference [expr {[last_index $a] - [last_index $b]}]
-    if {$difference != 0} {
-        return $difference
+    set index_a [last_index $a]
+    set index_b [last_index $b]
+    if {($index_a < 0) != ($index_b < 0)} {
+        return [expr {$index_a < 0 ? 1 : -1}]
+    }
+    if {$index_a != $index_b} {
+        return [expr {$index_a - $index_b}]
     }
     return [string compare $a $b]
 }

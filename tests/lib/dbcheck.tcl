@@ -229,8 +229,8 @@ proc ::test::scan_sinks {net_name out_ports} {
             lappend sinks [list cell $name]
         } elseif {[string match escan_lockup_* $name] && $pin eq "D"} {
             lappend sinks [list latch $name]
-        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && $pin eq "A"} {
-            set next [net_of $name X]
+        } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master] && $pin eq "A"} {
+            set next [net_of $name [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]]
             if {$next ne "" && [llength [scan_sinks $next $out_ports]]} {
                 lappend sinks [list through $name]
             }
@@ -278,7 +278,11 @@ proc ::test::trace_chains {in_ports out_ports} {
             }
             dict set seen $name 1
             lappend elements [list $kind $name]
-            set net [net_of $name [expr {$kind eq "through" ? "X" : "Q"}]]
+            if {$kind eq "through"} {
+                set net [net_of $name [expr {[string match sg13g2_inv* [master_of $name]] ? "Y" : "X"}]]
+            } else {
+                set net [net_of $name Q]
+            }
         }
         lappend chains [dict create in $port out $end elements $elements problems $problems]
     }
@@ -689,25 +693,37 @@ proc ::test::hand_stitch {enable_port chains} {
     }
 }
 
-# Write a one-chain SCANDEF from pieces of {partition start cells stop}
-proc ::test::scandef_text {design pieces max_bits} {
+# Write a SCANDEF from chains, each a list of pieces {partition start cells stop}
+proc ::test::scandef_text_chains {design chains max_bits} {
+    set count 0
+    foreach pieces $chains {
+        incr count [llength $pieces]
+    }
     set lines [list "VERSION 5.8 ;" {DIVIDERCHAR "/" ;} {BUSBITCHARS "[]" ;} "DESIGN $design ;" \
-                   "SCANCHAINS [llength $pieces] ;"]
-    set number 0
-    foreach piece $pieces {
-        lassign $piece partition start cells stop
-        lappend lines "- chain0_$number" "  + PARTITION $partition MAXBITS $max_bits"
-        lappend lines "  + START [expr {[llength $start] == 1 ? "PIN $start" : $start}]"
-        set items {}
-        foreach cell $cells {
-            lappend items "$cell ( IN SCD ) ( OUT Q )"
+                   "SCANCHAINS $count ;"]
+    set chain 0
+    foreach pieces $chains {
+        set number 0
+        foreach piece $pieces {
+            lassign $piece partition start cells stop
+            lappend lines "- chain${chain}_$number" "  + PARTITION $partition MAXBITS $max_bits"
+            lappend lines "  + START [expr {[llength $start] == 1 ? "PIN $start" : $start}]"
+            set items {}
+            foreach cell $cells {
+                lappend items "$cell ( IN SCD ) ( OUT Q )"
+            }
+            lappend lines "  + FLOATING [join $items { }]"
+            lappend lines "  + STOP [expr {[llength $stop] == 1 ? "PIN $stop" : $stop}] ;"
+            incr number
         }
-        lappend lines "  + FLOATING [join $items { }]"
-        lappend lines "  + STOP [expr {[llength $stop] == 1 ? "PIN $stop" : $stop}] ;"
-        incr number
+        incr chain
     }
     lappend lines "END SCANCHAINS" "END DESIGN"
     return [join $lines \n]\n
+}
+
+proc ::test::scandef_text {design pieces max_bits} {
+    return [scandef_text_chains $design [list $pieces] $max_bits]
 }
 
 # Compare a parsed SCANDEF with the netlist and the piece rules

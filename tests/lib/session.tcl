@@ -235,7 +235,8 @@ proc ::test::stitch_options {spec} {
                 -out [file join $work out]]
 }
 
-# Run a command that must fail on its input, and list what went wrong
+# Run a command that must fail on its input, and list what went wrong. The
+# class may be a glob where the specification leaves it open.
 proc ::test::input_error {class args} {
     set before [db_dump]
     set outcome [escan_run {*}$args]
@@ -244,7 +245,7 @@ proc ::test::input_error {class args} {
     if {[dict get $outcome code] != 1} {
         lappend problems "the command returned code [dict get $outcome code], not an error"
     } else {
-        if {[dict get $outcome errorcode] ne [list ESCAN INPUT $class]} {
+        if {![string match [list ESCAN INPUT $class] [dict get $outcome errorcode]]} {
             lappend problems "error code is '[dict get $outcome errorcode]', not 'ESCAN INPUT $class'"
         }
         if {![string match "escan:*" [dict get $outcome result]]} {

@@ -8,16 +8,32 @@ proc run_check {args} {
         -out [file join $::test::work check] {*}$args
 }
 
-# Whether a check run failed: an error, or a result whose pass flag is 0
+# Whether a check run failed: it returns normally with its pass flag at 0
 proc check_failed {outcome} {
-    if {[dict get $outcome code] == 1} {
-        return 1
+    if {[dict get $outcome code] != 0} {
+        return "check raised an error: [dict get $outcome result]"
     }
     set result [dict get $outcome result]
     if {[catch {dict get $result pass} pass]} {
         return "no pass flag in the result '$result'"
     }
     return [expr {!$pass}]
+}
+
+# Check a hand-stitched small case against a SCANDEF written for it
+proc check_hand_chains {spec chains} {
+    ::test::case_open small
+    set hand {}
+    set pieces {}
+    foreach cells $chains index {0 1} {
+        lappend hand [list "scan_in\[$index\]" "scan_out\[$index\]" $cells]
+        lappend pieces [list [list clk_rise "scan_in\[$index\]" $cells "scan_out\[$index\]"]]
+    }
+    ::test::hand_stitch scan_en $hand
+    set scandef [::test::write_file hand.scandef [::test::scandef_text_chains small $pieces 4]]
+    check_failed [::test::escan_run check -spec $spec -scandef $scandef \
+        -slow_liberty [::test::slow_libs] -fast_liberty [::test::fast_libs] \
+        -out [file join $::test::work check]]
 }
 
 proc check_json {} {
@@ -111,5 +127,35 @@ test check_with_timing_lists_hold_endpoints {with Liberty and a shift SDC, check
     }
     set problems
 } -result {}
+
+test check_passes_on_hand_stitched_chains {check passes on chains stitched by hand with a SCANDEF written for them} -body {
+    check_hand_chains [::test::spec small] {{f0 f1 f2 f3} {f4 f5 f6 f7}}
+} -result 0
+
+test check_fails_on_chain_over_limit {check fails on a chain longer than the maximum length} -body {
+    check_hand_chains [::test::spec small] {{f0 f1 f2 f3 f4} {f5 f6 f7}}
+} -result 1
+
+test check_fails_on_spread_of_two {check fails on chains of 5 and 3 flops that nothing forces} -body {
+    set spec [::test::spec_text [string map {"max_length 4" "max_length 6"} [::test::read_file [::test::spec small]]]]
+    check_hand_chains $spec {{f0 f1 f2 f3 f4} {f5 f6 f7}}
+} -result 1
+
+test check_fails_on_missing_cell {check fails when a scan cell is on no chain} -body {
+    check_hand_chains [::test::spec small] {{f0 f1 f2 f3} {f4 f5 f6}}
+} -result 1
+
+test check_fails_without_liberty {check without Liberty lists its clock checks as not checked and fails} -body {
+    ::test::stitch_case small small
+    set outcome [::test::escan_run check -spec [::test::spec small] \
+                     -scandef [::test::out_file stitch.scandef] -out [file join $::test::work check]]
+    check_failed $outcome
+} -result 1
+
+test check_result_keys {check returns its pass flag and the files it wrote} -body {
+    ::test::stitch_case small small
+    set result [dict get [run_check] result]
+    list [lsort [dict keys $result]] [file exists [dict get $result json]] [file exists [dict get $result report]]
+} -result {{json pass report} 1 1}
 
 ::test::finish

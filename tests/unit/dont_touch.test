@@ -27,7 +27,7 @@ proc frozen_lines {dump insts nets} {
 
 test dont_touch_chains_pass_checks {chains are built around the dont-touch cells and pass every check} -body {
     ::test::stitch_case dont_touch dont_touch
-    ::test::stitch_problems [::test::spec dont_touch] $::test::before -excluded dt_net
+    ::test::stitch_problems [::test::spec dont_touch] $::test::before -excluded {dt_net dt_scd dt_sce}
 } -result {}
 
 test dont_touch_pinned_link_kept {a dont-touch cell already on a chain keeps the link that drives it} -body {
@@ -40,7 +40,7 @@ test dont_touch_pinned_link_kept {a dont-touch cell already on a chain keeps the
 test dont_touch_cells_and_nets_unchanged {no pin of a dont-touch cell or net is connected or disconnected} -body {
     ::test::stitch_case dont_touch dont_touch
     set insts {dt_on dt_free u_sync}
-    set nets {dt_net_q}
+    set nets {dt_net_q dt_zero dt_se_zero}
     ::test::dump_diff [frozen_lines $::test::before $insts $nets] \
         [frozen_lines [::test::db_dump] $insts $nets]
 } -result {}
@@ -59,6 +59,18 @@ test dont_touch_scan_out_net_excluded {a cell whose scan-out net is dont-touch i
     list [expr {"dt_net" in $chained}] [lindex $reasons [expr {[lsearch -exact $reasons dt_net] + 1}]]
 } -result {0 {dont-touch scan-out net}}
 
+test dont_touch_scan_data_net_excluded {a cell whose scan-data net is dont-touch is excluded with its reason} -body {
+    ::test::stitch_case dont_touch dont_touch
+    set reasons [excluded_reasons]
+    lindex $reasons [expr {[lsearch -exact $reasons dt_scd] + 1}]
+} -result {dont-touch scan-data net}
+
+test dont_touch_scan_enable_net_excluded {a cell whose scan-enable net is dont-touch is excluded with its reason} -body {
+    ::test::stitch_case dont_touch dont_touch
+    set reasons [excluded_reasons]
+    lindex $reasons [expr {[lsearch -exact $reasons dt_sce] + 1}]
+} -result {dont-touch scan-enable net}
+
 test dont_touch_model_pins_links {the model pins the dont-touch cell's incoming link} -body {
     ::test::stitch_case dont_touch dont_touch
     list [::test::model_cell dt_on dont_touch] \
@@ -72,6 +84,11 @@ test dont_touch_scan_out_net_ends_its_chain {a cell whose dont-touch output net 
     list [lindex [::test::chain_cells $chain] end] [llength [::test::chain_cells $chain]] \
         [::test::dump_diff [frozen_lines $::test::before {} scan_out] [frozen_lines [::test::db_dump] {} scan_out]]
 } -result {dt_end 6 {}}
+
+test dont_touch_scan_out_net_pinned_to_port {the model pins the cell on the dont-touch net to its scan-out port} -body {
+    ::test::stitch_case dont_touch_end dont_touch_end
+    ::test::model_cell dt_end pinned_next
+} -result out:scan_out
 
 test dont_touch_scan_out_net_chain_passes_checks {the chain that ends on the dont-touch net passes every check} -body {
     ::test::stitch_case dont_touch_end dont_touch_end

@@ -113,4 +113,8 @@ test name_match_takes_brackets_literally {brackets in a pattern match brackets, 
         [::test::match_cells {q[*]} {{q\[10\]} {q\[2\]} {q\[1\]}}]
 } -result {1 0 {{q\[1\]} {q\[2\]} {q\[10\]}}}
 
+test name_order_puts_unindexed_names_last {matches without a bracketed index follow the indexed ones in name order} -body {
+    ::test::match_cells {u_*} {u_b {u_q\[2\]} u_a {u_q\[0\]}}
+} -result {{u_q\[0\]} {u_q\[2\]} u_a u_b}
+
 ::test::finish

@@ -76,6 +76,19 @@ test input_option_check_missing_spec {check without -spec is an option error} -b
     ::test::input_error option check -scandef [file join $::test::cases prev_v2.previous.scandef]
 } -result {}
 
+test input_option_check_one_liberty_list {check with only the slow Liberty list is an option error} -body {
+    ::test::case_open small
+    ::test::input_error option check -spec [::test::spec small] \
+        -scandef [file join $::test::cases prev_v2.previous.scandef] -slow_liberty [::test::slow_libs]
+} -result {}
+
+test input_output_folder_not_writable {an output folder that cannot be made is an input error found before any edit} -body {
+    ::test::case_open small
+    set blocker [::test::write_file blocker "a file where the folder should go\n"]
+    ::test::input_error * stitch -spec [::test::spec small] -slow_liberty [::test::slow_libs] \
+        -fast_liberty [::test::fast_libs] -out [file join $blocker out]
+} -result {}
+
 test input_option_replay_missing_file {replay without a file is an option error} -body {
     ::test::case_open small
     ::test::input_error option replay
@@ -233,6 +246,10 @@ test input_segment_pattern_and_name_overlap {a pattern and a name that give the 
     stitch_spec_error segment "$base\nsegment s f* f0\n"
 } -result {}
 
+test input_segment_excluded_cell {a segment that names an excluded cell is a segment error} -body {
+    stitch_spec_error segment "$base\nexclude f1\nsegment s f0 f1\n"
+} -result {}
+
 test input_segment_shared_cell {two segments that share a cell are a segment error} -body {
     stitch_spec_error segment "$base\nsegment s1 f0 f1\nsegment s2 f1 f2\n"
 } -result {}
@@ -317,6 +334,20 @@ test input_state_chains_built_by_hand {stitch where a scan-in port already drive
 test input_state_dont_touch_scan_port {a scan-in port on a dont-touch net is a state error} -body {
     ::test::case_open small
     [[::test::block] findNet {scan_in[0]}] setDoNotTouch 1
+    ::test::input_error state stitch {*}[::test::stitch_options [::test::spec small]]
+} -result {}
+
+test input_state_unplaced_scan_cell {a scan cell that is not placed is a state error} -body {
+    ::test::case_open small
+    [::test::inst f2] setPlacementStatus UNPLACED
+    ::test::input_error state stitch {*}[::test::stitch_options [::test::spec small]]
+} -result {}
+
+test input_state_scan_port_without_pin {a scan port without a placed pin is a state error} -body {
+    ::test::case_open small
+    foreach bpin [[[::test::block] findBTerm {scan_out[1]}] getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
     ::test::input_error state stitch {*}[::test::stitch_options [::test::spec small]]
 } -result {}
 

@@ -142,6 +142,15 @@ test report_files_written {stitch writes its SCANDEF, change list, text report a
     }
 } -result {1 1 1 1}
 
+test report_stitch_result {stitch returns the files it wrote and its edit count} -body {
+    ::test::case_open small
+    set result [dict get [::test::stitch [::test::spec small]] result]
+    set files [lmap key {scandef changes report json} {
+        expr {[dict exists $result $key] && [file exists [dict get $result $key]]}
+    }]
+    list $files [expr {[dict get $result edits] == [llength [dict get [::changes::read [::test::out_file stitch.changes.tcl]] primitives]]}]
+} -result {{1 1 1 1} 1}
+
 test report_output_folder_created {a missing output folder is created, parents too} -body {
     ::test::case_open small
     set out [file join $::test::work deep new out]

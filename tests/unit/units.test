@@ -86,4 +86,25 @@ test unit_model_runs_of_joined_unit {the joined unit's fixed run is the segment}
     return "p2 is in no unit"
 } -result {{p2 q0}}
 
+test unit_segment_inside_a_gating_group {a segment inside a gating group makes one unit with the segment as its fixed run} -body {
+    ::test::case_open line
+    set before [::test::db_dump]
+    set spec [::test::spec_text "[::test::read_file [::test::spec line]]segment mix d2 d0\n"]
+    ::test::stitch $spec
+    set cells [::test::chain_cells [::test::chain_of d0 [::test::traced $spec]]]
+    set at [lsearch -exact $cells d2]
+    list [::test::model_unit_of d0] [lrange $cells $at [expr {$at + 1}]] \
+        [lsort -integer [::test::chain_lengths $spec]] [::test::stitch_problems $spec $before]
+} -result {{d0 d1 d2} {d2 d0} {6 6} {}}
+
+test unit_pattern_puts_unindexed_names_last {a pattern's matches without a bracketed index follow the indexed ones in name order} -body {
+    ::test::case_open segments
+    set spec [::test::spec_text [join {
+        "chains 2" "max_length 15" "scan_ports scan_in scan_out" "scan_enable scan_en" "segment all u_*"
+    } \n]\n]
+    ::test::stitch $spec
+    set names [::test::model_names $::escan::model::segment(all)]
+    list [lmap name [lrange $names 0 11] {::test::last_index $name}] [lrange $names 12 end]
+} -result {{0 1 2 3 4 5 6 7 8 9 10 11} {u_ctl.a u_ctl.b u_ctl.c}}
+
 ::test::finish
