@@ -117,6 +117,7 @@ module network_interface #(
   logic                   pending_q;
   logic                   pending_tail_q;
   logic [VC_W-1:0]        message_vc_q;
+  logic                   tx_enabled_q;
   logic                   crossing_up;
   logic                   can_write;
   logic                   accept;
@@ -127,21 +128,32 @@ module network_interface #(
 
   assign crossing_up = router_side_rst_n;
   assign can_write   = inject_free != '0;
+  assign last_word   = in_message_q ? (words_left_q == '0) : (tx_len == '0);
+  assign flit_full   = last_word || lane_q == LANE_W'(LANES - 1);
 
-  // Accept a first word only when its head flit can be written at once
+  // Open the port one cycle after the interface leaves reset
+  always_ff @(posedge ni_clk or negedge ni_rst_n)
+    if (!ni_rst_n)
+      tx_enabled_q <= 1'b0;
+    else
+      tx_enabled_q <= 1'b1;
+
+  // Take a word only when every flit that it completes can be written by the next cycle,
+  // so that a message whose last word was accepted is committed one cycle later.
+  // A first word always asks for two entries to keep the ready free of the length input.
   always_comb
-    if (!crossing_up)
+    if (!tx_enabled_q || !crossing_up)
       tx_ready = 1'b0;
     else if (discard_q)
       tx_ready = 1'b1;
     else if (!in_message_q)
-      tx_ready = !pending_q && can_write;
+      tx_ready = !pending_q && inject_free >= FREE_W'(2);
+    else if (last_word)
+      tx_ready = inject_free >= FREE_W'(pending_q ? 2 : 1);
     else
       tx_ready = !pending_q || can_write;
 
-  assign accept    = tx_valid && tx_ready;
-  assign last_word = in_message_q ? (words_left_q == '0) : (tx_len == '0);
-  assign flit_full = last_word || lane_q == LANE_W'(LANES - 1);
+  assign accept = tx_valid && tx_ready;
 
   always_comb begin
     header = '0;

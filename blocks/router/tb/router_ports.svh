@@ -1,0 +1,45 @@
+// Signals between the router and its harness
+
+localparam int VC_W = (NUM_VC > 1) ? $clog2(NUM_VC) : 1;
+
+logic                    clk;
+logic                    ni_clk;
+logic                    test_clk;
+logic                    rst_n;
+logic                    ni_rst_n;
+logic                    test_mode;
+logic                    scan_en;
+logic [NUM_CHAINS-1:0]   scan_in;
+logic [NUM_CHAINS-1:0]   scan_out;
+logic [COORD_WIDTH-1:0]  node_x;
+logic [COORD_WIDTH-1:0]  node_y;
+logic [3:0]              link_in_valid;
+logic [3:0]              link_in_head;
+logic [3:0]              link_in_tail;
+logic [4*VC_W-1:0]       link_in_vc;
+logic [4*FLIT_WIDTH-1:0] link_in_data;
+logic [4*NUM_VC-1:0]     link_in_credit;
+logic                    link_ready;
+logic [3:0]              link_out_valid;
+logic [3:0]              link_out_head;
+logic [3:0]              link_out_tail;
+logic [4*VC_W-1:0]       link_out_vc;
+logic [4*FLIT_WIDTH-1:0] link_out_data;
+logic [4*NUM_VC-1:0]     link_out_credit;
+logic [3:0]              link_out_ready;
+logic                    ni_tx_valid;
+logic                    ni_tx_ready;
+logic [WORD_WIDTH-1:0]   ni_tx_data;
+logic [LEN_WIDTH-1:0]    ni_tx_len;
+logic [COORD_WIDTH-1:0]  ni_tx_dest_x;
+logic [COORD_WIDTH-1:0]  ni_tx_dest_y;
+logic [VC_W-1:0]         ni_tx_vc;
+logic                    ni_rx_valid;
+logic                    ni_rx_ready;
+logic [WORD_WIDTH-1:0]   ni_rx_data;
+logic                    ni_rx_last;
+logic [COORD_WIDTH-1:0]  ni_rx_src_x;
+logic [COORD_WIDTH-1:0]  ni_rx_src_y;
+logic                    status_request;
+logic                    status_valid;
+logic                    status_data;
