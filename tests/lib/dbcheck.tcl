@@ -580,6 +580,66 @@ proc ::test::stitch_problems {spec_path before args} {
     return $problems
 }
 
+# Tie cells, and buffers behind them, that only hold scan pins or scan-out
+# ports at a constant. Stitching may rewire or remove them.
+proc ::test::scan_ties {before out_ports} {
+    set masters {}
+    set by_net {}
+    set net_of_pin {}
+    set port_nets {}
+    foreach line $before {
+        switch -- [lindex $line 0] {
+            inst { dict set masters [lindex $line 1] [lindex $line 2] }
+            pin {
+                lassign $line kind inst pin net
+                dict lappend by_net $net [list $inst $pin]
+                dict set net_of_pin $inst $pin $net
+            }
+            port {
+                if {[lindex $line 1] in $out_ports} {
+                    lappend port_nets [lindex $line 3]
+                }
+            }
+        }
+    }
+    set ties {}
+    dict for {inst master} $masters {
+        if {![regexp {^sg13g2_tie(lo|hi)$} $master]} {
+            continue
+        }
+        set pin [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]
+        if {![dict exists $net_of_pin $inst $pin]} {
+            continue
+        }
+        set net [dict get $net_of_pin $inst $pin]
+        set allowed [list $inst]
+        set scan_only 1
+        foreach load [dict get $by_net $net] {
+            lassign $load load_inst load_pin
+            if {$load_inst eq $inst} {
+                continue
+            }
+            set load_master [dict get $masters $load_inst]
+            if {[is_scan_master $load_master] && $load_pin in {SCD SCE}} {
+                continue
+            }
+            if {[regexp {^sg13g2_buf_} $load_master] && $load_pin eq "A"
+                && [dict exists $net_of_pin $load_inst X]} {
+                set out [dict get $net_of_pin $load_inst X]
+                if {$out in $port_nets && [llength [dict get $by_net $out]] == 1} {
+                    lappend allowed $load_inst
+                    continue
+                }
+            }
+            set scan_only 0
+        }
+        if {$scan_only} {
+            lappend ties {*}$allowed
+        }
+    }
+    return $ties
+}
+
 # Functional connections and placement of existing cells are kept, and new
 # objects carry the tool's names
 proc ::test::functional_problems {before after out_ports} {
@@ -592,12 +652,13 @@ proc ::test::functional_problems {before after out_ports} {
             net { dict set old_nets [lindex $line 1] 1 }
         }
     }
+    set ties [scan_ties $before $out_ports]
     set new_lines [lsort $after]
     foreach line $before {
         lassign $line kind name
         switch -- $kind {
             inst {
-                if {[regexp {^sg13g2_tie(lo|hi)$} [lindex $line 2]]} {
+                if {$name in $ties} {
                     continue
                 }
                 if {[lsearch -exact -sorted $new_lines $line] < 0} {
@@ -606,7 +667,7 @@ proc ::test::functional_problems {before after out_ports} {
             }
             pin {
                 set master [dict get $old_insts $name]
-                if {[regexp {^sg13g2_tie(lo|hi)$} $master]} {
+                if {$name in $ties} {
                     continue
                 }
                 if {[is_scan_master $master] && [lindex $line 2] in {SCD SCE}} {

@@ -244,10 +244,26 @@ proc ::case::write_verilog {file} {
             set inst_at($name) [list [expr {min(max($x, 12), $width - 15)}] \
                                      [expr {min(max($y, 12), $height - 16)}]]
         }
-        if {$level eq "lo"} {
-            lappend lines "  sg13g2_tielo $name (.L_LO([net_ref $net]));"
-        } else {
-            lappend lines "  sg13g2_tiehi $name (.L_HI([net_ref $net]));"
+        switch -- $level {
+            lo {
+                lappend lines "  sg13g2_tielo $name (.L_LO([net_ref $net]));"
+            }
+            hi {
+                lappend lines "  sg13g2_tiehi $name (.L_HI([net_ref $net]));"
+            }
+            lo_buffered {
+                # Drive the port through a buffer, as the flow's port buffering leaves it
+                lappend lines "  wire ${name}_net;"
+                lappend lines "  sg13g2_tielo $name (.L_LO(${name}_net));"
+                lappend lines "  sg13g2_buf_1 ${name}_buf (.A(${name}_net), .X([net_ref $net]));"
+                if {[info exists inst_at($name)]} {
+                    lassign $inst_at($name) x y
+                    set inst_at(${name}_buf) [list [expr {$x - 4}] $y]
+                }
+            }
+            default {
+                error "case: unknown tie $level"
+            }
         }
     }
     foreach name $insts {
