@@ -114,4 +114,10 @@ test check_scandef_flags_a_reversed_piece {a piece listed out of shift order is 
     expr {[llength [::test::scandef_problems [::scandef::parse $text] [list scan_in] [list scan_out] 4 {}]] > 0}
 } -result 1
 
+test check_input_error_flags_a_success {the input-error check reports a command that succeeds and edits} -body {
+    ::test::case_open small
+    set problems [::test::input_error option stitch {*}[::test::stitch_options [::test::spec small]]]
+    lmap problem $problems {lindex [split $problem " "] 0}
+} -result {the database}
+
 ::test::finish
