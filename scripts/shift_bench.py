@@ -768,6 +768,7 @@ RUN_SCRIPT = '''#!/bin/sh
 cd "$(dirname "$0")" || exit 1
 echo "run.sh: building with Verilator"
 verilator --binary --timing -j 0 -O2 --x-assign unique --x-initial unique \\
+  --output-split 4000 --output-split-cfuncs 4000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \\
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-COMBDLY \\
   +define+FUNCTIONAL --top-module shift_tb -Mdir obj {sources} > build.log 2>&1
 if [ $? -ne 0 ]; then
