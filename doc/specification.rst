@@ -253,8 +253,12 @@ The clock of a scan cell is traced from its clock pin backwards through
 buffers, inverters and clock-gating cells (Liberty
 ``clock_gating_integrated_cell``) to the tree root. The root is the first
 other driver: a multiplexer output, another cell's output or a top-level
-port. The edge is ``rise`` when the number of inverters on the way is even
-and ``fall`` when it is odd. The clock key is the pair (root, edge) and is
+port. The edge is ``rise`` when the number of inversions on the way is even
+and ``fall`` when it is odd. The root cell counts as an inversion when its
+Liberty function is negative unate in every input in which it is unate (a
+NAND or AND-OR-invert gate that synthesis made of a clock multiplexer). A
+root whose inputs disagree is taken as non-inverting, and the run log says
+so. The clock key is the pair (root, edge) and is
 written ``ROOT_EDGE``, with ROOT the root's instance name or port name
 (``u_clk_mux_rise``, ``test_clk_fall``).
 
@@ -403,6 +407,15 @@ other cell locked (reorder). New instances are named ``escan_lockup_K`` and
 Each chain therefore runs its falling-edge sections ahead of its rising-edge
 ones, and crosses each tree as few times as balance allows.
 
+After the links are planned, every net left without a load is deleted,
+together with its driver where that driver is a tie cell or a cell with one
+input and one output that is not dont-touch, until nothing changes. This
+removes the tie cell and buffer that held each scan-out port low. A scan
+cell left off the chains that is not dont-touch gets its open scan-data and
+scan-enable pins tied low by a tie cell of its own (``escan_tie_K``,
+``sg13g2_tielo``). A chain with no cells connects its scan-out port to the
+scan-in port's net.
+
 Reordering
 ----------
 
@@ -452,7 +465,10 @@ checks are listed as not checked, and the check fails.
 Edits and the change list
 -------------------------
 
-Every edit is a primitive in one journal. The tool plans all edits, checks
+Every edit is a primitive in one journal. ``inst_create`` connects the new
+cell's supply pins by the block's global-connect rules, and ``inst_delete``
+drops them. ``pin_connect`` needs an unconnected pin, a net has at most one
+driver, and supply pins and supply nets are never edited. The tool plans all edits, checks
 them (no dont-touch instance or net is touched, every new master has slow and
 fast Liberty, every new name is unused), and applies them. An error during
 the apply undoes the journal in reverse, so the database is either fully
@@ -487,7 +503,9 @@ line, each prefixed by the namespace ``escan::replay::``, between a first line
 ``escan::replay::begin DESIGN DBU_PER_MICRON`` and a last line
 ``escan::replay::end COUNT``. Comment lines start with ``#``. ``escan replay
 FILE`` checks the whole list against the session's database before the first
-edit, then applies it through the same journal. Replaying the change list of
+edit, then applies it through the same journal. A list whose database units
+differ from the session's is a ``changes`` error. Replay checks new masters
+against the LEF only, because it takes no Liberty. Replaying the change list of
 a run on the database that the run started from gives the same netlist and
 placement.
 
@@ -500,8 +518,9 @@ Instance names are escaped as in DEF (``\[`` inside a name that is not a bus
 bit is not used by the tool; names are written as the database holds them).
 
 A physical chain is written as a sequence of DEF chains, its pieces, in
-chain order. A new piece begins at every change of clock key, and before and
-after every fixed segment. Piece ``K`` of chain ``C`` is named ``chainC_K``
+chain order. A new piece begins at every change of clock key, at every
+lockup latch, and before and after every fixed segment. A chain with no
+cells is one piece from ``PIN`` to ``PIN`` with no ``PARTITION``. Piece ``K`` of chain ``C`` is named ``chainC_K``
 (``chain3_0``, ``chain3_1``). Each piece has:
 
 - ``+ PARTITION KEY MAXBITS L`` with KEY its clock key and L the maximum
@@ -562,7 +581,8 @@ beside ``COMMAND.scandef`` and ``COMMAND.changes.tcl`` (COMMAND is
    * - ``hold``
      - (reorder, check with timing) shift-mode hold endpoints below zero at
        each corner, with ``corner``, ``endpoint``, ``slack_ns`` and
-       ``class`` (``scan_link``, ``port``, ``functional_input``, ``other``)
+       ``class`` (``scan_link``, ``port``, ``functional_input``, ``other``);
+       ``null`` where nothing was timed
    * - ``runtime_s``
      - seconds for each step and ``total``
 
@@ -634,7 +654,8 @@ doubles).
      - ports assigned to chain C
    * - ``chain(C,elements)``
      - the result: the chain in shift order, a list of ``{cell I}`` and
-       ``{latch}`` elements, a latch standing between the two cells it joins
+       ``{latch}`` elements, a latch standing between the two cells it joins;
+       once the edits are planned, each latch element is ``{latch NAME}``
 
 The edit planner turns ``chain(C,elements)`` into journal primitives, and the
 SCANDEF and report writers read the same arrays.

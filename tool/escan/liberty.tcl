@@ -522,3 +522,72 @@ proc ::escan::liberty::is_sequential {master} {
   variable attr
   return [info exists attr(slow,$master,sequential)]
 }
+
+# Polarity of a clock root's output: 1 where every unate input is negative
+# (a NAND or AOI that synthesis made of a clock mux), 0 where every unate
+# input is positive (a multiplexer), empty where the inputs disagree
+proc ::escan::liberty::output_inverts {master out} {
+  variable pin
+  variable pins
+  variable inverts
+  if {[info exists inverts($master,$out)]} {
+    return $inverts($master,$out)
+  }
+  set inverts($master,$out) 0
+  if {![info exists pin(slow,$master,$out,function)] || ![info exists pins(slow,$master)]} {
+    return 0
+  }
+  set inputs {}
+  foreach pin_name $pins(slow,$master) {
+    if {[pin_attribute slow $master $pin_name direction] eq "input"} {
+      lappend inputs $pin_name
+    }
+  }
+  if {$inputs eq "" || [llength $inputs] > 8} {
+    return 0
+  }
+
+  # Turn the Liberty function into a Tcl expression
+  set function $pin(slow,$master,$out,function)
+  set expression [string map {* " && " + " || " ^ " ^ "} $function]
+  set expression [regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $expression {$value(\1)}]
+
+  # Find each input's unateness by trying every assignment
+  set negative 0
+  set positive 0
+  foreach input $inputs {
+    set rises 0
+    set falls 0
+    set others [lsearch -all -inline -exact -not $inputs $input]
+    for {set bits 0} {$bits < (1 << [llength $others])} {incr bits} {
+      array unset value
+      set index 0
+      foreach other $others {
+        set value($other) [expr {($bits >> $index) & 1}]
+        incr index
+      }
+      set value($input) 0
+      if {[catch {expr $expression} low]} {
+        return 0
+      }
+      set value($input) 1
+      set high [expr $expression]
+      if {$high > $low} {
+        set rises 1
+      } elseif {$high < $low} {
+        set falls 1
+      }
+    }
+    if {$rises && !$falls} {
+      incr positive
+    } elseif {$falls && !$rises} {
+      incr negative
+    }
+  }
+  if {$negative && !$positive} {
+    set inverts($master,$out) 1
+  } elseif {$negative && $positive} {
+    set inverts($master,$out) ""
+  }
+  return $inverts($master,$out)
+}

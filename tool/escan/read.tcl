@@ -152,7 +152,12 @@ proc ::escan::read::trace_clock {net} {
       set result [trace_through $inst [dict get $gate clock]]
       lset result 2 [$inst getName]
     } else {
-      set result [list [$inst getName] 0 ""]
+      set inverts [::escan::liberty::output_inverts $master [[$driver getMTerm] getName]]
+      if {$inverts eq ""} {
+        ::escan::log "clock root [$inst getName] ($master) has inputs of both polarities, so it is taken as non-inverting"
+        set inverts 0
+      }
+      set result [list [$inst getName] $inverts ""]
     }
   } else {
     set result [list [$net getName] 0 ""]
