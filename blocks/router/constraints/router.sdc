@@ -1,0 +1,84 @@
+# Router functional constraints
+
+set clk_period 5.0
+set ni_clk_period 5.0
+
+# Clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ni_clk -period $ni_clk_period [get_ports ni_clk]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# test_clk is no clock here: test_mode selects the functional clocks in this
+# mode, and the shift constraints time test_clk on its own.
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Hold the test pins in the sign-off modes only. The flow leaves them free,
+# so that the scan-data paths that scan_en opens get hold repair.
+if {[info exists ::env(ROUTER_MODE)] && $::env(ROUTER_MODE) eq "func"} {
+  # Functional mode: no shifting and the functional clocks selected
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port groups
+set router_inputs {}
+set ni_inputs {}
+foreach port [all_inputs -no_clocks] {
+  switch -glob [get_name $port] {
+    test_clk {}
+    ni_rst_n - ni_* { lappend ni_inputs $port }
+    default { lappend router_inputs $port }
+  }
+}
+set router_outputs {}
+set ni_outputs {}
+foreach port [all_outputs] {
+  if {[string match ni_* [get_name $port]]} {
+    lappend ni_outputs $port
+  } else {
+    lappend router_outputs $port
+  }
+}
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set router_io [at_mean_arrival clk]
+set_input_delay {*}$router_io -max [expr {0.4 * $clk_period}] $router_inputs
+set_input_delay {*}$router_io -min 0.1 $router_inputs
+set_output_delay {*}$router_io -max [expr {0.4 * $clk_period}] $router_outputs
+set_output_delay {*}$router_io -min 0.0 $router_outputs
+set ni_io [at_mean_arrival ni_clk]
+set_input_delay {*}$ni_io -max [expr {0.4 * $ni_clk_period}] $ni_inputs
+set_input_delay {*}$ni_io -min 0.1 $ni_inputs
+set_output_delay {*}$ni_io -max [expr {0.4 * $ni_clk_period}] $ni_outputs
+set_output_delay {*}$ni_io -min 0.0 $ni_outputs
+
+# Resets
+# Both resets are asynchronous and reach only their synchronisers' clear
+# pins, in both domains: bound the wire delay and leave the release to the
+# synchronisers. Their port budgets above stay for the check that every
+# input has one.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $ni_clk_period -from [get_ports ni_rst_n]
+set_false_path -hold -from [get_ports ni_rst_n]
+
+# Clock crossings
+# The clocks are asynchronous and cross only through Gray-coded pointers
+# and held FIFO words: bound the data to one period of the faster clock,
+# and drop hold, which the synchronisers make meaningless.
+set crossing_bound [expr {min($clk_period, $ni_clk_period)}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks ni_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ni_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ni_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ni_clk] -to [get_clocks clk]

@@ -1,0 +1,75 @@
+# Router block, full size
+
+ROUTER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+
+export DESIGN_NAME = mesh_router
+export DESIGN_NICKNAME ?= router
+export PLATFORM = ihp-sg13g2
+
+# Sources
+ROUTER_RTL_FILES ?= $(addprefix $(ROUTER_ROOT)/,$(shell $(PYTHON_EXE) -c \
+  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(ROUTER_ROOT)/designs/router.json))
+export VERILOG_FILES = $(ROUTER_RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+ROUTER_PARAMS ?= NUM_VC 2 FLIT_WIDTH 128 NUM_CHAINS 16 USE_SRAM 1
+export VERILOG_TOP_PARAMS = $(ROUTER_PARAMS)
+export SDC_FILE = $(ROUTER_ROOT)/blocks/router/constraints/router.sdc
+export ESCAN_FUNC_SDC = $(SDC_FILE)
+export ESCAN_SHIFT_SDC = $(ROUTER_ROOT)/blocks/router/constraints/router_shift.sdc
+export ESCAN_FLOW_DIR = $(ROUTER_ROOT)/flow
+
+# SRAM views (Liberty from run-time copies, see flow/sram_liberty.sh)
+ROUTER_USE_SRAM ?= 1
+ifeq ($(ROUTER_USE_SRAM),1)
+ROUTER_SRAM = RM_IHPSG13_1P_64x64_c2_bm_bist
+ROUTER_VIEWS ?= $(ROUTER_ROOT)/build/router/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(ROUTER_SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(ROUTER_SRAM).gds
+export ADDITIONAL_LIBS = $(ROUTER_VIEWS)/$(ROUTER_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(ROUTER_VIEWS)/$(ROUTER_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(ROUTER_VIEWS)/$(ROUTER_SRAM)_fast_1p32V_m55C.lib
+endif
+export CORNERS = slow fast
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS ?= 5000
+
+# Floorplan
+export CORE_AREA ?= 18.24 18.9 1668.48 1285.2
+export DIE_AREA ?= 0 0 1686.72 1304.1
+export MACRO_PLACE_HALO = 40 40
+export MACRO_PLACEMENT_TCL ?= $(ROUTER_ROOT)/blocks/router/flow/macros.tcl
+export TAPCELL_TCL = $(ROUTER_ROOT)/flow/tapcell.tcl
+export MAKE_TRACKS = $(ROUTER_ROOT)/flow/make_tracks.tcl
+export PDN_TCL = $(ROUTER_ROOT)/flow/pdn.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(ROUTER_ROOT)/flow/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(ROUTER_ROOT)/flow/post_global_place.tcl
+export PRE_IO_PLACEMENT_TCL = $(ROUTER_ROOT)/flow/io_exclusions.tcl
+export MACRO_EDGE_KEEPOUT = 40
+export SCAN_DONT_TOUCH = *sync_ff*
+export SCAN_SPEC ?= $(ROUTER_ROOT)/blocks/router/constraints/chains.tcl
+export SCAN_PORT_BUFFER = sg13g2_buf_1
+
+# Placement
+export PLACE_DENSITY ?= 0.70
+export GPL_TIMING_DRIVEN = 0
+
+# Clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ROUTER_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(ROUTER_ROOT)/flow/pre_global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export OR_SEED ?= 1

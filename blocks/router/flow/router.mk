@@ -1,0 +1,92 @@
+# Router block targets
+
+ROUTER_CONFIG := $(CURDIR)/blocks/router/flow/config.mk
+ROUTER_WORK := $(CURDIR)/build/router
+ROUTER_RESULTS := $(ROUTER_WORK)/results/ihp-sg13g2/router
+ROUTER_STAMPS := $(ROUTER_WORK)/stamps
+ROUTER_REDUCED_CONFIG := $(CURDIR)/blocks/router/flow/reduced.mk
+ROUTER_REDUCED_WORK := $(CURDIR)/build/router_reduced
+ROUTER_REDUCED_RESULTS := $(ROUTER_REDUCED_WORK)/results/ihp-sg13g2/router_reduced
+ROUTER_SRAM := RM_IHPSG13_1P_64x64_c2_bm_bist
+ROUTER_KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+ROUTER_VIEWS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,\
+  $(ROUTER_WORK)/views/$(ROUTER_SRAM)_$(corner).lib)
+
+# Inputs of each stage, hashed by content
+ROUTER_RTL := $(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  designs/router.json 2>/dev/null)
+ROUTER_START_INPUTS := designs/router.json $(ROUTER_RTL) blocks/router/flow/config.mk \
+  blocks/router/flow/macros.tcl blocks/router/constraints/router.sdc \
+  flow/scan_replace.tcl flow/dont_touch.tcl flow/post_global_place.tcl flow/tapcell.tcl \
+  flow/make_tracks.tcl flow/pdn.tcl flow/sram_liberty.sh flow/start.sh flow/start_record.tcl \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk
+ROUTER_FLOW_INPUTS := blocks/router/flow/config.mk blocks/router/constraints/router.sdc \
+  blocks/router/constraints/chains.tcl flow/stitch.tcl flow/scan_chains.tcl flow/dont_touch.tcl \
+  flow/post_cts.tcl flow/pre_global_route.tcl flow/variant.sh
+ROUTER_TOOL_INPUTS := $(sort $(wildcard tool/escan/*.tcl)) flow/escan_stitch.tcl \
+  flow/escan_reorder.tcl blocks/router/constraints/router_shift.sdc
+ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys -V 2>/dev/null)" \
+  flow/stage.sh
+
+.PHONY: router-views router-start router-baseline router-reruns router-escan \
+  router-signoff-baseline router-reduced router-all
+
+# SRAM Liberty copies with a readable load limit
+router-views: $(ROUTER_VIEWS)
+
+$(ROUTER_WORK)/views/%.lib: $(ROUTER_KIT_LIB)/%.lib flow/sram_liberty.sh
+	flow/sram_liberty.sh $< $@
+
+# Frozen start: synthesis to global placement
+router-start: router-views
+	$(ROUTER_STAGE) $(ROUTER_STAMPS)/start.sha $(ROUTER_RESULTS)/base/3_3_place_gp.odb \
+	  -- $(ROUTER_START_INPUTS) -- flow/start.sh $(ROUTER_CONFIG) $(ROUTER_WORK)
+
+# Stock stitch on the frozen start, then the stock flow to the end
+router-baseline: router-start
+	$(ROUTER_STAGE) $(ROUTER_STAMPS)/stock.sha $(ROUTER_RESULTS)/stock/6_final.odb \
+	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) \
+	  -- env STITCH_MODE=stock \
+	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock base stitch
+
+# Noise band: two other router seeds on the baseline's global route, and the
+# stock chains reversed on the same placement (informational)
+router-reruns: router-baseline
+	$(ROUTER_STAGE) $(ROUTER_STAMPS)/stock_seed2.sha $(ROUTER_RESULTS)/stock_seed2/6_final.odb \
+	  -- $(ROUTER_STAMPS)/stock.sha -- env OR_SEED=2 \
+	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock_seed2 stock route
+	$(ROUTER_STAGE) $(ROUTER_STAMPS)/stock_seed3.sha $(ROUTER_RESULTS)/stock_seed3/6_final.odb \
+	  -- $(ROUTER_STAMPS)/stock.sha -- env OR_SEED=3 \
+	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock_seed3 stock route
+	$(ROUTER_STAGE) $(ROUTER_STAMPS)/stock_reverse.sha $(ROUTER_RESULTS)/stock_reverse/6_final.odb \
+	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) \
+	  -- env STITCH_MODE=stock_reverse \
+	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock_reverse base stitch
+
+# The tool's run: escan stitch on the frozen start and escan reorder after
+# the tree, in the same flow
+router-escan: router-start
+	$(ROUTER_STAGE) $(ROUTER_STAMPS)/escan.sha $(ROUTER_RESULTS)/escan/6_final.odb \
+	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
+	  -- env STITCH_MODE=escan ESCAN_REORDER=1 \
+	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan base stitch
+
+# Sign-off of the baseline in a fresh process
+router-signoff-baseline: router-baseline
+	signoff run signoff/router.toml --only timing,routing,drc,placement,equiv \
+	  --out build/signoff/router-baseline -D variant=stock
+
+# Reduced block through the same scripts, for CI
+router-reduced:
+	$(ROUTER_STAGE) $(ROUTER_REDUCED_WORK)/stamps/start.sha \
+	  $(ROUTER_REDUCED_RESULTS)/base/3_3_place_gp.odb \
+	  -- $(ROUTER_START_INPUTS) blocks/router/flow/reduced.mk \
+	  -- flow/start.sh $(ROUTER_REDUCED_CONFIG) $(ROUTER_REDUCED_WORK)
+	$(ROUTER_STAGE) $(ROUTER_REDUCED_WORK)/stamps/escan.sha \
+	  $(ROUTER_REDUCED_RESULTS)/escan/6_final.odb \
+	  -- $(ROUTER_REDUCED_WORK)/stamps/start.sha blocks/router/flow/reduced.mk \
+	  blocks/router/constraints/chains_reduced.tcl $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
+	  -- env STITCH_MODE=escan ESCAN_REORDER=1 \
+	  flow/variant.sh $(ROUTER_REDUCED_CONFIG) $(ROUTER_REDUCED_WORK) escan base stitch
+
+router-all: router-baseline router-reruns router-escan router-signoff-baseline router-reduced

@@ -1,0 +1,26 @@
+# Timing repair after the clock tree
+
+# Read the functional constraints again, so that port budgets follow the
+# tree's real arrival. ORFS unsets SDC_FILE by this stage.
+set ::clock_tree_built 1
+source $::env(ESCAN_FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Reorder the chains on the built tree, in the tool's run only. The
+# synchronisers are dont-touch for the reorder and free for the repair.
+source $::env(ESCAN_FLOW_DIR)/dont_touch.tcl
+scan_mark_dont_touch 1
+if {[info exists ::env(ESCAN_REORDER)] && $::env(ESCAN_REORDER)} {
+  source $::env(ESCAN_FLOW_DIR)/escan_reorder.tcl
+}
+scan_mark_dont_touch 0
+
+# Repair setup and hold, then legalise
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
