@@ -106,7 +106,7 @@ def measure(name, database, *arguments):
     json_path = os.path.join(OUT, name + '.json')
     if os.path.exists(json_path):
         os.remove(json_path)
-    status, output = openroad_python(MEASURE, '--db', database, '--json', json_path,
+    status, output = openroad_python(MEASURE, '--db', database, '--json', json_path, '--detail',
                                      '--report', os.path.join(OUT, name + '.rpt'), *arguments)
     with open(os.path.join(OUT, name + '.log'), 'w', encoding='utf-8') as handle:
         handle.write(output)

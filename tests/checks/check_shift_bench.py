@@ -36,11 +36,28 @@ def edited(source, name, edits):
     return path
 
 
-def bench(name, netlist=NETLIST, scandef=SCANDEF, max_length=4, extra=()):
+def renamed(source, name, names):
+    with open(source, encoding='utf-8') as handle:
+        text = handle.read()
+    for old, new in names.items():
+        text, count = re.subn(r'\b' + re.escape(old) + r'\b', new, text)
+        if count == 0:
+            raise RuntimeError(f"'{old}' is not in {source}")
+    path = os.path.join(OUT, name)
+    with open(path, 'w', encoding='utf-8') as handle:
+        handle.write(text)
+    return path
+
+
+PORTS = {'scan_in': 'scan_in', 'scan_out': 'scan_out', 'scan_en': 'scan_en',
+         'test_mode': 'test_mode', 'test_clk': 'test_clk'}
+
+
+def bench(name, netlist=NETLIST, scandef=SCANDEF, max_length=4, extra=(), ports=PORTS):
     command = [sys.executable, BENCH, '--scandef', scandef, '--netlist', netlist,
-               '--top', 'shift_models', '--scan-in', 'scan_in', '--scan-out', 'scan_out',
-               '--scan-enable', 'scan_en', '--test-mode', 'test_mode', '--test-clock', 'test_clk',
-               '--max-length', str(max_length), '--liberty', LIBERTY,
+               '--top', 'shift_models', '--scan-in', ports['scan_in'], '--scan-out', ports['scan_out'],
+               '--scan-enable', ports['scan_en'], '--test-mode', ports['test_mode'],
+               '--test-clock', ports['test_clk'], '--max-length', str(max_length), '--liberty', LIBERTY,
                '--out', os.path.join(OUT, name), '--run'] + list(extra)
     print(f'check_shift_bench: running {name}', flush=True)
     result = subprocess.run(command, capture_output=True, text=True, timeout=900)
@@ -97,6 +114,12 @@ def main():
         expect_pass('openroad_netlist', four_chains, netlist=rewritten)
     else:
         report('openroad_netlist', False, 'OpenROAD wrote no netlist')
+
+    # Rename every port of the test interface
+    names = {'scan_in': 'si', 'scan_out': 'so', 'scan_en': 'shift', 'test_mode': 'tm', 'test_clk': 'tck'}
+    expect_pass('renamed_ports', four_chains, netlist=renamed(NETLIST, 'renamed.v', names),
+                scandef=renamed(SCANDEF, 'renamed.scandef', {'scan_in': 'si', 'scan_out': 'so'}),
+                ports=names)
 
     # Swap one link between two chains of the same length
     swapped = edited(NETLIST, 'swapped.v', [

@@ -51,6 +51,12 @@ test input_option_missing_fast_liberty {stitch without -fast_liberty is an optio
         -slow_liberty [::test::slow_libs] -out [file join $::test::work out]
 } -result {}
 
+test input_option_stitch_takes_no_sdc {an SDC given to stitch is an option error} -body {
+    ::test::case_open small
+    ::test::input_error option stitch {*}[::test::stitch_options [::test::spec small]] \
+        -shift_sdc [file join $::test::cases fanout.shift.sdc]
+} -result {}
+
 test input_option_missing_value {an option at the end without its value is an option error} -body {
     ::test::case_open small
     ::test::input_error option stitch {*}[::test::stitch_options [::test::spec small]] -seed

@@ -19,6 +19,13 @@ test model_cells_and_limits_in_use {the model holds the default cells and Libert
     list [model lockup_cell] [model tie_high_cell] [model tie_high_pin] [model hold_cells] [model max_fanout]
 } -result {sg13g2_dllrq_1 sg13g2_tiehi L_HI {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} 8}
 
+test model_cells_from_specification {lockup_cell, tie_high_cell and hold_cells of the specification reach the model} -body {
+    ::test::case_open small
+    set spec [::test::spec_text "[::test::read_file [::test::spec small]]lockup_cell sg13g2_dllr_1\ntie_high_cell sg13g2_tiehi L_HI\nhold_cells sg13g2_dlygate4sd3_1\n"]
+    ::test::stitch $spec
+    list [model lockup_cell] [model tie_high_cell] [model tie_high_pin] [model hold_cells]
+} -result {sg13g2_dllr_1 sg13g2_tiehi L_HI sg13g2_dlygate4sd3_1}
+
 test model_ports_from_specification {the model holds the ports of the specification} -body {
     ::test::stitch_case two_gates two_gates
     list [model scan_in_ports] [model scan_out_ports] [model scan_enable] [model test_mode] [model test_clock]
