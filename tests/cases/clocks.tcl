@@ -47,3 +47,12 @@ cell u_div_inv sg13g2_inv_1 {A div_clk Y div_n} -at {115 110}
 flop f_d0 div_clk -at {130 110}
 cell u_and sg13g2_and2_1 {A clk_b B enable X clk_and} -at {220 100}
 flop f_x0 clk_and -at {170 110}
+
+# Root at inverting gates, as synthesis may build a clock mux, and at a gate
+# whose inputs disagree
+cell u_nand sg13g2_nand2_1 {A clk_b B enable Y clk_nand} -at {220 125}
+flop f_n0 clk_nand -at {200 125}
+cell u_aoi sg13g2_a21oi_1 {A1 clk_b A2 enable B1 rst_n Y clk_aoi} -at {230 120}
+flop f_n1 clk_aoi -at {200 95}
+cell u_nandb sg13g2_nand2b_1 {A_N clk_b B enable Y clk_nandb} -at {240 125}
+flop f_n2 clk_nandb -at {170 125}

@@ -204,10 +204,19 @@ proc ::test::clock_key {name} {
             set net [net_of $driver CLK]
         } else {
             set root $driver
+            if {[inverting_root $master]} {
+                set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+            }
             break
         }
     }
     return [dict create root $root edge $edge gate $gate key ${root}_$edge]
+}
+
+# Roots that invert: gates negative unate in every input, by the kit's
+# Liberty functions. Gates with inputs of both senses do not count.
+proc ::test::inverting_root {master} {
+    return [regexp {^sg13g2_(nand[234]_|nor[234]_|a21oi_|a22oi_|a221oi_|o21ai_|inv_)} $master]
 }
 
 # Scan successors on a net
@@ -827,6 +836,12 @@ proc ::test::scandef_problems {parsed in_ports out_ports max_length segments} {
         foreach piece [dict get $chain pieces] {
             set name [dict get $piece name]
             set cells [lmap cell [dict get $piece cells] {lindex $cell 0}]
+            if {[llength $cells] == 0} {
+                if {[dict get $piece partition] ne ""} {
+                    lappend problems "piece $name holds no cell but has a PARTITION"
+                }
+                continue
+            }
             if {[dict get $piece maxbits] ne $max_length} {
                 lappend problems "piece $name has MAXBITS [dict get $piece maxbits], not $max_length"
             }

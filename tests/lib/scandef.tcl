@@ -162,7 +162,14 @@ proc ::scandef::join_pieces {parsed} {
             set name [dict get $piece name]
             set cells [dict get $piece cells]
             if {[llength $cells] == 0} {
-                lappend problems "piece $name holds no cell"
+                # Take a chain without cells as one piece from port to port
+                if {[llength $numbers] == 1 && [lindex [dict get $piece start] 0] eq "PIN"
+                    && [lindex [dict get $piece stop] 0] eq "PIN" && [dict get $piece partition] eq ""} {
+                    set in [lindex [dict get $piece start] 1]
+                    set previous $piece
+                } else {
+                    lappend problems "piece $name holds no cell"
+                }
                 continue
             }
             foreach cell $cells {

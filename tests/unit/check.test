@@ -152,6 +152,12 @@ test check_fails_without_liberty {check without Liberty lists its clock checks a
     check_failed $outcome
 } -result 1
 
+test check_without_timing_has_null_hold {check with Liberty but no shift SDC times nothing and writes hold as null} -body {
+    ::test::stitch_case small small
+    run_check
+    dict get [check_json] hold
+} -result null
+
 test check_result_keys {check returns its pass flag and the files it wrote} -body {
     ::test::stitch_case small small
     set result [dict get [run_check] result]

@@ -79,12 +79,12 @@ test check_flags_rise_before_fall {a falling flop after a rising one on a chain 
 test check_clock_keys_of_the_clocks_case {the test's own clock trace gives the stated roots, edges and gates} -body {
     ::test::case_open clocks
     set keys {}
-    foreach cell {f_a0 f_a1 f_a2 f_a3 f_a4 f_a5 f_a6 f_b0 f_p0 f_p1 f_d0 f_x0} {
+    foreach cell {f_a0 f_a1 f_a2 f_a3 f_a4 f_a5 f_a6 f_b0 f_p0 f_p1 f_d0 f_x0 f_n0 f_n1 f_n2} {
         set key [::test::clock_key $cell]
         lappend keys $cell [dict get $key key] [dict get $key gate]
     }
     set keys
-} -result {f_a0 u_mux_a_rise {} f_a1 u_mux_a_fall {} f_a2 u_mux_a_rise {} f_a3 u_mux_a_rise u_cg_a f_a4 u_mux_a_fall u_cg_a f_a5 u_mux_a_fall u_cg_a2 f_a6 u_mux_a_rise u_cg_a3 f_b0 u_mux_b_rise {} f_p0 test_clk_rise {} f_p1 clk_a_fall {} f_d0 u_div_rise {} f_x0 u_and_rise {}}
+} -result {f_a0 u_mux_a_rise {} f_a1 u_mux_a_fall {} f_a2 u_mux_a_rise {} f_a3 u_mux_a_rise u_cg_a f_a4 u_mux_a_fall u_cg_a f_a5 u_mux_a_fall u_cg_a2 f_a6 u_mux_a_rise u_cg_a3 f_b0 u_mux_b_rise {} f_p0 test_clk_rise {} f_p1 clk_a_fall {} f_d0 u_div_rise {} f_x0 u_and_rise {} f_n0 u_nand_fall {} f_n1 u_aoi_fall {} f_n2 u_nandb_rise {}}
 
 test check_functional_change_is_reported {rewiring a functional pin is reported} -body {
     ::test::case_open small

@@ -15,6 +15,9 @@ set expected {
     f_p1 clk_a fall {}
     f_d0 u_div rise {}
     f_x0 u_and rise {}
+    f_n0 u_nand fall {}
+    f_n1 u_aoi fall {}
+    f_n2 u_nandb rise {}
 }
 
 test clock_keys_roots_and_edges {roots and edges are traced through buffers, inverters and gates} -body {
@@ -41,7 +44,7 @@ test clock_keys_nearest_gate {each cell's gate is the clock gate nearest to it} 
     set problems
 } -result {}
 
-test clock_keys_chain_of_many_trees {a chain over twelve cells of nine keys passes every check} -body {
+test clock_keys_chain_of_many_trees {a chain over fifteen cells of twelve keys passes every check} -body {
     ::test::stitch_case clocks clocks
     ::test::stitch_problems [::test::spec clocks] $::test::before
 } -result {}

@@ -389,4 +389,33 @@ test input_changes_names_a_missing_instance {a change list that connects a missi
     ::test::input_error changes replay $changes
 } -result {}
 
+test input_changes_other_units {a change list in other database units is a changes error} -body {
+    ::test::case_open small
+    set changes [::test::write_file units.changes.tcl \
+        "escan::replay::begin small 2000\nescan::replay::net_create escan_net_0\nescan::replay::end 1\n"]
+    ::test::input_error changes replay $changes
+} -result {}
+
+test input_changes_pin_already_connected {a change list that connects a connected pin fails before any edit} -body {
+    ::test::case_open small
+    set changes [::test::write_file connected.changes.tcl [join {
+        "escan::replay::begin small 1000"
+        "escan::replay::net_create escan_net_0"
+        "escan::replay::pin_connect f0 D escan_net_0"
+        "escan::replay::end 2"
+    } \n]\n]
+    ::test::input_error * replay $changes
+} -result {}
+
+test input_changes_second_driver {a change list that gives a net a second driver fails before any edit} -body {
+    ::test::case_open small
+    set changes [::test::write_file driver.changes.tcl [join {
+        "escan::replay::begin small 1000"
+        "escan::replay::inst_create escan_tie_0 sg13g2_tielo"
+        "escan::replay::pin_connect escan_tie_0 L_LO f0_q"
+        "escan::replay::end 2"
+    } \n]\n]
+    ::test::input_error * replay $changes
+} -result {}
+
 ::test::finish

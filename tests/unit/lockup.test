@@ -105,6 +105,6 @@ test lockup_latches_add_no_bit {chain lengths count scan cells, not latches} -bo
     ::test::stitch_case clocks clocks
     set chain [lindex [dict get [::test::report_json] chains] 0]
     list [dict get $chain length] [expr {[dict get $chain lockup_latches] > 0}]
-} -result {12 1}
+} -result {15 1}
 
 ::test::finish

@@ -67,14 +67,12 @@ test model_output_trees_and_fanout {each cell's output tree holds its output pin
     set problems
 } -result {}
 
-test model_chain_elements_match_netlist {each chain's elements in the model are the chain in the netlist} -body {
+test model_chain_elements_match_netlist {each chain's elements in the model, latch names too, are the chain in the netlist} -body {
     ::test::stitch_case two_gates two_gates
     set traced [lindex [::test::traced [::test::spec two_gates]] 0]
-    set netlist [lmap element [dict get $traced elements] {
-        expr {[lindex $element 0] eq "latch" ? "latch" : [lindex $element 1]}
-    }]
+    set netlist [lmap element [dict get $traced elements] {lindex $element 1}]
     set model [lmap element $::escan::model::chain(0,elements) {
-        expr {[lindex $element 0] eq "latch" ? "latch" : $::escan::model::cell([lindex $element 1],name)}
+        expr {[lindex $element 0] eq "latch" ? [lindex $element 1] : $::escan::model::cell([lindex $element 1],name)}
     }]
     expr {$netlist eq $model ? "same" : "netlist $netlist, model $model"}
 } -result same
