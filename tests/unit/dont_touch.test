@@ -95,4 +95,11 @@ test dont_touch_scan_out_net_chain_passes_checks {the chain that ends on the don
     ::test::stitch_problems [::test::spec dont_touch_end] $::test::before
 } -result {}
 
+test dont_touch_linked_to_scan_in_starts_its_chain {a dont-touch cell already driven by a scan-in port starts that chain} -body {
+    ::test::stitch_case dont_touch_start dont_touch_start
+    set chain [lindex [::test::traced [::test::spec dont_touch_start]] 0]
+    list [lindex [::test::chain_cells $chain] 0] [::test::model_cell dt_first pinned_prev] \
+        [::test::stitch_problems [::test::spec dont_touch_start] $::test::before]
+} -result {dt_first in:scan_in {}}
+
 ::test::finish
