@@ -26,6 +26,7 @@ namespace eval ::escan::order {
   variable out_near {}
   variable in_near {}
   variable near_all {}
+  variable price
 }
 
 proc ::escan::order::reset {} {
@@ -360,32 +361,53 @@ proc ::escan::order::setup_chain {chain units {earlier {}}} {
   return $items
 }
 
+# Nearest cells of every chained cell, twice as many as a chain needs so
+# that most cells keep enough neighbours on their own chain
+proc ::escan::order::near_all {} {
+  variable near_all
+  variable candidates
+  variable price
+  array unset price
+  set near_all [lrepeat [expr {$::escan::model::cells + 2 * $::escan::model::chains}] {}]
+  set active $::escan::units::active
+  foreach cell $active near [::escan::cluster::knn $active [expr {2 * $candidates}]] {
+    lset near_all $cell $near
+  }
+}
+
 # Nearest cells of the same chain with link costs both ways, best first
 proc ::escan::order::near_lists {cells} {
   variable out_near
   variable in_near
   variable candidates
-  set lists [::escan::cluster::knn $cells $candidates]
+  variable near_all
+  variable owner
+  variable item_chain
+  variable price
 
-  # Price each link once, since most neighbours are mutual
-  foreach cell $cells near $lists {
+  # Keep the neighbours on the same chain, pricing each link once
+  foreach cell $cells {
+    set chain [lindex $item_chain [lindex $owner $cell]]
     set outgoing {}
-    foreach other $near {
-      set cost [::escan::cost::fast $cell $other]
-      set price($cell,$other) $cost
-      lappend outgoing $other $cost
-    }
-    lset out_near $cell [lsort -stride 2 -real -index 1 $outgoing]
-  }
-  foreach cell $cells near $lists {
     set incoming {}
-    foreach other $near {
-      if {[info exists price($other,$cell)]} {
-        lappend incoming $other $price($other,$cell)
-      } else {
-        lappend incoming $other [::escan::cost::fast $other $cell]
+    set kept 0
+    foreach other [lindex $near_all $cell] {
+      if {[lindex $item_chain [lindex $owner $other]] != $chain} {
+        continue
+      }
+      if {![info exists price($cell,$other)]} {
+        set price($cell,$other) [::escan::cost::fast $cell $other]
+      }
+      if {![info exists price($other,$cell)]} {
+        set price($other,$cell) [::escan::cost::fast $other $cell]
+      }
+      lappend outgoing $other $price($cell,$other)
+      lappend incoming $other $price($other,$cell)
+      if {[incr kept] == $candidates} {
+        break
       }
     }
+    lset out_near $cell [lsort -stride 2 -real -index 1 $outgoing]
     lset in_near $cell [lsort -stride 2 -real -index 1 $incoming]
   }
 }
@@ -565,7 +587,7 @@ proc ::escan::order::inner {id previous next} {
 # items whose links changed. Anchors sit at both ends of PATH and never move;
 # ranks must not decrease along the path.
 proc ::escan::order::improve {pathName firstName lastName fwdName bwdName
-    turnName rankName ownerName flipName} {
+    turnName rankName ownerName flipName {start ""}} {
   upvar 1 $pathName path $firstName first $lastName last $fwdName fwd \
     $bwdName bwd $turnName turnable $rankName rank $ownerName owner \
     $flipName flip
@@ -592,7 +614,7 @@ proc ::escan::order::improve {pathName firstName lastName fwdName bwdName
     lset back $a [::escan::cost::fast [lindex $first $b] [lindex $last $a]]
   }
 
-  set queue [lrange $path 1 end-1]
+  set queue [expr {$start eq "" ? [lrange $path 1 end-1] : $start}]
   set queued [lrepeat $count 0]
   foreach a $queue {
     lset queued $a 1
@@ -682,9 +704,8 @@ proc ::escan::order::improve {pathName firstName lastName fwdName bwdName
         set other $cost
       }
       set delta [expr {$added + $other - [lindex $succ $u] - [lindex $succ $w]}]
-      if {$delta >= -$epsilon} {
-        continue
-      }
+
+      # Reversal can make the inner links cheaper too, so price them always
       set ok 1
       for {set k [expr {$lo + 1}]} {$k <= $hi} {incr k} {
         set b [lindex $path $k]
@@ -859,8 +880,9 @@ proc ::escan::order::improve {pathName firstName lastName fwdName bwdName
 }
 
 # Improve one chain: outer order, then each item's inner order, then the
-# outer order again with the new item ends
-proc ::escan::order::polish {chain} {
+# outer order again with the new item ends. START limits the first pass to
+# the items around a change.
+proc ::escan::order::polish {chain {start ""}} {
   variable path
   variable first
   variable last
@@ -873,16 +895,23 @@ proc ::escan::order::polish {chain} {
   variable atoms
 
   set order $path($chain)
-  improve order first last fwd bwd reversible rank owner flip
+  improve order first last fwd bwd reversible rank owner flip $start
   settle [lrange $order 1 end-1]
+  set moved {}
   for {set k 1} {$k < [llength $order] - 1} {incr k} {
     set id [lindex $order $k]
     if {[llength [lindex $atoms $id]] > 1} {
+      set ends [list [lindex $first $id] [lindex $last $id]]
       inner $id [lindex $last [lindex $order $k-1]] [lindex $first [lindex $order $k+1]]
+      if {$ends ne [list [lindex $first $id] [lindex $last $id]]} {
+        lappend moved [lindex $order $k-1] $id [lindex $order $k+1]
+      }
     }
   }
-  improve order first last fwd bwd reversible rank owner flip
-  settle [lrange $order 1 end-1]
+  if {[llength $moved]} {
+    improve order first last fwd bwd reversible rank owner flip $moved
+    settle [lrange $order 1 end-1]
+  }
   set path($chain) $order
 }
 
@@ -908,7 +937,8 @@ proc ::escan::order::movable {id} {
 }
 
 # Moves and swaps of units between neighbouring chains that keep every
-# length within one of the others; returns the chains that changed
+# length within one of the others; returns each changed chain with the
+# items whose links changed
 proc ::escan::order::exchange {chains} {
   upvar #0 ::escan::model::max_length limit
   variable path
@@ -923,6 +953,7 @@ proc ::escan::order::exchange {chains} {
   variable near_all
   variable rank_of
   variable epsilon
+  variable candidates
 
   # Index every chain
   set count [llength $first]
@@ -953,7 +984,7 @@ proc ::escan::order::exchange {chains} {
     }
   }
   set items [::escan::optimise::shuffle $items]
-  set changed {}
+  set changed [dict create]
   for {set round 0} {$round < 3} {incr round} {
     set moves 0
     foreach a $items {
@@ -970,7 +1001,8 @@ proc ::escan::order::exchange {chains} {
       set best ""
       set best_delta -$epsilon
       set seen {}
-      foreach g [concat [lindex $near_all $fa] [lindex $near_all $la]] {
+      set reach [expr {$candidates - 1}]
+      foreach g [concat [lrange [lindex $near_all $fa] 0 $reach] [lrange [lindex $near_all $la] 0 $reach]] {
         set c [lindex $owner $g]
         if {$c < 0 || $c in $seen} {
           continue
@@ -1063,15 +1095,14 @@ proc ::escan::order::exchange {chains} {
       }
       foreach {x y} $links {
         lset succ $x [::escan::cost::fast [lindex $last $x] [lindex $first $y]]
+        dict lappend changed [lindex $item_chain $x] $x
+        dict lappend changed [lindex $item_chain $y] $y
       }
       foreach chain [list $from $to] {
         set k 0
         foreach b $path($chain) {
           lset pos $b $k
           incr k
-        }
-        if {$chain ni $changed} {
-          lappend changed $chain
         }
       }
     }
@@ -1103,7 +1134,6 @@ proc ::escan::order::fits {lengths from to change_from change_to spread limit} {
 # Order every chain from its units, then trade units between chains
 proc ::escan::order::run {assignment} {
   variable path
-  variable near_all
   set chains [llength $assignment]
 
   # Build the items and candidate lists of each chain
@@ -1113,13 +1143,9 @@ proc ::escan::order::run {assignment} {
     set items($chain) [setup_chain $chain $units]
     incr chain
   }
+  near_all
   for {set c 0} {$c < $chains} {incr c} {
     near_lists [cells_of $items($c)]
-  }
-  set near_all [lrepeat [expr {$::escan::model::cells + 2 * $chains}] {}]
-  set active $::escan::units::active
-  foreach cell $active near [::escan::cluster::knn $active $::escan::order::candidates] {
-    lset near_all $cell $near
   }
 
   # Start each chain greedily and improve it
@@ -1129,11 +1155,16 @@ proc ::escan::order::run {assignment} {
   }
   ::escan::optimise::lap order
 
-  # Trade units between chains, then improve the chains that changed
+  # Trade units between chains, then improve around each change
   set changed [exchange $chains]
-  foreach c $changed {
-    near_lists [chain_cells $c]
-    polish $c
+  dict for {c touched} $changed {
+    set touched [lsort -unique -integer $touched]
+    set cells [cells_of $touched]
+    foreach cell $cells {
+      lappend cells {*}[lindex $::escan::order::near_all $cell]
+    }
+    near_lists [lsort -unique -integer $cells]
+    polish $c [lsearch -all -inline -not -exact $touched [lindex $path($c) 0]]
   }
   ::escan::optimise::lap exchange
 

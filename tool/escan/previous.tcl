@@ -271,6 +271,7 @@ proc ::escan::previous::build {assignment} {
   set chains [llength $assignment]
 
   ::escan::order::reset
+  ::escan::order::near_all
   set orders {}
   for {set c 0} {$c < $chains} {incr c} {
 
