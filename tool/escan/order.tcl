@@ -317,26 +317,38 @@ proc ::escan::order::layout {chain parts {earlier {}}} {
   }
   set rises [best_sequence $rises $centre $from $finish $earlier]
 
-  set level 1
+  # Sections take even ranks, so a segment can sit between two of them
+  set level 2
   foreach key $falls {
     set rank_of($chain,$key) $level
-    incr level
+    incr level 2
   }
-  set rank_of($chain,mixed) $level
-  incr level
+  set rank_of($chain,mixed) [expr {$level - 1}]
   foreach key $rises {
     set rank_of($chain,$key) $level
-    incr level
+    incr level 2
   }
   set rank_of($chain,head) 0
   set rank_of($chain,tail) $level
 }
 
 proc ::escan::order::part_rank {chain p} {
-  upvar #0 ::escan::units::part part
+  upvar #0 ::escan::units::part part ::escan::model::cell cell
   variable rank_of
-  if {$part($p,kind) eq "section"} {
-    return $rank_of($chain,$part($p,key))
+  switch -- $part($p,kind) {
+    section {
+      return $rank_of($chain,$part($p,key))
+    }
+    mixed {
+
+      # Follow the section of the segment's first cell, so that only the
+      # segment itself crosses keys
+      set key $cell([lindex $part($p,atoms) 0 0],key)
+      if {[info exists rank_of($chain,$key)]} {
+        return [expr {$rank_of($chain,$key) + 1}]
+      }
+      return $rank_of($chain,mixed)
+    }
   }
   return $rank_of($chain,$part($p,kind))
 }
