@@ -380,7 +380,8 @@ def parse_arguments(argv):
     parser.add_argument('--scan-out', nargs='*', default=[])
     parser.add_argument('--liberty', nargs='*')
     parser.add_argument('--json')
-    parser.add_argument('--report')
+    parser.add_argument('--report', help='text summary with a line for each link')
+    parser.add_argument('--detail', action='store_true', help='put every link in the JSON too')
     return parser.parse_args(argv)
 
 
@@ -563,11 +564,12 @@ def main(argv):
         traceback.print_exc()
         print('SCAN WIRELENGTH FAIL: the script crashed', flush=True)
         return 1
-    if args.json:
-        with open(args.json, 'w', encoding='utf-8') as handle:
-            json.dump(summary, handle, indent=2)
     if args.report:
         write_report(args.report, summary)
+    if args.json:
+        record = dict(summary) if args.detail else {k: v for k, v in summary.items() if k != 'links'}
+        with open(args.json, 'w', encoding='utf-8') as handle:
+            json.dump(record, handle, indent=2)
     for error in summary['errors'][:20]:
         say(f'error: {error}')
     say(f"routed {summary['routed_um']:.3f} um (scan-only nets {summary['scan_only_um']:.3f}, "

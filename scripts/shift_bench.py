@@ -240,12 +240,16 @@ def identifier(name):
     return '\\' + name + ' '
 
 
+def signal(port):
+    return identifier('port_' + port)
+
+
 def port_bit(netlist, name):
     if name in netlist.port_direction:
-        return identifier(name)
+        return signal(name)
     match = re.fullmatch(r'(.*)\[(\d+)\]', name)
     if match and match.group(1) in netlist.port_direction:
-        return f'{identifier(match.group(1))}[{match.group(2)}]'
+        return f'{signal(match.group(1))}[{match.group(2)}]'
     raise BenchError(f"port '{name}' is not on the netlist's top module")
 
 
@@ -407,14 +411,14 @@ def write_testbench(path, args, netlist, chains, flops, exceptions, held):
         width = netlist.port_range.get(port)
         span = f' [{width[0]}:{width[1]}]' if width else ''
         bits = abs(width[0] - width[1]) + 1 if width else 1
-        name = identifier(port)
+        name = signal(port)
         if direction == 'input':
             add(f'  logic{span} {name};')
             if port not in fixed and port not in scan_in_ports and port not in held:
                 functional.append((name, bits))
         else:
             add(f'  wire{span} {name};')
-    connections = ', '.join(f'.{identifier(p)}({identifier(p)})' for p in netlist.ports)
+    connections = ', '.join(f'.{identifier(p)}({signal(p)})' for p in netlist.ports)
     add(f'  {identifier(args.top)} dut ({connections});')
     add('')
 
@@ -471,9 +475,9 @@ def write_testbench(path, args, netlist, chains, flops, exceptions, held):
     add('')
     add('  task automatic hold_inputs();')
     for port, value in sorted(held.items()):
-        add(f"    {identifier(port)} = {value};")
+        add(f"    {signal(port)} = {value};")
     for port, value in fixed.items():
-        add(f'    {identifier(port)} = {value};')
+        add(f'    {signal(port)} = {value};')
     add('  endtask')
     add(SCRAMBLE)
 
@@ -485,7 +489,7 @@ def write_testbench(path, args, netlist, chains, flops, exceptions, held):
     add('  endfunction')
     add('')
 
-    add(BENCH_BODY)
+    add(BENCH_BODY.replace('TEST_CLOCK', signal(args.test_clock)))
     add('endmodule')
     with open(path, 'w', encoding='utf-8') as handle:
         handle.write('\n'.join(lines) + '\n')
@@ -510,10 +514,10 @@ BENCH_BODY = r'''
   // One shift period: strobe and drive at its start, test clock high from 2 to 6 ns
   task automatic shift_period();
     #1 shake();
-    #1 test_clk = 1'b1;
+    #1 TEST_CLOCK = 1'b1;
     #1 shake();
     #2 shake();
-    #1 test_clk = 1'b0;
+    #1 TEST_CLOCK = 1'b0;
     #1 shake();
     #1;
   endtask
