@@ -108,11 +108,12 @@ proc ::escan::order::new_item {chain part unit key level cells_atoms} {
 
 proc ::escan::order::new_anchor {chain cell level} {
   variable first
+  variable last
+  variable reversible
   set id [new_item $chain -1 -1 "" $level {}]
   lset first $id $cell
-  lset ::escan::order::last $id $cell
-  lset ::escan::order::reversible $id 0
-  lset ::escan::order::item_size $id 0
+  lset last $id $cell
+  lset reversible $id 0
   return $id
 }
 
@@ -149,10 +150,6 @@ proc ::escan::order::refresh {id} {
 proc ::escan::order::settle {ids} {
   variable flip
   variable atoms
-  variable first
-  variable last
-  variable fwd
-  variable bwd
   foreach id $ids {
     if {[lindex $flip $id]} {
       set turned {}
@@ -209,10 +206,7 @@ proc ::escan::order::best_sequence {keys centre start finish {earlier {}}} {
     }
     if {[llength $known]} {
       set known [lmap entry [lsort -integer -index 1 $known] {lindex $entry 0}]
-      set at $start
-      if {[llength $known]} {
-        set at [dict get $centre [lindex $known end]]
-      }
+      set at [dict get $centre [lindex $known end]]
       return [concat $known [best_sequence $rest $centre $at $finish]]
     }
   }
@@ -262,8 +256,6 @@ proc ::escan::order::layout {chain parts {earlier {}}} {
   upvar #0 ::escan::units::part part ::escan::model::cell cell \
     ::escan::model::port port
   variable rank_of
-  set px $::escan::cost::px
-  set py $::escan::cost::py
 
   # Find each section's centre
   set falls {}
@@ -540,17 +532,17 @@ proc ::escan::order::inner {id previous next} {
   if {$m < 2} {
     return
   }
-  set first_l {}
-  set last_l {}
-  set fwd_l {}
-  set bwd_l {}
-  set turn_l {}
-  set rank_l {}
-  set flip_l {}
+  set heads {}
+  set tails {}
+  set forward {}
+  set backward {}
+  set turnable {}
+  set levels {}
+  set turned {}
   set index 0
   foreach atom $pieces {
-    lappend first_l [lindex $atom 0]
-    lappend last_l [lindex $atom end]
+    lappend heads [lindex $atom 0]
+    lappend tails [lindex $atom end]
     set cost 0.0
     set before ""
     foreach cell $atom {
@@ -560,27 +552,27 @@ proc ::escan::order::inner {id previous next} {
       }
       set before $cell
     }
-    lappend fwd_l $cost
-    lappend bwd_l 0.0
-    lappend turn_l [expr {[llength $atom] == 1}]
-    lappend rank_l 0
-    lappend flip_l 0
+    lappend forward $cost
+    lappend backward 0.0
+    lappend turnable [expr {[llength $atom] == 1}]
+    lappend levels 0
+    lappend turned 0
     incr index
   }
-  lappend first_l $previous $next
-  lappend last_l $previous $next
-  lappend fwd_l 0.0 0.0
-  lappend bwd_l 0.0 0.0
-  lappend turn_l 0 0
-  lappend rank_l -1 1
-  lappend flip_l 0 0
+  lappend heads $previous $next
+  lappend tails $previous $next
+  lappend forward 0.0 0.0
+  lappend backward 0.0 0.0
+  lappend turnable 0 0
+  lappend levels -1 1
+  lappend turned 0 0
   set order [list $m]
   for {set i 0} {$i < $m} {incr i} {
     lappend order $i
   }
   lappend order [expr {$m + 1}]
 
-  improve order first_l last_l fwd_l bwd_l turn_l rank_l atom_owner flip_l
+  improve order heads tails forward backward turnable levels atom_owner turned
 
   # Release the cells and store the new order
   set result {}
