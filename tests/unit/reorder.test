@@ -40,8 +40,8 @@ test reorder_chains_stay_whole {after reorder every scan cell is on one chain an
     ::test::stitch_case grid grid
     ::test::escan_ok reorder -spec [::test::spec grid] -scandef [::test::out_file stitch.scandef] \
         -slow_liberty [::test::slow_libs] -fast_liberty [::test::fast_libs] \
-        -func_sdc [file join $::test::cases two_gates.func.sdc] \
-        -shift_sdc [file join $::test::cases two_gates.shift.sdc] -out [file join $::test::work reorder]
+        -func_sdc [file join $::test::cases grid.func.sdc] \
+        -shift_sdc [file join $::test::cases grid.shift.sdc] -out [file join $::test::work reorder]
     set problems {}
     foreach chain [::test::traced [::test::spec grid]] {
         lappend problems {*}[dict get $chain problems]
@@ -91,8 +91,8 @@ test reorder_rejects_chains_that_differ {reorder on chains that differ from the 
     [::test::iterm $b SCD] connect $net_a
     ::test::input_error state reorder -spec [::test::spec small] -scandef [::test::out_file stitch.scandef] \
         -slow_liberty [::test::slow_libs] -fast_liberty [::test::fast_libs] \
-        -func_sdc [file join $::test::cases fanout.func.sdc] \
-        -shift_sdc [file join $::test::cases fanout.shift.sdc] -out [file join $::test::work reorder]
+        -func_sdc [file join $::test::cases single_clock.func.sdc] \
+        -shift_sdc [file join $::test::cases single_clock.shift.sdc] -out [file join $::test::work reorder]
 } -result {}
 
 test reorder_missing_scandef {reorder without -scandef is an option error} -body {
@@ -120,8 +120,8 @@ test reorder_keeps_dont_touch {reorder connects and disconnects no pin of a dont
     set before [::test::db_dump]
     ::test::escan_ok reorder -spec [::test::spec dont_touch] -scandef [::test::out_file stitch.scandef] \
         -slow_liberty [::test::slow_libs] -fast_liberty [::test::fast_libs] \
-        -func_sdc [file join $::test::cases fanout.func.sdc] \
-        -shift_sdc [file join $::test::cases fanout.shift.sdc] -out [file join $::test::work reorder]
+        -func_sdc [file join $::test::cases single_clock.func.sdc] \
+        -shift_sdc [file join $::test::cases single_clock.shift.sdc] -out [file join $::test::work reorder]
     set after [::test::db_dump]
     set frozen {dt_on dt_free u_sync}
     set lines {}
