@@ -771,6 +771,8 @@ RUN_SCRIPT = '''#!/bin/sh
 # Shift testbench run, written by shift_bench.py
 cd "$(dirname "$0")" || exit 1
 echo "run.sh: building with Verilator"
+
+# Compile the model unoptimised, because its build takes far longer than its short run
 verilator --binary --timing -j 0 -O2 --x-assign unique --x-initial unique \\
   --output-split 4000 --output-split-cfuncs 4000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \\
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-COMBDLY \\
