@@ -15,6 +15,7 @@ namespace eval ::escan::balance {
   variable low {}
   variable high {}
   variable forcing {}
+  variable box_cache
 }
 
 proc ::escan::balance::setup {clusters} {
@@ -29,6 +30,7 @@ proc ::escan::balance::setup {clusters} {
   variable unit_box
   variable unit_size
   variable owner
+  variable box_cache
   set px $::escan::cost::px
   set py $::escan::cost::py
 
@@ -65,6 +67,7 @@ proc ::escan::balance::setup {clusters} {
 
   # Load the clusters
   array unset members
+  array unset box_cache
   set home [lrepeat $::escan::model::units -1]
   set size {}
   set sum_x {}
@@ -91,6 +94,8 @@ proc ::escan::balance::add {u k} {
   variable unit_x
   variable unit_y
   variable unit_size
+  variable box_cache
+  unset -nocomplain box_cache($k)
   set n [lindex $unit_size $u]
   lset home $u $k
   lappend members($k) $u
@@ -108,7 +113,9 @@ proc ::escan::balance::move {u k} {
   variable unit_x
   variable unit_y
   variable unit_size
+  variable box_cache
   set from [lindex $home $u]
+  unset -nocomplain box_cache($from)
   set n [lindex $unit_size $u]
   set at [lsearch -exact -integer $members($from) $u]
   set members($from) [lreplace $members($from) $at $at]
@@ -132,6 +139,10 @@ proc ::escan::balance::centre {k} {
 proc ::escan::balance::box {k} {
   variable members
   variable unit_box
+  variable box_cache
+  if {[info exists box_cache($k)]} {
+    return $box_cache($k)
+  }
   set x0 Inf
   set x1 -Inf
   set y0 Inf
@@ -143,7 +154,8 @@ proc ::escan::balance::box {k} {
     if {$c < $y0} {set y0 $c}
     if {$d > $y1} {set y1 $d}
   }
-  return [list $x0 $x1 $y0 $y1]
+  set box_cache($k) [list $x0 $x1 $y0 $y1]
+  return $box_cache($k)
 }
 
 proc ::escan::balance::gap {x y box} {
