@@ -69,7 +69,8 @@ module router_harness #(
 
   // Run settings
   real clk_period    = 5.0;
-  real ni_period     = 5.5;
+  real ni_period     = 5.0;
+  real test_period   = 20.0;
   int  seed          = 1;
   int  rounds        = 12;
   int  send_rate     = 70;
@@ -684,6 +685,7 @@ module router_harness #(
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("ni_period_ns=%f", ni_period));
+    void'($value$plusargs("test_period_ns=%f", test_period));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("rounds=%d", rounds));
     verbose = $test$plusargs("verbose");
@@ -753,7 +755,7 @@ module router_harness #(
     @(negedge clk);
     test_mode = 1'b1;
     fork
-      forever #(clk_period / 2.0) test_clk = ~test_clk;
+      forever #(test_period / 2.0) test_clk = ~test_clk;
     join_none
     repeat (8) @(negedge clk);
     rst_n    = 1'b0;

@@ -8,9 +8,9 @@ module router_small_tb;
   localparam int FLIT_WIDTH    = 16;
   localparam int WORD_WIDTH    = 8;
   localparam int COORD_WIDTH   = 2;
-  localparam int LEN_WIDTH     = 2;
+  localparam int LEN_WIDTH     = 3;
   localparam int BUF_DEPTH     = 4;
-  localparam int NI_FIFO_DEPTH = 4;
+  localparam int NI_FIFO_DEPTH = 8;
   localparam int NUM_CHAINS    = 4;
 
   `include "router_ports.svh"

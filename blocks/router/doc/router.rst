@@ -1,0 +1,605 @@
+Mesh router block
+=================
+
+The router block (top module ``mesh_router``) is one node of a two-dimensional
+mesh. It has four link ports (north, east, south, west) and a local port that
+leads to its own network interface. Each input port buffers its flits per
+virtual channel, and packets cross the router in wormhole fashion under
+credit-based flow control. The network interface runs on its own clock and
+turns word-wide messages into packets and back.
+
+Every input port is a pipeline of wide, regular register rows:
+
+1. an input register that takes one flit a cycle from the link,
+2. the input buffer, two ``RM_IHPSG13_1P_64x64_c2_bm_bist`` macros side by
+   side (128 bits of every flit, 64 words shared by the channels in equal
+   address regions), with the head and tail marks of each entry in flops
+   beside them,
+3. one buffer read register per channel, which holds the flit at the front of
+   that channel,
+4. after channel and switch allocation, the crossbar into one output register
+   per output port.
+
+The buffer macro has a single port, and a write always wins. A read is issued
+only in a cycle without a write, so a port that receives a flit every cycle
+forwards flits only as its link falls idle, and the credits hold the upstream
+router back meanwhile.
+
+
+Ports
+-----
+
+Buses that serve the four links are indexed by port (0 north, 1 east,
+2 south, 3 west). ``VC_W`` is ``$clog2(NUM_VC)``, and at least 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 20 50
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Router clock
+   * - ``ni_clk``
+     - in
+     - 1
+     - Network-interface clock, asynchronous to ``clk``
+   * - ``test_clk``
+     - in
+     - 1
+     - Test clock for both domains in test mode
+   * - ``rst_n``
+     - in
+     - 1
+     - Router-domain reset, active low, asynchronous assertion
+   * - ``ni_rst_n``
+     - in
+     - 1
+     - Interface-domain reset, active low, asynchronous assertion
+   * - ``test_mode``
+     - in
+     - 1
+     - Selects ``test_clk`` and holds both internal resets released
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable; opens every clock gate
+   * - ``scan_in``
+     - in
+     - ``NUM_CHAINS``
+     - Scan chain inputs, unread until the chains are stitched
+   * - ``scan_out``
+     - out
+     - ``NUM_CHAINS``
+     - Scan chain outputs, tied low until the chains are stitched
+   * - ``node_x``, ``node_y``
+     - in
+     - ``COORD_WIDTH`` each
+     - Coordinates of this node, static
+   * - ``link_in_valid``
+     - in
+     - 4
+     - A flit is on the incoming link
+   * - ``link_in_head``, ``link_in_tail``
+     - in
+     - 4 each
+     - Head and tail marks of the incoming flit
+   * - ``link_in_vc``
+     - in
+     - 4 x ``VC_W``
+     - Channel of the incoming flit
+   * - ``link_in_data``
+     - in
+     - 4 x ``FLIT_WIDTH``
+     - Payload of the incoming flit
+   * - ``link_in_credit``
+     - out
+     - 4 x ``NUM_VC``
+     - One-cycle pulse that returns one buffer entry of a channel upstream
+   * - ``link_ready``
+     - out
+     - 1
+     - The input ports take flits; low while the router domain is in reset
+   * - ``link_out_valid``
+     - out
+     - 4
+     - A flit is on the outgoing link
+   * - ``link_out_head``, ``link_out_tail``
+     - out
+     - 4 each
+     - Head and tail marks of the outgoing flit
+   * - ``link_out_vc``
+     - out
+     - 4 x ``VC_W``
+     - Channel of the outgoing flit
+   * - ``link_out_data``
+     - out
+     - 4 x ``FLIT_WIDTH``
+     - Payload of the outgoing flit
+   * - ``link_out_credit``
+     - in
+     - 4 x ``NUM_VC``
+     - Credit pulses from the downstream router
+   * - ``link_out_ready``
+     - in
+     - 4
+     - ``link_ready`` of each downstream router
+   * - ``ni_tx_valid``, ``ni_tx_ready``
+     - in, out
+     - 1 each
+     - Handshake of a word into the network
+   * - ``ni_tx_data``
+     - in
+     - ``WORD_WIDTH``
+     - Message word
+   * - ``ni_tx_len``
+     - in
+     - ``LEN_WIDTH``
+     - Message length in words, minus one
+   * - ``ni_tx_dest_x``, ``ni_tx_dest_y``
+     - in
+     - ``COORD_WIDTH`` each
+     - Destination node
+   * - ``ni_tx_vc``
+     - in
+     - ``VC_W``
+     - Channel on which the message enters the router
+   * - ``ni_rx_valid``, ``ni_rx_ready``
+     - out, in
+     - 1 each
+     - Handshake of a word out of the network
+   * - ``ni_rx_data``
+     - out
+     - ``WORD_WIDTH``
+     - Message word
+   * - ``ni_rx_last``
+     - out
+     - 1
+     - Marks the last word of a message
+   * - ``ni_rx_src_x``, ``ni_rx_src_y``
+     - out
+     - ``COORD_WIDTH`` each
+     - Source node of the message being delivered
+   * - ``status_request``
+     - in
+     - 1
+     - Starts a serial read of the status word (router domain)
+   * - ``status_valid``, ``status_data``
+     - out
+     - 1 each
+     - Serial status word, most significant bit first
+
+Link and status ports belong to the ``clk`` domain, and ``ni_tx_*`` and
+``ni_rx_*`` to the ``ni_clk`` domain.
+
+
+Parameters and configurations
+-----------------------------
+
+The same RTL serves every configuration. The full-size block is the default
+set. The reduced block, used where the flow must run quickly, keeps every
+structure but replaces the macros by small flop buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 62
+
+   * - Parameter
+     - Full
+     - Reduced
+     - Meaning
+   * - ``NUM_VC``
+     - 2
+     - 2
+     - Virtual channels per port (a later netlist drop sets 3)
+   * - ``FLIT_WIDTH``
+     - 128
+     - 16
+     - Flit payload bits
+   * - ``WORD_WIDTH``
+     - 32
+     - 8
+     - Word width of the interface ports
+   * - ``COORD_WIDTH``
+     - 4
+     - 2
+     - Bits of each node coordinate
+   * - ``LEN_WIDTH``
+     - 4
+     - 3
+     - Bits of the message length field
+   * - ``USE_SRAM``
+     - 1
+     - 0
+     - 1 builds the input buffers from macros, 0 from flops
+   * - ``BUF_DEPTH``
+     - 64
+     - 4
+     - Buffer entries per input port, shared equally by the channels
+   * - ``NI_FIFO_DEPTH``
+     - 16
+     - 8
+     - Entries of each clock-crossing FIFO, a power of two
+   * - ``NUM_CHAINS``
+     - 16
+     - 4
+     - Scan chain count
+
+The parameters must satisfy these rules:
+
+* ``FLIT_WIDTH`` is a multiple of ``WORD_WIDTH`` and holds the head-flit
+  header, ``4 * COORD_WIDTH + LEN_WIDTH`` bits.
+* With ``USE_SRAM = 1``, ``BUF_DEPTH`` is 64 and each port takes
+  ``FLIT_WIDTH / 64`` macros.
+* A whole packet fits in a crossing FIFO, so ``NI_FIFO_DEPTH`` is at least
+  ``1 + 2**LEN_WIDTH / (FLIT_WIDTH / WORD_WIDTH)``.
+
+Each channel owns ``BUF_DEPTH / NUM_VC`` buffer entries (32 in the full block,
+21 with three channels, where one entry stays unused).
+
+Synthesis with OpenROAD-flow-scripts (``ABC_AREA = 1``, flat, typical corner)
+gave the figures below. Cell counts include the buffers that ABC leaves in the
+netlist. The synchronisers are counted apart from the other flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Full
+     - Reduced
+     - Full, ``NUM_VC = 3``
+   * - Cells
+     - 31,800
+     - 7,544
+     - 43,797
+   * - Cells without ``sg13g2_buf_*``
+     - 28,441
+     - 6,928
+     - 34,887
+   * - Macros
+     - 10
+     - 0
+     - 10
+   * - Flops on ``clk``, rising
+     - 5,821
+     - 1,288
+     - 6,654
+   * - Flops on ``clk``, falling
+     - 8
+     - 8
+     - 12
+   * - Flops on ``ni_clk``, rising
+     - 2,437
+     - 232
+     - 2,454
+   * - Flops on ``ni_clk``, falling
+     - 42
+     - 14
+     - 42
+   * - Synchroniser stages
+     - 48
+     - 40
+     - 48
+   * - Clock gates
+     - 38
+     - 20
+     - 38
+
+
+Flit format
+-----------
+
+A flit on a link is its payload (``link_*_data``) with a head mark, a tail
+mark and a channel number beside it. A packet is a head flit followed by one
+or more body flits, the last of which carries the tail mark. All flits of a
+packet travel on one channel of each link, and flits of different channels may
+interleave.
+
+The head flit carries only the header, in its low bits, and zeros above it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Field
+     - Bits (full block)
+     - Meaning
+   * - destination x
+     - [3:0]
+     - ``[COORD_WIDTH-1:0]``
+   * - destination y
+     - [7:4]
+     - next ``COORD_WIDTH`` bits
+   * - source x
+     - [11:8]
+     - next ``COORD_WIDTH`` bits
+   * - source y
+     - [15:12]
+     - next ``COORD_WIDTH`` bits
+   * - length
+     - [19:16]
+     - message words minus one, ``LEN_WIDTH`` bits
+
+Each body flit carries ``FLIT_WIDTH / WORD_WIDTH`` message words, the first
+word in the low bits. A message of ``n`` words therefore takes
+``ceil(n / (FLIT_WIDTH / WORD_WIDTH))`` body flits, and the unused words of the
+last one are undefined.
+
+
+Routing
+-------
+
+Routes are computed in dimension order, x first, from the destination in the
+head flit and the node's own ``node_x`` and ``node_y``:
+
+1. a larger destination x goes east, a smaller one west,
+2. with x equal, a larger destination y goes north, a smaller one south,
+3. with both equal, the packet leaves through the local port.
+
+The router does not forbid any turn, so a head flit with a destination behind
+it is sent back on the link it came from. In a mesh, dimension-order routing
+never asks for such a turn.
+
+Each output channel belongs to one packet from its head to its tail. Channel
+allocation gives each output at most one channel a cycle, round robin over
+all input channels that ask for it, and picks the lowest free channel. Switch
+allocation lets each input offer one of its channels (round robin) and each
+output take one input (round robin). The local output has a single channel,
+so packets reach the interface one at a time.
+
+
+Flow control
+------------
+
+Each link channel runs on credits. After ``link_ready`` of the downstream
+router has risen, the upstream router starts with ``BUF_DEPTH / NUM_VC``
+credits for every channel, spends one for each flit and gets one back for each
+pulse on ``link_in_credit``. The router returns a credit when a flit leaves
+its buffer for the buffer read register. The credit pulses are launched on
+the falling edge of ``clk``, so the upstream router takes them half a cycle
+earlier than it would from a rising-edge register.
+
+A flit that arrives while ``link_ready`` is low is ignored and returns no
+credit. The router sends nothing on a link in a cycle after it has seen that
+link's ``link_out_ready`` low. Both signals only show that the partner is out
+of reset. The router-domain reset is shared by every router of a mesh, and
+each link partner clears its credits and packet state with it.
+
+Injected flits enter the local input port when the target channel has a free
+buffer entry. Flits for the local output leave only while the ejection FIFO
+has room for them beyond the flit already in the output register.
+
+
+Network interface
+-----------------
+
+A message is 1 to ``2**LEN_WIDTH`` words. On ``ni_tx``, you present the
+first word with the length, destination and channel, and hold those three
+fields until the last word has been taken. A word is taken on a rising edge of
+``ni_clk`` where ``ni_tx_valid`` and ``ni_tx_ready`` are both high. Once you
+raise ``ni_tx_valid``, keep it and the word steady until they are taken.
+``ni_tx_ready`` does not depend on ``ni_tx_valid`` or on any other input.
+
+The interface writes the head flit when it takes the first word and each body
+flit as soon as it is full. It takes a word only when every flit that the word
+completes can be written by the next cycle, so a message is committed to the
+router one ``ni_clk`` cycle after its last word was taken. The router reads
+nothing of a message before it is committed.
+
+On ``ni_rx``, the interface delivers the words of each message in order, with
+``ni_rx_last`` on the last one, and holds ``ni_rx_src_x`` and ``ni_rx_src_y``
+at the source node from before the first word until the next message starts.
+A word is taken on a rising edge where ``ni_rx_valid`` and ``ni_rx_ready`` are
+both high, and the outputs do not change until then. Every ``ni_rx`` output is
+launched on the falling edge of ``ni_clk``, which gives your logic half a
+period of hold margin against clock skew.
+
+
+Clocks and resets
+-----------------
+
+``clk`` and ``ni_clk`` are asynchronous. Flits cross between the router and
+the interface through one FIFO in each direction with Gray-coded pointers and
+two-stage synchronisers. Each FIFO publishes its write pointer only when a
+tail flit is written, so the reader never sees part of a packet.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchroniser in every domain that it reaches. Each crossing FIFO is reset with
+the domain that reads it, which lets the other domain reset alone without
+losing the FIFO's committed packets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Event
+     - ``rst_n`` alone
+     - ``ni_rst_n`` alone
+   * - Dropped
+     - Every flit in the router's registers and buffers, every packet in the
+       injection FIFO, any message whose first word the interface had taken,
+       and the status counters
+     - The message being taken on ``ni_tx``, the message being delivered on
+       ``ni_rx`` (it ends without ``ni_rx_last``), every flit in the ejection
+       FIFO, and the rest of a packet that was partly in it
+   * - Kept
+     - Messages in the ejection FIFO, which the interface delivers whole
+     - Messages committed to the injection FIFO (the last word taken at least
+       one ``ni_clk`` cycle before the reset), which the router forwards
+   * - Seen by the other domain
+     - ``ni_tx_ready`` is low from the assertion until two ``ni_clk`` rising
+       edges after the release. The interface takes and discards the
+       remaining words of a message cut by the reset. No new packet arrives
+       on ``ni_rx`` meanwhile.
+     - The router keeps routing between its links. Packets for the local
+       port wait in the router until the interface is out of reset.
+   * - Port closed
+     - ``link_ready`` is low from the assertion until three ``clk`` rising
+       edges after the release
+     - ``ni_tx_ready`` is low from the assertion until three ``ni_clk``
+       rising edges after the release
+
+No port takes a transfer while the logic behind it is in reset: a flit
+presented while ``link_ready`` is low is ignored, and a word is never taken
+while ``ni_tx_ready`` is low.
+
+
+Test mode and scan
+------------------
+
+With ``test_mode`` high, the clock muxes ``u_clk_mux`` and ``u_ni_clk_mux``
+(``sg13g2_mux2_2``) clock both domains from ``test_clk``, and both internal
+resets are held released after their synchronisers, so that a reset pin cannot
+disturb shifting. ``scan_en`` drives the test enable (``SCE``) of every clock
+gate. The scan ports stand in the RTL and are connected when the chains are
+stitched after placement.
+
+The block contains these structures for the scan tool:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Structure
+     - Where
+   * - Flop rows
+     - Input, buffer read and output registers of every port, ``FLIT_WIDTH``
+       bits wide
+   * - Clock gates (``sg13g2_slgcp_1``)
+     - One per entry of each crossing FIFO (``u_entry_cg``), one per word
+       lane of the packetiser (``u_lane_cg``), one for the depacketiser's flit
+       register (``u_flit_cg``) and one for its header (``u_header_cg``)
+   * - Gate driving both edges
+     - ``u_header_cg`` clocks the header register on the rising edge and,
+       through ``u_header_clk_inv``, the ``ni_rx_src_x`` and ``ni_rx_src_y``
+       registers on the falling edge
+   * - Falling-edge registers
+     - ``link_in_credit`` on ``clk``, and ``ni_rx_valid``, ``ni_rx_last``,
+       ``ni_rx_data``, ``ni_rx_src_x`` and ``ni_rx_src_y`` on ``ni_clk``
+   * - Fixed-order segment
+     - ``status_shift_q``, 32 stages shifting from bit 0 towards bit 31, which
+       drives ``status_data``
+   * - Synchronisers
+     - Every stage is an ``sg13g2_dfrbp_1`` named ``sync_ff0`` or ``sync_ff1``
+       in a ``sync_cell``. They must stay dont-touch and out of the chains.
+
+The status word holds the count of packets (bits 31 to 16) and of flits
+(bits 15 to 0) that the switch has forwarded since the router-domain reset,
+each wrapping at 16 bits. A one-cycle ``status_request`` pulse loads it, and
+``status_valid`` is then high for the 32 cycles in which ``status_data``
+shows it, most significant bit first.
+
+
+Verification
+------------
+
+The smoke testbench (``blocks/router/tb``) places the router among four
+link-partner models and an interface model, and checks every delivery against
+a reference model of the packets sent. You run it at both sizes from the
+repository root:
+
+.. code-block:: sh
+
+   make -f blocks/router/tb/bench.mk router-bench
+
+Each run sends packets between every pair of ports, the U-turns and the
+local loopback included, with random lengths, gaps and credit and
+``ni_rx_ready`` back-pressure. It then:
+
+1. holds one link partner out of reset at the start and checks that nothing
+   is sent to it,
+2. resets the interface alone in mid-traffic,
+3. resets the router alone in mid-traffic, with a probe packet presented in
+   the first two cycles after the release and a message held on ``ni_tx``
+   in the first cycle after each release,
+4. sends clean traffic, reads the status word and compares its counts,
+5. asserts both reset pins in test mode and checks that neither reaches the
+   logic.
+
+Every packet must arrive once, complete, in order and at the port that its
+destination selects. A packet that a reset may drop, as the reset table
+above allows, may be missing but never partial at the interface, and a packet
+that a reset must drop may never arrive. The bench also checks the credit
+limit of each downstream channel, the stability of ``ni_rx`` while a word
+waits, ``link_ready`` and ``ni_tx_ready`` after each release, and a watchdog
+of 60,000 cycles.
+
+Results of ``make -f blocks/router/tb/bench.mk router-bench`` on this RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 16 16
+
+   * - Size
+     - Run
+     - Verdict
+     - Delivered
+     - Dropped by resets
+     - Cycles
+   * - Full
+     - ``+seed=1``
+     - pass
+     - 811
+     - 90
+     - 4,574
+   * - Full
+     - ``+seed=2 +ni_period_ns=3.7``
+     - pass
+     - 836
+     - 65
+     - 4,638
+   * - Full
+     - ``+seed=3 +ni_period_ns=9.1``
+     - pass
+     - 808
+     - 93
+     - 6,624
+   * - Full
+     - ``+seed=4 +ni_period_ns=5.3``
+     - pass
+     - 812
+     - 89
+     - 4,770
+   * - Reduced
+     - ``+seed=1``
+     - pass
+     - 883
+     - 18
+     - 4,049
+   * - Reduced
+     - ``+seed=2 +ni_period_ns=3.7``
+     - pass
+     - 882
+     - 19
+     - 4,145
+   * - Reduced
+     - ``+seed=3 +ni_period_ns=9.1``
+     - pass
+     - 882
+     - 19
+     - 5,579
+   * - Reduced
+     - ``+seed=4 +ni_period_ns=5.3``
+     - pass
+     - 882
+     - 19
+     - 4,131
+
+The bench also passed seeds 10 to 60 at both sizes, with ``ni_clk`` periods
+drawn between 2.5 and 12 ns, and five seeds of the full block with
+``NUM_VC = 3``. It was seen to fail on sixteen single changes to the RTL, one
+for each of its checks: a swapped route, lost and unspent credits, a channel
+never released, ports open during reset, a crossing committed on every flit,
+kept headless flits, a lost discard, a stuck length count, a wrong source
+field, a reversed status shift, a lost test-mode reset bypass and a wrong
+macro address.
+
+The bench runs with zero delay, so it cannot see metastability, the Gray
+coding of the pointers or the timing of the falling-edge paths. It does not
+shift the scan chains, which exist only after stitching, and it measures no
+throughput.
