@@ -305,26 +305,26 @@ proc ::escan::balance::geometric {chains target} {
   }
 }
 
-proc ::escan::balance::nearest_units {from to amount {exclude {}}} {
+proc ::escan::balance::nearest_units {from to amount} {
   variable members
   variable unit_x
   variable unit_y
   variable unit_size
   variable big
-  set b [box $to]
+  lassign [box $to] x0 x1 y0 y1
   lassign [centre $to] cx cy
   set ranked {}
   foreach u $members($from) {
-    if {[info exists big($u)] || $u in $exclude} {
+    if {[info exists big($u)]} {
       continue
     }
     set x [lindex $unit_x $u]
     set y [lindex $unit_y $u]
-    lappend ranked [list $u [expr {[gap $x $y $b] + 0.001 * (abs($x - $cx) + abs($y - $cy))}]]
+    lappend ranked $u [expr {max($x0 - $x, $x - $x1, 0.0) + max($y0 - $y, $y - $y1, 0.0)
+      + 0.001 * (abs($x - $cx) + abs($y - $cy))}]
   }
   set chosen {}
-  foreach entry [lsort -real -index 1 $ranked] {
-    set u [lindex $entry 0]
+  foreach {u distance} [lsort -stride 2 -real -index 1 $ranked] {
     set n [lindex $unit_size $u]
     if {$n <= $amount} {
       lappend chosen $u
