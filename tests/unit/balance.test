@@ -93,4 +93,17 @@ test balance_report_lengths_agree {the report's chain lengths and totals match t
         [tcl::mathfunc::min {*}$traced] [tcl::mathfunc::max {*}$traced]
 } -match glob -result {1 4? 4? 4? 4?}
 
+test balance_shortage_of_room_is_no_error {more flops than the chains can hold gives over-limit chains with reasons, not an error} -body {
+    ::test::case_open small
+    set before [::test::db_dump]
+    set spec [::test::spec_text [string map {"max_length 4" "max_length 3"} [::test::read_file [::test::spec small]]]]
+    ::test::stitch $spec
+    set reasons [lmap chain [dict get [::test::report_json] chains] {
+        expr {[dict get $chain over_limit] ni {null ""}}
+    }]
+    set ports [lmap chain [::test::traced $spec] {dict get $chain in}]
+    list [lsort -integer [::test::chain_lengths $spec]] $reasons [llength [open_items over_limit]] \
+        [::test::stitch_problems $spec $before -over_limit $ports]
+} -result {{4 4} {1 1} 2 {}}
+
 ::test::finish
