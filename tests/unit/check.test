@@ -158,6 +158,20 @@ test check_without_timing_has_null_hold {check with Liberty but no shift SDC tim
     dict get [check_json] hold
 } -result null
 
+test check_fails_on_shift_hold_violation {check with timing fails on a scan link whose capture clock comes 2 ns late} -body {
+    ::test::stitch_case skew skew
+    set outcome [::test::escan_run check -spec [::test::spec skew] -scandef [::test::out_file stitch.scandef] \
+        -slow_liberty [::test::slow_libs] -fast_liberty [::test::fast_libs] \
+        -shift_sdc [file join $::test::cases single_clock.shift.sdc] -out [file join $::test::work check]]
+    set found {}
+    foreach item [dict get [check_json] hold] {
+        if {[string match g0*SCD [dict get $item endpoint]] && [dict get $item slack_ns] < 0} {
+            lappend found [dict get $item class]
+        }
+    }
+    list [check_failed $outcome] [lsort -unique $found]
+} -result {1 scan_link}
+
 test check_result_keys {check returns its pass flag and the files it wrote} -body {
     ::test::stitch_case small small
     set result [dict get [run_check] result]

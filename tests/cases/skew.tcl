@@ -1,0 +1,22 @@
+# Four flops behind a long chain of delay cells on the clock, beside four without
+
+design skew -die {200 80}
+
+input clk -at {0 40}
+input rst_n -at {0 10}
+input scan_en -at {0 70}
+input data -at {100 80}
+input scan_in -at {0 25}
+output scan_out -at {200 25} -tie lo
+
+# Delay the clock of the g flops by six delay cells
+set net clk
+foreach index {0 1 2 3 4 5} {
+    cell u_clk_delay$index sg13g2_dlygate4sd3_1 [list A $net X clk_late$index] \
+        -at [list [expr {100 + 6 * $index}] 55]
+    set net clk_late$index
+}
+foreach index {0 1 2 3} {
+    flop f$index clk -d data -at [list [expr {15 + 20 * $index}] 20]
+    flop g$index $net -d data -at [list [expr {105 + 20 * $index}] 20]
+}
