@@ -134,4 +134,23 @@ test reorder_keeps_dont_touch {reorder connects and disconnects no pin of a dont
     set lines
 } -result {}
 
+test reorder_fixes_shift_hold {reorder puts hold cells on the scan link that misses hold by 2 ns of clock skew} -body {
+    ::test::stitch_case skew skew
+    ::test::escan_ok reorder -spec [::test::spec skew] -scandef [::test::out_file stitch.scandef] \
+        -slow_liberty [::test::slow_libs] -fast_liberty [::test::fast_libs] \
+        -func_sdc [file join $::test::cases single_clock.func.sdc] \
+        -shift_sdc [file join $::test::cases single_clock.shift.sdc] -out [file join $::test::work reorder]
+    package require json
+    set json [json::json2dict [::test::read_file [file join $::test::work reorder reorder.json]]]
+    set open_links {}
+    foreach item [dict get $json hold] {
+        if {[dict get $item class] eq "scan_link"} {
+            lappend open_links [dict get $item endpoint]
+        }
+    }
+    set chain [lindex [::test::traced [::test::spec skew]] 0]
+    set through [llength [lsearch -all -index 0 [dict get $chain elements] through]]
+    list [expr {[dict get $json totals hold_cells] > 0}] [expr {$through > 0}] $open_links
+} -result {1 1 {}}
+
 ::test::finish
