@@ -1,4 +1,4 @@
-# Clock trees through buffers, inverters, gates and muxes
+# Clock trees
 
 design clocks -die {260 140}
 

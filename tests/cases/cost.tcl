@@ -1,4 +1,4 @@
-# A flop whose output already runs past one candidate and short of another
+# Route against Manhattan distance
 
 design cost -die {160 100}
 

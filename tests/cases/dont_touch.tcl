@@ -1,4 +1,4 @@
-# Dont-touch flops on, off and beside the chains
+# Dont-touch flops
 
 design dont_touch -die {200 100}
 

@@ -1,4 +1,4 @@
-# A flop whose dont-touch output net already drives the scan-out port
+# Dont-touch scan-out net
 
 design dont_touch_end -die {160 80}
 

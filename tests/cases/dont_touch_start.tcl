@@ -1,4 +1,4 @@
-# A dont-touch flop already linked to the scan-in port
+# Dont-touch flop on the scan-in port
 
 design dont_touch_start -die {160 80}
 

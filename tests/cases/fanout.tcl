@@ -1,4 +1,4 @@
-# A flop whose output already drives the Liberty limit of eight loads
+# Fully loaded flop output
 
 design fanout -die {200 110}
 

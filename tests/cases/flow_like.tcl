@@ -1,6 +1,4 @@
-# A block as the flow leaves it after scan replacement and global placement:
-# buffered test ports, scan-out ports tied low through buffers, synthesis names,
-# per-flop reset ties and dont-touch synchronisers
+# Block after scan replacement
 
 design flow_like -die {320 220}
 

@@ -1,4 +1,4 @@
-# Segments that force every kind of link
+# Forced links
 
 design forced -die {240 110}
 

@@ -1,4 +1,4 @@
-# Three hundred flops on two trees with gating groups, at fixed pseudo-random spots
+# Three hundred flops
 
 design grid -die {620 520}
 

@@ -1,4 +1,4 @@
-# Five gating groups of 3, 2, 2, 3 and 2 flops on a line
+# Gating groups on a line
 
 design line -die {320 80}
 

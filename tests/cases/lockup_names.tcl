@@ -1,4 +1,4 @@
-# Two trees in a design that already uses the tool's names
+# Tool names already in use
 
 design lockup_names -die {200 90}
 

@@ -1,4 +1,4 @@
-# Every scan master of the kit beside plain flops and a latch
+# Scan masters
 
 design masters -die {160 90}
 

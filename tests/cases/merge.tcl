@@ -1,4 +1,4 @@
-# Two gating groups joined by a segment, with free flops around them
+# Gating groups joined by a segment
 
 design merge -die {260 110}
 

@@ -1,4 +1,4 @@
-# One clock gate driving both edges beside ungated falling flops
+# Mixed-edge clock gate
 
 design mixed_gate -die {240 120}
 

@@ -1,4 +1,4 @@
-# A long register run, a large gating group and free flops
+# Oversized units
 
 design oversize -die {260 100}
 

@@ -1,4 +1,4 @@
-# Two clusters of four flops, with each port pair beside the far cluster
+# Port pairs beside far clusters
 
 design ports -die {300 80}
 

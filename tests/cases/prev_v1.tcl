@@ -1,4 +1,4 @@
-# Twelve flops on two trees before a netlist drop
+# Before a netlist drop
 
 design prev -die {240 100}
 

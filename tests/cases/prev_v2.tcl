@@ -1,4 +1,4 @@
-# The same block after a drop: r3 removed, s1 renamed, n0 and n1 added
+# After a netlist drop
 
 design prev -die {240 100}
 
@@ -15,6 +15,7 @@ foreach tree {a b} x {20 220} {
     cell u_mux_$tree sg13g2_mux2_2 [list A0 clk_$tree A1 test_clk S test_mode X clk_${tree}_m] \
         -at [list $x 50]
 }
+# Drop r3 and rename s1
 foreach index {0 1 2 4 5 6 7} {
     flop r$index clk_a_m -at [list [expr {15 + 25 * $index}] 20]
 }

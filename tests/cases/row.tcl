@@ -1,4 +1,4 @@
-# Twelve flops on one row, declared out of order, with no functional loads
+# One row out of order
 
 design row -die {300 60}
 

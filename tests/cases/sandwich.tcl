@@ -1,4 +1,4 @@
-# Free flops on each side of a fixed segment in the middle of the row
+# Segment between free flops
 
 design sandwich -die {300 60}
 

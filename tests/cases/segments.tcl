@@ -1,4 +1,4 @@
-# A twelve-bit register run named as synthesis names it, placed out of order
+# Synthesis-named register run
 
 design segments -die {260 120}
 

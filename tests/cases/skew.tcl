@@ -1,4 +1,4 @@
-# Four flops behind a long chain of delay cells on the clock, beside four without
+# Skewed clock
 
 design skew -die {200 80}
 

@@ -1,4 +1,4 @@
-# Scan pins tied off by synthesis, one tie cell for each pin
+# Tied scan pins
 
 design ties -die {160 90}
 

@@ -1,4 +1,4 @@
-# Two gates on two trees, each driving both edges
+# Two mixed-edge gates on two trees
 
 design two_gates -die {240 100}
 
