@@ -453,7 +453,7 @@ proc ::escan::balance::set_targets {chains total} {
   variable high
   variable size
 
-  # Units longer than a fair share keep a chain to themselves
+  # Find the units longer than a fair share
   array unset big
   set order {}
   set u 0
@@ -810,7 +810,7 @@ proc ::escan::balance::pair_programme {a b {want_low ""} {want_high ""}} {
     return 0
   }
 
-  # Knapsack over the units longer than one cell
+  # Run a knapsack over the units longer than one cell
   set best [lrepeat [expr {$want_high + 1}] Inf]
   lset best 0 0.0
   set took {}

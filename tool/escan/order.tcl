@@ -728,7 +728,7 @@ proc ::escan::order::improve {pathName firstName lastName fwdName bwdName
       }
     }
 
-    # Or-opt: move a run of one to three items that starts at a
+    # Move a run of one to three items that starts at a (Or-opt)
     if {$move eq ""} {
       for {set k 1} {$k <= 3 && $move eq ""} {incr k} {
         set e [expr {$i + $k - 1}]

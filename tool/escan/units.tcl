@@ -176,7 +176,8 @@ proc ::escan::units::build {} {
     }
   }
 
-  # Join cells of one gate, one run or one pinned link into units
+  # Join cells of one gate or one run into units (the single-linkage
+  # scan clustering paper, Section II.A)
   set gate_first [dict create]
   foreach id $active {
     set gate [field $id gate ""]
