@@ -157,7 +157,10 @@ is ``ESCAN INPUT CLASS``, with CLASS from this table.
 
 Shortage of room is not an input error. Where the flops, a gating group or a
 segment cannot fit within the maximum length, the chains are still built, and
-each chain over its limit carries its reason in the report.
+each chain over its limit carries its reason in the report: ``segment NAME
+has K flops``, ``N scan cells do not fit on M chains of L``, or ``units that
+cannot be split hold K flops``. A unit longer than a fair share gets a chain
+to itself, and the other cells are balanced among the other chains.
 
 Names in a ``-previous`` SCANDEF that the netlist lacks are not errors (see
 `Netlist drops`_).
@@ -282,8 +285,11 @@ Inside a unit, each segment is an indivisible run in its stated order, and
 the other cells are free. A unit that holds both edges is placed on one chain
 as two runs: its falling-edge cells in the chain's falling part and its
 rising-edge cells in the rising part (see `Lockup latches`_). A segment
-that itself holds both edges keeps its order, and the report lists any link
-that it forces.
+that itself holds both edges keeps its order. A segment that crosses clock
+keys is placed right after the section of its first cell, so only the
+segment crosses. The report lists as ``forced_link`` every link inside a
+segment that needs a latch, and every rising-to-falling link across trees
+wherever it stands.
 
 A unit longer than the chain target ``ceil(N/M)`` is split into the fewest
 pieces that fit, only between segments and never inside one, and each split
@@ -300,7 +306,9 @@ or disconnected from a dont-touch net.
 
 - A dont-touch scan cell whose scan-data pin is already driven by another
   scan cell or a scan-in port stays where it is. Its two links are pinned and
-  the chain is built around them.
+  the chain is built around them. A pinned link that the lockup table says
+  needs a latch keeps no latch, because its scan-data pin cannot move, and
+  it is reported as ``forced_link``.
 - A dont-touch scan cell that is not on a chain stays out of every chain and
   is listed in the report with the reason ``dont-touch``.
 - A scan cell whose scan-out net is dont-touch can only end a chain where the
@@ -440,9 +448,11 @@ Netlist drops
 
 With ``-previous``, cells that survive keep their chain and relative order,
 new scan cells go to their cheapest positions, and the chains are rebalanced
-with the fewest moves. Names in the previous SCANDEF that the netlist lacks,
+with the fewest moves, new units first. A unit whose survivors span several
+previous chains goes to the chain that holds most of them (the lowest index
+on a tie). Names in the previous SCANDEF that the netlist lacks,
 old lockup latches among them, are reported and dropped. Latches are derived
-again. The report counts the cells that changed chain or neighbour.
+again. The report counts the surviving cells that changed chain or neighbour.
 
 Checking chains
 ---------------
@@ -651,7 +661,8 @@ doubles).
      - unit count; a unit's cells; its fixed runs (each an ordered list of
        ids), the other cells being free
    * - ``chain(C,in)``, ``chain(C,out)``
-     - ports assigned to chain C
+     - ports of chain C, which is always port pair C; clusters are assigned
+       to port pairs, and a chain may hold no cells
    * - ``chain(C,elements)``
      - the result: the chain in shift order, a list of ``{cell I}`` and
        ``{latch}`` elements, a latch standing between the two cells it joins;
