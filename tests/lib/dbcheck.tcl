@@ -479,7 +479,7 @@ proc ::test::latch_problems {latch launch capture lockup_cell} {
 
 # Check a stitched design against a chain specification and the start dump
 proc ::test::stitch_problems {spec_path before args} {
-    set options [dict merge {-over_limit {} -split_units {} -excluded {}} $args]
+    set options [dict merge {-over_limit {} -split_units {} -excluded {} -forced_links {}} $args]
     set spec [read_spec $spec_path]
     set in_ports [dict get $spec in]
     set out_ports [dict get $spec out]
@@ -537,7 +537,8 @@ proc ::test::stitch_problems {spec_path before args} {
             if {$needed eq "none" && [llength $latches]} {
                 lappend problems "link $launch -> $capture has latches $latches but needs none"
             }
-            if {$needed ne "none" && [llength $latches] != 1} {
+            if {$needed ne "none" && [llength $latches] != 1
+                && [list $launch $capture] ni [dict get $options -forced_links]} {
                 lappend problems "link $launch -> $capture needs one lockup latch, has [llength $latches]"
             }
             foreach latch $latches {

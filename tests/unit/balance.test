@@ -98,12 +98,10 @@ test balance_shortage_of_room_is_no_error {more flops than the chains can hold g
     set before [::test::db_dump]
     set spec [::test::spec_text [string map {"max_length 4" "max_length 3"} [::test::read_file [::test::spec small]]]]
     ::test::stitch $spec
-    set reasons [lmap chain [dict get [::test::report_json] chains] {
-        expr {[dict get $chain over_limit] ni {null ""}}
-    }]
+    set reasons [lmap chain [dict get [::test::report_json] chains] {dict get $chain over_limit}]
     set ports [lmap chain [::test::traced $spec] {dict get $chain in}]
-    list [lsort -integer [::test::chain_lengths $spec]] $reasons [llength [open_items over_limit]] \
+    list [lsort -integer [::test::chain_lengths $spec]] [lsort -unique $reasons] [llength [open_items over_limit]] \
         [::test::stitch_problems $spec $before -over_limit $ports]
-} -result {{4 4} {1 1} 2 {}}
+} -result {{4 4} {{8 scan cells do not fit on 2 chains of 3}} 2 {}}
 
 ::test::finish

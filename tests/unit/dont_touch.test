@@ -102,4 +102,17 @@ test dont_touch_linked_to_scan_in_starts_its_chain {a dont-touch cell already dr
         [::test::stitch_problems [::test::spec dont_touch_start] $::test::before]
 } -result {dt_first in:scan_in {}}
 
+test dont_touch_pinned_link_across_trees {a pinned link that would need a latch keeps none and is listed as a forced link} -body {
+    ::test::stitch_case dont_touch_cross dont_touch_cross
+    set forced 0
+    foreach item [dict get [::test::report_json] open] {
+        if {[dict get $item kind] eq "forced_link"
+            && [string first dt_b "[dict get $item object] [dict get $item reason]"] >= 0} {
+            set forced 1
+        }
+    }
+    list [::test::net_of dt_b SCD] $forced \
+        [::test::stitch_problems [::test::spec dont_touch_cross] $::test::before -forced_links {{a0 dt_b}}]
+} -result {a0_q 1 {}}
+
 ::test::finish

@@ -56,6 +56,39 @@ test lockup_row_fall_to_rise {a fall to rise link has no latch} -body {
     list [link_between forced a_f2 b_r1] [expr {[::test::net_of b_r1 SCD] eq [::test::net_of a_f2 Q]}]
 } -result {0 1}
 
+test lockup_forced_links_reported {every segment link that needs a latch is listed as a forced link} -body {
+    ::test::stitch_case forced forced
+    set items [lmap item [dict get [::test::report_json] open] {
+        if {[dict get $item kind] ne "forced_link"} continue
+        list [dict get $item object] [dict get $item reason]
+    }]
+    set named {}
+    foreach capture {a_r2 b_f0 a_f1 b_f1} {
+        lappend named [expr {[string first $capture $items] >= 0}]
+    }
+    list [llength $items] $named
+} -result {4 {1 1 1 1}}
+
+test lockup_crossing_segment_is_the_only_crossing {a segment that crosses trees stands where only it crosses them} -body {
+    ::test::case_open forced
+    set spec [::test::spec_text [join {
+        "chains 1" "max_length 12" "scan_ports scan_in scan_out" "scan_enable scan_en"
+        "test_mode test_mode" "test_clock test_clk" "segment row b_r0 a_r2"
+    } \n]\n]
+    ::test::stitch $spec
+    set crossings {}
+    foreach link [::test::chain_links [lindex [::test::traced $spec] 0]] {
+        lassign $link launch capture
+        set from [::test::clock_key $launch]
+        set to [::test::clock_key $capture]
+        if {[dict get $from edge] eq "rise" && [dict get $to edge] eq "rise"
+            && [dict get $from root] ne [dict get $to root]} {
+            lappend crossings "$launch $capture"
+        }
+    }
+    set crossings
+} -result {{b_r0 a_r2}}
+
 test lockup_report_counts_latches {the report counts the latches that the netlist holds} -body {
     ::test::stitch_case forced forced
     set latches [llength [lsearch -all -regexp [lmap inst [[::test::block] getInsts] {$inst getName}] {^escan_lockup_[0-9]+$}]]
