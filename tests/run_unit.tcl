@@ -44,7 +44,25 @@ if {[file exists $known_file]} {
         if {$line eq "" || [string index $line 0] eq "#"} {
             continue
         }
-        if {![regexp {^(\S+)\s+\{([^\}]*)\}\s+(\S.*)$} $line -> name pattern reason]} {
+        # Take the pattern as a braced word, which may hold braces of its own
+        set name ""
+        set pattern ""
+        set reason ""
+        if {[regexp {^(\S+)\s+(\{.*)$} $line -> name rest]} {
+            set depth 0
+            for {set index 0} {$index < [string length $rest]} {incr index} {
+                switch -- [string index $rest $index] {
+                    "\{" { incr depth }
+                    "\}" { incr depth -1 }
+                }
+                if {$depth == 0} {
+                    break
+                }
+            }
+            set pattern [string range $rest 1 [expr {$index - 1}]]
+            set reason [string trim [string range $rest [expr {$index + 1}] end]]
+        }
+        if {$name eq "" || $reason eq ""} {
             puts stderr "known_misses.txt: '$line' is not 'NAME {FAILURE PATTERN} REASON'"
             exit 2
         }
