@@ -64,4 +64,16 @@ test previous_same_netlist_same_chains {stitching again from its own SCANDEF giv
     expr {$first eq $second ? "same" : "first $first, second $second"}
 } -result same
 
+test previous_split_unit_goes_to_majority_chain {a gating group split over two previous chains goes whole to the chain that held most of it} -body {
+    ::test::stitch_case line line -previous [file join $::test::cases line.previous.scandef]
+    lmap chain [::test::traced [::test::spec line]] {lsort [::test::chain_cells $chain]}
+} -result {{a0 a1 a2 d0 d1 d2} {b0 b1 c0 c1 e0 e1}}
+
+test previous_split_unit_keeps_order {the other survivors keep their previous order} -body {
+    ::test::stitch_case line line -previous [file join $::test::cases line.previous.scandef]
+    set cells [::test::chain_cells [lindex [::test::traced [::test::spec line]] 1]]
+    list [expr {[lsearch $cells b0] < [lsearch $cells b1]}] [expr {[lsearch $cells b1] < [lsearch $cells c0]}] \
+        [expr {[lsearch $cells c1] < [lsearch $cells e0]}] [expr {[lsearch $cells e0] < [lsearch $cells e1]}]
+} -result {1 1 1 1}
+
 ::test::finish
