@@ -513,21 +513,24 @@ local loopback included, with random lengths, gaps and credit and
 
 1. holds one link partner out of reset at the start and checks that nothing
    is sent to it,
-2. resets the interface alone in mid-traffic,
+2. resets the interface alone in mid-traffic, with a message held on
+   ``ni_tx`` across the release,
 3. resets the router alone in mid-traffic, with a probe packet presented in
-   the first two cycles after the release and a message held on ``ni_tx``
-   in the first cycle after each release,
-4. sends clean traffic, reads the status word and compares its counts,
-5. asserts both reset pins in test mode and checks that neither reaches the
+   the three cycles after the release in which ``link_ready`` must stay low,
+4. sends traffic while every output holds back its credits and
+   ``ni_rx_ready`` for 400 cycles, so that all buffers and crossings fill,
+5. reads the status word and compares its counts with the traffic since the
+   router reset,
+6. asserts both reset pins in test mode and checks that neither reaches the
    logic.
 
 Every packet must arrive once, complete, in order and at the port that its
 destination selects. A packet that a reset may drop, as the reset table
 above allows, may be missing but never partial at the interface, and a packet
-that a reset must drop may never arrive. The bench also checks the credit
-limit of each downstream channel, the stability of ``ni_rx`` while a word
-waits, ``link_ready`` and ``ni_tx_ready`` after each release, and a watchdog
-of 60,000 cycles.
+that a reset must drop (the probe, or a message cut on ``ni_tx``) may never
+arrive. The bench also checks the credit limit of each downstream channel,
+the stability of ``ni_rx`` while a word waits, ``link_ready`` and
+``ni_tx_ready`` after each release, and a watchdog of 60,000 cycles.
 
 Results of ``make -f blocks/router/tb/bench.mk router-bench`` on this RTL:
 
@@ -546,58 +549,61 @@ Results of ``make -f blocks/router/tb/bench.mk router-bench`` on this RTL:
      - pass
      - 811
      - 90
-     - 4,574
+     - 4,862
    * - Full
      - ``+seed=2 +ni_period_ns=3.7``
      - pass
      - 836
      - 65
-     - 4,638
+     - 4,974
    * - Full
      - ``+seed=3 +ni_period_ns=9.1``
      - pass
      - 808
      - 93
-     - 6,624
+     - 6,880
    * - Full
      - ``+seed=4 +ni_period_ns=5.3``
      - pass
      - 812
      - 89
-     - 4,770
+     - 4,930
    * - Reduced
      - ``+seed=1``
      - pass
      - 883
      - 18
-     - 4,049
+     - 4,433
    * - Reduced
      - ``+seed=2 +ni_period_ns=3.7``
      - pass
      - 882
      - 19
-     - 4,145
+     - 4,657
    * - Reduced
      - ``+seed=3 +ni_period_ns=9.1``
      - pass
      - 882
      - 19
-     - 5,579
+     - 5,995
    * - Reduced
      - ``+seed=4 +ni_period_ns=5.3``
      - pass
      - 882
      - 19
-     - 4,131
+     - 4,435
 
 The bench also passed seeds 10 to 60 at both sizes, with ``ni_clk`` periods
 drawn between 2.5 and 12 ns, and five seeds of the full block with
-``NUM_VC = 3``. It was seen to fail on sixteen single changes to the RTL, one
-for each of its checks: a swapped route, lost and unspent credits, a channel
-never released, ports open during reset, a crossing committed on every flit,
-kept headless flits, a lost discard, a stuck length count, a wrong source
-field, a reversed status shift, a lost test-mode reset bypass and a wrong
-macro address.
+``NUM_VC = 3``. It reached every line and branch of the RTL. It was seen to
+fail on seventeen single changes to the RTL, which between them trip each of
+its checks: a swapped route, lost, unspent and surplus credits, a channel
+never released, ports open during reset, a link input not gated by
+``link_ready``, a crossing committed on every flit, kept headless flits, a
+lost discard, a stuck length count, a wrong source field, a reversed status
+shift, a lost test-mode reset bypass, an ejection that ignores the interface
+reset and a wrong macro address. An input register left out of reset passes,
+because ``link_ready`` already keeps its input low.
 
 The bench runs with zero delay, so it cannot see metastability, the Gray
 coding of the pointers or the timing of the falling-edge paths. It does not

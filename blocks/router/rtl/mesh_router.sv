@@ -190,7 +190,7 @@ module mesh_router #(
       assign in_tail  = inject_tail;
       assign in_data  = inject_data;
     end else begin : g_link
-      assign in_valid = link_in_valid[p];
+      assign in_valid = link_in_valid[p] && link_ready;
       assign in_vc    = link_in_vc[p*VC_W +: VC_W];
       assign in_head  = link_in_head[p];
       assign in_tail  = link_in_tail[p];
@@ -307,7 +307,7 @@ module mesh_router #(
           va_grant[p][v] |= va_out_grant[o][p*NUM_VC+v];
       end
 
-  // Switch allocation: each input offers one channel, each output takes one input
+  // Switch allocation, one channel offered by each input and one input taken by each output
   logic [PORTS-1:0][NUM_VC-1:0] sa_input_grant;
   logic [PORTS-1:0]             offer;
   logic [PORTS-1:0][VC_W-1:0]   offer_vc;

@@ -253,7 +253,7 @@ module network_interface #(
   logic                   header_clk;
   logic                   header_clk_n;
 
-  // Drop flits that arrive without a head; they remain from a packet cut by a reset
+  // Drop flits that arrive without a head. They are the rest of a packet cut by a reset.
   assign out_free    = !out_valid_q || rx_ready;
   assign header_load = eject_valid && !rx_message_q && flit_head && !out_valid_q;
   assign flit_load   = eject_valid && rx_message_q && !rx_flit_valid_q;
@@ -322,7 +322,7 @@ module network_interface #(
       rx_data  <= out_data_q;
     end
 
-  // Message header; the source pins follow half a period later on the inverted gated clock
+  // Load the message header. The source pins follow half a period later on the inverted gated clock.
   logic [2*COORD_WIDTH-1:0] source_q;
 
   sg13g2_slgcp_1 u_header_cg (

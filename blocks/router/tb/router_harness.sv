@@ -105,6 +105,7 @@ module router_harness #(
   int          lost_total;
   realtime     router_release_time;
   bit          sending;
+  bit          stall_outputs;
   bit          probe_armed;
 
   // Stop with a reason
@@ -302,10 +303,11 @@ module router_harness #(
             current[v] = -1;
           credits[v] = VC_DEPTH;
         end
-        // Present a probe packet across the end of the reset
+        // Present a probe packet across the end of the reset, one flit in each of the
+        // three cycles in which link_ready must still be low
         if (s == 0 && probe_armed) begin
           current[0]              = new_packet(s, 1);
-          p_len[current[0]]       = TAG_WORDS - 1;
+          p_len[current[0]]       = LANES;
           p_must_drop[current[0]] = 1'b1;
           p_started[current[0]]   = 1'b1;
           probe_armed             = 1'b0;
@@ -318,15 +320,15 @@ module router_harness #(
           vc_q    <= '0;
           data_q  <= header_of(current[0]);
         end
-      end else if (probe_step == 1) begin
-        if (link_ready)
-          fail("link_ready was high in the first cycle after reset");
-        probe_step = 0;
+      end else if (probe_step > 0 && probe_step < 3) begin
         valid_q <= 1'b1;
         head_q  <= 1'b0;
-        tail_q  <= 1'b1;
+        tail_q  <= probe_step == 2;
         vc_q    <= '0;
-        data_q  <= body_of(current[0], 0);
+        data_q  <= body_of(current[0], probe_step - 1);
+        probe_step++;
+      end else if (probe_step == 3) begin
+        probe_step = 0;
         current[0] = -1;
       end else begin
         int chosen;
@@ -441,7 +443,7 @@ module router_harness #(
           end
         end
         for (int v = 0; v < NUM_VC; v++)
-          if (owed[v] > 0 && int'($urandom % 100) < drain_rate) begin
+          if (owed[v] > 0 && !stall_outputs && int'($urandom % 100) < drain_rate) begin
             credit_q[v] <= 1'b1;
             owed[v]--;
             held[v]--;
@@ -557,7 +559,7 @@ module router_harness #(
         end
       end
     end
-    ni_rx_ready <= int'($urandom % 100) < rx_ready_rate;
+    ni_rx_ready <= !stall_outputs && int'($urandom % 100) < rx_ready_rate;
   end
 
   // Ports must refuse transfers while the logic behind them is in reset
@@ -712,6 +714,7 @@ module router_harness #(
     status_request = 1'b0;
     link_out_ready = 4'b1011;
     sending        = 1'b0;
+    stall_outputs  = 1'b0;
     probe_armed    = 1'b0;
     packet_total   = 0;
     send_head      = '{default: 0};
@@ -744,8 +747,12 @@ module router_harness #(
     drain("phase 2");
 
     // Clean traffic after both resets, then read the counters
-    $display("[%0t] phase 3: all pairs after the resets", $realtime);
+    $display("[%0t] phase 3: all pairs after the resets, every output stalled at first", $realtime);
+    @(negedge clk);
+    stall_outputs = 1'b1;
     enqueue_all_pairs(rounds);
+    repeat (400) @(negedge clk);
+    stall_outputs = 1'b0;
     drain("phase 3");
     check_status();
 
