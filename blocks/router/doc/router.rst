@@ -254,13 +254,13 @@ netlist. The synchronisers are counted apart from the other flops.
      - Reduced
      - Full, ``NUM_VC = 3``
    * - Cells
-     - 31,800
-     - 7,544
-     - 43,797
+     - 31,859
+     - 7,526
+     - 43,704
    * - Cells without ``sg13g2_buf_*``
-     - 28,441
-     - 6,928
-     - 34,887
+     - 28,493
+     - 6,898
+     - 34,802
    * - Macros
      - 10
      - 0
