@@ -99,3 +99,24 @@ for {set c 0} {$c < $chain_count} {incr c} {
 }
 close $channel
 puts "wire_budget_trace: $total flops on $chain_count chains written to $output"
+
+# Write the traced chains as a SCANDEF of one piece each, when asked
+if {[info exists ::env(WIRE_BUDGET_SCANDEF)] && $::env(WIRE_BUDGET_SCANDEF) ne ""} {
+  set channel [open $output]
+  set chains [split [string trimright [read $channel]] \n]
+  close $channel
+  set scandef [open $::env(WIRE_BUDGET_SCANDEF) w]
+  puts $scandef "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;"
+  puts $scandef "DESIGN [$block getName] ;\n\nSCANCHAINS [llength $chains] ;\n"
+  foreach line $chains {
+    lassign $line c end flops
+    puts $scandef "- chain${c}_0\n  + START PIN $in_bus\[$c\]\n  + FLOATING"
+    foreach flop $flops {
+      puts $scandef "    $flop ( IN SCD ) ( OUT Q )"
+    }
+    puts $scandef "  + STOP PIN $end ;\n"
+  }
+  puts $scandef "END SCANCHAINS\n\nEND DESIGN"
+  close $scandef
+  puts "wire_budget_trace: SCANDEF written to $::env(WIRE_BUDGET_SCANDEF)"
+}
