@@ -641,8 +641,9 @@ doubles).
    * - ``design``, ``dbu``, ``spec``
      - block name, database units per micron, the chain specification as a
        dict
-   * - ``id(NAME)``, ``cell(I,clock)``
-     - cell id by instance name; the net at the cell's clock pin
+   * - ``id(NAME)``, ``cell(I,clock)``, ``cell(I,clock_pin)``
+     - cell id by instance name; the net at the cell's clock pin (empty
+       where it is open) and the clock pin's name
    * - ``scan_in_ports``, ``scan_out_ports``, ``scan_enable``,
        ``test_mode``, ``test_clock``
      - ports from the specification

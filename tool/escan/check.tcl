@@ -131,7 +131,7 @@ proc ::escan::check::run {args} {
   set passed [expr {[llength $failures] == 0 && [llength $unchecked] == 0}]
   set result [dict create design [$block getName] spec $spec scandef $scandef_path \
                 chains $chains summary $summary links $links hold $hold notes $timing_notes \
-                runtime $times pass $passed]
+                runtime $times pass $passed timed [dict exists $options -shift_sdc]]
   set text [text_report $result]
   puts -nonewline $text
   set files [dict create pass $passed]
@@ -1077,7 +1077,7 @@ proc ::escan::check::json_report {result} {
     chains [json_list $chain_items] \
     links [json_list $link_items] \
     open [json_list $open_list] \
-    hold [json_list $hold_items] \
+    hold [expr {[dict get $result timed] ? [json_list $hold_items] : "null"}] \
     notes [json_list [lmap note [dict get $result notes] {json_string $note}]] \
     runtime_s [json_object $runtime_pairs]]]
   return "$document\n"

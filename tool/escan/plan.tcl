@@ -278,8 +278,8 @@ proc ::escan::plan::Lockup {launch driver} {
     set launch_name $cell($launch,name)
 
     # Find the clock net at the launching cell
-    if {[info exists cell($launch,clock)]} {
-        set clock_pin $cell($launch,clock)
+    if {[info exists cell($launch,clock_pin)]} {
+        set clock_pin $cell($launch,clock_pin)
     } else {
         set clock_pin [::escan::liberty::clock_pin $cell($launch,master)]
         if {$clock_pin eq ""} {

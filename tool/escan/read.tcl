@@ -449,7 +449,7 @@ proc ::escan::read::model {spec command} {
     foreach key {in enable out} {
       set ::escan::model::cell($i,$key) [dict get $pins $key]
     }
-    set ::escan::model::cell($i,clock) [dict get $master_clock($master) pin]
+    set ::escan::model::cell($i,clock_pin) [dict get $master_clock($master) pin]
     set ::escan::model::cell($i,in_xy) [box_centre [[$inst findITerm [dict get $pins in]] getBBox]]
     set out_iterm [$inst findITerm [dict get $pins out]]
     set ::escan::model::cell($i,out_xy) [box_centre [$out_iterm getBBox]]
@@ -461,10 +461,12 @@ proc ::escan::read::model {spec command} {
     set ::escan::model::cell($i,pinned_next) ""
 
     # Trace the clock
-    set clock_iterm [$inst findITerm $::escan::model::cell($i,clock)]
+    set clock_iterm [$inst findITerm $::escan::model::cell($i,clock_pin)]
     if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      set ::escan::model::cell($i,clock) ""
       set trace [list "" 0 ""]
     } else {
+      set ::escan::model::cell($i,clock) [[$clock_iterm getNet] getName]
       set trace [trace_clock [$clock_iterm getNet]]
     }
     lassign $trace root parity gate
