@@ -605,6 +605,12 @@ shift, a lost test-mode reset bypass, an ejection that ignores the interface
 reset and a wrong macro address. An input register left out of reset passes,
 because ``link_ready`` already keeps its input low.
 
+``signoff run signoff/router.toml --only design,bench,coverage,mutants``
+passed on this RTL. The bench reached 364 of 364 lines and 128 of 128
+branches, and caught 27 of 30 drawn mutants and 18 of 20 in control logic.
+The survivors change only the round-robin order of an arbiter or the reset
+of one synchroniser stage, which the bench does not observe.
+
 The bench runs with zero delay, so it cannot see metastability, the Gray
 coding of the pointers or the timing of the falling-edge paths. It does not
 shift the scan chains, which exist only after stitching, and it measures no
