@@ -188,24 +188,77 @@ proc ::escan::order::visit_cost {start points finish} {
   return $total
 }
 
-proc ::escan::order::best_sequence {keys centre start finish {earlier {}}} {
-  if {[llength $keys] <= 1} {
-    return $keys
+# Join the sections that segments link, first key to last key, into blocks
+# that stay together in the section order
+proc ::escan::order::blocks {keys links} {
+  set after [dict create]
+  set before [dict create]
+  foreach {from to} $links {
+    if {$from ni $keys || $to ni $keys || $from eq $to
+        || [dict exists $after $from] || [dict exists $before $to]} {
+      continue
+    }
+    dict set after $from $to
+    dict set before $to $from
+  }
+  set result {}
+  set placed [dict create]
+  foreach key [concat [lmap key $keys {
+      if {[dict exists $before $key]} continue
+      set key
+    }] $keys] {
+    if {[dict exists $placed $key]} {
+      continue
+    }
+    set block {}
+    while {![dict exists $placed $key]} {
+      dict set placed $key 1
+      lappend block $key
+      if {![dict exists $after $key]} {
+        break
+      }
+      set key [dict get $after $key]
+    }
+    lappend result $block
+  }
+  return $result
+}
+
+proc ::escan::order::block_points {block centre} {
+  return [lmap key $block {dict get $centre $key}]
+}
+
+# Order blocks of sections for the shortest visit from START to FINISH. HEAD
+# and TAIL, when given, are blocks that must come first and last.
+proc ::escan::order::best_sequence {blocks centre start finish {earlier {}}
+    {head {}} {tail {}}} {
+  if {[llength $head]} {
+    set rest [best_sequence $blocks $centre [dict get $centre [lindex $head end]] \
+      $finish $earlier {} $tail]
+    return [concat $head $rest]
+  }
+  if {[llength $tail]} {
+    set rest [best_sequence $blocks $centre $start [dict get $centre [lindex $tail 0]] \
+      $earlier]
+    return [concat $rest $tail]
+  }
+  if {[llength $blocks] <= 1} {
+    return [concat {*}$blocks]
   }
 
   # Keep the sections that held survivors in their previous order
   if {[dict size $earlier]} {
     set known {}
     set rest {}
-    foreach key $keys {
-      if {[dict exists $earlier $key]} {
-        lappend known [list $key [dict get $earlier $key]]
+    foreach block $blocks {
+      if {[dict exists $earlier [lindex $block 0]]} {
+        lappend known [list $block [dict get $earlier [lindex $block 0]]]
       } else {
-        lappend rest $key
+        lappend rest $block
       }
     }
     if {[llength $known]} {
-      set known [lmap entry [lsort -integer -index 1 $known] {lindex $entry 0}]
+      set known [concat {*}[lmap entry [lsort -integer -index 1 $known] {lindex $entry 0}]]
       set at [dict get $centre [lindex $known end]]
       return [concat $known [best_sequence $rest $centre $at $finish]]
     }
@@ -213,59 +266,66 @@ proc ::escan::order::best_sequence {keys centre start finish {earlier {}}} {
 
   set best {}
   set best_cost Inf
-  if {[llength $keys] <= 5} {
-    set choices [permutations $keys]
+  if {[llength $blocks] <= 5} {
+    set choices [permutations $blocks]
   } else {
 
     # Too many trees to try every order, so visit the nearest next
     set choices {}
-    set left $keys
+    set left $blocks
     set at $start
     set chosen {}
     while {[llength $left]} {
       set pick [lindex $left 0]
       set pick_d Inf
-      foreach key $left {
-        set d [visit_cost $at {} [dict get $centre $key]]
+      foreach block $left {
+        set d [visit_cost $at {} [dict get $centre [lindex $block 0]]]
         if {$d < $pick_d} {
-          set pick $key
+          set pick $block
           set pick_d $d
         }
       }
       lappend chosen $pick
       set left [lsearch -all -inline -not -exact $left $pick]
-      set at [dict get $centre $pick]
+      set at [dict get $centre [lindex $pick end]]
     }
     lappend choices $chosen
   }
   foreach choice $choices {
-    set points [lmap key $choice {dict get $centre $key}]
+    set points {}
+    foreach block $choice {
+      lappend points {*}[block_points $block $centre]
+    }
     set cost [visit_cost $start $points $finish]
     if {$cost < $best_cost} {
       set best $choice
       set best_cost $cost
     }
   }
-  return $best
+  return [concat {*}$best]
 }
 
-# Rank the clock sections of a chain: its falling part first, then any
-# mixed-key segments, then its rising part, each tree in one section.
-# EARLIER gives, for some keys, the position of their first survivor.
+# Rank the clock sections of a chain: its falling part first, then its rising
+# part, each key in one section. A segment that crosses keys sits right after
+# the section of its first cell, and the section of its last cell follows it
+# where the edges allow. EARLIER gives, for some keys, the position of their
+# first survivor.
 proc ::escan::order::layout {chain parts {earlier {}}} {
   upvar #0 ::escan::units::part part ::escan::model::cell cell \
     ::escan::model::port port
   variable rank_of
 
-  # Find each section's centre
+  # Find each section's centre and the keys that segments link
   set falls {}
   set rises {}
   set centre [dict create]
   set mixed {}
+  set links {}
   foreach p $parts {
     set cells [concat {*}$part($p,atoms)]
     if {$part($p,kind) eq "mixed"} {
       lappend mixed {*}$cells
+      lappend links $cell([lindex $cells 0],key) $cell([lindex $cells end],key)
     }
     if {$part($p,kind) ne "section"} {
       continue
@@ -291,23 +351,43 @@ proc ::escan::order::layout {chain parts {earlier {}}} {
     lappend all_rise {*}$members($key)
   }
 
+  # Group linked sections, and let a segment from a falling key to a rising
+  # one join the last falling block to the first rising block
+  set links [lsort -stride 2 $links]
+  set fall_blocks [blocks [lsort $falls] $links]
+  set rise_blocks [blocks [lsort $rises] $links]
+  set fall_tail {}
+  set rise_head {}
+  foreach {from to} $links {
+    if {$from ni $falls || $to ni $rises} {
+      continue
+    }
+    set tail [lsearch -inline -index end $fall_blocks $from]
+    set head [lsearch -inline -index 0 $rise_blocks $to]
+    if {[llength $tail] && [llength $head]} {
+      set fall_tail $tail
+      set rise_head $head
+      set fall_blocks [lsearch -all -inline -not -exact $fall_blocks $tail]
+      set rise_blocks [lsearch -all -inline -not -exact $rise_blocks $head]
+      break
+    }
+  }
+
   # Pick the tree order of each part by its sections' centres
-  set falls [lsort $falls]
-  set rises [lsort $rises]
   set middle $finish
   if {[llength $mixed]} {
     set middle [::escan::units::centre $mixed]
   } elseif {[llength $all_rise]} {
     set middle [::escan::units::centre $all_rise]
   }
-  set falls [best_sequence $falls $centre $start $middle $earlier]
+  set falls [best_sequence $fall_blocks $centre $start $middle $earlier {} $fall_tail]
   set from $start
   if {[llength $mixed]} {
     set from $middle
   } elseif {[llength $falls]} {
     set from [dict get $centre [lindex $falls end]]
   }
-  set rises [best_sequence $rises $centre $from $finish $earlier]
+  set rises [best_sequence $rise_blocks $centre $from $finish $earlier $rise_head]
 
   # Sections take even ranks, so a segment can sit between two of them
   set level 2
@@ -338,6 +418,10 @@ proc ::escan::order::part_rank {chain p} {
       set key $cell([lindex $part($p,atoms) 0 0],key)
       if {[info exists rank_of($chain,$key)]} {
         return [expr {$rank_of($chain,$key) + 1}]
+      }
+      set key $cell([lindex $part($p,atoms) 0 end],key)
+      if {[info exists rank_of($chain,$key)]} {
+        return [expr {$rank_of($chain,$key) - 1}]
       }
       return $rank_of($chain,mixed)
     }
