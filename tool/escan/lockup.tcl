@@ -83,8 +83,7 @@ proc ::escan::lockup::insert {chain order} {
           if {$element eq "forbidden"} {
             ::escan::optimise::open_item forced_link "$from -> $to" \
               "a fixed order links $cell($previous,key) to $cell($id,key) across trees; its latch needs hold fixed against the skew between the trees"
-          } elseif {[::escan::units::same_run $previous $id]
-              && [::escan::units::run_has_both_edges $id]} {
+          } elseif {[::escan::units::same_run $previous $id]} {
             ::escan::optimise::open_item forced_link "$from -> $to" \
               "segment [::escan::units::run_name $previous] links $cell($previous,key) to $cell($id,key) through a lockup latch"
           }

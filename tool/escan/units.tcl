@@ -10,7 +10,6 @@ namespace eval ::escan::units {
   variable pinned
   variable run_of
   variable run_label
-  variable run_edges
 }
 
 proc ::escan::units::field {id name default} {
@@ -53,12 +52,6 @@ proc ::escan::units::same_run {a b} {
     && $run_of($a) == $run_of($b)}]
 }
 
-proc ::escan::units::run_has_both_edges {id} {
-  variable run_of
-  variable run_edges
-  return [expr {[llength $run_edges($run_of($id))] > 1}]
-}
-
 proc ::escan::units::run_name {id} {
   variable run_of
   variable run_label
@@ -86,13 +79,11 @@ proc ::escan::units::build {} {
   variable pinned
   variable run_of
   variable run_label
-  variable run_edges
 
   array unset unit
   array unset pinned
   array unset run_of
   array unset run_label
-  array unset run_edges
   set ::escan::model::units 0
   set long_runs {}
   set count $::escan::model::cells
@@ -198,7 +189,6 @@ proc ::escan::units::build {} {
       set run_of($id) $index
     }
     set run_label($index) [run_title $run segment_of]
-    set run_edges($index) [lsort -unique [lmap id $run {set cell($id,edge)}]]
     incr index
   }
 
