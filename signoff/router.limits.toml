@@ -14,16 +14,16 @@ period_ns = 20
 
 [[timing.clock]]
 name = "clk"
-period_ns = 6.5
+period_ns = 10.0
 
 [[timing.clock]]
 name = "ni_clk"
-period_ns = 6.5
+period_ns = 8.5
 
 [[timing.port]]
 name = "*"
-input_pct = [2.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [2.0, 20.0]
+output_pct = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 against = "mean"

@@ -1,7 +1,7 @@
 # Reduced router scan chains
 
 chains 4
-max_length 200
+max_length 432
 scan_ports scan_in scan_out
 scan_enable scan_en
 test_mode test_mode

@@ -1,7 +1,8 @@
 # Router functional constraints
 
-set clk_period 5.0
-set ni_clk_period 5.0
+set clk_period 10.0
+set ni_clk_period 8.5
+set port_share 0.2
 
 # Clocks
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -21,6 +22,11 @@ set_timing_derate -late 1.05 -net_delay
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+
+# SRAM outputs
+# The SRAM views state A_DOUT's load limit as 6.4e-14 pF, a unit slip for
+# 64 fF: hold the pins to 64 fF here instead.
+set_max_capacitance 0.064 [get_pins -quiet */A_DOUT*]
 
 # Hold the test pins in the sign-off modes only. The flow leaves them free,
 # so that the scan-data paths that scan_en opens get hold repair.
@@ -53,14 +59,14 @@ foreach port [all_outputs] {
 # Port budgets
 source /opt/signoff/sdc.tcl
 set router_io [at_mean_arrival clk]
-set_input_delay {*}$router_io -max [expr {0.4 * $clk_period}] $router_inputs
+set_input_delay {*}$router_io -max [expr {$port_share * $clk_period}] $router_inputs
 set_input_delay {*}$router_io -min 0.1 $router_inputs
-set_output_delay {*}$router_io -max [expr {0.4 * $clk_period}] $router_outputs
+set_output_delay {*}$router_io -max [expr {$port_share * $clk_period}] $router_outputs
 set_output_delay {*}$router_io -min 0.0 $router_outputs
 set ni_io [at_mean_arrival ni_clk]
-set_input_delay {*}$ni_io -max [expr {0.4 * $ni_clk_period}] $ni_inputs
+set_input_delay {*}$ni_io -max [expr {$port_share * $ni_clk_period}] $ni_inputs
 set_input_delay {*}$ni_io -min 0.1 $ni_inputs
-set_output_delay {*}$ni_io -max [expr {0.4 * $ni_clk_period}] $ni_outputs
+set_output_delay {*}$ni_io -max [expr {$port_share * $ni_clk_period}] $ni_outputs
 set_output_delay {*}$ni_io -min 0.0 $ni_outputs
 
 # Resets

@@ -1,6 +1,7 @@
 # Router shift-mode constraints
 
 set shift_period 20.0
+set port_share 0.2
 
 # Test clock
 # test_mode selects test_clk on both clock muxes, so every tree, the SRAMs
@@ -18,6 +19,11 @@ set_timing_derate -late 1.05 -net_delay
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+
+# SRAM outputs
+# The SRAM views state A_DOUT's load limit as 6.4e-14 pF, a unit slip for
+# 64 fF: hold the pins to 64 fF here instead.
+set_max_capacitance 0.064 [get_pins -quiet */A_DOUT*]
 
 # Shift mode
 # test_mode selects test_clk and holds both reset bypasses inactive, and
@@ -45,19 +51,19 @@ foreach port [all_outputs] {
 # Port budgets
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival test_clk]
-set_input_delay {*}$tester -max [expr {0.4 * $shift_period}] $scan_inputs
+set_input_delay {*}$tester -max [expr {$port_share * $shift_period}] $scan_inputs
 set_input_delay {*}$tester -min 0.1 $scan_inputs
-set_output_delay {*}$tester -max [expr {0.4 * $shift_period}] $scan_outputs
+set_output_delay {*}$tester -max [expr {$port_share * $shift_period}] $scan_outputs
 set_output_delay {*}$tester -min 0.0 $scan_outputs
-set_input_delay {*}$tester -max [expr {0.4 * $shift_period}] $other_inputs
+set_input_delay {*}$tester -max [expr {$port_share * $shift_period}] $other_inputs
 set_input_delay {*}$tester -min 0.1 $other_inputs
-set_output_delay {*}$tester -max [expr {0.4 * $shift_period}] $other_outputs
+set_output_delay {*}$tester -max [expr {$port_share * $shift_period}] $other_outputs
 set_output_delay {*}$tester -min 0.0 $other_outputs
 
 # Resets
 # The resets reach only their synchronisers' clear pins, whose outputs the
 # bypass holds inactive here: bound the wire and drop hold.
-set_max_delay -ignore_clock_latency $shift_period -from [get_ports {rst_n ni_rst_n}]
+set_max_delay -ignore_clock_latency [expr {$shift_period / 2}] -from [get_ports {rst_n ni_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ni_rst_n}]
 
 # Unused functional inputs

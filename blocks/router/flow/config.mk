@@ -36,11 +36,13 @@ export CORNERS = slow fast
 # Synthesis
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
+# Map for 5 ns, half the router clock: the deep allocation paths come out
+# faster, and the placed timing that set the clocks was taken on this netlist.
 export ABC_CLOCK_PERIOD_IN_PS ?= 5000
 
 # Floorplan
-export CORE_AREA ?= 18.24 18.9 1668.48 1285.2
-export DIE_AREA ?= 0 0 1686.72 1304.1
+export CORE_AREA ?= 18.24 18.9 1668.48 1300.32
+export DIE_AREA ?= 0 0 1686.72 1319.22
 export MACRO_PLACE_HALO = 40 40
 export MACRO_PLACEMENT_TCL ?= $(ROUTER_ROOT)/blocks/router/flow/macros.tcl
 export TAPCELL_TCL = $(ROUTER_ROOT)/flow/tapcell.tcl

@@ -8,6 +8,7 @@ ROUTER_REDUCED_CONFIG := $(CURDIR)/blocks/router/flow/reduced.mk
 ROUTER_REDUCED_WORK := $(CURDIR)/build/router_reduced
 ROUTER_REDUCED_RESULTS := $(ROUTER_REDUCED_WORK)/results/ihp-sg13g2/router_reduced
 ROUTER_SRAM := RM_IHPSG13_1P_64x64_c2_bm_bist
+ESCAN_REORDER ?= 0
 ROUTER_KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 ROUTER_VIEWS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,\
   $(ROUTER_WORK)/views/$(ROUTER_SRAM)_$(corner).lib)
@@ -63,12 +64,12 @@ router-reruns: router-baseline
 	  -- env STITCH_MODE=stock_reverse \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock_reverse base stitch
 
-# The tool's run: escan stitch on the frozen start and escan reorder after
-# the tree, in the same flow
+# The tool's run: escan stitch on the frozen start, in the same flow. Set
+# ESCAN_REORDER=1 to reorder after the tree once escan reorder is built.
 router-escan: router-start
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/escan.sha $(ROUTER_RESULTS)/escan/6_final.odb \
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
-	  -- env STITCH_MODE=escan ESCAN_REORDER=1 \
+	  -- env STITCH_MODE=escan ESCAN_REORDER=$(ESCAN_REORDER) \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan base stitch
 
 # Sign-off of the baseline in a fresh process
@@ -86,7 +87,7 @@ router-reduced:
 	  $(ROUTER_REDUCED_RESULTS)/escan/6_final.odb \
 	  -- $(ROUTER_REDUCED_WORK)/stamps/start.sha blocks/router/flow/reduced.mk \
 	  blocks/router/constraints/chains_reduced.tcl $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
-	  -- env STITCH_MODE=escan ESCAN_REORDER=1 \
+	  -- env STITCH_MODE=escan ESCAN_REORDER=$(ESCAN_REORDER) \
 	  flow/variant.sh $(ROUTER_REDUCED_CONFIG) $(ROUTER_REDUCED_WORK) escan base stitch
 
 router-all: router-baseline router-reruns router-escan router-signoff-baseline router-reduced
