@@ -20,8 +20,38 @@ set ::scan_through_cells {
   sg13g2_buf_16 A X
 }
 
-# Scan-out ports as a glob, set by the caller
+# Scan-out ports as a glob, set from the specification
 set ::scan_out_glob {scan_out\[*\]}
+
+# Read the chain specification's count, length and ports. Commands with
+# no bearing on them are accepted and ignored.
+proc scan_record_spec {command args} {
+  set ::scan_spec($command) $args
+}
+
+proc scan_read_spec {file_name} {
+  array unset ::scan_spec
+  set spec [interp create -safe]
+  foreach command {segment exclude lockup_cell tie_high_cell hold_cells test_mode test_clock} {
+    $spec alias $command list
+  }
+  foreach command {chains max_length scan_ports scan_enable} {
+    $spec alias $command scan_record_spec $command
+  }
+  $spec invokehidden source $file_name
+  interp delete $spec
+  foreach command {chains max_length scan_ports scan_enable} {
+    if {![info exists ::scan_spec($command)]} {
+      utl::error FLW 926 "$file_name has no $command"
+    }
+  }
+  lassign $::scan_spec(scan_ports) in_port out_port
+  set ::scan_out_glob "$out_port\\\[*\\\]"
+  return [dict create chains [lindex $::scan_spec(chains) 0] \
+    max_length [lindex $::scan_spec(max_length) 0] \
+    in_pattern "$in_port\[{}\]" out_pattern "$out_port\[{}\]" \
+    enable [lindex $::scan_spec(scan_enable) 0]]
+}
 
 proc scan_bterm_name {pattern index} {
   return [string map [list "{}" $index] $pattern]

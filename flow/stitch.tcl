@@ -9,31 +9,14 @@ set block [ord::get_db_block]
 set mode $::env(STITCH_MODE)
 set report_dir $::env(REPORTS_DIR)
 
-# Read the chain specification, the one source of M, L and the ports for
-# every stitch mode. Commands the stock stitch has no use for are ignored.
-set spec [interp create -safe]
-foreach command {segment exclude lockup_cell tie_high_cell hold_cells test_mode test_clock} {
-  $spec alias $command list
-}
-proc spec_record {command args} {
-  set ::spec_$command $args
-}
-foreach command {chains max_length scan_ports scan_enable} {
-  $spec alias $command spec_record $command
-}
-$spec invokehidden source $::env(SCAN_SPEC)
-interp delete $spec
-foreach command {chains max_length scan_ports scan_enable} {
-  if {![info exists ::spec_$command]} {
-    utl::error FLW 926 "$::env(SCAN_SPEC) has no $command"
-  }
-}
-set chain_count [lindex $::spec_chains 0]
-set max_length [lindex $::spec_max_length 0]
-set in_pattern "[lindex $::spec_scan_ports 0]\[{}\]"
-set out_pattern "[lindex $::spec_scan_ports 1]\[{}\]"
-set ::scan_out_glob "[lindex $::spec_scan_ports 1]\\\[*\\\]"
-set enable_port [lindex $::spec_scan_enable 0]
+# Read M, L and the ports from the chain specification, the one source
+# for every stitch mode
+set spec [scan_read_spec $::env(SCAN_SPEC)]
+set chain_count [dict get $spec chains]
+set max_length [dict get $spec max_length]
+set in_pattern [dict get $spec in_pattern]
+set out_pattern [dict get $spec out_pattern]
+set enable_port [dict get $spec enable]
 puts "stitch: mode $mode, $chain_count chains of at most $max_length flops"
 
 # Check the scan ports

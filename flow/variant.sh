@@ -63,4 +63,7 @@ for step in "${steps[@]}"; do
   "${orfs[@]}" "$step"
 done
 "${orfs[@]}" elapsed
+
+# Record cells, area and chain lengths
+"${orfs[@]}" run RUN_SCRIPT="$root/flow/figures.tcl" RUN_LOG_NAME_STEM=6_figures
 echo "variant $variant: done"
