@@ -16,6 +16,13 @@ namespace eval ::escan::balance {
   variable high {}
   variable forcing {}
   variable box_cache
+  variable unit_roots {}
+  variable root_cells
+
+  # Added to the reach of a unit into a cluster that lacks its tree, so that
+  # a move that mixes trees is taken only where nothing else balances. It
+  # stays below the price of moving a survivor after a netlist drop.
+  variable mixing_um 1.0e5
 }
 
 proc ::escan::balance::setup {clusters} {
@@ -31,14 +38,18 @@ proc ::escan::balance::setup {clusters} {
   variable unit_size
   variable owner
   variable box_cache
+  variable unit_roots
+  variable root_cells
   set px $::escan::cost::px
   set py $::escan::cost::py
+  set root_index $::escan::cost::root_index
 
   # Measure every unit
   set unit_x {}
   set unit_y {}
   set unit_box {}
   set unit_size {}
+  set unit_roots {}
   set owner [lrepeat $::escan::model::cells -1]
   for {set u 0} {$u < $::escan::model::units} {incr u} {
     set sx 0.0
@@ -59,6 +70,11 @@ proc ::escan::balance::setup {clusters} {
       lset owner $id $u
     }
     set n [llength $unit($u,cells)]
+    set roots [dict create]
+    foreach id $unit($u,cells) {
+      dict incr roots [lindex $root_index $id]
+    }
+    lappend unit_roots $roots
     lappend unit_x [expr {$sx / $n}]
     lappend unit_y [expr {$sy / $n}]
     lappend unit_box [list $x0 $x1 $y0 $y1]
@@ -68,6 +84,7 @@ proc ::escan::balance::setup {clusters} {
   # Load the clusters
   array unset members
   array unset box_cache
+  array unset root_cells
   set home [lrepeat $::escan::model::units -1]
   set size {}
   set sum_x {}
@@ -95,7 +112,12 @@ proc ::escan::balance::add {u k} {
   variable unit_y
   variable unit_size
   variable box_cache
+  variable unit_roots
+  variable root_cells
   unset -nocomplain box_cache($k)
+  dict for {root n} [lindex $unit_roots $u] {
+    incr root_cells($k,$root) $n
+  }
   set n [lindex $unit_size $u]
   lset home $u $k
   lappend members($k) $u
@@ -114,8 +136,15 @@ proc ::escan::balance::move {u k} {
   variable unit_y
   variable unit_size
   variable box_cache
+  variable unit_roots
+  variable root_cells
   set from [lindex $home $u]
   unset -nocomplain box_cache($from)
+  dict for {root n} [lindex $unit_roots $u] {
+    if {[incr root_cells($from,$root) -$n] == 0} {
+      unset root_cells($from,$root)
+    }
+  }
   set n [lindex $unit_size $u]
   set at [lsearch -exact -integer $members($from) $u]
   set members($from) [lreplace $members($from) $at $at]
@@ -123,6 +152,42 @@ proc ::escan::balance::move {u k} {
   lset sum_x $from [expr {[lindex $sum_x $from] - $n * [lindex $unit_x $u]}]
   lset sum_y $from [expr {[lindex $sum_y $from] - $n * [lindex $unit_y $u]}]
   add $u $k
+}
+
+# Trees of a cluster, by root index
+proc ::escan::balance::roots_of {k} {
+  variable root_cells
+  set roots {}
+  for {set root 0} {$root < $::escan::cost::root_count} {incr root} {
+    if {[info exists root_cells($k,$root)]} {
+      lappend roots $root
+    }
+  }
+  return $roots
+}
+
+proc ::escan::balance::shares_tree {a b} {
+  variable root_cells
+  for {set root 0} {$root < $::escan::cost::root_count} {incr root} {
+    if {[info exists root_cells($a,$root)] && [info exists root_cells($b,$root)]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Does cluster K hold every tree of unit U, not counting U itself?
+proc ::escan::balance::holds_trees {u k} {
+  variable root_cells
+  variable unit_roots
+  variable home
+  set own [expr {[lindex $home $u] == $k}]
+  dict for {root n} [lindex $unit_roots $u] {
+    if {![info exists root_cells($k,$root)] || ($own && $root_cells($k,$root) == $n)} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc ::escan::balance::centre {k} {
@@ -206,20 +271,45 @@ proc ::escan::balance::crossing {ax ay bx by box} {
 
 # Geometry-based balancing (the single-linkage scan clustering paper,
 # Section II.C): draw a line from the smallest cluster to the nearest one
-# with room and pass units along every cluster that the line crosses.
+# with room and pass units along every cluster that the line crosses. Units
+# pass only between clusters of one tree while such a pass is left. After
+# that the smallest cluster goes to the nearest cluster with room for all of
+# it, and only there do trees mix.
 proc ::escan::balance::geometric {chains target} {
   variable members
   variable size
   variable unit_size
 
   set guard [expr {4 * $::escan::model::units + 16}]
+  set stuck [dict create]
+  set stall 0
+  set count Inf
   while {[llength [set clusters [live]]] > $chains && [incr guard -1] > 0} {
 
-    # Pick the smallest cluster
-    set smallest [lindex $clusters 0]
-    foreach k $clusters {
-      if {[lindex $size $k] < [lindex $size $smallest]} {
-        set smallest $k
+    # Count the passes that free no cluster, because partial passes can go
+    # back and forth between two clusters of one tree
+    if {[llength $clusters] < $count} {
+      set count [llength $clusters]
+      set stall 0
+    }
+
+    # Pick the smallest cluster that can still pass units within its trees
+    set smallest ""
+    if {[incr stall] <= 2 * $count} {
+      foreach k $clusters {
+        if {![dict exists $stuck $k]
+            && ($smallest eq "" || [lindex $size $k] < [lindex $size $smallest])} {
+          set smallest $k
+        }
+      }
+    }
+    set mixing [expr {$smallest eq ""}]
+    if {$mixing} {
+      set smallest [lindex $clusters 0]
+      foreach k $clusters {
+        if {[lindex $size $k] < [lindex $size $smallest]} {
+          set smallest $k
+        }
       }
     }
     lassign [centre $smallest] sx sy
@@ -231,7 +321,7 @@ proc ::escan::balance::geometric {chains target} {
     # Rank the other clusters by distance
     set others {}
     foreach k $clusters {
-      if {$k == $smallest} {
+      if {$k == $smallest || !($mixing || [shares_tree $k $smallest])} {
         continue
       }
       lassign [centre $k] cx cy
@@ -240,29 +330,59 @@ proc ::escan::balance::geometric {chains target} {
     }
     set others [lsort -real -index 1 [lsort -real -index 2 $others]]
     set free ""
+    set whole ""
     foreach entry $others {
       set k [lindex $entry 0]
-      if {$target - [lindex $size $k] >= $least} {
+      set room [expr {$target - [lindex $size $k]}]
+      if {$free eq "" && $room >= $least} {
         set free $k
-        break
+      }
+      if {$whole eq "" && $room >= [lindex $size $smallest]} {
+        set whole $k
       }
     }
-
-    # Merge into the nearest cluster when none has room
-    if {$free eq ""} {
-      set nearest [lindex $others 0 0]
-      foreach u $members($smallest) {
-        move $u $nearest
-      }
+    if {$free eq "" && !$mixing} {
+      dict set stuck $smallest 1
       continue
     }
 
-    # Line up the clusters that the line crosses
+    # Merge into the nearest cluster when none has room, on the same trees
+    # where there is one
+    if {$free eq ""} {
+      set nearest [lindex $others 0 0]
+      foreach entry $others {
+        if {[shares_tree [lindex $entry 0] $smallest]} {
+          set nearest [lindex $entry 0]
+          break
+        }
+      }
+      foreach u $members($smallest) {
+        move $u $nearest
+      }
+      set stuck [dict create]
+      set stall 0
+      continue
+    }
+
+    # Mix trees in one cluster only, the nearest that takes every unit
+    if {$mixing} {
+      if {$whole ne ""} {
+        set free $whole
+      }
+      foreach u [nearest_units $smallest $free [expr {$target - [lindex $size $free]}]] {
+        move $u $free
+      }
+      set stuck [dict create]
+      set stall 0
+      continue
+    }
+
+    # Line up the clusters of the same trees that the line crosses
     lassign [centre $free] fx fy
     set crossed {}
     foreach entry $others {
       lassign $entry k d c b
-      if {$k == $free} {
+      if {$k == $free || [lindex $size $k] > $target} {
         continue
       }
       set t [crossing $sx $sy $fx $fy $b]
@@ -288,6 +408,7 @@ proc ::escan::balance::geometric {chains target} {
         incr carry [lindex $unit_size $u]
       }
     }
+    set stuck [dict create]
   }
 
   # Merge any clusters left over when the guard ran out
@@ -311,6 +432,7 @@ proc ::escan::balance::nearest_units {from to amount} {
   variable unit_y
   variable unit_size
   variable big
+  variable mixing_um
   lassign [box $to] x0 x1 y0 y1
   lassign [centre $to] cx cy
   set ranked {}
@@ -320,8 +442,12 @@ proc ::escan::balance::nearest_units {from to amount} {
     }
     set x [lindex $unit_x $u]
     set y [lindex $unit_y $u]
-    lappend ranked $u [expr {max($x0 - $x, $x - $x1, 0.0) + max($y0 - $y, $y - $y1, 0.0)
+    set distance [expr {max($x0 - $x, $x - $x1, 0.0) + max($y0 - $y, $y - $y1, 0.0)
       + 0.001 * (abs($x - $cx) + abs($y - $cy))}]
+    if {![holds_trees $u $to]} {
+      set distance [expr {$distance + $mixing_um}]
+    }
+    lappend ranked $u $distance
   }
   set chosen {}
   foreach {u distance} [lsort -stride 2 -real -index 1 $ranked] {
@@ -396,6 +522,7 @@ proc ::escan::balance::reach {u k} {
   variable home
   variable unit_x
   variable unit_y
+  variable mixing_um
   set best Inf
   set near $::escan::cluster::cross_near
   set px $::escan::cost::px
@@ -415,6 +542,9 @@ proc ::escan::balance::reach {u k} {
   if {$best == Inf} {
     lassign [centre $k] cx cy
     set best [expr {1000.0 + abs($cx - [lindex $unit_x $u]) + abs($cy - [lindex $unit_y $u])}]
+  }
+  if {![holds_trees $u $k]} {
+    set best [expr {$best + $mixing_um}]
   }
   return $best
 }
@@ -593,6 +723,9 @@ proc ::escan::balance::repair {chains total} {
     }
   }
 
+  # Trade away the trees that a cluster holds on few cells
+  purify
+
   # Name the units that keep the lengths apart
   set forcing {}
   foreach u [lsort -integer [array names big]] {
@@ -611,6 +744,89 @@ proc ::escan::balance::repair {chains total} {
     foreach entry [lrange [lsort -integer -decreasing -index 1 $ranked] 0 3] {
       if {[lindex $entry 0] ni $forcing} {
         lappend forcing [lindex $entry 0]
+      }
+    }
+  }
+}
+
+# Take a tree out of a mixed cluster by trading its units, cell for cell,
+# for units of the cluster's other trees from a cluster that holds both
+# trees already. Lengths stay as they are, and no cluster gains a tree.
+proc ::escan::balance::purify {} {
+  variable members
+  variable unit_roots
+  variable unit_size
+  variable unit_x
+  variable unit_y
+  variable root_cells
+  variable big
+
+  foreach k [live] {
+    set counts {}
+    foreach root [roots_of $k] {
+      lappend counts [list $root $root_cells($k,$root)]
+    }
+    foreach entry [lsort -integer -index 1 $counts] {
+      set root [lindex $entry 0]
+      set keep [lsearch -all -inline -not -exact [roots_of $k] $root]
+      if {![llength $keep]} {
+        break
+      }
+
+      # Collect the units that hold the tree, which must hold nothing else
+      set leaving {}
+      set amount 0
+      set whole 1
+      foreach u $members($k) {
+        set roots [lindex $unit_roots $u]
+        if {[dict exists $roots $root]} {
+          lappend leaving $u
+          incr amount [lindex $unit_size $u]
+          if {[dict size $roots] > 1 || [info exists big($u)]} {
+            set whole 0
+          }
+        }
+      }
+      if {!$whole} {
+        continue
+      }
+
+      # Find the nearest partner that gives back exactly as many cells
+      lassign [centre $k] kx ky
+      foreach j [by_distance $k [live]] {
+        if {![info exists root_cells($j,$root)]} {
+          continue
+        }
+        set ranked {}
+        foreach u $members($j) {
+          set roots [dict keys [lindex $unit_roots $u]]
+          if {[llength $roots] != 1 || [lindex $roots 0] ni $keep || [info exists big($u)]} {
+            continue
+          }
+          lappend ranked [list $u [expr {abs([lindex $unit_x $u] - $kx)
+            + abs([lindex $unit_y $u] - $ky)}]]
+        }
+        set taken {}
+        set left $amount
+        foreach candidate [lsort -real -index 1 $ranked] {
+          set u [lindex $candidate 0]
+          if {[lindex $unit_size $u] <= $left} {
+            lappend taken $u
+            incr left -[lindex $unit_size $u]
+            if {$left == 0} {
+              break
+            }
+          }
+        }
+        if {$left == 0} {
+          foreach u $leaving {
+            move $u $j
+          }
+          foreach u $taken {
+            move $u $k
+          }
+          break
+        }
       }
     }
   }

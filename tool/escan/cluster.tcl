@@ -230,17 +230,19 @@ proc ::escan::cluster::cross_lists {} {
 
 # Constrained single linkage (the single-linkage scan clustering paper,
 # Section II.B): merge the nearest units while a cluster stays within TARGET.
+# Only units of one tree are merged here, so that a cluster mixes trees only
+# where balancing has to.
 proc ::escan::cluster::single_linkage {target} {
   upvar #0 ::escan::model::unit unit
-  variable cross_near
   set units $::escan::model::units
   set key_index $::escan::cost::key_index
+  set root_index $::escan::cost::root_index
   set px $::escan::cost::px
   set py $::escan::cost::py
   set qx $::escan::cost::qx
   set qy $::escan::cost::qy
 
-  # Link each cell to the nearest cells of other units
+  # Link each cell to the nearest cells of other units on its tree
   set owner [cross_lists]
   set size {}
   set parent {}
@@ -248,19 +250,26 @@ proc ::escan::cluster::single_linkage {target} {
     lappend size $unit($u,size)
     lappend parent $u
   }
-  set edges {}
+  set by_root [dict create]
   foreach id $::escan::units::active {
-    set ui [lindex $owner $id]
-    foreach j [lindex $cross_near $id] {
-      set uj [lindex $owner $j]
-      set d1 [expr {abs([lindex $qx $id] - [lindex $px $j]) + abs([lindex $qy $id] - [lindex $py $j])}]
-      set d2 [expr {abs([lindex $qx $j] - [lindex $px $id]) + abs([lindex $qy $j] - [lindex $py $id])}]
-      set cross [expr {[lindex $key_index $id] != [lindex $key_index $j]}]
-      lappend edges [list $cross [expr {min($d1, $d2)}] [::escan::optimise::random] $ui $uj]
+    dict lappend by_root [lindex $root_index $id] $id
+  }
+  set edges {}
+  foreach root [lsort -integer [dict keys $by_root]] {
+    set ids [dict get $by_root $root]
+    foreach id $ids neighbours [knn $ids 6 $owner 8] {
+      set ui [lindex $owner $id]
+      foreach j $neighbours {
+        set d1 [expr {abs([lindex $qx $id] - [lindex $px $j]) + abs([lindex $qy $id] - [lindex $py $j])}]
+        set d2 [expr {abs([lindex $qx $j] - [lindex $px $id]) + abs([lindex $qy $j] - [lindex $py $id])}]
+        set cross [expr {[lindex $key_index $id] != [lindex $key_index $j]}]
+        lappend edges [list $cross [expr {min($d1, $d2)}] [::escan::optimise::random] \
+          $ui [lindex $owner $j]]
+      }
     }
   }
 
-  # Merge within clock keys first, then across them, nearest first
+  # Merge within clock keys first, then across edges of one tree, nearest first
   set edges [lsort -integer -index 2 $edges]
   set edges [lsort -real -index 1 $edges]
   set edges [lsort -integer -index 0 $edges]

@@ -12,6 +12,8 @@ namespace eval ::escan::cost {
   variable boxes {}
   variable key_index {}
   variable key_count 0
+  variable root_index {}
+  variable root_count 0
   variable penalty {}
   variable keys {}
 }
@@ -58,6 +60,8 @@ proc ::escan::cost::prepare {} {
   variable boxes
   variable key_index
   variable key_count
+  variable root_index
+  variable root_count
   variable penalty
   variable keys
   variable latch_um
@@ -69,9 +73,9 @@ proc ::escan::cost::prepare {} {
   set qy {}
   set boxes {}
   set key_index {}
+  set root_index {}
   set keys {}
-  set roots {}
-  set edges {}
+  set roots [dict create]
   set known [dict create]
 
   # Tabulate cells
@@ -93,7 +97,12 @@ proc ::escan::cost::prepare {} {
       lappend keys $pair
     }
     lappend key_index [dict get $known $pair]
+    if {![dict exists $roots $cell($i,root)]} {
+      dict set roots $cell($i,root) [dict size $roots]
+    }
+    lappend root_index [dict get $roots $cell($i,root)]
   }
+  set root_count [dict size $roots]
 
   # Tabulate port pairs as pseudo cells without a clock
   for {set c 0} {$c < $::escan::model::chains} {incr c} {
@@ -104,6 +113,7 @@ proc ::escan::cost::prepare {} {
     lappend qy [expr {double($y)}]
     lappend boxes [tree_boxes {} $x $y]
     lappend key_index -1
+    lappend root_index -1
     lassign $port($c,out_xy) x y
     lappend px [expr {double($x)}]
     lappend py [expr {double($y)}]
@@ -111,6 +121,7 @@ proc ::escan::cost::prepare {} {
     lappend qy [expr {double($y)}]
     lappend boxes [tree_boxes {} $x $y]
     lappend key_index -1
+    lappend root_index -1
   }
 
   # Price every pair of clock keys once
