@@ -64,13 +64,15 @@ proc ::escan::previous::run {previous} {
   }
   ::escan::cluster::cross_lists
 
-  # Put each new unit on the chain of its nearest survivor
-  set anchors {}
+  # Put each new unit on the chain of its nearest survivor, on its own tree
+  # where that tree has survivors
+  set root_index $::escan::cost::root_index
+  set anchors [dict create]
   foreach u $placed {
-    lappend anchors {*}$unit($u,cells)
-  }
-  if {[llength $anchors]} {
-    ::escan::cluster::grid_make $anchors
+    foreach id $unit($u,cells) {
+      dict lappend anchors [lindex $root_index $id] $id
+      dict lappend anchors all $id
+    }
   }
   set home [lrepeat $::escan::model::units -1]
   set owner [lrepeat $::escan::model::cells -1]
@@ -82,16 +84,26 @@ proc ::escan::previous::run {previous} {
       }
     }
   }
-  set spare 0
+  set by_tree [dict create]
   foreach u $fresh {
-    lassign [::escan::units::centre $unit($u,cells)] x y
-    if {[llength $anchors]} {
-      set c [lindex $home [lindex $owner [::escan::cluster::grid_nearest $x $y]]]
-    } else {
-      set c [expr {$spare % $chains}]
-      incr spare
+    set root [lindex $root_index [lindex $unit($u,cells) 0]]
+    dict lappend by_tree [expr {[dict exists $anchors $root] ? $root : "all"}] $u
+  }
+  set spare 0
+  foreach tree [lsort [dict keys $by_tree]] {
+    if {[dict exists $anchors $tree]} {
+      ::escan::cluster::grid_make [dict get $anchors $tree]
     }
-    lset clusters $c [concat [lindex $clusters $c] $u]
+    foreach u [dict get $by_tree $tree] {
+      lassign [::escan::units::centre $unit($u,cells)] x y
+      if {[dict exists $anchors $tree]} {
+        set c [lindex $home [lindex $owner [::escan::cluster::grid_nearest $x $y]]]
+      } else {
+        set c [expr {$spare % $chains}]
+        incr spare
+      }
+      lset clusters $c [concat [lindex $clusters $c] $u]
+    }
   }
   ::escan::optimise::lap survivors
 
