@@ -351,11 +351,17 @@ on chains and M the chain count.
 1. Clustering. Constrained single linkage (the single-linkage scan clustering
    paper, Section II.B) merges the nearest units while a cluster stays within
    the target ``ceil(N/M)``. The distance between two units is the smallest
-   pin-to-pin distance between their cells. Units of different clock keys
-   are merged last, after every merge within a key.
+   pin-to-pin distance between their cells. Units of one clock key are
+   merged first, then units of one tree, and units of different trees are
+   never merged in this step.
 2. Balancing. Geometry-based balancing (same paper, Section II.C) moves units
    along the line from the smallest cluster to the nearest cluster with room,
-   until there are exactly M clusters.
+   until there are exactly M clusters. Units pass only between clusters of
+   the same tree. Only when no such move is left does the smallest cluster
+   join the nearest cluster with room for all of it, and a last pass swaps
+   a minority tree's units for units of equal size from a cluster that
+   already holds both trees, so that as few chains as the gating groups
+   allow mix trees.
 3. Exact repair. Moves and swaps of whole units between neighbouring
    clusters, and a dynamic programme over unit sizes where these stall, bring
    every length to ``floor(N/M)`` or ``ceil(N/M)``. Where the units allow no
