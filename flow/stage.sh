@@ -39,6 +39,11 @@ done
 printf 'command %s\nkey %s\n' "$*" "${STAGE_KEY:-}" >> "$listing"
 digest=$(sha256sum < "$listing" | cut -d' ' -f1)
 
+# Wait for a run of the same stage that is under way
+mkdir -p "$(dirname "$stamp")"
+exec 9> "$stamp.lock"
+flock 9
+
 # Skip an unchanged stage
 if [[ -e $output && -f $stamp && $(head -1 "$stamp") == "$digest" ]]; then
   echo "stage.sh: $output is up to date ($digest)"
