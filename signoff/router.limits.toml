@@ -50,3 +50,36 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 what = "latch"
 names = ["escan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) between clock sections of a scan chain, transparent only while the launching clock is low"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "scan outputs carry data only in shift mode, where one test clock drives every flop; in functional mode nothing observes them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ni.u_inject_fifo.commit_gray_q", "u_ni.u_inject_fifo.read_gray_q", "u_ni.u_eject_fifo.commit_gray_q", "u_ni.u_eject_fifo.read_gray_q", "u_ni.u_inject_fifo.commit_q", "u_ni.u_eject_fifo.commit_q", "u_ni.u_inject_fifo.read_bin_q", "u_ni.u_eject_fifo.read_bin_q"]
+reason = "Gray-coded FIFO pointers; synthesis merges each pointer's top bit with the top bit of its binary count, which then stands in for it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ni.u_inject_fifo.g_entry[*].word_q", "u_ni.u_eject_fifo.g_entry[*].word_q"]
+reason = "FIFO words, written before the pointer that lets the reader select them passes its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "router reset, released through a synchroniser in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ni_rst_n"]
+modes = ["func"]
+reason = "interface reset, released through a synchroniser in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["node_x", "node_y"]
+reason = "the node coordinates are fixed when the mesh is built and read by both domains"

@@ -29,8 +29,8 @@ ROUTER_TOOL_INPUTS := $(sort $(wildcard tool/escan/*.tcl)) flow/escan_stitch.tcl
 ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys -V 2>/dev/null)" \
   flow/stage.sh
 
-.PHONY: router-views router-start router-baseline router-reruns router-escan \
-  router-signoff-baseline router-reduced router-all
+.PHONY: router-views router-start router-baseline router-reruns router-seed2 router-seed3 \
+  router-reverse router-escan router-signoff-baseline router-reduced router-all
 
 # SRAM Liberty copies with a readable load limit
 router-views: $(ROUTER_VIEWS)
@@ -51,14 +51,16 @@ router-baseline: router-start
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock base stitch
 
 # Noise band: two other router seeds on the baseline's global route, and the
-# stock chains reversed on the same placement (informational)
-router-reruns: router-baseline
-	$(ROUTER_STAGE) $(ROUTER_STAMPS)/stock_seed2.sha $(ROUTER_RESULTS)/stock_seed2/6_final.odb \
-	  -- $(ROUTER_STAMPS)/stock.sha -- env OR_SEED=2 \
-	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock_seed2 stock route
-	$(ROUTER_STAGE) $(ROUTER_STAMPS)/stock_seed3.sha $(ROUTER_RESULTS)/stock_seed3/6_final.odb \
-	  -- $(ROUTER_STAMPS)/stock.sha -- env OR_SEED=3 \
-	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock_seed3 stock route
+# stock chains reversed on the same placement (informational). Each is a
+# target of its own, so that make -j3 runs them side by side.
+router-reruns: router-seed2 router-seed3 router-reverse
+
+router-seed2 router-seed3: router-seed%: router-baseline
+	$(ROUTER_STAGE) $(ROUTER_STAMPS)/stock_seed$*.sha $(ROUTER_RESULTS)/stock_seed$*/6_final.odb \
+	  -- $(ROUTER_STAMPS)/stock.sha -- env OR_SEED=$* \
+	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock_seed$* stock route
+
+router-reverse: router-start
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/stock_reverse.sha $(ROUTER_RESULTS)/stock_reverse/6_final.odb \
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) \
 	  -- env STITCH_MODE=stock_reverse \
@@ -72,10 +74,14 @@ router-escan: router-start
 	  -- env STITCH_MODE=escan ESCAN_REORDER=$(ESCAN_REORDER) \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan base stitch
 
-# Sign-off of the baseline in a fresh process
+# Sign-off of the baseline in a fresh process, then slack totals and shift
+# hold classes from sign-off's own views. The target fails as sign-off does.
 router-signoff-baseline: router-baseline
 	signoff run signoff/router.toml --only timing,routing,drc,placement,equiv \
-	  --out build/signoff/router-baseline -D variant=stock
+	  --out build/signoff/router-baseline -D variant=stock; status=$$?; \
+	  flow/signoff_figures.sh build/signoff/router-baseline \
+	    build/signoff/router-baseline/slack_figures.txt || status=1; \
+	  exit $$status
 
 # Reduced block through the same scripts, for CI
 router-reduced:

@@ -1,0 +1,222 @@
+Router frozen start
+===================
+
+The frozen start is ORFS's ``3_3_place_gp.odb`` of the full-size router:
+globally placed, every flop but the synchronisers replaced by its scan twin,
+no chain stitched. Every stitcher starts from this one database. You rebuild
+it with ``make router-start``, which reruns only when the content of one of
+its inputs changes (``flow/stage.sh`` keeps the digest in
+``build/router/stamps/start.sha``).
+
+Record
+------
+
+All figures below come from the run of ``make router-start`` that wrote the
+stamp digest ``d9a53fe0...9418f98dc8f5c6df9653ff7371e52``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Sources
+     - commit ``0c6fb4b``; the stamp lists the SHA-256 of every input file
+       (RTL, ``designs/router.json``, ``config.mk``, ``macros.tcl``,
+       ``router.sdc`` and the flow hooks)
+   * - Tools
+     - OpenROAD 26Q2, Yosys 0.69+post, ORFS in ``$FLOW_HOME``
+   * - Database hash
+     - SHA-256 of ``3_3_place_gp.def`` written from the database by
+       ``write_def`` (the DEF carries no date):
+       ``44e9c673adbb850af028685a911f09efd70ca93060faaa9c732ea8b3828fd158``
+   * - Parameters
+     - ``NUM_VC 2 FLIT_WIDTH 128 NUM_CHAINS 16 USE_SRAM 1``
+   * - Core and die
+     - core 18.24 18.9 1668.48 1300.32, die 0 0 1686.72 1319.22 (um)
+   * - Placement
+     - ``PLACE_DENSITY 0.70``, ``GPL_TIMING_DRIVEN 0``,
+       ``GPL_ROUTABILITY_DRIVEN 1``
+   * - Synthesis
+     - ``ABC_AREA 1``, ``ABC_CLOCK_PERIOD_IN_PS 5000``,
+       ``SYNTH_HIERARCHICAL 0``, ``REMOVE_ABC_BUFFERS 1``
+   * - Seed
+     - ``OR_SEED 1``; it reaches only the detailed router, so it has no
+       effect on the start
+   * - Run time
+     - 7.4 minutes from RTL to ``3_3_place_gp.odb`` (synthesis 53 s, global
+       placement 293 s)
+
+.. list-table:: Frozen start, from ``build/router/reports/ihp-sg13g2/router/base/start.txt``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells after synthesis, with and without ABC buffers
+     - 31,849 and 28,483 (10 SRAMs aside)
+   * - Cells at the start, with and without buffers
+     - 39,441 and 38,258 (the buffers are the port buffers)
+   * - Cell area, with and without buffers
+     - 790,839 um2 and 782,253 um2
+   * - SRAM area
+     - 504,891 um2 (ten ``RM_IHPSG13_1P_64x64_c2_bm_bist``)
+   * - Row area left after the SRAMs and their 40 um halos
+     - 1,216,497 um2
+   * - Utilisation (cell area over row area)
+     - 65.0%
+   * - Scan flops and plain flops
+     - 8,308 and 48 (the synchroniser stages)
+
+Core size
+---------
+
+Utilisation counts standard cells over the rows that remain once the rows
+within 40 um of each SRAM are cut (``flow/tapcell.tcl``), so the halos cost
+row area but carry no cells. A trial start on a 1650 x 1266 um core gave
+790,712 um2 of cells on 1,191,545 um2 of rows, 66.4%. For 65% the rows must
+hold 790,712 / 0.65 = 1,216,480 um2, which is 24,935 um2 more: four more
+rows across the 1650.24 um width (4 x 3.78 x 1650.24 = 24,952 um2). The
+height became 1281.42 um (339 rows), and the frozen start came out at 65.0%.
+
+The width is set by the SRAMs: two of them side by side (2 x 784.48 um) and
+an 81 um gap. Ports 0 and 1 place their pair along the bottom and top
+edges, pins facing in. Ports 2, 3 and 4 each stack their pair, pins up and
+down, flush with the left, right and left edges in turn, so that vertical
+routes always pass beside a block. ``blocks/router/flow/macros.tcl``
+derives every position from the core box, and ``flow/io_exclusions.tcl``
+keeps pins off the edge stretches that the SRAMs run along.
+
+.. image:: start_placement.png
+
+The picture is made by ``flow/picture.sh`` from the frozen start.
+
+Clock periods
+-------------
+
+The clocks were set from placed timing on a trial start (RTL of commit
+``bd2e6ab``, same floorplan), stitched by the stock step and resized by ORFS
+(``3_5_place_dp.odb``). ``repair_timing -setup`` then ran at two targets in
+a scratch session with placement parasitics at the slow corner, and 30%
+port budgets.
+
+.. list-table:: Worst arrival after setup repair, slow corner
+   :header-rows: 1
+
+   * - Target clk / ni_clk (ns)
+     - clk, register to register
+     - ni_clk, register to register
+     - clk, from an input
+   * - 8.0 / 7.0
+     - 9.22 ns (slack -1.99)
+     - 7.79 ns (slack -1.39)
+     - 9.56 ns
+   * - 9.0 / 8.0
+     - 9.56 ns (slack -1.28)
+     - 7.79 ns (slack -0.39)
+     - 9.86 ns
+
+The register-to-register arrivals stopped moving between the two targets,
+so they are the limit of the stock repair on this netlist. With 0.2 ns of
+uncertainty and 0.33 to 0.5 ns of setup, that is 10.1 ns for ``clk`` and
+8.4 ns for ``ni_clk``. The clocks are set at 10.0 ns and 8.5 ns. The SRAM
+read alone takes 5.15 to 5.35 ns at the slow corner (Liberty, before the 5%
+derate), so even a front register placed beside its SRAM leaves no room
+below about 6.5 ns.
+
+The deepest input paths start at ``link_out_ready`` and ``link_out_credit``,
+which feed switch allocation and the traffic counters in the same cycle:
+7.2 ns of logic after the port. A 30% input budget (3.0 ns at 10 ns) would
+leave 0.3 ns too little, so the port budgets are 20% of the period.
+
+::
+
+    Startpoint: link_out_ready[3] (input port clocked by clk)
+    Endpoint: packet_count_q[15]$_DFF_PN0_
+       2.700    2.700 ^ input external delay
+       ...
+      9.860    9.860 ^ packet_count_q[15]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+
+Chain count and length
+----------------------
+
+The stock stitcher keeps each clock domain to its own chains and reads
+every flop of the kit as rising, so it sees two domains. With a limit far
+above the design's size, ``report_dft_plan`` on the frozen start builds one
+chain per domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Flops
+     - Chains at L = 530
+   * - ``clk``, rising
+     - 5,829
+     - ceil(5829 / 530) = 11
+   * - ``ni_clk``, rising
+     - 2,479
+     - ceil(2479 / 530) = 5
+
+M is 16, the RTL's default. N = 8,308, so every chain needs at least
+ceil(8308 / 16) = 520 flops. At L = 520 the stock builds 12 + 5 = 17
+chains; L = 529 still gives ceil(5829 / 529) = 12. The smallest limit that
+gives exactly 16 is L = 530, so ``blocks/router/constraints/chains.tcl``
+holds ``chains 16`` and ``max_length 530``. ``flow/start_record.tcl``
+repeats this search for every M from 4 to 32 on each new start.
+
+The stock plan on the frozen start, from ``3_3_stitch.log`` of the
+baseline:
+
+::
+
+    Number of chains: 16
+    Scan chain 'chain_0' has 496 cells (496 bits)
+    Scan chain 'chain_2' has 496 cells (496 bits)
+    Scan chain 'chain_4' has 495 cells (495 bits)
+    Scan chain 'chain_5' has 530 cells (530 bits)
+    Scan chain 'chain_15' has 529 cells (529 bits)
+    stitch: 16 chains, 8308 of 8308 scan flops, lengths 495 to 530
+
+The stitch step traces every chain from ``scan_in[k]`` to ``scan_out[k]``
+and stops the run if a chain is missing, longer than L, ends on another
+port, or if stitching added a port.
+
+The reduced configuration (``blocks/router/flow/reduced.mk``) has 1,542 scan
+flops in two domains of 1,296 and 246. With M = 4, L = 432 gives
+ceil(1296 / 432) + ceil(246 / 432) = 3 + 1 = 4 chains, and
+ceil(1542 / 4) = 386 is within it.
+
+Runs that failed on the way
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Symptom
+     - Cause and fix
+   * - Automatic macro placement
+     - ``[ERROR MPL-0003] There are no valid tilings for mixed cluster:
+       root``
+     - ``rtl_macro_placer`` found no arrangement of ten 784 x 64 um SRAMs
+       with 40 um halos on a 1700 x 1400 um core. The SRAMs are now placed by
+       ``macros.tcl``.
+   * - First resizing after stitching
+     - ``[ERROR RSZ-0169] Max cap for driver .../A_DOUT[9] ... is
+       unreasonably small 0.000pF``
+     - The SRAM Liberty gives ``max_capacitance : "6.4e-14"`` in a 1 pF
+       unit. ``flow/sram_liberty.sh`` writes run-time copies under
+       ``build/router/views`` with 0.064, and the SDCs set 64 fF on the pins.
+   * - Resizing with dont-touch synchronisers
+     - ``[ERROR RSZ-3006] Failed to insert buffer before loads for net
+       ...rst_n``, and ``ODB-0383`` skipped their supply pins
+     - The dont-touch mark is set only while ``scan_replace`` and the
+       stitchers run, and cleared before any repair or power connection.
+   * - Pin placement on a stand-in with an edge SRAM
+     - ``[ERROR GRT-0116] Global routing finished with congestion``, with
+       overflow only at pins beside the SRAM
+     - Pins are kept off the edge stretches along the SRAMs.
+   * - Setup repair on the trial start at 7 ns and 6 ns
+     - ``repair_timing`` strung ten ``rebuffer`` cells on one path and
+       stopped at -3.56 ns
+     - The targets were far below the design's limit. The clocks were set
+       from the arrivals at which repair stalls, as above.
