@@ -1,8 +1,6 @@
 # Scan wire budget
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-lappend auto_path [file join $root tool]
-package require escan
 
 proc say {message} {
   puts "wire_budget: $message"
@@ -15,6 +13,12 @@ proc setting {name default} {
   }
   return $default
 }
+
+# Load the tool, from another export of the package if one is named
+set tool [file normalize [setting WIRE_BUDGET_TOOL [file join $root tool]]]
+lappend auto_path $tool
+package require escan
+say "escan [package present escan] from $tool"
 
 # Read the settings
 set results [file join $root build/router/results/ihp-sg13g2/router]
