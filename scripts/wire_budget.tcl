@@ -70,6 +70,42 @@ set saved_segment [array get ::escan::model::segment]
 set saved_segments $::escan::model::segments
 set saved_gates $::escan::model::gates
 
+# Measure each gating group's box and the spanning tree of its scan-data pins
+upvar #0 ::escan::model::cell cell
+for {set i 0} {$i < $cells} {incr i} {
+  if {$cell($i,gate) ne ""} {
+    lappend group_members($cell($i,gate)) $i
+  }
+}
+set channel [open $out/groups.txt w]
+puts $channel [format "%-50s %5s %8s %8s %9s %8s" group flops width height tree per_link]
+set tree_total 0.0
+foreach gate [lsort -dictionary [array names group_members]] {
+  set points {}
+  set xs {}
+  set ys {}
+  foreach id $group_members($gate) {
+    lappend points $cell($id,in_xy)
+    lappend xs [lindex $cell($id,in_xy) 0]
+    lappend ys [lindex $cell($id,in_xy) 1]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set tree 0.0
+  foreach segment [::escan::read::spanning_tree $points] {
+    lassign $segment x1 y1 x2 y2
+    set tree [expr {$tree + abs($x2 - $x1) + abs($y2 - $y1)}]
+  }
+  set tree_total [expr {$tree_total + $tree}]
+  set n [llength $points]
+  puts $channel [format "%-50s %5d %8.1f %8.1f %9.1f %8.1f" $gate $n \
+    [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}] \
+    $tree [expr {$n > 1 ? $tree / ($n - 1) : 0.0}]]
+}
+puts $channel [format "%-50s %5s %8s %8s %9.1f" total "" "" "" $tree_total]
+close $channel
+say "[array size group_members] gating groups, spanning trees [format %.1f $tree_total] um"
+
 # Map the stock chains to cell ids
 set stock {}
 set channel [open $out/stock_chains.txt]
