@@ -14,7 +14,7 @@ period_ns = 20
 
 [[timing.clock]]
 name = "clk"
-period_ns = 10.0
+period_ns = 10.5
 
 [[timing.clock]]
 name = "ni_clk"

@@ -43,15 +43,15 @@ set top [snap [expr {$core_y2 - $height}] $core_y1 $row_height down]
 place_macro -macro_name [sram 1 0] -location [list $left $top] -orientation R0
 place_macro -macro_name [sram 1 1] -location [list $right $top] -orientation R0
 
-# Inner blocks: share the height left between the edge rows equally
-# between three blocks and four logic bands
+# Inner blocks: the outer bands hold two SRAM pin edges facing each other
+# over the same stretch, so they get 1.4 shares of the free height, while
+# the inner bands, whose pin edges are side by side, get 0.6
 set gap 5.0
 set block_height [expr {2 * $height + $gap + 2 * $halo}]
-set free [expr {($top - $halo) - ($core_y1 + $height + $halo)}]
-set band [expr {($free - 3 * $block_height) / 4.0}]
+set free [expr {($top - $halo) - ($core_y1 + $height + $halo) - 3 * $block_height}]
 set base [expr {$core_y1 + $height + $halo}]
-foreach port {2 3 4} x [list $left $right $left] {
-  set base [expr {$base + $band + $halo}]
+foreach port {2 3 4} x [list $left $right $left] share {1.4 0.6 0.6} {
+  set base [expr {$base + $share * $free / 4.0 + $halo}]
   set lower [snap $base $core_y1 $row_height up]
   set upper [snap [expr {$lower + $height + $gap}] $core_y1 $row_height up]
   place_macro -macro_name [sram $port 0] -location [list $x $lower] -orientation R0
