@@ -70,7 +70,9 @@ set_false_path -hold -from [get_ports {rst_n ni_rst_n}]
 # With scan_en at 1 every scan flop takes SCD, so its functional D input is
 # not used while shifting. Its Liberty checks carry no condition, and
 # without this exclusion paths between the two trees, now both on test_clk,
-# would be timed as same-clock paths.
+# would be timed as same-clock paths. The shift testbench
+# (scripts/shift_bench.py) drives every functional input at random while it
+# shifts and checks every bit, which covers this and the next exclusion.
 set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdf*" *]
 set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 
