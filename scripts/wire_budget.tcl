@@ -78,6 +78,7 @@ for {set i 0} {$i < $cells} {incr i} {
   }
 }
 set channel [open $out/groups.txt w]
+puts $channel "# Written by scripts/wire_budget.tcl from $start_db"
 puts $channel [format "%-50s %5s %8s %8s %9s %8s" group flops width height tree per_link]
 set tree_total 0.0
 foreach gate [lsort -dictionary [array names group_members]] {
@@ -417,6 +418,7 @@ set seed [setting WIRE_BUDGET_SEED 1]
 # Write every row
 set fields {wire manhattan latches forbidden inside groups_split group_runs segments_broken shortest longest}
 set channel [open $out/budget.tsv w]
+puts $channel "# Written by scripts/wire_budget.tcl with escan from $tool, seed $seed"
 puts $channel "# start sha256 $hash(start)"
 puts $channel "# stock sha256 $hash(stock)"
 puts $channel [join [concat row $fields title] \t]
@@ -435,6 +437,7 @@ proc difference {a b field} {
   return [expr {[dict get $::figures($a) $field] - [dict get $::figures($b) $field]}]
 }
 set channel [open $out/budget.txt w]
+puts $channel "# Written by scripts/wire_budget.tcl with escan from $tool"
 puts $channel [format "%-34s %12s %12s" "step" "link cost" "Manhattan"]
 foreach {title a b} {
   "gain: ordering"                     stock            stock_partition
