@@ -438,10 +438,22 @@ proc ::escan::order::setup_chain {chain units {earlier {}}} {
     lappend parts {*}$unit($u,parts)
   }
   layout $chain $parts $earlier
+  set interleaved [expr {[::escan::units::gating_order] eq "interleaved"}]
   set items {}
   foreach p $parts {
-    lappend items [new_item $chain $p $part($p,unit) $part($p,key) \
-      [part_rank $chain $p] $part($p,atoms)]
+    set level [part_rank $chain $p]
+
+    # Give every run and free cell of a section its own item where groups
+    # may interleave, so they mix with the section's other cells
+    if {$interleaved && $part($p,kind) eq "section"} {
+      foreach atom $part($p,atoms) {
+        lappend items [new_item $chain $p $part($p,unit) $part($p,key) $level \
+          [list $atom]]
+      }
+      continue
+    }
+    lappend items [new_item $chain $p $part($p,unit) $part($p,key) $level \
+      $part($p,atoms)]
   }
   set start [new_anchor $chain [::escan::cost::in_id $chain] -1]
   set finish [new_anchor $chain [::escan::cost::out_id $chain] 1000000]
@@ -1013,12 +1025,16 @@ proc ::escan::order::chain_length {chain} {
   return $n
 }
 
+# An item that holds only some cells of its unit stays on its chain, because
+# the unit must stay whole
 proc ::escan::order::movable {id} {
   upvar #0 ::escan::model::unit unit ::escan::units::part part
   variable item_unit
   variable item_part
+  variable item_size
   set u [lindex $item_unit $id]
-  if {$u < 0 || [llength $unit($u,parts)] != 1 || $unit($u,port) ne ""} {
+  if {$u < 0 || [llength $unit($u,parts)] != 1 || $unit($u,port) ne ""
+      || [lindex $item_size $id] != $unit($u,size)} {
     return 0
   }
   return [expr {$part([lindex $item_part $id],kind) eq "section"}]

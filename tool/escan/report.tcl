@@ -75,6 +75,7 @@ proc ::escan::report::ChainFigures {index unit_of} {
     set from in:$index
     set cost 0.0
     set manhattan 0.0
+    set gate_changes 0
     foreach element $chain($index,elements) {
         if {[lindex $element 0] eq "latch"} {
             incr latches
@@ -94,6 +95,11 @@ proc ::escan::report::ChainFigures {index unit_of} {
         lset sections end 1 [expr {[lindex $sections end 1] + 1}]
         set cost [expr {$cost + [::escan::cost::link $from $id]}]
         set manhattan [expr {$manhattan + [::escan::cost::manhattan $from $id]}]
+
+        # Count links whose shift hold depends on the skew between gated branches
+        if {[string is entier -strict $from] && $cell($from,gate) ne $cell($id,gate)} {
+            incr gate_changes
+        }
         set from $id
     }
     set cost [expr {$cost + [::escan::cost::link $from out:$index]}]
@@ -106,8 +112,8 @@ proc ::escan::report::ChainFigures {index unit_of} {
     return [dict create name chain$index scan_in $chain($index,in) \
         scan_out $chain($index,out) length $length units [dict size $units] \
         sections $sections crossings [expr {max(0, [llength $sections] - 1)}] \
-        lockup_latches $latches hold_cells $hold cost_um $cost \
-        manhattan_um $manhattan over_limit ""]
+        lockup_latches $latches hold_cells $hold gate_changes $gate_changes \
+        cost_um $cost manhattan_um $manhattan over_limit ""]
 }
 
 # Collect every figure once for both files
@@ -167,13 +173,13 @@ proc ::escan::report::Collect {command} {
     set totals [dict create scan_cells [Model cells 0] chained 0 \
         excluded [llength $excluded] chains [llength $chains] \
         min_length "" max_length "" lockup_latches 0 hold_cells 0 \
-        crossings 0 cost_um 0.0 manhattan_um 0.0 units [Model units 0] \
+        crossings 0 gate_changes 0 cost_um 0.0 manhattan_um 0.0 units [Model units 0] \
         gating_groups [dict size $gates] segments [llength [Model segments {}]] \
         edits [::escan::journal::count]]
     foreach figures $chains {
         set length [dict get $figures length]
         dict incr totals chained $length
-        foreach key {lockup_latches hold_cells crossings} {
+        foreach key {lockup_latches hold_cells crossings gate_changes} {
             dict incr totals $key [dict get $figures $key]
         }
         foreach key {cost_um manhattan_um} {
@@ -196,6 +202,7 @@ proc ::escan::report::Collect {command} {
         dict set settings $key [expr {[dict exists $spec $key]
             ? [dict get $spec $key] : [Model $key]}]
     }
+    dict set settings gating_order [::escan::units::gating_order]
 
     return [dict create command $command design [Model design] \
         spec $settings totals $totals chains $chains excluded $excluded \
@@ -215,6 +222,7 @@ proc ::escan::report::Json {report} {
     foreach key {scan_enable test_mode test_clock} {
         lappend settings $key [Nullable [dict get $spec $key]]
     }
+    lappend settings gating_order [Text [dict get $spec gating_order]]
 
     set totals {}
     dict for {key value} [dict get $report totals] {
@@ -242,6 +250,7 @@ proc ::escan::report::Json {report} {
             crossings [dict get $figures crossings] \
             lockup_latches [dict get $figures lockup_latches] \
             hold_cells [dict get $figures hold_cells] \
+            gate_changes [dict get $figures gate_changes] \
             cost_um [Number [dict get $figures cost_um]] \
             manhattan_um [Number [dict get $figures manhattan_um]] \
             over_limit [Nullable [dict get $figures over_limit]]] "  "]
@@ -317,22 +326,23 @@ proc ::escan::report::Rpt {report} {
         report for [dict get $report design]"
     lappend lines ""
     lappend lines [format "Chains %s, maximum length %s, scan enable %s,\
-        test mode %s, test clock %s" [dict get $spec chains] \
+        test mode %s, test clock %s, gating order %s" [dict get $spec chains] \
         [dict get $spec max_length] [Dash [dict get $spec scan_enable]] \
-        [Dash [dict get $spec test_mode]] [Dash [dict get $spec test_clock]]]
+        [Dash [dict get $spec test_mode]] [Dash [dict get $spec test_clock]] \
+        [dict get $spec gating_order]]
     lappend lines ""
 
     # Write one line per chain
-    set format "%-10s %-16s %-16s %6s %5s %8s %7s %5s %10s %10s  %s"
+    set format "%-10s %-16s %-16s %6s %5s %8s %7s %5s %12s %10s %10s  %s"
     lappend lines [format $format chain scan_in scan_out length units \
-        sections latches hold cost_um manh_um over_limit]
+        sections latches hold gate_changes cost_um manh_um over_limit]
     foreach figures [dict get $report chains] {
         lappend lines [format $format [dict get $figures name] \
             [dict get $figures scan_in] [dict get $figures scan_out] \
             [dict get $figures length] [dict get $figures units] \
             [llength [dict get $figures sections]] \
             [dict get $figures lockup_latches] [dict get $figures hold_cells] \
-            [format %.1f [dict get $figures cost_um]] \
+            [dict get $figures gate_changes] [format %.1f [dict get $figures cost_um]] \
             [format %.1f [dict get $figures manhattan_um]] \
             [Dash [dict get $figures over_limit]]]
     }

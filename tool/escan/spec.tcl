@@ -4,11 +4,11 @@ namespace eval ::escan::spec {
   variable current {}
   variable commands {
     chains scan_ports max_length scan_enable test_mode test_clock segment
-    exclude lockup_cell tie_high_cell hold_cells
+    exclude lockup_cell tie_high_cell hold_cells gating_order
   }
   variable once {
     chains max_length scan_ports scan_enable test_mode test_clock
-    lockup_cell tie_high_cell hold_cells
+    lockup_cell tie_high_cell hold_cells gating_order
   }
 }
 
@@ -116,6 +116,15 @@ proc ::escan::spec::cmd_hold_cells {args} {
   set_once hold_cells $args
 }
 
+proc ::escan::spec::cmd_gating_order {args} {
+  expect gating_order $args 1 1 "contiguous|interleaved"
+  set mode [lindex $args 0]
+  if {$mode ni {contiguous interleaved}} {
+    bad "gating_order must be contiguous or interleaved, not '$mode'"
+  }
+  set_once gating_order $mode
+}
+
 # Read the file one command at a time, so that an error names its line.
 proc ::escan::spec::read {path} {
   variable current
@@ -177,6 +186,7 @@ proc ::escan::spec::read {path} {
     test_mode "" test_clock "" lockup_cell sg13g2_dllrq_1
     tie_high_cell sg13g2_tiehi tie_high_pin L_HI
     hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    gating_order contiguous
   }
   foreach {key value} $defaults {
     if {![dict exists $current $key]} {

@@ -58,6 +58,19 @@ proc ::escan::units::run_name {id} {
   return $run_label($run_of($id))
 }
 
+# Gating order of the specification, contiguous where a model has none
+proc ::escan::units::gating_order {} {
+  set mode contiguous
+  if {[info exists ::escan::model::spec]
+      && [dict exists $::escan::model::spec gating_order]} {
+    set mode [dict get $::escan::model::spec gating_order]
+  }
+  if {$mode ni {contiguous interleaved}} {
+    error "escan: gating order '$mode' is neither contiguous nor interleaved" {} {ESCAN INTERNAL}
+  }
+  return $mode
+}
+
 proc ::escan::units::centre {cells} {
   set sx 0.0
   set sy 0.0
