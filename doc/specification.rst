@@ -211,6 +211,11 @@ knows only the commands below. Any other command is a ``spec`` error.
      - no
      - Scan cells that stay off every chain. Must match at least one scan
        cell.
+   * - ``gating_order MODE``
+     - no
+     - How the cells of a gating group are ordered on their chain:
+       ``contiguous`` (default) or ``interleaved`` (see `Chain building`_).
+       Any other value is a ``spec`` error. May be given once.
    * - ``lockup_cell MASTER``
      - no
      - Lockup latch master, default ``sg13g2_dllrq_1``.
@@ -376,6 +381,20 @@ on chains and M the chain count.
    swaps of units between neighbouring chains that keep every length within
    one of the others. A unit's free cells are ordered inside it as a short
    path between the entry and exit that the outer order chooses.
+
+With ``gating_order interleaved`` the units stay as they are, so
+clustering, balancing, exact repair and splits are unchanged and every
+gating group still goes whole onto one chain. Only the ordering differs:
+each fixed run and each free cell of a unit is ordered on its own among the
+other cells of its section, so cells behind different gates can alternate.
+Runs stay indivisible, a unit that holds both edges keeps its falling cells
+in the falling part and its rising cells in the rising part, and moves
+between chains take only whole units. Note that this mode gives up what
+contiguous groups are for: an interleaved neighbour sits on another clock
+branch, so the hold of its shift path depends on the skew between gated
+branches, which is known only once the tree is built. Use it only where
+``reorder`` or the flow's hold repair follows with sign-off's derates. The
+report counts these links as ``gate_changes``.
 
 Chain lengths count scan cells only. Lockup latches and hold cells add no
 bit.
@@ -575,17 +594,18 @@ beside ``COMMAND.scandef`` and ``COMMAND.changes.tcl`` (COMMAND is
      - identification
    * - ``spec``
      - ``chains``, ``max_length``, ``scan_enable``, ``test_mode``,
-       ``test_clock``
+       ``test_clock``, ``gating_order``
    * - ``totals``
      - ``scan_cells``, ``chained``, ``excluded``, ``chains``,
        ``min_length``, ``max_length``, ``lockup_latches``, ``hold_cells``,
        ``crossings``, ``cost_um``, ``manhattan_um``, ``units``,
-       ``gating_groups``, ``segments``, ``edits``
+       ``gating_groups``, ``segments``, ``edits``, ``gate_changes``
    * - ``chains``
      - one object for each chain: ``name``, ``scan_in``, ``scan_out``,
        ``length``, ``units``, ``sections`` (list of ``clock`` and
        ``length``), ``crossings``, ``lockup_latches``, ``hold_cells``,
-       ``cost_um``, ``manhattan_um``, ``over_limit`` (null or the reason)
+       ``cost_um``, ``manhattan_um``, ``gate_changes``, ``over_limit``
+       (null or the reason)
    * - ``excluded``
      - ``instance`` and ``reason`` for each scan cell left off the chains
    * - ``splits``
@@ -602,9 +622,14 @@ beside ``COMMAND.scandef`` and ``COMMAND.changes.tcl`` (COMMAND is
    * - ``runtime_s``
      - seconds for each step and ``total``
 
-The text report gives the same figures for a person: a header, one line for
-each chain, the totals, the open items with their reasons and the run time by
-step.
+``gate_changes`` counts the links between two scan cells whose nearest
+clock-gating cells differ, a gated and an ungated cell included. Links to
+ports are not counted, and a link through a lockup latch counts like any
+other.
+
+The text report gives the same figures for a person: a header that names the
+gating order, one line for each chain, the totals, the open items with their
+reasons and the run time by step.
 
 Data model
 ----------

@@ -339,7 +339,7 @@ proc ::test::read_spec {path} {
     set ::test::spec_read [dict create segments {} excludes {} test_mode "" test_clock "" \
                                lockup_cell sg13g2_dllrq_1]
     foreach command {chains max_length scan_ports scan_enable test_mode test_clock
-                     segment exclude lockup_cell tie_high_cell hold_cells} {
+                     segment exclude lockup_cell tie_high_cell hold_cells gating_order} {
         $interp alias $command ::test::spec_command $command
     }
     $interp invokehidden source $path
