@@ -12,7 +12,7 @@ Record
 ------
 
 All figures below come from the run of ``make router-start`` that wrote the
-stamp digest ``d9a53fe0...9418f98dc8f5c6df9653ff7371e52``.
+stamp digest ``a7360c8130fd0ebb235c424cf816070d22c6da03f4ee50648b80e56b9e9e61dd``.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,8 @@ stamp digest ``d9a53fe0...9418f98dc8f5c6df9653ff7371e52``.
    * - Item
      - Value
    * - Sources
-     - commit ``0c6fb4b``; the stamp lists the SHA-256 of every input file
+     - commit ``c51f0be``, with every input as committed; the stamp lists
+       the SHA-256 of every input file
        (RTL, ``designs/router.json``, ``config.mk``, ``macros.tcl``,
        ``router.sdc`` and the flow hooks)
    * - Tools
@@ -28,7 +29,7 @@ stamp digest ``d9a53fe0...9418f98dc8f5c6df9653ff7371e52``.
    * - Database hash
      - SHA-256 of ``3_3_place_gp.def`` written from the database by
        ``write_def`` (the DEF carries no date):
-       ``44e9c673adbb850af028685a911f09efd70ca93060faaa9c732ea8b3828fd158``
+       ``595b08d0df7e8ca1b4fc363677207cc70e8796b423b4d04e58471f43462b123a``
    * - Parameters
      - ``NUM_VC 2 FLIT_WIDTH 128 NUM_CHAINS 16 USE_SRAM 1``
    * - Core and die
@@ -43,8 +44,8 @@ stamp digest ``d9a53fe0...9418f98dc8f5c6df9653ff7371e52``.
      - ``OR_SEED 1``; it reaches only the detailed router, so it has no
        effect on the start
    * - Run time
-     - 7.4 minutes from RTL to ``3_3_place_gp.odb`` (synthesis 53 s, global
-       placement 293 s)
+     - 5.0 minutes from RTL to ``3_3_place_gp.odb`` (synthesis 42 s, global
+       placement 190 s)
 
 .. list-table:: Frozen start, from ``build/router/reports/ihp-sg13g2/router/base/start.txt``
    :header-rows: 1
@@ -71,7 +72,8 @@ Core size
 
 Utilisation counts standard cells over the rows that remain once the rows
 within 40 um of each SRAM are cut (``flow/tapcell.tcl``), so the halos cost
-row area but carry no cells. A trial start on a 1650 x 1266 um core gave
+row area but carry no cells. The same step puts a placement blockage over
+each halo, so that the global placer does not count it as free area. A trial start on a 1650 x 1266 um core gave
 790,712 um2 of cells on 1,191,545 um2 of rows, 66.4%. For 65% the rows must
 hold 790,712 / 0.65 = 1,216,480 um2, which is 24,935 um2 more: four more
 rows across the 1650.24 um width (4 x 3.78 x 1650.24 = 24,952 um2). The
@@ -81,9 +83,12 @@ The width is set by the SRAMs: two of them side by side (2 x 784.48 um) and
 an 81 um gap. Ports 0 and 1 place their pair along the bottom and top
 edges, pins facing in. Ports 2, 3 and 4 each stack their pair, pins up and
 down, flush with the left, right and left edges in turn, so that vertical
-routes always pass beside a block. ``blocks/router/flow/macros.tcl``
-derives every position from the core box, and ``flow/io_exclusions.tcl``
-keeps pins off the edge stretches that the SRAMs run along.
+routes always pass beside a block. The height between the edge rows is
+shared out so that the two outer bands, where an edge SRAM and an inner
+block face each other with their pins, get 1.4 shares each and the two
+inner bands 0.6 each. ``blocks/router/flow/macros.tcl`` derives every
+position from the core box, and ``flow/io_exclusions.tcl`` keeps pins off
+the edge stretches that the SRAMs run along.
 
 .. image:: start_placement.png
 
@@ -117,7 +122,9 @@ port budgets.
 The register-to-register arrivals stopped moving between the two targets,
 so they are the limit of the stock repair on this netlist. With 0.2 ns of
 uncertainty and 0.33 to 0.5 ns of setup, that is 10.1 ns for ``clk`` and
-8.4 ns for ``ni_clk``. The clocks are set at 10.0 ns and 8.5 ns. The SRAM
+8.4 ns for ``ni_clk``. The first baseline ran at 10.0 ns and 8.5 ns, and
+its repair after the tree stopped at -0.40 ns on ``out_busy_q[1]``, a
+switch-allocation path, so ``clk`` is now 10.5 ns. The SRAM
 read alone takes 5.15 to 5.35 ns at the slow corner (Liberty, before the 5%
 derate), so even a front register placed beside its SRAM leaves no room
 below about 6.5 ns.
@@ -125,7 +132,8 @@ below about 6.5 ns.
 The deepest input paths start at ``link_out_ready`` and ``link_out_credit``,
 which feed switch allocation and the traffic counters in the same cycle:
 7.2 ns of logic after the port. A 30% input budget (3.0 ns at 10 ns) would
-leave 0.3 ns too little, so the port budgets are 20% of the period.
+leave 0.3 ns too little, so the port budgets are 20% of the period (2.1 ns
+for ``clk`` and 1.7 ns for ``ni_clk``).
 
 ::
 
@@ -215,6 +223,23 @@ Runs that failed on the way
      - ``[ERROR GRT-0116] Global routing finished with congestion``, with
        overflow only at pins beside the SRAM
      - Pins are kept off the edge stretches along the SRAMs.
+   * - First baseline, legalisation after the tree
+     - ``[ERROR DPL-0036] Detailed placement failed``, 47 cells of port 1
+       and the injection FIFO left unplaced, after 1,939 hold buffers
+     - Equal bands left 71 um between the top-left SRAM and port 4's block,
+       both with pins facing into it. The bands now take 1.4 and 0.6
+       shares, and the legalisation after the tree may move cells up to
+       1000 sites and 200 rows (``flow/post_cts.tcl``).
+   * - Second baseline, legalisation right after the tree
+     - ``DPL-0036`` on three input registers of port 1; the cells beside the
+       top SRAMs stood at 100 to 117% of the row area once the tree was in
+     - The rows just outside the top halos held 80 to 91% at
+       ``3_5_place_dp`` against 60 to 76% at ``3_3_place_gp``: the tie cells
+       of the SRAMs' BIST pins and the buffers that resizing puts at their
+       pins land in the halo and are legalised into those rows. The halos
+       were made placement blockages as well. The next run legalised after
+       the tree with no failure, but the density beside the SRAM edges did
+       not change, so the margin there stays thin.
    * - Setup repair on the trial start at 7 ns and 6 ns
      - ``repair_timing`` strung ten ``rebuffer`` cells on one path and
        stopped at -3.56 ns
