@@ -16,12 +16,12 @@ if {[info exists ::env(ESCAN_REORDER)] && $::env(ESCAN_REORDER)} {
 }
 scan_mark_dont_touch 0
 
-# Repair setup and hold, then legalise. Let cells move up to 1000 sites
-# and 200 rows: hold buffers crowd the bands between facing SRAM pin edges,
-# and the default window of 500 sites and 100 rows left some unplaced
-# (DPL-0036).
+# Repair setup and hold, then legalise with a window as large as the core.
+# Hold buffers on the scan links and the tree's leaf buffers crowd the
+# flop arrays, and the default window (240 um by 378 um) left cells there
+# unplaced (DPL-0036).
 repair_timing_helper
-detailed_placement -max_displacement {1000 200}
+detailed_placement -max_displacement {2000 2000}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
