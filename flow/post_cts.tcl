@@ -16,12 +16,11 @@ if {[info exists ::env(ESCAN_REORDER)] && $::env(ESCAN_REORDER)} {
 }
 scan_mark_dont_touch 0
 
-# Repair setup and hold, then legalise with a window as large as the core.
-# Hold buffers on the scan links and the tree's leaf buffers crowd the
-# flop arrays, and the default window (240 um by 378 um) left cells there
-# unplaced (DPL-0036).
+# Repair setup and hold, then legalise within 500 um. Hold buffers on the
+# scan links crowd the flop arrays, and the default window (240 um by
+# 378 um) left cells there unplaced (DPL-0036).
 repair_timing_helper
-detailed_placement -max_displacement {2000 2000}
+detailed_placement -max_displacement {500 500}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -64,6 +64,11 @@ export GPL_TIMING_DRIVEN = 0
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+
+# Build the tree from the 4x and 8x buffers. Left to itself the tree builder
+# takes sg13g2_buf_16 throughout: 3,020 of them, 137,000 um2, most of it
+# among the flop arrays, whose rows then overflowed after hold repair.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROUTER_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
