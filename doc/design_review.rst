@@ -97,7 +97,9 @@ Plan review
        counts as zero.
      - moderate
      - Each link is followed through cells whose fanout is only scan inputs.
-     - Small routed case with hand-worked figures (not landed)
+     - ``tests/checks``, ``hand_figures``: a routed case with a delay cell,
+       a lockup latch and a shared buffer, 116.820 um routed against the
+       figures worked by hand
    * - Bar 3 is judged by the tool itself
      - If the tool counts a lockup latch as a bit, its own check and
        SCANDEF agree on a wrong length.
@@ -171,7 +173,8 @@ Nothing was run for them at the time.
      - The script traces back from each scan-data pin and scan-out port to
        the first driver with functional loads, of any cell type, counts its
        scan-only branch, and fails unless it finds flops plus chains links.
-     - Small routed case with a shared buffer (not landed)
+     - ``tests/checks``, ``hand_figures`` (the same routed case holds a
+       shared buffer) and ``wrong_link_count``
    * - The noise band includes a run with an edited netlist
      - Reversed stock chains are a different netlist. If they move setup by
        60 ps while seed reruns move it by 5 ps, a tool run 50 ps worse would
