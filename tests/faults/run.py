@@ -14,6 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 CHECKS = {
     "unit": ["tclsh", "tests/run_unit.tcl"],
     "sdc": ["bash", "tests/faults/check_sdc.sh"],
+    "bench": ["make", "--no-print-directory", "router-bench"],
 }
 
 
