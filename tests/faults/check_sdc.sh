@@ -21,7 +21,9 @@ if [ ! -f build/early/report.json ]; then
   exit 1
 fi
 
-# Fail on any item that fails here and passes in the committed tree
+# Fail on any item that fails here and passes in the committed tree, and
+# on any change in what the constraints time or except, as the record check
+# of a whole signoff run would
 python3 - "$reference" build/early/report.json <<'PYTHON'
 import json
 import sys
@@ -39,8 +41,23 @@ def failing(path):
     return names
 
 
+def figures(path):
+    report = json.load(open(path))
+    values = {}
+    for check, body in report["checks"].items():
+        for name, figure in body.get("figures", {}).items():
+            values[f"{check}:{name}"] = figure.get("value")
+    return values
+
+
 new = failing(sys.argv[2]) - failing(sys.argv[1])
 for name in sorted(new):
     print(f"check_sdc: newly failing {name}")
-sys.exit(1 if new else 0)
+reference_figures = figures(sys.argv[1])
+changed = []
+for name, value in sorted(figures(sys.argv[2]).items()):
+    if reference_figures.get(name) != value:
+        changed.append(name)
+        print(f"check_sdc: {name} is {value}, {reference_figures.get(name)} in the committed tree")
+sys.exit(1 if new or changed else 0)
 PYTHON
