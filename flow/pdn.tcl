@@ -24,8 +24,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Macro grid: the SRAMs bring VDD!, VDDARRAY! and VSS! up as Metal4 columns,
-# which the core grid never reaches. Cross them with Metal5 straps, close
-# enough that both VDD! (lower part) and VDDARRAY! (upper part) get several.
+# which the core grid never reaches. Cross them with two Metal5 pairs, one
+# over the VDD! part and one over the VDDARRAY! part in either orientation.
+# Keep the pairs sparse, since Metal5 is the only layer that routes over an
+# SRAM: stripes every 10 um left global routing no track there (GRT-0116).
 set sram_masters {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -37,8 +39,8 @@ foreach lib [[ord::get_db] getLibs] {
 if {[llength $sram_masters] > 0} {
   define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
     -halo {2 2 2 2}
-  add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 10.0 \
-    -offset 2.0
+  add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 36.0 \
+    -offset 12.0
   add_pdn_connect -grid sram -layers {Metal4 Metal5}
   add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 }
