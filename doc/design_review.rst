@@ -30,7 +30,9 @@ Plan review
      - L is chosen so that the sum of ceil(n/L) over the stock's domains is
        M, with L at least ceil(N/M). A baseline counts only with exactly M
        chains within L on the RTL's ports.
-     - Router baseline record (not landed)
+     - Router frozen-start record, section Chain count and length (the
+       arithmetic and the stock plan's 16 chains of 495 to 530); the routed
+       baseline has not landed
    * - Shift-mode hold on functional and synchroniser paths across trees
      - With both trees on the test clock, router-to-interface paths become
        same-clock hold paths. A 0.3 ns tree offset fails a one-mux path by
@@ -40,8 +42,10 @@ Plan review
        the synchroniser inputs, each with its reason. ``check`` and
        ``reorder`` list every shift-mode hold endpoint by class. The shift
        testbench drives functional inputs while shifting.
-     - Shift-mode timing of the router baseline (not landed). Shift
-       testbench, functional activity check (not landed)
+     - Shift SDC exclusions in ``router_shift.sdc``; ``tests/checks``,
+       ``ungated_reset`` (the shift testbench fails when functional activity
+       disturbs a shifted bit); shift-mode timing of the routed baseline has
+       not landed
    * - The noise band covers only detailed routing
      - ``OR_SEED`` reaches only the detailed router, so reruns differ by a
        few ps while different scan wiring moves functional slack by tens of
@@ -52,7 +56,8 @@ Plan review
        strict side. The stock chains stitched in reverse show how far other
        scan wiring alone moves the figures, for information only (see the
        second review).
-     - Router baseline reruns (not landed)
+     - Targets ``router-reruns`` and ``router-reverse``; the runs have not
+       landed
    * - A clock gate that drives both edges is split
      - A gate drives 40 rising flops and, through an inverter, 8 falling
        ones. As two units the 8 join another chain.
@@ -91,7 +96,9 @@ Plan review
      - moderate
      - Both runs set ``SKIP_CTS_REPAIR_TIMING`` and share one
        ``POST_CTS_TCL`` that reorders before repair.
-     - Router flow settings (not landed)
+     - ``flow/post_cts.tcl`` and the targets ``router-baseline`` and
+       ``router-escan``, which differ only in ``STITCH_MODE`` and
+       ``ESCAN_REORDER``
    * - The wirelength measure drops wire behind scan-only cells
      - A delay cell next to B takes A's scan branch, so 30 um of scan wire
        counts as zero.
@@ -115,7 +122,8 @@ Plan review
      - moderate
      - A wire budget on the frozen placement splits the difference from the
        stock order into gains and costs before tuning.
-     - Router wire budget record (not landed)
+     - Router wire budget record (contiguous groups cost about 184,000 um
+       of link cost on the router)
    * - The link cost is not what bar 1 measures
      - A at (0,0) drives a load at (100,0). Manhattan picks C at (10,30)
        over B at (50,0), which lies on the existing route.
@@ -137,7 +145,8 @@ Plan review
        72% density in the rows if 65% counts the macros.
      - moderate
      - Utilisation is cell area over the rows left after macros and halos.
-     - Router floorplan record (not landed)
+     - Router frozen-start record, section Core size (65.0% of the rows left
+       after the SRAMs and their halos)
    * - A reordered link can break the fanout limit
      - A link added after the resizer to a Q net that drives 8 loads makes 9,
        and nothing repairs it.
@@ -182,7 +191,8 @@ Nothing was run for them at the time.
      - serious
      - The band comes only from reruns of the unchanged baseline netlist.
        The reversed-chain run is reported for information.
-     - Router baseline reruns (not landed)
+     - Targets ``router-reruns`` (seeds) and ``router-reverse``
+       (information only); the runs have not landed
    * - A flop in both a gating group and a fixed segment has no valid unit
      - A 16-stage segment shares its clock gate with 24 other flops. As a
        group its order is free, and as a segment it may leave the group.
