@@ -86,3 +86,69 @@ content of one of its inputs changes.
 | `router-escan` | `escan stitch` on the frozen start and the same flow |
 | `router-signoff-baseline` | `signoff` on the baseline |
 | `full` | every result above from committed files |
+
+## Status
+
+The figures below come from the runs recorded under `runs/`, on the sources
+of the commits named there. The tool was judged on the full-size router only
+up to the stitch step: the routed baseline and the routed tool run had not
+finished when this was written.
+
+| Item | Status | Figure and record |
+|---|---|---|
+| `escan stitch` on the full router | runs | 8,308 scan cells on 16 chains of 519 to 520 (limit 530) in 29 s; `escan check` and the shift testbench pass on the stitched netlist (`runs/router/stitch_pass.md`) |
+| Bar 1, scan wire 10% below the stock order | not met in the estimate | on the frozen start the tool's link cost is 21% above the stock order's, because contiguous gating groups cost about 184,000 um (`runs/router/wire_budget.md`); the routed comparison has not run |
+| Bar 2, no shift-mode hold violation | not measured | no routed, extracted result yet; `escan reorder` is not built |
+| Bar 3, lengths, balance and shifting | met before routing | lengths within one and within the limit, shift testbench passes at full size on the stitched netlist; not yet run on the routed netlist |
+| Bar 4, functional timing, DRC, area | not measured | no routed result yet |
+| Reduced router in CI | passes | stitch, flow, `escan check`, shift testbench and scan wirelength on the routed database |
+| Planted faults | caught | 5 of 5 (`runs/faults.md`) |
+| `escan reorder`, the scratchpad block, the netlist drop | not built | |
+
+## Known issues
+
+Each entry is a missed target, a failing or missing check, a part not yet
+built or a weakness found in a review or a run.
+
+1. Bar 1 is missed on the router in the link-cost estimate. With each gating
+   group kept contiguous, the tool's chains cost 360,712 um against the
+   stock order's 298,409 um. The 32 interface FIFO entries are gated one
+   131-bit entry at a time and interleaved bit by bit in the placement, so a
+   contiguous entry crosses the datapath once per entry. Without the gating
+   constraint the tool would be 41% below the stock. This is the first
+   attempt. An interleaved gating order (`gating_order interleaved`) reaches
+   20% below the stock but gives up shared clock branches, so the design
+   review keeps it out of the judged runs.
+2. The routed baseline, its reruns (noise band) and the routed tool run have
+   not finished. The first baselines failed in legalisation after the clock
+   tree (DPL-0036) and then overflowed in global routing; the flow was changed
+   each time and the runs restarted (`runs/router/start.rst`).
+3. `escan reorder` is not built, so shift hold after the tree rests on the
+   flow's own repair. Its unit tests stand as known misses in
+   `tests/unit/known_misses.txt`.
+4. signoff's early constraint checks fail three `sdc` items on the router:
+   the design file's `target_ns` of 5 ns against clocks of 10.5 and 8.5 ns,
+   and a reset `set_max_delay` of 10.5 ns over the limit of 10 ns. The
+   planted constraint fault is judged against these verdicts.
+5. The stock stitcher reads falling-edge flops as rising and builds
+   rising-to-falling links without latches. On a routed stand-in its chains
+   fail the shift testbench (a chain shifts in 61 cycles for 63 cells), and
+   the router's stock chains have 8 such links, so the baseline may fail bar 3
+   where the tool does not.
+6. The shift-mode exclusions are false paths inside one clock. Their
+   evidence is the shift testbench's functional-activity check, run on small
+   cases and on the stitched full-size netlist, not yet on a routed one.
+7. `stitch` leaves Liberty's fanout, capacitance and slew limits to the
+   flow's `repair_design`, which follows it. Run after repair, it would
+   break them.
+8. If writing the results fails after the database was edited, the session
+   stays edited. Hierarchical netlists (dbModNets) are not kept in step with
+   the edits. The Liberty scanner would mis-split a `;` inside a quoted
+   string. A clock root whose inputs disagree in polarity is taken as
+   non-inverting. `check` with timing needs a session without clocks.
+9. The shift testbench runs with zero delay, so a missing latch between two
+   rising trees still shifts there; that case rests on shift-mode hold
+   sign-off.
+10. The reduced router is judged by CI's own checks and by signoff's early
+    constraint checks, not by a whole signoff run, because signoff's design
+    file cannot set the reduced parameters.
