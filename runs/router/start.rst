@@ -11,8 +11,18 @@ its inputs changes (``flow/stage.sh`` keeps the digest in
 Record
 ------
 
-All figures below come from the run of ``make router-start`` that wrote the
-stamp digest ``a7360c8130fd0ebb235c424cf816070d22c6da03f4ee50648b80e56b9e9e61dd``.
+The start is deterministic: rebuilt after a change to the clock-tree
+settings alone, it gave the same DEF hash. All figures below come from the
+run of ``make router-start`` that wrote the
+stamp digest ``5a2109dced1350acf1d033c1f7cac62d24343ae18d4913c30a8cecf70e347f14``.
+
+The SRAM supply crossing of commit ``ed71acb`` changed ``flow/pdn.tcl``, an
+input of the start, so the start was rebuilt once more. That start has the
+DEF hash ``3be1f4ec7a760e7cb4a0d23df60a4b95696bf136a7f90c870e70fa5b8efc2abf``
+and the stamp digest ``ba9930198760ecae9ffeea5191231736cc461fe6420a11a735715cc5ddf229ed``,
+and it is the one the stitch pass record and the last baseline runs start
+from. Its cell figures were not measured again, so the tables below are
+those of the start before it.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +30,7 @@ stamp digest ``a7360c8130fd0ebb235c424cf816070d22c6da03f4ee50648b80e56b9e9e61dd`
    * - Item
      - Value
    * - Sources
-     - commit ``c51f0be``, with every input as committed; the stamp lists
+     - commit ``e8fc031``, with every input as committed; the stamp lists
        the SHA-256 of every input file
        (RTL, ``designs/router.json``, ``config.mk``, ``macros.tcl``,
        ``router.sdc`` and the flow hooks)
