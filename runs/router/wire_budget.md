@@ -55,17 +55,17 @@ cells on 15 chains`), and on a scratch copy that priced latches at 5 um
 
 | Input | Value |
 |---|---|
-| Frozen start | `build/router/results/ihp-sg13g2/router/base/3_3_place_gp.odb` from sources of commit `c51f0be`, DEF hash `595b08d0...62b123a` as in the frozen start record, database SHA-256 `88a2a1c2c74ffb1b09e28e00b3a022dfed0bc938276b24efa5687608bf5ce5d2` |
-| Stock chains | `build/router/results/ihp-sg13g2/router/stock/3_3_place_gp.odb` of `make router-baseline` on that start, SHA-256 `1530b7fb72e72234ccd72de215b7ad19452f2f063b8299d1166391b361322620` |
-| Chain specification | `blocks/router/constraints/chains.tcl`, 16 chains of at most 530 flops |
+| Frozen start | `build/router/results/ihp-sg13g2/router/base/3_3_place_gp.odb` from sources of commit `ed71acb`, DEF hash `3be1f4ec7a760e7cb4a0d23df60a4b95696bf136a7f90c870e70fa5b8efc2abf`, database SHA-256 `84ef349ee6cd4109380cbe3fd9cc5c40c5014b84b3af0727e3667acd2f1897d6` |
+| Stock chains | `build/router/results/ihp-sg13g2/router/stock/3_3_place_gp.odb` of `make router-baseline` on that start, SHA-256 `4ce79adaa3f5efa4e15d16d758d85c09d438b2dbd021d19f3fdf6521e7ed3aa3` |
+| Chain specification | `blocks/router/constraints/chains.tcl`, 16 chains of at most 530 flops, contiguous gating groups |
 | Script | commit `0116173` |
 | Tool before tuning | `tool/` of commit `41fc1d4`, the last tool change before the clustering was measured on the router start |
-| Tool of the first full-size run | `tool/` of commit `c3d3916`, which the escan variant stitched with |
+| Tool of the first full-size run | `tool/` of commit `c3d3916`, which the escan variant stitched with (its report gives 358,058.2 um of cost with 4 latches, which is this budget's 357,978.2 um plus 80 um of penalty) |
 | Seed | 1, with seeds 2 and 3 rerun for the full tool |
 
 The rows are in `runs/router/escan/wire_budget_41fc1d4.tsv` and
 `runs/router/escan/wire_budget_c3d3916.tsv`, copied from the runs in
-`build/eval/wb3_41fc1d4/` and `build/eval/wb3_c3d3916/`.
+`build/eval/wb4_41fc1d4/` and `build/eval/wb4_c3d3916/`.
 
 ## Results
 
@@ -76,23 +76,23 @@ ejection FIFO (129), the depacketiser's flit register (128), four word lanes
 
 | Run | Link cost, 41fc1d4 | Link cost, c3d3916 | Manhattan, c3d3916 | Latches needed, c3d3916 | Wire inside gating groups, c3d3916 |
 |---|---:|---:|---:|---:|---:|
-| Stock stitcher's order | 298,409 | 298,409 | 337,428 | 8 | 26,875 |
-| Tool, every constraint | 366,527 | 360,712 | 414,586 | 4 | 264,136 |
-| Tool, no latch penalty | 366,527 | 360,712 | 414,586 | 4 | 264,136 |
-| Tool, every flop taken as rising | 369,385 | 362,481 | 414,090 | 15 | 264,635 |
-| Tool, a single clock key | 363,140 | 363,140 | 417,247 | 108 | 262,532 |
-| Tool, no gating groups | 180,130 | 176,764 | 228,741 | 1 | 5,046 |
-| Tool, no fixed segments | 364,552 | 359,721 | 413,889 | 4 | 264,128 |
-| Tool, no groups, segments or keys | 159,947 | 159,947 | 219,467 | 641 | 1,737 |
-| Stock partition and ports, tool's ordering | 241,966 | 241,966 | 293,137 | 7 | 25,208 |
-| Stock partition, tool's ports and ordering | 241,937 | 241,937 | 293,111 | 7 | 25,208 |
-| Tool's partition, groups kept on their chain but not contiguous | 244,194 | 239,211 | 291,855 | 4 | 39,479 |
-| Tool, every constraint, seed 2 | 366,874 | 360,703 | 414,592 | 4 | 264,136 |
-| Tool, every constraint, seed 3 | 365,498 | 360,098 | 414,305 | 4 | 264,136 |
+| Stock stitcher's order | 288,362 | 288,362 | 325,943 | 7 | 26,118 |
+| Tool, every constraint | 368,306 | 357,978 | 411,182 | 4 | 265,141 |
+| Tool, no latch penalty | 368,306 | 357,978 | 411,182 | 4 | 265,141 |
+| Tool, every flop taken as rising | 369,144 | 359,752 | 413,102 | 13 | 266,164 |
+| Tool, a single clock key | 368,148 | 368,928 | 423,435 | 108 | 267,577 |
+| Tool, no gating groups | 173,506 | 176,685 | 228,155 | 1 | 5,677 |
+| Tool, no fixed segments | 367,379 | 357,650 | 411,355 | 4 | 265,141 |
+| Tool, no groups, segments or keys | 159,756 | 159,756 | 219,847 | 638 | 1,410 |
+| Stock partition and ports, tool's ordering | 244,087 | 244,087 | 293,256 | 6 | 26,101 |
+| Stock partition, tool's ports and ordering | 244,078 | 244,078 | 293,233 | 6 | 26,070 |
+| Tool's partition, groups kept on their chain but not contiguous | 238,204 | 233,306 | 286,263 | 4 | 40,797 |
+| Tool, every constraint, seed 2 | 368,696 | 357,763 | 410,916 | 4 | 265,141 |
+| Tool, every constraint, seed 3 | 369,019 | 358,361 | 410,590 | 4 | 265,141 |
 
 The latch column counts the links that the lockup table says need a latch,
 priced on the real clock keys whatever the run ignored. The stock order needs
-8 (rising into falling on one tree) and inserts none, because the stock step
+7 (rising into falling on one tree) and inserts none, because the stock step
 reads every flop as rising. Its chains hold 495 to 530 flops, spread 6
 gating groups over more than one chain, and break the status segment. Every
 tool run keeps its chains at 519 or 520.
@@ -110,67 +110,72 @@ the costs overlap, and the interaction row closes the sum.
 
 | Step | Link cost, 41fc1d4 | Link cost, c3d3916 | Manhattan, c3d3916 |
 |---|---:|---:|---:|
-| Gain of the ordering | 56,442 | 56,442 | 44,291 |
-| Gain of the port assignment | 30 | 30 | 26 |
-| Gain of the partition | 81,990 | 81,990 | 73,644 |
-| Cost of the gating groups | 186,397 | 183,948 | 185,845 |
-| of which their contiguity | 122,333 | 121,500 | 122,731 |
-| Cost of the fixed segment | 1,975 | 991 | 697 |
-| Cost of the clock keys | 3,387 | -2,429 | -2,661 |
-| of which the edge order | -2,858 | -1,769 | 496 |
+| Gain of the ordering | 44,275 | 44,275 | 32,687 |
+| Gain of the port assignment | 9 | 9 | 23 |
+| Gain of the partition | 84,321 | 84,321 | 73,386 |
+| Cost of the gating groups | 194,800 | 181,293 | 183,027 |
+| of which their contiguity | 130,102 | 124,673 | 124,919 |
+| Cost of the fixed segment | 927 | 329 | -174 |
+| Cost of the clock keys | 157 | -10,949 | -12,253 |
+| of which the edge order | -838 | -1,774 | -1,920 |
 | of which the latch penalty | 0 | 0 | 0 |
-| Interaction of the costs | 14,822 | 18,256 | |
-| Stock less tool | -68,118 | -62,303 | -77,158 |
+| Interaction of the costs | 12,666 | 27,550 | |
+| Stock less tool | -79,944 | -69,617 | -85,239 |
 
-The tool's optimiser moves up to about 1,400 um between seeds (365,498 to
-366,874 um before tuning, 360,098 to 360,712 um at `c3d3916`), so the edge
-order, the latch penalty and the segment are within its noise. The gating
-groups are not.
+The tool's optimiser moves up to about 700 um between seeds (368,306 to
+369,019 um before tuning, 357,763 to 358,361 um at `c3d3916`), so the edge
+order, the latch penalty and the segment are within its noise. The clock
+keys at `c3d3916` have a negative cost. With one key, clustering no longer
+keeps the two trees apart, and on this start that gives 10,949 um more wire,
+so the tree separation added at that commit helps the clustering here. The
+gating groups are far outside the noise.
 
 ## Cause
 
-Without gating groups the tool would be 41% below the stock in link cost
-(176,764 against 298,409 um). With them it is 21% above (23% before
-tuning), and every other constraint together costs less than 6,000 um. The
-cost lies in the 32 crossing FIFO entries. Each entry's flops run along the
-datapath, one per bit, and the 16 entries of a FIFO are interleaved in the
-same rows. These lines are from `runs/router/escan/wire_budget_groups.txt`,
-which gives each group's bounding box and the Manhattan spanning tree of its
-scan-data pins:
+Without gating groups the tool would be 39% below the stock in link cost
+(176,685 against 288,362 um). With them it is 24% above (28% before
+tuning), and the segment and the clock keys together cost less than
+1,100 um. The cost lies in the 32 crossing FIFO entries. Each entry's flops
+run along the datapath, one per bit, and the 16 entries of a FIFO are
+interleaved in the same rows. These lines are from
+`runs/router/escan/wire_budget_groups.txt`, which gives each group's
+bounding box and the Manhattan spanning tree of its scan-data pins:
 
 ```
 group                                              flops    width   height      tree per_link
-u_ni.u_inject_fifo.g_entry\[0\].u_entry_cg           131   1106.4    402.8    6268.7     48.2
-u_ni.u_eject_fifo.g_entry\[0\].u_entry_cg            129    846.3    369.4    6085.9     47.5
-u_ni.u_flit_cg                                       128    661.7    272.1    3929.2     30.9
-u_ni.g_lane\[0\].u_lane_cg                            32   1204.5    323.9    2701.3     87.1
-total                                                                       205397.0
+u_ni.u_inject_fifo.g_entry\[0\].u_entry_cg           131   1102.5    407.3    6330.1     48.7
+u_ni.u_eject_fifo.g_entry\[0\].u_entry_cg            129    839.2    367.5    6138.5     48.0
+u_ni.u_flit_cg                                       128    662.0    268.5    3942.9     31.0
+u_ni.g_lane\[0\].u_lane_cg                            32   1204.4    326.2    2687.3     86.7
+total                                                                       206465.7
 ```
 
-The stock step walks across the entries bit by bit and spends 26,875 um on
+The stock step walks across the entries bit by bit and spends 26,118 um on
 links inside a group. An order that keeps each entry contiguous must cross
-the whole datapath once for every entry, and the tool spends 264,136 um
-there. The spanning trees of the 38 groups add up to 205,397 um. Even a group
+the whole datapath once for every entry, and the tool spends 265,141 um
+there. The spanning trees of the 38 groups add up to 206,466 um. Even a group
 order as short as its own spanning tree would leave the tool near
-360,712 - 264,136 + 205,397 = 301,973 um, 1% above the stock, so an ordering
+357,978 - 265,141 + 206,466 = 299,303 um, 4% above the stock, so an ordering
 of contiguous groups is not expected to reach bar 1 on this placement. Bar 1
-needs 0.9 x 298,409 = 268,568 um or less in this measure.
+needs 0.9 x 288,362 = 259,526 um or less in this measure.
 
 Keeping each group on one chain, but free to interleave with the other
 groups of that chain, costs far less. The tool's own partition ordered that
-way gives 239,211 um, 20% below the stock. The design review's section on an
+way gives 233,306 um, 19% below the stock. The design review's section on an
 interleaved gating order keeps contiguous groups for every judged run,
 because interleaved neighbours no longer share a clock branch, so this
 figure is given for information only.
 
 ## Earlier starts
 
-The same budget on the two starts that this one replaced gave the same
-picture. On the start with DEF hash `44e9c673...3828fd158` (sources of commit
-`0c6fb4b`) the stock priced at 293,798 um and the tool of commit `3d5fb09`
-at 368,117 um, 25% above, with 195,951 um of gating-group cost. The flow's
-own stitch on that start reported 368,196.5 um of cost with 4 latches, which
-is the same chains with 80 um of latch penalty.
+The budget was run on each start that this one replaced, and every one gave
+the same picture.
+
+| Start (DEF hash) | Sources | Stock | Tool | Tool against stock | Cost of the gating groups |
+|---|---|---:|---:|---:|---:|
+| `44e9c673...3828fd158` | `0c6fb4b` | 293,798 | 368,117 (`3d5fb09`) | +25% | 195,951 |
+| `595b08d0...62b123a` | `c51f0be` | 298,409 | 360,712 (`c3d3916`) | +21% | 183,948 |
+| `3be1f4ec...8efc2abf` | `ed71acb` | 288,362 | 357,978 (`c3d3916`) | +24% | 181,293 |
 
 ## Not checked
 
