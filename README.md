@@ -97,7 +97,7 @@ finished when this was written.
 | Item | Status | Figure and record |
 |---|---|---|
 | `escan stitch` on the full router | runs | 8,308 scan cells on 16 chains of 519 to 520 (limit 530) in 29 s; `escan check` and the shift testbench pass on the stitched netlist (`runs/router/stitch_pass.md`) |
-| Bar 1, scan wire 10% below the stock order | not met in the estimate | on the frozen start the tool's link cost is 21% above the stock order's, because contiguous gating groups cost about 184,000 um (`runs/router/wire_budget.md`); the routed comparison has not run |
+| Bar 1, scan wire 10% below the stock order | not met in the estimate | on the frozen start the tool's link cost is 24% above the stock order's, because contiguous gating groups cost about 181,000 um (`runs/router/wire_budget.md`); the routed comparison has not run |
 | Bar 2, no shift-mode hold violation | not measured | no routed, extracted result yet; `escan reorder` is not built |
 | Bar 3, lengths, balance and shifting | met before routing | lengths within one and within the limit, shift testbench passes at full size on the stitched netlist; not yet run on the routed netlist |
 | Bar 4, functional timing, DRC, area | not measured | no routed result yet |
@@ -111,13 +111,13 @@ Each entry is a missed target, a failing or missing check, a part not yet
 built or a weakness found in a review or a run.
 
 1. Bar 1 is missed on the router in the link-cost estimate. With each gating
-   group kept contiguous, the tool's chains cost 360,712 um against the
-   stock order's 298,409 um. The 32 interface FIFO entries are gated one
+   group kept contiguous, the tool's chains cost 357,978 um against the
+   stock order's 288,362 um (24% above). The 32 interface FIFO entries are gated one
    131-bit entry at a time and interleaved bit by bit in the placement, so a
    contiguous entry crosses the datapath once per entry. Without the gating
-   constraint the tool would be 41% below the stock. This is the first
+   constraint the tool would be 39% below the stock. This is the first
    attempt. An interleaved gating order (`gating_order interleaved`) reaches
-   20% below the stock but gives up shared clock branches, so the design
+   19% below the stock but gives up shared clock branches, so the design
    review keeps it out of the judged runs.
 2. The routed baseline, its reruns (noise band) and the routed tool run have
    not finished. The first baselines failed in legalisation after the clock
