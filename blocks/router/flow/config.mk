@@ -77,6 +77,10 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
 # Routing
+# Route signals on TopMetal1 too. It is the only vertical layer that passes
+# over an SRAM, and without it the nets between the two sides of each SRAM
+# pair overflowed there (GRT-0116).
+export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(ROUTER_ROOT)/flow/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export OR_SEED ?= 1
