@@ -206,6 +206,9 @@ ceil(1542 / 4) = 386 is within it.
 Runs that failed on the way
 ---------------------------
 
+The failures of the full baselines, some of whose fixes changed the start,
+are listed in the baseline's record.
+
 .. list-table::
    :header-rows: 1
 
@@ -233,13 +236,6 @@ Runs that failed on the way
      - ``[ERROR GRT-0116] Global routing finished with congestion``, with
        overflow only at pins beside the SRAM
      - Pins are kept off the edge stretches along the SRAMs.
-   * - First baseline, legalisation after the tree
-     - ``[ERROR DPL-0036] Detailed placement failed``, 47 cells of port 1
-       and the injection FIFO left unplaced, after 1,939 hold buffers
-     - Equal bands left 71 um between the top-left SRAM and port 4's block,
-       both with pins facing into it. The bands now take 1.4 and 0.6
-       shares, and the legalisation after the tree may move cells up to
-       1000 sites and 200 rows (``flow/post_cts.tcl``).
    * - Second baseline, legalisation right after the tree
      - ``DPL-0036`` on three input registers of port 1; the cells beside the
        top SRAMs stood at 100 to 117% of the row area once the tree was in
