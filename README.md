@@ -122,7 +122,7 @@ built or a weakness found in a review or a run.
 2. The routed baseline, its reruns (noise band) and the routed tool run have
    not finished. The first baselines failed in legalisation after the clock
    tree (DPL-0036) and then overflowed in global routing; the flow was changed
-   each time and the runs restarted (`runs/router/start.rst`).
+   each time and the runs restarted (`runs/router/baseline.rst`).
 3. `escan reorder` is not built, so shift hold after the tree rests on the
    flow's own repair. Its unit tests stand as known misses in
    `tests/unit/known_misses.txt`.
