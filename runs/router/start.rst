@@ -14,7 +14,7 @@ Record
 The start is deterministic: rebuilt after a change to the clock-tree
 settings alone, it gave the same DEF hash. All figures below come from the
 run of ``make router-start`` that wrote the
-stamp digest ``5a2109dced1350acf1d033c1f7cac62d24343ae18d4913c30a8cecf70e347f14``.
+stamp digest ``1995e3cd5717ebea7165919582915ffe7770ac5c87d2c8e0d1cc6b6457074073``.
 
 The SRAM supply crossing of commit ``ed71acb`` changed ``flow/pdn.tcl``, an
 input of the start, so the start was rebuilt once more. That start has the
@@ -30,7 +30,7 @@ those of the start before it.
    * - Item
      - Value
    * - Sources
-     - commit ``e8fc031``, with every input as committed; the stamp lists
+     - commit ``48c0471``, with every input as committed; the stamp lists
        the SHA-256 of every input file
        (RTL, ``designs/router.json``, ``config.mk``, ``macros.tcl``,
        ``router.sdc`` and the flow hooks)
@@ -39,7 +39,7 @@ those of the start before it.
    * - Database hash
      - SHA-256 of ``3_3_place_gp.def`` written from the database by
        ``write_def`` (the DEF carries no date):
-       ``595b08d0df7e8ca1b4fc363677207cc70e8796b423b4d04e58471f43462b123a``
+       ``6acbd6273c18e5249b8984661bec9c66eb17838cb872e452efe893692a5437de``
    * - Parameters
      - ``NUM_VC 2 FLIT_WIDTH 128 NUM_CHAINS 16 USE_SRAM 1``
    * - Core and die
@@ -54,8 +54,8 @@ those of the start before it.
      - ``OR_SEED 1``; it reaches only the detailed router, so it has no
        effect on the start
    * - Run time
-     - 5.0 minutes from RTL to ``3_3_place_gp.odb`` (synthesis 42 s, global
-       placement 190 s)
+     - 3.7 minutes from RTL to ``3_3_place_gp.odb`` (synthesis 38 s, global
+       placement 120 s)
 
 .. list-table:: Frozen start, from ``build/router/reports/ihp-sg13g2/router/base/start.txt``
    :header-rows: 1
