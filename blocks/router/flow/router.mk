@@ -30,7 +30,8 @@ ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys 
   flow/stage.sh
 
 .PHONY: router-views router-start router-baseline router-reruns router-seed2 router-seed3 \
-  router-reverse router-escan router-signoff-baseline router-reduced router-all
+  router-reverse router-escan router-signoff-baseline router-signoff-seed2 router-signoff-seed3 \
+  router-signoff-reverse router-band router-reduced router-all
 
 # SRAM Liberty copies with a readable load limit
 router-views: $(ROUTER_VIEWS)
@@ -83,6 +84,31 @@ router-signoff-baseline: router-baseline
 	    build/signoff/router-baseline/slack_figures.txt || status=1; \
 	  exit $$status
 
+# Sign-off of the reruns, for the noise band: timing, routing and DRC, each
+# in a fresh process
+ROUTER_SIGNOFF_RERUN = signoff run signoff/router.toml --only timing,routing,drc,placement \
+	  --out build/signoff/router-$(1) -D variant=$(1); status=$$?; \
+	  flow/signoff_figures.sh build/signoff/router-$(1) \
+	    build/signoff/router-$(1)/slack_figures.txt || status=1; \
+	  exit $$status
+
+router-signoff-seed2: router-seed2
+	$(call ROUTER_SIGNOFF_RERUN,stock_seed2)
+
+router-signoff-seed3: router-seed3
+	$(call ROUTER_SIGNOFF_RERUN,stock_seed3)
+
+router-signoff-reverse: router-reverse
+	$(call ROUTER_SIGNOFF_RERUN,stock_reverse)
+
+# Noise band: the largest spread of each figure over the baseline and its
+# two seeds, with the reversed chains beside it for information
+router-band: router-signoff-baseline router-signoff-seed2 router-signoff-seed3 router-signoff-reverse
+	tclsh flow/noise_band.tcl build/signoff/router-baseline build/signoff/router-stock_seed2 \
+	  build/signoff/router-stock_seed3 -- build/signoff/router-stock_reverse \
+	  > build/signoff/router-band.txt
+	cat build/signoff/router-band.txt
+
 # Reduced block through the same scripts, for CI
 router-reduced:
 	$(ROUTER_STAGE) $(ROUTER_REDUCED_WORK)/stamps/start.sha \
@@ -96,4 +122,4 @@ router-reduced:
 	  -- env STITCH_MODE=escan ESCAN_REORDER=$(ESCAN_REORDER) \
 	  flow/variant.sh $(ROUTER_REDUCED_CONFIG) $(ROUTER_REDUCED_WORK) escan base stitch
 
-router-all: router-baseline router-reruns router-escan router-signoff-baseline router-reduced
+router-all: router-baseline router-reruns router-escan router-band router-reduced
