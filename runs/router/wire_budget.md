@@ -55,17 +55,17 @@ cells on 15 chains`), and on a scratch copy that priced latches at 5 um
 
 | Input | Value |
 |---|---|
-| Frozen start | `build/router/results/ihp-sg13g2/router/base/3_3_place_gp.odb` from sources of commit `ed71acb`, DEF hash `3be1f4ec7a760e7cb4a0d23df60a4b95696bf136a7f90c870e70fa5b8efc2abf`, database SHA-256 `84ef349ee6cd4109380cbe3fd9cc5c40c5014b84b3af0727e3667acd2f1897d6` |
-| Stock chains | `build/router/results/ihp-sg13g2/router/stock/3_3_place_gp.odb` of `make router-baseline` on that start, SHA-256 `4ce79adaa3f5efa4e15d16d758d85c09d438b2dbd021d19f3fdf6521e7ed3aa3` |
+| Frozen start | `build/router/results/ihp-sg13g2/router/base/3_3_place_gp.odb` from sources of commit `48c0471`, DEF hash `6acbd6273c18e5249b8984661bec9c66eb17838cb872e452efe893692a5437de` as in the frozen start record, database SHA-256 `b6ce28bfe32806eb0e7d0fbbfd5e72d951b9b670633adb8844f6c496d6e74238` |
+| Stock chains | `build/router/results/ihp-sg13g2/router/stock/3_3_place_gp.odb` of `make router-baseline` on that start, SHA-256 `b99bdaab3e0d59c8aac4930b24973b5aab05948d6f21b2ae9fc68f80ce13f5b1` |
 | Chain specification | `blocks/router/constraints/chains.tcl`, 16 chains of at most 530 flops, contiguous gating groups |
 | Script | commit `0116173` |
 | Tool before tuning | `tool/` of commit `41fc1d4`, the last tool change before the clustering was measured on the router start |
-| Tool of the first full-size run | `tool/` of commit `c3d3916`, which the escan variant stitched with (its report gives 358,058.2 um of cost with 4 latches, which is this budget's 357,978.2 um plus 80 um of penalty) |
+| Tool of the first full-size run | `tool/` of commit `c3d3916`, which the escan variant stitched with (its report gives 361,611.1 um of cost with 4 latches, which is this budget's 361,531.1 um plus 80 um of penalty) |
 | Seed | 1, with seeds 2 and 3 rerun for the full tool |
 
 The rows are in `runs/router/escan/wire_budget_41fc1d4.tsv` and
 `runs/router/escan/wire_budget_c3d3916.tsv`, copied from the runs in
-`build/eval/wb4_41fc1d4/` and `build/eval/wb4_c3d3916/`.
+`build/eval/wb5_41fc1d4/` and `build/eval/wb5_c3d3916/`.
 
 ## Results
 
@@ -76,23 +76,23 @@ ejection FIFO (129), the depacketiser's flit register (128), four word lanes
 
 | Run | Link cost, 41fc1d4 | Link cost, c3d3916 | Manhattan, c3d3916 | Latches needed, c3d3916 | Wire inside gating groups, c3d3916 |
 |---|---:|---:|---:|---:|---:|
-| Stock stitcher's order | 288,362 | 288,362 | 325,943 | 7 | 26,118 |
-| Tool, every constraint | 368,306 | 357,978 | 411,182 | 4 | 265,141 |
-| Tool, no latch penalty | 368,306 | 357,978 | 411,182 | 4 | 265,141 |
-| Tool, every flop taken as rising | 369,144 | 359,752 | 413,102 | 13 | 266,164 |
-| Tool, a single clock key | 368,148 | 368,928 | 423,435 | 108 | 267,577 |
-| Tool, no gating groups | 173,506 | 176,685 | 228,155 | 1 | 5,677 |
-| Tool, no fixed segments | 367,379 | 357,650 | 411,355 | 4 | 265,141 |
-| Tool, no groups, segments or keys | 159,756 | 159,756 | 219,847 | 638 | 1,410 |
-| Stock partition and ports, tool's ordering | 244,087 | 244,087 | 293,256 | 6 | 26,101 |
-| Stock partition, tool's ports and ordering | 244,078 | 244,078 | 293,233 | 6 | 26,070 |
-| Tool's partition, groups kept on their chain but not contiguous | 238,204 | 233,306 | 286,263 | 4 | 40,797 |
-| Tool, every constraint, seed 2 | 368,696 | 357,763 | 410,916 | 4 | 265,141 |
-| Tool, every constraint, seed 3 | 369,019 | 358,361 | 410,590 | 4 | 265,141 |
+| Stock stitcher's order | 287,963 | 287,963 | 327,059 | 8 | 30,038 |
+| Tool, every constraint | 365,360 | 361,531 | 414,500 | 4 | 267,763 |
+| Tool, no latch penalty | 365,360 | 361,531 | 414,500 | 4 | 267,763 |
+| Tool, every flop taken as rising | 365,219 | 359,267 | 411,288 | 13 | 267,347 |
+| Tool, a single clock key | 363,128 | 360,398 | 415,437 | 109 | 265,376 |
+| Tool, no gating groups | 177,173 | 176,355 | 229,769 | 1 | 5,916 |
+| Tool, no fixed segments | 367,457 | 361,365 | 415,726 | 4 | 267,763 |
+| Tool, no groups, segments or keys | 156,024 | 156,024 | 217,746 | 657 | 1,658 |
+| Stock partition and ports, tool's ordering | 242,564 | 242,564 | 291,477 | 8 | 28,575 |
+| Stock partition, tool's ports and ordering | 242,621 | 242,621 | 291,533 | 8 | 28,727 |
+| Tool's partition, groups kept on their chain but not contiguous | 241,522 | 234,134 | 285,942 | 4 | 42,198 |
+| Tool, every constraint, seed 2 | 365,441 | 362,398 | 415,293 | 4 | 267,767 |
+| Tool, every constraint, seed 3 | 365,076 | 361,620 | 415,082 | 4 | 267,763 |
 
 The latch column counts the links that the lockup table says need a latch,
 priced on the real clock keys whatever the run ignored. The stock order needs
-7 (rising into falling on one tree) and inserts none, because the stock step
+8 (rising into falling on one tree) and inserts none, because the stock step
 reads every flop as rising. Its chains hold 495 to 530 flops, spread 6
 gating groups over more than one chain, and break the status segment. Every
 tool run keeps its chains at 519 or 520.
@@ -110,58 +110,57 @@ the costs overlap, and the interaction row closes the sum.
 
 | Step | Link cost, 41fc1d4 | Link cost, c3d3916 | Manhattan, c3d3916 |
 |---|---:|---:|---:|
-| Gain of the ordering | 44,275 | 44,275 | 32,687 |
-| Gain of the port assignment | 9 | 9 | 23 |
-| Gain of the partition | 84,321 | 84,321 | 73,386 |
-| Cost of the gating groups | 194,800 | 181,293 | 183,027 |
-| of which their contiguity | 130,102 | 124,673 | 124,919 |
-| Cost of the fixed segment | 927 | 329 | -174 |
-| Cost of the clock keys | 157 | -10,949 | -12,253 |
-| of which the edge order | -838 | -1,774 | -1,920 |
+| Gain of the ordering | 45,399 | 45,399 | 35,582 |
+| Gain of the port assignment | -56 | -56 | -55 |
+| Gain of the partition | 86,597 | 86,597 | 73,787 |
+| Cost of the gating groups | 188,187 | 185,176 | 184,731 |
+| of which their contiguity | 123,838 | 127,398 | 128,558 |
+| Cost of the fixed segment | -2,097 | 166 | -1,226 |
+| Cost of the clock keys | 2,232 | 1,134 | -938 |
+| of which the edge order | 141 | 2,264 | 3,212 |
 | of which the latch penalty | 0 | 0 | 0 |
-| Interaction of the costs | 12,666 | 27,550 | |
-| Stock less tool | -79,944 | -69,617 | -85,239 |
+| Interaction of the costs | 21,014 | 19,031 | |
+| Stock less tool | -77,397 | -73,568 | -87,441 |
 
-The tool's optimiser moves up to about 700 um between seeds (368,306 to
-369,019 um before tuning, 357,763 to 358,361 um at `c3d3916`), so the edge
-order, the latch penalty and the segment are within its noise. The clock
-keys at `c3d3916` have a negative cost. With one key, clustering no longer
-keeps the two trees apart, and on this start that gives 10,949 um more wire,
-so the tree separation added at that commit helps the clustering here. The
-gating groups are far outside the noise.
+The tool's optimiser moves up to about 900 um between seeds (365,076 to
+365,441 um before tuning, 361,531 to 362,398 um at `c3d3916`). The segment,
+the clock keys and their parts are within a few times that, and they swing
+from start to start (the clock keys cost -10,949 um on the start that this
+one replaced), so they are not firm figures. The gating groups are far
+outside the noise on every start.
 
 ## Cause
 
 Without gating groups the tool would be 39% below the stock in link cost
-(176,685 against 288,362 um). With them it is 24% above (28% before
-tuning), and the segment and the clock keys together cost less than
-1,100 um. The cost lies in the 32 crossing FIFO entries. Each entry's flops
-run along the datapath, one per bit, and the 16 entries of a FIFO are
-interleaved in the same rows. These lines are from
+(176,355 against 287,963 um). With them it is 26% above (27% before
+tuning), and the segment and the clock keys together cost about 1,300 um.
+The cost lies in the 32 crossing FIFO entries. Each entry's flops run along
+the datapath, one per bit, and the 16 entries of a FIFO are interleaved in
+the same rows. These lines are from
 `runs/router/escan/wire_budget_groups.txt`, which gives each group's
 bounding box and the Manhattan spanning tree of its scan-data pins:
 
 ```
 group                                              flops    width   height      tree per_link
-u_ni.u_inject_fifo.g_entry\[0\].u_entry_cg           131   1102.5    407.3    6330.1     48.7
-u_ni.u_eject_fifo.g_entry\[0\].u_entry_cg            129    839.2    367.5    6138.5     48.0
-u_ni.u_flit_cg                                       128    662.0    268.5    3942.9     31.0
-u_ni.g_lane\[0\].u_lane_cg                            32   1204.4    326.2    2687.3     86.7
-total                                                                       206465.7
+u_ni.u_inject_fifo.g_entry\[0\].u_entry_cg           131   1104.6    412.2    6053.1     46.6
+u_ni.u_eject_fifo.g_entry\[0\].u_entry_cg            129    846.0    371.2    6054.9     47.3
+u_ni.u_flit_cg                                       128    664.1    260.0    3979.1     31.3
+u_ni.g_lane\[0\].u_lane_cg                            32   1178.6    325.6    2445.1     78.9
+total                                                                       204397.5
 ```
 
-The stock step walks across the entries bit by bit and spends 26,118 um on
+The stock step walks across the entries bit by bit and spends 30,038 um on
 links inside a group. An order that keeps each entry contiguous must cross
-the whole datapath once for every entry, and the tool spends 265,141 um
-there. The spanning trees of the 38 groups add up to 206,466 um. Even a group
+the whole datapath once for every entry, and the tool spends 267,763 um
+there. The spanning trees of the 38 groups add up to 204,398 um. Even a group
 order as short as its own spanning tree would leave the tool near
-357,978 - 265,141 + 206,466 = 299,303 um, 4% above the stock, so an ordering
+361,531 - 267,763 + 204,398 = 298,166 um, 4% above the stock, so an ordering
 of contiguous groups is not expected to reach bar 1 on this placement. Bar 1
-needs 0.9 x 288,362 = 259,526 um or less in this measure.
+needs 0.9 x 287,963 = 259,167 um or less in this measure.
 
 Keeping each group on one chain, but free to interleave with the other
 groups of that chain, costs far less. The tool's own partition ordered that
-way gives 233,306 um, 19% below the stock. The design review's section on an
+way gives 234,134 um, 19% below the stock. The design review's section on an
 interleaved gating order keeps contiguous groups for every judged run,
 because interleaved neighbours no longer share a clock branch, so this
 figure is given for information only.
@@ -176,6 +175,7 @@ the same picture.
 | `44e9c673...3828fd158` | `0c6fb4b` | 293,798 | 368,117 (`3d5fb09`) | +25% | 195,951 |
 | `595b08d0...62b123a` | `c51f0be` | 298,409 | 360,712 (`c3d3916`) | +21% | 183,948 |
 | `3be1f4ec...8efc2abf` | `ed71acb` | 288,362 | 357,978 (`c3d3916`) | +24% | 181,293 |
+| `6acbd627...2a5437de`, this record | `48c0471` | 287,963 | 361,531 (`c3d3916`) | +26% | 185,176 |
 
 ## Not checked
 
