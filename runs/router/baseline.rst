@@ -63,3 +63,12 @@ committed flow.
        over it. Signals may now use TopMetal1, and the horizontal layers are
        derated by 0.2. Global routing of the fifth run's ``4_cts.odb`` with
        these settings ended with no overflow in 20 s.
+   * - Sixth baseline
+     - The detailed router started from 33,956 violations, mostly Metal2
+       shorts, and after 14 iterations still had 195, most of them Metal4
+       shorts to the SRAMs' ``VDD!`` and ``VSS!`` columns
+     - Wires had been routed in the 3 um gaps that the SRAMs leave between
+       their Metal4 obstructions and supply columns. Signal Metal4 is now
+       blocked over every macro, 1 um in from its edges, and Metal2 is
+       derated by 0.5. Global routing of the sixth run's ``4_cts.odb`` with
+       these settings ended with no overflow.

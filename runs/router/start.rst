@@ -24,6 +24,19 @@ and it is the one the stitch pass record and the last baseline runs start
 from. Its cell figures were not measured again, so the tables below are
 those of the start before it.
 
+The design file's clocks (``target_ns`` of 5 ns against clocks of 10.5 and
+8.5 ns) and the reset bound in ``router.sdc`` (10.5 ns, over the limit of
+10 ns on an asynchronous input) were corrected after that, and both files
+are inputs of the start, so ``make router-start`` rebuilt it once more. The
+DEF hash came out unchanged,
+``6acbd6273c18e5249b8984661bec9c66eb17838cb872e452efe893692a5437de``, with
+the stamp digest
+``a60e7d50109590dacb6516208ecc28f5567ee5129221dfc4ec3aa4277085b798``:
+synthesis maps for a fixed 5 ns and placement is not timing driven, so
+neither change reaches the start's netlist or placement. Every routed run
+in the baseline record and the tool's routed record starts from this
+rebuild.
+
 .. list-table::
    :header-rows: 1
 

@@ -73,10 +73,13 @@ set_output_delay {*}$ni_io -min 0.0 $ni_outputs
 # Both resets are asynchronous and reach only their synchronisers' clear
 # pins, in both domains: bound the wire delay and leave the release to the
 # synchronisers. Their port budgets above stay for the check that every
-# input has one.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+# input has one. The bound is the faster clock's period for both, which
+# keeps it under the specification's 10 ns limit on a crossing or
+# asynchronous input.
+set reset_bound [expr {min($clk_period, $ni_clk_period)}]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency $ni_clk_period -from [get_ports ni_rst_n]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports ni_rst_n]
 set_false_path -hold -from [get_ports ni_rst_n]
 
 # Clock crossings

@@ -126,10 +126,10 @@ built or a weakness found in a review or a run.
 3. `escan reorder` is not built, so shift hold after the tree rests on the
    flow's own repair. Its unit tests stand as known misses in
    `tests/unit/known_misses.txt`.
-4. signoff's early constraint checks fail three `sdc` items on the router:
-   the design file's `target_ns` of 5 ns against clocks of 10.5 and 8.5 ns,
-   and a reset `set_max_delay` of 10.5 ns over the limit of 10 ns. The
-   planted constraint fault is judged against these verdicts.
+4. signoff's early constraint checks pass on the reduced router since the
+   design file's clocks and the reset bound were corrected; the planted
+   constraint fault is judged against these verdicts. A whole signoff run
+   of the full-size router has not finished yet (item 2).
 5. The stock stitcher reads falling-edge flops as rising and builds
    rising-to-falling links without latches. On a routed stand-in its chains
    fail the shift testbench (a chain shifts in 61 cycles for 63 cells), and
