@@ -216,6 +216,14 @@ knows only the commands below. Any other command is a ``spec`` error.
      - How the cells of a gating group are ordered on their chain:
        ``contiguous`` (default) or ``interleaved`` (see `Chain building`_).
        Any other value is a ``spec`` error. May be given once.
+   * - ``clone_gates SPAN ?MIN_FLOPS?``
+     - no
+     - Clone each clock-gating cell whose scan cells spread wider or taller
+       than SPAN um, one clone for each region (see `Gate cloning`_).
+       SPAN is a number above zero, MIN_FLOPS an integer of at least 1
+       (default 16), the fewest scan cells a region may hold. Anything else
+       is a ``spec`` error. May be given once. Without it no gate is
+       cloned.
    * - ``lockup_cell MASTER``
      - no
      - Lockup latch master, default ``sg13g2_dllrq_1``.
@@ -300,6 +308,59 @@ A unit longer than the chain target ``ceil(N/M)`` is split into the fewest
 pieces that fit, only between segments and never inside one, and each split
 is reported. A segment longer than the maximum length is not split: its chain
 goes over the limit with the reason ``segment NAME has K flops``.
+
+Gate cloning
+~~~~~~~~~~~~
+
+With ``clone_gates SPAN MIN_FLOPS``, clock-gating cells are cloned by region
+after the scan cells, clock keys and gating groups are read and before units
+are formed. A gate is a candidate when the bounding box of its gating
+group's clock pins is wider or taller than SPAN. A candidate is cloned only
+when
+
+- its gated-clock output net drives nothing but clock pins of scan cells,
+  and every one of those cells is on a chain (not excluded);
+- neither the gate, nor any net on its pins, nor any of its scan cells is
+  dont-touch.
+
+A candidate that fails one of these stays whole and is listed in the
+report's ``clones`` with the reason (``drives other loads``,
+``excluded scan cell``, ``dont-touch``).
+
+A candidate's cells are divided by recursive bisection. A region whose box
+has a longer side above SPAN is cut across that side: its cells are sorted by
+their clock-pin coordinate along the side, then by name, and the first
+``floor(n/2)`` form the lower half. A region is cut only while both halves
+keep at least MIN_FLOPS cells. Regions are numbered in the order the cuts
+produce them (depth first, lower half first). The region whose clock-pin
+centroid is nearest the gate's location (the lower number on a tie) keeps the
+gate. Each other region gets a clone, with these edits:
+
+- ``inst_create escan_cg_K MASTER`` with the gate's master, and
+  ``inst_place`` at the region's clock-pin centroid, orientation ``R0``;
+  the flow's detailed placement legalises it, as it does the lockup latches;
+- ``pin_connect`` of each of the clone's input pins to the net on the same
+  pin of the gate (clock, enable and test enable), for every input pin of
+  the gate that is connected;
+- ``net_create escan_gclk_K`` and ``pin_connect`` of the clone's
+  gated-clock output to it;
+- for each scan cell of the region, ``pin_disconnect`` of its clock pin and
+  ``pin_connect`` of it to ``escan_gclk_K``.
+
+Gates are visited in instance-name order and K counts up from 0 over all of
+them. A candidate whose first cut would leave a half under MIN_FLOPS keeps
+one region and gets no clone. The edits go into the same journal as the
+stitch's other edits, so an error undoes them with the rest, and they are in
+the change list.
+
+From then on each region is a gating group of its own: units, ordering,
+``gate_changes`` and the SCANDEF treat a clone like any other gate, and the
+gating rule holds for each clone's cells. Clock keys do not change, since a
+clone has the gate's root and edge. A moved cell's ``cell(I,gate)`` is its
+clone and its ``cell(I,clock)`` the new net, so a lockup latch after it
+takes its gate pin from that net. The enable and test-enable nets gain one
+load for each clone; like every other Liberty limit, their fanout is left to
+the flow's ``repair_design``.
 
 Dont-touch
 ~~~~~~~~~~
@@ -594,12 +655,14 @@ beside ``COMMAND.scandef`` and ``COMMAND.changes.tcl`` (COMMAND is
      - identification
    * - ``spec``
      - ``chains``, ``max_length``, ``scan_enable``, ``test_mode``,
-       ``test_clock``, ``gating_order``
+       ``test_clock``, ``gating_order``, ``clone_gates`` (null, or an
+       object with ``span_um`` and ``min_flops``)
    * - ``totals``
      - ``scan_cells``, ``chained``, ``excluded``, ``chains``,
        ``min_length``, ``max_length``, ``lockup_latches``, ``hold_cells``,
        ``crossings``, ``cost_um``, ``manhattan_um``, ``units``,
-       ``gating_groups``, ``segments``, ``edits``, ``gate_changes``
+       ``gating_groups``, ``segments``, ``edits``, ``gate_changes``,
+       ``gate_clones`` (new clone instances)
    * - ``chains``
      - one object for each chain: ``name``, ``scan_in``, ``scan_out``,
        ``length``, ``units``, ``sections`` (list of ``clock`` and
@@ -608,6 +671,11 @@ beside ``COMMAND.scandef`` and ``COMMAND.changes.tcl`` (COMMAND is
        (null or the reason)
    * - ``excluded``
      - ``instance`` and ``reason`` for each scan cell left off the chains
+   * - ``clones``
+     - one object for each candidate of `Gate cloning`_: ``gate``,
+       ``cells``, ``regions``, ``clones`` (the new instance names, in K
+       order) and ``reason`` (null, or why it stayed whole); an empty list
+       without ``clone_gates``
    * - ``splits``
      - ``unit``, ``pieces`` and ``reason`` for each split unit
    * - ``open``
@@ -682,7 +750,11 @@ doubles).
        ``max_fanout``
      - cells and limits in use
    * - ``segments``, ``gates``
-     - segment names; clock-gating instances that drive scan cells
+     - segment names; clock-gating instances that drive scan cells, clones
+       included
+   * - ``clone(G,regions)``, ``clone(G,names)``
+     - for each gate G that `Gate cloning`_ divided: its regions (each a
+       list of cell ids, the gate's own region first) and its clones' names
    * - ``chains``, ``max_length``
      - M and L
    * - ``port(C,in)``, ``port(C,out)``, ``port(C,in_xy)``, ``port(C,out_xy)``
