@@ -31,7 +31,8 @@ ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys 
 
 .PHONY: router-views router-start router-baseline router-reruns router-seed2 router-seed3 \
   router-reverse router-escan router-signoff-baseline router-signoff-seed2 router-signoff-seed3 \
-  router-signoff-reverse router-band router-reduced router-all
+  router-signoff-reverse router-band router-reduced router-all router-signoff-escan \
+  router-judge-baseline router-judge-escan
 
 # SRAM Liberty copies with a readable load limit
 router-views: $(ROUTER_VIEWS)
@@ -84,6 +85,28 @@ router-signoff-baseline: router-baseline
 	    build/signoff/router-baseline/slack_figures.txt || status=1; \
 	  exit $$status
 
+# Sign-off of the tool's run, as for the baseline
+router-signoff-escan: router-escan
+	signoff run signoff/router.toml --only timing,routing,drc,placement,equiv \
+	  --out build/signoff/router-escan -D variant=escan; status=$$?; \
+	  flow/signoff_figures.sh build/signoff/router-escan \
+	    build/signoff/router-escan/slack_figures.txt || status=1; \
+	  exit $$status
+
+# Scan checks on the routed databases: escan check, the shift testbench and
+# the routed scan wirelength. The stock chains get a SCANDEF written from
+# the stitch step's chain report.
+ROUTER_REPORTS := $(ROUTER_WORK)/reports/ihp-sg13g2/router
+
+router-judge-baseline: router-baseline
+	mkdir -p build/judge
+	$(PYTHON_EXE) scripts/stock_scandef.py --report $(ROUTER_REPORTS)/stock/scan_chains.rpt \
+	  --design mesh_router --max-length 530 --out build/judge/stock.scandef
+	flow/judge.sh stock build/judge/stock.scandef build/judge/router-stock
+
+router-judge-escan: router-escan
+	flow/judge.sh escan $(ROUTER_REPORTS)/escan/escan_stitch/stitch.scandef build/judge/router-escan
+
 # Sign-off of the reruns, for the noise band: timing, routing and DRC, each
 # in a fresh process
 ROUTER_SIGNOFF_RERUN = signoff run signoff/router.toml --only timing,routing,drc,placement \
@@ -122,4 +145,5 @@ router-reduced:
 	  -- env STITCH_MODE=escan ESCAN_REORDER=$(ESCAN_REORDER) \
 	  flow/variant.sh $(ROUTER_REDUCED_CONFIG) $(ROUTER_REDUCED_WORK) escan base stitch
 
-router-all: router-baseline router-reruns router-escan router-band router-reduced
+router-all: router-baseline router-reruns router-escan router-band router-reduced \
+  router-signoff-escan router-judge-baseline router-judge-escan
