@@ -219,6 +219,7 @@ proc ::escan::plan::stitch {} {
     upvar #0 ::escan::model::chain chain
 
     Reset
+    Clones
     set enable_net [InputNet [Spec scan_enable ""]]
 
     for {set index 0} {$index < $::escan::model::chains} {incr index} {
@@ -268,6 +269,49 @@ proc ::escan::plan::stitch {} {
     TieExcluded
     Sweep
     return [::escan::journal::count]
+}
+
+# Give each cloned region its own gate and gated clock. The clone takes
+# every connected input of its gate, so enable and test enable stay shared.
+proc ::escan::plan::Clones {} {
+    upvar #0 ::escan::model::cell cell
+    upvar #0 ::escan::model::clone clone
+
+    set gates {}
+    foreach key [array names clone *,names] {
+        lappend gates [string range $key 0 end-6]
+    }
+    foreach gate [lsort $gates] {
+        set inst [Inst $gate]
+        set master [[$inst getMaster] getName]
+        set out [dict get [::escan::read::gate_of $master] out]
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isInputSignal]} {
+                lappend inputs [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+
+        foreach name $clone($gate,names) \
+                region [lrange $clone($gate,regions) 1 end] {
+            lassign [::escan::clone::centroid $region] x y
+            ::escan::journal::add inst_create $name $master
+            ::escan::journal::add inst_place $name \
+                [expr {round($x * $::escan::model::dbu)}] \
+                [expr {round($y * $::escan::model::dbu)}] R0
+            foreach {pin net} $inputs {
+                Connect $name $pin $net
+            }
+            set net [::escan::clone::net_of $name]
+            ::escan::journal::add net_create $net
+            Connect $name $out $net 0
+            foreach id $region {
+                Disconnect $cell($id,name) $cell($id,clock_pin)
+                Connect $cell($id,name) $cell($id,clock_pin) $net
+            }
+        }
+    }
 }
 
 # Build a lockup latch after cell LAUNCH, fed from net DRIVER

@@ -29,6 +29,7 @@ proc ::escan::read::clear_model {} {
     variable chain
     variable id
     variable runtime
+    variable clone
     array set cell {}
     array set port {}
     array set segment {}
@@ -36,6 +37,7 @@ proc ::escan::read::clear_model {} {
     array set chain {}
     array set id {}
     array set runtime {}
+    array set clone {}
   }
 }
 
@@ -462,6 +464,11 @@ proc ::escan::read::model {spec command} {
 
     # Trace the clock
     set clock_iterm [$inst findITerm $::escan::model::cell($i,clock_pin)]
+    if {$clock_iterm eq "NULL"} {
+      set ::escan::model::cell($i,clock_xy) $::escan::model::cell($i,in_xy)
+    } else {
+      set ::escan::model::cell($i,clock_xy) [box_centre [$clock_iterm getBBox]]
+    }
     if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
       set ::escan::model::cell($i,clock) ""
       set trace [list "" 0 ""]
@@ -638,6 +645,7 @@ proc ::escan::read::model {spec command} {
 
   if {$command eq "stitch"} {
     check_unstitched $block $in_ports $out_ports
+    ::escan::clone::divide $spec
   }
 }
 

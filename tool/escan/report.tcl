@@ -175,7 +175,11 @@ proc ::escan::report::Collect {command} {
         min_length "" max_length "" lockup_latches 0 hold_cells 0 \
         crossings 0 gate_changes 0 cost_um 0.0 manhattan_um 0.0 units [Model units 0] \
         gating_groups [dict size $gates] segments [llength [Model segments {}]] \
-        edits [::escan::journal::count]]
+        edits [::escan::journal::count] gate_clones 0]
+    set clones [Model clones {}]
+    foreach entry $clones {
+        dict incr totals gate_clones [llength [dict get $entry clones]]
+    }
     foreach figures $chains {
         set length [dict get $figures length]
         dict incr totals chained $length
@@ -203,9 +207,12 @@ proc ::escan::report::Collect {command} {
             ? [dict get $spec $key] : [Model $key]}]
     }
     dict set settings gating_order [::escan::units::gating_order]
+    dict set settings clone_gates [expr {[dict exists $spec clone_gates]
+        ? [dict get $spec clone_gates] : ""}]
 
     return [dict create command $command design [Model design] \
         spec $settings totals $totals chains $chains excluded $excluded \
+        clones $clones \
         splits [Model splits {}] open $open hold [Model hold ""] \
         timed [info exists ::escan::model::hold] \
         runtime [array get ::escan::model::runtime]]
@@ -223,6 +230,13 @@ proc ::escan::report::Json {report} {
         lappend settings $key [Nullable [dict get $spec $key]]
     }
     lappend settings gating_order [Text [dict get $spec gating_order]]
+    if {[dict get $spec clone_gates] eq ""} {
+        lappend settings clone_gates null
+    } else {
+        lassign [dict get $spec clone_gates] span flops
+        lappend settings clone_gates [Object [list span_um [Number $span] \
+            min_flops [Number $flops]] "  "]
+    }
 
     set totals {}
     dict for {key value} [dict get $report totals] {
@@ -260,6 +274,17 @@ proc ::escan::report::Json {report} {
     foreach item [dict get $report excluded] {
         lappend excluded [Object [list instance [Text [lindex $item 0]] \
             reason [Text [lindex $item 1]]] "  "]
+    }
+    set clones {}
+    foreach item [dict get $report clones] {
+        set names {}
+        foreach name [dict get $item clones] {
+            lappend names [Text $name]
+        }
+        lappend clones [Object [list gate [Text [dict get $item gate]] \
+            cells [dict get $item cells] regions [dict get $item regions] \
+            clones [Array $names "    "] \
+            reason [Nullable [dict get $item reason]]] "  "]
     }
     set splits {}
     foreach item [dict get $report splits] {
@@ -303,6 +328,7 @@ proc ::escan::report::Json {report} {
         totals [Object $totals "  "] \
         chains [Array $chains "  "] \
         excluded [Array $excluded "  "] \
+        clones [Array $clones "  "] \
         splits [Array $splits "  "] \
         open [Array $open "  "] \
         hold $hold \
@@ -330,6 +356,11 @@ proc ::escan::report::Rpt {report} {
         [dict get $spec max_length] [Dash [dict get $spec scan_enable]] \
         [Dash [dict get $spec test_mode]] [Dash [dict get $spec test_clock]] \
         [dict get $spec gating_order]]
+    if {[dict get $spec clone_gates] ne ""} {
+        lassign [dict get $spec clone_gates] span flops
+        lappend lines "Clock gates spread over $span um are cloned by region,\
+            at least $flops scan cells a region"
+    }
     lappend lines ""
 
     # Write one line per chain
@@ -369,6 +400,19 @@ proc ::escan::report::Rpt {report} {
     lappend lines "Excluded scan cells: [llength [dict get $report excluded]]"
     foreach item [dict get $report excluded] {
         lappend lines "  [lindex $item 0]: [lindex $item 1]"
+    }
+    lappend lines ""
+    lappend lines "Gate clones: [dict get $totals gate_clones]"
+    foreach item [dict get $report clones] {
+        set text "  [dict get $item gate]: [dict get $item cells] cells in\
+            [dict get $item regions] regions"
+        if {[llength [dict get $item clones]] > 0} {
+            append text ", clones [join [dict get $item clones] {, }]"
+        }
+        if {[dict get $item reason] ne ""} {
+            append text ", kept whole: [dict get $item reason]"
+        }
+        lappend lines $text
     }
     lappend lines ""
     lappend lines "Split units: [llength [dict get $report splits]]"

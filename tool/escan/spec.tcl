@@ -4,11 +4,11 @@ namespace eval ::escan::spec {
   variable current {}
   variable commands {
     chains scan_ports max_length scan_enable test_mode test_clock segment
-    exclude lockup_cell tie_high_cell hold_cells gating_order
+    exclude lockup_cell tie_high_cell hold_cells gating_order clone_gates
   }
   variable once {
     chains max_length scan_ports scan_enable test_mode test_clock
-    lockup_cell tie_high_cell hold_cells gating_order
+    lockup_cell tie_high_cell hold_cells gating_order clone_gates
   }
 }
 
@@ -125,6 +125,23 @@ proc ::escan::spec::cmd_gating_order {args} {
   set_once gating_order $mode
 }
 
+proc ::escan::spec::cmd_clone_gates {args} {
+  expect clone_gates $args 1 2 "SPAN ?MIN_FLOPS?"
+  set span [lindex $args 0]
+  if {![string is double -strict $span] || [catch {expr {$span > 0 && $span < Inf}} finite]
+      || !$finite} {
+    bad "clone_gates SPAN must be a number of um above zero, not '$span'"
+  }
+  set flops 16
+  if {[llength $args] == 2} {
+    set flops [lindex $args 1]
+    if {![regexp {^[0-9]+$} $flops] || [scan $flops %d] < 1} {
+      bad "clone_gates MIN_FLOPS must be an integer of at least 1, not '$flops'"
+    }
+  }
+  set_once clone_gates [list [expr {double($span)}] [scan $flops %d]]
+}
+
 # Read the file one command at a time, so that an error names its line.
 proc ::escan::spec::read {path} {
   variable current
@@ -186,7 +203,7 @@ proc ::escan::spec::read {path} {
     test_mode "" test_clock "" lockup_cell sg13g2_dllrq_1
     tie_high_cell sg13g2_tiehi tie_high_pin L_HI
     hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-    gating_order contiguous
+    gating_order contiguous clone_gates {}
   }
   foreach {key value} $defaults {
     if {![dict exists $current $key]} {
