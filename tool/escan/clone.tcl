@@ -3,7 +3,7 @@
 namespace eval ::escan::clone {}
 
 # Divide each spread gating group into regions, one clock gate each. Only
-# the model changes here; the planner turns the regions into edits.
+# the model changes here, and the planner turns the regions into edits.
 proc ::escan::clone::divide {spec} {
   upvar #0 ::escan::model::cell cell
   upvar #0 ::escan::model::clone clone
@@ -102,7 +102,7 @@ proc ::escan::clone::net_of {name} {
 
 proc ::escan::clone::Box {ids} {
   upvar #0 ::escan::model::cell cell
-  lassign [lindex $cell([lindex $ids 0],clock_xy)] x0 y0
+  lassign $cell([lindex $ids 0],clock_xy) x0 y0
   set x1 $x0
   set y1 $y0
   foreach id $ids {
