@@ -185,3 +185,126 @@ full-size run). The stock partition rows use the tool's ordering without its
 exchange of units between chains, so that the partition stays as the stock
 built it. The spanning-tree figure above is a Manhattan estimate between
 scan-data pins, not a proven lower bound on the link cost.
+
+## Gate cloning
+
+The second attempt at the gating-group cost divides each spread clock gate
+by region (`clone_gates SPAN MIN_FLOPS` in the chain specification). Each
+region gets its own copy of `sg13g2_slgcp_1` on the gate's clock, enable and
+test-enable nets, so it becomes a small gating group whose cells still share
+one clock branch. A chain can then take the regions of all 16 entries in one
+part of the datapath before it moves on, instead of crossing the datapath
+once for every entry.
+
+You price a setting by adding its line to a copy of the chain specification
+and pointing `WIRE_BUDGET_SPEC` at it:
+
+```sh
+cp blocks/router/constraints/chains.tcl build/eval/clone_150_16/chains.tcl
+echo "clone_gates 150 16" >> build/eval/clone_150_16/chains.tcl
+WIRE_BUDGET_SPEC=build/eval/clone_150_16/chains.tcl WIRE_BUDGET_OUT=build/eval/wb_clone_150_16 \
+  openroad -no_init -no_splash -exit scripts/wire_budget.tcl
+```
+
+The script reads the start with `escan::read::model`, which clones the gates
+into the model, so every row of the budget (the relaxed rows too) starts from
+the cloned groups.
+
+### Inputs
+
+| Input | Value |
+|---|---|
+| Frozen start | copy of the start above, DEF hash `6acbd6273c18e5249b8984661bec9c66eb17838cb872e452efe893692a5437de`, database SHA-256 `b6ce28bf...e74238` |
+| Stock chains | copy of the stock database above, SHA-256 `b99bdaab...ce13f5b1` |
+| Tool | `tool/` of commit `15a86d5` |
+| Script | `scripts/wire_budget.tcl` of commit `0116173` |
+| Chain specification | `blocks/router/constraints/chains.tcl` with one `clone_gates` line |
+| Seed | 1, with seeds 2 and 3 rerun for the full tool |
+
+The rows are in `runs/router/escan/wire_budget_clone_300_32.tsv`,
+`wire_budget_clone_150_16.tsv` and `wire_budget_clone_60_8.tsv`.
+
+### Settings
+
+The settings follow from the group boxes, the chain target of 520 cells and
+area. A FIFO entry holds 129 or 131 flops in a box of about 1,100 x 400 um,
+and a bit column of a FIFO holds its 16 entries in 16 rows 3.78 um apart,
+about 60 um in all. Bar 4 allows 2% of the start's 790,839 um2 of cells,
+about 15,800 um2, which must also hold the lockup latches and the later hold
+cells. A clone is 30.84 um2.
+
+| Setting | Reason |
+|---|---|
+| `clone_gates 300 32` | Quarters each entry (boxes of about 275 x 400 um, 32 or 33 flops). The 16 entries' quarters of one area hold about one chain, for the least area that removes the crossing of the whole datapath |
+| `clone_gates 150 16` | Eighths of 16 or 17 flops. The 16 entries' regions of one area hold 256 flops, so two areas fill a chain of 520, at under 1% of the cell area |
+| `clone_gates 60 8` | SPAN is one bit column's height, so only MIN_FLOPS stops the cut. Sixteenths of 8 or 9 flops take about the whole area of bar 4 and show what that area can buy at most |
+
+### Results
+
+Every figure is in um, except where a column says otherwise. The stock
+order costs 287,963 um, and bar 1 needs 259,167 um or less. The tool without
+gating groups (the floor of this budget) costs 176,355 um on every setting.
+
+| Setting | Clones | Clone area (um2) | Gating groups | Link cost | Against stock | Manhattan | Wire inside gating groups | Cost of the gating groups | Seeds 1 to 3 |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| None (earlier record) | 0 | 0 | 38 | 361,531 | +26% | 414,500 | 267,763 | 185,176 | 361,531 to 362,398 |
+| `clone_gates 300 32` | 99 | 3,054 | 137 | 365,643 | +27% | 417,799 | 266,069 | 189,288 | 365,393 to 365,643 |
+| `clone_gates 150 16` | 235 | 7,249 | 273 | 356,633 | +24% | 407,843 | 258,008 | 180,278 | 356,633 to 357,178 |
+| `clone_gates 60 8` | 507 | 15,638 | 545 | 357,718 | +24% | 408,957 | 250,104 | 181,364 | 357,166 to 357,718 |
+
+Cloning moves the tool by no more than about 5,000 um, about five times the
+spread between seeds, and more clones do not help. The chains follow the
+regions as intended, but the cost stays inside them. The flops of one entry
+are far apart, because the other 15 entries sit between them. On inject
+entry 0 the nearest flop of the same entry lies 35 um away (median), and the
+nearest flop of any inject entry 7.8 um away. A region that is taken
+contiguously costs at least the spanning tree of its flops, and these trees
+add up to 210,828, 214,262 and 212,825 um for the three settings, about as
+much as the 204,398 um of the whole groups. Smaller regions lose as many
+short links as they save long ones. To come near the floor, a region must
+hold one or two flops, which needs thousands of clones and far more area
+than bar 4 allows. Gate cloning by region therefore does not reach bar 1 on
+this placement within the area budget.
+
+`blocks/router/constraints/chains_clone.tcl` keeps `clone_gates 150 16`,
+the best of the three, for the routed run.
+
+### Full-size stitch
+
+`bin/escan stitch` ran on the copy of the start with `chains_clone.tcl`, then
+`bin/escan check` on the stitched database, the shift testbench
+(`scripts/shift_bench.py`) on a netlist written from it by `write_verilog`,
+and `escan replay` of the change list on the start.
+
+| Figure | Value |
+|---|---|
+| Run time | 29.3 s in the tool, 30.9 s with the wrapper (read 3.1 s, order 8.9 s, apply 5.2 s) |
+| Chain lengths | 519 to 520 (target 520, limit 530) |
+| Gating groups, units | 273 groups, 4,118 units, no split |
+| Gate clones | 235 of 37 gates (every FIFO entry, the flit register and the four lanes in 2 to 8 regions) |
+| Lockup latches, crossings | 1, 5 |
+| Links between different gates | 309 |
+| Link cost, pin-to-pin Manhattan | 356,652.5 um (the budget's 356,632.5 um plus 20 um for the latch), 407,843.3 um |
+| Edits | 25,984 |
+| `escan check` | CHECK PASS, 8,308 cells, 1 latch, 8,292 links checked |
+| Shift testbench | SHIFT PASS, every chain 519 or 520 shift cycles as in the SCANDEF, twelve patterns with the 21 functional inputs driven at random, 0 of 8,308 cells wrong (about 4 minutes with the Verilator build) |
+| Replay on the start | the same instances, placement, connections, nets and ports |
+
+```
+shift_tb: chain3 (scan_in[3] -> scan_out[3]): 520 shift cycles, 520 scan cells in the SCANDEF
+shift_tb: pattern 11 after functional activity with the test clock stopped: 0 of 8308 scan cells wrong
+SHIFT PASS
+```
+
+### Not checked
+
+These figures are estimates on the placement before resizing and the clock
+tree, like the rest of this budget. Nothing was routed, so bar 1 on routed
+wire, the clone area in the final cell area and the detailed placement of
+the clones (placed at their regions' centroids, off the rows) are not
+checked. The clock tree over 273 gates instead of 38, its skew and power,
+and the shift hold of the new gated branches were not built or timed. The
+load that the clones add to the enable and test-enable nets (up to 8 gates
+on an entry's enable net) is left to the flow's `repair_design` and was not
+seen. Sign-off's equivalence check was not run on a netlist with cloned
+gates.
