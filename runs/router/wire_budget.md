@@ -216,7 +216,7 @@ the cloned groups.
 |---|---|
 | Frozen start | copy of the start above, DEF hash `6acbd6273c18e5249b8984661bec9c66eb17838cb872e452efe893692a5437de`, database SHA-256 `b6ce28bf...e74238` |
 | Stock chains | copy of the stock database above, SHA-256 `b99bdaab...ce13f5b1` |
-| Tool | `tool/` of commit `15a86d5` |
+| Tool | `tool/` of commit `15a86d5` (commit `462d741` after it changes only a comment and the form of one line) |
 | Script | `scripts/wire_budget.tcl` of commit `0116173` |
 | Chain specification | `blocks/router/constraints/chains.tcl` with one `clone_gates` line |
 | Seed | 1, with seeds 2 and 3 rerun for the full tool |
@@ -253,15 +253,16 @@ gating groups (the floor of this budget) costs 176,355 um on every setting.
 | `clone_gates 60 8` | 507 | 15,638 | 545 | 357,718 | +24% | 408,957 | 250,104 | 181,364 | 357,166 to 357,718 |
 
 Cloning moves the tool by no more than about 5,000 um, about five times the
-spread between seeds, and more clones do not help. The chains follow the
-regions as intended, but the cost stays inside them. The flops of one entry
+spread between seeds, and more clones do not help. The cost stays inside the
+regions. The flops of one entry
 are far apart, because the other 15 entries sit between them. On inject
 entry 0 the nearest flop of the same entry lies 35 um away (median), and the
 nearest flop of any inject entry 7.8 um away. A region that is taken
 contiguously costs at least the spanning tree of its flops, and these trees
 add up to 210,828, 214,262 and 212,825 um for the three settings, about as
-much as the 204,398 um of the whole groups. Smaller regions lose as many
-short links as they save long ones. To come near the floor, a region must
+much as the 204,398 um of the whole groups. A cut removes a group's long
+links, but each region's tree can no longer step through the flops of the
+other regions, so the sum barely changes. To come near the floor, a region must
 hold one or two flops, which needs thousands of clones and far more area
 than bar 4 allows. Gate cloning by region therefore does not reach bar 1 on
 this placement within the area budget.
@@ -304,7 +305,7 @@ wire, the clone area in the final cell area and the detailed placement of
 the clones (placed at their regions' centroids, off the rows) are not
 checked. The clock tree over 273 gates instead of 38, its skew and power,
 and the shift hold of the new gated branches were not built or timed. The
-load that the clones add to the enable and test-enable nets (up to 8 gates
-on an entry's enable net) is left to the flow's `repair_design` and was not
-seen. Sign-off's equivalence check was not run on a netlist with cloned
+clones add seven loads to each FIFO entry's enable net and 235 to the
+test-enable net, which drove the 38 gates alone (`net10374`). That load is left to the flow's `repair_design`, which was
+not run. Sign-off's equivalence check was not run on a netlist with cloned
 gates.
