@@ -1,0 +1,7 @@
+chains 2
+max_length 15
+scan_ports scan_in scan_out
+scan_enable scan_en
+test_mode test_mode
+test_clock test_clk
+exclude x3 "kept off the chains for the case"
