@@ -507,7 +507,9 @@ test clone_change_list_holds_clone_edits {the change list creates, places and co
         set wanted [list [list inst_create $name sg13g2_slgcp_1] [list net_create escan_gclk_$number] \
                         [list pin_connect $name GCLK escan_gclk_$number]]
         foreach pin [signal_pins $gate INPUT] {
-            lappend wanted [list pin_connect $name {*}$pin]
+            if {[lindex $pin 1] ne ""} {
+                lappend wanted [list pin_connect $name {*}$pin]
+            }
         }
         foreach cell $cells {
             lappend wanted [list pin_disconnect $cell CLK] [list pin_connect $cell CLK escan_gclk_$number]
