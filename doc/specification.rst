@@ -325,19 +325,25 @@ when
 
 A candidate that fails one of these stays whole and is listed in the
 report's ``clones`` with the reason (``drives other loads``,
-``excluded scan cell``, ``dont-touch``).
+``excluded scan cell``, ``dont-touch``). Where more than one applies, the
+first in that order is given. A gated-clock net that also reaches a port,
+or an unconnected gate output, counts as ``drives other loads``. The box and
+the conditions take every scan cell whose nearest gate is the candidate,
+excluded cells included.
 
 A candidate's cells are divided by recursive bisection. A region whose box
 has a longer side above SPAN is cut across that side: its cells are sorted by
 their clock-pin coordinate along the side, then by name, and the first
 ``floor(n/2)`` form the lower half. A region is cut only while both halves
-keep at least MIN_FLOPS cells. Regions are numbered in the order the cuts
+keep at least MIN_FLOPS cells, and a square box is cut across its width.
+Regions are numbered in the order the cuts
 produce them (depth first, lower half first). The region whose clock-pin
-centroid is nearest the gate's location (the lower number on a tie) keeps the
-gate. Each other region gets a clone, with these edits:
+centroid is nearest, in Manhattan distance, to the origin of the gate's
+placed instance (the lower number on a tie) keeps the gate. Each other region gets a clone, with these edits:
 
 - ``inst_create escan_cg_K MASTER`` with the gate's master, and
-  ``inst_place`` at the region's clock-pin centroid, orientation ``R0``;
+  ``inst_place`` of its origin at the region's clock-pin centroid, rounded
+  to the nearest database unit, orientation ``R0``;
   the flow's detailed placement legalises it, as it does the lockup latches;
 - ``pin_connect`` of each of the clone's input pins to the net on the same
   pin of the gate (clock, enable and test enable), for every input pin of
@@ -348,8 +354,10 @@ gate. Each other region gets a clone, with these edits:
   ``pin_connect`` of it to ``escan_gclk_K``.
 
 Gates are visited in instance-name order and K counts up from 0 over all of
-them. A candidate whose first cut would leave a half under MIN_FLOPS keeps
-one region and gets no clone. The edits go into the same journal as the
+them, skipping any K whose instance or net name is already in use. A
+candidate whose first cut would leave a half under MIN_FLOPS keeps one
+region, gets no clone and is listed with one region, no clones and a null
+reason. The edits go into the same journal as the
 stitch's other edits, so an error undoes them with the rest, and they are in
 the change list.
 
@@ -696,8 +704,9 @@ ports are not counted, and a link through a lockup latch counts like any
 other.
 
 The text report gives the same figures for a person: a header that names the
-gating order, one line for each chain, the totals, the open items with their
-reasons and the run time by step.
+gating order and the cloning setting, one line for each chain, the totals,
+each cloning candidate with its cells, regions, clones and reason, the open
+items with their reasons and the run time by step.
 
 Data model
 ----------
@@ -720,6 +729,8 @@ doubles).
      - scan-data, scan-enable and scan-out pin names
    * - ``cell(I,in_xy)``, ``cell(I,out_xy)``
      - ``{x y}`` of the scan-data and scan-out pins
+   * - ``cell(I,clock_xy)``
+     - ``{x y}`` of the clock pin
    * - ``cell(I,root)``, ``cell(I,edge)``, ``cell(I,key)``
      - tree root, ``rise`` or ``fall``, and the clock key
    * - ``cell(I,gate)``
