@@ -110,15 +110,22 @@ finished when this was written.
 Each entry is a missed target, a failing or missing check, a part not yet
 built or a weakness found in a review or a run.
 
-1. Bar 1 is missed on the router in the link-cost estimate. With each gating
-   group kept contiguous, the tool's chains cost 357,978 um against the
-   stock order's 288,362 um (24% above). The 32 interface FIFO entries are gated one
-   131-bit entry at a time and interleaved bit by bit in the placement, so a
-   contiguous entry crosses the datapath once per entry. Without the gating
-   constraint the tool would be 39% below the stock. This is the first
-   attempt. An interleaved gating order (`gating_order interleaved`) reaches
-   19% below the stock but gives up shared clock branches, so the design
-   review keeps it out of the judged runs.
+1. Bar 1 is missed on the router in the link-cost estimate, after two
+   attempts (`runs/router/wire_budget.md`). First, with each gating group
+   kept contiguous, the tool's chains cost 361,531 um against the stock
+   order's 287,963 um (26% above). The 32 interface FIFO entries are gated
+   one 131-bit entry at a time and interleaved bit by bit in the placement,
+   so a contiguous entry crosses the datapath once per entry. Second, gate
+   cloning by region (`clone_gates 150 16`, 235 clones, 7,249 um2) brings
+   it to 356,633 um (24% above): the flops of one entry lie 35 um apart
+   (median nearest neighbour of the same entry) against 7.8 um to the
+   nearest flop of any entry, so the regions' spanning trees still sum to
+   about 211,000 um, as the whole groups' do. Any contiguous order costs at
+   least those trees, so no ordering of contiguous groups is expected to
+   reach bar 1 on this placement. Without the gating constraint the tool
+   would be 39% below the stock, and an interleaved gating order
+   (`gating_order interleaved`) reaches 19% below, but that gives up shared
+   clock branches, so the design review keeps it out of the judged runs.
 2. The routed baseline, its reruns (noise band) and the routed tool run have
    not finished. The first baselines failed in legalisation after the clock
    tree (DPL-0036) and then overflowed in global routing; the flow was changed
