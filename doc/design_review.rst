@@ -122,8 +122,9 @@ Plan review
      - moderate
      - A wire budget on the frozen placement splits the difference from the
        stock order into gains and costs before tuning.
-     - Router wire budget record (contiguous groups cost about 184,000 um
-       of link cost on the router)
+     - Router wire budget record (contiguous groups cost about 185,000 um
+       of link cost on the router, and about 180,000 um with the gates
+       cloned by region); unit tests in ``clone_gates.test``
    * - The link cost is not what bar 1 measures
      - A at (0,0) drives a load at (100,0). Manhattan picks C at (10,30)
        over B at (50,0), which lies on the existing route.
