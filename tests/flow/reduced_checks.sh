@@ -11,6 +11,10 @@ fast="$lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 typical="$lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 spec=blocks/router/constraints/chains_reduced.tcl
 scandef=$reports/escan_stitch/stitch.scandef
+# Take the reorder's SCANDEF where the variant ran reorder after the tree
+if [ -f $reports/escan_reorder/reorder.scandef ]; then
+  scandef=$reports/escan_reorder/reorder.scandef
+fi
 max_length=$(awk '$1 == "max_length" {print $2}' $spec)
 rm -rf $out
 mkdir -p $out
@@ -41,6 +45,7 @@ if [ "$failed" -ne 0 ]; then
 fi
 
 # Trace the chains against the SCANDEF
+echo "reduced_checks: chains taken from $scandef"
 echo "reduced_checks: escan check on the routed database"
 bin/escan check -db $results/6_final.odb -spec $spec -scandef $scandef \
   -slow_liberty "$slow" -fast_liberty "$fast" -out $out/check > $out/check.log 2>&1

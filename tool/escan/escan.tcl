@@ -162,10 +162,6 @@ proc ::escan::block {} {
   return $block
 }
 
-proc ::escan::reorder_command {args} {
-  error "escan: reorder is not built yet" {} {ESCAN UNSUPPORTED reorder}
-}
-
 proc ::escan::replay_command {args} {
   if {[llength $args] != 1} {
     fail option "replay takes exactly one change list, as in 'escan replay FILE'"
@@ -187,7 +183,7 @@ namespace eval ::escan {
     -unknown ::escan::unknown_command \
     -map {
       stitch  ::escan::stitch::run
-      reorder ::escan::reorder_command
+      reorder ::escan::reorder::run
       check   ::escan::check::run
       replay  ::escan::replay_command
     }

@@ -12,6 +12,10 @@ namespace eval ::escan::journal {
 
     # Raise before edit N of the next apply, to exercise the undo path
     variable fail_at -1
+
+    # Inverses of every apply since the last forget, for a command that
+    # applies its edits in several batches
+    variable history {}
 }
 
 proc ::escan::journal::reset {} {
@@ -434,8 +438,27 @@ proc ::escan::journal::apply {} {
         }
         incr index
     }
+    variable history
+    lappend history {*}$undo
     set undo {}
     return $index
+}
+
+proc ::escan::journal::forget {} {
+    variable history {}
+}
+
+# Undo every batch applied since the last forget, newest first
+proc ::escan::journal::rollback {} {
+    variable history
+    set block [Block state]
+    set count 0
+    foreach inverse [lreverse $history] {
+        {*}$inverse $block
+        incr count
+    }
+    set history {}
+    return $count
 }
 
 proc ::escan::journal::Undo {block} {

@@ -1,0 +1,1216 @@
+# Reorder command
+
+namespace eval ::escan::reorder {
+  # Hold shortfall is priced as wire: 0.1 ns short costs as much as 10 um
+  variable hold_um_per_ns 100.0
+  variable neighbours 12
+  variable passes 8
+  variable hold_rounds 4
+
+  # Items of the chains: ports, latches and blocks of cells
+  variable item
+  variable items 0
+  variable section
+  variable length
+  variable limits
+  variable margin 0.05
+  variable restore {}
+  variable batches {}
+  variable libraries {}
+  variable endpoint
+  variable parasitics 1
+}
+
+proc ::escan::reorder::run {args} {
+  variable restore
+  set start [::escan::now]
+  set times {}
+
+  # Read and check every input
+  set step [::escan::now]
+  set options [::escan::parse_options reorder $args]
+  if {![dict exists $options -shift_sdc]} {
+    ::escan::fail option "reorder needs -shift_sdc to time the shift mode"
+  }
+  variable margin [dict get $options -hold_margin]
+  variable parasitics 1
+  variable libraries [dict create slow [dict get $options -slow_liberty] \
+                        fast [dict get $options -fast_liberty]]
+  set spec [::escan::spec::read [dict get $options -spec]]
+  dict set times spec [::escan::seconds_since $step]
+
+  set step [::escan::now]
+  ::escan::log "reorder: reading Liberty"
+  ::escan::liberty::load [dict get $options -slow_liberty] [dict get $options -fast_liberty]
+  dict set times liberty [::escan::seconds_since $step]
+
+  set step [::escan::now]
+  ::escan::read::model $spec reorder
+  set scandef [ReadScandef [dict get $options -scandef]]
+  Trace $spec $scandef
+  dict set times read [::escan::seconds_since $step]
+  ::escan::log "reorder: read $::escan::model::cells scan cells of $::escan::model::design\
+    in [format %.2f [dict get $times read]] s"
+
+  set out [dict get $options -out]
+  ::escan::make_out_dir $out
+  set files [dict create \
+    scandef [file join $out reorder.scandef] \
+    changes [file join $out reorder.changes.tcl] \
+    report [file join $out reorder.rpt] \
+    json [file join $out reorder.json]]
+  foreach path [dict values $files] {
+    file delete -force $path
+  }
+
+  # Switch the session to the shift mode; the constraints found are put
+  # back on every way out, since the flow's repair follows in this session
+  set had_clocks [expr {[sta::liberty_libraries_exist] && [llength [all_clocks]] > 0}]
+  if {$had_clocks && ![dict exists $options -func_sdc]} {
+    ::escan::fail option "the session holds constraints, so reorder needs -func_sdc to restore them"
+  }
+  set restore [expr {$had_clocks ? [dict get $options -func_sdc] : "clear"}]
+  set code [catch {Body $options $files $times $start} result details]
+  set restored [catch {Restore} message]
+  if {$code} {
+    return -options $details $result
+  }
+  if {$restored} {
+    error "escan: reorder could not restore the session's constraints: $message" {} {ESCAN INTERNAL}
+  }
+  return $result
+}
+
+proc ::escan::reorder::Body {options files times start} {
+  variable batches
+
+  set step [::escan::now]
+  ShiftMode $options
+  set before [HoldList]
+  LogHold before $before
+  Measure
+  dict set times timing [::escan::seconds_since $step]
+
+  # Reorder on the arrays alone
+  set step [::escan::now]
+  set changed [Optimise [dict get $options -seed]]
+  dict set times optimise [::escan::seconds_since $step]
+
+  # Plan, check and apply the new links
+  set step [::escan::now]
+  set batches {}
+  ::escan::journal::forget
+  ::escan::plan::Reset
+  PlanLinks
+  Apply
+  dict set times apply [::escan::seconds_since $step]
+  ::escan::log "reorder: $changed links changed, [llength [lindex $batches end]] edits"
+
+  # Fix shift hold on the new links
+  set step [::escan::now]
+  if {[catch {FixHold} message details]} {
+    ::escan::journal::rollback
+    return -options $details $message
+  }
+  dict set times hold [::escan::seconds_since $step]
+
+  set step [::escan::now]
+  set ::escan::model::hold [HoldList]
+  LogHold after $::escan::model::hold
+  dict set times timing [expr {[dict get $times timing] + [::escan::seconds_since $step]}]
+
+  # Write the results
+  set step [::escan::now]
+  set ::escan::journal::ops [concat {*}$batches]
+  ::escan::cost::prepare
+  ::escan::scandef::write [dict get $files scandef]
+  ::escan::journal::write [dict get $files changes]
+  dict set times write [::escan::seconds_since $step]
+  dict set times total [::escan::seconds_since $start]
+  array set ::escan::model::runtime $times
+  ::escan::report::write [file dirname [dict get $files report]] reorder
+  ::escan::check::reset
+  ::escan::log "reorder: wrote [join [dict values $files] {, }]"
+
+  dict set files edits [llength $::escan::journal::ops]
+  dict set files links $changed
+  return $files
+}
+
+# SCANDEF of the stitched chains
+
+proc ::escan::reorder::ReadScandef {path} {
+  if {[catch {::escan::scandef::read $path} parsed details]} {
+    if {[lindex [dict get $details -errorcode] 0] eq "ESCAN"} {
+      return -options $details $parsed
+    }
+    ::escan::fail scandef "SCANDEF '$path' does not parse: $parsed"
+  }
+  set block [::escan::block]
+  if {[dict get $parsed design] ne [$block getName]} {
+    ::escan::fail scandef "SCANDEF $path describes design [dict get $parsed design], not [$block getName]"
+  }
+  ::escan::check::check_scandef_names $block $parsed
+  return $parsed
+}
+
+# Read the chains back from the netlist, check them against the SCANDEF
+# and lay them out as items
+proc ::escan::reorder::Trace {spec scandef} {
+  upvar #0 ::escan::model::cell cell
+  variable item
+  variable items 0
+  variable section
+  variable length
+  variable limits
+  array unset item
+  array unset section
+  array unset length
+  array set item {}
+  array set section {}
+  array set length {}
+
+  set block [::escan::block]
+  ::escan::check::reset
+  ::escan::check::learn_from_liberty $spec
+  set traced [::escan::check::trace_all $block $spec]
+  ::escan::check::compare_scandef $traced $scandef
+  if {[llength $::escan::check::failures] > 0} {
+    set first [lindex $::escan::check::failures 0]
+    ::escan::fail state "the chains in the netlist differ from the SCANDEF: $first"
+  }
+  set latch_pins [::escan::plan::latch_pins]
+  set sections 0
+
+  for {set c 0} {$c < $::escan::model::chains} {incr c} {
+    set ::escan::model::chain($c,in) $::escan::model::port($c,in)
+    set ::escan::model::chain($c,out) $::escan::model::port($c,out)
+    set length($c) 0
+    set bterm [$block findBTerm $::escan::model::port($c,in)]
+    set previous [NewItem in $c [list point $::escan::model::port($c,in_xy)] ""]
+    set item($previous,glue_out) [expr {[NetDontTouch [$bterm getNet]]}]
+    set first $previous
+    set key ""
+
+    foreach element [dict get [lindex $traced $c] elements] {
+      lassign $element kind name
+      if {$kind eq "latch"} {
+        set inst [$block findInst $name]
+        set data [$inst findITerm [dict get $latch_pins data]]
+        set out [$inst findITerm [dict get $latch_pins out]]
+        set id [NewItem latch $c [list point [::escan::read::box_centre [$out getBBox]]] \
+                  [::escan::read::box_centre [$data getBBox]]]
+        set item($id,name) $name
+        set item($id,sink) [list pin $name [dict get $latch_pins data]]
+        set item($id,sink_net) [NetName [$data getNet]]
+
+        # The launching cell keeps its latch, so that link never moves
+        set item($previous,glue_out) 1
+        set item($id,glue_in) 1
+        Link $previous $id
+        set previous $id
+        set key ""
+        continue
+      }
+
+      set i $::escan::model::id($name)
+      set inst [$block findInst $name]
+      set in_net [[$inst findITerm $cell($i,in)] getNet]
+      if {$key ne $cell($i,key) || $item($previous,kind) eq "latch"} {
+        incr sections
+        set key $cell($i,key)
+        set section($sections,count) 0
+      }
+      set id [NewItem block $c {} $cell($i,in_xy)]
+      set item($id,cells) [list $i]
+      set item($id,key) $cell($i,key)
+      set item($id,section) $sections
+      set item($id,sink) [list pin $name $cell($i,in)]
+      set item($id,sink_net) [NetName $in_net]
+      incr section($sections,count)
+      incr length($c)
+      if {$cell($i,dont_touch) || [NetDontTouch $in_net]} {
+        set item($id,glue_in) 1
+        set item($previous,glue_out) 1
+      }
+      if {$cell($i,dont_touch)} {
+        set item($id,glue_out) 1
+      }
+      Link $previous $id
+      set previous $id
+    }
+
+    set bterm [$block findBTerm $::escan::model::port($c,out)]
+    set id [NewItem out $c {} $::escan::model::port($c,out_xy)]
+    set item($id,sink) [list port $::escan::model::port($c,out)]
+    set item($id,sink_net) [NetName [$bterm getNet]]
+    if {[NetDontTouch [$bterm getNet]]} {
+      set item($id,glue_in) 1
+      set item($previous,glue_out) 1
+    }
+    Link $previous $id
+    set item($c,first) $first
+  }
+
+  # Give every driver its tap: the net on its successor's sink pin
+  for {set id 0} {$id < $items} {incr id} {
+    set next $item($id,next)
+    if {$next eq ""} {
+      continue
+    }
+    set item($id,tap) $item($next,sink_net)
+    if {[NetDontTouch [$block findNet $item($id,tap)]]} {
+      set item($id,glue_out) 1
+      set item($next,glue_in) 1
+    }
+    if {$item($id,kind) eq "block"} {
+      set item($id,drive) [TapBoxes $block $id $item($next,sink)]
+    }
+  }
+
+  Blocks
+  set lengths [lmap c [lsort -integer [array names length]] {set length($c)}]
+  set limits [list [tcl::mathfunc::min {*}$lengths] \
+                [expr {max([tcl::mathfunc::max {*}$lengths], $::escan::model::max_length)}]]
+}
+
+proc ::escan::reorder::NewItem {kind chain drive sink_xy} {
+  variable item
+  variable items
+  set id $items
+  incr items
+  array set item [list $id,kind $kind $id,chain $chain $id,drive $drive \
+                    $id,sink_xy $sink_xy $id,prev "" $id,next "" $id,glue_in 0 \
+                    $id,glue_out 0 $id,cells {} $id,key "" $id,section "" \
+                    $id,arrival "" $id,required "" $id,sink "" $id,sink_net "" $id,tap ""]
+  return $id
+}
+
+proc ::escan::reorder::Link {a b} {
+  variable item
+  set item($a,next) $b
+  set item($b,prev) $a
+}
+
+proc ::escan::reorder::NetName {net} {
+  return [expr {$net eq "NULL" || $net eq "" ? "" : [$net getName]}]
+}
+
+proc ::escan::reorder::NetDontTouch {net} {
+  return [expr {$net ne "NULL" && $net ne "" && [$net isDoNotTouch]}]
+}
+
+# Boxes of the spanning tree of a tap net, less the sink that the link
+# feeds now, since that pin moves with the link
+proc ::escan::reorder::TapBoxes {block id sink} {
+  variable item
+  set net [$block findNet $item($id,tap)]
+  set cell [lindex $item($id,cells) end]
+  set points [list $::escan::model::cell($cell,out_xy)]
+  if {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && $driver ne ""} {
+      set points [list [::escan::read::box_centre [$driver getBBox]]]
+    }
+    lassign $sink kind name pin
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$kind eq "pin" && [[$iterm getInst] getName] eq $name && [[$iterm getMTerm] getName] eq $pin} {
+        continue
+      }
+      lappend points [::escan::read::box_centre [$iterm getBBox]]
+    }
+    foreach bterm [$net getBTerms] {
+      if {$kind eq "port" && [$bterm getName] eq $name} {
+        continue
+      }
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend points [::escan::read::port_xy $bterm]
+      }
+    }
+  }
+  lassign [lindex $points 0] x y
+  return [list boxes [::escan::cost::tree_boxes [::escan::read::spanning_tree $points] $x $y]]
+}
+
+# Merge neighbouring cells that must stay together: glued links, runs of
+# one segment and, unless the order is interleaved, runs of one gate
+proc ::escan::reorder::Blocks {} {
+  upvar #0 ::escan::model::cell cell
+  variable item
+  variable items
+  variable section
+  set interleaved [expr {[::escan::units::gating_order] eq "interleaved"}]
+
+  for {set c 0} {$c < $::escan::model::chains} {incr c} {
+    set id $item($item($c,first),next)
+    while {$item($id,kind) ne "out"} {
+      set next $item($id,next)
+      if {$item($id,kind) ne "block" || $item($next,kind) ne "block"} {
+        set id $next
+        continue
+      }
+      set a [lindex $item($id,cells) end]
+      set b [lindex $item($next,cells) 0]
+      set join [expr {$item($id,glue_out) || $item($next,glue_in)}]
+      if {$cell($a,segment) ne "" && $cell($a,segment) eq $cell($b,segment)} {
+        set join 1
+      }
+      if {!$interleaved && $cell($a,gate) ne "" && $cell($a,gate) eq $cell($b,gate)
+          && $cell($a,segment) eq "" && $cell($b,segment) eq ""} {
+        set join 1
+      }
+      if {!$join} {
+        set id $next
+        continue
+      }
+
+      # Fold the next block into this one
+      lappend item($id,cells) {*}$item($next,cells)
+      if {$item($next,key) ne $item($id,key)} {
+        set item($id,key) ""
+      }
+      if {$item($next,section) ne $item($id,section)} {
+        set item($id,glue_in) 1
+        set item($id,glue_out) 1
+      } else {
+        incr section($item($id,section),count) -1
+      }
+      foreach field {glue_out tap drive} {
+        set item($id,$field) $item($next,$field)
+      }
+      if {$item($id,key) eq ""} {
+        set item($id,glue_out) 1
+      }
+      Link $id $item($next,next)
+      set item($next,kind) gone
+    }
+  }
+
+  # Record the blocks as the units of the report
+  set unit 0
+  array unset ::escan::model::unit
+  for {set id 0} {$id < $items} {incr id} {
+    if {$item($id,kind) eq "block"} {
+      set ::escan::model::unit($unit,cells) $item($id,cells)
+      set ::escan::model::unit($unit,runs) {}
+      incr unit
+      set item($id,size) [llength $item($id,cells)]
+      set item($id,movable) [expr {!$item($id,glue_in) && !$item($id,glue_out) && $item($id,key) ne ""}]
+    }
+  }
+  set ::escan::model::units $unit
+}
+
+# Timing
+
+proc ::escan::reorder::ShiftMode {options} {
+  set block [::escan::block]
+  if {![sta::liberty_libraries_exist]} {
+    define_corners slow fast
+    foreach path [dict get $options -slow_liberty] {
+      read_liberty -corner slow $path
+    }
+    foreach path [dict get $options -fast_liberty] {
+      read_liberty -corner fast $path
+    }
+  }
+  set scenes [sta::scenes]
+  if {"slow" ni $scenes || "fast" ni $scenes} {
+    # The parasitics estimator cannot take scenes added after it has run,
+    # so these two are timed on pin loads alone
+    ::escan::log "reorder: the session's timing corners are '$scenes', so slow and fast are added\
+      from the given Liberty and timed without placement parasitics"
+    variable parasitics 0
+    define_scene slow -liberty [dict get $options -slow_liberty]
+    define_scene fast -liberty [dict get $options -fast_liberty]
+    foreach corner {slow fast} {
+      foreach path [dict get $options -${corner}_liberty] {
+        read_liberty -corner $corner $path
+      }
+    }
+  }
+
+  # Clear the session's constraints before the shift SDC is read, because
+  # read_sdc only adds and the functional exceptions would stay behind
+  sta::clear_sta
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  set sdc [dict get $options -shift_sdc]
+  if {[catch {read_sdc $sdc} message]} {
+    ::escan::fail sdc "shift SDC $sdc does not read: $message"
+  }
+  if {[llength [all_clocks]] == 0} {
+    ::escan::fail sdc "shift SDC $sdc defines no clock"
+  }
+  set_propagated_clock [all_clocks]
+  variable parasitics
+  if {$parasitics && [est::wire_signal_capacitance [sta::find_scene fast]] == 0} {
+    set layer [::escan::check::middle_layer $block]
+    set_wire_rc -signal -layer $layer
+    set_wire_rc -clock -layer $layer
+    ::escan::log "reorder: wire RC of $layer from the technology, since the session set none"
+  }
+  Parasitics
+}
+
+proc ::escan::reorder::Parasitics {} {
+  variable parasitics
+  if {$parasitics} {
+    estimate_parasitics -placement
+  }
+}
+
+# Put the session's own constraints back: the functional SDC with
+# propagated clocks in the flow, none where the session had none
+proc ::escan::reorder::Restore {} {
+  variable restore
+  if {$restore eq ""} {
+    return
+  }
+  set sdc $restore
+  set restore ""
+  if {![sta::liberty_libraries_exist]} {
+    return
+  }
+  sta::clear_sta
+  if {$sdc ne "clear"} {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    Parasitics
+    ::escan::log "reorder: functional constraints of $sdc restored"
+  }
+}
+
+# Sink pins of every item as STA objects
+proc ::escan::reorder::SinkObjects {} {
+  variable item
+  variable items
+  set objects {}
+  set owners {}
+  for {set id 0} {$id < $items} {incr id} {
+    if {$item($id,kind) ni {block latch out}} {
+      continue
+    }
+    set object [StaObject $item($id,sink)]
+    if {$object ne ""} {
+      lappend objects $object
+      lappend owners [SinkName $id] $id
+    }
+  }
+  return [list $objects $owners]
+}
+
+proc ::escan::reorder::StaObject {sink} {
+  lassign $sink kind name pin
+  if {$kind eq "port"} {
+    return [get_ports -quiet $name]
+  }
+  set object [sta::find_pin $name/$pin]
+  if {$object eq "NULL"} {
+    set object ""
+  }
+  return $object
+}
+
+proc ::escan::reorder::SinkName {id} {
+  variable item
+  lassign $item($id,sink) kind name pin
+  return [expr {$kind eq "port" ? $name : "$name/$pin"}]
+}
+
+# Slack, arrival and required time (ns) at each sink, by path end
+proc ::escan::reorder::PathEnds {objects delay corner} {
+  set result {}
+  if {[llength $objects] == 0} {
+    return $result
+  }
+  foreach path_end [find_timing_paths -path_delay $delay -to $objects -corner $corner \
+                      -group_path_count 10000000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} {
+      set name [get_full_name $pin]
+    } else {
+      set iterm [sta::sta_to_db_pin $pin]
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set result $name [list [expr {[$path_end slack] * 1e9}] \
+                             [expr {[$path_end data_arrival_time] * 1e9}] \
+                             [expr {[$path_end data_required_time] * 1e9}]]
+  }
+  return $result
+}
+
+# Read the arrival at each tap and the hold requirement at each sink once,
+# at the fast corner, so that the optimiser prices hold without the timer
+proc ::escan::reorder::Measure {} {
+  variable item
+  variable items
+  lassign [SinkObjects] objects owners
+  set ends [PathEnds $objects min fast]
+  set known 0
+  dict for {name id} $owners {
+    if {![dict exists $ends $name]} {
+      continue
+    }
+    lassign [dict get $ends $name] slack arrival required
+    set item($id,required) $required
+    set item($item($id,prev),arrival) $arrival
+    incr known
+  }
+  ::escan::log "reorder: $known of [dict size $owners] scan endpoints timed at the fast corner"
+}
+
+# Every shift-mode hold endpoint below zero at both corners, by class
+proc ::escan::reorder::HoldList {} {
+  set result {}
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 10000000 \
+                        -endpoint_path_count 1 -slack_max 0 -corner $corner] {
+      set slack [expr {[$path_end slack] * 1.0e9}]
+      if {$slack >= 0} {
+        continue
+      }
+      lassign [::escan::check::endpoint_name $path_end] name class
+      lappend result [dict create corner $corner endpoint $name \
+                        slack_ns [format %.4f $slack] class $class]
+    }
+  }
+  return $result
+}
+
+proc ::escan::reorder::LogHold {when list} {
+  set counts {}
+  foreach corner {slow fast} {
+    foreach class {scan_link port functional_input other} {
+      dict set counts "$corner $class" 0
+    }
+  }
+  foreach entry $list {
+    dict incr counts "[dict get $entry corner] [dict get $entry class]"
+  }
+  set parts {}
+  dict for {key count} $counts {
+    lappend parts "$key $count"
+  }
+  ::escan::log "reorder: shift hold endpoints below zero $when: [join $parts {, }]"
+}
+
+# Optimiser
+
+proc ::escan::reorder::Cost {a b} {
+  variable item
+  variable margin
+  variable hold_um_per_ns
+  lassign $item($b,sink_xy) x y
+  lassign $item($a,drive) kind value
+  if {$kind eq "point"} {
+    lassign $value px py
+    set wire [expr {abs($x - $px) + abs($y - $py)}]
+  } else {
+    set wire Inf
+    foreach {x1 x2 y1 y2} $value {
+      set d [expr {($x < $x1 ? $x1 - $x : ($x > $x2 ? $x - $x2 : 0.0))
+        + ($y < $y1 ? $y1 - $y : ($y > $y2 ? $y - $y2 : 0.0))}]
+      if {$d < $wire} {
+        set wire $d
+      }
+    }
+  }
+  set arrival $item($a,arrival)
+  set required $item($b,required)
+  if {$arrival ne "" && $required ne ""} {
+    set short [expr {$margin - ($arrival - $required)}]
+    if {$short > 0} {
+      set wire [expr {$wire + $hold_um_per_ns * $short}]
+    }
+  }
+  return $wire
+}
+
+# Cost of inserting X between A and B, against the link A to B
+proc ::escan::reorder::InsertCost {x a b} {
+  return [expr {[Cost $a $x] + [Cost $x $b] - [Cost $a $b]}]
+}
+
+# Can X land between A and B: the link is free, and X joins a section of
+# its own clock key
+proc ::escan::reorder::Landing {x a b} {
+  variable item
+  if {$a eq "" || $b eq "" || $item($a,glue_out) || $item($b,glue_in)} {
+    return ""
+  }
+  if {$item($a,kind) eq "block" && $item($a,key) eq $item($x,key)} {
+    return $item($a,section)
+  }
+  if {$item($b,kind) eq "block" && $item($b,key) eq $item($x,key)} {
+    return $item($b,section)
+  }
+  return ""
+}
+
+proc ::escan::reorder::Fits {x chain} {
+  variable item
+  variable length
+  variable limits
+  set from $item($x,chain)
+  if {$from == $chain} {
+    return 1
+  }
+  set size $item($x,size)
+  lassign $limits low high
+  return [expr {$length($from) - $size >= $low && $length($chain) + $size <= $high}]
+}
+
+proc ::escan::reorder::Unlink {x} {
+  variable item
+  Link $item($x,prev) $item($x,next)
+  set item($x,prev) ""
+  set item($x,next) ""
+}
+
+proc ::escan::reorder::Place {x a section_id} {
+  variable item
+  variable length
+  variable section
+  set b $item($a,next)
+  set from $item($x,chain)
+  set to $item($a,chain)
+  incr length($from) -$item($x,size)
+  incr length($to) $item($x,size)
+  incr section($item($x,section),count) -1
+  incr section($section_id,count)
+  set item($x,chain) $to
+  set item($x,section) $section_id
+  Link $a $x
+  Link $x $b
+}
+
+proc ::escan::reorder::Optimise {seed} {
+  upvar #0 ::escan::model::cell cell
+  variable item
+  variable items
+  variable section
+  variable neighbours
+  variable passes
+
+  # Find each block's nearest blocks of the same clock key
+  ::escan::cost::prepare
+  set owner {}
+  set by_key {}
+  for {set id 0} {$id < $items} {incr id} {
+    if {$item($id,kind) ne "block"} {
+      continue
+    }
+    foreach i $item($id,cells) {
+      dict set owner $i $id
+    }
+    if {$item($id,key) ne ""} {
+      dict lappend by_key $item($id,key) {*}$item($id,cells)
+    }
+  }
+  array set near {}
+  dict for {key ids} $by_key {
+    foreach i $ids found [::escan::cluster::knn $ids [expr {2 * $neighbours}]] {
+      set x [dict get $owner $i]
+      foreach j $found {
+        set y [dict get $owner $j]
+        if {$y == $x} {
+          continue
+        }
+        if {![info exists near($x)]} {
+          set near($x) {}
+        }
+        if {$y ni $near($x)} {
+          lappend near($x) $y
+        }
+      }
+    }
+  }
+
+  set order {}
+  for {set id 0} {$id < $items} {incr id} {
+    if {$item($id,kind) eq "block" && $item($id,movable)} {
+      lappend order $id
+    }
+  }
+  expr {srand($seed)}
+  set before [Total]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set gained 0.0
+    set moves 0
+    foreach x [Shuffle $order] {
+      if {![info exists near($x)]} {
+        continue
+      }
+      set p $item($x,prev)
+      set n $item($x,next)
+      set removal [expr {[Cost $p $x] + [Cost $x $n] - [Cost $p $n]}]
+      set best 1e-6
+      set choice {}
+
+      # Try a move next to each near block
+      if {$section($item($x,section),count) > 1} {
+        foreach y $near($x) {
+          foreach a [list $y $item($y,prev)] {
+            set b $item($a,next)
+            if {$a == $x || $b == $x || $a eq "" || $b eq ""} {
+              continue
+            }
+            set landing [Landing $x $a $b]
+            if {$landing eq "" || ![Fits $x $item($a,chain)]} {
+              continue
+            }
+            set gain [expr {$removal - [InsertCost $x $a $b]}]
+            if {$gain > $best} {
+              set best $gain
+              set choice [list move $a $landing]
+            }
+          }
+        }
+      }
+
+      # Try a swap with each near block of the same size
+      foreach y $near($x) {
+        if {!$item($y,movable) || $item($y,size) != $item($x,size)
+            || $item($y,key) ne $item($x,key) || $item($x,next) == $y || $item($y,next) == $x} {
+          continue
+        }
+        set q $item($y,prev)
+        set r $item($y,next)
+        set now [expr {[Cost $p $x] + [Cost $x $n] + [Cost $q $y] + [Cost $y $r]}]
+        set then [expr {[Cost $p $y] + [Cost $y $n] + [Cost $q $x] + [Cost $x $r]}]
+        set gain [expr {$now - $then}]
+        if {$gain > $best} {
+          set best $gain
+          set choice [list swap $y]
+        }
+      }
+
+      switch -- [lindex $choice 0] {
+        move {
+          lassign $choice kind a landing
+          Unlink $x
+          Place $x $a $landing
+        }
+        swap {
+          set y [lindex $choice 1]
+          set q $item($y,prev)
+          set r $item($y,next)
+          set section_x $item($x,section)
+          set chain_x $item($x,chain)
+          Unlink $x
+          Unlink $y
+          Link $p $y
+          Link $y $n
+          Link $q $x
+          Link $x $r
+          set item($x,section) $item($y,section)
+          set item($y,section) $section_x
+          set item($x,chain) $item($y,chain)
+          set item($y,chain) $chain_x
+        }
+        default {
+          continue
+        }
+      }
+      set gained [expr {$gained + $best}]
+      incr moves
+    }
+    ::escan::log "reorder: pass $pass moved $moves blocks, cost down [format %.1f $gained]"
+    if {$moves == 0} {
+      break
+    }
+  }
+  set after [Total]
+  ::escan::log "reorder: cost [format %.1f $before] before, [format %.1f $after] after, hold priced at\
+    $::escan::reorder::hold_um_per_ns um/ns"
+
+  # Write the new orders into the model
+  set changed 0
+  for {set c 0} {$c < $::escan::model::chains} {incr c} {
+    set elements {}
+    set id $item($c,first)
+    while {$item($id,kind) ne "out"} {
+      set next $item($id,next)
+      if {$item($next,sink_net) ne $item($id,tap)} {
+        incr changed
+      }
+      switch -- $item($next,kind) {
+        latch { lappend elements [list latch $item($next,name)] }
+        block {
+          foreach i $item($next,cells) {
+            lappend elements [list cell $i]
+          }
+        }
+      }
+      set id $next
+    }
+    set ::escan::model::chain($c,elements) $elements
+  }
+  return $changed
+}
+
+proc ::escan::reorder::Shuffle {list} {
+  set keyed {}
+  foreach value $list {
+    lappend keyed [list [expr {rand()}] $value]
+  }
+  return [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+}
+
+proc ::escan::reorder::Total {} {
+  variable item
+  set total 0.0
+  for {set c 0} {$c < $::escan::model::chains} {incr c} {
+    set id $item($c,first)
+    while {$item($id,kind) ne "out"} {
+      set total [expr {$total + [Cost $id $item($id,next)]}]
+      set id $item($id,next)
+    }
+  }
+  return $total
+}
+
+# Edits
+
+# Move every sink whose driver changed onto its new driver's tap. All pins
+# leave their old nets before any joins a new one, so each tap net keeps
+# exactly one scan load throughout.
+proc ::escan::reorder::PlanLinks {} {
+  variable item
+  variable items
+  set moves {}
+  for {set c 0} {$c < $::escan::model::chains} {incr c} {
+    set id $item($c,first)
+    while {$item($id,kind) ne "out"} {
+      set next $item($id,next)
+      if {$item($next,sink_net) ne $item($id,tap)} {
+        lappend moves $next $item($id,tap)
+      }
+      set id $next
+    }
+  }
+  foreach {id net} $moves {
+    lassign $item($id,sink) kind name pin
+    if {$kind eq "port"} {
+      ::escan::plan::PortDisconnect $name
+    } else {
+      ::escan::plan::Disconnect $name $pin
+    }
+  }
+  foreach {id net} $moves {
+    lassign $item($id,sink) kind name pin
+    if {$kind eq "port"} {
+      ::escan::plan::PortConnect $name $net
+    } else {
+      ::escan::plan::Connect $name $pin $net
+    }
+    set item($id,sink_net) $net
+  }
+}
+
+# Validate and apply the planned batch, keeping it for the change list
+proc ::escan::reorder::Apply {} {
+  variable batches
+  set ops [::escan::journal::ops]
+  if {[llength $ops] == 0} {
+    lappend batches {}
+    return 0
+  }
+  ::escan::journal::validate
+  set count [::escan::journal::apply]
+  lappend batches $ops
+  ::escan::journal::reset
+  return $count
+}
+
+# Hold repair
+
+# Delay of each hold cell at each corner from the first entry of its
+# Liberty delay table, the least it can add; rounds of timing close the rest
+proc ::escan::reorder::CellDelays {} {
+  variable libraries
+  set masters $::escan::model::hold_cells
+  set result {}
+  foreach corner {slow fast} {
+    foreach path [dict get $libraries $corner] {
+      if {[llength [dict keys $result *,$corner]] == [llength $masters]} {
+        break
+      }
+      set text [::escan::read_text $path -${corner}_liberty]
+      foreach master $masters {
+        if {[dict exists $result $master,$corner]
+            || ![regexp -indices "cell\\s*\\(\\s*\"?$master\"?\\s*\\)" $text where]} {
+          continue
+        }
+        set at [string first cell_rise $text [lindex $where 1]]
+        set at [string first values $text $at]
+        if {$at >= 0 && [regexp -start $at {values\s*\(\s*\\?\s*"\s*([0-9.eE+-]+)} $text -> value]} {
+          dict set result $master,$corner $value
+        }
+      }
+    }
+  }
+  foreach master $masters {
+    foreach corner {slow fast} {
+      if {![dict exists $result $master,$corner]} {
+        ::escan::fail liberty "hold cell $master has no delay table at the $corner corner"
+      }
+    }
+  }
+  return $result
+}
+
+proc ::escan::reorder::FixHold {} {
+  variable endpoint
+  variable margin
+  variable hold_rounds
+  variable batches
+  set block [::escan::block]
+  set masters $::escan::model::hold_cells
+  set delays [CellDelays]
+  Endpoints
+  set added {}
+  set reasons {}
+  array set ::escan::plan::counter {escan_hold_ 0}
+  for {set c 0} {$c < $::escan::model::chains} {incr c} {
+    set ::escan::model::chain($c,hold_cells) {}
+  }
+
+  for {set round 0} {$round < $hold_rounds} {incr round} {
+    Parasitics
+    lassign [EndpointObjects] objects owners
+    set fast [PathEnds $objects min fast]
+    set slow [PathEnds $objects min slow]
+    set setup [PathEnds $objects max slow]
+
+    ::escan::plan::Reset
+    array set ::escan::plan::counter {escan_hold_ 0}
+    set planned 0
+    set reasons {}
+    dict for {name id} $owners {
+      set slacks {}
+      foreach ends [list $slow $fast] {
+        if {[dict exists $ends $name]} {
+          lappend slacks [lindex [dict get $ends $name] 0]
+        }
+      }
+      if {[llength $slacks] == 0 || [tcl::mathfunc::min {*}$slacks] >= $margin} {
+        continue
+      }
+      lassign [concat [expr {[dict exists $slow $name] ? [lindex [dict get $slow $name] 0] : Inf}] \
+                 [expr {[dict exists $fast $name] ? [lindex [dict get $fast $name] 0] : Inf}]] hold_slow hold_fast
+      set room [expr {[dict exists $setup $name] ? [lindex [dict get $setup $name] 0] : Inf}]
+
+      # Refuse what may not change
+      lassign $endpoint($id,sink) kind inst pin
+      set net [$block findNet $endpoint($id,net)]
+      if {[NetDontTouch $net]} {
+        dict set reasons $name "dont-touch net"
+        continue
+      }
+      if {$kind eq "pin" && [[$block findInst $inst] isDoNotTouch]} {
+        dict set reasons $name "dont-touch cell"
+        continue
+      }
+
+      # Take cells, largest that the shortfall needs, while setup allows
+      set cells {}
+      while {min($hold_slow, $hold_fast) < $margin} {
+        set pick ""
+        foreach master $masters {
+          set slow_delay [dict get $delays $master,slow]
+          if {$room - $slow_delay < 0} {
+            break
+          }
+          set pick $master
+          if {$hold_fast + [dict get $delays $master,fast] >= $margin
+              && $hold_slow + $slow_delay >= $margin} {
+            break
+          }
+        }
+        if {$pick eq ""} {
+          break
+        }
+        lappend cells $pick
+        set hold_fast [expr {$hold_fast + [dict get $delays $pick,fast]}]
+        set hold_slow [expr {$hold_slow + [dict get $delays $pick,slow]}]
+        set room [expr {$room - [dict get $delays $pick,slow]}]
+      }
+      if {[llength $cells] == 0} {
+        dict set reasons $name [expr {$kind eq "port" ? "port budget" : "setup limit"}]
+        continue
+      }
+      foreach master $cells {
+        lappend added [HoldCell $id $master]
+        incr planned
+      }
+    }
+    if {$planned == 0} {
+      break
+    }
+    Apply
+    ::escan::log "reorder: hold round $round added $planned hold cells"
+  }
+
+  # List the scan endpoints left below the margin
+  foreach entry [Unfixed $reasons] {
+    lassign $entry name reason
+    lappend ::escan::model::open [dict create kind hold object $name reason $reason]
+  }
+
+  # Legalise the new cells with every other cell held in place
+  if {[llength $added] > 0} {
+    Legalise $added
+  }
+  ::escan::log "reorder: [llength $added] hold cells in all"
+}
+
+# Scan endpoints in chain order: the scan-data pin of every cell, the
+# data pin of every latch and every scan-out port, each with its net now
+proc ::escan::reorder::Endpoints {} {
+  upvar #0 ::escan::model::cell cell
+  variable endpoint
+  array unset endpoint
+  set block [::escan::block]
+  set data [dict get [::escan::plan::latch_pins] data]
+  set count 0
+  for {set c 0} {$c < $::escan::model::chains} {incr c} {
+    set near ""
+    set sinks {}
+    foreach element $::escan::model::chain($c,elements) {
+      lassign $element kind value
+      if {$kind eq "cell"} {
+        set name $cell($value,name)
+        lappend sinks [list pin $name $cell($value,in)] $name $cell($value,in_xy)
+        set near $name
+      } else {
+        set inst [$block findInst $value]
+        lappend sinks [list pin $value $data] $value \
+          [::escan::read::box_centre [[$inst findITerm $data] getBBox]]
+      }
+    }
+    lappend sinks [list port $::escan::model::port($c,out)] $near $::escan::model::port($c,out_xy)
+    foreach {sink near xy} $sinks {
+      lassign $sink kind name pin
+      if {$kind eq "port"} {
+        set net [[$block findBTerm $name] getNet]
+      } else {
+        set net [[[$block findInst $name] findITerm $pin] getNet]
+      }
+      array set endpoint [list $count,sink $sink $count,near $near $count,xy $xy \
+                            $count,chain $c $count,net [NetName $net]]
+      incr count
+    }
+  }
+  set endpoint(count) $count
+}
+
+proc ::escan::reorder::EndpointObjects {} {
+  variable endpoint
+  set objects {}
+  set owners {}
+  for {set id 0} {$id < $endpoint(count)} {incr id} {
+    set object [StaObject $endpoint($id,sink)]
+    if {$object ne ""} {
+      lappend objects $object
+      lassign $endpoint($id,sink) kind name pin
+      lappend owners [expr {$kind eq "port" ? $name : "$name/$pin"}] $id
+    }
+  }
+  return [list $objects $owners]
+}
+
+# Put one hold cell ahead of an endpoint, on a new net that drives only
+# the endpoint
+proc ::escan::reorder::HoldCell {id master} {
+  variable endpoint
+  set pins [::escan::liberty::buffer_pins $master]
+  set name [::escan::plan::NewName escan_hold_]
+  set net [::escan::plan::NewName escan_net_]
+  lassign $endpoint($id,sink) kind inst pin
+  ::escan::journal::add inst_create $name $master
+  if {$endpoint($id,near) ne ""} {
+    ::escan::plan::Place $name $endpoint($id,near)
+  } else {
+    lassign $endpoint($id,xy) x y
+    ::escan::journal::add inst_place $name [expr {round($x * $::escan::model::dbu)}] \
+      [expr {round($y * $::escan::model::dbu)}] R0
+  }
+  ::escan::journal::add net_create $net
+  ::escan::plan::Connect $name [dict get $pins in] $endpoint($id,net)
+  ::escan::plan::Connect $name [dict get $pins out] $net 0
+  if {$kind eq "port"} {
+    ::escan::plan::PortDisconnect $inst
+    ::escan::plan::PortConnect $inst $net
+  } else {
+    ::escan::plan::Disconnect $inst $pin
+    ::escan::plan::Connect $inst $pin $net
+  }
+  set endpoint($id,net) $net
+  lappend ::escan::model::chain($endpoint($id,chain),hold_cells) $name
+  return $name
+}
+
+# Scan endpoints still below the margin, with the reason each stays open
+proc ::escan::reorder::Unfixed {reasons} {
+  variable margin
+  variable hold_rounds
+  Parasitics
+  lassign [EndpointObjects] objects owners
+  set result {}
+  set worst {}
+  foreach corner {slow fast} {
+    dict for {name values} [PathEnds $objects min $corner] {
+      set slack [lindex $values 0]
+      if {$slack < $margin && (![dict exists $worst $name] || $slack < [dict get $worst $name])} {
+        dict set worst $name $slack
+      }
+    }
+  }
+  dict for {name slack} $worst {
+    if {[dict exists $reasons $name]} {
+      set reason [dict get $reasons $name]
+    } else {
+      set reason "below the hold margin after $hold_rounds rounds of hold cells"
+    }
+    lappend result [list $name "[format %.3f $slack] ns, $reason"]
+  }
+  return $result
+}
+
+proc ::escan::reorder::Legalise {names} {
+  variable batches
+  set block [::escan::block]
+  set new {}
+  foreach name $names {
+    dict set new $name 1
+  }
+
+  # Hold every other cell in place; dpl moves only PLACED cells
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    error "escan: the hold cells could not be legalised: $message" {} {ESCAN INTERNAL}
+  }
+
+  # Record the legal places, so that a replay lands on the same ones
+  set places {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    lappend places [list inst_place $name {*}[$inst getLocation] [$inst getOrient]]
+  }
+  lappend batches $places
+}
