@@ -1,6 +1,6 @@
 # Reorder by escan on the built tree
 
-lappend auto_path [file join [file dirname $::env(ESCAN_FLOW_DIR)] tool]
+lappend ::auto_path [file join [file dirname $::env(ESCAN_FLOW_DIR)] tool]
 package require escan
 
 escan reorder -spec $::env(SCAN_SPEC) \
