@@ -14,15 +14,15 @@ namespace eval ::escan::reorder {
   variable length
   variable limits
   variable margin 0.05
-  variable restore {}
   variable batches {}
   variable libraries {}
   variable endpoint
-  variable parasitics 1
+  variable work ""
+  variable calls 0
+  variable request {}
 }
 
 proc ::escan::reorder::run {args} {
-  variable restore
   set start [::escan::now]
   set times {}
 
@@ -33,7 +33,6 @@ proc ::escan::reorder::run {args} {
     ::escan::fail option "reorder needs -shift_sdc to time the shift mode"
   }
   variable margin [dict get $options -hold_margin]
-  variable parasitics 1
   variable libraries [dict create slow [dict get $options -slow_liberty] \
                         fast [dict get $options -fast_liberty]]
   set spec [::escan::spec::read [dict get $options -spec]]
@@ -63,32 +62,11 @@ proc ::escan::reorder::run {args} {
     file delete -force $path
   }
 
-  # Switch the session to the shift mode; the constraints found are put
-  # back on every way out, since the flow's repair follows in this session
-  set had_clocks [expr {[sta::liberty_libraries_exist] && [llength [all_clocks]] > 0}]
-  if {$had_clocks && ![dict exists $options -func_sdc]} {
-    ::escan::fail option "the session holds constraints, so reorder needs -func_sdc to restore them"
-  }
-  set restore [expr {$had_clocks ? [dict get $options -func_sdc] : "clear"}]
-  set code [catch {Body $options $files $times $start} result details]
-  set restored [catch {Restore} message]
-  if {$code} {
-    return -options $details $result
-  }
-  if {$restored} {
-    error "escan: reorder could not restore the session's constraints: $message" {} {ESCAN INTERNAL}
-  }
-  return $result
-}
-
-proc ::escan::reorder::Body {options files times start} {
-  variable batches
-
   set step [::escan::now]
-  ShiftMode $options
-  set before [HoldList]
-  LogHold before $before
-  Measure
+  TimingSetup $options $out
+  set timing [Time [dict keys [ItemSinks]]]
+  LogHold before [HoldList $timing]
+  Measure $timing
   dict set times timing [::escan::seconds_since $step]
 
   # Reorder on the arrays alone
@@ -97,8 +75,8 @@ proc ::escan::reorder::Body {options files times start} {
   dict set times optimise [::escan::seconds_since $step]
 
   # Plan, check and apply the new links
+  variable batches {}
   set step [::escan::now]
-  set batches {}
   ::escan::journal::forget
   ::escan::plan::Reset
   PlanLinks
@@ -106,18 +84,15 @@ proc ::escan::reorder::Body {options files times start} {
   dict set times apply [::escan::seconds_since $step]
   ::escan::log "reorder: $changed links changed, [llength [lindex $batches end]] edits"
 
-  # Fix shift hold on the new links
+  # Fix shift hold on the new links, undoing every batch on a failure
   set step [::escan::now]
-  if {[catch {FixHold} message details]} {
+  if {[catch {FixHold} timing details]} {
     ::escan::journal::rollback
-    return -options $details $message
+    return -options $details $timing
   }
-  dict set times hold [::escan::seconds_since $step]
-
-  set step [::escan::now]
-  set ::escan::model::hold [HoldList]
+  set ::escan::model::hold [HoldList $timing]
   LogHold after $::escan::model::hold
-  dict set times timing [expr {[dict get $times timing] + [::escan::seconds_since $step]}]
+  dict set times hold [::escan::seconds_since $step]
 
   # Write the results
   set step [::escan::now]
@@ -128,7 +103,7 @@ proc ::escan::reorder::Body {options files times start} {
   dict set times write [::escan::seconds_since $step]
   dict set times total [::escan::seconds_since $start]
   array set ::escan::model::runtime $times
-  ::escan::report::write [file dirname [dict get $files report]] reorder
+  ::escan::report::write $out reorder
   ::escan::check::reset
   ::escan::log "reorder: wrote [join [dict values $files] {, }]"
 
@@ -406,39 +381,131 @@ proc ::escan::reorder::Blocks {} {
 
 # Timing
 
-proc ::escan::reorder::ShiftMode {options} {
-  set block [::escan::block]
-  if {![sta::liberty_libraries_exist]} {
-    define_corners slow fast
-    foreach path [dict get $options -slow_liberty] {
-      read_liberty -corner slow $path
-    }
-    foreach path [dict get $options -fast_liberty] {
-      read_liberty -corner fast $path
-    }
+# Time the shift mode in a child OpenROAD process on a copy of the
+# database. The session keeps its own constraints untouched, because the
+# flow's timing repair follows in it, and because OpenSTA cannot drop an
+# input delay that has a reference pin, which the shift SDC would need.
+proc ::escan::reorder::Time {names} {
+  variable work
+  variable calls
+  variable request
+  incr calls
+  set odb [file join $work timing.odb]
+  set result [file join $work result.tcl]
+  set log [file join $work timing_$calls.log]
+  file delete -force $result
+  write_db $odb
+  dict set request odb $odb
+  dict set request result $result
+  dict set request sinks $names
+  set path [file join $work request.tcl]
+  set channel [open $path w]
+  puts $channel $request
+  close $channel
+
+  set openroad [auto_execok openroad]
+  if {$openroad eq ""} {
+    error "escan: openroad is not on the PATH, so the shift mode cannot be timed" {} {ESCAN INTERNAL}
   }
-  set scenes [sta::scenes]
-  if {"slow" ni $scenes || "fast" ni $scenes} {
-    # The parasitics estimator cannot take scenes added after it has run,
-    # so these two are timed on pin loads alone
-    ::escan::log "reorder: the session's timing corners are '$scenes', so slow and fast are added\
-      from the given Liberty and timed without placement parasitics"
-    variable parasitics 0
-    define_scene slow -liberty [dict get $options -slow_liberty]
-    define_scene fast -liberty [dict get $options -fast_liberty]
-    foreach corner {slow fast} {
-      foreach path [dict get $options -${corner}_liberty] {
-        read_liberty -corner $corner $path
-      }
+  set status [catch {exec env ESCAN_TIMING_REQUEST=$path {*}$openroad -no_init -exit \
+                       [file join $work child.tcl] >& $log} message]
+  file delete -force $odb
+  if {![file exists $result]} {
+    error "escan: the shift timing process gave no result ($message), see $log" {} {ESCAN INTERNAL}
+  }
+  set channel [open $result r]
+  lassign [read $channel] code value
+  close $channel
+  if {$code} {
+    lassign $value class text
+    if {$class eq "sdc"} {
+      error $text {} {ESCAN INPUT sdc}
+    }
+    error "escan: shift timing failed: $text, see $log" {} {ESCAN INTERNAL}
+  }
+  return $value
+}
+
+# Set up the child's folder, script and the fixed part of its request
+proc ::escan::reorder::TimingSetup {options out} {
+  variable work [file join $out timing]
+  variable calls 0
+  variable request
+  file mkdir $work
+  set channel [open [file join $work child.tcl] w]
+  puts $channel [list lappend ::auto_path [file dirname $::escan::home]]
+  puts $channel "package require escan"
+  puts $channel {::escan::reorder::Child $::env(ESCAN_TIMING_REQUEST)}
+  close $channel
+  set request [dict create slow [dict get $options -slow_liberty] \
+                 fast [dict get $options -fast_liberty] sdc [dict get $options -shift_sdc] \
+                 rc [WireRc]]
+}
+
+# Wire RC of the session's corners in user units (kohm and pF per um), or
+# empty where the session set none
+proc ::escan::reorder::WireRc {} {
+  set result {}
+  if {[catch {sta::scenes} scenes] || [llength $scenes] == 0} {
+    return {slow {} fast {}}
+  }
+  foreach corner {slow fast} {
+    set name [expr {$corner in $scenes ? $corner : [lindex $scenes 0]}]
+    set scene [sta::find_scene $name]
+    set values {}
+    if {[est::wire_signal_capacitance $scene] > 0} {
+      set values [list [expr {[est::wire_signal_resistance $scene] * 1e-9}] \
+                    [expr {[est::wire_signal_capacitance $scene] * 1e6}] \
+                    [expr {[est::wire_clk_resistance $scene] * 1e-9}] \
+                    [expr {[est::wire_clk_capacitance $scene] * 1e6}]]
+    }
+    dict set result $corner $values
+  }
+  return $result
+}
+
+proc ::escan::reorder::Child {path} {
+  set channel [open $path r]
+  set request [read $channel]
+  close $channel
+  set code [catch {ChildTime $request} value details]
+  if {$code} {
+    set class [expr {[dict get $details -errorcode] eq {ESCAN INPUT sdc} ? "sdc" : "internal"}]
+    set value [list $class $value]
+  }
+  set channel [open [dict get $request result] w]
+  puts $channel [list $code $value]
+  close $channel
+}
+
+proc ::escan::reorder::ChildTime {request} {
+  read_db [dict get $request odb]
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach path [dict get $request $corner] {
+      read_liberty -corner $corner $path
     }
   }
 
-  # Clear the session's constraints before the shift SDC is read, because
-  # read_sdc only adds and the functional exceptions would stay behind
-  sta::clear_sta
+  # Take the parent's wire RC, or the technology's middle layer
+  foreach corner {slow fast} {
+    set values [dict get $request rc $corner]
+    if {[llength $values] == 4} {
+      lassign $values signal_r signal_c clock_r clock_c
+      set_wire_rc -signal -resistance $signal_r -capacitance $signal_c -corner $corner
+      set_wire_rc -clock -resistance $clock_r -capacitance $clock_c -corner $corner
+    } else {
+      set layer [::escan::check::middle_layer [ord::get_db_block]]
+      set_wire_rc -signal -layer $layer -corner $corner
+      set_wire_rc -clock -layer $layer -corner $corner
+      puts "escan: wire RC of $layer from the technology at the $corner corner"
+    }
+  }
+
+  # Read the shift mode
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
-  set sdc [dict get $options -shift_sdc]
+  set sdc [dict get $request sdc]
   if {[catch {read_sdc $sdc} message]} {
     ::escan::fail sdc "shift SDC $sdc does not read: $message"
   }
@@ -446,110 +513,81 @@ proc ::escan::reorder::ShiftMode {options} {
     ::escan::fail sdc "shift SDC $sdc defines no clock"
   }
   set_propagated_clock [all_clocks]
-  variable parasitics
-  if {$parasitics && [est::wire_signal_capacitance [sta::find_scene fast]] == 0} {
-    set layer [::escan::check::middle_layer $block]
-    set_wire_rc -signal -layer $layer
-    set_wire_rc -clock -layer $layer
-    ::escan::log "reorder: wire RC of $layer from the technology, since the session set none"
-  }
-  Parasitics
-}
+  estimate_parasitics -placement
 
-proc ::escan::reorder::Parasitics {} {
-  variable parasitics
-  if {$parasitics} {
-    estimate_parasitics -placement
+  # Time every endpoint, keeping the sinks asked for
+  set wanted {}
+  foreach name [dict get $request sinks] {
+    dict set wanted $name 1
   }
-}
-
-# Put the session's own constraints back: the functional SDC with
-# propagated clocks in the flow, none where the session had none
-proc ::escan::reorder::Restore {} {
-  variable restore
-  if {$restore eq ""} {
-    return
-  }
-  set sdc $restore
-  set restore ""
-  if {![sta::liberty_libraries_exist]} {
-    return
-  }
-  sta::clear_sta
-  if {$sdc ne "clear"} {
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
-    Parasitics
-    ::escan::log "reorder: functional constraints of $sdc restored"
-  }
-}
-
-# Sink pins of every item as STA objects
-proc ::escan::reorder::SinkObjects {} {
-  variable item
-  variable items
-  set objects {}
-  set owners {}
-  for {set id 0} {$id < $items} {incr id} {
-    if {$item($id,kind) ni {block latch out}} {
-      continue
+  set ends {}
+  foreach {delay corner} {min fast min slow max slow} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay $delay -corner $corner \
+                        -group_path_count 100000000 -endpoint_path_count 1] {
+      set name [lindex [EndName $path_end] 0]
+      if {[dict exists $wanted $name]} {
+        dict set found $name [list [expr {[$path_end slack] * 1e9}] \
+                                [expr {[$path_end data_arrival_time] * 1e9}] \
+                                [expr {[$path_end data_required_time] * 1e9}]]
+      }
     }
-    set object [StaObject $item($id,sink)]
-    if {$object ne ""} {
-      lappend objects $object
-      lappend owners [SinkName $id] $id
+    dict set ends "$delay $corner" $found
+  }
+
+  # List every hold endpoint below zero
+  set hold {}
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000000 \
+                        -endpoint_path_count 1 -slack_max 0 -corner $corner] {
+      set slack [expr {[$path_end slack] * 1e9}]
+      if {$slack < 0} {
+        lappend hold [list $corner {*}[EndName $path_end] [$path_end check_role] $slack]
+      }
     }
   }
-  return [list $objects $owners]
+  return [dict create ends $ends hold $hold]
 }
 
-proc ::escan::reorder::StaObject {sink} {
+# Endpoint name as the database writes it, with its master and pin name
+# (both empty for a port)
+proc ::escan::reorder::EndName {path_end} {
+  set pin [$path_end pin]
+  if {[$pin is_top_level_port]} {
+    return [list [get_full_name $pin] "" ""]
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return [list [get_full_name $pin] "" ""]
+  }
+  set inst [$iterm getInst]
+  set pin_name [[$iterm getMTerm] getName]
+  return [list "[$inst getName]/$pin_name" [[$inst getMaster] getName] $pin_name]
+}
+
+proc ::escan::reorder::SinkName {sink} {
   lassign $sink kind name pin
-  if {$kind eq "port"} {
-    return [get_ports -quiet $name]
-  }
-  set object [sta::find_pin $name/$pin]
-  if {$object eq "NULL"} {
-    set object ""
-  }
-  return $object
-}
-
-proc ::escan::reorder::SinkName {id} {
-  variable item
-  lassign $item($id,sink) kind name pin
   return [expr {$kind eq "port" ? $name : "$name/$pin"}]
 }
 
-# Slack, arrival and required time (ns) at each sink, by path end
-proc ::escan::reorder::PathEnds {objects delay corner} {
-  set result {}
-  if {[llength $objects] == 0} {
-    return $result
-  }
-  foreach path_end [find_timing_paths -path_delay $delay -to $objects -corner $corner \
-                      -group_path_count 10000000 -endpoint_path_count 1] {
-    set pin [$path_end pin]
-    if {[$pin is_top_level_port]} {
-      set name [get_full_name $pin]
-    } else {
-      set iterm [sta::sta_to_db_pin $pin]
-      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set result $name [list [expr {[$path_end slack] * 1e9}] \
-                             [expr {[$path_end data_arrival_time] * 1e9}] \
-                             [expr {[$path_end data_required_time] * 1e9}]]
-  }
-  return $result
-}
-
-# Read the arrival at each tap and the hold requirement at each sink once,
-# at the fast corner, so that the optimiser prices hold without the timer
-proc ::escan::reorder::Measure {} {
+proc ::escan::reorder::ItemSinks {} {
   variable item
   variable items
-  lassign [SinkObjects] objects owners
-  set ends [PathEnds $objects min fast]
+  set owners {}
+  for {set id 0} {$id < $items} {incr id} {
+    if {$item($id,kind) in {block latch out}} {
+      dict set owners [SinkName $item($id,sink)] $id
+    }
+  }
+  return $owners
+}
+
+# Keep the arrival at each tap and the hold requirement at each sink, at
+# the fast corner, so that the optimiser prices hold without the timer
+proc ::escan::reorder::Measure {timing} {
+  variable item
+  set owners [ItemSinks]
+  set ends [dict get $timing ends {min fast}]
   set known 0
   dict for {name id} $owners {
     if {![dict exists $ends $name]} {
@@ -560,23 +598,25 @@ proc ::escan::reorder::Measure {} {
     set item($item($id,prev),arrival) $arrival
     incr known
   }
-  ::escan::log "reorder: $known of [dict size $owners] scan endpoints timed at the fast corner"
+  ::escan::log "reorder: $known of [dict size $owners] scan links timed at the fast corner"
 }
 
-# Every shift-mode hold endpoint below zero at both corners, by class
-proc ::escan::reorder::HoldList {} {
+# Shift hold endpoints below zero by class, as check names them
+proc ::escan::reorder::HoldList {timing} {
   set result {}
-  foreach corner {slow fast} {
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 10000000 \
-                        -endpoint_path_count 1 -slack_max 0 -corner $corner] {
-      set slack [expr {[$path_end slack] * 1.0e9}]
-      if {$slack >= 0} {
-        continue
-      }
-      lassign [::escan::check::endpoint_name $path_end] name class
-      lappend result [dict create corner $corner endpoint $name \
-                        slack_ns [format %.4f $slack] class $class]
+  foreach entry [dict get $timing hold] {
+    lassign $entry corner name master pin_name role slack
+    if {$master eq ""} {
+      set class [expr {$name in $::escan::model::scan_out_ports ? "scan_link" : "port"}]
+    } elseif {([info exists ::escan::check::scan_in($master)] && $pin_name eq $::escan::check::scan_in($master))
+              || ([info exists ::escan::check::latch_data($master)] && $pin_name eq $::escan::check::latch_data($master))} {
+      set class scan_link
+    } elseif {$role eq "hold" && $pin_name in [::escan::check::data_inputs $master]} {
+      set class functional_input
+    } else {
+      set class other
     }
+    lappend result [dict create corner $corner endpoint $name slack_ns [format %.4f $slack] class $class]
   }
   return $result
 }
@@ -980,12 +1020,13 @@ proc ::escan::reorder::FixHold {} {
     set ::escan::model::chain($c,hold_cells) {}
   }
 
+  set owners [EndpointNames]
+  set timing ""
   for {set round 0} {$round < $hold_rounds} {incr round} {
-    Parasitics
-    lassign [EndpointObjects] objects owners
-    set fast [PathEnds $objects min fast]
-    set slow [PathEnds $objects min slow]
-    set setup [PathEnds $objects max slow]
+    set timing [Time [dict keys $owners]]
+    set fast [dict get $timing ends {min fast}]
+    set slow [dict get $timing ends {min slow}]
+    set setup [dict get $timing ends {max slow}]
 
     ::escan::plan::Reset
     array set ::escan::plan::counter {escan_hold_ 0}
@@ -1056,17 +1097,19 @@ proc ::escan::reorder::FixHold {} {
     ::escan::log "reorder: hold round $round added $planned hold cells"
   }
 
-  # List the scan endpoints left below the margin
-  foreach entry [Unfixed $reasons] {
-    lassign $entry name reason
-    lappend ::escan::model::open [dict create kind hold object $name reason $reason]
-  }
-
   # Legalise the new cells with every other cell held in place
   if {[llength $added] > 0} {
     Legalise $added
+    set timing [Time [dict keys $owners]]
   }
   ::escan::log "reorder: [llength $added] hold cells in all"
+
+  # List the scan endpoints left below the margin
+  foreach entry [Unfixed $timing $reasons] {
+    lassign $entry name reason
+    lappend ::escan::model::open [dict create kind hold object $name reason $reason]
+  }
+  return $timing
 }
 
 # Scan endpoints in chain order: the scan-data pin of every cell, the
@@ -1109,19 +1152,13 @@ proc ::escan::reorder::Endpoints {} {
   set endpoint(count) $count
 }
 
-proc ::escan::reorder::EndpointObjects {} {
+proc ::escan::reorder::EndpointNames {} {
   variable endpoint
-  set objects {}
   set owners {}
   for {set id 0} {$id < $endpoint(count)} {incr id} {
-    set object [StaObject $endpoint($id,sink)]
-    if {$object ne ""} {
-      lappend objects $object
-      lassign $endpoint($id,sink) kind name pin
-      lappend owners [expr {$kind eq "port" ? $name : "$name/$pin"}] $id
-    }
+    dict set owners [SinkName $endpoint($id,sink)] $id
   }
-  return [list $objects $owners]
+  return $owners
 }
 
 # Put one hold cell ahead of an endpoint, on a new net that drives only
@@ -1156,21 +1193,19 @@ proc ::escan::reorder::HoldCell {id master} {
 }
 
 # Scan endpoints still below the margin, with the reason each stays open
-proc ::escan::reorder::Unfixed {reasons} {
+proc ::escan::reorder::Unfixed {timing reasons} {
   variable margin
   variable hold_rounds
-  Parasitics
-  lassign [EndpointObjects] objects owners
-  set result {}
   set worst {}
   foreach corner {slow fast} {
-    dict for {name values} [PathEnds $objects min $corner] {
+    dict for {name values} [dict get $timing ends "min $corner"] {
       set slack [lindex $values 0]
       if {$slack < $margin && (![dict exists $worst $name] || $slack < [dict get $worst $name])} {
         dict set worst $name $slack
       }
     }
   }
+  set result {}
   dict for {name slack} $worst {
     if {[dict exists $reasons $name]} {
       set reason [dict get $reasons $name]
