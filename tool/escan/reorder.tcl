@@ -105,6 +105,12 @@ proc ::escan::reorder::run {args} {
   array set ::escan::model::runtime $times
   ::escan::report::write $out reorder
   ::escan::check::reset
+
+  # Estimate the session's parasitics again for the edited nets, since the
+  # flow's repair refuses the stale ones (EST-0104)
+  if {[sta::liberty_libraries_exist] && [llength [all_clocks]] > 0} {
+    estimate_parasitics -placement
+  }
   ::escan::log "reorder: wrote [join [dict values $files] {, }]"
 
   dict set files edits [llength $::escan::journal::ops]
@@ -342,22 +348,16 @@ proc ::escan::reorder::Blocks {} {
         continue
       }
 
-      # Fold the next block into this one
+      # Fold the next block into this one. A block that spans two sections
+      # stays where it is.
       lappend item($id,cells) {*}$item($next,cells)
-      if {$item($next,key) ne $item($id,key)} {
-        set item($id,key) ""
-      }
-      if {$item($next,section) ne $item($id,section)} {
-        set item($id,glue_in) 1
-        set item($id,glue_out) 1
-      } else {
-        incr section($item($id,section),count) -1
-      }
       foreach field {glue_out tap drive} {
         set item($id,$field) $item($next,$field)
       }
-      if {$item($id,key) eq ""} {
-        set item($id,glue_out) 1
+      if {$item($next,section) eq $item($id,section)} {
+        incr section($item($id,section),count) -1
+      } else {
+        set item($id,key) ""
       }
       Link $id $item($next,next)
       set item($next,kind) gone
@@ -763,7 +763,7 @@ proc ::escan::reorder::Optimise {seed} {
         if {![info exists near($x)]} {
           set near($x) {}
         }
-        if {$y ni $near($x)} {
+        if {$y ni $near($x) && [llength $near($x)] < 2 * $neighbours} {
           lappend near($x) $y
         }
       }
