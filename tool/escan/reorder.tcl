@@ -250,6 +250,7 @@ proc ::escan::reorder::Trace {spec scandef} {
   }
 
   Blocks
+  Elements
   set lengths [lmap c [lsort -integer [array names length]] {set length($c)}]
   set limits [list [tcl::mathfunc::min {*}$lengths] \
                 [expr {max([tcl::mathfunc::max {*}$lengths], $::escan::model::max_length)}]]
@@ -313,7 +314,9 @@ proc ::escan::reorder::TapBoxes {block id sink} {
     }
   }
   lassign [lindex $points 0] x y
-  return [list boxes [::escan::cost::tree_boxes [::escan::read::spanning_tree $points] $x $y]]
+  set tree [::escan::read::spanning_tree $points]
+  set ::escan::model::cell($cell,tree) $tree
+  return [list boxes [::escan::cost::tree_boxes $tree $x $y]]
 }
 
 # Merge neighbouring cells that must stay together: glued links, runs of
@@ -868,29 +871,56 @@ proc ::escan::reorder::Optimise {seed} {
   ::escan::log "reorder: cost [format %.1f $before] before, [format %.1f $after] after, hold priced at\
     $::escan::reorder::hold_um_per_ns um/ns"
 
-  # Write the new orders into the model
+  set wire [Elements]
+  ::escan::log "reorder: scan wire estimate [format %.1f [lindex $wire 0]] um before and\
+    [format %.1f [lindex $wire 1]] um after, pin-to-pin [format %.1f [lindex $wire 2]] um before and\
+    [format %.1f [lindex $wire 3]] um after"
+
   set changed 0
   for {set c 0} {$c < $::escan::model::chains} {incr c} {
-    set elements {}
     set id $item($c,first)
     while {$item($id,kind) ne "out"} {
       set next $item($id,next)
       if {$item($next,sink_net) ne $item($id,tap)} {
         incr changed
       }
-      switch -- $item($next,kind) {
-        latch { lappend elements [list latch $item($next,name)] }
+      set id $next
+    }
+  }
+  return $changed
+}
+
+# Write the item order into the model's chains, and return the link cost
+# and pin-to-pin totals of the order before and after
+proc ::escan::reorder::Elements {} {
+  variable item
+  set totals {0.0 0.0 0.0 0.0}
+  for {set c 0} {$c < $::escan::model::chains} {incr c} {
+    set before {cost 0.0 manhattan 0.0}
+    if {[info exists ::escan::model::chain($c,elements)]} {
+      set before [::escan::cost::chain_totals $c]
+    }
+    set elements {}
+    set id $item($c,first)
+    while {$item($id,kind) ne "out"} {
+      set id $item($id,next)
+      switch -- $item($id,kind) {
+        latch { lappend elements [list latch $item($id,name)] }
         block {
-          foreach i $item($next,cells) {
+          foreach i $item($id,cells) {
             lappend elements [list cell $i]
           }
         }
       }
-      set id $next
     }
     set ::escan::model::chain($c,elements) $elements
+    set after [::escan::cost::chain_totals $c]
+    set totals [list [expr {[lindex $totals 0] + [dict get $before cost]}] \
+                  [expr {[lindex $totals 1] + [dict get $after cost]}] \
+                  [expr {[lindex $totals 2] + [dict get $before manhattan]}] \
+                  [expr {[lindex $totals 3] + [dict get $after manhattan]}]]
   }
-  return $changed
+  return $totals
 }
 
 proc ::escan::reorder::Shuffle {list} {
