@@ -252,8 +252,7 @@ proc ::escan::reorder::Trace {spec scandef} {
   Blocks
   Elements
   set lengths [lmap c [lsort -integer [array names length]] {set length($c)}]
-  set limits [list [tcl::mathfunc::min {*}$lengths] \
-                [expr {max([tcl::mathfunc::max {*}$lengths], $::escan::model::max_length)}]]
+  set limits [list [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
 }
 
 proc ::escan::reorder::NewItem {kind chain drive sink_xy} {
