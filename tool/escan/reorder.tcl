@@ -946,8 +946,8 @@ proc ::escan::reorder::Total {} {
 # Edits
 
 # Move every sink whose driver changed onto its new driver's tap. All pins
-# leave their old nets before any joins a new one, so each tap net keeps
-# exactly one scan load throughout.
+# leave their old nets before any joins a new one, so that no net ever
+# holds two scan loads.
 proc ::escan::reorder::PlanLinks {} {
   variable item
   variable items
@@ -999,7 +999,8 @@ proc ::escan::reorder::Apply {} {
 # Hold repair
 
 # Delay of each hold cell at each corner from the first entry of its
-# Liberty delay table, the least it can add; rounds of timing close the rest
+# Liberty delay table. This is the least the cell adds, and the rounds of
+# timing that follow close the rest.
 proc ::escan::reorder::CellDelays {} {
   variable libraries
   set masters $::escan::model::hold_cells
