@@ -1,6 +1,6 @@
 # Stitch by escan
 
-lappend auto_path [file join [file dirname $::env(ESCAN_FLOW_DIR)] tool]
+lappend ::auto_path [file join [file dirname $::env(ESCAN_FLOW_DIR)] tool]
 package require escan
 
 escan stitch -spec $::env(SCAN_SPEC) \

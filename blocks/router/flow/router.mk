@@ -9,6 +9,7 @@ ROUTER_REDUCED_WORK := $(CURDIR)/build/router_reduced
 ROUTER_REDUCED_RESULTS := $(ROUTER_REDUCED_WORK)/results/ihp-sg13g2/router_reduced
 ROUTER_SRAM := RM_IHPSG13_1P_64x64_c2_bm_bist
 ESCAN_REORDER ?= 0
+ESCAN_REORDER_REDUCED ?= 1
 ROUTER_KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 ROUTER_VIEWS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,\
   $(ROUTER_WORK)/views/$(ROUTER_SRAM)_$(corner).lib)
@@ -32,7 +33,8 @@ ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys 
 .PHONY: router-views router-start router-baseline router-reruns router-seed2 router-seed3 \
   router-reverse router-escan router-signoff-baseline router-signoff-seed2 router-signoff-seed3 \
   router-signoff-reverse router-band router-reduced router-all router-signoff-escan \
-  router-judge-baseline router-judge-escan
+  router-judge-baseline router-judge-escan router-escan-reorder router-judge-escan-reorder \
+  router-signoff-escan-reorder
 
 # SRAM Liberty copies with a readable load limit
 router-views: $(ROUTER_VIEWS)
@@ -68,13 +70,21 @@ router-reverse: router-start
 	  -- env STITCH_MODE=stock_reverse \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock_reverse base stitch
 
-# The tool's run: escan stitch on the frozen start, in the same flow. Set
-# ESCAN_REORDER=1 to reorder after the tree once escan reorder is built.
+# The tool's stitch alone: escan stitch on the frozen start, in the same
+# flow, with no reorder after the tree
 router-escan: router-start
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/escan.sha $(ROUTER_RESULTS)/escan/6_final.odb \
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
 	  -- env STITCH_MODE=escan ESCAN_REORDER=$(ESCAN_REORDER) \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan base stitch
+
+# The tool's whole pass: escan stitch on the frozen start, then escan
+# reorder on the built tree, in the same flow
+router-escan-reorder: router-start
+	$(ROUTER_STAGE) $(ROUTER_STAMPS)/escan_reorder.sha $(ROUTER_RESULTS)/escan_reorder/6_final.odb \
+	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
+	  -- env STITCH_MODE=escan ESCAN_REORDER=1 \
+	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan_reorder base stitch
 
 # Sign-off of the baseline in a fresh process, then slack totals and shift
 # hold classes from sign-off's own views. The target fails as sign-off does.
@@ -106,6 +116,17 @@ router-judge-baseline: router-baseline
 
 router-judge-escan: router-escan
 	flow/judge.sh escan $(ROUTER_REPORTS)/escan/escan_stitch/stitch.scandef build/judge/router-escan
+
+router-judge-escan-reorder: router-escan-reorder
+	flow/judge.sh escan_reorder $(ROUTER_REPORTS)/escan_reorder/escan_reorder/reorder.scandef \
+	  build/judge/router-escan_reorder
+
+router-signoff-escan-reorder: router-escan-reorder
+	signoff run signoff/router.toml --only timing,routing,drc,placement,equiv \
+	  --out build/signoff/router-escan_reorder -D variant=escan_reorder; status=$$?; \
+	  flow/signoff_figures.sh build/signoff/router-escan_reorder \
+	    build/signoff/router-escan_reorder/slack_figures.txt || status=1; \
+	  exit $$status
 
 # Sign-off of the reruns, for the noise band: timing, routing and DRC, each
 # in a fresh process
@@ -142,8 +163,9 @@ router-reduced:
 	  $(ROUTER_REDUCED_RESULTS)/escan/6_final.odb \
 	  -- $(ROUTER_REDUCED_WORK)/stamps/start.sha blocks/router/flow/reduced.mk \
 	  blocks/router/constraints/chains_reduced.tcl $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
-	  -- env STITCH_MODE=escan ESCAN_REORDER=$(ESCAN_REORDER) \
+	  -- env STITCH_MODE=escan ESCAN_REORDER=$(ESCAN_REORDER_REDUCED) \
 	  flow/variant.sh $(ROUTER_REDUCED_CONFIG) $(ROUTER_REDUCED_WORK) escan base stitch
 
 router-all: router-baseline router-reruns router-escan router-band router-reduced \
-  router-signoff-escan router-judge-baseline router-judge-escan
+  router-signoff-escan router-judge-baseline router-judge-escan \
+  router-signoff-escan-reorder router-judge-escan-reorder
