@@ -11,10 +11,14 @@ the chains and buffers the scan ports. ``flow/variant.sh`` then hands the
 database back to ORFS as ``3_3_place_gp.odb`` of the variant ``stock`` and
 runs every step from resizing to the GDS.
 
-No baseline has been routed yet. The sixth run, with the routing settings
-of commit ``48c0471``, was in progress when this record was written, so the
-baseline's figures, its signoff verdict, the seed reruns of the noise band
-and the reversed-chain run are still to come.
+No baseline has been routed to the end yet. The seventh run, with the
+routing settings of commit ``52ecec2`` and the start rebuilt after the
+constraint fix (same DEF hash), routed globally with no overflow and was
+stopped in detailed routing, and its finish from its own global route with
+detailed routing capped at ten iterations (commit ``c35f5ae``) was in the
+post-route antenna repair when this record was written. The baseline's
+figures, its signoff verdict, the seed reruns of the noise band and the
+reversed-chain run are still to come.
 
 Runs that failed on the way
 ---------------------------
@@ -72,3 +76,28 @@ committed flow.
        blocked over every macro, 1 um in from its edges, and Metal2 is
        derated by 0.5. Global routing of the sixth run's ``4_cts.odb`` with
        these settings ended with no overflow.
+   * - Seventh baseline, and the tool's stitch-only run beside it
+     - Global routing ended with no overflow and setup met at global route
+       (0.051 ns worst slack on the tool's run, after 33 minutes of repair).
+       Detailed routing fell from 25,127 violations to 458 after iteration
+       10, then by about ten an iteration at five minutes each (tool's run:
+       25,807 to 371 after iteration 10 and 345 after 11). Of the tool's
+       371, 242 were on TopMetal1 (165 spacing, 77 shorts), 66 Metal4
+       shorts and 55 on Metal5.
+     - The kit's technology LEF gives TopMetal1 a pitch of 2.28 um with a
+       width and spacing of 1.64 um each, so two wires on neighbouring
+       tracks always break spacing, and global routing counts twice the
+       capacity that exists. Both runs were stopped in the twelfth
+       iteration, and detailed routing now stops after iteration 10
+       (``DETAILED_ROUTE_END_ITERATION`` of 10 in ``flow/variant.sh``). The runs
+       were finished from their own global routes with that setting. The
+       TopMetal1 capacity is left as a known issue for the next baseline.
+   * - Seventh baseline finished from its global route, with the cap
+     - Detailed routing ended its eleven iterations with 458 violations
+       (baseline) and 371 (tool's run), then found 39 and 54 antenna
+       violations. Each antenna repair round reruns detailed routing with
+       the same eleven iterations, up to five rounds.
+     - Not fixed yet. The stalled violations make every antenna round as
+       slow as the last iterations of the first route. Derating TopMetal1
+       for its real pitch is the fix to try first, ahead of any change to
+       the antenna repair, which is part of the stock flow.

@@ -38,6 +38,16 @@ bin/escan check -db stitched.odb -spec chains.tcl -scandef build/scan/stitch.sca
 bin/escan replay -db 3_3_place_gp.odb -write_db replayed.odb build/scan/stitch.changes.tcl
 ```
 
+Once the clock tree is built, `escan reorder` reorders within the stitched
+chains on the real placement and clock arrivals and adds hold cells where a
+scan link misses shift-mode hold:
+
+```tcl
+escan reorder -spec chains.tcl -scandef build/scan/stitch.scandef \
+    -slow_liberty $::env(SLOW_LIB_FILES) -fast_liberty $::env(FAST_LIB_FILES) \
+    -func_sdc func.sdc -shift_sdc shift.sdc -out build/reorder
+```
+
 A chain specification is a short Tcl file:
 
 ```tcl
@@ -47,6 +57,10 @@ scan_ports scan_in scan_out
 scan_enable scan_en
 segment status {status_shift_q[*]*}
 ```
+
+`clone_gates SPAN ?MIN_FLOPS?` in the specification clones each clock gate
+whose flops spread wider or taller than SPAN um, one clone for each region,
+so that each region is a gating group of its own.
 
 The commands, the chain specification, the SCANDEF, the change list and the
 report are defined in [doc/specification.rst](doc/specification.rst). The
@@ -71,8 +85,8 @@ It runs, in order:
 | `unit` | the tool's unit tests (`tests/run_unit.tcl`, small placed cases in `tests/cases`) |
 | `checks` | the tests of the independent shift testbench generator and wirelength script (`tests/checks`) |
 | `router-bench` | the router's self-checking testbench at full size and in the reduced configuration |
-| `router-reduced` | the reduced router (about 7,500 cells) through the stock flow, stitched by `escan stitch`, to a routed database |
-| `reduced-checks` | `escan check`, the shift testbench and the routed scan wirelength on that database |
+| `router-reduced` | the reduced router (about 7,500 cells) through the stock flow, stitched by `escan stitch` and reordered by `escan reorder` after the tree, to a routed database |
+| `reduced-checks` | `escan check`, the shift testbench and the routed scan wirelength on that database, against the reorder SCANDEF |
 | `faults` | every planted fault of `tests/faults/faults.tsv` in a copy of the tree, each of which must make its check fail |
 
 Full-size runs are make targets outside CI. Each stage reruns only when the
@@ -84,26 +98,30 @@ content of one of its inputs changes.
 | `router-baseline` | the stock stitcher on the frozen start and the rest of the stock flow |
 | `router-reruns` | the baseline with two other router seeds, and the stock chains reversed |
 | `router-escan` | `escan stitch` on the frozen start and the same flow |
-| `router-signoff-baseline` | `signoff` on the baseline |
+| `router-escan-reorder` | `escan stitch`, then `escan reorder` after the tree, in the same flow |
+| `router-signoff-baseline`, `router-signoff-escan`, `router-signoff-escan-reorder` | `signoff` on each, then slack totals and shift-mode hold by class |
+| `router-judge-baseline`, `router-judge-escan`, `router-judge-escan-reorder` | `escan check`, the shift testbench and the routed scan wirelength on each |
+| `router-band` | sign-off of the seed reruns and the noise band |
 | `full` | every result above from committed files |
 
 ## Status
 
 The figures below come from the runs recorded under `runs/`, on the sources
-of the commits named there. The tool was judged on the full-size router only
-up to the stitch step: the routed baseline and the routed tool run had not
-finished when this was written.
+of the commits named there. The routed baseline and the routed tool run had not finished
+when this was written (known issue 2), so the bars are judged before routing
+or not yet.
 
 | Item | Status | Figure and record |
 |---|---|---|
 | `escan stitch` on the full router | runs | 8,308 scan cells on 16 chains of 519 to 520 (limit 530) in 29 s; `escan check` and the shift testbench pass on the stitched netlist (`runs/router/stitch_pass.md`) |
-| Bar 1, scan wire 10% below the stock order | not met in the estimate | on the frozen start the tool's link cost is 24% above the stock order's, because contiguous gating groups cost about 181,000 um (`runs/router/wire_budget.md`); the routed comparison has not run |
-| Bar 2, no shift-mode hold violation | not measured | no routed, extracted result yet; `escan reorder` is not built |
+| `escan reorder` on the full router | runs | 1,354 links changed and 78 hold cells in 199 s after the tree, no scan link below zero in shift mode by the tool's own timing (`runs/router/reorder_pass.md`); that run was stopped before routing |
+| Bar 1, scan wire 10% below the stock order | not met in the estimate, after two attempts | on the frozen start the tool's link cost is 26% above the stock order's with contiguous gating groups, and 24% above with gates cloned by region (`runs/router/wire_budget.md`); the routed comparison has not finished |
+| Bar 2, no shift-mode hold violation | not measured on a routed block | after the tree, reorder leaves no scan link below zero in shift mode by the tool's own timing; sign-off of a routed block has not run |
 | Bar 3, lengths, balance and shifting | met before routing | lengths within one and within the limit, shift testbench passes at full size on the stitched netlist; not yet run on the routed netlist |
-| Bar 4, functional timing, DRC, area | not measured | no routed result yet |
-| Reduced router in CI | passes | stitch, flow, `escan check`, shift testbench and scan wirelength on the routed database |
+| Bar 4, functional timing, DRC, area | not measured | no routed result yet; both runs end detailed routing with a few hundred violations (known issue 2) |
+| Reduced router in CI | passes | stitch, reorder, flow, `escan check`, shift testbench and scan wirelength on the routed database |
 | Planted faults | caught | 5 of 5 (`runs/faults.md`) |
-| `escan reorder`, the scratchpad block, the netlist drop | not built | |
+| The scratchpad block, the netlist drop | not built | |
 
 ## Known issues
 
@@ -126,13 +144,31 @@ built or a weakness found in a review or a run.
    would be 39% below the stock, and an interleaved gating order
    (`gating_order interleaved`) reaches 19% below, but that gives up shared
    clock branches, so the design review keeps it out of the judged runs.
-2. The routed baseline, its reruns (noise band) and the routed tool run have
-   not finished. The first baselines failed in legalisation after the clock
-   tree (DPL-0036) and then overflowed in global routing; the flow was changed
-   each time and the runs restarted (`runs/router/baseline.rst`).
-3. `escan reorder` is not built, so shift hold after the tree rests on the
-   flow's own repair. Its unit tests stand as known misses in
-   `tests/unit/known_misses.txt`.
+2. The routed baseline, its seed reruns (noise band), the reversed-chain
+   run and the routed tool runs have not finished, so bars 1 to 4 have no
+   routed figure and no sign-off verdict (`runs/router/baseline.rst`). The
+   seventh baseline and the tool's stitch-only run routed globally with no
+   overflow, but detailed routing stalled at a few hundred violations, most
+   on TopMetal1: the kit's LEF gives it a pitch of 2.28 um for a width and
+   spacing of 1.64 um each, so global routing counts twice the capacity
+   that exists. Detailed routing is now stopped after ten iterations for
+   every variant, which cuts the stock flow's default of 64; the stock flow
+   with 64 would not have been clean either, but this is a setting below
+   the stock flow's own and is listed as such. The runs were then in the
+   post-route antenna repair, which reruns detailed routing for each
+   round, when this was written. The next baseline needs TopMetal1 derated
+   for its real pitch. The seed reruns and the reversed-chain and reorder
+   runs were stopped to free the machine.
+3. `escan reorder` moves whole blocks (a gating group, a segment, the cell
+   that launches into a lockup latch) and keeps their inner order, with no
+   2-opt, so its gains are modest (1.5% of the scan wire estimate at full
+   size). It requires `-shift_sdc`, names its hold cells `escan_hold_K`,
+   and times shift mode in a child OpenROAD process on a copy of the
+   database. The unit test `fanout_reorder_adds_no_load` stays a known miss:
+   it flags the clock, reset and scan-enable nets, which drive 9 loads
+   before reorder runs because the case's `repair_design` leaves them
+   unbuffered, while reorder adds no load. The full-size reorder run was
+   stopped before routing, so the reordered chains have no routed result.
 4. signoff's early constraint checks pass on the reduced router since the
    design file's clocks and the reset bound were corrected; the planted
    constraint fault is judged against these verdicts. A whole signoff run
@@ -159,3 +195,16 @@ built or a weakness found in a review or a run.
 10. The reduced router is judged by CI's own checks and by signoff's early
     constraint checks, not by a whole signoff run, because signoff's design
     file cannot set the reduced parameters.
+11. Gate cloning was judged only in the estimate and by a full-size stitch.
+    Its clones are placed at their regions' centroids and left to the flow's
+    legalisation, they add a load to each gate's enable and test-enable nets
+    (the router's test-enable net goes from 38 loads to 273) for
+    `repair_design` to buffer, and sign-off's equivalence check has not run
+    on a netlist with clones.
+12. Before the flow's own hold repair, the tool's shift-mode timing of the
+    full router lists about 630 endpoints below zero that are not scan
+    endpoints, the worst SRAM data inputs (`A_DIN`, down to -0.02 ns at the
+    fast corner). The shift constraints leave them timed, and reorder does
+    not repair them.
+13. The banked scratchpad, the second test block, and the router netlist
+    drop with a third virtual channel are not built.
