@@ -55,7 +55,7 @@ case $from_stage in
     ;;
 esac
 
-# Stop detailed routing after ten iterations. On the full router the last
+# Stop detailed routing after iteration 10. On the full router the last
 # few hundred violations, most of them TopMetal1 spacing and shorts, fell by
 # about ten an iteration at five minutes each, so the default of 64 would add
 # four hours without a clean result.
