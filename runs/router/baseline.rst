@@ -96,7 +96,11 @@ committed flow.
      - Detailed routing ended its eleven iterations with 458 violations
        (baseline) and 371 (tool's run), then found 39 and 54 antenna
        violations. Each antenna repair round reruns detailed routing with
-       the same eleven iterations, up to five rounds.
+       the same eleven iterations, up to five rounds. The tool's run ended
+       its first round with 802 routing violations and 5 antenna
+       violations left, and the baseline was at 896 in its first round's
+       last iteration, when the runs were stopped at the end of the
+       session.
      - Not fixed yet. The stalled violations make every antenna round as
        slow as the last iterations of the first route. Derating TopMetal1
        for its real pitch is the fix to try first, ahead of any change to

@@ -151,14 +151,17 @@ built or a weakness found in a review or a run.
    overflow, but detailed routing stalled at a few hundred violations, most
    on TopMetal1: the kit's LEF gives it a pitch of 2.28 um for a width and
    spacing of 1.64 um each, so global routing counts twice the capacity
-   that exists. Detailed routing is now stopped after ten iterations for
-   every variant, which cuts the stock flow's default of 64; the stock flow
-   with 64 would not have been clean either, but this is a setting below
-   the stock flow's own and is listed as such. The runs were then in the
-   post-route antenna repair, which reruns detailed routing for each
-   round, when this was written. The next baseline needs TopMetal1 derated
-   for its real pitch. The seed reruns and the reversed-chain and reorder
-   runs were stopped to free the machine.
+   that exists. Detailed routing is now stopped after iteration 10 for
+   every variant, which cuts the stock flow's default of 64. The uncapped
+   runs were falling by about ten violations an iteration, at five minutes
+   each, when they were stopped, but this is still a setting below the
+   stock flow's own and is listed as such. Both runs were then finished by
+   hand from their own global routes and reached the post-route antenna
+   repair, which reruns detailed routing for each round. At the end of the
+   session the tool's run had begun a second round and the baseline was
+   ending its first, so neither reached a final database. The next baseline
+   needs TopMetal1 derated for its real pitch. The seed reruns and the
+   reversed-chain and reorder runs were stopped to free the machine.
 3. `escan reorder` moves whole blocks (a gating group, a segment, the cell
    that launches into a lockup latch) and keeps their inner order, with no
    2-opt, so its gains are modest (1.5% of the scan wire estimate at full
