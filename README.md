@@ -138,9 +138,10 @@ built or a weakness found in a review or a run.
    it to 356,633 um (24% above): the flops of one entry lie 35 um apart
    (median nearest neighbour of the same entry) against 7.8 um to the
    nearest flop of any entry, so the regions' spanning trees still sum to
-   about 211,000 um, as the whole groups' do. Any contiguous order costs at
-   least those trees, so no ordering of contiguous groups is expected to
-   reach bar 1 on this placement. Without the gating constraint the tool
+   about 211,000 um, as the whole groups' do. A contiguous path through a
+   group is no shorter than the group's spanning tree in pin-to-pin wire,
+   so no ordering of contiguous groups is expected to reach bar 1 on this
+   placement (an estimate, since the link cost is not pin-to-pin). Without the gating constraint the tool
    would be 39% below the stock, and an interleaved gating order
    (`gating_order interleaved`) reaches 19% below, but that gives up shared
    clock branches, so the design review keeps it out of the judged runs.
