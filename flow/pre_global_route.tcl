@@ -15,6 +15,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Give TopMetal1 tracks at the pitch its rules allow. The kit's LEF and
+# the platform's tracks put them 2.28 um apart, but a TopMetal1 wire is
+# 1.64 um wide and needs 1.64 um of spacing, so wires on neighbouring tracks
+# break the spacing rule. Global routing counted every track, and over the
+# SRAMs, where TopMetal1 is the only vertical layer left, the detailed
+# router was left with a few hundred spacing violations and shorts that it
+# never cleared (runs/router/baseline.rst, seventh baseline). At 3.28 um
+# (width plus spacing) every track is usable. A 7.2 um global-route cell
+# then holds two or three tracks, and any derate rounds two down to one, so
+# TopMetal1 is not derated. Done here and not in the floorplan's tracks, so
+# that the frozen start stays as recorded.
+set topmetal1 [[[ord::get_db] getTech] findLayer TopMetal1]
+odb::dbTrackGrid_destroy [$block findTrackGrid $topmetal1]
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+
 # Derate Metal2 by half, to keep pin access open on it, and the other layers
 # by 20 to 30%. Set here and not at the floorplan, so that the placer does
 # not inflate cells for it. Metal2 at 0.65 with Metal3 at 0.5 left overflow
@@ -24,5 +39,5 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.3
 set_global_routing_layer_adjustment Metal5 0.2
-set_global_routing_layer_adjustment TopMetal1 0.3
+set_global_routing_layer_adjustment TopMetal1 0.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -55,12 +55,6 @@ case $from_stage in
     ;;
 esac
 
-# Stop detailed routing after iteration 10. On the full router the last
-# few hundred violations, most of them TopMetal1 spacing and shorts, fell by
-# about ten an iteration at five minutes each, so the default of 64 would add
-# four hours without a clean result.
-export DETAILED_ROUTE_END_ITERATION=${DETAILED_ROUTE_END_ITERATION:-10}
-
 # Run the rest of the stock flow
 steps+=(do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc
         do-6_final.sdc do-6_report do-gds)
