@@ -128,9 +128,10 @@ router-signoff-escan-reorder: router-escan-reorder
 	    build/signoff/router-escan_reorder/slack_figures.txt || status=1; \
 	  exit $$status
 
-# Sign-off of the reruns, for the noise band: timing, routing and DRC, each
-# in a fresh process
-ROUTER_SIGNOFF_RERUN = signoff run signoff/router.toml --only timing,routing,drc,placement \
+# Sign-off of the reruns, for the noise band: timing, routing and placement,
+# each in a fresh process. The band holds no DRC figure, so the reruns leave
+# the decks to the baseline's own sign-off.
+ROUTER_SIGNOFF_RERUN = signoff run signoff/router.toml --only timing,routing,placement \
 	  --out build/signoff/router-$(1) -D variant=$(1); status=$$?; \
 	  flow/signoff_figures.sh build/signoff/router-$(1) \
 	    build/signoff/router-$(1)/slack_figures.txt || status=1; \
