@@ -11,14 +11,12 @@ the chains and buffers the scan ports. ``flow/variant.sh`` then hands the
 database back to ORFS as ``3_3_place_gp.odb`` of the variant ``stock`` and
 runs every step from resizing to the GDS.
 
-No baseline has been routed to the end yet. The seventh run, with the
-routing settings of commit ``52ecec2`` and the start rebuilt after the
-constraint fix (same DEF hash), routed globally with no overflow and was
-stopped in detailed routing, and its finish from its own global route with
-detailed routing capped at ten iterations (commit ``c35f5ae``) was in the
-post-route antenna repair when this record was written. The baseline's
-figures, its signoff verdict, the seed reruns of the noise band and the
-reversed-chain run are still to come.
+No baseline has been routed to the end yet. The eighth run (commit
+``990e339``, below) routed globally with no overflow and was still in
+detailed routing when this record was written, with the tool's runs and
+the seed reruns beside it. The baseline's figures, its signoff verdict,
+the seed reruns of the noise band and the reversed-chain run are still to
+come.
 
 Runs that failed on the way
 ---------------------------
@@ -88,10 +86,11 @@ committed flow.
        width and spacing of 1.64 um each, so two wires on neighbouring
        tracks always break spacing, and global routing counts twice the
        capacity that exists. Both runs were stopped in the twelfth
-       iteration, and detailed routing now stops after iteration 10
-       (``DETAILED_ROUTE_END_ITERATION`` of 10 in ``flow/variant.sh``). The runs
-       were finished from their own global routes with that setting. The
-       TopMetal1 capacity is left as a known issue for the next baseline.
+       iteration, and detailed routing was stopped after iteration 10
+       (``DETAILED_ROUTE_END_ITERATION`` of 10 in ``flow/variant.sh`` at
+       commit ``c35f5ae``). The runs were finished from their own global
+       routes with that setting. Commit ``990e339`` took the cap out again
+       and gave TopMetal1 tracks at its real pitch (eighth baseline).
    * - Seventh baseline finished from its global route, with the cap
      - Detailed routing ended its eleven iterations with 458 violations
        (baseline) and 371 (tool's run), then found 39 and 54 antenna
@@ -101,7 +100,124 @@ committed flow.
        violations left, and the baseline was at 896 in its first round's
        last iteration, when the runs were stopped at the end of the
        session.
-     - Not fixed yet. The stalled violations make every antenna round as
-       slow as the last iterations of the first route. Derating TopMetal1
-       for its real pitch is the fix to try first, ahead of any change to
-       the antenna repair, which is part of the stock flow.
+     - The stalled violations make every antenna round as slow as the last
+       iterations of the first route. Commit ``990e339`` gives TopMetal1
+       tracks at 3.28 um, its width plus its spacing, before global routing
+       (``flow/pre_global_route.tcl``), so that every track can hold a
+       wire, and takes the iteration cap out. The antenna repair, part of
+       the stock flow, is unchanged.
+
+Eighth baseline
+---------------
+
+Commit ``990e339`` gave TopMetal1 tracks at 3.28 um before global routing,
+with no derate on that layer, and let detailed routing run to the stock
+flow's own iteration limit. The frozen start is unchanged (the tracks are
+remade in ``flow/pre_global_route.tcl``, a global-route input).
+
+Global routing was first judged on the seventh run's ``4_cts.odb``, with
+``global_route`` alone in a scratch session (no pin access, no repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - TopMetal1 tracks and derate
+     - TopMetal1 capacity
+     - TopMetal1 demand
+     - Overflow
+   * - 2.28 um, 0.3 (seventh baseline, in its flow run)
+     - 75,533
+     - 8,994
+     - 0
+   * - 3.28 um, 0.3 or 0.1
+     - 48,233
+     - 1,253
+     - 3 (at the corners of the SRAM blocks)
+   * - 3.28 um, none (committed)
+     - 81,905
+     - 14,527
+     - 0
+
+A 7.2 um global-route cell holds two or three TopMetal1 tracks at 3.28 um,
+and a derate of 0.1 or more rounds most cells down to one track, which is
+why the committed setting has none. A derate of 0.5 or 0.3 over the SRAMs
+only (``set_global_routing_region_adjustment``, on the tool's
+``4_cts.odb``) left an overflow of 4 and 6 and raised the wirelength by
+11%, so it was not taken.
+
+Then ``make -j4 router-baseline router-escan router-escan-reorder
+router-reverse`` ran the four variants side by side from the stitch, and
+the two seed reruns (``OR_SEED`` 2 and 3) were started by hand with
+``flow/variant.sh ... stock_seedN stock route`` as soon as the baseline's
+global route was written, ahead of the baseline's end, which their make
+targets wait for.
+
+.. list-table:: Global and detailed routing of the eighth runs, read from each variant's ``5_1_grt.log`` and ``5_2_route.tmp.log``
+   :header-rows: 1
+
+   * - Variant
+     - Global-route stage
+     - Flow's worst setup slack at global route (ns)
+     - Hold buffers at global route
+     - Detailed-routing violations after each iteration
+   * - Baseline
+     - 20:10.26
+     - -0.452
+     - 132
+     - 24,121 > 7,110 > 6,353 > 357 > 97 > 55
+   * - Seed 2
+     - (copied from the baseline)
+     - -
+     - -
+     - 24,121 > 7,110 > 6,353 > 357 > 97
+   * - Seed 3
+     - (copied from the baseline)
+     - -
+     - -
+     - 24,121 > 7,110 > 6,353 > 357 > 97
+   * - Reversed stock chains
+     - 18:25.72
+     - -0.145
+     - 212
+     - 24,113 > 6,934 > 6,340 > 406 > 149 > 92 > 90
+   * - Tool, stitch only
+     - 19:22.59
+     - -0.276
+     - 287
+     - 25,512 > 7,674 > 7,026 > 494 > 151 > 60 > 54 > 54 > 12 > 11 > 11 > 9 > 9 > 7 > 7 > 7 > 6 > 6 > 6 > 6 > 6 > 5 > 5 > 5 > 5 > 5 > 5 > 4 > 4 > 4 > 4 > 4 > 3 > 11 > 11 > 4 > 4 > 4 > 4 > 4 > 4 > 10
+   * - Tool, stitch and reorder
+     - 20:30.22
+     - -0.226
+     - 143
+     - 24,746 > 7,428 > 6,750 > 621 > 218 > 112 > 109 > 99 > 95 > 95
+
+
+What the runs showed, as read at 2026-12-22 01:52 UTC:
+
+- Every variant routed globally with no overflow, and the global-route
+  stage took 18 to 21 minutes, against 33 to 57 in the seventh run. The
+  flow's worst setup slack at global route is its own view, with its 0.05 ns
+  margin, before extraction.
+- Detailed routing fell below 100 violations within five iterations in the
+  baseline, where the seventh run still had 458 after ten. From the fifth
+  iteration on, the router's tile iterations ran mostly on one thread, for
+  10 to more than 85 minutes each.
+- Every variant's remaining violations lie over port 3's SRAM pair (x 1,200
+  to 1,400 um, y 600 to 800 um): TopMetal1 shorts and spacing, with a few
+  Metal4 and Metal5 shorts near the SRAMs' edges. In the tool's global
+  route, 91 nets cross the middle of that pair on TopMetal1 between x =
+  1,100 and 1,520 um, 87 of them logic nets between the rows above and below
+  the pair and four SRAM control and address nets, and the guides put two
+  TopMetal1 wires in almost every 7.2 um cell from x = 1,108 to 1,520 um.
+  That is every track there is once the supply straps take theirs, on the
+  only vertical layer over an SRAM.
+- The seed reruns gave the same count as the baseline after every
+  iteration that they finished, so ``OR_SEED`` made no difference in the
+  first five iterations.
+- The tool's stitch-only run reached 3 violations after its 33rd iteration
+  and then swung between 3 and 11.
+
+Not fixed. A derate of TopMetal1 over the SRAMs overflows global routing
+(see above), so the next step is to give the nets that cross port 3's pair
+another way, in the macro placement (a frozen-start input, so a new start
+and a new baseline), judged at global route before a full run.

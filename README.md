@@ -107,18 +107,18 @@ content of one of its inputs changes.
 ## Status
 
 The figures below come from the runs recorded under `runs/`, on the sources
-of the commits named there. The routed baseline and the routed tool run had not finished
-when this was written (known issue 2), so the bars are judged before routing
-or not yet.
+of the commits named there. The routed baseline and the routed tool runs had
+not finished when this was written (known issue 2), so the bars are judged
+before routing or not yet.
 
 | Item | Status | Figure and record |
 |---|---|---|
 | `escan stitch` on the full router | runs | 8,308 scan cells on 16 chains of 519 to 520 (limit 530) in 29 s; `escan check` and the shift testbench pass on the stitched netlist (`runs/router/stitch_pass.md`) |
-| `escan reorder` on the full router | runs | 1,354 links changed and 78 hold cells in 199 s after the tree, no scan link below zero in shift mode by the tool's own timing (`runs/router/reorder_pass.md`); that run was stopped before routing |
+| `escan reorder` on the full router | runs | 1,354 links changed and 78 hold cells in 199 s after the tree, no scan link below zero in shift mode by the tool's own timing (`runs/router/reorder_pass.md`); the same figures again in the eighth baseline's run, which had not finished detailed routing |
 | Bar 1, scan wire 10% below the stock order | not met in the estimate, after two attempts | on the frozen start the tool's link cost is 26% above the stock order's with contiguous gating groups, and 24% above with gates cloned by region (`runs/router/wire_budget.md`); the routed comparison has not finished |
 | Bar 2, no shift-mode hold violation | not measured on a routed block | after the tree, reorder leaves no scan link below zero in shift mode by the tool's own timing; sign-off of a routed block has not run |
 | Bar 3, lengths, balance and shifting | met before routing | lengths within one and within the limit, shift testbench passes at full size on the stitched netlist; not yet run on the routed netlist |
-| Bar 4, functional timing, DRC, area | not measured | no routed result yet; both runs end detailed routing with a few hundred violations (known issue 2) |
+| Bar 4, functional timing, DRC, area | not measured | no routed result yet; detailed routing of every variant was still clearing its last violations over one SRAM pair (known issue 2) |
 | Reduced router in CI | passes | stitch, reorder, flow, `escan check`, shift testbench and scan wirelength on the routed database |
 | Planted faults | caught | 5 of 5 (`runs/faults.md`) |
 | The scratchpad block, the netlist drop | not built | |
@@ -147,22 +147,25 @@ built or a weakness found in a review or a run.
    clock branches, so the design review keeps it out of the judged runs.
 2. The routed baseline, its seed reruns (noise band), the reversed-chain
    run and the routed tool runs have not finished, so bars 1 to 4 have no
-   routed figure and no sign-off verdict (`runs/router/baseline.rst`). The
-   seventh baseline and the tool's stitch-only run routed globally with no
-   overflow, but detailed routing stalled at a few hundred violations, most
-   on TopMetal1: the kit's LEF gives it a pitch of 2.28 um for a width and
-   spacing of 1.64 um each, so global routing counts twice the capacity
-   that exists. Detailed routing is now stopped after iteration 10 for
-   every variant, which cuts the stock flow's default of 64. The uncapped
-   runs were falling by about ten violations an iteration, at five minutes
-   each, when they were stopped, but this is still a setting below the
-   stock flow's own and is listed as such. Both runs were then finished by
-   hand from their own global routes and reached the post-route antenna
-   repair, which reruns detailed routing for each round. At the end of the
-   session the tool's run had begun a second round and the baseline was
-   ending its first, so neither reached a final database. The next baseline
-   needs TopMetal1 derated for its real pitch. The seed reruns and the
-   reversed-chain and reorder runs were stopped to free the machine.
+   routed figure and no sign-off verdict (`runs/router/baseline.rst`,
+   eighth baseline). TopMetal1 now gets tracks at its real pitch of 3.28 um
+   before global routing (the kit's LEF gives 2.28 um for a width and
+   spacing of 1.64 um each, so neighbouring tracks could not both hold a
+   wire), and detailed routing runs to the stock flow's own iteration
+   limit again. With that, every variant routed globally with no overflow,
+   and detailed routing fell below 100 violations within five iterations
+   (the seventh baseline still had 458 after ten), but none reached zero
+   before the session ended: the baseline stood at 55 and the tool's
+   stitch-only run swung between 3 and 11. The violations that stay all
+   lie over port 3's SRAM pair (x 1,200 to 1,400 um, y 600 to 800 um),
+   where TopMetal1 is the only vertical layer and global routing fills it
+   to the last track: 91 nets cross the pair there, most of them logic
+   nets between the rows above and below it. A TopMetal1 derate over the
+   SRAMs overflowed global routing (a 7.2 um cell's two tracks round down
+   to one). The late iterations take 10 to more than 85 minutes each,
+   mostly on one thread. Next: give the nets that cross port 3's pair
+   another way (the macro placement, a frozen-start input, so a new start
+   and baseline), judged at global route first.
 3. `escan reorder` moves whole blocks (a gating group, a segment, the cell
    that launches into a lockup latch) and keeps their inner order, with no
    2-opt, so its gains are modest (1.5% of the scan wire estimate at full
@@ -171,8 +174,9 @@ built or a weakness found in a review or a run.
    database. The unit test `fanout_reorder_adds_no_load` stays a known miss:
    it flags the clock, reset and scan-enable nets, which drive 9 loads
    before reorder runs because the case's `repair_design` leaves them
-   unbuffered, while reorder adds no load. The full-size reorder run was
-   stopped before routing, so the reordered chains have no routed result.
+   unbuffered, while reorder adds no load. The full-size run with reorder was
+   still in detailed routing at the end of the session, so the reordered
+   chains have no routed result.
 4. signoff's early constraint checks pass on the reduced router since the
    design file's clocks and the reset bound were corrected; the planted
    constraint fault is judged against these verdicts. A whole signoff run

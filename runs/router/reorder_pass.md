@@ -9,6 +9,13 @@ the baseline and the tool's stitch-only run, so there is no routed result of
 this variant. The figures below are from `reorder.rpt` and the run's
 `4_1_cts.log`, before the flow's own timing repair.
 
+The variant ran again beside the eighth baseline (commit `990e339`, whose
+changes lie after the tree): `reorder.json` gives the same totals (8,308
+cells on 16 chains of 519 to 520, 78 hold cells, 318,797 um of cost,
+411,259 um Manhattan) in 220.7 s on a machine shared with five detailed
+routes. That run reached detailed routing and had not finished it when
+this record was last changed (`runs/router/baseline.rst`, eighth baseline).
+
 ## Figures
 
 | Figure | Value |
