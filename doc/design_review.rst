@@ -57,7 +57,10 @@ Plan review
        scan wiring alone moves the figures, for information only (see the
        second review).
      - Targets ``router-reruns`` and ``router-reverse``; the runs have not
-       landed
+       landed. In the eighth baseline the two seed reruns gave the
+       baseline's violation count after each of the first five
+       detailed-routing iterations and had not finished (router baseline
+       record, section Eighth baseline)
    * - A clock gate that drives both edges is split
      - A gate drives 40 rising flops and, through an inverter, 8 falling
        ones. As two units the 8 join another chain.
