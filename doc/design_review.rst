@@ -59,8 +59,8 @@ Plan review
      - Targets ``router-reruns`` and ``router-reverse``; the runs have not
        landed. In the eighth baseline the two seed reruns gave the
        baseline's violation count after each of the first five
-       detailed-routing iterations and had not finished (router baseline
-       record, section Eighth baseline)
+       detailed-routing iterations and had not finished (Router baseline,
+       section Eighth baseline)
    * - A clock gate that drives both edges is split
      - A gate drives 40 rising flops and, through an inverter, 8 falling
        ones. As two units the 8 join another chain.
