@@ -169,30 +169,29 @@ targets wait for.
      - (copied from the baseline)
      - -
      - -
-     - 24,121 > 7,110 > 6,353 > 357 > 97
+     - 24,121 > 7,110 > 6,353 > 357 > 97 > 55
    * - Seed 3
      - (copied from the baseline)
      - -
      - -
-     - 24,121 > 7,110 > 6,353 > 357 > 97
+     - 24,121 > 7,110 > 6,353 > 357 > 97 > 55
    * - Reversed stock chains
      - 18:25.72
      - -0.145
      - 212
-     - 24,113 > 6,934 > 6,340 > 406 > 149 > 92 > 90
+     - 24,113 > 6,934 > 6,340 > 406 > 149 > 92 > 90 > 90 > 38
    * - Tool, stitch only
      - 19:22.59
      - -0.276
      - 287
-     - 25,512 > 7,674 > 7,026 > 494 > 151 > 60 > 54 > 54 > 12 > 11 > 11 > 9 > 9 > 7 > 7 > 7 > 6 > 6 > 6 > 6 > 6 > 5 > 5 > 5 > 5 > 5 > 5 > 4 > 4 > 4 > 4 > 4 > 3 > 11 > 11 > 4 > 4 > 4 > 4 > 4 > 4 > 10
+     - 25,512 > 7,674 > 7,026 > 494 > 151 > 60 > 54 > 54 > 12 > 11 > 11 > 9 > 9 > 7 > 7 > 7 > 6 > 6 > 6 > 6 > 6 > 5 > 5 > 5 > 5 > 5 > 5 > 4 > 4 > 4 > 4 > 4 > 3 > 11 > 11 > 4 > 4 > 4 > 4 > 4 > 4 > 10 > 4 > 4 > 4 > 4 > 4 > 7 > 7 > 7 > 7 > 5 > 5 > 5 > 10
    * - Tool, stitch and reorder
      - 20:30.22
      - -0.226
      - 143
-     - 24,746 > 7,428 > 6,750 > 621 > 218 > 112 > 109 > 99 > 95 > 95
+     - 24,746 > 7,428 > 6,750 > 621 > 218 > 112 > 109 > 99 > 95 > 95 > 93
 
-
-What the runs showed, as read at 2026-12-22 01:52 UTC:
+What the runs showed, as read at 2026-12-22 02:35 UTC:
 
 - Every variant routed globally with no overflow, and the global-route
   stage took 18 to 21 minutes, against 33 to 57 in the seventh run. The
@@ -202,9 +201,14 @@ What the runs showed, as read at 2026-12-22 01:52 UTC:
   baseline, where the seventh run still had 458 after ten. From the fifth
   iteration on, the router's tile iterations ran mostly on one thread, for
   10 to more than 85 minutes each.
-- Every variant's remaining violations lie over port 3's SRAM pair (x 1,200
-  to 1,400 um, y 600 to 800 um): TopMetal1 shorts and spacing, with a few
-  Metal4 and Metal5 shorts near the SRAMs' edges. In the tool's global
+- Most of each variant's remaining violations lie over port 3's SRAM pair
+  (x 1,200 to 1,400 um, y 600 to 800 um): TopMetal1 shorts and spacing,
+  with a few Metal4 and Metal5 shorts near the SRAMs' edges. In the last
+  report written by each run that was 38 of 55 (baseline, iteration 5), 81
+  of 92 (reversed chains, iteration 5), 76 of 93 (tool with reorder,
+  iteration 10) and all 5 (tool, stitch only, iteration 55); the others
+  were Metal2 spacing over the logic near x 300 to 400 um, y 1,000 to
+  1,100 um. In the tool's global
   route, 91 nets cross the middle of that pair on TopMetal1 between x =
   1,100 and 1,520 um, 87 of them logic nets between the rows above and below
   the pair and four SRAM control and address nets, and the guides put two
@@ -213,9 +217,9 @@ What the runs showed, as read at 2026-12-22 01:52 UTC:
   only vertical layer over an SRAM.
 - The seed reruns gave the same count as the baseline after every
   iteration that they finished, so ``OR_SEED`` made no difference in the
-  first five iterations.
+  first six iterations.
 - The tool's stitch-only run reached 3 violations after its 33rd iteration
-  and then swung between 3 and 11.
+  and then swung between 3 and 11 up to the last iteration read.
 
 Not fixed. A derate of TopMetal1 over the SRAMs overflows global routing
 (see above), so the next step is to give the nets that cross port 3's pair

@@ -153,11 +153,12 @@ built or a weakness found in a review or a run.
    spacing of 1.64 um each, so neighbouring tracks could not both hold a
    wire), and detailed routing runs to the stock flow's own iteration
    limit again. With that, every variant routed globally with no overflow,
-   and detailed routing fell below 100 violations within five iterations
-   (the seventh baseline still had 458 after ten), but none reached zero
-   before the session ended: the baseline stood at 55 and the tool's
-   stitch-only run swung between 3 and 11. The violations that stay all
-   lie over port 3's SRAM pair (x 1,200 to 1,400 um, y 600 to 800 um),
+   and detailed routing fell below 100 violations within five to eight
+   iterations (the seventh baseline still had 458 after ten), but none had
+   reached zero when this was written: the baseline stood at 55 after six
+   iterations and the tool's stitch-only run swung between 3 and 11 from
+   its 33rd iteration on. Most of the violations that
+   stay lie over port 3's SRAM pair (x 1,200 to 1,400 um, y 600 to 800 um),
    where TopMetal1 is the only vertical layer and global routing fills it
    to the last track: 91 nets cross the pair there, most of them logic
    nets between the rows above and below it. A TopMetal1 derate over the
