@@ -143,7 +143,9 @@ and a derate of 0.1 or more rounds most cells down to one track, which is
 why the committed setting has none. A derate of 0.5 or 0.3 over the SRAMs
 only (``set_global_routing_region_adjustment``, on the tool's
 ``4_cts.odb``) left an overflow of 4 and 6 and raised the wirelength by
-11%, so it was not taken.
+11%, so it was not taken. The CUGR global router (``global_route
+-use_cugr``) on that database left a wire overflow of 10,065 with or
+without the region derate, so it was not taken either.
 
 Then ``make -j4 router-baseline router-escan router-escan-reorder
 router-reverse`` ran the four variants side by side from the stitch, and
