@@ -47,11 +47,22 @@ router-start: router-views
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/start.sha $(ROUTER_RESULTS)/base/3_3_place_gp.odb \
 	  -- $(ROUTER_START_INPUTS) -- flow/start.sh $(ROUTER_CONFIG) $(ROUTER_WORK)
 
+# Stop the full-size block's detailed routing after iteration 4 (its
+# iterations count from 0). Each variant is down to 55 to 220 violations
+# after iteration 4 or 5, most of them over port 3's SRAM pair, where about
+# a hundred nets cross on TopMetal1, the only vertical layer over an SRAM.
+# Later iterations took 10 to 85 minutes each on one thread and swung
+# between 3 and 11 violations at best, so the stock limit of 64 gave no final
+# database after four hours. The violations left are reported with the
+# results (Router baseline, section Ninth baseline). The reduced block routes
+# clean and keeps the stock limit.
+ROUTER_ROUTE_CAP := DETAILED_ROUTE_END_ITERATION=4
+
 # Stock stitch on the frozen start, then the stock flow to the end
 router-baseline: router-start
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/stock.sha $(ROUTER_RESULTS)/stock/6_final.odb \
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) \
-	  -- env STITCH_MODE=stock \
+	  -- env $(ROUTER_ROUTE_CAP) STITCH_MODE=stock \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock base stitch
 
 # Noise band: two other router seeds on the baseline's global route, and the
@@ -61,13 +72,13 @@ router-reruns: router-seed2 router-seed3 router-reverse
 
 router-seed2 router-seed3: router-seed%: router-baseline
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/stock_seed$*.sha $(ROUTER_RESULTS)/stock_seed$*/6_final.odb \
-	  -- $(ROUTER_STAMPS)/stock.sha -- env OR_SEED=$* \
+	  -- $(ROUTER_STAMPS)/stock.sha -- env $(ROUTER_ROUTE_CAP) OR_SEED=$* \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock_seed$* stock route
 
 router-reverse: router-start
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/stock_reverse.sha $(ROUTER_RESULTS)/stock_reverse/6_final.odb \
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) \
-	  -- env STITCH_MODE=stock_reverse \
+	  -- env $(ROUTER_ROUTE_CAP) STITCH_MODE=stock_reverse \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock_reverse base stitch
 
 # The tool's stitch alone: escan stitch on the frozen start, in the same
@@ -75,7 +86,7 @@ router-reverse: router-start
 router-escan: router-start
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/escan.sha $(ROUTER_RESULTS)/escan/6_final.odb \
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
-	  -- env STITCH_MODE=escan ESCAN_REORDER=$(ESCAN_REORDER) \
+	  -- env $(ROUTER_ROUTE_CAP) STITCH_MODE=escan ESCAN_REORDER=$(ESCAN_REORDER) \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan base stitch
 
 # The tool's whole pass: escan stitch on the frozen start, then escan
@@ -83,7 +94,7 @@ router-escan: router-start
 router-escan-reorder: router-start
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/escan_reorder.sha $(ROUTER_RESULTS)/escan_reorder/6_final.odb \
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
-	  -- env STITCH_MODE=escan ESCAN_REORDER=1 \
+	  -- env $(ROUTER_ROUTE_CAP) STITCH_MODE=escan ESCAN_REORDER=1 \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan_reorder base stitch
 
 # Sign-off of the baseline in a fresh process, then slack totals and shift
