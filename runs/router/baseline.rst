@@ -227,3 +227,111 @@ Not fixed. A derate of TopMetal1 over the SRAMs overflows global routing
 (see above), so the next step is to give the nets that cross port 3's pair
 another way, in the macro placement (a frozen-start input, so a new start
 and a new baseline), judged at global route before a full run.
+
+Ninth baseline
+--------------
+
+Floorplan trials
+~~~~~~~~~~~~~~~~
+
+The eighth runs left their violations over port 3's SRAM pair, so other SRAM
+placements were tried first, each as a new start judged at global route.
+Each trial built a start as ``make router-start`` does, with a trial copy of
+the SRAM placement script (and, for the upright SRAMs, of the power grid
+script) in place of the committed one and the same core, then legalised it
+and ran pin access, the flow's pre-global-route hook and global routing
+with the flow's arguments. The scripts are in
+``runs/router/floorplan_trials/``; these figures come from the same steps
+run by hand in scratch folders, and ``trial.sh``, which strings them
+together, was written after them. No trial feeds a make target.
+
+.. list-table:: Floorplan trials at the start, no stitch and no tree
+   :header-rows: 1
+
+   * - SRAM placement
+     - Utilisation
+     - Wirelength of the placement (HPWL, um), from the pins / as the placer reported it
+     - Global-route wirelength (um)
+     - Nets over an inner SRAM, most over one, on TopMetal1 (Metal5)
+     - TopMetal1 columns over SRAMs with 2 / 3 / 4+ nets
+   * - Committed: inner pairs flat, flush left, right, left
+     - 65.0%
+     - 1,594,912 / 1,648,846
+     - 3,049,452, no overflow
+     - 125 (0), port 3
+     - 84 / 0 / 0
+   * - Inner pairs all flush left
+     - 65.0%
+     - 1,770,653 / 1,824,580
+     - 3,334,392, no overflow
+     - 107 (4)
+     - 100 / 2 / 1
+   * - SRAM 0 of every port in the left half, SRAM 1 in the right half
+     - 76.8%
+     - 1,426,023 / 1,484,638
+     - 3,057,105, no overflow
+     - 118 (0)
+     - 80 / 4 / 0
+   * - The same, right half's rows raised by half a band
+     - 76.8%
+     - 1,444,393 / 1,503,061
+     - overflow: still in the extra iterations (18 of 30) when stopped
+     - -
+     - -
+   * - Inner pairs upright, back to back, pins facing out
+     - 65.9%
+     - 2,715,347 / 1,773,826
+     - 4,138,048, no overflow
+     - 3 (347)
+     - 0 / 0 / 0
+   * - Port 3's pair upright, ports 2 and 4 as committed
+     - 65.3%
+     - 1,924,203 / 1,627,707
+     - overflow: still in the extra iterations (14 of 30) when stopped
+     - -
+     - -
+
+What the trials showed:
+
+- The placer lays the datapath out by flit halves: the cells that read
+  every port's SRAM 0 gather in the left half of the core and those of
+  SRAM 1 in the right half (``read_loads.tcl``). The committed floorplan
+  stacks both SRAMs of ports 2, 3 and 4 in one half, so one of each pair
+  reads into the far half: the median distance from its read pins to their
+  loads is 1,150 um (port 2, SRAM 1), 665 um (port 3, SRAM 0) and 896 um
+  (port 4, SRAM 1), against 68 to 192 um for the inner SRAMs placed by
+  half. That floorplan cut the placement's wirelength by 11%, but its
+  utilisation is 76.8% on the same core, and about a hundred nets still
+  crossed each inner SRAM on TopMetal1, so it does not answer the crossing.
+- Upright SRAMs are crossed on Metal5 rather than TopMetal1, with room to
+  spare, but the placement's wirelength from the pins came out 54% above
+  what the global placer reported for the same placement (2,715,347 against
+  1,773,826 um; 18% for port 3 alone), while the flat floorplans agree
+  within 4%. The placer does not see the pins of an SRAM turned by a right
+  angle where the database has them, and it put port 4's read logic 1,278
+  um from its SRAM. Upright SRAMs were not taken.
+- No flat floorplan tried brought the crossings below about a hundred nets
+  on the worst inner SRAM.
+
+So the floorplan and the frozen start stay as they are (rebuilt after the
+trials: the same DEF hash, ``6acbd627...``), and the full-size variants
+stop detailed routing after iteration 4 (``ROUTER_ROUTE_CAP`` in the
+router's make file), where each has 97 to 218 violations left in the
+eighth runs; the stock limit is 64. Reaching a clean route needs a
+floorplan that the global placer sees correctly, or fewer nets between the
+bands; that is a listed known issue.
+
+Runs
+~~~~
+
+The eighth runs' global routes were kept, since nothing before detailed
+routing changed. Each variant was finished in place from its own
+``5_1_grt.odb`` with the steps of ``flow/variant.sh``'s route mode and
+``DETAILED_ROUTE_END_ITERATION=4``: the baseline, the tool's stitch-only
+and stitch-and-reorder runs and the reversed stock chains, and the two seed
+reruns with ``OR_SEED`` 2 and 3 on the baseline's global route. They ran
+side by side from 05:01 UTC on 2026-12-22, with a CI run and one floorplan
+trial on the same machine. Run by hand, they wrote no stage stamps, so
+``make router-baseline`` and the other variant targets rebuild from the
+stitch; that rebuild was not run.
+

@@ -48,9 +48,10 @@ router-start: router-views
 	  -- $(ROUTER_START_INPUTS) -- flow/start.sh $(ROUTER_CONFIG) $(ROUTER_WORK)
 
 # Stop the full-size block's detailed routing after iteration 4 (its
-# iterations count from 0). Each variant is down to 55 to 220 violations
-# after iteration 4 or 5, most of them over port 3's SRAM pair, where about
-# a hundred nets cross on TopMetal1, the only vertical layer over an SRAM.
+# iterations count from 0). In the eighth runs each variant was down to 97
+# to 218 violations after iteration 4, most of them over port 3's SRAM pair,
+# where about a hundred nets cross on TopMetal1, the only vertical layer
+# over an SRAM.
 # Later iterations took 10 to 85 minutes each on one thread and swung
 # between 3 and 11 violations at best, so the stock limit of 64 gave no final
 # database after four hours. The violations left are reported with the
