@@ -243,7 +243,8 @@ and ran pin access, the flow's pre-global-route hook and global routing
 with the flow's arguments. The scripts are in
 ``runs/router/floorplan_trials/``; these figures come from the same steps
 run by hand in scratch folders, and ``trial.sh``, which strings them
-together, was written after them. No trial feeds a make target.
+together, was written after them and has not been run as a whole. No trial
+feeds a make target.
 
 .. list-table:: Floorplan trials at the start, no stitch and no tree
    :header-rows: 1
@@ -307,9 +308,11 @@ What the trials showed:
   spare, but the placement's wirelength from the pins came out 54% above
   what the global placer reported for the same placement (2,715,347 against
   1,773,826 um; 18% for port 3 alone), while the flat floorplans agree
-  within 4%. The placer does not see the pins of an SRAM turned by a right
-  angle where the database has them, and it put port 4's read logic 1,278
-  um from its SRAM. Upright SRAMs were not taken.
+  within 4%. That points to the global placer taking a pin's place from the
+  unturned master, so that it does not see the pins of an SRAM turned by a
+  right angle where the database has them; it put port 4's read logic
+  1,278 um from that SRAM. This was inferred from the figures, not traced
+  in the placer. Upright SRAMs were not taken.
 - No flat floorplan tried brought the crossings below about a hundred nets
   on the worst inner SRAM.
 
