@@ -338,3 +338,59 @@ trial on the same machine. Run by hand, they wrote no stage stamps, so
 ``make router-baseline`` and the other variant targets rebuild from the
 stitch; that rebuild was not run.
 
+.. list-table:: Ninth runs, routed: detailed routing (``5_2_route.log``), the flow's cell figures (``figures.txt``) and ``make router-judge-*``
+   :header-rows: 1
+
+   * - Figure
+     - Baseline (stock stitch)
+     - Tool, stitch only
+   * - Router violations after each iteration, first route then each antenna round
+     - 24,121 > 7,110 > 6,353 > 357 > 97; 2,666 > 557 > 498 > 200 > 193;
+       585 > 303 > 303 > 284 > 284
+     - 25,512 > 7,674 > 7,026 > 494 > 151; 2,450 > 504 > 455 > 262 > 243;
+       694 > 384 > 377 > 315 > 314
+   * - Antenna repair
+     - 51 violations, 78 diodes; then 3, 8 diodes; none left
+     - 47 violations, 63 diodes; then 5, 6 diodes; none left
+   * - Detailed-routing stage
+     - 2 h 33 min
+     - 2 h 40 min
+   * - Cells, and without buffers
+     - 51,346 and 40,845 (10,501 buffers, 1,949 delay cells)
+     - 51,130 and 40,563 (10,567 buffers, 1,634 delay cells)
+   * - Cell area, and without buffers
+     - 957,854 and 818,826 um2
+     - 953,262 and 814,130 um2
+   * - Utilisation (cells over the rows left after the SRAMs and halos)
+     - 78.7%
+     - 78.4%
+   * - Chain lengths
+     - 495 to 530 (16 chains)
+     - 519 to 520 (16 chains), 4 lockup latches
+   * - ``escan check`` against the SCANDEF
+     - fails: lengths 495 to 530, more than one apart; chain 10 mixes the
+       rising and falling ``ni_clk`` trees; 15 chains cross the clock keys
+       of their partition; the fixed segment ``status_shift_q`` is broken
+       at its second stage
+     - passes
+   * - Shift testbench on ``6_final.v``
+     - fails: chain 2 shifts in 526 cycles for 530 listed scan cells, and
+       187 of 8,308 cells load wrong, which is the stock stitcher's
+       rising-to-falling links without latches
+     - passes
+   * - Routed scan wire (scan-only nets and shared branches)
+     - 267,737 um (45,096 and 222,641)
+     - 338,283 um (16,155 and 322,128)
+   * - Pin-to-pin Manhattan of the scan links
+     - 326,980 um
+     - 413,105 um
+
+Against the baseline, the tool's stitch-only chains take 26.3% more routed
+scan wire, where bar 1 asks for 10% less: the same gap as the link-cost
+estimate on the frozen start (26%; ``runs/router/wire_budget.md``).
+
+The ninth runs' databases and reports were lost with the machine they ran
+on, before their sign-off reports were excerpted here. The rows above were
+taken from ``5_2_route.log``, ``figures.txt`` and the judge reports while
+they still existed. ``make router-start`` and the variant targets were
+then run from the committed files on a new machine (section Tenth runs).

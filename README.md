@@ -145,28 +145,27 @@ built or a weakness found in a review or a run.
    would be 39% below the stock, and an interleaved gating order
    (`gating_order interleaved`) reaches 19% below, but that gives up shared
    clock branches, so the design review keeps it out of the judged runs.
-2. The routed baseline, its seed reruns (noise band), the reversed-chain
-   run and the routed tool runs have not finished, so bars 1 to 4 have no
-   routed figure and no sign-off verdict (`runs/router/baseline.rst`,
-   eighth baseline). TopMetal1 now gets tracks at its real pitch of 3.28 um
-   before global routing (the kit's LEF gives 2.28 um for a width and
-   spacing of 1.64 um each, so neighbouring tracks could not both hold a
-   wire), and detailed routing runs to the stock flow's own iteration
-   limit again. With that, every variant routed globally with no overflow,
-   and detailed routing fell below 100 violations within five to eight
-   iterations (the seventh baseline still had 458 after ten), but none had
-   reached zero when this was written: the baseline stood at 55 after six
-   iterations and the tool's stitch-only run swung between 3 and 11 from
-   its 33rd iteration on. Most of the violations that
-   stay lie over port 3's SRAM pair (x 1,200 to 1,400 um, y 600 to 800 um),
-   where TopMetal1 is the only vertical layer and global routing fills it
-   to the last track: 91 nets cross the pair there, most of them logic
-   nets between the rows above and below it. A TopMetal1 derate over the
-   SRAMs overflowed global routing (a 7.2 um cell's two tracks round down
-   to one). The late iterations take 10 to more than 85 minutes each,
-   mostly on one thread. Next: give the nets that cross port 3's pair
-   another way (the macro placement, a frozen-start input, so a new start
-   and baseline), judged at global route first.
+2. Detailed routing of the full router stops after iteration 4 (the stock
+   flow's limit is 64), so every routed variant keeps the violations left
+   there and fails sign-off's routing and DRC checks (Router baseline,
+   section Ninth baseline). Most of them lie over port 3's SRAM pair
+   (x 1,200 to 1,400 um, y 600 to 800 um), where about a hundred nets cross
+   on TopMetal1, the only vertical layer over an SRAM, and global routing
+   fills it to the last track. Uncapped, the late iterations took 10 to 85
+   minutes each on one thread, and the best variant still swung between 3
+   and 11 violations after 33 iterations, four hours in. A TopMetal1 derate
+   over the SRAMs and the CUGR global router overflowed. Six SRAM
+   placements were tried at global route: SRAMs placed by flit half cut
+   the placement's wirelength by 11% but left about a hundred crossings per
+   inner SRAM at 76.8% utilisation, and upright SRAMs, crossed on Metal5
+   instead, came out with a pin wirelength 54% above what the global placer
+   reported, which points to the placer not seeing turned pins where they
+   are. Next: an upright SRAM as a turned copy of the master, so that the
+   placer sees its pins, or a floorplan with fewer nets between the bands.
+   The seed reruns and the reversed-chain run were stopped before their
+   routes ended, so the noise band has no figure; in the eighth runs the
+   seeds matched the baseline's violation count after each of the first
+   five iterations, so `OR_SEED` moved nothing that far.
 3. `escan reorder` moves whole blocks (a gating group, a segment, the cell
    that launches into a lockup latch) and keeps their inner order, with no
    2-opt, so its gains are modest (1.5% of the scan wire estimate at full
