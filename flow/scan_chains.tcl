@@ -57,6 +57,12 @@ proc scan_bterm_name {pattern index} {
   return [string map [list "{}" $index] $pattern]
 }
 
+# Through cells followed in series from one net. Hold repair puts strings of
+# delay cells on scan links: reorder put a port buffer and eight delay cells
+# between one scan-in port and its first flop on the full router, one more
+# than the first limit of 8.
+set ::scan_through_depth 32
+
 # Scan pins on one net: {flop inst}, {through inst out_pin} and {port bterm}.
 # A buffer, delay cell or latch counts only if its output leads on to a
 # scan pin, so that port buffers and functional loads are left out.
@@ -74,7 +80,7 @@ proc scan_next_hops {net {depth 0}} {
       continue
     }
     foreach {cell in out} $::scan_through_cells {
-      if {$master eq $cell && $pin eq $in && $depth < 8} {
+      if {$master eq $cell && $pin eq $in && $depth < $::scan_through_depth} {
         set out_net [[$inst findITerm $out] getNet]
         if {$out_net ne "NULL" && [llength [scan_next_hops $out_net [expr {$depth + 1}]]] > 0} {
           lappend hops [list through $inst $out]
