@@ -32,7 +32,8 @@ Plan review
        chains within L on the RTL's ports.
      - Router frozen-start record, section Chain count and length (the
        arithmetic and the stock plan's 16 chains of 495 to 530); the routed
-       baseline has not landed
+       baseline keeps exactly 16 chains of 495 to 530 on the RTL's ports
+       (Router baseline, section Tenth runs)
    * - Shift-mode hold on functional and synchroniser paths across trees
      - With both trees on the test clock, router-to-interface paths become
        same-clock hold paths. A 0.3 ns tree offset fails a one-mux path by
@@ -44,8 +45,9 @@ Plan review
        testbench drives functional inputs while shifting.
      - Shift SDC exclusions in ``router_shift.sdc``; ``tests/checks``,
        ``ungated_reset`` (the shift testbench fails when functional activity
-       disturbs a shifted bit); shift-mode timing of the routed baseline has
-       not landed
+       disturbs a shifted bit); ``make router-signoff-baseline`` lists the
+       routed baseline's shift-mode hold endpoints by class (Router
+       baseline, section Tenth runs)
    * - The noise band covers only detailed routing
      - ``OR_SEED`` reaches only the detailed router, so reruns differ by a
        few ps while different scan wiring moves functional slack by tens of
@@ -56,11 +58,12 @@ Plan review
        strict side. The stock chains stitched in reverse show how far other
        scan wiring alone moves the figures, for information only (see the
        second review).
-     - Targets ``router-reruns`` and ``router-reverse``; the runs have not
-       landed. In the eighth baseline the two seed reruns gave the
-       baseline's violation count after each of the first five
-       detailed-routing iterations and had not finished (Router baseline,
-       section Eighth baseline)
+     - The seed reruns of ``router-seed2`` and ``router-seed3`` (Router
+       baseline, section Tenth runs): with ``OR_SEED`` 2 and 3 the detailed
+       router gave a database identical byte for byte to the baseline's, so
+       the band has zero width and bar 4 gets no allowance. The reversed
+       chains (``router-reverse``) were stopped before routing ended and
+       have no figure.
    * - A clock gate that drives both edges is split
      - A gate drives 40 rising flops and, through an inverter, 8 falling
        ones. As two units the 8 join another chain.
@@ -187,7 +190,9 @@ Nothing was run for them at the time.
        the first driver with functional loads, of any cell type, counts its
        scan-only branch, and fails unless it finds flops plus chains links.
      - ``tests/checks``, ``hand_figures`` (the same routed case holds a
-       shared buffer) and ``wrong_link_count``
+       shared buffer) and ``wrong_link_count``; run on the routed baseline
+       and the tool's runs by ``make router-judge-*`` (Router baseline,
+       section Tenth runs)
    * - The noise band includes a run with an edited netlist
      - Reversed stock chains are a different netlist. If they move setup by
        60 ps while seed reruns move it by 5 ps, a tool run 50 ps worse would
@@ -196,7 +201,9 @@ Nothing was run for them at the time.
      - The band comes only from reruns of the unchanged baseline netlist.
        The reversed-chain run is reported for information.
      - Targets ``router-reruns`` (seeds) and ``router-reverse``
-       (information only); the runs have not landed
+       (information only); the seed reruns landed with a band of zero width
+       (Router baseline, section Tenth runs), and the reversed-chain run
+       has no result
    * - A flop in both a gating group and a fixed segment has no valid unit
      - A 16-stage segment shares its clock gate with 24 other flops. As a
        group its order is free, and as a segment it may leave the group.

@@ -11,12 +11,10 @@ the chains and buffers the scan ports. ``flow/variant.sh`` then hands the
 database back to ORFS as ``3_3_place_gp.odb`` of the variant ``stock`` and
 runs every step from resizing to the GDS.
 
-No baseline has been routed to the end yet. The eighth run (commit
-``990e339``, below) routed globally with no overflow and was still in
-detailed routing when this record was written, with the tool's runs and
-the seed reruns beside it. The baseline's figures, its signoff verdict,
-the seed reruns of the noise band and the reversed-chain run are still to
-come.
+The baseline and the tool's runs were routed to the end in the ninth runs
+and again in the tenth (sections Ninth baseline and Tenth runs), with
+detailed routing stopped after iteration 4; the violations left there fail
+sign-off's routing and DRC checks.
 
 Runs that failed on the way
 ---------------------------
@@ -394,3 +392,100 @@ on, before their sign-off reports were excerpted here. The rows above were
 taken from ``5_2_route.log``, ``figures.txt`` and the judge reports while
 they still existed. ``make router-start`` and the variant targets were
 then run from the committed files on a new machine (section Tenth runs).
+
+Tenth runs
+----------
+
+The machine that held the ninth runs was replaced, so every result was
+rebuilt from committed files on a new one, with commit ``1398087``'s flow:
+``make router-start``, then ``make -j4 router-baseline router-escan
+router-escan-reorder router-reverse`` from 14:08 UTC on 2026-12-22. The
+start came out with the same stamp digest (``a60e7d50...``) and DEF hash
+(``6acbd627...``) as before, on another machine. The reversed-chain run was
+stopped in its first detailed-routing iterations at 16:04, to give the
+machine to the baseline, the tool's runs and the seed reruns; it has no
+result. The two seed reruns were started by hand at 15:15 on the
+baseline's ``5_1_grt.odb`` as soon as it existed, with the command of the
+``router-seed2`` and ``router-seed3`` targets (``flow/variant.sh`` in route
+mode with ``OR_SEED`` 2 and 3 and the same routing cap), so they wrote no
+stage stamps. A CI run shared the machine from 16:05 to 17:17.
+
+The flow's chain tracer (``flow/scan_chains.tcl``) was changed while the
+runs were in detailed routing (commit ``4d6ff0a``): it followed at most 8
+through cells in series, and on the tool's reorder run a port buffer and
+eight delay cells stand before chain 8's first flop, so the ninth run's
+final figures step stopped with FLW-0912. The tracer is read by the stitch
+step only for the stock chains' report, which had run by then, and by the
+final figures step of each variant, so the results are those of the
+committed flow. Because the change altered an input of every variant's
+stamp, the judge and sign-off targets were run with ``ROUTER_STAGE=:``,
+which leaves the finished variants as they are.
+
+Each detailed route ran 7,369 to 7,428 s, and each variant took about four
+hours from the stitch (the tool's stitch-only run: 45 s resizing, 802 s
+tree and repair, 1,304 s global route, 12,037 s detailed routing with its
+antenna rounds, 566 s final report). Excerpts are in ``runs/router/tenth``:
+the flow's ``figures.txt``, ``escan check``'s report, the judge summary with
+the wirelength figures and the shift testbench's error lines, and the
+sign-off summaries.
+
+Every figure of the baseline and the tool's stitch-only run repeated the
+ninth runs' exactly: the detailed router's violation count after each
+iteration, the cell counts and area, the chain lengths, and the routed scan
+wire (267,736.6 um stock, 338,283.0 um tool). ``escan check``'s failures on
+the stock chains are the spread of lengths (495 to 530), eight rising-to-
+falling links without a lockup latch in chains 2 and 10, and the broken
+fixed segment ``status``; the SCANDEF lines that it flags for crossing clock
+keys come from ``scripts/stock_scandef.py``, which gives every stock chain
+one partition, and are not a fault of the chains. The shift testbench finds
+chains 2 and 10 four cycles short (526 for 530 and 491 for 495), one for
+each of their four links from a rising-edge flop into a falling-edge one,
+which passes its bit on in the same cycle, and 187 of 8,308 cells wrong
+after functional activity with the test clock stopped.
+
+The seed reruns gave detailed-routing databases identical byte for byte to
+the baseline's (``5_2_route.odb``, SHA-256 ``3b2a81d2...`` for all three),
+the same violation count after every iteration, the same final netlist
+(``6_final.v``) and the same cell figures; only the time stamps in the GDS
+and SPEF headers differ. The log shows ``-or_seed 2`` and ``-or_seed 3``
+passed to ``detailed_route``. So on this block the detailed router's seed
+moves nothing, and the noise band that finding 3 of the design review
+defines has zero width: bar 4 is judged with no allowance.
+
+Sign-off (``runs/router/tenth``). The seed reruns' sign-off (timing,
+routing and placement, ``make router-signoff-seed2`` and ``-seed3``) gave
+the same figures for both seeds, and since their routed database is the
+baseline's, they are the baseline's figures too: placement, parasitics,
+corners, exceptions, constrained and sdc pass; slack fails (functional
+setup at the slow corner -2.061 ns, 348 endpoints, TNS -139.6 ns, on
+``link_out_ready[1]`` into ``out_data_q``; hold -0.128 ns slow and
+-0.069 ns fast, of class other with the worst at SRAM ``A_DIN`` pins, and
+two scan links at the fast corner); clocks fail (clock
+slew 407.9 ps against 150 on 192 of 8,356 pins, typical corner); electrical
+fails (51 slew and up to 74 capacitance misses, the worst on input
+buffers); routing fails (2 of 11, 66 spacing and short violations,
+most over port 3's SRAM pair and a few on Metal2 near x 355 um, y 1,101 um).
+In shift mode the baseline's hold endpoints below zero are 17 of class
+other at the slow corner (-0.706 ns in all) and, at the fast corner, 23 of
+class other and 2 scan links (-0.029 ns in all); shift setup has 0.812 ns
+to spare.
+
+The tool's stitch-only run, from its sign-off log (``signoff_escan_partial.txt``):
+placement, equiv, parasitics, corners, exceptions, constrained and sdc
+pass; slack fails (functional setup -1.759 ns, 419 endpoints, TNS
+-186.5 ns; shift hold -0.112, -0.075 and -0.062 ns at the three corners,
+39, 33 and 39 endpoints, the worst at SRAM ``A_DIN`` pins); clocks,
+electrical and routing fail as the baseline's do. Its DRC and slack-class
+figures, the baseline's own sign-off and the reorder run's sign-off were
+still running when this was committed (19:40 UTC); the ninth runs' DRC
+read M2.b 8, M4.b 1, M5.b 5 and TM1.b 3 for the baseline and M2.b 14,
+M5.b 1 and TM1.b 7 for the tool's run.
+
+The tool's stitch-and-reorder run finished too (``figures_escan_reorder.txt``,
+``judge_escan_reorder.txt``): 50,969 cells (40,434 without buffers),
+951,232 um2, 78.2%, chains of 519 to 520, detailed routing 24,746 > 7,428 >
+6,750 > 621 > 218 and two antenna rounds (41 violations and 54 diodes, then
+4 and 4, then 1 and 1) ending at 508 violations. ``escan check`` and the
+shift testbench pass on its routed netlist, and its routed scan wire is
+330,146 um (13,313 scan-only and 316,833 shared), 2.4% below the stitch-only
+run's and 23.3% above the baseline's.

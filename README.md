@@ -107,18 +107,19 @@ content of one of its inputs changes.
 ## Status
 
 The figures below come from the runs recorded under `runs/`, on the sources
-of the commits named there. The routed baseline and the routed tool runs had
-not finished when this was written (known issue 2), so the bars are judged
-before routing or not yet.
+of the commits named there. The routed figures are the tenth runs' (Router
+baseline, section Tenth runs; excerpts in `runs/router/tenth`), rebuilt with
+`make` from commit `1398087`'s flow; commit `4d6ff0a` changed only the final
+chain tracer during those runs.
 
 | Item | Status | Figure and record |
 |---|---|---|
-| `escan stitch` on the full router | runs | 8,308 scan cells on 16 chains of 519 to 520 (limit 530) in 29 s; `escan check` and the shift testbench pass on the stitched netlist (`runs/router/stitch_pass.md`) |
-| `escan reorder` on the full router | runs | 1,354 links changed and 78 hold cells in 199 s after the tree, no scan link below zero in shift mode by the tool's own timing (`runs/router/reorder_pass.md`); the same figures again in the eighth baseline's run, which had not finished detailed routing |
-| Bar 1, scan wire 10% below the stock order | not met in the estimate, after two attempts | on the frozen start the tool's link cost is 26% above the stock order's with contiguous gating groups, and 24% above with gates cloned by region (`runs/router/wire_budget.md`); the routed comparison has not finished |
-| Bar 2, no shift-mode hold violation | not measured on a routed block | after the tree, reorder leaves no scan link below zero in shift mode by the tool's own timing; sign-off of a routed block has not run |
-| Bar 3, lengths, balance and shifting | met before routing | lengths within one and within the limit, shift testbench passes at full size on the stitched netlist; not yet run on the routed netlist |
-| Bar 4, functional timing, DRC, area | not measured | no routed result yet; detailed routing of every variant was still clearing its last violations over one SRAM pair (known issue 2) |
+| `escan stitch` on the full router | runs | 8,308 scan cells on 16 chains of 519 to 520 (limit 530) in 29 s; `escan check` and the shift testbench pass on the stitched and on the routed netlist (`runs/router/stitch_pass.md`, Router baseline section Tenth runs) |
+| `escan reorder` on the full router | runs | 1,354 links changed and 78 hold cells in 199 s after the tree (`runs/router/reorder_pass.md`); routed, `escan check` and the shift testbench pass, and the routed scan wire is 2.4% below the stitch-only run's |
+| Bar 1, scan wire 10% below the stock order | not met, after two attempts | routed scan wire 338,283 um for the tool's stitch-only chains and 330,146 um with reorder, against 267,737 um for the stock chains (+26.3% and +23.3%); the link-cost estimate gave the same gap (`runs/router/wire_budget.md`) |
+| Bar 2, no shift-mode hold violation | not met | sign-off of the tool's stitch-only run: 39, 33 and 39 shift-mode hold endpoints below zero at the slow, typical and fast corners, worst -0.112 ns, at SRAM data inputs; its slack-by-class figures were not yet written at the commit. The baseline: 17 endpoints of class other (slow) and 23 other plus 2 scan links (fast) |
+| Bar 3, lengths, balance and shifting | met on the routed netlist | the tool's chains are 519 to 520 and pass `escan check` and the shift testbench on `6_final.v`; the stock chains fail both (lengths 495 to 530, eight rising-to-falling links without a latch, chains 2 and 10 shift four cycles short) |
+| Bar 4, functional timing, DRC, area | not met | noise band zero (seed reruns identical to the baseline); functional setup at the slow corner -1.759 ns (tool) against -2.061 ns (baseline), but 419 endpoints and TNS -186.5 ns against 348 and -139.6 ns; functional hold 38 endpoints against 17; cell area 953,262 against 957,854 um2; routing and DRC fail for both (known issue 2) |
 | Reduced router in CI | passes | stitch, reorder, flow, `escan check`, shift testbench and scan wirelength on the routed database |
 | Planted faults | caught | 5 of 5 (`runs/faults.md`) |
 | The scratchpad block, the netlist drop | not built | |
@@ -162,10 +163,10 @@ built or a weakness found in a review or a run.
    reported, which points to the placer not seeing turned pins where they
    are. Next: an upright SRAM as a turned copy of the master, so that the
    placer sees its pins, or a floorplan with fewer nets between the bands.
-   The seed reruns and the reversed-chain run were stopped before their
-   routes ended, so the noise band has no figure; in the eighth runs the
-   seeds matched the baseline's violation count after each of the first
-   five iterations, so `OR_SEED` moved nothing that far.
+   The seed reruns (`OR_SEED` 2 and 3) gave detailed-routing databases
+   identical byte for byte to the baseline's, so the noise band has zero
+   width. The reversed-chain run, information only, was stopped before
+   its route ended and has no figure.
 3. `escan reorder` moves whole blocks (a gating group, a segment, the cell
    that launches into a lockup latch) and keeps their inner order, with no
    2-opt, so its gains are modest (1.5% of the scan wire estimate at full
@@ -174,21 +175,29 @@ built or a weakness found in a review or a run.
    database. The unit test `fanout_reorder_adds_no_load` stays a known miss:
    it flags the clock, reset and scan-enable nets, which drive 9 loads
    before reorder runs because the case's `repair_design` leaves them
-   unbuffered, while reorder adds no load. The full-size run with reorder was
-   still in detailed routing at the end of the session, so the reordered
-   chains have no routed result.
+   unbuffered, while reorder adds no load. On the full router it put a port buffer
+   and eight delay cells between `scan_in[8]` and its first flop, and
+   its sign-off had not finished when the figures were committed.
 4. signoff's early constraint checks pass on the reduced router since the
    design file's clocks and the reset bound were corrected; the planted
-   constraint fault is judged against these verdicts. A whole signoff run
-   of the full-size router has not finished yet (item 2).
+   constraint fault is judged against these verdicts. Whole signoff runs of the routed full-size variants fail slack, clocks
+   (clock slew 407.9 ps against 150 at the typical corner on 192 pins),
+   electrical (slew and capacitance on input buffers and SRAM outputs) and
+   routing, in the baseline and the tool's runs alike. The baseline's and
+   the tool's DRC verdicts of the tenth runs were still running at the
+   commit (the ninth runs' failed on M2.b, M4.b, M5.b and TM1.b).
 5. The stock stitcher reads falling-edge flops as rising and builds
    rising-to-falling links without latches. On a routed stand-in its chains
    fail the shift testbench (a chain shifts in 61 cycles for 63 cells), and
-   the router's stock chains have 8 such links, so the baseline may fail bar 3
-   where the tool does not.
+   the router's stock chains have 8 such links, and the routed baseline fails
+   `escan check` and the shift testbench on them where the tool passes.
+   The SCANDEF that `scripts/stock_scandef.py` writes for the stock chains
+   gives every chain one partition, so `escan check` also flags each stock
+   chain for crossing clock keys; those lines are not a fault of the
+   chains.
 6. The shift-mode exclusions are false paths inside one clock. Their
    evidence is the shift testbench's functional-activity check, run on small
-   cases and on the stitched full-size netlist, not yet on a routed one.
+   cases and on the stitched and routed full-size netlists of the tool.
 7. `stitch` leaves Liberty's fanout, capacitance and slew limits to the
    flow's `repair_design`, which follows it. Run after repair, it would
    break them.
@@ -216,3 +225,9 @@ built or a weakness found in a review or a run.
     not repair them.
 13. The banked scratchpad, the second test block, and the router netlist
     drop with a third virtual channel are not built.
+14. Sign-off of the routed router lists shift-mode hold misses at SRAM
+    data inputs (39 endpoints, worst -0.112 ns, in the tool's run; 17 to 25
+    in the baseline), which the flow's hold repair left, so bar 2 is not
+    met. The console copy of `escan check`'s summary line showed a repeated
+    fragment on the stock chains ("more than oneore than one apart") while
+    the report file is right; the cause was not looked for.
