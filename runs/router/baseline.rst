@@ -477,7 +477,7 @@ pass; slack fails (functional setup -1.759 ns, 419 endpoints, TNS
 39, 33 and 39 endpoints, the worst at SRAM ``A_DIN`` pins); clocks,
 electrical and routing fail as the baseline's do. Its DRC and slack-class
 figures, the baseline's own sign-off and the reorder run's sign-off were
-still running when this was committed (19:40 UTC); the ninth runs' DRC
+still running when this was committed (19:30 UTC); the ninth runs' DRC
 read M2.b 8, M4.b 1, M5.b 5 and TM1.b 3 for the baseline and M2.b 14,
 M5.b 1 and TM1.b 7 for the tool's run.
 
