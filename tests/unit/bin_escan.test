@@ -96,4 +96,17 @@ test bin_runs_without_home {the wrapper runs with HOME unset} -body {
     lindex $result 0
 } -result 0
 
+test bin_check_prints_whole_report {check's standard output ends with its report file unaltered, also past 4 KB} -body {
+    ::test::case_open wide
+    ::test::stitch [::test::spec wide]
+    set stitched [::test::save_db stitched.odb]
+    set out [file join $::test::work check]
+    lassign [run_bin check -db $stitched -spec [::test::spec wide] -scandef [::test::out_file stitch.scandef] \
+                 -slow_liberty [::test::slow_libs] -fast_liberty [::test::fast_libs] -out $out] status
+    set report [::test::read_file [file join $out check.rpt]]
+    set console [::test::read_file [file join $::test::work bin.out]]
+    set tail [string range $console end-[expr {[string length $report] - 1}] end]
+    list $status [expr {[string length $report] > 4096}] [expr {$tail eq $report}]
+} -result {0 1 1}
+
 ::test::finish

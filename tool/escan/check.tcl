@@ -133,7 +133,12 @@ proc ::escan::check::run {args} {
                 chains $chains summary $summary links $links hold $hold notes $timing_notes \
                 runtime $times pass $passed timed [dict exists $options -shift_sdc]]
   set text [text_report $result]
-  puts -nonewline $text
+
+  # Print a line at a time. OpenROAD's console repeats bytes at the 4 KB
+  # mark of a longer single write, while a file channel is unaffected.
+  foreach line [split [string trimright $text \n] \n] {
+    puts $line
+  }
   set files [dict create pass $passed]
   if {[dict exists $options -out]} {
     set out [dict get $options -out]
