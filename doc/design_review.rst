@@ -45,9 +45,11 @@ Plan review
        testbench drives functional inputs while shifting.
      - Shift SDC exclusions in ``router_shift.sdc``; ``tests/checks``,
        ``ungated_reset`` (the shift testbench fails when functional activity
-       disturbs a shifted bit); ``make router-signoff-baseline`` lists the
-       routed baseline's shift-mode hold endpoints by class (Router
-       baseline, section Tenth runs)
+       disturbs a shifted bit); ``make router-signoff-baseline`` and
+       ``router-signoff-escan(-reorder)`` list the routed runs'
+       shift-mode hold endpoints by class (Router baseline, section
+       Eleventh runs: every endpoint left below zero after the tool's
+       reorder is an SRAM input, none a scan link)
    * - The noise band covers only detailed routing
      - ``OR_SEED`` reaches only the detailed router, so reruns differ by a
        few ps while different scan wiring moves functional slack by tens of
@@ -62,8 +64,10 @@ Plan review
        baseline, section Tenth runs): with ``OR_SEED`` 2 and 3 the detailed
        router gave a database identical byte for byte to the baseline's, so
        the band has zero width and bar 4 gets no allowance. The reversed
-       chains (``router-reverse``) were stopped before routing ended and
-       have no figure.
+       chains (``router-reverse``, Router baseline, section Eleventh runs)
+       moved functional setup by 0.74 ns and the router's checker count
+       from 66 to 176, so scan wiring alone moves the routed figures far
+       more than the band allows.
    * - A clock gate that drives both edges is split
      - A gate drives 40 rising flops and, through an inverter, 8 falling
        ones. As two units the 8 join another chain.
@@ -202,8 +206,9 @@ Nothing was run for them at the time.
        The reversed-chain run is reported for information.
      - Targets ``router-reruns`` (seeds) and ``router-reverse``
        (information only); the seed reruns landed with a band of zero width
-       (Router baseline, section Tenth runs), and the reversed-chain run
-       has no result
+       (Router baseline, section Tenth runs), and the reversed-chain run,
+       reported apart from the band, moved setup by 0.74 ns (section
+       Eleventh runs)
    * - A flop in both a gating group and a fixed segment has no valid unit
      - A 16-stage segment shares its clock gate with 24 other flops. As a
        group its order is free, and as a segment it may leave the group.

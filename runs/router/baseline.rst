@@ -12,9 +12,10 @@ database back to ORFS as ``3_3_place_gp.odb`` of the variant ``stock`` and
 runs every step from resizing to the GDS.
 
 The baseline and the tool's runs were routed to the end in the ninth runs
-and again in the tenth (sections Ninth baseline and Tenth runs), with
-detailed routing stopped after iteration 4; the violations left there fail
-sign-off's routing and DRC checks.
+and rebuilt from committed files in the tenth and eleventh (sections Ninth
+baseline, Tenth runs and Eleventh runs), with detailed routing stopped
+after iteration 4. The violations left there fail sign-off's routing and
+DRC checks. The baseline's complete sign-off is in section Eleventh runs.
 
 Runs that failed on the way
 ---------------------------
@@ -489,3 +490,127 @@ The tool's stitch-and-reorder run finished too (``figures_escan_reorder.txt``,
 shift testbench pass on its routed netlist, and its routed scan wire is
 330,146 um (13,313 scan-only and 316,833 shared), 2.4% below the stitch-only
 run's and 23.3% above the baseline's.
+
+Eleventh runs
+-------------
+
+The machine was replaced again, and every result was rebuilt from the
+committed files of commit ``e35b4f5``: ``make router-start``, then ``make
+-j2 router-baseline router-reverse`` and, at a lower priority (``nice``),
+``make -j2 router-escan router-escan-reorder``, all four from 20:22 UTC on
+2026-12-22 with nothing else on the machine. Each variant's sign-off and
+judge targets were started as soon as its stage stamp was written. The
+start came out with the same stamp digest (``a60e7d50...``) and DEF hash.
+
+The variants took 1 h 26 min (reversed chains) to 1 h 43 min (the tool's
+reorder run) from the stitch, with detailed routing at 66 to 78 minutes, a
+little over half of what the tenth runs took on a more heavily loaded
+machine. The baseline's ``5_2_route.odb`` again had SHA-256
+``3b2a81d2...``, and the baseline's, the tool's stitch-only and the reorder
+run's ``figures.txt``, detailed-routing counts, chain lengths, judge results
+and routed scan wire are those of the tenth runs, so they are not repeated
+in ``runs/router/eleventh``.
+
+The baseline's own sign-off (``make router-signoff-baseline``: timing,
+routing, drc, placement and equiv in one fresh process) has now run to the
+end, and the tool's two runs and the reversed chains were judged the same
+way (the reversed chains without drc and equiv, as the reruns' target
+does). Excerpts: ``signoff_*.txt`` (verdicts and failure lines) and
+``slack_*.txt`` (slack totals and shift-mode hold by class).
+
+.. list-table:: Eleventh runs, sign-off of the routed and extracted block
+   :header-rows: 1
+
+   * - Figure
+     - Baseline
+     - Tool, stitch only
+     - Tool, stitch and reorder
+     - Reversed stock chains
+   * - Passing checks
+     - placement, equiv, parasitics, corners, exceptions, constrained, sdc
+     - the same
+     - the same
+     - the same, equiv not run
+   * - Functional setup, slow corner: WNS, failing endpoints, TNS
+     - -2.061 ns, 348, -139.6 ns
+     - -1.759 ns, 419, -186.5 ns
+     - -1.824 ns, 472, -252.9 ns
+     - -1.322 ns, 349, -132.9 ns
+   * - Functional hold, slow and fast: WNS (endpoints)
+     - -0.128 (17), -0.069 (26)
+     - -0.112 (38), -0.062 (40)
+     - -0.171 (46), -0.068 (38)
+     - -0.115 (32), -0.068 (31)
+   * - Shift-mode hold endpoints below zero, slow / fast, by class
+     - 17 other / 23 other, 2 scan links
+     - 38 other, 1 port / 37 other, 1 port, 1 scan link
+     - 46 other / 38 other
+     - 32 other / 31 other
+   * - Router's checker (routing): spacing and short violations
+     - 66
+     - 71
+     - 84
+     - 176
+   * - DRC deck (drc): rules that fail, count
+     - M2.b 8, M4.b 1, M5.b 5, TM1.b 3
+     - M2.b 14, M5.b 1, TM1.b 7
+     - M2.b 5, M5.b 3, TM1.b 9
+     - not run
+   * - Clock slew at the typical corner
+     - 407.9 ps, 192 pins over 150
+     - fails likewise
+     - fails likewise
+     - 265.1 ps, 153 pins
+
+Every shift-mode hold endpoint of class other, in every variant, is an
+SRAM input (``A_DIN`` or ``A_ADDR``), and these are the same paths that
+fail functional hold. The tool's reorder run leaves no scan link and no
+scan port below zero in shift mode; the stitch-only run, which has no
+reorder, has ``scan_in[3]`` into its first flop at -0.104 ns (slow) and
+one scan link at -0.001 ns (fast).
+
+The SRAM misses were traced on the reversed run's worst path
+(``in_data_q[30]`` into ``A_DIN[30]`` of port 2's SRAM 0), timed by hand
+in OpenROAD on that variant's ``5_1_grt.odb`` as the flow's repair sees it
+(global-route parasitics), against sign-off's extracted report:
+
+.. list-table:: One SRAM hold path at the slow corner, flow estimate and sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Global route (flow)
+     - Sign-off (extracted)
+   * - Launch clock at the register
+     - 2.41 ns
+     - 2.28 ns
+   * - Data at ``A_DIN`` (register and one delay cell)
+     - 3.55 ns
+     - 3.37 ns
+   * - Capture clock at ``A_CLK``
+     - 2.60 ns
+     - 2.55 ns
+   * - SRAM hold time
+     - 0.89 ns
+     - 0.93 ns
+   * - Slack
+     - +0.08 ns
+     - -0.115 ns
+
+After extraction the register's clock arrives 0.13 ns earlier than
+estimated and the SRAM's only 0.05 ns earlier, although both branches
+are 14 buffers deep below the clock mux, the data path is 0.05 ns faster,
+and the SRAM's hold time is 0.04 ns longer. The flow repaired these paths
+to its 0.05 ns hold margin on its estimate, and after routing they miss by
+up to 0.13 ns at the slow corner (0.07 ns at the fast corner). The
+baseline has the same misses, so the cause is the flow's hold margin at
+the SRAMs, which no scan ordering changes.
+
+The reversed stock chains differ from the baseline only in the order of
+each chain, yet their functional setup came out 0.74 ns better and their
+router's checker found 176 violations against 66. The seed reruns moved
+nothing, so the noise band of design review finding 3 has zero width, but
+a change as small as this moves the routed figures far more than the gaps
+that bar 4 judges. Their routed scan wire is 255,789 um (28,002 scan-only
+and 227,786 shared; pin-to-pin 320,067 um), 4.5% below the forward order's.
+``escan check`` and the shift testbench fail on them as on the forward
+chains (chain 2 shifts in 527 cycles for 530 cells).

@@ -107,19 +107,19 @@ content of one of its inputs changes.
 ## Status
 
 The figures below come from the runs recorded under `runs/`, on the sources
-of the commits named there. The routed figures are the tenth runs' (Router
-baseline, section Tenth runs; excerpts in `runs/router/tenth`), rebuilt with
-`make` from commit `1398087`'s flow; commit `4d6ff0a` changed only the final
-chain tracer during those runs.
+of the commits named there. The routed figures are the eleventh runs'
+(Router baseline, section Eleventh runs; excerpts in `runs/router/eleventh`
+and, for figures that repeated exactly, `runs/router/tenth`), rebuilt with
+`make` from commit `e35b4f5`'s files.
 
 | Item | Status | Figure and record |
 |---|---|---|
 | `escan stitch` on the full router | runs | 8,308 scan cells on 16 chains of 519 to 520 (limit 530) in 29 s; `escan check` and the shift testbench pass on the stitched and on the routed netlist (`runs/router/stitch_pass.md`, Router baseline section Tenth runs) |
 | `escan reorder` on the full router | runs | 1,354 links changed and 78 hold cells in 199 s after the tree (`runs/router/reorder_pass.md`); routed, `escan check` and the shift testbench pass, and the routed scan wire is 2.4% below the stitch-only run's |
 | Bar 1, scan wire 10% below the stock order | not met, after two attempts | routed scan wire 338,283 um for the tool's stitch-only chains and 330,146 um with reorder, against 267,737 um for the stock chains (+26.3% and +23.3%); the link-cost estimate gave the same gap (`runs/router/wire_budget.md`) |
-| Bar 2, no shift-mode hold violation | not met | sign-off of the tool's stitch-only run: 39, 33 and 39 shift-mode hold endpoints below zero at the slow, typical and fast corners, worst -0.112 ns, at SRAM data inputs; its slack-by-class figures were not yet written at the commit. The baseline: 17 endpoints of class other (slow) and 23 other plus 2 scan links (fast) |
+| Bar 2, no shift-mode hold violation | not met | sign-off of the tool's stitch-and-reorder run: 46 shift-mode hold endpoints below zero at the slow corner and 38 at the fast corner, worst -0.171 ns, every one an SRAM input (`A_DIN`, `A_ADDR`), no scan link or scan port; the baseline has 17 (slow) and 25 (fast, 2 of them scan links) |
 | Bar 3, lengths, balance and shifting | met on the routed netlist | the tool's chains are 519 to 520 and pass `escan check` and the shift testbench on `6_final.v`; the stock chains fail both (lengths 495 to 530, eight rising-to-falling links without a latch, chains 2 and 10 shift four cycles short) |
-| Bar 4, functional timing, DRC, area | not met | noise band zero (seed reruns identical to the baseline); functional setup at the slow corner -1.759 ns (tool) against -2.061 ns (baseline), but 419 endpoints and TNS -186.5 ns against 348 and -139.6 ns; functional hold 38 endpoints against 17; cell area 953,262 against 957,854 um2; routing and DRC fail for both (known issue 2) |
+| Bar 4, functional timing, DRC, area | not met | noise band zero (seed reruns identical to the baseline); functional setup at the slow corner -1.759 ns (tool, stitch only) and -1.824 ns (with reorder) against -2.061 ns (baseline), but 419 and 472 endpoints and TNS -186.5 and -252.9 ns against 348 and -139.6 ns; functional hold 38 and 46 endpoints against 17 (slow); DRC deck 22 and 17 violations against 17; cell area 953,262 and 951,232 against 957,854 um2; routing and DRC fail for all (known issue 2) |
 | Reduced router in CI | passes | stitch, reorder, flow, `escan check`, shift testbench and scan wirelength on the routed database |
 | Planted faults | caught | 5 of 5 (`runs/faults.md`) |
 | The scratchpad block, the netlist drop | not built | |
@@ -165,8 +165,11 @@ built or a weakness found in a review or a run.
    placer sees its pins, or a floorplan with fewer nets between the bands.
    The seed reruns (`OR_SEED` 2 and 3) gave detailed-routing databases
    identical byte for byte to the baseline's, so the noise band has zero
-   width. The reversed-chain run, information only, was stopped before
-   its route ended and has no figure.
+   width. The reversed stock chains, reported apart from the band, moved
+   functional setup at the slow corner from -2.061 to -1.322 ns and the
+   router's checker count from 66 to 176 (Router baseline, section
+   Eleventh runs), so the zero-width band understates how far a small
+   netlist change moves the routed figures that bar 4 compares.
 3. `escan reorder` moves whole blocks (a gating group, a segment, the cell
    that launches into a lockup latch) and keeps their inner order, with no
    2-opt, so its gains are modest (1.5% of the scan wire estimate at full
@@ -176,16 +179,15 @@ built or a weakness found in a review or a run.
    it flags the clock, reset and scan-enable nets, which drive 9 loads
    before reorder runs because the case's `repair_design` leaves them
    unbuffered, while reorder adds no load. On the full router it put a port buffer
-   and eight delay cells between `scan_in[8]` and its first flop, and
-   its sign-off had not finished when the figures were committed.
+   and eight delay cells between `scan_in[8]` and its first flop.
 4. signoff's early constraint checks pass on the reduced router since the
    design file's clocks and the reset bound were corrected; the planted
    constraint fault is judged against these verdicts. Whole signoff runs of the routed full-size variants fail slack, clocks
    (clock slew 407.9 ps against 150 at the typical corner on 192 pins),
    electrical (slew and capacitance on input buffers and SRAM outputs) and
-   routing, in the baseline and the tool's runs alike. The baseline's and
-   the tool's DRC verdicts of the tenth runs were still running at the
-   commit (the ninth runs' failed on M2.b, M4.b, M5.b and TM1.b).
+   routing, in the baseline and the tool's runs alike. The DRC deck fails
+   on M2.b, M4.b, M5.b and TM1.b (baseline: 8, 1, 5, 3) in every variant,
+   at the spots that detailed routing left (known issue 2).
 5. The stock stitcher reads falling-edge flops as rising and builds
    rising-to-falling links without latches. On a routed stand-in its chains
    fail the shift testbench (a chain shifts in 61 cycles for 63 cells), and
@@ -226,8 +228,12 @@ built or a weakness found in a review or a run.
 13. The banked scratchpad, the second test block, and the router netlist
     drop with a third virtual channel are not built.
 14. Sign-off of the routed router lists shift-mode hold misses at SRAM
-    data inputs (39 endpoints, worst -0.112 ns, in the tool's run; 17 to 25
-    in the baseline), which the flow's hold repair left, so bar 2 is not
-    met. The console copy of `escan check`'s summary line showed a repeated
-    fragment on the stock chains ("more than oneore than one apart") while
-    the report file is right; the cause was not looked for.
+    inputs (46 endpoints, worst -0.171 ns, in the tool's reorder run; 17 to
+    25 in the baseline), which the flow's hold repair left, so bar 2 is not
+    met. They are the same paths that fail functional hold, in the baseline
+    too. On one of them the flow's estimate at global route read +0.08 ns
+    where sign-off reads -0.115 ns: after extraction the register's clock
+    arrives 0.08 ns earlier relative to the SRAM's, the data path is
+    0.05 ns faster and the SRAM's hold time 0.04 ns longer, so the flow's
+    0.05 ns hold margin is too small at the SRAM inputs (Router baseline,
+    section Eleventh runs).
