@@ -7,6 +7,18 @@ source $::env(ESCAN_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Repair hold into the SRAMs with 0.25 ns of margin. On the routed and
+# extracted router these inputs read 0.14 to 0.19 ns less hold slack than
+# the estimate at global route, because the registers' deep clock branches
+# come out faster there than the SRAMs' short ones. Sign-off reads the
+# design's own constraints, without this margin. The reduced block has no
+# SRAMs.
+set sram_clock_pins [get_pins -quiet */A_CLK]
+puts "post_cts: hold margin 0.25 ns at [llength $sram_clock_pins] SRAM clock pins"
+if {[llength $sram_clock_pins] > 0} {
+  set_clock_uncertainty -hold 0.25 $sram_clock_pins
+}
+
 # Reorder the chains on the built tree, in the tool's run only. The
 # synchronisers are dont-touch for the reorder and free for the repair.
 source $::env(ESCAN_FLOW_DIR)/dont_touch.tcl
