@@ -7,12 +7,12 @@ source $::env(ESCAN_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair hold into the SRAMs with 0.25 ns of margin. On the routed and
-# extracted router these inputs read 0.14 to 0.19 ns less hold slack than
-# the estimate at global route, because the registers' deep clock branches
-# come out faster there than the SRAMs' short ones. Sign-off reads the
-# design's own constraints, without this margin. The reduced block has no
-# SRAMs.
+# Repair hold into the SRAMs with 0.25 ns of margin. With the flow's
+# 0.05 ns the routed router's SRAM inputs missed hold at sign-off by up to
+# 0.13 ns, about 0.19 ns below the estimate at global route, because the
+# extracted registers' clocks arrive earlier relative to the SRAMs'. Sign-off
+# reads the design's own constraints, without this margin. The reduced
+# block has no SRAMs.
 set sram_clock_pins [get_pins -quiet */A_CLK]
 puts "post_cts: hold margin 0.25 ns at [llength $sram_clock_pins] SRAM clock pins"
 if {[llength $sram_clock_pins] > 0} {
