@@ -49,7 +49,9 @@ Plan review
        ``router-signoff-escan(-reorder)`` list the routed runs'
        shift-mode hold endpoints by class (Router baseline, section
        Eleventh runs: every endpoint left below zero after the tool's
-       reorder is an SRAM input, none a scan link)
+       reorder is an SRAM input, none a scan link; section Twelfth
+       baseline: with the flow's SRAM hold margin, none at all, where the
+       stock chains leave 2 and 16 scan links)
    * - The noise band covers only detailed routing
      - ``OR_SEED`` reaches only the detailed router, so reruns differ by a
        few ps while different scan wiring moves functional slack by tens of
@@ -147,10 +149,12 @@ Plan review
      - moderate
      - Rising to falling only within one tree. Only a segment can force it
        across trees, and then it is fixed and reported.
-     - Unit tests ``lockup_two_mixed_gates_two_trees`` and
-       ``lockup_row_rise_to_fall_across_trees_forced``; hold of a forced
-       link against the real skew waits for ``reorder`` (known miss
-       ``reorder_fixes_shift_hold``)
+     - Unit tests ``lockup_two_mixed_gates_two_trees``,
+       ``lockup_row_rise_to_fall_across_trees_forced`` and
+       ``reorder_fixes_shift_hold``; ``make router-escan-reorder`` reorders
+       in this hook on the full router, and its routed sign-off has no
+       shift-mode hold endpoint below zero (Router baseline, section
+       Twelfth baseline)
    * - The router does not fit at 65% as stated
      - Ten SRAMs beside about 0.6 mm2 of cells with 40 um halos leave about
        72% density in the rows if 65% counts the macros.

@@ -614,3 +614,121 @@ that bar 4 judges. Their routed scan wire is 255,789 um (28,002 scan-only
 and 227,786 shared; pin-to-pin 320,067 um), 4.5% below the forward order's.
 ``escan check`` and the shift testbench fail on them as on the forward
 chains (chain 2 shifts in 527 cycles for 530 cells).
+
+Twelfth baseline
+----------------
+
+The eleventh runs put every hold miss that sign-off found at the SRAM
+inputs, in the baseline as in the tool's runs, and traced it to the flow's
+0.05 ns hold margin (section Eleventh runs). ``flow/post_cts.tcl``, which
+the baseline and the tool's runs share, now sets a hold uncertainty of
+0.25 ns on the ten SRAM clock pins before the repair after the tree, and
+the written ``4_cts.sdc`` carries it into the repair at global route.
+Sign-off reads the design's own constraints, without it. Since this
+changes the block's flow after its baseline was recorded, the baseline and
+the tool's runs were run again on the same frozen start. This is now the
+baseline that the bars are judged against.
+
+The runs used the files of commit ``2ff981e``, except that their
+``escan check`` still printed its report in one write (fixed in
+``c1d9ca7``, which changes only the console copy), and commit ``2e206a8``
+then reworded the margin's comment in ``post_cts.tcl``. ``make
+router-start``, then ``make -j3 router-baseline router-escan
+router-escan-reorder`` ran from 22:29 UTC on 2026-12-22, beside the
+eleventh runs' sign-off and a CI run, with each variant's sign-off and
+judge targets started as soon as it finished. The start had the same DEF
+as before. Each variant took 1 h 12 min to 1 h 18 min from the stitch,
+with detailed routing at 48 to 57 minutes. The seed reruns of this
+baseline were started at 00:05 on 2026-12-23 (section Band of the twelfth
+baseline). Excerpts are in ``runs/router/twelfth``.
+
+.. list-table:: Twelfth runs, the flow's figures, judge and sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Baseline
+     - Tool, stitch only
+     - Tool, stitch and reorder
+   * - Hold buffers after the tree, at global route
+     - 2,031, 8
+     - 1,900, 89
+     - 1,890, 303
+   * - Router violations after each iteration (first route, then each
+       antenna round)
+     - 25,905 > 7,763 > 7,135 > 485 > 186; 3,314 > 751 > 657 > 277 > 228;
+       589 > 352 > 339 > 289 > 277; 405 > 337 > 329 > 302 > 300
+     - 25,371 > 7,715 > 7,325 > 482 > 171; 2,493 > 618 > 594 > 357 > 324;
+       586 > 496 > 490 > 477 > 471
+     - 26,275 > 8,278 > 7,456 > 397 > 110; 3,942 > 727 > 556 > 183 > 151;
+       205 > 193 > 192 > 186 > 185
+   * - Cells, and without buffers
+     - 52,111 and 41,589 (2,629 delay cells)
+     - 51,519 and 40,973 (2,052 delay cells)
+     - 51,817 and 41,233 (2,267 delay cells)
+   * - Cell area, and without buffers
+     - 970,394 and 830,338 um2
+     - 959,085 and 820,896 um2
+     - 964,190 and 824,645 um2
+   * - Utilisation
+     - 79.8%
+     - 78.8%
+     - 79.3%
+   * - Chain lengths
+     - 495 to 530
+     - 519 to 520
+     - 519 to 520
+   * - ``escan check`` and the shift testbench
+     - both fail, as in the eleventh runs
+     - both pass
+     - both pass
+   * - Routed scan wire (scan-only and shared), pin-to-pin
+     - 267,788 um (44,293 and 223,495), 327,003 um
+     - 341,218 um (15,928 and 325,290), 413,100 um
+     - 336,625 um (16,981 and 319,644), 411,270 um
+   * - Functional setup, slow corner: WNS, failing endpoints, TNS
+     - -5.091 ns, 454, -303.2 ns
+     - -2.285 ns, 464, -310.8 ns
+     - -2.514 ns, 513, -361.9 ns
+   * - Functional hold, slow and fast: WNS (endpoints)
+     - -0.186 (3), -0.174 (19)
+     - +0.065, +0.028
+     - +0.069, -0.029 (3)
+   * - Shift-mode hold endpoints below zero, slow / fast, by class
+     - 2 scan links / 16 scan links
+     - 1 scan port (-0.036 ns) / none
+     - none / none (worst +0.106 and +0.043 ns)
+   * - Router's checker (routing): spacing and short violations
+     - 6
+     - 122
+     - 29
+   * - DRC deck (drc): rules that fail, count
+     - M2.b 1
+     - M2.b 9, M5.b 1, TM1.b 5
+     - M2.b 10
+   * - Other sign-off failures
+     - electrical (7 of 19 pass), clock slew 565 ps, recovery -0.036 ns on
+       8 reset endpoints of ``ni_clk``
+     - electrical (9 of 19), clock slew 275 ps
+     - electrical (11 of 19), clock slew 465 ps
+
+Placement, equiv, parasitics, corners, exceptions, constrained and sdc pass
+in all three. With the margin, no SRAM input misses hold in any variant.
+The tool's full pass (stitch and reorder) leaves no shift-mode hold
+endpoint below zero at either corner, where the stock chains leave 2 and
+16 scan links (worst -0.186 ns, a link between two interface FIFO
+entries). The stitch-only run, which has no reorder, misses at one scan-in
+port. The full pass's three functional hold misses at the fast corner are
+data inputs of the ejection FIFO (worst -0.029 ns).
+
+The baseline's setup came out 3 ns worse than in the eleventh runs. Its
+worst path runs from the injection FIFO's read pointer through an
+``sg13g2_buf_1`` that drives 611 fF with a 3.8 ns slew, a net that the
+repair left to the smallest buffer. The eleventh runs' baseline, its
+reversed chains and this one read -2.061, -1.322 and -5.091 ns for nearly
+the same netlist, so the worst slack moves by several nanoseconds with
+small changes, and failing endpoints and TNS are the steadier figures.
+
+Against this baseline the tool's full pass has 0.6% less cell area, better
+hold and worst setup slack, but 59 more failing setup endpoints, TNS
+19% worse, and more routing and DRC violations (29 against 6 and 10
+against 1). Its routed scan wire is 25.7% above the stock chains'.

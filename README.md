@@ -107,19 +107,20 @@ content of one of its inputs changes.
 ## Status
 
 The figures below come from the runs recorded under `runs/`, on the sources
-of the commits named there. The routed figures are the eleventh runs'
-(Router baseline, section Eleventh runs; excerpts in `runs/router/eleventh`
-and, for figures that repeated exactly, `runs/router/tenth`), rebuilt with
-`make` from commit `e35b4f5`'s files.
+of the commits named there. The routed figures are the twelfth runs'
+(Router baseline, section Twelfth baseline; excerpts in
+`runs/router/twelfth`), made with commit `2ff981e`'s flow, which added a
+hold margin at the SRAM inputs after the eleventh runs (section Eleventh
+runs) had found every hold miss there.
 
 | Item | Status | Figure and record |
 |---|---|---|
 | `escan stitch` on the full router | runs | 8,308 scan cells on 16 chains of 519 to 520 (limit 530) in 29 s; `escan check` and the shift testbench pass on the stitched and on the routed netlist (`runs/router/stitch_pass.md`, Router baseline section Tenth runs) |
-| `escan reorder` on the full router | runs | 1,354 links changed and 78 hold cells in 199 s after the tree (`runs/router/reorder_pass.md`); routed, `escan check` and the shift testbench pass, and the routed scan wire is 2.4% below the stitch-only run's |
-| Bar 1, scan wire 10% below the stock order | not met, after two attempts | routed scan wire 338,283 um for the tool's stitch-only chains and 330,146 um with reorder, against 267,737 um for the stock chains (+26.3% and +23.3%); the link-cost estimate gave the same gap (`runs/router/wire_budget.md`) |
-| Bar 2, no shift-mode hold violation | not met | sign-off of the tool's stitch-and-reorder run: 46 shift-mode hold endpoints below zero at the slow corner and 38 at the fast corner, worst -0.171 ns, every one an SRAM input (`A_DIN`, `A_ADDR`), no scan link or scan port; the baseline has 17 (slow) and 25 (fast, 2 of them scan links) |
+| `escan reorder` on the full router | runs | 1,354 links changed and 78 hold cells in 199 s after the tree (`runs/router/reorder_pass.md`); routed, `escan check` and the shift testbench pass, and the routed scan wire is 1.3% below the stitch-only run's (2.4% in the eleventh runs) |
+| Bar 1, scan wire 10% below the stock order | not met, after two attempts | routed scan wire 341,218 um for the tool's stitch-only chains and 336,625 um with reorder, against 267,788 um for the stock chains (+27.4% and +25.7%); the link-cost estimate gave the same gap (`runs/router/wire_budget.md`) |
+| Bar 2, no shift-mode hold violation | met in the twelfth runs | sign-off of the tool's stitch-and-reorder run: no shift-mode hold endpoint below zero at the slow, typical or fast corner (worst +0.106 ns slow, +0.043 ns fast); the stock chains leave 2 (slow) and 16 (fast) scan links below zero, worst -0.186 ns; the stitch-only run, without reorder, leaves one scan-in port at -0.036 ns |
 | Bar 3, lengths, balance and shifting | met on the routed netlist | the tool's chains are 519 to 520 and pass `escan check` and the shift testbench on `6_final.v`; the stock chains fail both (lengths 495 to 530, eight rising-to-falling links without a latch, chains 2 and 10 shift four cycles short) |
-| Bar 4, functional timing, DRC, area | not met | noise band zero (seed reruns identical to the baseline); functional setup at the slow corner -1.759 ns (tool, stitch only) and -1.824 ns (with reorder) against -2.061 ns (baseline), but 419 and 472 endpoints and TNS -186.5 and -252.9 ns against 348 and -139.6 ns; functional hold 38 and 46 endpoints against 17 (slow); DRC deck 22 and 17 violations against 17; cell area 953,262 and 951,232 against 957,854 um2; routing and DRC fail for all (known issue 2) |
+| Bar 4, functional timing, DRC, area | not met | against the twelfth baseline, the tool's full pass has 0.6% less cell area (964,190 against 970,394 um2), better functional hold (3 endpoints at the fast corner, worst -0.029 ns, against 3 and 19, worst -0.186 ns) and better worst setup slack (-2.514 against -5.091 ns), but 513 failing setup endpoints against 454, TNS -361.9 against -303.2 ns, and more routing (29 against 6) and DRC deck violations (10 against 1); routing and DRC fail for both (known issue 2) |
 | Reduced router in CI | passes | stitch, reorder, flow, `escan check`, shift testbench and scan wirelength on the routed database |
 | Planted faults | caught | 5 of 5 (`runs/faults.md`) |
 | The scratchpad block, the netlist drop | not built | |
@@ -185,9 +186,12 @@ built or a weakness found in a review or a run.
    constraint fault is judged against these verdicts. Whole signoff runs of the routed full-size variants fail slack, clocks
    (clock slew 407.9 ps against 150 at the typical corner on 192 pins),
    electrical (slew and capacitance on input buffers and SRAM outputs) and
-   routing, in the baseline and the tool's runs alike. The DRC deck fails
-   on M2.b, M4.b, M5.b and TM1.b (baseline: 8, 1, 5, 3) in every variant,
-   at the spots that detailed routing left (known issue 2).
+   routing, in the baseline and the tool's runs alike, and the twelfth
+   baseline also fails recovery on eight reset endpoints of `ni_clk`
+   (-0.036 ns). The DRC deck fails on Metal2 spacing in every variant
+   (twelfth runs: baseline 1, the tool's full pass 10) and on Metal5 and
+   TopMetal1 spacing in some, at the spots that detailed routing left
+   (known issue 2).
 5. The stock stitcher reads falling-edge flops as rising and builds
    rising-to-falling links without latches. On a routed stand-in its chains
    fail the shift testbench (a chain shifts in 61 cycles for 63 cells), and
@@ -227,13 +231,18 @@ built or a weakness found in a review or a run.
     not repair them.
 13. The banked scratchpad, the second test block, and the router netlist
     drop with a third virtual channel are not built.
-14. Sign-off of the routed router lists shift-mode hold misses at SRAM
-    inputs (46 endpoints, worst -0.171 ns, in the tool's reorder run; 17 to
-    25 in the baseline), which the flow's hold repair left, so bar 2 is not
-    met. They are the same paths that fail functional hold, in the baseline
-    too. On one of them the flow's estimate at global route read +0.08 ns
-    where sign-off reads -0.115 ns: after extraction the register's clock
-    arrives 0.08 ns earlier relative to the SRAM's, the data path is
-    0.05 ns faster and the SRAM's hold time 0.04 ns longer, so the flow's
-    0.05 ns hold margin is too small at the SRAM inputs (Router baseline,
-    section Eleventh runs).
+14. The flow's hold margin at the SRAM inputs (0.25 ns, set on their clock
+    pins after the tree) comes from one traced path of the eleventh runs,
+    where sign-off read hold 0.19 ns below the flow's estimate at global
+    route, and was judged by one run of each variant (the twelfth). With
+    the flow's 0.05 ns every variant missed hold at up to 46 SRAM inputs
+    (worst -0.171 ns); with 0.25 ns none did. Bar 2 rests on that single
+    run, and another floorplan may need another margin.
+15. The worst functional setup slack moves by several nanoseconds between
+    nearly equal netlists: -2.061 ns (eleventh baseline), -1.322 ns (its
+    reversed chains) and -5.091 ns (twelfth baseline, with 2,031 hold
+    buffers where the eleventh had 1,489). The twelfth baseline's worst
+    path runs through an `sg13g2_buf_1` that drives 611 fF with a 3.8 ns
+    slew. Worst slack alone therefore says little about bar 4, so failing
+    endpoints and TNS are reported beside it, and bar 4 is counted as not
+    met on those.
