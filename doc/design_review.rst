@@ -63,9 +63,10 @@ Plan review
        scan wiring alone moves the figures, for information only (see the
        second review).
      - The seed reruns of ``router-seed2`` and ``router-seed3`` (Router
-       baseline, section Tenth runs): with ``OR_SEED`` 2 and 3 the detailed
-       router gave a database identical byte for byte to the baseline's, so
-       the band has zero width and bar 4 gets no allowance. The reversed
+       baseline, sections Tenth runs and Band of the twelfth baseline):
+       with ``OR_SEED`` 2 and 3 the detailed router gave a database
+       identical byte for byte to the baseline's, so the band has zero
+       width and bar 4 gets no allowance. The reversed
        chains (``router-reverse``, Router baseline, section Eleventh runs)
        moved functional setup by 0.74 ns and the router's checker count
        from 66 to 176, so scan wiring alone moves the routed figures far

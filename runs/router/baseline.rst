@@ -732,3 +732,15 @@ Against this baseline the tool's full pass has 0.6% less cell area, better
 hold and worst setup slack, but 59 more failing setup endpoints, TNS
 19% worse, and more routing and DRC violations (29 against 6 and 10
 against 1). Its routed scan wire is 25.7% above the stock chains'.
+
+Band of the twelfth baseline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make router-signoff-seed2 router-signoff-seed3`` ran the two seed reruns
+on the twelfth baseline's global route from 00:05 to 01:09 UTC on
+2026-12-23. Both gave a ``5_2_route.odb`` identical byte for byte to the
+baseline's (SHA-256 ``cbc02cb9...``), the same ``6_final.v`` and the same
+detailed-routing counts after every iteration, and their sign-off (timing,
+routing and placement) gave the same verdicts and slack figures as the
+baseline's. The noise band stays at zero width. No reversed-chain run was
+made on this baseline; the eleventh runs' stands for information.

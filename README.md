@@ -165,8 +165,8 @@ built or a weakness found in a review or a run.
    are. Next: an upright SRAM as a turned copy of the master, so that the
    placer sees its pins, or a floorplan with fewer nets between the bands.
    The seed reruns (`OR_SEED` 2 and 3) gave detailed-routing databases
-   identical byte for byte to the baseline's, so the noise band has zero
-   width. The reversed stock chains, reported apart from the band, moved
+   identical byte for byte to the baseline's, on the eleventh and on the
+   twelfth baseline, so the noise band has zero width. The reversed stock chains, reported apart from the band, moved
    functional setup at the slow corner from -2.061 to -1.322 ns and the
    router's checker count from 66 to 176 (Router baseline, section
    Eleventh runs), so the zero-width band understates how far a small
