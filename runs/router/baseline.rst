@@ -635,7 +635,7 @@ The runs used the files of commit ``2ff981e``, except that their
 then reworded the margin's comment in ``post_cts.tcl``. ``make
 router-start``, then ``make -j3 router-baseline router-escan
 router-escan-reorder`` ran from 22:29 UTC on 2026-12-22, beside the
-eleventh runs' sign-off and a CI run, with each variant's sign-off and
+eleventh runs' sign-off and two CI runs, with each variant's sign-off and
 judge targets started as soon as it finished. The start had the same DEF
 as before. Each variant took 1 h 12 min to 1 h 18 min from the stitch,
 with detailed routing at 48 to 57 minutes. The seed reruns of this
