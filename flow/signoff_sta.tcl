@@ -45,6 +45,16 @@ foreach side {max min} {
     [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
 }
 
+# List every setup endpoint below zero, worst first
+set listing [open $::env(SIGNOFF_FIGURES).$::env(SIGNOFF_MODE).$::env(SIGNOFF_CORNER).setup w]
+foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000000 \
+    -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
+  puts $listing [format "%.4f %s %s" [sta::get_property $end slack] \
+    [get_full_name [sta::get_property $end startpoint]] \
+    [get_full_name [sta::get_property $end endpoint]]]
+}
+close $listing
+
 # Class every hold endpoint below zero
 array set count {scan_link 0 port 0 functional_input 0 other 0}
 array set total {scan_link 0.0 port 0.0 functional_input 0.0 other 0.0}
