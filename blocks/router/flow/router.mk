@@ -34,7 +34,7 @@ ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys 
   router-reverse router-escan router-signoff-baseline router-signoff-seed2 router-signoff-seed3 \
   router-signoff-reverse router-band router-reduced router-all router-signoff-escan \
   router-judge-baseline router-judge-escan router-escan-reorder router-judge-escan-reorder \
-  router-signoff-escan-reorder
+  router-signoff-escan-reorder router-judge-reverse
 
 # SRAM Liberty copies with a readable load limit
 router-views: $(ROUTER_VIEWS)
@@ -126,6 +126,12 @@ router-judge-baseline: router-baseline
 	  --design mesh_router --max-length 530 --out build/judge/stock.scandef
 	flow/judge.sh stock build/judge/stock.scandef build/judge/router-stock
 
+router-judge-reverse: router-reverse
+	mkdir -p build/judge
+	$(PYTHON_EXE) scripts/stock_scandef.py --report $(ROUTER_REPORTS)/stock_reverse/scan_chains.rpt \
+	  --design mesh_router --max-length 530 --out build/judge/stock_reverse.scandef
+	flow/judge.sh stock_reverse build/judge/stock_reverse.scandef build/judge/router-stock_reverse
+
 router-judge-escan: router-escan
 	flow/judge.sh escan $(ROUTER_REPORTS)/escan/escan_stitch/stitch.scandef build/judge/router-escan
 
@@ -181,4 +187,4 @@ router-reduced:
 
 router-all: router-baseline router-reruns router-escan router-band router-reduced \
   router-signoff-escan router-judge-baseline router-judge-escan \
-  router-signoff-escan-reorder router-judge-escan-reorder
+  router-signoff-escan-reorder router-judge-escan-reorder router-judge-reverse
