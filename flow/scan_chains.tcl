@@ -32,7 +32,8 @@ proc scan_record_spec {command args} {
 proc scan_read_spec {file_name} {
   array unset ::scan_spec
   set spec [interp create -safe]
-  foreach command {segment exclude lockup_cell tie_high_cell hold_cells test_mode test_clock} {
+  foreach command {segment exclude lockup_cell tie_high_cell hold_cells test_mode test_clock
+      gating_order clone_gates} {
     $spec alias $command list
   }
   foreach command {chains max_length scan_ports scan_enable} {

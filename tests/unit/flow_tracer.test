@@ -48,4 +48,15 @@ test flow_tracer_fails_on_a_cut_link {a chain cut after its scan-in port gives F
     string match *FLW-0912* $message
 } -result 1
 
+test flow_spec_reads_tool_only_commands {the flow reads a specification that also clones gates and sets the gating order} -body {
+    set path [file join $::env(TMPDIR) flow_spec_[pid].tcl]
+    set file [open $path w]
+    puts $file "chains 4\nmax_length 20\nscan_ports scan_in scan_out\nscan_enable scan_en"
+    puts $file "test_mode test_mode\ntest_clock test_clk\nclone_gates 150 16\ngating_order contiguous"
+    close $file
+    set spec [scan_read_spec $path]
+    file delete $path
+    list [dict get $spec chains] [dict get $spec max_length] [dict get $spec enable]
+} -result {4 20 scan_en}
+
 ::test::finish

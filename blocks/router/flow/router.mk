@@ -34,7 +34,8 @@ ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys 
   router-reverse router-escan router-signoff-baseline router-signoff-seed2 router-signoff-seed3 \
   router-signoff-reverse router-band router-reduced router-all router-signoff-escan \
   router-judge-baseline router-judge-escan router-escan-reorder router-judge-escan-reorder \
-  router-signoff-escan-reorder router-judge-reverse
+  router-signoff-escan-reorder router-judge-reverse router-escan-clone \
+  router-judge-escan-clone router-signoff-escan-clone
 
 # SRAM Liberty copies with a readable load limit
 router-views: $(ROUTER_VIEWS)
@@ -97,6 +98,29 @@ router-escan-reorder: router-start
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
 	  -- env $(ROUTER_ROUTE_CAP) STITCH_MODE=escan ESCAN_REORDER=1 \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan_reorder base stitch
+
+# The tool's whole pass with each clock gate cloned by region, as in the
+# wire budget's second attempt at bar 1
+ROUTER_CLONE_SPEC := $(ROUTER_WORK)/chains_clone.tcl
+
+router-escan-clone: router-start
+	mkdir -p $(ROUTER_WORK)
+	{ cat blocks/router/constraints/chains.tcl; echo "clone_gates 150 16"; } > $(ROUTER_CLONE_SPEC)
+	$(ROUTER_STAGE) $(ROUTER_STAMPS)/escan_clone.sha $(ROUTER_RESULTS)/escan_clone/6_final.odb \
+	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_CLONE_SPEC) $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
+	  -- env $(ROUTER_ROUTE_CAP) STITCH_MODE=escan ESCAN_REORDER=1 SCAN_SPEC=$(ROUTER_CLONE_SPEC) \
+	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan_clone base stitch
+
+router-judge-escan-clone: router-escan-clone
+	flow/judge.sh escan_clone $(ROUTER_REPORTS)/escan_clone/escan_reorder/reorder.scandef \
+	  build/judge/router-escan_clone
+
+router-signoff-escan-clone: router-escan-clone
+	signoff run signoff/router.toml --only timing,routing,placement,equiv \
+	  --out build/signoff/router-escan_clone -D variant=escan_clone; status=$$?; \
+	  flow/signoff_figures.sh build/signoff/router-escan_clone \
+	    build/signoff/router-escan_clone/slack_figures.txt || status=1; \
+	  exit $$status
 
 # Sign-off of the baseline in a fresh process, then slack totals and shift
 # hold classes from sign-off's own views. The target fails as sign-off does.
@@ -187,4 +211,5 @@ router-reduced:
 
 router-all: router-baseline router-reruns router-escan router-band router-reduced \
   router-signoff-escan router-judge-baseline router-judge-escan \
-  router-signoff-escan-reorder router-judge-escan-reorder router-judge-reverse
+  router-signoff-escan-reorder router-judge-escan-reorder router-judge-reverse \
+  router-judge-escan-clone router-signoff-escan-clone
