@@ -45,7 +45,7 @@ foreach side {max min} {
     [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
 }
 
-# List every setup endpoint below zero, worst first
+# List every setup and recovery endpoint below zero, worst first
 set listing [open $::env(SIGNOFF_FIGURES).$::env(SIGNOFF_MODE).$::env(SIGNOFF_CORNER).setup w]
 foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000000 \
     -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
