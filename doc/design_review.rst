@@ -67,9 +67,10 @@ Plan review
        with ``OR_SEED`` 2 and 3 the detailed router gave a database
        identical byte for byte to the baseline's, so the band has zero
        width and bar 4 gets no allowance. The reversed
-       chains (``router-reverse``, Router baseline, section Eleventh runs)
-       moved functional setup by 0.74 ns and the router's checker count
-       from 66 to 176, so scan wiring alone moves the routed figures far
+       chains (``router-reverse``, Router baseline, sections Eleventh runs
+       and Thirteenth runs) moved functional setup TNS from -302.9 to
+       -124.9 ns and the router's checker count from 6 to 81 on the
+       twelfth baseline, so scan wiring alone moves the routed figures far
        more than the band allows.
    * - A clock gate that drives both edges is split
      - A gate drives 40 rising flops and, through an inverter, 8 falling
@@ -213,7 +214,8 @@ Nothing was run for them at the time.
        (information only); the seed reruns landed with a band of zero width
        (Router baseline, section Tenth runs), and the reversed-chain run,
        reported apart from the band, moved setup by 0.74 ns (section
-       Eleventh runs)
+       Eleventh runs) and setup TNS by 178 ns on the twelfth baseline
+       (section Thirteenth runs)
    * - A flop in both a gating group and a fixed segment has no valid unit
      - A 16-stage segment shares its clock gate with 24 other flops. As a
        group its order is free, and as a segment it may leave the group.

@@ -744,3 +744,152 @@ detailed-routing counts after every iteration, and their sign-off (timing,
 routing and placement) gave the same verdicts and slack figures as the
 baseline's. The noise band stays at zero width. No reversed-chain run was
 made on this baseline; the eleventh runs' stands for information.
+
+Thirteenth runs
+---------------
+
+The build folder was lost with the previous machine, so every full-size
+result was rebuilt by make on a new machine from the files of commit
+``24fc1c1`` (the twelfth runs' flow, commit ``2ff981e``, with only records
+and wording changed since). ``make router-start`` took 1 min 54 s, then
+``make -k -j8`` of the sign-off and judge targets of the baseline, the
+tool's two runs and the reversed stock chains ran from 01:35 UTC on
+2026-12-23, beside a CI run on a clean clone. Each variant took 1 h 22 min
+to 1 h 35 min from the stitch, with detailed routing at 59 to 70 minutes.
+
+The start again had the stamp digest ``a60e7d50...`` and the DEF hash
+``6acbd627...``. The baseline's ``5_2_route.odb`` had SHA-256
+``cbc02cb9...``, as in the twelfth runs and its seed reruns. For the
+baseline and the tool's two runs, ``figures.txt``, the detailed-routing
+counts after every iteration, the judge results, the routed scan wire,
+the slack figures and every sign-off verdict and failure line equal the
+twelfth runs', so the figures in section Twelfth baseline stand and are
+not repeated here.
+
+Reversed stock chains on the twelfth baseline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reversed chains (``make router-reverse``, then ``make
+router-signoff-reverse`` and the new target ``make router-judge-reverse``)
+had not been run with the SRAM hold margin. They are reported beside the
+band, for information, as before. Excerpts are in
+``runs/router/thirteenth``.
+
+.. list-table:: Thirteenth runs, the reversed stock chains against the twelfth figures
+   :header-rows: 1
+
+   * - Figure
+     - Baseline
+     - Reversed stock chains
+     - Tool, stitch only
+     - Tool, stitch and reorder
+   * - Cells, and cell area
+     - 52,111, 970,394 um2
+     - 51,893, 966,758 um2
+     - 51,519, 959,085 um2
+     - 51,817, 964,190 um2
+   * - Routed scan wire, pin-to-pin
+     - 267,788 um, 327,003 um
+     - 251,589 um, 320,066 um
+     - 341,218 um, 413,100 um
+     - 336,625 um, 411,270 um
+   * - Functional setup, slow corner: WNS, failing endpoints, TNS
+     - -5.091 ns, 454, -302.9 ns
+     - -1.628 ns, 339, -124.9 ns
+     - -2.285 ns, 464, -310.8 ns
+     - -2.514 ns, 513, -361.9 ns
+   * - Functional hold, slow and fast: WNS (endpoints)
+     - -0.186 (3), -0.174 (19)
+     - +0.046, +0.026
+     - +0.065, +0.028
+     - +0.069, -0.029 (3)
+   * - Shift-mode hold endpoints below zero, slow / fast
+     - 2 / 16 scan links
+     - none / none (worst +0.046 and +0.014 ns)
+     - 1 scan port / none
+     - none / none
+   * - Router's checker (routing)
+     - 6
+     - 81
+     - 122
+     - 29
+   * - DRC deck (drc)
+     - M2.b 1
+     - M2.b 3, M5.b 4, TM1.b 13
+     - M2.b 9, M5.b 1, TM1.b 5
+     - M2.b 10
+
+``escan check`` and the shift testbench fail on the reversed chains as on
+the forward ones (chain 2 shifts in 527 cycles for 530 cells, and the
+stock stitcher breaks the fixed segment). The routed scan wire is 6.0%
+below the forward order's. Its sign-off (timing, routing and placement, then the
+DRC deck in a run of its own, ``signoff run --only drc``, 35 min) fails
+routing, slack (setup only), clocks (431 ps at the typical corner),
+electrical and drc. Its setup TNS is 178.0 ns better than the forward
+order's, and its routing and DRC counts are worse.
+
+Failing setup endpoints by group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/signoff_figures.sh`` now also lists every setup and recovery
+endpoint below zero, and ``scripts/setup_groups.py`` groups the four
+runs' listings by register (``runs/router/thirteenth/setup_groups.txt``;
+the listing holds the baseline's eight recovery endpoints too, so it has
+462 lines where sign-off counts 454 setup endpoints).
+
+.. list-table:: Failing setup endpoints at the slow corner, count and TNS (ns)
+   :header-rows: 1
+
+   * - Registers
+     - Baseline
+     - Reversed
+     - Tool, stitch only
+     - Tool, stitch and reorder
+   * - ``link_out_data`` (output registers)
+     - 226, -88.8
+     - 189, -56.6
+     - 282, -181.3
+     - 284, -197.1
+   * - ``out_data_q``
+     - 81, -52.4
+     - 78, -34.7
+     - 98, -72.1
+     - 109, -86.2
+   * - ``in_data_q`` of input port 4
+     - 56, -115.6
+     - 26, -19.2
+     - 30, -36.2
+     - 35, -45.2
+   * - All others
+     - 99, -46.4
+     - 46, -14.4
+     - 54, -21.2
+     - 85, -33.4
+
+Three register groups carry 79 to 88% of the failing endpoints in every
+run, and the order of the runs differs between groups: the baseline is
+worst on port 4's input registers and the tool's runs on the output
+registers. The tool's worst new endpoint, ``link_out_data[237]``, was
+traced in each ``6_final.odb`` with an OpenDB walk from the inverter
+``_34989_``, which drives the output registers' select lines from
+``link_out_ready[1]``, to the gate before the register. The tree of five
+buffers that ``repair_design`` built has the same cells in every run, but
+timing repair sized its second and third
+stages differently: ``sg13g2_buf_8`` and ``buf_2`` in the baseline,
+``buf_4`` and ``buf_2`` in the reversed chains, ``buf_2`` and ``buf_2`` in
+the tool's stitch-only run and ``buf_2`` and ``buf_1`` in its reorder run.
+In the reorder run the ``buf_2`` stage drives 367 fF with a 1.16 ns slew
+and the path misses by 1.30 ns, where the baseline misses by 0.34 ns on a
+path from a register. The scan chains do not pass through these nets.
+After the tree the flow's setup repair ended with its worst endpoint on
+``scan_en`` paths into the falling-edge credit registers (worst ``link_in_credit[1]`` and
+``[5]`` at the ``SCE`` pin, -0.49 ns in the baseline and -0.85 ns in the
+tool's runs), which sign-off's functional mode holds at 0 by case
+analysis and does not time.
+
+So the tool's setup gap is in the sizing that the stock repair chose on
+nets that scan does not touch, and a change of stitch order with no tool
+at all (the reversed chains) moved TNS by 178 ns, three times the gap
+between the tool's full pass and the baseline (59 ns). Bar 4 is still
+counted as not met, since the band of design review finding 3 comes only
+from reruns with no edits, and those gave identical databases.

@@ -100,7 +100,7 @@ content of one of its inputs changes.
 | `router-escan` | `escan stitch` on the frozen start and the same flow |
 | `router-escan-reorder` | `escan stitch`, then `escan reorder` after the tree, in the same flow |
 | `router-signoff-baseline`, `router-signoff-escan`, `router-signoff-escan-reorder` | `signoff` on each, then slack totals and shift-mode hold by class |
-| `router-judge-baseline`, `router-judge-escan`, `router-judge-escan-reorder` | `escan check`, the shift testbench and the routed scan wirelength on each |
+| `router-judge-baseline`, `router-judge-escan`, `router-judge-escan-reorder`, `router-judge-reverse` | `escan check`, the shift testbench and the routed scan wirelength on each |
 | `router-band` | sign-off of the seed reruns and the noise band |
 | `full` | every result above from committed files |
 
@@ -111,7 +111,10 @@ of the commits named there. The routed figures are the twelfth runs'
 (Router baseline, section Twelfth baseline; excerpts in
 `runs/router/twelfth`), made with commit `2ff981e`'s flow, which added a
 hold margin at the SRAM inputs after the eleventh runs (section Eleventh
-runs) had found every hold miss there.
+runs) had found every hold miss there. The thirteenth runs rebuilt the
+start, the baseline and the tool's two runs on a new machine from commit
+`24fc1c1` with make and repeated every one of these figures exactly
+(section Thirteenth runs).
 
 | Item | Status | Figure and record |
 |---|---|---|
@@ -120,7 +123,7 @@ runs) had found every hold miss there.
 | Bar 1, scan wire 10% below the stock order | not met, after two attempts | routed scan wire 341,218 um for the tool's stitch-only chains and 336,625 um with reorder, against 267,788 um for the stock chains (+27.4% and +25.7%); the link-cost estimate gave the same gap (`runs/router/wire_budget.md`) |
 | Bar 2, no shift-mode hold violation | met in the twelfth runs | sign-off of the tool's stitch-and-reorder run: no shift-mode hold endpoint below zero at the slow, typical or fast corner (worst +0.106 ns slow, +0.043 ns fast); the stock chains leave 2 (slow) and 16 (fast) scan links below zero, worst -0.186 ns; the stitch-only run, without reorder, leaves one scan-in port at -0.036 ns |
 | Bar 3, lengths, balance and shifting | met on the routed netlist | the tool's chains are 519 to 520 and pass `escan check` and the shift testbench on `6_final.v`; the stock chains fail both (lengths 495 to 530, eight rising-to-falling links without a latch, chains 2 and 10 shift four cycles short) |
-| Bar 4, functional timing, DRC, area | not met | against the twelfth baseline, the tool's full pass has 0.6% less cell area (964,190 against 970,394 um2), better functional hold (3 endpoints at the fast corner, worst -0.029 ns, against 3 and 19, worst -0.186 ns) and better worst setup slack (-2.514 against -5.091 ns), but 513 failing setup endpoints against 454, TNS -361.9 against -303.2 ns, and more routing (29 against 6) and DRC deck violations (10 against 1); routing and DRC fail for both (known issue 2) |
+| Bar 4, functional timing, DRC, area | not met | against the twelfth baseline, the tool's full pass has 0.6% less cell area (964,190 against 970,394 um2), better functional hold (3 endpoints at the fast corner, worst -0.029 ns, against 3 and 19, worst -0.186 ns) and better worst setup slack (-2.514 against -5.091 ns), but 513 failing setup endpoints against 454, TNS -361.9 against -303.2 ns, and more routing (29 against 6) and DRC deck violations (10 against 1); routing and DRC fail for both (known issue 2). The reversed stock chains, with no tool, moved TNS to -124.9 ns and routing to 81 (known issue 15) |
 | Reduced router in CI | passes | stitch, reorder, flow, `escan check`, shift testbench and scan wirelength on the routed database |
 | Planted faults | caught | 5 of 5 (`runs/faults.md`) |
 | The scratchpad block, the netlist drop | not built | |
@@ -168,9 +171,11 @@ built or a weakness found in a review or a run.
    identical byte for byte to the baseline's, on the eleventh and on the
    twelfth baseline, so the noise band has zero width. The reversed stock chains, reported apart from the band, moved
    functional setup at the slow corner from -2.061 to -1.322 ns and the
-   router's checker count from 66 to 176 (Router baseline, section
-   Eleventh runs), so the zero-width band understates how far a small
-   netlist change moves the routed figures that bar 4 compares.
+   router's checker count from 66 to 176 on the eleventh baseline, and
+   setup TNS from -302.9 to -124.9 ns and the checker count from 6 to 81
+   on the twelfth (Router baseline, sections Eleventh runs and Thirteenth
+   runs), so the zero-width band understates how far a small netlist
+   change moves the routed figures that bar 4 compares.
 3. `escan reorder` moves whole blocks (a gating group, a segment, the cell
    that launches into a lockup latch) and keeps their inner order, with no
    2-opt, so its gains are modest (1.5% of the scan wire estimate at full
@@ -245,4 +250,14 @@ built or a weakness found in a review or a run.
     path runs through an `sg13g2_buf_1` that drives 611 fF with a 3.8 ns
     slew. Worst slack alone therefore says little about bar 4, so failing
     endpoints and TNS are reported beside it, and bar 4 is counted as not
-    met on those.
+    met on those. TNS moves as well: the reversed stock chains of the
+    twelfth baseline read -124.9 ns against the forward order's -302.9 ns.
+    In every run 79 to 88% of the failing endpoints lie in three register
+    groups (the output registers, `out_data_q` and port 4's input
+    registers), and the tool's extra misses on the output registers were
+    traced to the sizing that timing repair chose for the same
+    `repair_design` buffer tree on their select lines (`sg13g2_buf_8` in
+    the baseline's second stage, `buf_2` in the tool's runs), on nets that
+    scan does not touch (Router baseline, section Thirteenth runs). No
+    change to the tool that would narrow this gap is known, and the flow's
+    repair of these trees is part of the frozen baseline.
