@@ -138,7 +138,9 @@ Plan review
        stock order into gains and costs before tuning.
      - Router wire budget record (contiguous groups cost about 185,000 um
        of link cost on the router, and about 180,000 um with the gates
-       cloned by region); unit tests in ``clone_gates.test``
+       cloned by region); unit tests in ``clone_gates.test``; the routed
+       run with clones (Router baseline, section Thirteenth runs: 338,338
+       um against the stock order's 267,788 um)
    * - The link cost is not what bar 1 measures
      - A at (0,0) drives a load at (100,0). Manhattan picks C at (10,30)
        over B at (50,0), which lies on the existing route.

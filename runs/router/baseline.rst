@@ -893,3 +893,88 @@ at all (the reversed chains) moved TNS by 178 ns, three times the gap
 between the tool's full pass and the baseline (59 ns). Bar 4 is still
 counted as not met, since the band of design review finding 3 comes only
 from reruns with no edits, and those gave identical databases.
+
+The tool's whole pass with gates cloned by region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second attempt at bar 1, gate cloning by region (``clone_gates 150
+16``), had been judged only in the wire budget and by a stitch. The new
+target ``make router-escan-clone`` runs the tool's whole pass with that
+line added to the chain specification, on the same frozen start and flow
+as the other variants, and ``router-signoff-escan-clone`` judges it with
+equivalence. The flow's own specification reader rejected the line
+(``clone_gates`` was not among the commands that it passes over), which
+commit ``a97ba40`` fixed with a unit test that failed before it. The run
+started at 04:01 UTC on 2026-12-23 with the machine otherwise idle apart
+from a CI run and took 1 h 1 min to ``6_final.odb``, with detailed
+routing at 43 minutes. Excerpts are in ``runs/router/thirteenth``
+(``*_escan_clone.txt`` and ``escan_clone_passes.txt``).
+
+The stitch cloned 37 gates into 235 clones and built 16 chains of 519 to
+520. Reorder changed 1,263 links and added 110 hold cells, and left no
+scan link below zero in shift mode by its own timing. ``escan check``,
+the shift testbench and the wirelength script pass on the routed
+netlist, and sign-off's equivalence check passes on it (6 of 6 items),
+the first time it ran on a netlist with clones.
+
+.. list-table:: The tool's whole pass with and without clones, against the baseline
+   :header-rows: 1
+
+   * - Figure
+     - Baseline
+     - Tool, stitch and reorder
+     - Tool, with clones
+   * - Cells, and cell area
+     - 52,111, 970,394 um2
+     - 51,817, 964,190 um2
+     - 51,383, 955,532 um2 (-1.5%)
+   * - Routed scan wire, pin-to-pin
+     - 267,788 um, 327,003 um
+     - 336,625 um (+25.7%), 411,270 um
+     - 338,338 um (+26.3%), 405,719 um
+   * - Functional setup, slow corner: WNS, failing endpoints, TNS
+     - -5.091 ns, 454, -302.9 ns
+     - -2.514 ns, 513, -361.9 ns
+     - -1.908 ns, 420, -189.5 ns
+   * - Recovery, slow corner
+     - -0.036 ns, 8 endpoints
+     - met
+     - -0.106 ns, 8 endpoints
+   * - Functional hold, slow and fast: WNS (endpoints)
+     - -0.186 (3), -0.174 (19)
+     - +0.069, -0.029 (3)
+     - +0.004, +0.029
+   * - Shift-mode hold endpoints below zero, slow / fast
+     - 2 / 16 scan links
+     - none / none
+     - none / none (worst +0.004 and +0.029 ns)
+   * - Router violations after detailed routing
+     - 300
+     - 185
+     - 969
+   * - Router's checker (routing)
+     - 6
+     - 29
+     - 199
+   * - DRC deck (drc)
+     - M2.b 1
+     - M2.b 10
+     - M2.b 10, M5.b 10, TM1.b 24 (``signoff run --only drc``, 30 min)
+   * - Clock slew at the typical corner
+     - 565 ps, 249 pins over 150
+     - 465 ps
+     - 258 ps, 82 pins
+
+The clones did not shorten the routed scan wire: it came out 0.5% above
+the run without clones, where the wire budget had estimated 1.4% less
+link cost. The flops of one FIFO entry lie about 35 um apart (median
+nearest neighbour), so a region's part of an entry still costs about its
+spanning tree, as the wire budget's bound expected. Bar 1 stays missed
+in this attempt as routed. Detailed routing left 969 violations after
+iteration 4. Of the checker's 199, 91 lie over port 3's SRAM pair (the
+spot of known issue 2 in the README) and 84 at x 200 to 600 um, y 800 to
+1,000 um, where the baseline has none. 30 of the 199 name a clone's
+clock tree (``escan_gclk_*``), and 46 a supply net. The run has the best
+setup and hold of the variants and no hold miss at all, but its routing
+and recovery are worse than the baseline's, so bar 4 is not met here
+either.

@@ -99,6 +99,7 @@ content of one of its inputs changes.
 | `router-reruns` | the baseline with two other router seeds, and the stock chains reversed |
 | `router-escan` | `escan stitch` on the frozen start and the same flow |
 | `router-escan-reorder` | `escan stitch`, then `escan reorder` after the tree, in the same flow |
+| `router-escan-clone`, `router-signoff-escan-clone`, `router-judge-escan-clone` | the same whole pass with `clone_gates 150 16` added to the chain specification, its sign-off (with equivalence, without the DRC deck) and its judge |
 | `router-signoff-baseline`, `router-signoff-escan`, `router-signoff-escan-reorder` | `signoff` on each, then slack totals and shift-mode hold by class |
 | `router-judge-baseline`, `router-judge-escan`, `router-judge-escan-reorder`, `router-judge-reverse` | `escan check`, the shift testbench and the routed scan wirelength on each |
 | `router-band` | sign-off of the seed reruns and the noise band |
@@ -120,10 +121,10 @@ start, the baseline and the tool's two runs on a new machine from commit
 |---|---|---|
 | `escan stitch` on the full router | runs | 8,308 scan cells on 16 chains of 519 to 520 (limit 530) in 29 s; `escan check` and the shift testbench pass on the stitched and on the routed netlist (`runs/router/stitch_pass.md`, Router baseline section Tenth runs) |
 | `escan reorder` on the full router | runs | 1,354 links changed and 78 hold cells in 199 s after the tree (`runs/router/reorder_pass.md`); routed, `escan check` and the shift testbench pass, and the routed scan wire is 1.3% below the stitch-only run's (2.4% in the eleventh runs) |
-| Bar 1, scan wire 10% below the stock order | not met, after two attempts | routed scan wire 341,218 um for the tool's stitch-only chains and 336,625 um with reorder, against 267,788 um for the stock chains (+27.4% and +25.7%); the link-cost estimate gave the same gap (`runs/router/wire_budget.md`) |
-| Bar 2, no shift-mode hold violation | met in the twelfth runs | sign-off of the tool's stitch-and-reorder run: no shift-mode hold endpoint below zero at the slow, typical or fast corner (worst +0.106 ns slow, +0.043 ns fast); the stock chains leave 2 (slow) and 16 (fast) scan links below zero, worst -0.186 ns; the stitch-only run, without reorder, leaves one scan-in port at -0.036 ns |
+| Bar 1, scan wire 10% below the stock order | not met, after two attempts | routed scan wire 341,218 um for the tool's stitch-only chains and 336,625 um with reorder, against 267,788 um for the stock chains (+27.4% and +25.7%); the link-cost estimate gave the same gap (`runs/router/wire_budget.md`). The second attempt, gate cloning by region, routed in the thirteenth runs at 338,338 um (+26.3%) |
+| Bar 2, no shift-mode hold violation | met in the twelfth and thirteenth runs | sign-off of the tool's stitch-and-reorder run, and of the same pass with gates cloned: no shift-mode hold endpoint below zero at the slow, typical or fast corner (worst +0.106 ns slow, +0.043 ns fast); the stock chains leave 2 (slow) and 16 (fast) scan links below zero, worst -0.186 ns; the stitch-only run, without reorder, leaves one scan-in port at -0.036 ns |
 | Bar 3, lengths, balance and shifting | met on the routed netlist | the tool's chains are 519 to 520 and pass `escan check` and the shift testbench on `6_final.v`; the stock chains fail both (lengths 495 to 530, eight rising-to-falling links without a latch, chains 2 and 10 shift four cycles short) |
-| Bar 4, functional timing, DRC, area | not met | against the twelfth baseline, the tool's full pass has 0.6% less cell area (964,190 against 970,394 um2), better functional hold (3 endpoints at the fast corner, worst -0.029 ns, against 3 and 19, worst -0.186 ns) and better worst setup slack (-2.514 against -5.091 ns), but 513 failing setup endpoints against 454, TNS -361.9 against -303.2 ns, and more routing (29 against 6) and DRC deck violations (10 against 1); routing and DRC fail for both (known issue 2). The reversed stock chains, with no tool, moved TNS to -124.9 ns and routing to 81 (known issue 15) |
+| Bar 4, functional timing, DRC, area | not met | against the twelfth baseline, the tool's full pass has 0.6% less cell area (964,190 against 970,394 um2), better functional hold (3 endpoints at the fast corner, worst -0.029 ns, against 3 and 19, worst -0.186 ns) and better worst setup slack (-2.514 against -5.091 ns), but 513 failing setup endpoints against 454, TNS -361.9 against -303.2 ns, and more routing (29 against 6) and DRC deck violations (10 against 1); routing and DRC fail for both (known issue 2). The reversed stock chains, with no tool, moved TNS to -124.9 ns and routing to 81 (known issue 15). The whole pass with gates cloned by region has 1.5% less area, 420 failing setup endpoints and TNS -189.5 ns, and no hold miss, but 199 routing violations, DRC M2.b 10, M5.b 10 and TM1.b 24, and recovery -0.106 ns on the baseline's eight reset endpoints (Router baseline, section Thirteenth runs) |
 | Reduced router in CI | passes | stitch, reorder, flow, `escan check`, shift testbench and scan wirelength on the routed database |
 | Planted faults | caught | 5 of 5 (`runs/faults.md`) |
 | The scratchpad block, the netlist drop | not built | |
@@ -133,8 +134,10 @@ start, the baseline and the tool's two runs on a new machine from commit
 Each entry is a missed target, a failing or missing check, a part not yet
 built or a weakness found in a review or a run.
 
-1. Bar 1 is missed on the router in the link-cost estimate, after two
-   attempts (`runs/router/wire_budget.md`). First, with each gating group
+1. Bar 1 is missed on the router, in the link-cost estimate and routed,
+   after two attempts (`runs/router/wire_budget.md`; routed, Router
+   baseline, sections Twelfth baseline and Thirteenth runs: 336,625 um with
+   contiguous groups and 338,338 um with clones, against 267,788 um). First, with each gating group
    kept contiguous, the tool's chains cost 361,531 um against the stock
    order's 287,963 um (26% above). The 32 interface FIFO entries are gated
    one 131-bit entry at a time and interleaved bit by bit in the placement,
@@ -146,7 +149,8 @@ built or a weakness found in a review or a run.
    about 211,000 um, as the whole groups' do. A contiguous path through a
    group is no shorter than the group's spanning tree in pin-to-pin wire,
    so no ordering of contiguous groups is expected to reach bar 1 on this
-   placement (an estimate, since the link cost is not pin-to-pin). Without the gating constraint the tool
+   placement (an estimate, since the link cost is not pin-to-pin), and
+   the routed run with clones confirmed it. Without the gating constraint the tool
    would be 39% below the stock, and an interleaved gating order
    (`gating_order interleaved`) reaches 19% below, but that gives up shared
    clock branches, so the design review keeps it out of the judged runs.
@@ -223,12 +227,14 @@ built or a weakness found in a review or a run.
 10. The reduced router is judged by CI's own checks and by signoff's early
     constraint checks, not by a whole signoff run, because signoff's design
     file cannot set the reduced parameters.
-11. Gate cloning was judged only in the estimate and by a full-size stitch.
-    Its clones are placed at their regions' centroids and left to the flow's
-    legalisation, they add a load to each gate's enable and test-enable nets
-    (the router's test-enable net goes from 38 loads to 273) for
-    `repair_design` to buffer, and sign-off's equivalence check has not run
-    on a netlist with clones.
+11. Gate cloning was routed once on the full router (thirteenth runs,
+    `make router-escan-clone`). Its clones are placed at their regions'
+    centroids and left to the flow's legalisation, and they add a load to
+    each gate's enable and test-enable nets (the router's test-enable net
+    goes from 38 loads to 273) for `repair_design` to buffer. Sign-off's
+    equivalence check passes on the routed netlist with 235 clones, but the
+    clones' clock trees add routing: detailed routing left 969 violations
+    against 185 without clones, and the routed scan wire did not fall.
 12. Before the flow's own hold repair, the tool's shift-mode timing of the
     full router lists about 630 endpoints below zero that are not scan
     endpoints, the worst SRAM data inputs (`A_DIN`, down to -0.02 ns at the

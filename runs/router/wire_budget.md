@@ -309,3 +309,11 @@ clones add seven loads to each FIFO entry's enable net and 235 to the
 test-enable net, which drove the 38 gates alone (`net10374`). That load is left to the flow's `repair_design`, which was
 not run. Sign-off's equivalence check was not run on a netlist with cloned
 gates.
+
+### Routed later
+
+The same pass was later routed to the end (Router baseline, section
+Thirteenth runs, `make router-escan-clone`): 338,338 um of routed scan wire
+against the stock chains' 267,788 um (+26.3%), 955,532 um2 of cell area,
+equivalence passing on the routed netlist, and no shift-mode hold endpoint
+below zero at either corner, with 969 detailed-routing violations left.
