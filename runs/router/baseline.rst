@@ -904,8 +904,8 @@ line added to the chain specification, on the same frozen start and flow
 as the other variants, and ``router-signoff-escan-clone`` judges it with
 equivalence. The flow's own specification reader rejected the line
 (``clone_gates`` was not among the commands that it passes over), which
-commit ``a97ba40`` fixed with a unit test that failed before it. The run
-started at 04:01 UTC on 2026-12-23 with the machine otherwise idle apart
+commit ``a97ba40`` fixed with a unit test that failed before it. The run used
+the files of that commit and started at 04:01 UTC on 2026-12-23 with the machine otherwise idle apart
 from a CI run and took 1 h 1 min to ``6_final.odb``, with detailed
 routing at 43 minutes. Excerpts are in ``runs/router/thirteenth``
 (``*_escan_clone.txt`` and ``escan_clone_passes.txt``).
