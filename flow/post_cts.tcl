@@ -7,6 +7,25 @@ source $::env(ESCAN_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Reorder the chains on the built tree, in the tool's run only. The
+# synchronisers are dont-touch for the reorder and free for the repair.
+source $::env(ESCAN_FLOW_DIR)/dont_touch.tcl
+scan_mark_dont_touch 1
+if {[info exists ::env(ESCAN_REORDER)] && $::env(ESCAN_REORDER)} {
+  source $::env(ESCAN_FLOW_DIR)/escan_reorder.tcl
+
+  # Read them once more, so that the scan-data exceptions name the lockup
+  # latches that the reorder added
+  source $::env(ESCAN_FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+scan_mark_dont_touch 0
+
+# Check that repair times the functional mode
+source $::env(ESCAN_FLOW_DIR)/functional_clocks.tcl
+scan_check_functional_clocks $::env(ESCAN_FUNC_CLOCKS)
+
 # Repair hold into the SRAMs with 0.25 ns of margin. With the flow's
 # 0.05 ns the routed router's SRAM inputs missed hold at sign-off by up to
 # 0.13 ns, about 0.19 ns below the estimate at global route, because the
@@ -19,18 +38,9 @@ if {[llength $sram_clock_pins] > 0} {
   set_clock_uncertainty -hold 0.25 $sram_clock_pins
 }
 
-# Reorder the chains on the built tree, in the tool's run only. The
-# synchronisers are dont-touch for the reorder and free for the repair.
-source $::env(ESCAN_FLOW_DIR)/dont_touch.tcl
-scan_mark_dont_touch 1
-if {[info exists ::env(ESCAN_REORDER)] && $::env(ESCAN_REORDER)} {
-  source $::env(ESCAN_FLOW_DIR)/escan_reorder.tcl
-}
-scan_mark_dont_touch 0
-
-# Repair setup and hold, then legalise within 500 um. Hold buffers on the
-# scan links crowd the flop arrays, and the default window (240 um by
-# 378 um) left cells there unplaced (DPL-0036).
+# Repair setup and hold, then legalise within 500 um. Hold buffers crowd
+# the flop arrays, and the default window (240 um by 378 um) left cells
+# there unplaced (DPL-0036).
 repair_timing_helper
 detailed_placement -max_displacement {500 500}
 check_placement -verbose

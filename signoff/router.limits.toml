@@ -34,7 +34,6 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["blocks/router/constraints/router.sdc"]
-vars = { ROUTER_MODE = "func" }
 
 [[mode]]
 name = "shift"

@@ -7,11 +7,12 @@ patience = 3
 
 [vars]
 variant = "stock"
+work = "build/router"
 
 [files]
-synth = "build/router/results/ihp-sg13g2/router/$variant/1_2_yosys.v"
-odb = "build/router/results/ihp-sg13g2/router/$variant/6_final.odb"
-gds = "build/router/results/ihp-sg13g2/router/$variant/6_final.gds"
+synth = "$work/results/ihp-sg13g2/router/$variant/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/router/$variant/6_final.odb"
+gds = "$work/results/ihp-sg13g2/router/$variant/6_final.gds"
 
 [[timing.macro_pin]]
 name = ["*u_sram/A_DOUT*"]

@@ -4,6 +4,14 @@ set clk_period 10.5
 set ni_clk_period 8.5
 set port_share 0.2
 
+# Candidate periods for the clock study replace the committed ones
+if {[info exists ::env(ROUTER_CLK_PERIOD)]} {
+  set clk_period $::env(ROUTER_CLK_PERIOD)
+}
+if {[info exists ::env(ROUTER_NI_CLK_PERIOD)]} {
+  set ni_clk_period $::env(ROUTER_NI_CLK_PERIOD)
+}
+
 # Clocks
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ni_clk -period $ni_clk_period [get_ports ni_clk]
@@ -28,12 +36,25 @@ set_load 0.010 [all_outputs]
 # 64 fF: hold the pins to 64 fF here instead.
 set_max_capacitance 0.064 [get_pins -quiet */A_DOUT*]
 
-# Hold the test pins in the sign-off modes only. The flow leaves them free,
-# so that the scan-data paths that scan_en opens get hold repair.
-if {[info exists ::env(ROUTER_MODE)] && $::env(ROUTER_MODE) eq "func"} {
-  # Functional mode: no shifting and the functional clocks selected
-  set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
+# Functional mode
+# test_mode selects the functional clocks and scan_en holds every scan flop
+# on its D input, in the flow as in sign-off. Shift timing is the shift
+# constraints' own.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Scan data
+# With scan_en at 0 no scan flop captures SCD, and the lockup latches
+# between chain segments feed only SCD pins. The kit's Liberty times SCD
+# against CLK whatever SCE holds, so drop every check at those pins here;
+# the router testbench asserts that scan_en stays at 0 in functional
+# traffic. Before the scan flops are swapped in there is no such pin.
+set scan_data_pins [get_pins -quiet */SCD]
+foreach latch [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1"] {
+  lappend scan_data_pins [get_pins [get_full_name $latch]/D]
+}
+if {[llength $scan_data_pins] > 0} {
+  set_false_path -to $scan_data_pins
 }
 
 # Port groups

@@ -16,6 +16,7 @@ ROUTER_PARAMS ?= NUM_VC 2 FLIT_WIDTH 128 NUM_CHAINS 16 USE_SRAM 1
 export VERILOG_TOP_PARAMS = $(ROUTER_PARAMS)
 export SDC_FILE = $(ROUTER_ROOT)/blocks/router/constraints/router.sdc
 export ESCAN_FUNC_SDC = $(SDC_FILE)
+export ESCAN_FUNC_CLOCKS = clk ni_clk
 export ESCAN_SHIFT_SDC = $(ROUTER_ROOT)/blocks/router/constraints/router_shift.sdc
 export ESCAN_FLOW_DIR = $(ROUTER_ROOT)/flow
 
@@ -41,14 +42,13 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS ?= 5000
 
 # Floorplan
-export CORE_AREA ?= 18.24 18.9 1668.48 1300.32
-export DIE_AREA ?= 0 0 1686.72 1319.22
+export CORE_AREA ?= 18.24 18.9 1668.48 1334.34
+export DIE_AREA ?= 0 0 1686.72 1353.24
 export MACRO_PLACE_HALO = 40 40
 export MACRO_PLACEMENT_TCL ?= $(ROUTER_ROOT)/blocks/router/flow/macros.tcl
 export TAPCELL_TCL = $(ROUTER_ROOT)/flow/tapcell.tcl
 export MAKE_TRACKS = $(ROUTER_ROOT)/flow/make_tracks.tcl
 export PDN_TCL = $(ROUTER_ROOT)/flow/pdn.tcl
-export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(ROUTER_ROOT)/flow/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(ROUTER_ROOT)/flow/post_global_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(ROUTER_ROOT)/flow/io_exclusions.tcl
@@ -59,7 +59,6 @@ export SCAN_PORT_BUFFER = sg13g2_buf_1
 
 # Placement
 export PLACE_DENSITY ?= 0.70
-export GPL_TIMING_DRIVEN = 0
 
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8

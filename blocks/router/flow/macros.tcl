@@ -1,29 +1,26 @@
 # Router SRAM placement
 
-# Each input port's two SRAMs form a block: the lower one with its pins
-# down, the upper one mirrored with its pins up, so both face logic. Ports 0
-# and 1 run along the bottom and top core edges, ports 2 to 4 stand between
-# them, flush with the left, right and left edges in turn, so that vertical
-# routes pass beside every block.
+# The ten SRAMs stand in one column against the left core edge, every
+# macro full width. Each input port's pair faces across a channel of its
+# own: the lower macro mirrored with its pins up, the upper one with its
+# pins down. Pairs stand back to back, so no logic lies beyond a macro's
+# back edge and no net between two logic regions has to pass over one. The
+# logic sits to the right of the column and in the channels.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x1 [expr {[$core xMin] / double($dbu)}]
 set core_y1 [expr {[$core yMin] / double($dbu)}]
-set core_x2 [expr {[$core xMax] / double($dbu)}]
 set core_y2 [expr {[$core yMax] / double($dbu)}]
-set site_width 0.48
 set row_height 3.78
-set halo [lindex $::env(MACRO_PLACE_HALO) 1]
 set master [[ord::get_db] findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
-set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
+set ports 5
+set back_gap 2.0
 
-# Snap a position onto the site and row grid of the core
-proc snap {value origin step direction} {
-  set steps [expr {($value - $origin) / $step}]
-  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
-  return [format %.3f [expr {$origin + $steps * $step}]]
+# Snap a position up onto the row grid of the core
+proc snap_up {value origin step} {
+  return [format %.3f [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]]
 }
 
 # Name a port's SRAM as the database holds it, with escaped brackets
@@ -31,30 +28,27 @@ proc sram {port index} {
   return "g_input\\\[$port\\\].u_port.u_buffer.g_sram.g_macro\\\[$index\\\].u_sram"
 }
 
-set left $core_x1
-set right [snap [expr {$core_x2 - $width}] $core_x1 $site_width down]
+# Share the height left by the macros among the channels, in whole rows
+set free [expr {$core_y2 - $core_y1 - 2 * $ports * $height - ($ports - 1) * $back_gap}]
+set channel_rows [expr {int(floor($free / $ports / $row_height))}]
+while {1} {
+  set channel [expr {$channel_rows * $row_height}]
+  set base $core_y1
+  set positions {}
+  for {set port 0} {$port < $ports} {incr port} {
+    set lower [snap_up $base $core_y1 $row_height]
+    set upper [snap_up [expr {$lower + $height + $channel}] $core_y1 $row_height]
+    lappend positions $lower $upper
+    set base [expr {$upper + $height + $back_gap}]
+  }
+  if {$upper + $height <= $core_y2 + 1e-6} {
+    break
+  }
+  incr channel_rows -1
+}
+puts "macros: channels of [format %.2f $channel] um between facing pin edges"
 
-# Edge blocks: one macro of each pair on the bottom edge and one on the top
-# edge would leave its partner's pins facing the die edge, so the pair
-# stands side by side along the edge instead.
-place_macro -macro_name [sram 0 0] -location [list $left $core_y1] -orientation MX
-place_macro -macro_name [sram 0 1] -location [list $right $core_y1] -orientation MX
-set top [snap [expr {$core_y2 - $height}] $core_y1 $row_height down]
-place_macro -macro_name [sram 1 0] -location [list $left $top] -orientation R0
-place_macro -macro_name [sram 1 1] -location [list $right $top] -orientation R0
-
-# Inner blocks: the outer bands hold two SRAM pin edges facing each other
-# over the same stretch, so they get 1.4 shares of the free height, while
-# the inner bands, whose pin edges are side by side, get 0.6
-set gap 5.0
-set block_height [expr {2 * $height + $gap + 2 * $halo}]
-set free [expr {($top - $halo) - ($core_y1 + $height + $halo) - 3 * $block_height}]
-set base [expr {$core_y1 + $height + $halo}]
-foreach port {2 3 4} x [list $left $right $left] share {1.4 0.6 0.6} {
-  set base [expr {$base + $share * $free / 4.0 + $halo}]
-  set lower [snap $base $core_y1 $row_height up]
-  set upper [snap [expr {$lower + $height + $gap}] $core_y1 $row_height up]
-  place_macro -macro_name [sram $port 0] -location [list $x $lower] -orientation R0
-  place_macro -macro_name [sram $port 1] -location [list $x $upper] -orientation MX
-  set base [expr {$upper + $height + $halo}]
+foreach port {0 1 2 3 4} {lower upper} $positions {
+  place_macro -macro_name [sram $port 0] -location [list $core_x1 $lower] -orientation MX
+  place_macro -macro_name [sram $port 1] -location [list $core_x1 $upper] -orientation R0
 }

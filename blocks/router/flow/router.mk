@@ -24,7 +24,7 @@ ROUTER_START_INPUTS := designs/router.json $(ROUTER_RTL) blocks/router/flow/conf
   $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk
 ROUTER_FLOW_INPUTS := blocks/router/flow/config.mk blocks/router/constraints/router.sdc \
   blocks/router/constraints/chains.tcl flow/stitch.tcl flow/scan_chains.tcl flow/dont_touch.tcl \
-  flow/post_cts.tcl flow/pre_global_route.tcl flow/variant.sh
+  flow/post_cts.tcl flow/functional_clocks.tcl flow/pre_global_route.tcl flow/variant.sh
 ROUTER_TOOL_INPUTS := $(sort $(wildcard tool/escan/*.tcl)) flow/escan_stitch.tcl \
   flow/escan_reorder.tcl blocks/router/constraints/router_shift.sdc
 ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys -V 2>/dev/null)" \
@@ -48,23 +48,37 @@ router-start: router-views
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/start.sha $(ROUTER_RESULTS)/base/3_3_place_gp.odb \
 	  -- $(ROUTER_START_INPUTS) -- flow/start.sh $(ROUTER_CONFIG) $(ROUTER_WORK)
 
-# Stop the full-size block's detailed routing after iteration 4 (its
-# iterations count from 0). In the eighth runs each variant was down to 97
-# to 218 violations after iteration 4, most of them over port 3's SRAM pair,
-# where about a hundred nets cross on TopMetal1, the only vertical layer
-# over an SRAM.
-# Later iterations took 10 to 85 minutes each on one thread and swung
-# between 3 and 11 violations at best, so the stock limit of 64 gave no final
-# database after four hours. The violations left are reported with the
-# results (Router baseline, section Ninth baseline). The reduced block routes
-# clean and keeps the stock limit.
-ROUTER_ROUTE_CAP := DETAILED_ROUTE_END_ITERATION=4
+
+# Clock study. Each candidate pair of periods (clk_ni_clk, in ns) runs the
+# whole stock flow from synthesis with the stock stitch, in a work folder of
+# its own, and sign-off times the routed block. The committed periods are
+# the router-start and router-baseline targets themselves.
+ROUTER_PERIOD_WORK = $(CURDIR)/build/router_period/$(1)
+ROUTER_PERIOD_ENV = ROUTER_CLK_PERIOD=$(word 1,$(subst _, ,$(1))) \
+  ROUTER_NI_CLK_PERIOD=$(word 2,$(subst _, ,$(1)))
+
+router-period-%: router-views
+	$(ROUTER_STAGE) $(call ROUTER_PERIOD_WORK,$*)/stamps/start.sha \
+	  $(call ROUTER_PERIOD_WORK,$*)/results/ihp-sg13g2/router/base/3_3_place_gp.odb \
+	  -- $(ROUTER_START_INPUTS) -- env $(call ROUTER_PERIOD_ENV,$*) \
+	  flow/start.sh $(ROUTER_CONFIG) $(call ROUTER_PERIOD_WORK,$*)
+	$(ROUTER_STAGE) $(call ROUTER_PERIOD_WORK,$*)/stamps/stock.sha \
+	  $(call ROUTER_PERIOD_WORK,$*)/results/ihp-sg13g2/router/stock/6_final.odb \
+	  -- $(call ROUTER_PERIOD_WORK,$*)/stamps/start.sha $(ROUTER_FLOW_INPUTS) \
+	  -- env $(call ROUTER_PERIOD_ENV,$*) STITCH_MODE=stock \
+	  flow/variant.sh $(ROUTER_CONFIG) $(call ROUTER_PERIOD_WORK,$*) stock base stitch
+	env $(call ROUTER_PERIOD_ENV,$*) signoff run signoff/router.toml \
+	  --only timing,routing,placement --out build/signoff/router-period-$* \
+	  -D work=build/router_period/$* -D variant=stock; status=$$?; \
+	  env $(call ROUTER_PERIOD_ENV,$*) flow/signoff_figures.sh build/signoff/router-period-$* \
+	    build/signoff/router-period-$*/slack_figures.txt || status=1; \
+	  exit $$status
 
 # Stock stitch on the frozen start, then the stock flow to the end
 router-baseline: router-start
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/stock.sha $(ROUTER_RESULTS)/stock/6_final.odb \
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) \
-	  -- env $(ROUTER_ROUTE_CAP) STITCH_MODE=stock \
+	  -- env STITCH_MODE=stock \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock base stitch
 
 # Noise band: two other router seeds on the baseline's global route, and the
@@ -74,13 +88,13 @@ router-reruns: router-seed2 router-seed3 router-reverse
 
 router-seed2 router-seed3: router-seed%: router-baseline
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/stock_seed$*.sha $(ROUTER_RESULTS)/stock_seed$*/6_final.odb \
-	  -- $(ROUTER_STAMPS)/stock.sha -- env $(ROUTER_ROUTE_CAP) OR_SEED=$* \
+	  -- $(ROUTER_STAMPS)/stock.sha -- env OR_SEED=$* \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock_seed$* stock route
 
 router-reverse: router-start
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/stock_reverse.sha $(ROUTER_RESULTS)/stock_reverse/6_final.odb \
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) \
-	  -- env $(ROUTER_ROUTE_CAP) STITCH_MODE=stock_reverse \
+	  -- env STITCH_MODE=stock_reverse \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) stock_reverse base stitch
 
 # The tool's stitch alone: escan stitch on the frozen start, in the same
@@ -88,7 +102,7 @@ router-reverse: router-start
 router-escan: router-start
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/escan.sha $(ROUTER_RESULTS)/escan/6_final.odb \
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
-	  -- env $(ROUTER_ROUTE_CAP) STITCH_MODE=escan ESCAN_REORDER=$(ESCAN_REORDER) \
+	  -- env STITCH_MODE=escan ESCAN_REORDER=$(ESCAN_REORDER) \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan base stitch
 
 # The tool's whole pass: escan stitch on the frozen start, then escan
@@ -96,7 +110,7 @@ router-escan: router-start
 router-escan-reorder: router-start
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/escan_reorder.sha $(ROUTER_RESULTS)/escan_reorder/6_final.odb \
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
-	  -- env $(ROUTER_ROUTE_CAP) STITCH_MODE=escan ESCAN_REORDER=1 \
+	  -- env STITCH_MODE=escan ESCAN_REORDER=1 \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan_reorder base stitch
 
 # The tool's whole pass with each clock gate cloned by region, as in the
@@ -108,7 +122,7 @@ router-escan-clone: router-start
 	{ cat blocks/router/constraints/chains.tcl; echo "clone_gates 150 16"; } > $(ROUTER_CLONE_SPEC)
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/escan_clone.sha $(ROUTER_RESULTS)/escan_clone/6_final.odb \
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_CLONE_SPEC) $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
-	  -- env $(ROUTER_ROUTE_CAP) STITCH_MODE=escan ESCAN_REORDER=1 SCAN_SPEC=$(ROUTER_CLONE_SPEC) \
+	  -- env STITCH_MODE=escan ESCAN_REORDER=1 SCAN_SPEC=$(ROUTER_CLONE_SPEC) \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan_clone base stitch
 
 router-judge-escan-clone: router-escan-clone
