@@ -580,6 +580,16 @@ module router_harness #(
       fail("link_ready was high while the router was in reset");
   end
 
+  // Hold scan_en low in functional mode. The functional constraints drop
+  // every check at the scan-data pins on that condition.
+  always @(posedge clk)
+    if (!test_mode && scan_en !== 1'b0)
+      fail("scan_en was not 0 in functional mode");
+
+  always @(posedge ni_clk)
+    if (!test_mode && scan_en !== 1'b0)
+      fail("scan_en was not 0 in functional mode");
+
   // Watch the ports while both reset pins are low in test mode
   bit test_resets_held = 1'b0;
 
