@@ -35,7 +35,8 @@ ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys 
   router-signoff-reverse router-band router-reduced router-all router-signoff-escan \
   router-judge-baseline router-judge-escan router-escan-reorder router-judge-escan-reorder \
   router-signoff-escan-reorder router-judge-reverse router-escan-clone \
-  router-judge-escan-clone router-signoff-escan-clone
+  router-judge-escan-clone router-signoff-escan-clone router-escan-interleave \
+  router-judge-escan-interleave router-signoff-escan-interleave router-wire-budget
 
 # SRAM Liberty copies with a readable load limit
 router-views: $(ROUTER_VIEWS)
@@ -130,10 +131,33 @@ router-judge-escan-clone: router-escan-clone
 	  build/judge/router-escan_clone
 
 router-signoff-escan-clone: router-escan-clone
-	signoff run signoff/router.toml --only timing,routing,placement,equiv \
+	signoff run signoff/router.toml --only timing,routing,drc,placement,equiv \
 	  --out build/signoff/router-escan_clone -D variant=escan_clone; status=$$?; \
 	  flow/signoff_figures.sh build/signoff/router-escan_clone \
 	    build/signoff/router-escan_clone/slack_figures.txt || status=1; \
+	  exit $$status
+
+# The tool's whole pass with the interleaved gating order, for information
+# only: it is outside the gating rule and never counts for bar 1
+ROUTER_INTERLEAVE_SPEC := $(ROUTER_WORK)/chains_interleave.tcl
+
+router-escan-interleave: router-start
+	mkdir -p $(ROUTER_WORK)
+	{ cat blocks/router/constraints/chains.tcl; echo "gating_order interleaved"; } > $(ROUTER_INTERLEAVE_SPEC)
+	$(ROUTER_STAGE) $(ROUTER_STAMPS)/escan_interleave.sha $(ROUTER_RESULTS)/escan_interleave/6_final.odb \
+	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_INTERLEAVE_SPEC) $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
+	  -- env STITCH_MODE=escan ESCAN_REORDER=1 SCAN_SPEC=$(ROUTER_INTERLEAVE_SPEC) \
+	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan_interleave base stitch
+
+router-judge-escan-interleave: router-escan-interleave
+	flow/judge.sh escan_interleave $(ROUTER_REPORTS)/escan_interleave/escan_reorder/reorder.scandef \
+	  build/judge/router-escan_interleave
+
+router-signoff-escan-interleave: router-escan-interleave
+	signoff run signoff/router.toml --only timing,routing,drc,placement,equiv \
+	  --out build/signoff/router-escan_interleave -D variant=escan_interleave; status=$$?; \
+	  flow/signoff_figures.sh build/signoff/router-escan_interleave \
+	    build/signoff/router-escan_interleave/slack_figures.txt || status=1; \
 	  exit $$status
 
 # Sign-off of the baseline in a fresh process, then slack totals and shift
@@ -184,10 +208,9 @@ router-signoff-escan-reorder: router-escan-reorder
 	    build/signoff/router-escan_reorder/slack_figures.txt || status=1; \
 	  exit $$status
 
-# Sign-off of the reruns, for the noise band: timing, routing and placement,
-# each in a fresh process. The band holds no DRC figure, so the reruns leave
-# the decks to the baseline's own sign-off.
-ROUTER_SIGNOFF_RERUN = signoff run signoff/router.toml --only timing,routing,placement \
+# Sign-off of the reruns, each in a fresh process: the seeds give the noise
+# band, the reversed chains are reported beside it
+ROUTER_SIGNOFF_RERUN = signoff run signoff/router.toml --only timing,routing,drc,placement,equiv \
 	  --out build/signoff/router-$(1) -D variant=$(1); status=$$?; \
 	  flow/signoff_figures.sh build/signoff/router-$(1) \
 	    build/signoff/router-$(1)/slack_figures.txt || status=1; \
@@ -223,7 +246,14 @@ router-reduced:
 	  -- env STITCH_MODE=escan ESCAN_REORDER=$(ESCAN_REORDER_REDUCED) \
 	  flow/variant.sh $(ROUTER_REDUCED_CONFIG) $(ROUTER_REDUCED_WORK) escan base stitch
 
-router-all: router-baseline router-reruns router-escan router-band router-reduced \
-  router-signoff-escan router-judge-baseline router-judge-escan \
-  router-signoff-escan-reorder router-judge-escan-reorder router-judge-reverse \
-  router-judge-escan-clone router-signoff-escan-clone
+# Wire budget on the frozen start, with the stock chains of the baseline
+router-wire-budget: router-baseline
+	openroad -no_init -no_splash -exit scripts/wire_budget.tcl
+
+# Clock study candidates beside the committed periods
+ROUTER_PERIOD_STUDY := router-period-10.0_8.0 router-period-11.0_9.0
+
+router-all: router-baseline router-reruns router-band router-reduced router-judge-baseline \
+  router-judge-reverse router-signoff-escan-reorder router-judge-escan-reorder \
+  router-signoff-escan-clone router-judge-escan-clone router-signoff-escan-interleave \
+  router-judge-escan-interleave router-wire-budget $(ROUTER_PERIOD_STUDY)
