@@ -127,10 +127,27 @@ def main():
            1, ['DRC M2.b count           all              1         0          1                pass',
                'DRC M2.b at (150.075, 50.300) um in bar4_block', 'bar 4: not met: DRC new markers'])
 
-    # Take the next track as another place
+    # Match within half a track, and take the next track as another place
+    expect('drc_marker_within_half_track', [('drc/back.lyrdb', '(100.18,50.15;100.18,50.45)|(99.97,50.45;99.97,50.15)',
+                                             '(100.18,50.29;100.18,50.59)|(99.97,50.59;99.97,50.29)')],
+           0, ['bar 4: met'])
+    expect('drc_marker_past_half_track', [('drc/back.lyrdb', '(100.18,50.15;100.18,50.45)|(99.97,50.45;99.97,50.15)',
+                                           '(100.18,50.33;100.18,50.63)|(99.97,50.63;99.97,50.33)')],
+           1, ['DRC M2.b at (100.075, 50.480) um in bar4_block'])
     expect('drc_marker_next_track', [('drc/back.lyrdb', '(100.18,50.15;100.18,50.45)|(99.97,50.45;99.97,50.15)',
                                       '(100.18,50.52;100.18,50.82)|(99.97,50.82;99.97,50.52)')],
            1, ['DRC M2.b at (100.075, 50.670) um in bar4_block'])
+
+    # Let one baseline marker account for one marker of the run only
+    second = ("  <item>\n   <tags/>\n   <category>'M2.b'</category>\n   <cell>bar4_block</cell>\n"
+              "   <visited>false</visited>\n   <multiplicity>1</multiplicity>\n   <comment/>\n   <image/>\n"
+              "   <values>\n    <value>edge-pair: (100.18,50.2;100.18,50.5)|(99.97,50.5;99.97,50.2)</value>\n"
+              "   </values>\n  </item>\n </items>")
+    expect('drc_two_at_one_place', [
+        ('drc/back.lyrdb', ' </items>', second),
+        ('report.json', '"drc_violations": 2', '"drc_violations": 3'),
+        ('report.json', '"rule/M2.b", "status": "fail", "text": "1 of', '"rule/M2.b", "status": "fail", "text": "2 of')],
+        1, ['DRC M2.b at (100.075, 50.350) um in bar4_block', 'bar 4: not met: DRC M2.b count; DRC new markers'])
 
     # Name a routing marker at a new place
     expect('new_routing_marker', [('routing/violations.txt', 'at 220.400 80.700 um', 'at 20.400 80.700 um')],
