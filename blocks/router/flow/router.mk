@@ -35,7 +35,7 @@ ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys 
   router-signoff-reverse router-band router-reduced router-all router-signoff-escan \
   router-judge-baseline router-judge-escan router-escan-reorder router-judge-escan-reorder \
   router-signoff-escan-reorder router-judge-reverse router-escan-clone \
-  router-judge-escan-clone router-signoff-escan-clone
+  router-judge-escan-clone router-signoff-escan-clone router-bar4
 
 # SRAM Liberty copies with a readable load limit
 router-views: $(ROUTER_VIEWS)
@@ -195,6 +195,12 @@ router-band: router-signoff-baseline router-signoff-seed2 router-signoff-seed3 r
 	  build/signoff/router-stock_seed3 -- build/signoff/router-stock_reverse \
 	  > build/signoff/router-band.txt
 	cat build/signoff/router-band.txt
+
+# Bar 4 table of the tool's whole pass against the baseline and its seeds
+router-bar4: router-signoff-baseline router-signoff-seed2 router-signoff-seed3 router-signoff-escan-reorder
+	$(PYTHON_EXE) scripts/bar4_table.py --baseline build/signoff/router-baseline \
+	  --band build/signoff/router-stock_seed2 build/signoff/router-stock_seed3 \
+	  --run build/signoff/router-escan_reorder --out build/signoff/router-bar4.rst
 
 # Reduced block through the same scripts, for CI
 router-reduced:

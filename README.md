@@ -83,7 +83,7 @@ It runs, in order:
 | Target | What it runs |
 |---|---|
 | `unit` | the tool's unit tests (`tests/run_unit.tcl`, small placed cases in `tests/cases`) |
-| `checks` | the tests of the independent shift testbench generator and wirelength script (`tests/checks`) |
+| `checks` | the tests of the independent shift testbench generator, the wirelength script and the bar 4 table (`tests/checks`) |
 | `router-bench` | the router's self-checking testbench at full size and in the reduced configuration |
 | `router-reduced` | the reduced router (about 7,500 cells) through the stock flow, stitched by `escan stitch` and reordered by `escan reorder` after the tree, to a routed database |
 | `reduced-checks` | `escan check`, the shift testbench and the routed scan wirelength on that database, against the reorder SCANDEF |
@@ -103,6 +103,7 @@ content of one of its inputs changes.
 | `router-signoff-baseline`, `router-signoff-escan`, `router-signoff-escan-reorder` | `signoff` on each, then slack totals and shift-mode hold by class |
 | `router-judge-baseline`, `router-judge-escan`, `router-judge-escan-reorder`, `router-judge-reverse` | `escan check`, the shift testbench and the routed scan wirelength on each |
 | `router-band` | sign-off of the seed reruns and the noise band |
+| `router-bar4` | the bar 4 table of the tool's stitch-and-reorder run against the baseline and its seed reruns, in `build/signoff/router-bar4.rst` (`scripts/bar4_table.py --help` gives the rules) |
 | `full` | every result above from committed files |
 
 ## Status
