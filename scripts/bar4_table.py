@@ -28,7 +28,8 @@ failing endpoints, TNS and WNS. Setup counts every max-delay check that
 flow/signoff_sta.tcl lists, recovery included. It also compares the router's
 checker count, the DRC deck's count by rule and cell_area_um2. The band of a
 figure is its largest spread over the baseline and the seed reruns, and with
-no --band it is zero. A violation figure fails where the run is worse than the
+no --band it is zero. The reversed stock chains are no seed rerun and are not
+given to --band. A violation figure fails where the run is worse than the
 baseline by more than the band. The area fails above 1.02 times the
 baseline's. Where the baseline's WNS is at least zero the run's must be too. A
 WNS of zero or more is printed beside the baseline's as info and is never a
@@ -48,13 +49,15 @@ Exit status: 0 when bar 4 is met, 1 when it is not, 2 when an input is
 missing or unreadable, holds a line that cannot be parsed, or disagrees with
 the rest of its folder (the listings with slack_figures.txt, slack_figures.txt
 with report.json, violations.txt with the router's count, the lyrdb markers
-with the drc check's count by rule). On status 2 the --out file holds only the
+with the drc check's count by rule). Sign-off leaves out the markers that lie
+inside a black box alone, so a deck with such markers stops the table with
+status 2 rather than count them. On status 2 the --out file holds only the
 reason.
 
 example:
   scripts/bar4_table.py --baseline build/signoff/router-baseline \\
-      --band build/signoff/router-seed2 build/signoff/router-seed3 \\
-      --run build/signoff/router-escan_reorder --out build/bar4.rst
+      --band build/signoff/router-stock_seed2 build/signoff/router-stock_seed3 \\
+      --run build/signoff/router-escan_reorder --out build/signoff/router-bar4.rst
 """
 
 MODE = "func"
