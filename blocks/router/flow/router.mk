@@ -27,6 +27,8 @@ ROUTER_FLOW_INPUTS := blocks/router/flow/config.mk blocks/router/constraints/rou
   flow/post_cts.tcl flow/functional_clocks.tcl flow/pre_global_route.tcl flow/variant.sh
 ROUTER_TOOL_INPUTS := $(sort $(wildcard tool/escan/*.tcl)) flow/escan_stitch.tcl \
   flow/escan_reorder.tcl blocks/router/constraints/router_shift.sdc
+ROUTER_CHECKS := timing,routing,drc,placement,equiv
+ROUTER_SIGNOFF = flow/signoff_variant.sh build/signoff/router-$(1) $(1) build/router $(ROUTER_CHECKS)
 ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys -V 2>/dev/null)" \
   flow/stage.sh
 
@@ -36,7 +38,8 @@ ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys 
   router-judge-baseline router-judge-escan router-escan-reorder router-judge-escan-reorder \
   router-signoff-escan-reorder router-judge-reverse router-escan-clone \
   router-judge-escan-clone router-signoff-escan-clone router-escan-interleave \
-  router-judge-escan-interleave router-signoff-escan-interleave router-wire-budget
+  router-judge-escan-interleave router-signoff-escan-interleave router-wire-budget \
+  router-bar4
 
 # SRAM Liberty copies with a readable load limit
 router-views: $(ROUTER_VIEWS)
@@ -68,12 +71,8 @@ router-period-%: router-views
 	  -- $(call ROUTER_PERIOD_WORK,$*)/stamps/start.sha $(ROUTER_FLOW_INPUTS) \
 	  -- env $(call ROUTER_PERIOD_ENV,$*) STITCH_MODE=stock \
 	  flow/variant.sh $(ROUTER_CONFIG) $(call ROUTER_PERIOD_WORK,$*) stock base stitch
-	env $(call ROUTER_PERIOD_ENV,$*) signoff run signoff/router.toml \
-	  --only timing,routing,placement --out build/signoff/router-period-$* \
-	  -D work=build/router_period/$* -D variant=stock; status=$$?; \
-	  env $(call ROUTER_PERIOD_ENV,$*) flow/signoff_figures.sh build/signoff/router-period-$* \
-	    build/signoff/router-period-$*/slack_figures.txt || status=1; \
-	  exit $$status
+	env $(call ROUTER_PERIOD_ENV,$*) flow/signoff_variant.sh build/signoff/router-period-$* stock \
+	  build/router_period/$* timing,routing,placement
 
 # Stock stitch on the frozen start, then the stock flow to the end
 router-baseline: router-start
@@ -131,11 +130,7 @@ router-judge-escan-clone: router-escan-clone
 	  build/judge/router-escan_clone
 
 router-signoff-escan-clone: router-escan-clone
-	signoff run signoff/router.toml --only timing,routing,drc,placement,equiv \
-	  --out build/signoff/router-escan_clone -D variant=escan_clone; status=$$?; \
-	  flow/signoff_figures.sh build/signoff/router-escan_clone \
-	    build/signoff/router-escan_clone/slack_figures.txt || status=1; \
-	  exit $$status
+	$(call ROUTER_SIGNOFF,escan_clone)
 
 # The tool's whole pass with the interleaved gating order, for information
 # only: it is outside the gating rule and never counts for bar 1
@@ -154,28 +149,18 @@ router-judge-escan-interleave: router-escan-interleave
 	  build/judge/router-escan_interleave
 
 router-signoff-escan-interleave: router-escan-interleave
-	signoff run signoff/router.toml --only timing,routing,drc,placement,equiv \
-	  --out build/signoff/router-escan_interleave -D variant=escan_interleave; status=$$?; \
-	  flow/signoff_figures.sh build/signoff/router-escan_interleave \
-	    build/signoff/router-escan_interleave/slack_figures.txt || status=1; \
-	  exit $$status
+	$(call ROUTER_SIGNOFF,escan_interleave)
 
 # Sign-off of the baseline in a fresh process, then slack totals and shift
-# hold classes from sign-off's own views. The target fails as sign-off does.
+# hold classes from sign-off's own views. A FAIL verdict is a result, kept
+# in the folder's verdict.txt, and the target fails only when sign-off
+# gives no verdict.
 router-signoff-baseline: router-baseline
-	signoff run signoff/router.toml --only timing,routing,drc,placement,equiv \
-	  --out build/signoff/router-baseline -D variant=stock; status=$$?; \
-	  flow/signoff_figures.sh build/signoff/router-baseline \
-	    build/signoff/router-baseline/slack_figures.txt || status=1; \
-	  exit $$status
+	flow/signoff_variant.sh build/signoff/router-baseline stock build/router $(ROUTER_CHECKS)
 
 # Sign-off of the tool's run, as for the baseline
 router-signoff-escan: router-escan
-	signoff run signoff/router.toml --only timing,routing,drc,placement,equiv \
-	  --out build/signoff/router-escan -D variant=escan; status=$$?; \
-	  flow/signoff_figures.sh build/signoff/router-escan \
-	    build/signoff/router-escan/slack_figures.txt || status=1; \
-	  exit $$status
+	$(call ROUTER_SIGNOFF,escan)
 
 # Scan checks on the routed databases: escan check, the shift testbench and
 # the routed scan wirelength. The stock chains get a SCANDEF written from
@@ -202,28 +187,18 @@ router-judge-escan-reorder: router-escan-reorder
 	  build/judge/router-escan_reorder
 
 router-signoff-escan-reorder: router-escan-reorder
-	signoff run signoff/router.toml --only timing,routing,drc,placement,equiv \
-	  --out build/signoff/router-escan_reorder -D variant=escan_reorder; status=$$?; \
-	  flow/signoff_figures.sh build/signoff/router-escan_reorder \
-	    build/signoff/router-escan_reorder/slack_figures.txt || status=1; \
-	  exit $$status
+	$(call ROUTER_SIGNOFF,escan_reorder)
 
 # Sign-off of the reruns, each in a fresh process: the seeds give the noise
 # band, the reversed chains are reported beside it
-ROUTER_SIGNOFF_RERUN = signoff run signoff/router.toml --only timing,routing,drc,placement,equiv \
-	  --out build/signoff/router-$(1) -D variant=$(1); status=$$?; \
-	  flow/signoff_figures.sh build/signoff/router-$(1) \
-	    build/signoff/router-$(1)/slack_figures.txt || status=1; \
-	  exit $$status
-
 router-signoff-seed2: router-seed2
-	$(call ROUTER_SIGNOFF_RERUN,stock_seed2)
+	$(call ROUTER_SIGNOFF,stock_seed2)
 
 router-signoff-seed3: router-seed3
-	$(call ROUTER_SIGNOFF_RERUN,stock_seed3)
+	$(call ROUTER_SIGNOFF,stock_seed3)
 
 router-signoff-reverse: router-reverse
-	$(call ROUTER_SIGNOFF_RERUN,stock_reverse)
+	$(call ROUTER_SIGNOFF,stock_reverse)
 
 # Noise band: the largest spread of each figure over the baseline and its
 # two seeds, with the reversed chains beside it for information
@@ -232,6 +207,12 @@ router-band: router-signoff-baseline router-signoff-seed2 router-signoff-seed3 r
 	  build/signoff/router-stock_seed3 -- build/signoff/router-stock_reverse \
 	  > build/signoff/router-band.txt
 	cat build/signoff/router-band.txt
+
+# Bar 4 table of the tool's whole pass against the baseline and its seeds
+router-bar4: router-signoff-baseline router-signoff-seed2 router-signoff-seed3 router-signoff-escan-reorder
+	$(PYTHON_EXE) scripts/bar4_table.py --baseline build/signoff/router-baseline \
+	  --band build/signoff/router-stock_seed2 build/signoff/router-stock_seed3 \
+	  --run build/signoff/router-escan_reorder --out build/signoff/router-bar4.rst
 
 # Reduced block through the same scripts, for CI
 router-reduced:
@@ -256,4 +237,4 @@ ROUTER_PERIOD_STUDY := router-period-10.0_8.0 router-period-11.0_9.0
 router-all: router-baseline router-reruns router-band router-reduced router-judge-baseline \
   router-judge-reverse router-signoff-escan-reorder router-judge-escan-reorder \
   router-signoff-escan-clone router-judge-escan-clone router-signoff-escan-interleave \
-  router-judge-escan-interleave router-wire-budget $(ROUTER_PERIOD_STUDY)
+  router-judge-escan-interleave router-wire-budget router-bar4 $(ROUTER_PERIOD_STUDY)

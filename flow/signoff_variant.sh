@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# Sign-off of one routed variant
+#
+# usage: signoff_variant.sh OUT VARIANT WORK CHECKS
+#   Runs signoff on WORK's VARIANT into OUT, then the slack totals and hold
+#   classes. A verdict of FAIL is a result: it is kept in OUT/verdict.txt and
+#   the script succeeds. It fails when sign-off gives no verdict or no
+#   report, or when the figures cannot be taken.
+set -uo pipefail
+
+out=$1
+variant=$2
+work=$3
+checks=$4
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+echo "signoff_variant: $variant of $work, $checks"
+log=$(mktemp)
+trap 'rm -f "$log"' EXIT
+signoff run signoff/router.toml --only "$checks" --out "$out" -D variant="$variant" -D work="$work" \
+  2>&1 | tee "$log"
+verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL)' "$log" | tail -1)
+if [[ -z $verdict || ! -f $out/report.json ]]; then
+  echo "signoff_variant: no verdict or no report for $variant" >&2
+  exit 1
+fi
+echo "$verdict" > "$out/verdict.txt"
+flow/signoff_figures.sh "$out" "$out/slack_figures.txt" || exit 1
+echo "signoff_variant: $variant: $verdict"
