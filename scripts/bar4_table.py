@@ -39,8 +39,8 @@ Routing and DRC markers are matched one to one, nearest first, by rule (with
 its layer for the router's checker) and location. Two markers match when their
 centres lie less than half a routing track apart in x and in y, on the tracks
 of the flow (0.48 by 0.42 um on Metal1 to Metal5 and the layers below,
-2.28 um on TopMetal1 and TopVia1, 4.0 um on TopMetal2 and TopVia2). A marker
-on the next track is therefore another marker. A DRC rule is placed on a layer
+3.28 um on TopMetal1 and TopVia1, whose tracks the flow remakes before
+global routing, 4.0 um on TopMetal2 and TopVia2). A marker on the next track is therefore another marker. A DRC rule is placed on a layer
 by its name (TM1 and TV1, TM2 and TV2, the rest on the thin metals). Every
 marker of the run that matches none of the baseline's is a new violation and
 fails the bar, whatever the counts.
@@ -65,7 +65,7 @@ AREA_LIMIT = 1.02
 EPSILON = 1e-6
 
 # Track pitches in x and y, as flow/make_tracks.tcl sets them
-PITCH_UM = {"thin": (0.48, 0.42), "TopMetal1": (2.28, 2.28), "TopMetal2": (4.0, 4.0)}
+PITCH_UM = {"thin": (0.48, 0.42), "TopMetal1": (3.28, 3.28), "TopMetal2": (4.0, 4.0)}
 
 Marker = collections.namedtuple("Marker", "rule cell x y tolerance text")
 
