@@ -40,8 +40,8 @@ its layer for the router's checker) and location. Two markers match when their
 centres lie less than half a routing track apart in x and in y, on the tracks
 of the flow (0.48 by 0.42 um on Metal1 to Metal5 and the layers below,
 3.28 um on TopMetal1 and TopVia1, whose tracks the flow remakes before
-global routing, 4.0 um on TopMetal2 and TopVia2). A marker on the next track is therefore another marker. A DRC rule is placed on a layer
-by its name (TM1 and TV1, TM2 and TV2, the rest on the thin metals). Every
+global routing, 4.0 um on TopMetal2 and TopVia2). A marker on the next track
+is therefore another marker. A DRC rule is placed on a layer by its name (TM1 and TV1, TM2 and TV2, the rest on the thin metals). Every
 marker of the run that matches none of the baseline's is a new violation and
 fails the bar, whatever the counts.
 
