@@ -38,12 +38,13 @@ violation.
 Routing and DRC markers are matched one to one, nearest first, by rule (with
 its layer for the router's checker) and location. Two markers match when their
 centres lie less than half a routing track apart in x and in y, on the tracks
-of the flow (0.48 by 0.42 um on Metal1 to Metal5 and the layers below,
-3.28 um on TopMetal1 and TopVia1, whose tracks the flow remakes before
-global routing, 4.0 um on TopMetal2 and TopVia2). A marker on the next track
-is therefore another marker. A DRC rule is placed on a layer by its name (TM1 and TV1, TM2 and TV2, the rest on the thin metals). Every
-marker of the run that matches none of the baseline's is a new violation and
-fails the bar, whatever the counts.
+of the flow (0.48 by 0.42 um on Metal1 to Metal5 and the layers below, 3.28 um
+on TopMetal1 and TopVia1, whose tracks the flow remakes before global routing,
+4.0 um on TopMetal2 and TopVia2). A marker on the next track is therefore
+another marker. A DRC rule is placed on a layer by its name (TM1 and TV1, TM2
+and TV2, the rest on the thin metals). Every marker of the run that matches
+none of the baseline's is a new violation and fails the bar, whatever the
+counts.
 
 Exit status: 0 when bar 4 is met, 1 when it is not, 2 when an input is
 missing or unreadable, holds a line that cannot be parsed, or disagrees with
