@@ -59,6 +59,7 @@ export SCAN_PORT_BUFFER = sg13g2_buf_1
 
 # Placement
 export PLACE_DENSITY ?= 0.70
+export PRE_RESIZE_TCL = $(ROUTER_ROOT)/flow/pre_resize.tcl
 
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8
