@@ -68,8 +68,9 @@ The router's flow shows where the passes go. Its settings are in
                      registers dont-touch in the start
    Stitch            ``flow/stitch.tcl`` sources ``flow/escan_stitch.tcl``, checks the  ``STITCH_MODE=escan``, run by
                      chains, buffers the scan ports, clears the dont-touch mark         ``flow/variant.sh``
-   Resizing          the stock ``repair_design`` buffers the nets that the stitch took  none
-                     over a Liberty limit
+   Resizing          ``flow/pre_resize.tcl`` frees ``test_mode`` and ``scan_en``, so    ``PRE_RESIZE_TCL``
+                     that the stock ``repair_design`` buffers the scan-enable net and
+                     the nets that the stitch took over a Liberty limit
    Clock tree        the stock tree and detailed placement, with no repair              ``SKIP_CTS_REPAIR_TIMING = 1``
    After the tree    ``flow/post_cts.tcl`` reads the functional constraints, runs       ``POST_CTS_TCL``
                      ``flow/escan_reorder.tcl`` when ``ESCAN_REORDER`` is 1, then
