@@ -60,6 +60,11 @@ export SCAN_PORT_BUFFER = sg13g2_buf_1
 # Placement
 export PLACE_DENSITY ?= 0.70
 export PRE_RESIZE_TCL = $(ROUTER_ROOT)/flow/pre_resize.tcl
+# Repair slew and capacitance with 20% to spare. Extraction gives 0.20 fF
+# per routed micron on this block, against the 0.173 fF/um of the
+# platform's estimate that repair works from.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8
