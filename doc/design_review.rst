@@ -298,3 +298,77 @@ adopted for the judged runs, which keep contiguous groups.
      - ``check`` after the tree would list late-capture links with their
        skew.
      - None yet
+
+Revision review
+---------------
+
+The plan was revised after the first routed runs of the router, which gave
+a baseline that bar 4 could not be measured against. A reviewer who had no
+part in the revision read it with the requirements and the whole plan. The
+five findings below are all *serious*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 24 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Holding ``scan_en`` at 0 leaves the scan links in the functional mode
+     - The kit's scan flops time ``SCD`` against ``CLK`` with no condition
+       on ``SCE``. With A/Q on B/SCD and ``SCE`` at 0, OpenSTA still checks
+       hold at B/SCD, so the flow's functional hold repair pads every scan
+       link whose capture clock is late, and bar 4's functional hold then
+       compares chain orders.
+     - serious
+     - The functional constraints exclude every ``SCD`` pin and every
+       lockup latch's data pin, with the reason, and the router testbench
+       asserts that ``scan_en`` stays at 0 in functional mode.
+     - The testbench assertion, seen to fail with ``scan_en`` raised in
+       mid-traffic (Router rebuild for a fixed baseline, section Fixes);
+       the baseline's functional hold report shows no scan endpoint
+       (Router rebuild, section Baseline)
+   * - Repair after ``reorder`` could run in the shift mode
+     - Reading the shift constraints makes the test clock the session's
+       only clock, and a repair after the hook would then repair the wrong
+       mode in the tool's run alone.
+     - serious
+     - ``reorder`` times the shift mode in a child process, and the post-tree
+       hook stops with FLW-0930 unless the session's clocks are the
+       functional ones, in both runs.
+     - ``functional_clocks_fail_after_shift_sdc`` and its neighbours in
+       ``tests/unit/functional_clocks.test``; the hook's line in every
+       variant's ``4_1_cts.log``
+   * - The start depends on the clock periods
+     - Synthesis, the floorplan's timing repair and timing-driven global
+       placement use the period, so a candidate period run from a start
+       placed for another period is not what the stock flow gives there,
+       and turning the steps off weakens the stock flow.
+     - serious
+     - The stock steps stay on. Each candidate period runs as a complete
+       flow from synthesis, and the chosen period's global-placement
+       database becomes the frozen start.
+     - Router rebuild, section Clock study, with each candidate's complete
+       run (targets ``router-period-*``)
+   * - DRC compared by count hides new violations
+     - The baseline's deck reports five markers of one rule. In the tool's
+       run one goes and a new one appears beside a lockup latch, and the
+       count stays at five.
+     - serious
+     - Markers are matched by rule and location, and any marker that the
+       baseline lacks is a new violation.
+     - ``scripts/bar4_table.py``, seen to fail on a report with one moved
+       marker at an equal count (``new_drc_marker`` in
+       ``tests/checks/check_bar4_table.py``); the bar 4 table of the routed
+       runs (Router rebuild, section Bar 4)
+   * - The first two bar 1 attempts were not measured on a valid start
+     - Both were routed with detailed routing stopped after iteration 4 on
+       a start that the revision replaces, so a third miss on the new start
+       would close bar 1 after one valid attempt.
+     - serious
+     - Contiguous groups with reorder and gate cloning by region run again
+       on the new start, and only attempts routed to completion and judged
+       there count.
+     - Router rebuild, section Tool runs

@@ -1,0 +1,196 @@
+Router rebuild for a fixed baseline
+===================================
+
+The thirteenth runs (Router baseline, section Thirteenth runs) left a
+baseline that bar 4 could not be measured against. Its detailed routing was
+stopped after iteration 4, repair took utilisation from 65.0% to 79.8%, its
+worst setup path ran through an ``sg13g2_buf_1`` driving 611 fF, clock slew
+reached 565 ps against sign-off's 150 ps, and a stitch order alone moved
+setup TNS by 178 ns. The causes below were read from that run's databases
+and sign-off reports before anything was changed. Every fix went into one
+rebuild of the flow (commit ``81a1e41``), and two more followed from its
+first run, which was stopped at global route (section First run on the new
+floorplan).
+
+Causes
+------
+
+Detours around the SRAM blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slew, capacitance and worst-path failures come from nets that were
+routed around an SRAM block. The 611 fF net (``net12684``, driven by
+``fanout12701``, an ``sg13g2_buf_1`` that repair had placed for four
+fanout buffers) has a pin box of 493 um by 340 um but 2,704 um of routed
+wire. The extracted capacitance per routed micron is normal: 0.20 fF/um
+over all 49,651 signal nets, 0.22 fF/um on this net, against 0.173 fF/um in
+the platform's estimate. Repair sized the driver for the estimated
+0.1 to 0.2 pF, and the router then took the net three times as far.
+
+.. list-table:: Routed length against pin box, baseline of the thirteenth runs
+   :header-rows: 1
+
+   * - Net
+     - Pin box (um)
+     - Routed (um)
+     - Extracted (fF)
+     - Sign-off failure
+   * - ``net12684`` (``fanout12701``, buf_1)
+     - 493 x 340
+     - 2,704
+     - 602
+     - capacitance 610.8 fF over 300 fF
+   * - ``net10344`` (``input10345``, port buffer)
+     - 623 x 310
+     - 2,523
+     - 511
+     - capacitance 526.1 fF over 300 fF
+   * - ``_00003_`` (``nand3_1`` to ``out_data_q[614]``)
+     - 4 x 537
+     - 1,699
+     - 329
+     - slew 4.495 ns over 2.507 ns
+
+Over the whole block, 185 nets were routed more than twice their pin box
+and over 500 um, with 159,349 um of extra wire between them. They gather at
+the inner SRAM blocks: 50 at port 3's pair (x 1,200 to 1,500 um, y 600 to
+900 um), 34 and 27 at the pairs of ports 2 and 4. Those blocks stood between
+logic that talks to itself, and TopMetal1, the only vertical layer over an
+SRAM, was full, so the router went around the 784 um wide macros.
+
+Clock slew
+~~~~~~~~~~
+
+The worst clock pin (``out_data_q[638]``, 565 ps) hangs on the leaf net
+``clknet_7_81_0_clk_int_regs``. Its ``sg13g2_buf_8`` drives six flops that
+span 299 um by 662 um across port 3's pair, and the net was routed for
+1,861 um. The leaf's slew is the same detour as above. The rebuilt flow
+keeps the stock tree settings, and the new floorplan leaves no macro between
+the flops of a leaf.
+
+Repair into the SRAMs and onto scan links
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The baseline carried 2,629 hold and delay cells. Traced forward through
+buffers and delay cells to the pins they reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reached pins
+     - Cells
+   * - SRAM data inputs (``A_DIN``)
+     - 1,654
+   * - scan-data pins (``SCD``) only
+     - 359
+   * - flop data pins (``D``)
+     - 288
+   * - output ports
+     - 182
+   * - other logic inputs and mixed
+     - 146
+
+The SRAM view asks for 0.41 ns of hold on ``A_DIN`` at the fast corner, and
+the flow repairs those pins with a margin of 0.25 ns that sign-off measured
+(Router baseline, section Twelfth baseline). That part stays. The 359 cells
+on scan links, and the scan-enable repair that the flow's worst endpoints
+after the tree showed (``scan_en`` into the ``SCE`` pins of falling-edge
+credit registers), came from functional constraints that left ``scan_en``
+free while sign-off's functional mode holds it at 0.
+
+Fixes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fix
+   * - Macros
+     - The ten SRAMs stand in one column against the left core edge. Each
+       port's pair faces across a channel of its own, the lower macro
+       mirrored with its pins up, and pairs stand back to back, so no logic
+       lies beyond a macro's back edge (``blocks/router/flow/macros.tcl``).
+   * - Functional constraints
+     - ``test_mode`` and ``scan_en`` are held at 0 in the flow as in sign-off.
+       Every ``SCD`` pin and every lockup latch data pin is excluded, since
+       the kit's Liberty times ``SCD`` against ``CLK`` whatever ``SCE``
+       holds. The router testbench asserts that ``scan_en`` stays at 0 in
+       functional mode. The post-tree hook stops (FLW-0930) unless the
+       session's clocks are the functional ones.
+   * - Stock timing steps
+     - Timing-driven global placement and the floorplan's timing repair are
+       back on (``GPL_TIMING_DRIVEN`` and ``REMOVE_ABC_BUFFERS`` at their
+       defaults). Synthesis still maps for 5 ns.
+   * - Design repair
+     - ``flow/pre_resize.tcl`` frees ``test_mode`` and ``scan_en`` for the
+       resize step's design repair, and ``CAP_MARGIN`` and ``SLEW_MARGIN``
+       are 20%, since extraction gives 0.20 fF/um against the estimate's
+       0.173 fF/um.
+   * - Detailed routing
+     - No iteration cap. Every variant runs to the stock limit.
+   * - Clocks
+     - Chosen by the clock study below, each candidate a complete flow from
+       synthesis.
+
+Floorplan
+---------
+
+The ten SRAMs (784.48 um by 64.36 um each) take 643.6 um of the column's
+height. The rest goes to five channels between facing pin edges, in whole
+rows, and to four back-to-back gaps of at least 2 um, with every macro
+snapped up onto the row grid (``blocks/router/flow/macros.tcl``). The 40 um
+halos cut the rows beside each macro, so a 124.74 um channel keeps about
+45 um of rows for the cells that serve its two SRAMs. The logic stands to
+the right of the column, 826 um wide, and the pins stand on the three edges
+that no macro runs along.
+
+A trial start on the thirteenth runs' core (1650.24 um by 1281.42 um, DEF
+hash ``244d88c7...``) gave 824,394 um2 of cells on 1,213,273 um2 of rows,
+67.9%. The stock steps now on keep more cells than before (5,293 buffers at
+the start, against 1,183). For 65% the rows must hold
+824,394 / 0.65 = 1,268,298 um2, which is 55,025 um2 more, so the core grew
+by nine rows (9 x 3.78 x 1650.24 = 56,141 um2) to 1315.44 um.
+
+.. list-table:: Frozen start on the new floorplan, from ``start.txt``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core and die (um)
+     - core 18.24 18.9 1668.48 1334.34, die 0 0 1686.72 1353.24
+   * - Channels
+     - 124.74 um (33 rows)
+   * - Cells, with and without buffers
+     - 43,320 and 38,258
+   * - Cell area, with and without buffers
+     - 821,635 um2 and 782,288 um2
+   * - Row area
+     - 1,272,533 um2
+   * - Utilisation
+     - 64.6%
+   * - Scan flops and plain flops
+     - 8,308 and 48
+   * - Chains
+     - 16 at L = 530, as before (the stock domains keep 5,829 and 2,479 flops)
+   * - DEF hash at the committed periods
+     - ``7eabb1a18eda9c1f4fb4abe1f41b9fa09b5de54d92e75a4bcc3dfee6e3b4e3a7``
+
+First run on the new floorplan
+------------------------------
+
+The first run of commit ``81a1e41`` (baseline and the tool's whole pass at
+10.5 ns and 8.5 ns, and the stock flow at 10.0/8.0 and 11.0/9.0 ns, side by
+side) was stopped at global route. The baseline routed globally with no
+overflow on any layer, and TopMetal1 carried 8,650 of 83,705 tracks (10.3%),
+so no net had to cross a macro on it. After the tree the flow's own worst
+setup slack was -0.37 ns, -0.08 ns and +0.08 ns at the three clock pairs,
+with 1,424, 1,421 and 1,463 hold buffers.
+
+The run showed one fault of the new constraints. With ``scan_en`` held at 0,
+the resize step found 6 fanout violations where the thirteenth runs had 453,
+and global routing met the scan-enable net with 8,347 terminals
+(GRT-0281). Design repair had left it on one port buffer. The resize step
+now frees both test pins for design repair only (``flow/pre_resize.tcl``,
+commit ``983c082``), and the slew and capacitance margins went in with it
+(commit ``cc7e08f``) before the runs were started again.
