@@ -530,6 +530,14 @@ and fast corners, propagated clocks, 5% early and late derates and placement
 parasitics. The link cost adds the link's estimated hold shortfall at the
 fast corner in shift mode.
 
+The shift SDC is read as a sign-off session reads it after the clock tree:
+the wire parasitics are estimated first and the Tcl variable
+``::clock_tree_built`` is 1. A port budget that counts from the clock's mean
+arrival at the registers (``at_mean_arrival`` of the sign-off SDC helper) is
+then measured on the propagated tree. Read before the tree, such a budget
+counts from the ideal clock edge, and every scan-in link would carry the
+whole insertion delay as a hold requirement.
+
 After the reorder, every scan endpoint (scan-data pins, latch data pins and
 scan-out ports) is timed in shift mode at both corners. An endpoint below
 the hold margin gets hold cells on a new net that drives only its scan-data
@@ -562,7 +570,9 @@ the maximum length and the balance.
 The check fails on any difference, on a chain over its limit or a spread of
 more than one flop unless a segment or gating group forces it, and on any
 shift-mode hold endpoint below zero when timing is loaded. Timing uses
-propagated clocks, 5% early and late derates and placement parasitics.
+propagated clocks, 5% early and late derates and placement parasitics, and
+the shift SDC is read as ``reorder`` reads it. The session's own
+``::clock_tree_built`` is restored after the read.
 Scan-out ports are classed ``scan_link``. Without Liberty, the clock-dependent
 checks are listed as not checked, and the check fails.
 

@@ -172,6 +172,18 @@ test check_fails_on_shift_hold_violation {check with timing fails on a scan link
     list [check_failed $outcome] [lsort -unique $found]
 } -result {1 scan_link}
 
+test check_times_ports_on_the_built_tree {check counts a port budget written against the mean clock arrival from the built tree, where the scan-in link of the deep-clock case meets hold} -body {
+    ::test::stitch_case port_budget port_budget
+    set outcome [::test::escan_run check -spec [::test::spec port_budget] -scandef [::test::out_file stitch.scandef] \
+        -slow_liberty [::test::slow_libs] -fast_liberty [::test::fast_libs] \
+        -shift_sdc [file join $::test::cases port_budget.shift.sdc] -out [file join $::test::work check]]
+    set found {}
+    foreach item [dict get [check_json] hold] {
+        lappend found [list [dict get $item corner] [dict get $item endpoint] [dict get $item slack_ns]]
+    }
+    list [check_failed $outcome] $found [info exists ::clock_tree_built]
+} -result {0 {} 0}
+
 test check_result_keys {check returns its pass flag and the files it wrote} -body {
     ::test::stitch_case small small
     set result [dict get [run_check] result]

@@ -153,4 +153,52 @@ test reorder_fixes_shift_hold {reorder puts hold cells on the scan link that mis
     list [expr {[dict get $json totals hold_cells] > 0}] [expr {$through > 0}] $open_links
 } -result {1 1 {}}
 
+# Fast-corner hold slack of a scan-in link in a fresh session on a saved
+# database. With built at 1 the shift SDC is read as a sign-off session reads
+# it after the tree, and with 0 its port budgets count from the ideal edge.
+proc port_link_slack {odb sdc pin built} {
+    ::test::child port_link_$built $odb [list apply {{sdc pin built slow fast} {
+        ::test::load_escan
+        define_corners slow fast
+        foreach path $slow {
+            read_liberty -corner slow $path
+        }
+        foreach path $fast {
+            read_liberty -corner fast $path
+        }
+        set layer [::escan::check::middle_layer [ord::get_db_block]]
+        set_wire_rc -signal -layer $layer
+        set_wire_rc -clock -layer $layer
+        estimate_parasitics -placement
+        set_timing_derate -early 0.95
+        set_timing_derate -late 1.05
+        if {$built} {
+            set ::clock_tree_built 1
+        }
+        read_sdc $sdc
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+        set path [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $pin]] 0]
+        format %.3f [sta::time_sta_ui [$path slack]]
+    }} $sdc $pin $built [::test::slow_libs] [::test::fast_libs]]
+}
+
+test reorder_times_ports_on_the_built_tree {reorder counts a port budget written against the mean clock arrival from the built tree, so a scan-in link that meets hold there gets no hold cell} -body {
+    ::test::stitch_case port_budget port_budget
+    set stitched [::test::save_db stitched.odb]
+    set sdc [file join $::test::cases port_budget.shift.sdc]
+    set first [lindex [::test::chain_cells [lindex [::test::traced [::test::spec port_budget]] 0]] 0]
+    set ideal [port_link_slack $stitched $sdc $first/SCD 0]
+    set built [port_link_slack $stitched $sdc $first/SCD 1]
+    ::test::expect {$ideal < 0.0} "the case's scan-in link meets hold even against the ideal edge ($ideal ns)"
+    ::test::expect {$built >= 0.05} "the case's scan-in link misses the hold margin on the built tree ($built ns)"
+    ::test::escan_ok reorder -spec [::test::spec port_budget] -scandef [::test::out_file stitch.scandef] \
+        -slow_liberty [::test::slow_libs] -fast_liberty [::test::fast_libs] \
+        -func_sdc [file join $::test::cases single_clock.func.sdc] -shift_sdc $sdc \
+        -out [file join $::test::work reorder]
+    package require json
+    set json [json::json2dict [::test::read_file [file join $::test::work reorder reorder.json]]]
+    dict get $json totals hold_cells
+} -result 0
+
 ::test::finish

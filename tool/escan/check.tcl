@@ -763,17 +763,6 @@ proc ::escan::check::time_shift {block sdc slow_list fast_list} {
   if {[llength [all_clocks]] > 0} {
     ::escan::fail state "the session already has clocks; time the shift mode in a session without an SDC"
   }
-  # Derate before the SDC, so that an SDC with its own derates wins
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
-  if {[catch {read_sdc $sdc} message]} {
-    ::escan::fail sdc "shift SDC $sdc does not read: $message"
-  }
-  if {[llength [all_clocks]] == 0} {
-    ::escan::fail sdc "shift SDC $sdc defines no clock"
-  }
-  set_propagated_clock [all_clocks]
-
   # Take the wire RC from the technology where the session has none
   set scene [sta::find_scene fast]
   if {[est::wire_signal_capacitance $scene] == 0} {
@@ -782,6 +771,34 @@ proc ::escan::check::time_shift {block sdc slow_list fast_list} {
     set_wire_rc -clock -layer $layer
     lappend notes "wire RC of $layer from the technology, since the session set none"
   }
+  estimate_parasitics -placement
+
+  # Derate before the SDC, so that an SDC with its own derates wins
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+
+  # Read the SDC as a sign-off session reads it after the tree, so that a
+  # port budget that counts from the clock's mean arrival measures it on
+  # the propagated tree rather than the ideal edge. The session's own
+  # ::clock_tree_built comes back afterwards.
+  set built [info exists ::clock_tree_built]
+  if {$built} {
+    set saved $::clock_tree_built
+  }
+  set ::clock_tree_built 1
+  set failed [catch {read_sdc $sdc} message]
+  if {$built} {
+    set ::clock_tree_built $saved
+  } else {
+    unset ::clock_tree_built
+  }
+  if {$failed} {
+    ::escan::fail sdc "shift SDC $sdc does not read: $message"
+  }
+  if {[llength [all_clocks]] == 0} {
+    ::escan::fail sdc "shift SDC $sdc defines no clock"
+  }
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   lappend notes "shift mode timed with propagated clocks, 5% early and late derates and placement parasitics"
 

@@ -504,9 +504,15 @@ proc ::escan::reorder::ChildTime {request} {
     }
   }
 
-  # Read the shift mode
+  # Read the shift mode on the built tree. Set ::clock_tree_built and the
+  # wire parasitics first, as a sign-off session does after the tree, so that
+  # a port budget that counts from the clock's mean arrival measures it on the
+  # propagated tree. Without them the budget counts from the ideal edge, and
+  # every scan-in link carries the whole insertion delay as hold.
+  estimate_parasitics -placement
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
+  set ::clock_tree_built 1
   set sdc [dict get $request sdc]
   if {[catch {read_sdc $sdc} message]} {
     ::escan::fail sdc "shift SDC $sdc does not read: $message"
