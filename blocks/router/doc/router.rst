@@ -495,6 +495,121 @@ each wrapping at 16 bits. A one-cycle ``status_request`` pulse loads it, and
 shows it, most significant bit first.
 
 
+Scan ports
+----------
+
+In shift mode the tester drives ``test_clk`` and ``scan_in`` and strobes
+``scan_out``. ``test_mode`` and ``scan_en`` stay at 1 while the chains shift,
+so the shift constraints (``router_shift.sdc``) hold them by case analysis
+and give them no budget. The change of ``scan_en`` between shifting and
+capture is not timed, because no capture mode is constrained.
+
+Every scan port's budget counts from the rising edge of ``test_clk`` as it
+arrives at the registers. Before the clock tree that is the ideal edge.
+After it, ``at_mean_arrival`` of the sign-off SDC helper takes the register
+clock pin nearest the mean arrival at each corner as the reference pin, as
+the specification's port budgets require. The maxima are 20% of the 20 ns
+shift period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 12 12 42
+
+   * - Port
+     - Constraint
+     - Min
+     - Max
+     - Reference
+   * - ``scan_in``
+     - input delay
+     - 0.1 ns
+     - 4.0 ns
+     - ``test_clk`` rising, at the mean register arrival; driven by
+       ``sg13g2_buf_4``
+   * - ``scan_out``
+     - output delay
+     - 0.0 ns
+     - 4.0 ns
+     - ``test_clk`` rising, at the mean register arrival; 10 fF load
+
+The specification allows an input minimum of at most 2% of the period
+(0.4 ns) and asks for maxima of at least 20%, with an output minimum of at
+most 0. The inputs' 0.1 ns therefore asks the block to hold 0.3 ns more
+than the specification does, which leaves the tester room to drive early.
+
+The tester works at the pins, so each figure moves by the mean arrival of
+``test_clk``, which changes with every clock tree. Take it from the final
+block. On the tool's reorder run after the clock tree (placement
+parasitics) it is 1.58 ns at the fast corner and 3.51 ns at the slow corner.
+The tester cannot tell the corner, so each window below is bounded by the
+worse corner. T is a rising edge of ``test_clk`` at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Tester event
+     - Earliest
+     - Latest
+     - Derived from
+   * - ``scan_in`` changes after edge T
+     - T + 3.61 ns
+     - T + 5.58 ns
+     - minimum plus the slow mean, maximum plus the fast mean
+   * - ``scan_out`` strobe of the bit launched at T
+     - T + 19.51 ns
+     - T + 21.58 ns
+     - next edge less the maximum plus the slow mean, next edge plus the
+       minimum plus the fast mean
+
+The tester's own figures below are assumed, not measured, and you replace
+them by those of the tester and board that you use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 20 28
+
+   * - Figure
+     - Value
+     - Status
+   * - Edge placement accuracy of each tester edge
+     - ±0.3 ns
+     - assumed
+   * - Skew between ``test_clk`` and a scan channel (board, probe card)
+     - ±0.2 ns
+     - assumed
+   * - Pad delay difference between ``test_clk`` and a scan port, where
+       the chip adds pads
+     - ±0.2 ns
+     - assumed
+   * - Strobe setup and hold of the tester's comparator
+     - 0.2 ns
+     - assumed
+   * - ``scan_in`` drive edge, in the middle of its window
+     - T + 4.6 ns
+     - assumed setting
+   * - ``scan_out`` strobe, in the middle of its window
+     - T + 20.55 ns
+     - assumed setting
+
+With these settings the ``scan_in`` window leaves 0.98 ns on either side,
+of which the accuracy, skew and pad difference take 0.7 ns. The
+``scan_out`` window leaves 1.03 ns on either side, of which the same
+figures and the comparator take 0.9 ns. At a longer shift period the
+maxima grow with it and the minima stay.
+
+On the built tree the hold requirement of a scan-in link is the first
+flop's late clock arrival less the reference register's early arrival,
+plus 0.05 ns of hold uncertainty and the flop's hold time at ``SCD``
+(about -0.09 ns for ``sg13g2_sdfrbpq_1`` at the fast corner). For a first
+flop at the mean this is the 5% derate on the whole insertion delay, about
+0.17 ns at the fast corner, because OpenSTA gives an input delay with a
+reference pin no reconvergence credit. The 0.1 ns minimum and the port
+buffer (about 0.06 ns) meet it with about 0.04 ns to spare. A first flop
+on a later branch gets hold cells from ``escan reorder``, and a chain that
+begins with a falling-edge flop has half a period of margin.
+
+
 Verification
 ------------
 
