@@ -17,7 +17,7 @@ for tool in python3 openroad verilator yosys; do
 done
 
 # Run each check script and count its results
-for script in check_readers.py check_shift_bench.py check_scan_wirelength.py; do
+for script in check_readers.py check_shift_bench.py check_scan_wirelength.py check_scan_hold_compare.py; do
   echo "run.sh: $script"
   output=$(python3 "tests/checks/$script" 2>&1)
   status=$?

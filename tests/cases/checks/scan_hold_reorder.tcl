@@ -1,0 +1,1 @@
+0 {ends {{min fast} {{u_a.q\[0\]$_DFF_P_/SCD} {0.2200 1.72 1.50} {u_a.q\[2\]$_DFF_P_/SCD} {0.1000 1.60 1.50} scan_out\[0\] {1.9000 1.90 0.0} {u_b.q\[0\]$_DFF_P_/SCD} {0.1000 1.80 1.70} {u_c.q\[0\]$_DFF_P_/SCD} {0.0600 1.66 1.60} escan_lockup_0/D {0.1500 1.65 1.50}} {min slow} {} {max slow} {}} hold {}}
