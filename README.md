@@ -83,7 +83,7 @@ It runs, in order:
 | Target | What it runs |
 |---|---|
 | `unit` | the tool's unit tests (`tests/run_unit.tcl`, small placed cases in `tests/cases`) |
-| `checks` | the tests of the independent shift testbench generator and wirelength script (`tests/checks`) |
+| `checks` | the tests of the independent shift testbench generator, the wirelength script and the scan hold comparison (`tests/checks`) |
 | `router-bench` | the router's self-checking testbench at full size and in the reduced configuration |
 | `router-reduced` | the reduced router (about 7,500 cells) through the stock flow, stitched by `escan stitch` and reordered by `escan reorder` after the tree, to a routed database |
 | `reduced-checks` | `escan check`, the shift testbench and the routed scan wirelength on that database, against the reorder SCANDEF |
@@ -267,3 +267,21 @@ built or a weakness found in a review or a run.
     scan does not touch (Router baseline, section Thirteenth runs). No
     change to the tool that would narrow this gap is known, and the flow's
     repair of these trees is part of the frozen baseline.
+16. The reorder's hold margin (0.05 ns) does not cover the change in scan
+    hold slack from its own estimate to the extracted router. Measured on
+    the thirteenth runs' tool pass with the flow's later hold buffers taken
+    out (`runs/router/scan_hold_margin.md`), 21 scan links would miss hold
+    at the fast corner (worst -0.069 ns), all where the capture clock's
+    leaf net has two to four times its estimated wire capacitance from
+    coupling. The change on flop and latch links reaches -0.33 ns, and no
+    single margin reaches zero misses within the area budget (0.17 ns pads
+    882 links and leaves 4, 0.30 ns pads 8,039). Now that the functional
+    constraints exclude every `SCD` pin, nothing else pads these links.
+17. The reorder's shift timing reads the port budgets against the ideal
+    clock edge, because its child process does not set `::clock_tree_built`,
+    while sign-off measures them from the mean clock arrival. On the full
+    router scan-in links look 1.50 ns (fast) and 3.33 ns (slow) worse than
+    at sign-off, and scan-out links as much better. 69 of the 78 hold cells
+    of the thirteenth runs' reorder sit on scan-in links that sign-off
+    passes by more than 1.1 ns, and a scan-out link short of hold would go
+    unseen.
