@@ -52,6 +52,35 @@ proc ::test::db_dump {} {
     return [lsort $lines]
 }
 
+# Dump the module hierarchy: modules, module instances and the module net
+# at every instance pin and port. A flat design gives its top module alone.
+proc ::test::hier_dump {} {
+    set block [block]
+    set lines {}
+    foreach module [$block getModules] {
+        lappend lines [list module [$module getName] [llength [$module getInsts]]]
+    }
+    foreach modinst [$block getModInsts] {
+        lappend lines [list modinst [$modinst getHierarchicalName] [[$modinst getMaster] getName]]
+    }
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getModNet]
+            if {$net ne "NULL"} {
+                lappend lines [list modnet_pin [$inst getName] [[$iterm getMTerm] getName] \
+                                   [[$net getParent] getName] [$net getName]]
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getModNet]
+        if {$net ne "NULL"} {
+            lappend lines [list modnet_port [$bterm getName] [$net getName]]
+        }
+    }
+    return [lsort $lines]
+}
+
 proc ::test::expect_same_dump {before after what} {
     set difference [dump_diff $before $after]
     if {[llength $difference]} {

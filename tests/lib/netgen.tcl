@@ -18,6 +18,7 @@ proc ::case::reset {} {
     variable design ""
     variable die {}
     variable verilog ""
+    variable hierarchy 0
     variable ports {}
     variable port_at
     variable insts {}
@@ -45,6 +46,11 @@ proc ::case::design {name args} {
 # Use a hand-written netlist instead of a generated one
 proc ::case::verilog {file} {
     variable verilog $file
+}
+
+# Link the hand-written netlist with its modules kept
+proc ::case::keep_hierarchy {} {
+    variable hierarchy 1
 }
 
 # Declare ports

@@ -70,7 +70,11 @@ proc ::test::case_open {name} {
     read_lef [file join $platform lef sg13g2_tech.lef]
     read_lef [file join $platform lef sg13g2_stdcell.lef]
     read_verilog $netlist
-    link_design $::case::design
+    if {$::case::hierarchy} {
+        link_design -hier $::case::design
+    } else {
+        link_design $::case::design
+    }
 
     # Floorplan with a 10 um margin
     lassign $::case::die width height
@@ -236,10 +240,13 @@ proc ::test::stitch_options {spec} {
 }
 
 # Run a command that must fail on its input, and list what went wrong. The
-# class may be a glob where the specification leaves it open.
+# class may be a glob where the specification leaves it open. The outcome
+# is kept in last_outcome for checks of the message.
 proc ::test::input_error {class args} {
+    variable last_outcome
     set before [db_dump]
     set outcome [escan_run {*}$args]
+    set last_outcome $outcome
     set after [db_dump]
     set problems {}
     if {[dict get $outcome code] != 1} {
@@ -349,4 +356,84 @@ proc ::test::shift_bench {spec_path scandef args} {
     close $channel
     set verdict [lsearch -inline -regexp [split $output \n] {^SHIFT (PASS|FAIL)}]
     return [list $code $verdict]
+}
+
+# Make one result file of the next run fail to open for writing. The
+# obstacle is put in place only when the run opens that file, so every input
+# check has passed by then. With kind "folder" the -out folder is replaced
+# by a plain file, and with kind "path" the file's own path becomes a folder.
+namespace eval ::test {
+    variable write_target ""
+    variable write_kind ""
+    variable write_folder ""
+    variable write_reached 0
+    variable write_dump {}
+}
+
+proc ::test::break_result_write {folder name kind} {
+    variable write_target $name
+    variable write_kind $kind
+    variable write_folder $folder
+    variable write_reached 0
+    variable write_dump {}
+    if {$kind ni {folder path}} {
+        error "unknown kind of write failure '$kind'"
+    }
+    trace add execution ::open enter ::test::result_write_trace
+}
+
+proc ::test::result_write_trace {command operation} {
+    variable write_target
+    variable write_kind
+    variable write_folder
+    variable write_reached
+    set path [lindex $command 1]
+    set access [expr {[llength $command] > 2 ? [lindex $command 2] : "r"}]
+    if {$write_reached || $access in {r RDONLY} || ![string match $write_target* [file tail $path]]} {
+        return
+    }
+
+    # Keep the database as it stands when the result is opened
+    set write_reached 1
+    variable write_dump [db_dump]
+    puts "making $path fail to open ($write_kind)"
+    if {$write_kind eq "folder"} {
+        file delete -force $write_folder
+        set channel [open $write_folder w]
+        puts $channel "a plain file where the results should go"
+        close $channel
+    } else {
+        file delete -force $path
+        file mkdir $path
+    }
+}
+
+# List what went wrong in a run whose result could not be written
+proc ::test::write_failure_problems {before outcome} {
+    variable write_reached
+    variable write_dump
+    variable write_folder
+    trace remove execution ::open enter ::test::result_write_trace
+    set problems {}
+    if {!$write_reached} {
+        lappend problems "the run never opened its result file, so no write failed"
+        return $problems
+    }
+    puts "when the result was opened, [llength [dump_diff $before $write_dump]] dump lines differed from the start"
+    if {[dict get $outcome code] != 1} {
+        lappend problems "the command returned code [dict get $outcome code], not an error"
+    } else {
+        set message [dict get $outcome result]
+        if {![string match "escan:*" $message]} {
+            lappend problems "message does not start with 'escan:': $message"
+        }
+        if {[string first $write_folder $message] < 0} {
+            lappend problems "message does not name the results folder $write_folder: $message"
+        }
+    }
+    set difference [dump_diff $before [db_dump]]
+    if {[llength $difference]} {
+        lappend problems "database changed in [llength $difference] lines: [lrange $difference 0 4]"
+    }
+    return $problems
 }
