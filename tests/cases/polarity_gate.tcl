@@ -1,0 +1,20 @@
+# Inverting clock mux of AND-OR-invert logic between a clock and its inversion
+
+design polarity_gate -die {180 90}
+
+input clk -at {0 45}
+input clock_invert -at {90 90}
+input rst_n -at {0 15}
+input scan_en -at {0 75}
+input scan_in -at {0 30}
+output scan_out -at {180 30} -tie lo
+
+# Select the clock or its inversion for the p flops, as synthesis may build a mux
+cell u_clk_inv sg13g2_inv_1 {A clk Y clk_n} -at {70 50}
+cell u_select_inv sg13g2_inv_1 {A clock_invert Y keep_clock} -at {80 60}
+cell u_pol sg13g2_a22oi_1 {A1 clk A2 keep_clock B1 clk_n B2 clock_invert Y clk_p} -at {90 50}
+
+foreach index {0 1 2} {
+    flop f$index clk -at [list [expr {15 + 20 * $index}] 20]
+    flop p$index clk_p -at [list [expr {110 + 20 * $index}] 20]
+}
