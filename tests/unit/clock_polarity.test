@@ -28,4 +28,11 @@ test clock_polarity_mux_of_same_polarity {a clock mux whose inputs are one clock
     ::test::stitch_problems [::test::spec polarity] $::test::before
 } -result {}
 
+# A select in both polarities is how synthesis builds a clock mux, and is
+# no reason to refuse the gate
+test clock_polarity_gate_of_two_clocks {an inverting AND-OR gate that muxes two clocks by a select in both polarities stitches and passes every check} -body {
+    ::test::stitch_case polarity_aoi_mux polarity
+    ::test::stitch_problems [::test::spec polarity] $::test::before
+} -result {}
+
 ::test::finish
