@@ -49,13 +49,11 @@ test flow_tracer_fails_on_a_cut_link {a chain cut after its scan-in port gives F
 } -result 1
 
 test flow_spec_reads_tool_only_commands {the flow reads a specification that also clones gates and sets the gating order} -body {
-    set path [file join $::env(TMPDIR) flow_spec_[pid].tcl]
-    set file [open $path w]
-    puts $file "chains 4\nmax_length 20\nscan_ports scan_in scan_out\nscan_enable scan_en"
-    puts $file "test_mode test_mode\ntest_clock test_clk\nclone_gates 150 16\ngating_order contiguous"
-    close $file
+    set path [::test::write_file flow_spec.tcl [join {
+        "chains 4" "max_length 20" "scan_ports scan_in scan_out" "scan_enable scan_en"
+        "test_mode test_mode" "test_clock test_clk" "clone_gates 150 16" "gating_order contiguous"
+    } \n]\n]
     set spec [scan_read_spec $path]
-    file delete $path
     list [dict get $spec chains] [dict get $spec max_length] [dict get $spec enable]
 } -result {4 20 scan_en}
 
