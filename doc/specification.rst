@@ -150,8 +150,10 @@ is ``ESCAN INPUT CLASS``, with CLASS from this table.
        design whose scan-in ports already drive scan data pins, stitch on a
        design with an unplaced scan cell or a scan port without a placed
        pin, reorder on a design whose chains differ from the SCANDEF, a scan
-       port net that is dont-touch and carries no pinned link, or no scan
-       cell at all
+       port net that is dont-touch and carries no pinned link, no scan cell
+       at all, or stitch, reorder or replay on a design linked with its
+       module nets (``link_design -hier``), since the edits connect flat nets
+       only
    * - ``changes``
      - a change list does not parse, or its first line names another design
 

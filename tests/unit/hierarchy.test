@@ -25,4 +25,19 @@ test hierarchy_stitch_refused {stitch on a design linked with its module instanc
     set problems
 } -result {}
 
+test hierarchy_replay_refused {replaying a change list on a design linked with its module nets is an input error, and nothing changes} -body {
+    set changes [::test::child flat "" {
+        ::test::stitch_case hierarchy_flat hierarchy
+        ::test::out_file stitch.changes.tcl
+    }]
+    ::test::case_open hierarchy
+    set before [::test::hier_dump]
+    set problems [::test::input_error state replay $changes]
+    set difference [::test::dump_diff $before [::test::hier_dump]]
+    if {[llength $difference]} {
+        lappend problems "module hierarchy changed in [llength $difference] lines: [lrange $difference 0 4]"
+    }
+    set problems
+} -result {}
+
 ::test::finish

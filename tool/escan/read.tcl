@@ -342,6 +342,25 @@ proc ::escan::read::port_exists {name} {
   return [expr {$bterm ne "NULL" && $bterm ne ""}]
 }
 
+# Refuse a design linked with its module nets. The edits connect flat nets
+# only, and the module nets would no longer match them. A flat link keeps
+# the module instances without module nets, so the pins decide.
+proc ::escan::read::require_flat {block command} {
+  if {[llength [$block getModInsts]] == 0} {
+    return
+  }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getModNet]
+      if {$net ne "NULL" && $net ne ""} {
+        ::escan::fail state "$command edits flat nets only, but [$block getName] is linked with its\
+          module nets ([$inst getName]/[[$iterm getMTerm] getName] is on module net [$net getName]);\
+          link it flat, without link_design -hier"
+      }
+    }
+  }
+}
+
 # Fill ::escan::model from the open database. COMMAND is the command that
 # reads it. Stitch also checks that the chains are not built yet, and check
 # reads designs that are not placed.
@@ -351,6 +370,9 @@ proc ::escan::read::model {spec command} {
   clear_caches
   set block [::escan::block]
   set db [ord::get_db]
+  if {$command ne "check"} {
+    require_flat $block $command
+  }
 
   set ::escan::model::design [$block getName]
   set ::escan::model::dbu [$block getDbUnitsPerMicron]

@@ -31,6 +31,7 @@ proc ::escan::replay::begin {args} {
         Reject "made at $dbu database units per micron, but the session has\
             [$block getDbUnitsPerMicron]"
     }
+    ::escan::read::require_flat $block replay
     ::escan::journal::reset
     set open 1
 }
