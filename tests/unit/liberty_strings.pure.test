@@ -88,4 +88,24 @@ test liberty_strings_braces_in_cell_comment {braces in a cell comment string do 
     differences [facts [with_string "cell string" {comment : "status bits {3:0}";}]]
 } -result {}
 
+# Line breaks inside comments, strings and continued lines still count, so
+# an error names the line that holds it
+test liberty_strings_error_line_after_comments {an error after multi-line comments, a multi-line string and a continued line names its own line} -body {
+    set text [::test::read_file [file join $::test::cases strings.lib]]
+    set text [string map [list \
+        "/* library string */" "comment : \"slow\" \\\n  \"corner\";" \
+        "/* cell string */" "/* three\n   line\n   comment */ comment : \"one\ntwo\";" \
+        "/* pin string */" ": orphan value ;"] $text]
+    set line [expr {[regexp -all \n [string range $text 0 [string first ": orphan" $text]]] + 1}]
+    set path [::test::write_file strings.lib $text]
+    if {![catch {::escan::liberty::load [list $path] [list $path]} message]} {
+        return "the reader accepted the orphan value"
+    }
+    puts "the reader says: $message"
+    if {![regexp {line (\d+): cannot parse} $message -> reported]} {
+        return "no line number in: $message"
+    }
+    expr {$reported == $line ? "" : "line $reported named, the error is on line $line"}
+} -result {}
+
 ::test::finish

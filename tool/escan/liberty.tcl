@@ -76,9 +76,7 @@ proc ::escan::liberty::scan_text {corner path text} {
   variable pin_attributes
   variable sequential_attributes
 
-  # Drop comments and join continued lines
-  regsub -all {/\*.*?\*/} $text { } text
-  regsub -all {\\[ \t]*\r?\n} $text { } text
+  set text [mask_text $text strings]
 
   set stack {}
   set master ""
@@ -115,7 +113,7 @@ proc ::escan::liberty::scan_text {corner path text} {
       if {$tail ne "\{" && $colon > 0 && [string is wordchar [string trim [string range $statement 0 $colon-1]]]} {
         set name [string trim [string range $statement 0 $colon-1]]
         set value [string trim [string range $statement $colon+1 end] " \t;"]
-        set value [string trim $value \"]
+        set value [string trim [string map $strings $value] \"]
         set depth [llength $stack]
         if {$depth == 1 && $name eq "default_max_fanout"} {
           if {![string is double -strict $value]} {
@@ -157,7 +155,7 @@ proc ::escan::liberty::scan_text {corner path text} {
 
       # Group start
       if {$tail eq "\{" && [regexp {^([A-Za-z_][\w]*)\s*\(([^)]*)\)\s*\{$} $statement -> group arguments]} {
-        set arguments [string trim [string map {\" ""} $arguments]]
+        set arguments [string trim [string map {\" ""} [string map $strings $arguments]]]
         set depth [llength $stack]
         lappend stack $group
         if {$depth == 0} {
@@ -223,11 +221,11 @@ proc ::escan::liberty::scan_text {corner path text} {
       # Complex attribute such as define (a, b, c) or values ( ... )
       if {[regexp {^([A-Za-z_][\w]*)\s*\((.*)\)\s*;?$} $statement -> name arguments]} {
         if {$name eq "capacitive_load_unit" && [llength $stack] == 1} {
-          set capacitance_unit [capacitance_scale $path $line_number $arguments]
+          set capacitance_unit [capacitance_scale $path $line_number [string map $strings $arguments]]
         }
         continue
       }
-      ::escan::fail liberty "$path line $line_number: cannot parse '[string range $statement 0 59]'"
+      ::escan::fail liberty "$path line $line_number: cannot parse '[string range [string map $strings $statement] 0 59]'"
     }
   }
   if {!$library_seen} {
@@ -236,6 +234,60 @@ proc ::escan::liberty::scan_text {corner path text} {
   if {[llength $stack] != 0} {
     ::escan::fail liberty "$path ends inside a '[lindex $stack end]' group"
   }
+}
+
+# Drop comments, join continued lines and hide every quoted string that
+# holds a semicolon, a brace or a line break behind a marker, so that the
+# line scanner splits statements and counts groups outside strings only. The
+# markers and their strings go into the dict named by STRINGS_NAME. The line
+# breaks removed are put back after the next line break, so every later
+# line keeps its number in the file.
+proc ::escan::liberty::mask_text {text strings_name} {
+  upvar 1 $strings_name strings
+  set strings {}
+  set result ""
+  set pending 0
+  set at 0
+  set pattern {/\*(?:[^*]|\*+[^*/])*\*+/|"(?:[^"\\]|\\.)*"}
+  foreach range [concat [regexp -all -indices -inline $pattern $text] \
+                   [list [list [string length $text] -1]]] {
+    lassign $range first last
+
+    # Join continued lines in the plain text before the match
+    set plain [string range $text $at $first-1]
+    incr pending [regsub -all {\\[ \t]*\r?\n} $plain { } plain]
+    if {$pending > 0} {
+      set break [string first \n $plain]
+      if {$break >= 0} {
+        set plain [string replace $plain $break $break [string repeat \n [expr {$pending + 1}]]]
+        set pending 0
+      }
+    }
+    append result $plain
+    if {$last < 0} {
+      break
+    }
+
+    # Replace a comment by a space, and a string that would split a line
+    set piece [string range $text $first $last]
+    set breaks [regexp -all {\n} $piece]
+    if {[string index $piece 0] eq "/"} {
+      append result " "
+      incr pending $breaks
+    } elseif {[regexp {[;{}\n]} $piece]} {
+      set marker "\x01[dict size $strings]\x02"
+      dict set strings $marker $piece
+      append result $marker
+      incr pending $breaks
+    } else {
+      append result $piece
+    }
+    set at [expr {$last + 1}]
+  }
+  if {$pending > 0} {
+    append result [string repeat \n $pending]
+  }
+  return $result
 }
 
 # Scale from a capacitive_load_unit to pF
