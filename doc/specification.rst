@@ -151,9 +151,10 @@ is ``ESCAN INPUT CLASS``, with CLASS from this table.
        design with an unplaced scan cell or a scan port without a placed
        pin, reorder on a design whose chains differ from the SCANDEF, a scan
        port net that is dont-touch and carries no pinned link, no scan cell
-       at all, or stitch, reorder or replay on a design linked with its
-       module nets (``link_design -hier``), since the edits connect flat nets
-       only
+       at all, a clock root that follows every source in both polarities
+       (see `Clock keys`_), or stitch, reorder or replay on a design linked
+       with its module nets (``link_design -hier``), since the edits connect
+       flat nets only
    * - ``changes``
      - a change list does not parse, or its first line names another design
 
@@ -276,7 +277,13 @@ and ``fall`` when it is odd. The root cell counts as an inversion when its
 Liberty function is negative unate in every input in which it is unate (a
 NAND or AND-OR-invert gate that synthesis made of a clock multiplexer). A
 root whose inputs disagree is taken as non-inverting, and the run log says
-so. The clock key is the pair (root, edge) and is
+so. Each input of a root is traced back through buffers, inverters and
+clock-gating cells to its source, and a root must follow at least one source
+in one polarity only. A root whose function follows every source in both
+polarities (a multiplexer of a clock and its inversion) gives its cells an
+edge that depends on the select, so the command stops with a ``state`` error
+that names the root. A select that arrives in both polarities is normal,
+since the clocks still arrive in one polarity each. The clock key is the pair (root, edge) and is
 written ``ROOT_EDGE``, with ROOT the root's instance name or port name
 (``u_clk_mux_rise``, ``test_clk_fall``).
 

@@ -23,6 +23,10 @@ test clock_polarity_gate_of_clock_and_inversion {an inverting AND-OR gate that m
     refused polarity_gate u_pol
 } -result {}
 
+test clock_polarity_mux_of_gated_clock_and_inversion {a clock mux whose inputs are a gated clock and the inversion of that clock is an input error, and nothing changes} -body {
+    refused polarity_gated u_pol
+} -result {}
+
 test clock_polarity_mux_of_same_polarity {a clock mux whose inputs are one clock and its buffered copy stitches and passes every check} -body {
     ::test::stitch_case polarity_agree polarity
     ::test::stitch_problems [::test::spec polarity] $::test::before

@@ -154,6 +154,7 @@ proc ::escan::read::trace_clock {net} {
       set result [trace_through $inst [dict get $gate clock]]
       lset result 2 [$inst getName]
     } else {
+      check_root_polarity $inst $master [[$driver getMTerm] getName]
       set inverts [::escan::liberty::output_inverts $master [[$driver getMTerm] getName]]
       if {$inverts eq ""} {
         ::escan::log "clock root [$inst getName] ($master) has inputs of both polarities, so it is taken as non-inverting"
@@ -172,6 +173,140 @@ proc ::escan::read::trace_clock {net} {
   }
   set net_trace($net) $result
   return $result
+}
+
+# Refuse a clock root that passes none of its sources with one polarity.
+# Each input is traced back to its source,
+# and the root's Liberty function is tried on every value of the sources.
+# The clock of a multiplexer is unate and its select binate, so a root
+# whose every source is binate (a multiplexer of a clock and its
+# inversion) gives its scan cells an edge that depends on the select.
+proc ::escan::read::check_root_polarity {inst master out} {
+  set function [::escan::liberty::pin_attribute slow $master $out function]
+  if {$function eq ""} {
+    return
+  }
+  set inputs {}
+  foreach pin_name [::escan::liberty::pin_names $master] {
+    if {[::escan::liberty::pin_direction $master $pin_name] eq "input"} {
+      lappend inputs $pin_name
+    }
+  }
+
+  # Skip a sequential output, whose function names internal state
+  foreach name [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function] {
+    if {$name ni $inputs} {
+      return
+    }
+  }
+
+  # Find the source of every input
+  set sources {}
+  set pin_source {}
+  foreach pin_name $inputs {
+    lassign [signal_source $inst $pin_name] source parity
+    if {[lindex $source 0] ne "const" && $source ni $sources} {
+      lappend sources $source
+    }
+    lappend pin_source $pin_name $source $parity
+  }
+  set count [llength $sources]
+  if {$count == 0 || $count > 8} {
+    return
+  }
+
+  # Evaluate the function on every value of the sources
+  set expression [string map {* " && " + " || " ^ " ^ "} $function]
+  set expression [regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $expression {$value(\1)}]
+  set outputs {}
+  for {set bits 0} {$bits < (1 << $count)} {incr bits} {
+    array unset value
+    foreach {pin_name source parity} $pin_source {
+      if {[lindex $source 0] eq "const"} {
+        set value($pin_name) [lindex $source 1]
+      } else {
+        set value($pin_name) [expr {(($bits >> [lsearch -exact $sources $source]) & 1) ^ $parity}]
+      }
+    }
+    if {[catch {expr $expression} output]} {
+      return
+    }
+    lappend outputs [expr {$output ? 1 : 0}]
+  }
+
+  # Find the sources that the output follows in both polarities
+  set unate 0
+  set binate {}
+  for {set index 0} {$index < $count} {incr index} {
+    set rises 0
+    set falls 0
+    for {set bits 0} {$bits < (1 << $count)} {incr bits} {
+      if {($bits >> $index) & 1} {
+        continue
+      }
+      set low [lindex $outputs $bits]
+      set high [lindex $outputs [expr {$bits | (1 << $index)}]]
+      if {$high > $low} {
+        set rises 1
+      } elseif {$high < $low} {
+        set falls 1
+      }
+    }
+    if {$rises && $falls} {
+      lappend binate [lindex $sources $index 1]
+    } elseif {$rises || $falls} {
+      incr unate
+    }
+  }
+  if {$unate == 0 && [llength $binate] > 0} {
+    ::escan::fail state "clock root [$inst getName] ($master) takes [join $binate { and }] in both\
+      polarities and passes no input with a fixed polarity, so the edge of the scan cells behind\
+      it is not known"
+  }
+}
+
+# Source of an input pin, seen back through buffers, inverters and the
+# clock pins of clock-gating cells:
+# {{KIND NAME} PARITY}, with KIND port, pin, net, open or const (NAME then
+# being the constant's value)
+proc ::escan::read::signal_source {inst pin_name} {
+  set parity 0
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL" || $net eq ""} {
+      return [list [list open [$inst getName]/$pin_name] $parity]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] in {INPUT INOUT}} {
+        return [list [list port [$bterm getName]] $parity]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return [list [list net [$net getName]] $parity]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin_name [[$driver getMTerm] getName]
+    set function [string trim [::escan::liberty::pin_attribute slow $master $pin_name function] "\" "]
+    if {$function in {0 1}} {
+      return [list [list const $function] 0]
+    }
+    set buffer [buffer_of $master]
+    set gate [gate_of $master]
+    if {$buffer ne "" && $pin_name eq [dict get $buffer out]} {
+      if {[dict get $buffer kind] eq "inverter"} {
+        set parity [expr {1 - $parity}]
+      }
+      set net [[$inst findITerm [dict get $buffer in]] getNet]
+    } elseif {$gate ne "" && [dict exists $gate clock] && $pin_name eq [dict get $gate out]} {
+      set net [[$inst findITerm [dict get $gate clock]] getNet]
+    } else {
+      return [list [list pin [$inst getName]/$pin_name] $parity]
+    }
+  }
+  return [list [list net [$net getName]] $parity]
 }
 
 proc ::escan::read::trace_through {inst pin} {
