@@ -126,7 +126,8 @@ is ``ESCAN INPUT CLASS``, with CLASS from this table.
    * - ``option``
      - an unknown option, a missing required option or a bad value
    * - ``file``
-     - an input file does not exist or cannot be read
+     - an input file does not exist or cannot be read, or a result file
+       cannot be written (see `Edits and the change list`_)
    * - ``spec``
      - the chain specification has a syntax error, an unknown command, a
        missing required command or a bad value
@@ -585,7 +586,10 @@ driver, and supply pins and supply nets are never edited. The tool plans all edi
 them (no dont-touch instance or net is touched, every new master has slow and
 fast Liberty, every new name is unused), and applies them. An error during
 the apply undoes the journal in reverse, so the database is either fully
-edited or untouched.
+edited or untouched. The results are written after the apply. Where one of
+them cannot be written (the ``-out`` folder has gone or a result path is a
+folder), every edit of the run is undone, the result files that it wrote are
+removed, and the command stops with a ``file`` error that names the folder.
 
 .. list-table::
    :header-rows: 1

@@ -435,5 +435,15 @@ proc ::test::write_failure_problems {before outcome} {
     if {[llength $difference]} {
         lappend problems "database changed in [llength $difference] lines: [lrange $difference 0 4]"
     }
+
+    # Results of the failed run would describe edits that were undone
+    variable write_target
+    set command [lindex [split $write_target .] 0]
+    if {[file isdirectory $write_folder]} {
+        set left [glob -nocomplain -types f -tails -directory $write_folder $command.*]
+        if {[llength $left]} {
+            lappend problems "the failed run left result files [lsort $left] in $write_folder"
+        }
+    }
     return $problems
 }

@@ -155,6 +155,30 @@ proc ::escan::make_out_dir {path} {
   }
 }
 
+# Write the results of a command whose edits are applied. A failure undoes
+# every edit and removes the result files written so far, so that neither
+# the database nor the folder holds edits that were undone.
+proc ::escan::write_results {command out files script} {
+  if {![catch {uplevel 1 $script} message details]} {
+    ::escan::journal::forget
+    return
+  }
+  set undone [::escan::journal::rollback]
+  foreach path [dict values $files] {
+    if {[file isfile $path]} {
+      catch {file delete -force $path}
+    }
+  }
+  set code [dict get $details -errorcode]
+  set note "$undone edits were undone, so the design is as it began"
+  if {[lindex $code 0] eq "POSIX"} {
+    fail file "$command could not write its results in the -out folder '$out' ($message). $note"
+  }
+  regsub {^escan: } $message {} message
+  error "escan: $command failed while writing its results in '$out': $message. $note" \
+    [dict get $details -errorinfo] [expr {[lindex $code 0] eq "ESCAN" ? $code : {ESCAN INTERNAL}}]
+}
+
 proc ::escan::block {} {
   if {[catch {ord::get_db_block} block] || $block eq "NULL" || $block eq ""} {
     fail state "no design is loaded"

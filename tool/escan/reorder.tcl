@@ -94,16 +94,18 @@ proc ::escan::reorder::run {args} {
   LogHold after $::escan::model::hold
   dict set times hold [::escan::seconds_since $step]
 
-  # Write the results
+  # Write the results, undoing every batch on a failure
   set step [::escan::now]
   set ::escan::journal::ops [concat {*}$batches]
-  ::escan::cost::prepare
-  ::escan::scandef::write [dict get $files scandef]
-  ::escan::journal::write [dict get $files changes]
-  dict set times write [::escan::seconds_since $step]
-  dict set times total [::escan::seconds_since $start]
-  array set ::escan::model::runtime $times
-  ::escan::report::write $out reorder
+  ::escan::write_results reorder $out $files {
+    ::escan::cost::prepare
+    ::escan::scandef::write [dict get $files scandef]
+    ::escan::journal::write [dict get $files changes]
+    dict set times write [::escan::seconds_since $step]
+    dict set times total [::escan::seconds_since $start]
+    array set ::escan::model::runtime $times
+    ::escan::report::write $out reorder
+  }
   ::escan::check::reset
 
   # Estimate the session's parasitics again for the edited nets, since the

@@ -70,18 +70,21 @@ proc ::escan::stitch::run {args} {
   dict set times validate [::escan::seconds_since $step]
 
   set step [::escan::now]
+  ::escan::journal::forget
   set edits [::escan::journal::apply]
   dict set times apply [::escan::seconds_since $step]
   ::escan::log "stitch: applied $edits edits"
 
-  # Write the results
+  # Write the results, undoing the edits on a failure
   set step [::escan::now]
-  ::escan::scandef::write [dict get $files scandef]
-  ::escan::journal::write [dict get $files changes]
-  dict set times write [::escan::seconds_since $step]
-  dict set times total [::escan::seconds_since $start]
-  array set ::escan::model::runtime $times
-  ::escan::report::write $out stitch
+  ::escan::write_results stitch $out $files {
+    ::escan::scandef::write [dict get $files scandef]
+    ::escan::journal::write [dict get $files changes]
+    dict set times write [::escan::seconds_since $step]
+    dict set times total [::escan::seconds_since $start]
+    array set ::escan::model::runtime $times
+    ::escan::report::write $out stitch
+  }
   ::escan::log "stitch: wrote [join [dict values $files] {, }]"
 
   dict set files edits $edits
