@@ -572,7 +572,12 @@ the maximum length and the balance.
 The check fails on any difference, on a chain over its limit or a spread of
 more than one flop unless a segment or gating group forces it, and on any
 shift-mode hold endpoint below zero when timing is loaded. Timing uses
-propagated clocks, 5% early and late derates and placement parasitics.
+propagated clocks, 5% early and late derates and placement parasitics. The
+shift mode is timed in a separate OpenROAD process on a copy of the
+database, as ``reorder`` times it, so the session keeps its own Liberty,
+constraints and parasitics, and a session timed in the functional mode can
+be checked. The process's files go into the ``timing`` folder of ``-out``,
+or into a temporary folder that is removed afterwards.
 Scan-out ports are classed ``scan_link``. Without Liberty, the clock-dependent
 checks are listed as not checked, and the check fails.
 

@@ -112,4 +112,25 @@ test check_session_twice {check with timing run twice in one session gives the s
     set problems
 } -result {}
 
+test check_session_without_out {check with timing and no -out times the shift mode in a temporary folder, removes it and leaves the session without clocks} -body {
+    set reference [reference_result]
+    set outcome [::test::escan_run check {*}[lrange [check_options unused] 0 end-2]]
+    set problems {}
+    if {[dict get $outcome code] != 0} {
+        lappend problems "check gave error [dict get $outcome result]"
+    } elseif {[dict get [dict get $outcome result] pass] != [dict get $reference pass]} {
+        lappend problems "check gave pass [dict get [dict get $outcome result] pass], a fresh session\
+            [dict get $reference pass]"
+    }
+    if {[llength [all_clocks]] > 0} {
+        lappend problems "check left the session with clocks {[clock_names]}"
+    }
+    set base [expr {[info exists ::env(TMPDIR)] && [file isdirectory $::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
+    set left [glob -nocomplain -directory $base escan_check_[pid]_*]
+    if {[llength $left]} {
+        lappend problems "check left its timing folder $left"
+    }
+    set problems
+} -result {}
+
 ::test::finish

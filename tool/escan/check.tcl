@@ -109,8 +109,7 @@ proc ::escan::check::run {args} {
   set timing_notes {}
   if {[dict exists $options -shift_sdc]} {
     set step [::escan::now]
-    lassign [time_shift $block [dict get $options -shift_sdc] \
-               [dict get $options -slow_liberty] [dict get $options -fast_liberty]] hold timing_notes
+    lassign [time_shift $block $options] hold timing_notes
     dict set times timing [::escan::seconds_since $step]
   }
   set classes {}
@@ -743,65 +742,70 @@ proc ::escan::check::check_cover {chains} {
 }
 
 # Shift-mode hold at both corners. Returns {endpoints notes}; each endpoint
-# below zero is a dict corner, endpoint, slack_ns, class, role.
-proc ::escan::check::time_shift {block sdc slow_list fast_list} {
+# below zero is a dict corner, endpoint, slack_ns, class, role. The shift
+# mode is timed in a child OpenROAD process on a copy of the database, as
+# reorder times it, so the session keeps its own constraints. OpenSTA cannot
+# drop every constraint that the shift SDC sets, so a check in the session
+# could not put them back.
+proc ::escan::check::time_shift {block options} {
+  variable out_ports
   set notes {}
-  if {[catch {sta::scenes} scenes]} {
-    set scenes {}
-  }
-  if {![sta::liberty_libraries_exist]} {
-    define_corners slow fast
-    foreach path $slow_list {
-      read_liberty -corner slow $path
-    }
-    foreach path $fast_list {
-      read_liberty -corner fast $path
-    }
-  } elseif {"slow" ni $scenes || "fast" ni $scenes} {
-    ::escan::fail state "the session's timing corners are '$scenes'; check needs slow and fast"
-  }
-  if {[llength [all_clocks]] > 0} {
-    ::escan::fail state "the session already has clocks; time the shift mode in a session without an SDC"
-  }
-  # Derate before the SDC, so that an SDC with its own derates wins
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
-  if {[catch {read_sdc $sdc} message]} {
-    ::escan::fail sdc "shift SDC $sdc does not read: $message"
-  }
-  if {[llength [all_clocks]] == 0} {
-    ::escan::fail sdc "shift SDC $sdc defines no clock"
-  }
-  set_propagated_clock [all_clocks]
 
-  # Take the wire RC from the technology where the session has none
-  set scene [sta::find_scene fast]
-  if {[est::wire_signal_capacitance $scene] == 0} {
-    set layer [middle_layer $block]
-    set_wire_rc -signal -layer $layer
-    set_wire_rc -clock -layer $layer
-    lappend notes "wire RC of $layer from the technology, since the session set none"
+  # Time in the -out folder, or in a temporary folder dropped afterwards
+  if {[dict exists $options -out]} {
+    set work [file join [dict get $options -out] timing]
+    set temporary 0
+  } else {
+    set base [expr {[info exists ::env(TMPDIR)] && [file isdirectory $::env(TMPDIR)]
+                    ? $::env(TMPDIR) : "/tmp"}]
+    set work [file join $base escan_check_[pid]_[clock microseconds]]
+    set temporary 1
   }
-  estimate_parasitics -placement
-  lappend notes "shift mode timed with propagated clocks, 5% early and late derates and placement parasitics"
-
-  set endpoints {}
+  if {[catch {::escan::reorder::TimingSetup $options $work} message]} {
+    ::escan::fail file "cannot set up the shift timing folder '$work': $message"
+  }
   foreach corner {slow fast} {
-    set count 0
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 \
-                        -endpoint_path_count 1 -slack_max 0 -corner $corner] {
-      set slack [expr {[$path_end slack] * 1.0e9}]
-      if {$slack >= 0} {
-        continue
-      }
-      lassign [endpoint_name $path_end] name class
-      lappend endpoints [dict create corner $corner endpoint $name \
-                           slack_ns [format %.4f $slack] class $class role [$path_end check_role]]
-      incr count
+    if {[llength [dict get $::escan::reorder::request rc $corner]] != 4} {
+      lappend notes "wire RC of [middle_layer $block] from the technology at the $corner corner,\
+        since the session set none"
     }
-    ::escan::log "check: $count shift-mode hold endpoints below zero at the $corner corner"
+  }
+  set timing [::escan::reorder::Time {}]
+  if {$temporary} {
+    file delete -force $work
+  }
+  lappend notes "shift mode timed in a separate process with propagated clocks, 5% early and late\
+    derates and placement parasitics"
+
+  # Class every endpoint below zero
+  set endpoints {}
+  set counts {slow 0 fast 0}
+  foreach entry [dict get $timing hold] {
+    lassign $entry corner name master pin_name role slack
+    if {$master eq ""} {
+      set class [expr {$name in $out_ports ? "scan_link" : "port"}]
+    } elseif {[endpoint_is_scan $master $pin_name]} {
+      set class scan_link
+    } elseif {$role eq "hold" && $pin_name in [data_inputs $master]} {
+      set class functional_input
+    } else {
+      set class other
+    }
+    lappend endpoints [dict create corner $corner endpoint $name \
+                         slack_ns [format %.4f $slack] class $class role $role]
+    dict incr counts $corner
+  }
+  foreach corner {slow fast} {
+    ::escan::log "check: [dict get $counts $corner] shift-mode hold endpoints below zero at the $corner corner"
   }
   return [list $endpoints $notes]
+}
+
+proc ::escan::check::endpoint_is_scan {master pin_name} {
+  variable scan_in
+  variable latch_data
+  return [expr {([info exists scan_in($master)] && $pin_name eq $scan_in($master))
+                || ([info exists latch_data($master)] && $pin_name eq $latch_data($master))}]
 }
 
 proc ::escan::check::middle_layer {block} {
@@ -821,36 +825,6 @@ proc ::escan::check::middle_layer {block} {
     ::escan::fail state "the technology has no routing layer"
   }
   return [lindex $layers [expr {[llength $layers] / 2}]]
-}
-
-# Name an endpoint as the database does and give its class
-proc ::escan::check::endpoint_name {path_end} {
-  variable scan_in
-  variable latch_data
-  variable out_ports
-  set pin [$path_end pin]
-  if {[$pin is_top_level_port]} {
-    set name [get_full_name $pin]
-    return [list $name [expr {$name in $out_ports ? "scan_link" : "port"}]]
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || $iterm eq ""} {
-    return [list [get_full_name $pin] other]
-  }
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  set pin_name [[$iterm getMTerm] getName]
-  set name "[$inst getName]/$pin_name"
-  if {[info exists scan_in($master)] && $pin_name eq $scan_in($master)} {
-    return [list $name scan_link]
-  }
-  if {[info exists latch_data($master)] && $pin_name eq $latch_data($master)} {
-    return [list $name scan_link]
-  }
-  if {[$path_end check_role] eq "hold" && $pin_name in [data_inputs $master]} {
-    return [list $name functional_input]
-  }
-  return [list $name other]
 }
 
 # Functional data inputs of a flop or latch: the pins of its next state or

@@ -63,7 +63,7 @@ proc ::escan::reorder::run {args} {
   }
 
   set step [::escan::now]
-  TimingSetup $options $out
+  TimingSetup $options [file join $out timing]
   set timing [Time [dict keys [ItemSinks]]]
   LogHold before [HoldList $timing]
   Measure $timing
@@ -431,8 +431,8 @@ proc ::escan::reorder::Time {names} {
 }
 
 # Set up the child's folder, script and the fixed part of its request
-proc ::escan::reorder::TimingSetup {options out} {
-  variable work [file join $out timing]
+proc ::escan::reorder::TimingSetup {options folder} {
+  variable work $folder
   variable calls 0
   variable request
   file mkdir $work
@@ -526,6 +526,9 @@ proc ::escan::reorder::ChildTime {request} {
   }
   set ends {}
   foreach {delay corner} {min fast min slow max slow} {
+    if {[dict size $wanted] == 0} {
+      break
+    }
     set found {}
     foreach path_end [find_timing_paths -path_delay $delay -corner $corner \
                         -group_path_count 100000000 -endpoint_path_count 1] {
