@@ -174,8 +174,8 @@ Plan review
        the old successor, so no net gains a load. ``stitch`` runs before
        the flow's ``repair_design``.
      - Unit tests ``fanout_stitch_adds_one_load_per_scan_out_net`` and
-       ``fanout_reorder_adds_no_load`` (known miss until ``reorder`` is
-       built)
+       ``fanout_reorder_adds_no_load`` (a new successor for a flop whose Q
+       net drives 8 loads, seen to fail when reorder links to the Q net)
 
 Second review
 -------------
