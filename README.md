@@ -185,10 +185,10 @@ built or a weakness found in a review or a run.
    2-opt, so its gains are modest (1.5% of the scan wire estimate at full
    size). It requires `-shift_sdc`, names its hold cells `escan_hold_K`,
    and times shift mode in a child OpenROAD process on a copy of the
-   database. The unit test `fanout_reorder_adds_no_load` stays a known miss:
-   it flags the clock, reset and scan-enable nets, which drive 9 loads
-   before reorder runs because the case's `repair_design` leaves them
-   unbuffered, while reorder adds no load. On the full router it put a port buffer
+   database. It moves each scan-data pin onto the net that drove the old
+   successor's, so no net gains a load, but that net's wire can grow with
+   the new branch, and its capacitance and slew are not checked against
+   Liberty's limits. On the full router it put a port buffer
    and eight delay cells between `scan_in[8]` and its first flop.
 4. signoff's early constraint checks pass on the reduced router since the
    design file's clocks and the reset bound were corrected; the planted
@@ -216,11 +216,11 @@ built or a weakness found in a review or a run.
 7. `stitch` leaves Liberty's fanout, capacitance and slew limits to the
    flow's `repair_design`, which follows it. Run after repair, it would
    break them.
-8. If writing the results fails after the database was edited, the session
-   stays edited. Hierarchical netlists (dbModNets) are not kept in step with
-   the edits. The Liberty scanner would mis-split a `;` inside a quoted
-   string. A clock root whose inputs disagree in polarity is taken as
-   non-inverting. `check` with timing needs a session without clocks.
+8. A design linked with its module nets is refused, not edited, since the
+   edits connect flat nets only. A clock root is refused only where it
+   follows every source in both polarities, so a root that takes one clock
+   in both polarities and another clock in one (a four-input multiplexer)
+   is still stitched with the edge of its unate inputs.
 9. The shift testbench runs with zero delay, so a missing latch between two
    rising trees still shifts there; that case rests on shift-mode hold
    sign-off.
