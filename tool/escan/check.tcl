@@ -770,9 +770,13 @@ proc ::escan::check::time_shift {block options} {
         since the session set none"
     }
   }
-  set timing [::escan::reorder::Time {}]
-  if {$temporary} {
+  # Keep a temporary folder only for an internal error, whose message names its log
+  set failed [catch {::escan::reorder::Time {}} timing details]
+  if {$temporary && (!$failed || [lrange [dict get $details -errorcode] 0 1] eq {ESCAN INPUT})} {
     file delete -force $work
+  }
+  if {$failed} {
+    return -options $details $timing
   }
   lappend notes "shift mode timed in a separate process with propagated clocks, 5% early and late\
     derates and placement parasitics"

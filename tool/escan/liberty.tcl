@@ -236,12 +236,11 @@ proc ::escan::liberty::scan_text {corner path text} {
   }
 }
 
-# Drop comments, join continued lines and hide every quoted string that
-# holds a semicolon, a brace or a line break behind a marker, so that the
-# line scanner splits statements and counts groups outside strings only. The
-# markers and their strings go into the dict named by STRINGS_NAME. The line
-# breaks removed are put back after the next line break, so every later
-# line keeps its number in the file.
+# Drop comments and join continued lines, and hide each quoted string that
+# holds a semicolon, a brace or a line break behind a marker kept in
+# STRINGS_NAME, so that the line scanner splits statements outside strings
+# only. The line breaks taken out go back after the next line break, so
+# later lines keep their numbers.
 proc ::escan::liberty::mask_text {text strings_name} {
   upvar 1 $strings_name strings
   set strings {}

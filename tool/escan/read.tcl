@@ -175,12 +175,11 @@ proc ::escan::read::trace_clock {net} {
   return $result
 }
 
-# Refuse a clock root that passes none of its sources with one polarity.
-# Each input is traced back to its source,
-# and the root's Liberty function is tried on every value of the sources.
-# The clock of a multiplexer is unate and its select binate, so a root
-# whose every source is binate (a multiplexer of a clock and its
-# inversion) gives its scan cells an edge that depends on the select.
+# Refuse a clock root that passes none of its sources with one polarity,
+# trying its Liberty function on every value of the sources. The clock of
+# a multiplexer is unate and its select binate, so a root whose every
+# source is binate (a multiplexer of a clock and its inversion) gives its
+# scan cells an edge that depends on the select.
 proc ::escan::read::check_root_polarity {inst master out} {
   set function [::escan::liberty::pin_attribute slow $master $out function]
   if {$function eq ""} {
@@ -266,9 +265,8 @@ proc ::escan::read::check_root_polarity {inst master out} {
 }
 
 # Source of an input pin, seen back through buffers, inverters and the
-# clock pins of clock-gating cells:
-# {{KIND NAME} PARITY}, with KIND port, pin, net, open or const (NAME then
-# being the constant's value)
+# clock pins of clock-gating cells: {{KIND NAME} PARITY}, with KIND port,
+# pin, net, open or const (NAME then being the constant's value)
 proc ::escan::read::signal_source {inst pin_name} {
   set parity 0
   set iterm [$inst findITerm $pin_name]
