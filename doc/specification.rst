@@ -126,7 +126,8 @@ is ``ESCAN INPUT CLASS``, with CLASS from this table.
    * - ``option``
      - an unknown option, a missing required option or a bad value
    * - ``file``
-     - an input file does not exist or cannot be read
+     - an input file does not exist or cannot be read, or a result file
+       cannot be written (see `Edits and the change list`_)
    * - ``spec``
      - the chain specification has a syntax error, an unknown command, a
        missing required command or a bad value
@@ -150,8 +151,11 @@ is ``ESCAN INPUT CLASS``, with CLASS from this table.
        design whose scan-in ports already drive scan data pins, stitch on a
        design with an unplaced scan cell or a scan port without a placed
        pin, reorder on a design whose chains differ from the SCANDEF, a scan
-       port net that is dont-touch and carries no pinned link, or no scan
-       cell at all
+       port net that is dont-touch and carries no pinned link, no scan cell
+       at all, a clock root that follows every source in both polarities
+       (see `Clock keys`_), or stitch, reorder or replay on a design linked
+       with its module nets (``link_design -hier``), since the edits connect
+       flat nets only
    * - ``changes``
      - a change list does not parse, or its first line names another design
 
@@ -274,7 +278,13 @@ and ``fall`` when it is odd. The root cell counts as an inversion when its
 Liberty function is negative unate in every input in which it is unate (a
 NAND or AND-OR-invert gate that synthesis made of a clock multiplexer). A
 root whose inputs disagree is taken as non-inverting, and the run log says
-so. The clock key is the pair (root, edge) and is
+so. Each input of a root is traced back through buffers, inverters and
+clock-gating cells to its source, and a root must follow at least one source
+in one polarity only. A root whose function follows every source in both
+polarities (a multiplexer of a clock and its inversion) gives its cells an
+edge that depends on the select, so the command stops with a ``state`` error
+that names the root. A select that arrives in both polarities is normal,
+since the clocks still arrive in one polarity each. The clock key is the pair (root, edge) and is
 written ``ROOT_EDGE``, with ROOT the root's instance name or port name
 (``u_clk_mux_rise``, ``test_clk_fall``).
 
@@ -570,9 +580,13 @@ the maximum length and the balance.
 The check fails on any difference, on a chain over its limit or a spread of
 more than one flop unless a segment or gating group forces it, and on any
 shift-mode hold endpoint below zero when timing is loaded. Timing uses
-propagated clocks, 5% early and late derates and placement parasitics, and
-the shift SDC is read as ``reorder`` reads it. The session's own
-``::clock_tree_built`` is restored after the read.
+propagated clocks, 5% early and late derates and placement parasitics. The
+shift mode is timed in a separate OpenROAD process on a copy of the
+database, as ``reorder`` times it, with the shift SDC read on the built tree,
+so the session keeps its own Liberty, constraints and parasitics, and a
+session timed in the functional mode can be checked. The process's files go
+into the ``timing`` folder of ``-out``, or into a temporary folder that is
+removed afterwards.
 Scan-out ports are classed ``scan_link``. Without Liberty, the clock-dependent
 checks are listed as not checked, and the check fails.
 
@@ -586,7 +600,10 @@ driver, and supply pins and supply nets are never edited. The tool plans all edi
 them (no dont-touch instance or net is touched, every new master has slow and
 fast Liberty, every new name is unused), and applies them. An error during
 the apply undoes the journal in reverse, so the database is either fully
-edited or untouched.
+edited or untouched. The results are written after the apply. Where one of
+them cannot be written (the ``-out`` folder has gone or a result path is a
+folder), every edit of the run is undone, the result files that it wrote are
+removed, and the command stops with a ``file`` error that names the folder.
 
 .. list-table::
    :header-rows: 1

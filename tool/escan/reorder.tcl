@@ -63,7 +63,7 @@ proc ::escan::reorder::run {args} {
   }
 
   set step [::escan::now]
-  TimingSetup $options $out
+  TimingSetup $options [file join $out timing]
   set timing [Time [dict keys [ItemSinks]]]
   LogHold before [HoldList $timing]
   Measure $timing
@@ -94,16 +94,18 @@ proc ::escan::reorder::run {args} {
   LogHold after $::escan::model::hold
   dict set times hold [::escan::seconds_since $step]
 
-  # Write the results
+  # Write the results, undoing every batch on a failure
   set step [::escan::now]
   set ::escan::journal::ops [concat {*}$batches]
-  ::escan::cost::prepare
-  ::escan::scandef::write [dict get $files scandef]
-  ::escan::journal::write [dict get $files changes]
-  dict set times write [::escan::seconds_since $step]
-  dict set times total [::escan::seconds_since $start]
-  array set ::escan::model::runtime $times
-  ::escan::report::write $out reorder
+  ::escan::write_results reorder $out $files {
+    ::escan::cost::prepare
+    ::escan::scandef::write [dict get $files scandef]
+    ::escan::journal::write [dict get $files changes]
+    dict set times write [::escan::seconds_since $step]
+    dict set times total [::escan::seconds_since $start]
+    array set ::escan::model::runtime $times
+    ::escan::report::write $out reorder
+  }
   ::escan::check::reset
 
   # Estimate the session's parasitics again for the edited nets, since the
@@ -429,8 +431,8 @@ proc ::escan::reorder::Time {names} {
 }
 
 # Set up the child's folder, script and the fixed part of its request
-proc ::escan::reorder::TimingSetup {options out} {
-  variable work [file join $out timing]
+proc ::escan::reorder::TimingSetup {options folder} {
+  variable work $folder
   variable calls 0
   variable request
   file mkdir $work
@@ -530,6 +532,9 @@ proc ::escan::reorder::ChildTime {request} {
   }
   set ends {}
   foreach {delay corner} {min fast min slow max slow} {
+    if {[dict size $wanted] == 0} {
+      break
+    }
     set found {}
     foreach path_end [find_timing_paths -path_delay $delay -corner $corner \
                         -group_path_count 100000000 -endpoint_path_count 1] {
