@@ -317,3 +317,29 @@ Thirteenth runs, `make router-escan-clone`): 338,338 um of routed scan wire
 against the stock chains' 267,788 um (+26.3%), 955,532 um2 of cell area,
 equivalence passing on the routed netlist, and no shift-mode hold endpoint
 below zero at either corner, with 969 detailed-routing violations left.
+
+## New start
+
+The router's start was rebuilt on a new floorplan (Router rebuild for a
+fixed baseline), so the budget was run again on it with
+`openroad -no_init -no_splash -exit scripts/wire_budget.tcl` (the target
+`make router-wire-budget` runs the same command), with the tool of commit
+`d176e31`. Start: DEF hash `7eabb1a1...e3b4e3a7`, database SHA-256
+`97c6537d...c6b428a782`. Stock chains: the baseline's stitched
+`3_3_place_gp.odb`, SHA-256 `39f5aadd...48bd3`.
+
+| Row | Link cost (um) | Pin-to-pin (um) | Against the stock |
+|---|---:|---:|---:|
+| stock stitcher's order | 272,239 | 309,828 | |
+| tool, every constraint | 332,805 | 378,892 | +22.2% |
+| tool, seeds 2 and 3 | 331,873 and 332,296 | | +21.9% and +22.1% |
+| tool's partition, groups not kept contiguous | 228,801 | 273,239 | -16.0% |
+| no gating groups | 167,483 | 211,296 | -38.5% |
+
+The gating groups cost 165,322 um in the link cost, of which 104,005 um
+is their contiguity. The 38 groups' spanning trees add up to 188,198 um
+(`groups.txt`), and the tool spends 240,621 um on links inside groups. An
+order of contiguous groups as short as their spanning trees would leave
+the tool near 332,805 - 240,621 + 188,198 = 280,382 um, 3.0% above the
+stock, where bar 1 needs 0.9 x 272,239 = 245,015 um or less in this
+measure. The picture is the same as on every earlier start.
