@@ -81,11 +81,22 @@ Options
        ``-func_sdc`` is accepted by ``check`` and not used.
    * - ``-hold_margin NS``
      - reorder
-     - Hold margin in ns (default 0.05).
+     - Hold margin in ns of a link whose clock paths meet on one leaf net
+       (default 0.05).
+   * - ``-hold_margin_stage NS``
+     - reorder
+     - Hold margin in ns added for each clock stage that separates a link's
+       launch and capture clock paths (default 0, which gives every link the
+       margin ``-hold_margin``). See `Hold margin by clock stages`_.
    * - ``-seed N``
      - stitch, reorder
      - Seed of the tie-breaking order (default 1). The same inputs and seed
        give the same result.
+
+Each ns option takes a finite number of zero or more. Any other value
+(``-0.01``, ``abc``, ``Inf``, ``NaN``) is an ``option`` error with the
+message ``escan: OPTION must be a non-negative number of ns, not 'VALUE'``,
+raised before the first edit.
 
 ``escan stitch`` takes no SDC because it uses no timing. It runs before the
 flow's ``repair_design``, which buffers every net that stitching takes over a
@@ -540,10 +551,84 @@ whole insertion delay as a hold requirement.
 
 After the reorder, every scan endpoint (scan-data pins, latch data pins and
 scan-out ports) is timed in shift mode at both corners. An endpoint below
-the hold margin gets hold cells on a new net that drives only its scan-data
-pin, while shift setup slack allows. New cells are legalised with every other
+its link's hold margin at either corner gets hold cells on a new net that
+drives only its scan-data pin, until it reaches the margin at both corners
+or shift setup slack runs out. New cells are legalised with every other
 cell locked. A path that cannot be fixed is listed with its reason (a
 dont-touch net, a setup limit, a port budget).
+
+Hold margin by clock stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold margin of a scan link is ``-hold_margin`` plus
+``-hold_margin_stage`` times the number of clock stages that separate the
+link's launch and capture clock paths. The placement estimate does not
+model coupling on clock nets, and that error falls on the part of the tree
+that launch and capture do not share, so a link between distant branches
+needs more margin than a link on one leaf net. The link's margin is used
+wherever the reorder uses a hold margin: the hold shortfall in the link
+cost, the hold cells after the reorder and the open items of endpoints left
+below it. ``escan check`` uses no margin.
+
+The clock path of a register (a scan cell or a lockup latch) is the list of
+nets from the net at its clock pin (the ``GATE_N`` pin of a lockup latch) to
+the net driven by its tree's root. It is traced as for the clock key (see
+`Clock keys`_): a net whose driver is a buffer or an inverter continues at
+that cell's input, and a net driven by a clock-gating cell continues at the
+gate's clock pin. Each buffer, inverter and clock-gating cell on the way is
+one clock stage. The root (a clock multiplexer, another cell or a port)
+ends the path and is not a stage within its tree. Stages are counted from
+the netlist alone, so they do not depend on timing, and they change only
+where the reorder changes a link's neighbours.
+
+The stages of a link from register A to register B are counted as follows.
+
+- Where the two paths share a net, the common point is the first net on B's
+  path that is also on A's path. Each side counts the stages between its
+  register's clock pin and the common point, which is the position of the
+  common net in its path with the register's own clock net at position 0.
+  The link's stages are the larger of the two counts. Two registers on one
+  leaf net have 0 stages. A capture flop three buffers below the net that
+  clocks the launch flop has 3, and so has a link whose two sides each run
+  through three cells to the common net.
+- Where the paths share no net, A and B are on different trees. Each side
+  counts every stage up to its root and one more for the root, and the
+  link's stages are the larger count. A flop two buffers below one clock
+  multiplexer linked to a flop four buffers below another has 5.
+- A port link, from the scan-in port to the chain's first scan-data pin,
+  from the chain's last scan cell or latch to the scan-out port, or from
+  port to port on a chain with no cells, has no launching or capturing
+  register and has 0 stages.
+- A register whose clock pin is open has no clock path, and its links have
+  0 stages.
+- The gate pin of a lockup latch is on the launching cell's clock net, so the
+  link into the latch's data pin has 0 stages. The link out of the latch
+  counts the latch's path against the capture cell's like any other link.
+
+Hold cells on a link are on its data path and change neither its registers
+nor its stages. With ``-hold_margin_stage 0`` every link has the margin
+``-hold_margin`` and the reorder gives exactly the result it gave before
+the option existed.
+
+The text report of ``escan reorder`` states both margins after the totals
+and counts the scan links of the final chains by stages, one row for each
+stage count that occurs, in increasing order, with that count's margin. It
+then lists every link that received hold cells, in chain order, with its
+endpoint, its launching register or port, its stages, its margin and the
+number of its hold cells. Margins are given to 0.001 ns::
+
+    Hold margin 0.050 ns plus 0.030 ns for each clock stage
+    Scan links by clock stages
+      stages   links  margin_ns
+           0      12      0.050
+           1       4      0.080
+           3       2      0.140
+    Links with hold cells: 1
+      u_core.r_q[3]/SCD from u_core.r_q[2]: 3 stages, margin 0.140 ns, 2 hold cells
+
+Every scan endpoint (scan-data pin, latch data pin and scan-out port) is one
+link, so the link counts add up to the number of endpoints. The JSON gives
+the same figures as ``hold_margin`` (see `Report`_).
 
 Netlist drops
 -------------
@@ -705,6 +790,13 @@ beside ``COMMAND.scandef`` and ``COMMAND.changes.tcl`` (COMMAND is
        each corner, with ``corner``, ``endpoint``, ``slack_ns`` and
        ``class`` (``scan_link``, ``port``, ``functional_input``, ``other``);
        ``null`` where nothing was timed
+   * - ``hold_margin``
+     - (reorder) ``base_ns``, ``stage_ns``, ``stages`` (one object for each
+       stage count that occurs, in increasing order, with ``stages``,
+       ``links`` and ``margin_ns``) and ``links`` (one object for each link
+       with hold cells, in chain order, with ``endpoint``, ``launch``,
+       ``stages``, ``margin_ns`` and ``hold_cells``, the list of its new
+       instances); ``null`` for stitch and check
    * - ``runtime_s``
      - seconds for each step and ``total``
 
@@ -716,7 +808,8 @@ other.
 The text report gives the same figures for a person: a header that names the
 gating order and the cloning setting, one line for each chain, the totals,
 each cloning candidate with its cells, regions, clones and reason, the open
-items with their reasons and the run time by step.
+items with their reasons and the run time by step. The reorder report adds
+the hold margins of `Hold margin by clock stages`_.
 
 Data model
 ----------
@@ -745,6 +838,10 @@ doubles).
      - tree root, ``rise`` or ``fall``, and the clock key
    * - ``cell(I,gate)``
      - nearest clock-gating instance, or empty
+   * - ``cell(I,clock_path)``
+     - net names of the clock path from the clock pin's net to the root's
+       net (see `Hold margin by clock stages`_), empty where the clock pin is
+       open
    * - ``cell(I,segment)``
      - segment name, or empty
    * - ``cell(I,tree)``
