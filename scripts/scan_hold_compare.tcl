@@ -2,7 +2,7 @@
 
 proc usage {} {
   puts stderr "usage: tclsh scan_hold_compare.tcl -corner NAME FIRST SECOND ... ?-reorder RESULT?\
-    ?-worst N? ?-margins LIST?"
+    ?-worst N? ?-margins LIST? ?-stages LIST?"
   exit 2
 }
 
@@ -16,6 +16,7 @@ set corners {}
 set reorder_file ""
 set worst_count 20
 set margins {0.05 0.10 0.15 0.20 0.25 0.30}
+set stage_margins {}
 for {set at 0} {$at < [llength $argv]} {incr at} {
   switch -- [lindex $argv $at] {
     -corner {
@@ -28,11 +29,17 @@ for {set at 0} {$at < [llength $argv]} {incr at} {
     -reorder { set reorder_file [lindex $argv [incr at]] }
     -worst { set worst_count [lindex $argv [incr at]] }
     -margins { set margins [lindex $argv [incr at]] }
+    -stages { set stage_margins [lindex $argv [incr at]] }
     default { usage }
   }
 }
 if {[dict size $corners] == 0 || ![string is integer -strict $worst_count]} {
   usage
+}
+foreach value [concat $margins $stage_margins] {
+  if {![string is double -strict $value]} {
+    fail "margin \"$value\" is no number"
+  }
 }
 
 # Read one listing of scan endpoints
@@ -109,13 +116,21 @@ proc group_of {first second} {
   return bare
 }
 
-# Class a flop or latch link by how far apart its clock paths run. Paths
-# that meet only at the clock muxes, as across a lockup latch, are left out.
-proc relation_of {row} {
+# Count the clock stages of a link as the larger side. Port links and paths
+# that meet only at the clock muxes, as across a lockup latch, give "".
+proc stages_of {row} {
   if {![regexp {^(\d+)/(\d+)$} [dict get $row clock_apart] -> launch capture]} {
     return ""
   }
-  set stages [expr {max($launch, $capture)}]
+  expr {max($launch, $capture)}
+}
+
+# Class a flop or latch link by how far apart its clock paths run
+proc relation_of {row} {
+  set stages [stages_of $row]
+  if {$stages eq ""} {
+    return ""
+  }
   if {$stages == 0} {
     return leaf
   }
@@ -185,7 +200,9 @@ foreach {corner files} $corners {
     set kept [expr {$reorder_file eq "" && $group eq "added" ? $change - $data_change : $change}]
     set same [expr {[dict get $before link] eq [dict get $after link]
                     && [dict get $before driver] eq [dict get $after driver]}]
-    dict set changes $name [dict create base $base change $change kept $kept group $group same $same]
+    set stages [stages_of $before]
+    dict set changes $name [dict create base $base change $change kept $kept group $group same $same \
+      stages [expr {$stages eq "" ? 0 : $stages}]]
     lappend values(all) $change
     lappend values($group) $change
     if {$group eq "added"} {
@@ -235,31 +252,46 @@ foreach {corner files} $corners {
 }
 
 # Predict sign-off for each margin
-# A link below the margin in its base at either corner is taken as raised
-# to the margin at each corner, and keeps its change.
+# A link below its margin in its base at either corner is taken as raised
+# to that margin at each corner, and keeps its change. With -stages, the
+# margin of a link grows by each figure for every clock stage apart, and
+# port links and links across the clock muxes count no stage.
 puts "margins, with the links below them in the $base_name and the predicted sign-off misses"
-puts [format "%8s %8s %s" margin padded [join [lmap corner [dict keys $corners] { format %8s $corner }] { }]]
+set corner_columns [join [lmap corner [dict keys $corners] { format %8s $corner }] { }]
+if {[llength $stage_margins] == 0} {
+  puts [format "%8s %8s %s" margin padded $corner_columns]
+} else {
+  puts [format "%8s %8s %8s %s" margin stage padded $corner_columns]
+}
 set names [dict keys $results([lindex [dict keys $corners] 0])]
 foreach margin $margins {
-  set padded 0
-  foreach name $names {
-    set low 0
+  foreach stage [expr {[llength $stage_margins] == 0 ? 0 : $stage_margins}] {
+    set padded 0
+    foreach name $names {
+      set low 0
+      foreach corner [dict keys $corners] {
+        set entry [dict get $results($corner) $name]
+        if {[dict get $entry base] < $margin + $stage * [dict get $entry stages]} {
+          set low 1
+        }
+      }
+      incr padded $low
+    }
+    set misses {}
     foreach corner [dict keys $corners] {
-      if {[dict get $results($corner) $name base] < $margin} {
-        set low 1
+      set count 0
+      dict for {name entry} $results($corner) {
+        set link_margin [expr {$margin + $stage * [dict get $entry stages]}]
+        if {max([dict get $entry base], $link_margin) + [dict get $entry kept] < 0} {
+          incr count
+        }
       }
+      lappend misses [format %8d $count]
     }
-    incr padded $low
-  }
-  set misses {}
-  foreach corner [dict keys $corners] {
-    set count 0
-    dict for {name entry} $results($corner) {
-      if {max([dict get $entry base], $margin) + [dict get $entry kept] < 0} {
-        incr count
-      }
+    if {[llength $stage_margins] == 0} {
+      puts [format "%8.3f %8d %s" $margin $padded [join $misses { }]]
+    } else {
+      puts [format "%8.3f %8.3f %8d %s" $margin $stage $padded [join $misses { }]]
     }
-    lappend misses [format %8d $count]
   }
-  puts [format "%8.3f %8d %s" $margin $padded [join $misses { }]]
 }

@@ -82,6 +82,16 @@ def main():
     report('reorder_margins', row(text, '   0.050') == ['0', '0'] and row(text, '   0.150') == ['3', '0'],
            f"{row(text, '   0.050')} {row(text, '   0.150')}")
 
+    # Grow the margin by clock stages, worked by hand: with 0.02 ns a stage
+    # the 3-stage and 6-stage links need 0.11 and 0.17 ns and keep 0.03 and
+    # 0.07 ns after their change. With 0.06 ns the latch link, 1 and 2
+    # stages from the common net, counts 2 and needs 0.17 ns.
+    status, text, error = compare('-corner', 'fast', FIRST, SECOND, '-margins', '0.05', '-stages', '0 0.02 0.06')
+    report('stages_runs', status == 0, error.strip())
+    lines = [line.split() for line in text.splitlines() if line.startswith('   0.050 ')]
+    report('stages_margins', lines == [['0.050', '0.000', '0', '1'], ['0.050', '0.020', '2', '0'],
+                                       ['0.050', '0.060', '3', '0']], str(lines))
+
     # Refuse bad inputs
     with tempfile.TemporaryDirectory() as folder:
         refused('refuse_header', ['-corner', 'fast', edited(FIRST, 'clock_apart', 'apart', folder), SECOND],
@@ -105,6 +115,7 @@ def main():
                 'not a finished timing result')
     refused('refuse_reorder_corner', ['-corner', 'typical', FIRST, SECOND, '-reorder', REORDER],
             'no hold timing at a corner named typical')
+    refused('refuse_stage_number', ['-corner', 'fast', FIRST, SECOND, '-stages', '0 x'], 'is no number')
     refused('refuse_missing', ['-corner', 'fast', FIRST, os.path.join(CASES, 'no_such.tsv')], 'cannot be read')
 
     passed = sum(results)

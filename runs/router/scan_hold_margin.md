@@ -145,6 +145,67 @@ scan-out link came close to zero (worst +0.163 ns at sign-off without
 flow padding, `scan_out[1]`), but the reorder could not have seen one that
 did.
 
+## Margin by clock stages
+
+The reorder can take a margin that grows with the clock stages of each link
+(`-hold_margin` plus `-hold_margin_stage` for each stage, as the
+specification's section Hold margin by clock stages counts them, which is
+the larger side's count in `clock_apart`). The figures below come from the
+thirteenth runs' floorplan and tree, and must be measured again on the new
+start before the flow's values are fixed.
+
+The 1% points of the change by clock paths, at the fast corner, against the
+mean stage count of each group:
+
+| Clock paths | Links | Mean stages | 1% point (ns) |
+|---|---:|---:|---:|
+| One leaf net | 3,923 | 0 | -0.058 |
+| 1 to 2 stages apart | 2,643 | 1.34 | -0.107 |
+| 3 to 5 stages apart | 1,337 | 3.65 | -0.162 |
+| 6 stages or more apart | 389 | 8.31 | -0.222 |
+
+The 1% point grows by less with each further stage, so a straight line that
+covers all four points runs through the middle two. Its slope is
+(0.162 - 0.107) / (3.65 - 1.34) = 0.024 ns a stage and its base
+0.107 - 0.024 x 1.34 = 0.075 ns. It then gives 0.275 ns at 8.31 stages,
+above the far group's 0.222, and 0.075 ns on a leaf net, above 0.058.
+Rounded up, that is 0.08 ns plus 0.025 ns a stage.
+
+The budget is 2% of the start's 790,839 um2 of cells, about 15,800 um2 for
+the lockup latches, clones and hold cells together. At 14.5 um2 for the
+smallest delay cell that is at most 1,090 padded links, fewer if a link
+needs more than one cell. `scan_hold_compare.tcl -stages` predicts each
+pair as it predicts a single margin, with port links and the 4 links from
+lockup latches at 0 stages (the full grid is in
+`runs/router/thirteenth/scan_hold_margin_stages.txt`):
+
+| Base (ns) | Per stage (ns) | Links below their margin | Predicted misses, fast | Predicted misses, slow |
+|---:|---:|---:|---:|---:|
+| 0.15 | 0 | 277 | 11 | 0 |
+| 0.08 | 0.025 | 793 | 12 | 0 |
+| 0.08 | 0.030 | 1,050 | 8 | 0 |
+| 0.13 | 0.010 | 674 | 9 | 0 |
+| 0.15 | 0.005 | 700 | 8 | 0 |
+| 0.15 | 0.010 | 1,249 | 5 | 0 |
+| 0.16 | 0.005 | 1,092 | 5 | 0 |
+
+The pair from the 1% points pads 793 links and still leaves 12 predicted
+misses, one more than a single 0.15 ns margin with 277 links. Its base is
+too low for the few leaf-near links with the largest change. The flow
+should therefore pass a base of 0.15 ns and 0.005 ns a stage: 700 links,
+at least 10,200 um2 (1.3% of the cell area), and 8 predicted misses
+instead of 11. A per-stage figure of 0.01 ns or a base of 0.16 ns halves
+the misses again but fills or overruns the budget.
+
+No pair within the budget predicts zero misses. The 8 that stay are links
+1 to 4 stages apart whose change is -0.17 to -0.26 ns, beyond the 1% point
+of their group: four in `g_input[0].u_port` (`front_data[250]`,
+`front_data[112]`, `in_data_q[120]`, `in_data_q[116]`) and four in the
+inject FIFO's gated entries (`g_entry[1].word_q[14]`,
+`g_entry[5].word_q[10]`, `g_entry[7].word_q[14]`, `g_entry[2].word_q[9]`).
+They sit where the clock nets gain the most coupling (section Causes), so a
+margin by stages cannot reach them at this cost.
+
 ## Commands
 
 Each view is one OpenROAD process for one corner. The SRAM views were
@@ -200,10 +261,18 @@ tclsh $compare -corner fast estimate_fast_1p32V_m40C.tsv unpadded_fast_1p32V_m40
   -margins "0.05 0.10 0.12 0.14 0.15 0.16 0.17 0.18 0.20 0.25 0.30 0.35"
 tclsh $compare -corner fast estimate_fast_1p32V_m40C.tsv ideal_ports_fast_1p32V_m40C.tsv \
   -corner slow estimate_slow_1p08V_125C.tsv ideal_ports_slow_1p08V_125C.tsv -worst 3 -margins 0.05
+
+# Margins by clock stages
+tclsh $compare -corner fast estimate_fast_1p32V_m40C.tsv unpadded_fast_1p32V_m40C.tsv \
+  -corner slow estimate_slow_1p08V_125C.tsv unpadded_slow_1p08V_125C.tsv \
+  -reorder $run/reports_escan_reorder/escan_reorder/timing/result.tcl -worst 0 \
+  -margins "0.05 0.06 0.07 0.075 0.08 0.10 0.12 0.13 0.14 0.15 0.16" \
+  -stages "0 0.005 0.01 0.015 0.02 0.024 0.025 0.03 0.04 0.05"
 ```
 
-The three outputs are `runs/router/thirteenth/scan_hold_change_extracted.txt`,
-`scan_hold_change_reorder.txt` and `scan_hold_change_ideal_ports.txt`.
+The four outputs are `runs/router/thirteenth/scan_hold_change_extracted.txt`,
+`scan_hold_change_reorder.txt`, `scan_hold_change_ideal_ports.txt` and
+`scan_hold_margin_stages.txt`.
 
 The eight timing runs took 52 s side by side. The clock-net capacitance
 figures came from `report_net` on every clock buffer's output net in the
@@ -231,3 +300,12 @@ kept as scripts.
   stages through buffers, inverters and clock gates, not their delay, and
   leaves out the 4 links from lockup latches, whose clock paths meet only
   at the clock muxes.
+- The prediction by stages counts the 4 links out of lockup latches, whose
+  clock paths meet only above the clock muxes, as 0 stages. The
+  specification counts such a link between trees as each side's stages to
+  its root plus one, so the reorder will give them a larger margin. They
+  keep about 10 ns of hold slack in the estimate, half a shift period, and
+  do not change the counts above.
+- The prediction raises each link exactly to its margin, so it does not
+  show how many links need a second delay cell or how far the reorder's
+  own cost moves the order once the margin differs by link.
