@@ -162,6 +162,8 @@ on an input error or a failed check and 2 on an internal error.
    ``-shift_sdc FILE``     reorder, check          shift constraints, required for reorder. ``check`` times shift mode only with them
                                                    and both Liberty lists
    ``-hold_margin NS``     reorder                 hold margin, default 0.05 ns
+   ``-hold_margin_stage``  reorder                 margin in ns added for each clock stage that launch and capture do not share,
+                                                   default 0
    ``-seed N``             stitch, reorder         seed of the tie-breaking order, default 1
    ======================  ======================  ==================================================================================
 
@@ -260,6 +262,8 @@ every hold path left open carries a reason.
    ``over_limit``                                 the reason, for a chain over its limit
    Totals                                         the same figures for the block, with the counts of scan flops, excluded flops,
                                                   units, groups, segments, edits and clones
+   Hold margin                                    (reorder) both margins, the scan links counted by clock stages with each count's
+                                                  margin, and every link that got hold cells
    Excluded scan cells, Gate clones, Split units  each flop left off the chains, cloning candidate and split unit, with its reason
    Open items                                     what stays open (next table)
    Shift-mode hold                                endpoints below zero by corner, slack and class, or a note that the command timed

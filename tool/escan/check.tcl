@@ -1100,6 +1100,7 @@ proc ::escan::check::json_report {result} {
     links [json_list $link_items] \
     open [json_list $open_list] \
     hold [expr {[dict get $result timed] ? [json_list $hold_items] : "null"}] \
+    hold_margin null \
     notes [json_list [lmap note [dict get $result notes] {json_string $note}]] \
     runtime_s [json_object $runtime_pairs]]]
   return "$document\n"

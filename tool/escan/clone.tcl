@@ -81,6 +81,7 @@ proc ::escan::clone::divide {spec} {
       foreach id $region {
         set cell($id,gate) $name
         set cell($id,clock) $net
+        set cell($id,clock_path) [lreplace $cell($id,clock_path) 0 0 $net]
       }
       lappend ::escan::model::gates $name
     }

@@ -17,10 +17,12 @@ namespace eval ::escan {
     -func_sdc      file   {reorder check}         {}
     -shift_sdc     file   {reorder check}         {}
     -hold_margin   ns     {reorder}               {}
+    -hold_margin_stage ns {reorder}               {}
     -seed          count  {stitch reorder}        {}
   }
   variable option_defaults {
     -hold_margin 0.05
+    -hold_margin_stage 0
     -seed 1
   }
 }
@@ -88,7 +90,7 @@ proc ::escan::parse_options {command words} {
         }
       }
       ns {
-        if {![string is double -strict $value] || $value < 0} {
+        if {![string is double -strict $value] || !($value >= 0 && $value < Inf)} {
           fail option "$option must be a non-negative number of ns, not '$value'"
         }
       }

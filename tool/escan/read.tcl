@@ -349,6 +349,7 @@ proc ::escan::read::model {spec command} {
   variable need_placement [expr {$command ne "check"}]
   clear_model
   clear_caches
+  ::escan::margin::forget
   set block [::escan::block]
   set db [ord::get_db]
 
@@ -471,10 +472,12 @@ proc ::escan::read::model {spec command} {
     }
     if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
       set ::escan::model::cell($i,clock) ""
+      set ::escan::model::cell($i,clock_path) {}
       set trace [list "" 0 ""]
     } else {
       set ::escan::model::cell($i,clock) [[$clock_iterm getNet] getName]
       set trace [trace_clock [$clock_iterm getNet]]
+      set ::escan::model::cell($i,clock_path) [::escan::margin::clock_path [$clock_iterm getNet]]
     }
     lassign $trace root parity gate
     set parity [expr {$parity ^ [dict get $master_clock($master) inverted]}]

@@ -33,6 +33,7 @@ proc ::escan::reorder::run {args} {
     ::escan::fail option "reorder needs -shift_sdc to time the shift mode"
   }
   variable margin [dict get $options -hold_margin]
+  ::escan::margin::setup $margin [dict get $options -hold_margin_stage]
   variable libraries [dict create slow [dict get $options -slow_liberty] \
                         fast [dict get $options -fast_liberty]]
   set spec [::escan::spec::read [dict get $options -spec]]
@@ -91,6 +92,7 @@ proc ::escan::reorder::run {args} {
     return -options $details $timing
   }
   set ::escan::model::hold [HoldList $timing]
+  set ::escan::model::hold_margin [::escan::margin::summary]
   LogHold after $::escan::model::hold
   dict set times hold [::escan::seconds_since $step]
 
@@ -650,7 +652,6 @@ proc ::escan::reorder::LogHold {when list} {
 
 proc ::escan::reorder::Cost {a b} {
   variable item
-  variable margin
   variable hold_um_per_ns
   lassign $item($b,sink_xy) x y
   lassign $item($a,drive) kind value
@@ -670,7 +671,7 @@ proc ::escan::reorder::Cost {a b} {
   set arrival $item($a,arrival)
   set required $item($b,required)
   if {$arrival ne "" && $required ne ""} {
-    set short [expr {$margin - ($arrival - $required)}]
+    set short [expr {[::escan::margin::link $a $b] - ($arrival - $required)}]
     if {$short > 0} {
       set wire [expr {$wire + $hold_um_per_ns * $short}]
     }
@@ -1042,13 +1043,13 @@ proc ::escan::reorder::CellDelays {} {
 
 proc ::escan::reorder::FixHold {} {
   variable endpoint
-  variable margin
   variable hold_rounds
   variable batches
   set block [::escan::block]
   set masters $::escan::model::hold_cells
   set delays [CellDelays]
   Endpoints
+  ::escan::margin::chain_links
   set added {}
   set reasons {}
   array set ::escan::plan::counter {escan_hold_ 0}
@@ -1075,6 +1076,7 @@ proc ::escan::reorder::FixHold {} {
           lappend slacks [lindex [dict get $ends $name] 0]
         }
       }
+      set margin [::escan::margin::endpoint $name]
       if {[llength $slacks] == 0 || [tcl::mathfunc::min {*}$slacks] >= $margin} {
         continue
       }
@@ -1225,18 +1227,18 @@ proc ::escan::reorder::HoldCell {id master} {
   }
   set endpoint($id,net) $net
   lappend ::escan::model::chain($endpoint($id,chain),hold_cells) $name
+  ::escan::margin::add_hold_cell [SinkName $endpoint($id,sink)] $name
   return $name
 }
 
 # Scan endpoints still below the margin, with the reason each stays open
 proc ::escan::reorder::Unfixed {timing reasons} {
-  variable margin
   variable hold_rounds
   set worst {}
   foreach corner {slow fast} {
     dict for {name values} [dict get $timing ends "min $corner"] {
       set slack [lindex $values 0]
-      if {$slack < $margin && (![dict exists $worst $name] || $slack < [dict get $worst $name])} {
+      if {$slack < [::escan::margin::endpoint $name] && (![dict exists $worst $name] || $slack < [dict get $worst $name])} {
         dict set worst $name $slack
       }
     }

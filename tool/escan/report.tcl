@@ -215,6 +215,7 @@ proc ::escan::report::Collect {command} {
         clones $clones \
         splits [Model splits {}] open $open hold [Model hold ""] \
         timed [info exists ::escan::model::hold] \
+        hold_margin [Model hold_margin ""] \
         runtime [array get ::escan::model::runtime]]
 }
 
@@ -314,6 +315,8 @@ proc ::escan::report::Json {report} {
         set hold null
     }
 
+    set margin [HoldMarginJson [dict get $report hold_margin]]
+
     set runtime {}
     foreach {step seconds} [dict get $report runtime] {
         lappend runtime $step [Number $seconds]
@@ -332,7 +335,33 @@ proc ::escan::report::Json {report} {
         splits [Array $splits "  "] \
         open [Array $open "  "] \
         hold $hold \
+        hold_margin $margin \
         runtime_s [Object $runtime "  "]]]
+}
+
+# Hold margins of the reorder, or null for the other commands
+proc ::escan::report::HoldMarginJson {margin} {
+    if {$margin eq ""} {
+        return null
+    }
+    set rows {}
+    foreach row [dict get $margin stages] {
+        lappend rows [Object [list stages [dict get $row stages] \
+            links [dict get $row links] \
+            margin_ns [Number [dict get $row margin_ns]]] "      "]
+    }
+    set links {}
+    foreach link [dict get $margin links] {
+        set names [lmap name [dict get $link hold_cells] {Text $name}]
+        lappend links [Object [list endpoint [Text [dict get $link endpoint]] \
+            launch [Text [dict get $link launch]] \
+            stages [dict get $link stages] \
+            margin_ns [Number [dict get $link margin_ns]] \
+            hold_cells [Array $names "        "]] "      "]
+    }
+    return [Object [list base_ns [Number [dict get $margin base_ns]] \
+        stage_ns [Number [dict get $margin stage_ns]] \
+        stages [Array $rows "    "] links [Array $links "    "]] "  "]
 }
 
 proc ::escan::report::Version {} {
@@ -395,6 +424,9 @@ proc ::escan::report::Rpt {report} {
         }
         lappend lines [format "  %-16s %s" $key [Dash $value]]
     }
+    if {[dict get $report hold_margin] ne ""} {
+        lappend lines "" {*}[HoldMarginLines [dict get $report hold_margin]]
+    }
 
     lappend lines ""
     lappend lines "Excluded scan cells: [llength [dict get $report excluded]]"
@@ -445,6 +477,24 @@ proc ::escan::report::Rpt {report} {
         lappend lines [format "  %-16s %8.2f s" $step $seconds]
     }
     return [join $lines \n]
+}
+
+proc ::escan::report::HoldMarginLines {margin} {
+    set lines [list [format "Hold margin %.3f ns plus %.3f ns for each clock stage" \
+        [dict get $margin base_ns] [dict get $margin stage_ns]]]
+    lappend lines "Scan links by clock stages"
+    lappend lines [format "%8s%8s%11s" stages links margin_ns]
+    foreach row [dict get $margin stages] {
+        lappend lines [format "%8d%8d%11.3f" [dict get $row stages] \
+            [dict get $row links] [dict get $row margin_ns]]
+    }
+    lappend lines "Links with hold cells: [llength [dict get $margin links]]"
+    foreach link [dict get $margin links] {
+        lappend lines [format "  %s from %s: %d stages, margin %.3f ns, %d hold cells" \
+            [dict get $link endpoint] [dict get $link launch] [dict get $link stages] \
+            [dict get $link margin_ns] [llength [dict get $link hold_cells]]]
+    }
+    return $lines
 }
 
 proc ::escan::report::Dash {text} {
