@@ -58,6 +58,19 @@ proc paths_meet {launch capture} {
     return 0
 }
 
+# Stages of each side up to the first shared net, empty where none is shared
+proc link_sides {launch capture} {
+    set from [clock_path {*}$launch]
+    set to [clock_path {*}$capture]
+    foreach net $to {
+        set at [lsearch -exact $from $net]
+        if {$at >= 0} {
+            return [list $at [lsearch -exact $to $net]]
+        }
+    }
+    return {}
+}
+
 # Stages of a link: the larger side up to the first shared net, or each
 # side's whole path when the trees differ
 proc link_stages {launch capture} {
@@ -91,9 +104,11 @@ proc chain_links {spec} {
                 continue
             }
             set endpoint [expr {$kind eq "port" ? $name : ($kind eq "latch" ? "$name/D" : "$name/SCD")}]
-            set meet [expr {"port" in [list [lindex $launch 0] $kind] || [paths_meet $launch $element]}]
+            set ported [expr {"port" in [list [lindex $launch 0] $kind]}]
+            set meet [expr {$ported || [paths_meet $launch $element]}]
+            set sides [expr {$ported ? {0 0} : [link_sides $launch $element]}]
             lappend links [dict create endpoint $endpoint launch [lindex $launch 1] \
-                               stages [link_stages $launch $element] hold_cells $through meet $meet]
+                               stages [link_stages $launch $element] hold_cells $through meet $meet sides $sides]
             set launch $element
             set through {}
         }
@@ -262,8 +277,9 @@ test hold_margin_stage_report_lines {the reorder report states both margins, cou
                       [dict get $link launch] [dict get $link stages] [expr {0.02 + 0.05 * [dict get $link stages]}] \
                       [llength [dict get $link hold_cells]]]
         # Take a count of one in the singular as well
-        set pattern [string map {{ stages,} { stages?,} { cells} { cells?}} [regsub -all {[][.\\]} $line {\\&}]]
-        if {[lsearch -regexp $lines "^$pattern\$"] < 0} {
+        set forms [list $line [string map {{ stages,} { stage,}} $line] [string map {{ cells} { cell}} $line] \
+                       [string map {{ stages,} { stage,} { cells} { cell}} $line]]
+        if {![llength [lmap form $forms { if {$form ni $lines} continue; set form }]]} {
             lappend problems "no line '$line'"
         }
     }
@@ -310,6 +326,21 @@ test hold_margin_stage_counts_trees {the stage counts of the report follow the n
     }
     ::test::expect {$latched > 0} "the case's chain has no lockup latch"
     ::test::expect {$across > 0} "the case's chain has no link between trees"
+    set expected [expected_rows $links 0.05 0.001]
+    set found [stage_rows [reorder_text]]
+    expr {$found eq $expected ? "same" : "report $found, traced $expected"}
+} -result same
+
+test hold_margin_stage_counts_branches {the stage counts of the report take the larger side where both registers sit below the common net, on a tree of buffers, inverters and nested clock gates} -body {
+    ::test::stitch_case clocks clocks
+    ::test::escan_ok reorder {*}[stage_options clocks two_gates -hold_margin_stage 0.001]
+    set links [chain_links [::test::spec clocks]]
+    set both [lmap link $links {
+        lassign [dict get $link sides] launch capture
+        if {$launch eq "" || $launch == 0 || $capture == 0} continue
+        dict get $link endpoint
+    }]
+    ::test::expect {[llength $both] > 0} "no link of the case has stages on both sides of its common net"
     set expected [expected_rows $links 0.05 0.001]
     set found [stage_rows [reorder_text]]
     expr {$found eq $expected ? "same" : "report $found, traced $expected"}
