@@ -82,6 +82,11 @@ Options
    * - ``-hold_margin NS``
      - reorder
      - Hold margin in ns (default 0.05).
+   * - ``-inner_order MODE``
+     - reorder
+     - ``on`` (default) or ``off``. With ``off``, reorder runs its block
+       moves alone, so every block keeps its inner order (see `Order inside
+       blocks`_). Any other value is an ``option`` error.
    * - ``-seed N``
      - stitch, reorder
      - Seed of the tie-breaking order (default 1). The same inputs and seed
@@ -408,9 +413,10 @@ needs a lockup latch adds 20 um to its cost.
 ``escan stitch`` adds one scan-data load to each scan-out net and leaves
 Liberty's fanout, capacitance and slew limits to the flow's following
 ``repair_design``. ``escan reorder`` keeps every net within the limits by
-construction: the scan-data pin that it moves goes onto the same net that
-drove the old successor's scan-data pin (the tap net, which may be the output
-of a buffer that repair added), so no net gains a load.
+construction: the scan-data pin that it moves goes onto its new driver's
+tap, the net that fed the old successor's scan-data pin ahead of that link's
+hold cells (see `Order inside blocks`_). The tap may be the output of a buffer
+that repair added. The pin that the tap fed leaves it, so no net gains a load.
 
 The report gives both the cost total and the pin-to-pin Manhattan total of
 every chain. The pin-to-pin length of a link is the Manhattan distance from
@@ -523,9 +529,10 @@ Reordering
 
 ``escan reorder`` reads the chains back from the netlist and checks them
 against ``-scandef``. It keeps each chain's sequence of clock sections and
-its lockup latches, and reorders units within a section, and between chains
-within sections of the same clock key, using the real placement and the real
-clock arrivals. Timing uses two modes (``func`` and ``shift``) at the slow
+its lockup latches. It reorders blocks within a section, and between chains
+within sections of the same clock key, and the cells inside each block (see
+`Order inside blocks`_), using the real placement and the real clock
+arrivals. Timing uses two modes (``func`` and ``shift``) at the slow
 and fast corners, propagated clocks, 5% early and late derates and placement
 parasitics. The link cost adds the link's estimated hold shortfall at the
 fast corner in shift mode.
@@ -536,6 +543,205 @@ the hold margin gets hold cells on a new net that drives only its scan-data
 pin, while shift setup slack allows. New cells are legalised with every other
 cell locked. A path that cannot be fixed is listed with its reason (a
 dont-touch net, a setup limit, a port budget).
+
+Order inside blocks
+~~~~~~~~~~~~~~~~~~~
+
+``escan reorder`` moves whole blocks first, then improves the order among the
+blocks of each section and the order inside each block. A section is a
+maximal run of consecutive scan cells of one chain that share a clock key and
+have no lockup latch between them. A block is a maximal run of consecutive
+scan cells of one chain, with no lockup latch between them, in which every two
+neighbours are joined because they are cells of one segment, cells of one
+unit (in the contiguous gating order only), or the two ends of a fixed link.
+Units are formed from the chained cells as in `Gating groups, segments and
+units`_, without the split of long units. A block lies in one section, except
+where its neighbours change key without a latch (the falling and rising runs
+of a mixed-edge group, or a segment that crosses keys). It then spans those
+sections.
+
+A fixed link is never changed. These links are fixed:
+
+- a link into a scan cell that is dont-touch or whose scan-data net is
+  dont-touch, a link out of a dont-touch scan cell, and a link whose
+  driver's tap net is dont-touch;
+- a link from a scan-in port or into a scan-out port whose net is
+  dont-touch;
+- the link from a cell into the lockup latch that it launches;
+- a link between two cells of one segment, and where a lockup latch stands
+  between them, the links into and out of that latch.
+
+An atom is a maximal run of cells of one block that are joined by a segment or
+a fixed link. It keeps its cells and their order. Every other cell is an atom
+of its own.
+
+The work is done by three searches on the model's arrays:
+
+1. Block moves take whole blocks to other places in their section, to other
+   sections of the same clock key, and to other chains.
+2. Section order changes the order of the blocks between fixed points of a
+   chain.
+3. Inner order changes the order of the atoms inside each block.
+
+The block moves run once. The other two then run in rounds. A round runs the
+section order on every chain and then the inner order on every block, chains
+by index and blocks in chain order. The rounds stop after a round that applies
+no change, or after 4 rounds. With ``-inner_order off`` only the block moves
+run, so every block keeps its inner order, as a run for comparison needs.
+
+**Block moves.** A block is movable when it lies in one section and neither
+of its end links is fixed. Its near blocks are the first 24 other blocks met
+in the lists of the 24 nearest cells of its clock key to each of its cells,
+taking its cells in chain order and each list nearest first, by Manhattan
+distance between scan-data pins. Cells of blocks that span sections are left
+out of these lists. The movable blocks are visited in an order
+shuffled by the seed, in up to 8 passes, and the search stops after a pass
+that moves nothing. Each visit applies the change with the largest gain above
+1e-6 um among these:
+
+- a move to just after or just before a near block, into a section of its
+  own clock key, where the link that it lands in is not fixed and the section
+  that it leaves keeps another block;
+- a swap with a near block that is movable, of the same size and clock key,
+  and not its neighbour.
+
+A tie goes to the change found first, with near blocks in list order, the
+place after a block tried before the place before it, and moves tried before
+swaps. A block goes to another chain only where it holds every chained cell of
+its unit and the length rules below allow it.
+
+**Section order.** The blocks of a chain between two anchors form a path with
+the anchors fixed at its ends. Anchors are the scan ports, the lockup latches,
+every block with a fixed end link and every block that spans sections.
+The search uses Or-opt, which moves a run of one to three consecutive blocks
+in their order to another place on the path, and 2-opt, which reverses a run
+of consecutive blocks. A reversed block is passed through backwards, so 2-opt
+takes only runs whose blocks are all made of single-cell atoms. A change that
+would put a block into another section is refused.
+
+**Inner order.** The atoms of each block of at least two atoms form a path
+between the block's predecessor and its successor, which stay fixed. An atom
+with a fixed link to the predecessor stays first, and an atom with a fixed
+link to the successor stays last. The search uses Or-opt of one to three
+consecutive atoms and 2-opt of runs of single-cell atoms. In a block that
+spans sections, the atoms of an earlier section stay ahead of those of a later
+one, and an atom that spans sections stays between them. In a block that holds
+more than one gating group, a change is refused when it raises the number of
+runs that the cells of any one group form on the chain.
+
+Section order and inner order both take the first improving change. The items
+of the path (blocks or atoms) are queued in path order. The item at the head
+of the queue is taken, and the changes that give its first or last cell a new
+neighbour among that cell's candidates are priced: 2-opt first, then Or-opt of
+the runs of one, two and three items that start at it. The candidates of a
+cell are the 12 nearest cells of its own section (section order) or of its own
+block (inner order), by Manhattan distance between scan-data pins, the lower
+cell id first on a tie. They are tried in ascending link cost, only while the
+candidate's link costs less than the link that it would replace, and only
+where the candidate is an end cell of its item. The first change that lowers
+the cost by more than 1e-6 um is applied, and the items whose links changed
+join the back of the queue unless they are queued already. A search ends when
+its queue is empty or after 20 visits for each item of its path, whichever
+comes first.
+
+**Cost.** A change is priced by the links that it adds less the links that it
+removes, and a 2-opt change also prices the links inside the reversed run in
+their new direction. The cost of a link from a driver D to a sink S is its
+wire plus its hold term:
+
+- the wire is the rectilinear distance from the input pin of S (a scan-data
+  pin, a latch's data pin or a scan-out port) to the nearest point of the
+  spanning tree of D's tap net, drawn as in `Link cost`_ without the pin that
+  D's current link takes from that net. From a lockup latch or a scan-in port
+  it is the Manhattan distance from the latch's output pin or the port;
+- the hold term is 100 um for each ns by which the estimated hold slack (the
+  arrival at D less the requirement at S) falls below the hold margin. The
+  arrival at D is the shift-mode data arrival at the fast corner at the first
+  hold cell of D's current link, or at its sink where the link has none. The
+  requirement at S is the hold required time at the input pin of S at the fast
+  corner. Both are timed once, before any change, and a link that lacks
+  either has no hold term.
+
+No lockup latch enters the cost, because no change adds or removes one.
+
+**Chain lengths.** Section order and inner order keep every cell on its chain
+and in its section, so they change no length. A block move between chains is
+taken only where the giving chain keeps at least the shortest length of the
+traced chains, and the receiving chain stays within both the longest traced
+length and the maximum length L. A chain at L therefore takes no block, a
+chain over L never grows, and the spread of the lengths never grows.
+
+**Lockup latches.** Every lockup latch keeps its place in its chain and every
+connection. The cell that launches into a latch stays the last cell before
+it, because the latch takes its gate from that cell's clock net, which the
+tree has balanced. The first cell after a latch can change, and the latch then
+drives whichever cell of its capture section comes first. No cell crosses a
+latch, so a gating group that a latch divides is reordered on each side
+separately and keeps its cells on each side. This happens, for example, where
+a segment inside the group passes through cells of another tree, so that the
+stitch put latches inside the segment, or where a latch stands between the
+falling and rising runs of a mixed-edge group.
+
+As a result, in the contiguous gating order no gating group gains a chain,
+and a group that forms one run of its chain (or one falling and one rising
+run, falling part first) keeps doing so. Every segment stays whole and
+in its order. Every chain keeps its sequence of clock sections and its latches.
+With ``gating_order interleaved``, only segments and fixed links join cells
+into blocks, so the section order mixes the cells of different groups within
+their sections as chain building does, while no cell of a group leaves its
+chain. No change touches a dont-touch instance or net.
+
+**Hold cells on changed links.** The cells on a link are the buffers,
+inverters and delay cells that the chain trace passes between the driver's
+output and the sink (see `Checking chains`_). The link's hold cells are those
+counted back from the sink while each is an instance of a ``hold_cells``
+master, is not dont-touch, and drives a net that is not dont-touch and has no
+load but the next cell of the link or the sink. The driver's tap is the input
+net of the hold cell nearest the driver, or the sink's own net where the link
+has none. A sink that gets a new driver joins that driver's tap, so the cells
+ahead of the tap, such as a buffer that repair added, stay with the driver.
+
+When the new order removes a link, its hold cells are deleted with their
+output nets, because they were sized for two cells that are no longer
+neighbours. A link that the new order keeps keeps its hold cells, which were
+added for that same pair. The hold repair of `Reordering`_ then times every
+scan endpoint and adds cells where the new links need them. A cell of a
+``hold_cells`` master on a removed link that is not one of its hold cells
+stays where it is, on its driver's new link, and the report lists it with the
+first of these reasons that applies: ``dont-touch``, ``dont-touch net``,
+``drives other loads``, ``ahead of a cell that stays``. Note that
+``escan stitch`` adds no hold cells, so the cells on a link come from an
+earlier reorder or from the flow.
+
+New hold cells are named ``escan_hold_K`` and their output nets
+``escan_net_K``. K counts up from 0 and skips every name in use and every name
+that the same run deleted.
+
+**Determinism and run time.** Only the block moves use the seed. The other
+searches visit chains, paths and queues in the fixed orders given above, so
+the same inputs and seed give the same edits, SCANDEF, change list and report,
+apart from the run times. These bounds keep each search linear in the cells,
+the candidates and the passes, in line with the aim of a few minutes a pass at
+30,000 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Search
+     - Candidates
+     - Bound
+   * - block moves
+     - 24 near blocks of the same clock key
+     - 8 passes
+   * - section order
+     - 12 nearest cells of the same section
+     - 20 visits an item, and 4 rounds with the inner order
+   * - inner order
+     - 12 nearest cells of the same block
+     - 20 visits an item, and 4 rounds with the section order
+   * - hold repair
+     - every scan endpoint
+     - 4 rounds of timing
 
 Netlist drops
 -------------
@@ -613,6 +819,16 @@ against the LEF only, because it takes no Liberty. Replaying the change list of
 a run on the database that the run started from gives the same netlist and
 placement.
 
+``escan reorder`` applies its edits in batches, and its change list holds them
+in the order applied. The first batch changes the links. It disconnects every
+sink whose driver changed, in the new chain order with chains by index. Then,
+for each of those sinks in the same order, it removes the hold cells of the
+link that the sink left, nearest the sink first, each by ``pin_disconnect`` of
+its input pin and its output pin, ``inst_delete``, and ``net_delete`` of its
+output net. Last, it connects each of those sinks to its new driver's tap, in
+the same order. The batches of the hold repair follow, and then one batch of
+``inst_place`` that puts every new hold cell where legalisation placed it.
+
 SCANDEF
 -------
 
@@ -670,7 +886,8 @@ beside ``COMMAND.scandef`` and ``COMMAND.changes.tcl`` (COMMAND is
        ``min_length``, ``max_length``, ``lockup_latches``, ``hold_cells``,
        ``crossings``, ``cost_um``, ``manhattan_um``, ``units``,
        ``gating_groups``, ``segments``, ``edits``, ``gate_changes``,
-       ``gate_clones`` (new clone instances)
+       ``gate_clones`` (new clone instances), ``hold_cells_added`` and
+       ``hold_cells_removed`` (hold cells that the run created and deleted)
    * - ``chains``
      - one object for each chain: ``name``, ``scan_in``, ``scan_out``,
        ``length``, ``units``, ``sections`` (list of ``clock`` and
@@ -695,18 +912,55 @@ beside ``COMMAND.scandef`` and ``COMMAND.changes.tcl`` (COMMAND is
        each corner, with ``corner``, ``endpoint``, ``slack_ns`` and
        ``class`` (``scan_link``, ``port``, ``functional_input``, ``other``);
        ``null`` where nothing was timed
+   * - ``moves``
+     - (reorder) ``inner_order`` (``on`` or ``off``), ``block``,
+       ``section`` and ``inner`` (the changes that each search of `Order
+       inside blocks`_ applied), ``rounds`` (rounds run),
+       ``bound_reached`` (searches that ended at their visit bound),
+       ``links_changed`` (sinks whose driver changed), ``cost_before_um``
+       and ``cost_after_um`` (the searches' cost of every link, hold term
+       included, before and after them); ``null`` for stitch
+   * - ``removed_hold_cells``
+     - ``instance``, ``master`` and ``link`` for each hold cell deleted with
+       its link, in change-list order; an empty list for stitch
+   * - ``kept_hold_cells``
+     - ``instance``, ``master``, ``link`` and ``reason`` for each cell of a
+       ``hold_cells`` master that stayed on a removed link; an empty list
+       for stitch
    * - ``runtime_s``
-     - seconds for each step and ``total``
+     - seconds for each step and ``total``; reorder times the section and
+       inner orders as the step ``inner``
 
 ``gate_changes`` counts the links between two scan cells whose nearest
 clock-gating cells differ, a gated and an ungated cell included. Links to
 ports are not counted, and a link through a lockup latch counts like any
 other.
 
+A chain's ``hold_cells`` counts the instances of a ``hold_cells`` master on
+its links at the end of the run, those that kept links kept and those that the
+run added alike. A link is written ``A -> B`` with the instance or port names
+of its driver and sink (``u_a.q_reg[3] -> escan_lockup_2``), and a removed
+link is named as it stood before the run.
+
 The text report gives the same figures for a person: a header that names the
 gating order and the cloning setting, one line for each chain, the totals,
 each cloning candidate with its cells, regions, clones and reason, the open
-items with their reasons and the run time by step.
+items with their reasons and the run time by step. After the header, a
+reorder report gives its searches in two lines, with the figures of
+``moves`` and the costs in um to one decimal::
+
+    Moves: 12 between blocks, 30 in section order, 41 inside blocks, 2 rounds, inner order on
+    Reorder cost: 1234.5 um before, 1100.2 um after, hold priced at 100 um/ns
+
+Ahead of the open items it lists the hold cells of removed links, one line
+each, the kept ones with their reasons::
+
+    Removed hold cells: 1
+      escan_hold_0 (sg13g2_dlygate4sd1_1) on link f2 -> f1
+    Kept hold cells: 1
+      u_delay (sg13g2_dlygate4sd1_1) on link f5 -> f6: dont-touch
+
+Both lists are given with a count of 0 when they are empty.
 
 Data model
 ----------
