@@ -1,0 +1,5 @@
+chains 1
+max_length 8
+scan_ports scan_in scan_out
+scan_enable scan_en
+segment s g2 g3

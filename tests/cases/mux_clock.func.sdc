@@ -1,0 +1,5 @@
+create_clock -name clk -period 5.0 [get_ports clk]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_input_delay 1.0 -clock clk [get_ports {rst_n enable scan_in*}]
+set_output_delay 1.0 -clock clk [get_ports scan_out*]
