@@ -343,12 +343,14 @@ proc ::escan::check::forward {net} {
 }
 
 # Follow one chain from its scan-in port. The result holds the elements in
-# shift order, the buffers and inversions on the way, and the problem that
-# stopped the trace, if any.
+# shift order, the cells passed on the link into each element and into the
+# scan-out port, the buffers and inversions on the way, and the problem
+# that stopped the trace, if any.
 proc ::escan::check::trace_chain {block index in_port out_port} {
   variable scan_out
   variable latch_out
   set elements {}
+  set vias {}
   set buffers 0
   set inversions 0
   set problem ""
@@ -377,6 +379,7 @@ proc ::escan::check::trace_chain {block index in_port out_port} {
     lassign [lindex $found 0] kind name parity via
     incr buffers [llength $via]
     incr inversions $parity
+    lappend vias $via
     if {$kind eq "port"} {
       set end $name
       if {$name ne $out_port} {
@@ -410,7 +413,7 @@ proc ::escan::check::trace_chain {block index in_port out_port} {
     }
   }
   return [dict create index $index scan_in $in_port scan_out $out_port end $end \
-            elements $elements length $length latches $latches buffers $buffers \
+            elements $elements vias $vias length $length latches $latches buffers $buffers \
             inversions $inversions problem $problem]
 }
 

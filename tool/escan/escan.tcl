@@ -17,10 +17,12 @@ namespace eval ::escan {
     -func_sdc      file   {reorder check}         {}
     -shift_sdc     file   {reorder check}         {}
     -hold_margin   ns     {reorder}               {}
+    -inner_order   switch {reorder}               {}
     -seed          count  {stitch reorder}        {}
   }
   variable option_defaults {
     -hold_margin 0.05
+    -inner_order on
     -seed 1
   }
 }
@@ -95,6 +97,11 @@ proc ::escan::parse_options {command words} {
       files {
         if {[catch {llength $value}]} {
           fail option "$option must be a list of files"
+        }
+      }
+      switch {
+        if {$value ni {on off}} {
+          fail option "$option must be on or off, not '$value'"
         }
       }
       default {

@@ -119,6 +119,9 @@ proc ::escan::plan::NewName {prefix} {
     while {1} {
         set name $prefix$counter($prefix)
         incr counter($prefix)
+        if {[info exists ::escan::model::retired($name)]} {
+            continue
+        }
         if {$prefix eq "escan_net_"} {
             if {[$block findNet $name] eq "NULL"} {
                 return $name

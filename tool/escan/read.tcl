@@ -30,6 +30,7 @@ proc ::escan::read::clear_model {} {
     variable id
     variable runtime
     variable clone
+    variable retired
     array set cell {}
     array set port {}
     array set segment {}
@@ -38,6 +39,7 @@ proc ::escan::read::clear_model {} {
     array set id {}
     array set runtime {}
     array set clone {}
+    array set retired {}
   }
 }
 
