@@ -589,15 +589,15 @@ by index and blocks in chain order. The rounds stop after a round that applies
 no change, or after 4 rounds. With ``-inner_order off`` only the block moves
 run, so every block keeps its inner order, as a run for comparison needs.
 
-**Block moves.** A block is movable when it lies in one section and neither
-of its end links is fixed. Its near blocks are the first 24 other blocks met
-in the lists of the 24 nearest cells of its clock key to each of its cells,
+**Block moves.** A block is movable when it lies in one section and neither of
+its end links is fixed. Its near blocks are the first 24 other blocks met in
+the lists of the 24 nearest cells of its clock key to each of its cells,
 taking its cells in chain order and each list nearest first, by Manhattan
-distance between scan-data pins. Cells of blocks that span sections are left
-out of these lists. The movable blocks are visited in an order
-shuffled by the seed, in up to 8 passes, and the search stops after a pass
-that moves nothing. Each visit applies the change with the largest gain above
-1e-6 um among these:
+distance between scan-data pins, the lower cell id first on a tie. Cells of
+blocks that span sections are left out of these lists. The movable blocks are
+visited in an order shuffled by the seed, in up to 8 passes, and the search
+stops after a pass that moves nothing. Each visit applies the change with the
+largest gain above 1e-6 um among these:
 
 - a move to just after or just before a near block, into a section of its
   own clock key, where the link that it lands in is not fixed and the section
@@ -607,8 +607,10 @@ that moves nothing. Each visit applies the change with the largest gain above
 
 A tie goes to the change found first, with near blocks in list order, the
 place after a block tried before the place before it, and moves tried before
-swaps. A block goes to another chain only where it holds every chained cell of
-its unit and the length rules below allow it.
+swaps. A block leaves its section, by a move or a swap, only where it holds
+every chained cell of its unit, so a group that a latch or a split of a long
+unit divides moves only within its section. A block goes to another chain
+only where the length rules below also allow it.
 
 **Section order.** The blocks of a chain between two anchors form a path with
 the anchors fixed at its ends. Anchors are the scan ports, the lockup latches,
@@ -625,9 +627,11 @@ with a fixed link to the predecessor stays first, and an atom with a fixed
 link to the successor stays last. The search uses Or-opt of one to three
 consecutive atoms and 2-opt of runs of single-cell atoms. In a block that
 spans sections, the atoms of an earlier section stay ahead of those of a later
-one, and an atom that spans sections stays between them. In a block that holds
-more than one gating group, a change is refused when it raises the number of
-runs that the cells of any one group form on the chain.
+one, and an atom that spans sections stays between them. In a block whose
+cells are not all behind one gate (ungated cells count as a gate of their
+own), a change is refused when it raises the number of runs that the cells of
+any one gating group form on the chain. The runs are counted over the chain's
+scan cells, so a latch does not end a run.
 
 Section order and inner order both take the first improving change. The items
 of the path (blocks or atoms) are queued in path order. The item at the head
@@ -637,12 +641,12 @@ the runs of one, two and three items that start at it. The candidates of a
 cell are the 12 nearest cells of its own section (section order) or of its own
 block (inner order), by Manhattan distance between scan-data pins, the lower
 cell id first on a tie. They are tried in ascending link cost, only while the
-candidate's link costs less than the link that it would replace, and only
-where the candidate is an end cell of its item. The first change that lowers
-the cost by more than 1e-6 um is applied, and the items whose links changed
-join the back of the queue unless they are queued already. A search ends when
-its queue is empty or after 20 visits for each item of its path, whichever
-comes first.
+candidate's link costs less than the link that it would replace (the cell's
+present link at that end), and only where the candidate is an end cell of its
+item. The first change that lowers the cost by more than 1e-6 um is applied,
+and the items whose links changed join the back of the queue unless they are
+queued already. A search ends when its queue is empty or after 20 visits for
+each item of its path, whichever comes first.
 
 **Cost.** A change is priced by the links that it adds less the links that it
 removes, and a 2-opt change also prices the links inside the reversed run in
@@ -656,8 +660,9 @@ wire plus its hold term:
   it is the Manhattan distance from the latch's output pin or the port;
 - the hold term is 100 um for each ns by which the estimated hold slack (the
   arrival at D less the requirement at S) falls below the hold margin. The
-  arrival at D is the shift-mode data arrival at the fast corner at the first
-  hold cell of D's current link, or at its sink where the link has none. The
+  arrival at D is the shift-mode data arrival at the fast corner at the input
+  of the first hold cell of D's current link, on the fast-corner hold path to
+  that link's sink, or at the sink where the link has none. The
   requirement at S is the hold required time at the input pin of S at the fast
   corner. Both are timed once, before any change, and a link that lacks
   either has no hold term.
@@ -672,15 +677,16 @@ length and the maximum length L. A chain at L therefore takes no block, a
 chain over L never grows, and the spread of the lengths never grows.
 
 **Lockup latches.** Every lockup latch keeps its place in its chain and every
-connection. The cell that launches into a latch stays the last cell before
-it, because the latch takes its gate from that cell's clock net, which the
-tree has balanced. The first cell after a latch can change, and the latch then
-drives whichever cell of its capture section comes first. No cell crosses a
-latch, so a gating group that a latch divides is reordered on each side
-separately and keeps its cells on each side. This happens, for example, where
-a segment inside the group passes through cells of another tree, so that the
-stitch put latches inside the segment, or where a latch stands between the
-falling and rising runs of a mixed-edge group.
+connection. The cell that launches into a latch stays the last cell before it,
+because the latch takes its gate from that cell's clock net, which the tree
+has balanced. The first cell after a latch can change, and the latch then
+drives whichever cell of its capture section comes first. Section order and
+inner order move no cell across a latch, and a block that holds only part of
+its unit stays in its section, so a gating group that a latch divides is
+reordered on each side separately and keeps its cells on each side. This
+happens, for example, where a segment inside the group passes through cells of
+another tree, so that the stitch put latches inside the segment, or where a
+latch stands between the falling and rising runs of a mixed-edge group.
 
 As a result, in the contiguous gating order no gating group gains a chain,
 and a group that forms one run of its chain (or one falling and one rising
@@ -925,8 +931,9 @@ beside ``COMMAND.scandef`` and ``COMMAND.changes.tcl`` (COMMAND is
        its link, in change-list order; an empty list for stitch
    * - ``kept_hold_cells``
      - ``instance``, ``master``, ``link`` and ``reason`` for each cell of a
-       ``hold_cells`` master that stayed on a removed link; an empty list
-       for stitch
+       ``hold_cells`` master that stayed on a removed link, in the order of
+       the removed links in the change list and nearest the sink first; an
+       empty list for stitch
    * - ``runtime_s``
      - seconds for each step and ``total``; reorder times the section and
        inner orders as the step ``inner``

@@ -3,17 +3,27 @@
 namespace eval ::escan::reorder {
   # Hold shortfall is priced as wire: 0.1 ns short costs as much as 10 um
   variable hold_um_per_ns 100.0
-  variable neighbours 12
+  variable near_blocks 24
+  variable candidates 12
   variable passes 8
+  variable rounds 4
+  variable visits 20
   variable hold_rounds 4
+  variable epsilon 1e-6
 
-  # Items of the chains: ports, latches and blocks of cells
-  variable item
-  variable items 0
+  # Linked nodes of the chains, their blocks and clock sections
+  variable node
+  variable nodes 0
+  variable head
+  variable block
+  variable blocks 0
   variable section
   variable length
   variable limits
+  variable price
   variable margin 0.05
+  variable inner_order on
+  variable moves {}
   variable batches {}
   variable libraries {}
   variable endpoint
@@ -33,6 +43,7 @@ proc ::escan::reorder::run {args} {
     ::escan::fail option "reorder needs -shift_sdc to time the shift mode"
   }
   variable margin [dict get $options -hold_margin]
+  variable inner_order [dict get $options -inner_order]
   variable libraries [dict create slow [dict get $options -slow_liberty] \
                         fast [dict get $options -fast_liberty]]
   set spec [::escan::spec::read [dict get $options -spec]]
@@ -64,15 +75,19 @@ proc ::escan::reorder::run {args} {
 
   set step [::escan::now]
   TimingSetup $options $out
-  set timing [Time [dict keys [ItemSinks]]]
+  set timing [Time [dict keys [SinkNodes]] [TapPins]]
   LogHold before [HoldList $timing]
   Measure $timing
   dict set times timing [::escan::seconds_since $step]
 
   # Reorder on the arrays alone
   set step [::escan::now]
-  set changed [Optimise [dict get $options -seed]]
+  set before [MoveBlocks [dict get $options -seed]]
   dict set times optimise [::escan::seconds_since $step]
+  set step [::escan::now]
+  Rounds
+  dict set times inner [::escan::seconds_since $step]
+  set changed [Finish $before]
 
   # Plan, check and apply the new links
   variable batches {}
@@ -86,6 +101,7 @@ proc ::escan::reorder::run {args} {
 
   # Fix shift hold on the new links, undoing every batch on a failure
   set step [::escan::now]
+  HoldCounts
   if {[catch {FixHold} timing details]} {
     ::escan::journal::rollback
     return -options $details $timing
@@ -135,21 +151,22 @@ proc ::escan::reorder::ReadScandef {path} {
   return $parsed
 }
 
-# Read the chains back from the netlist, check them against the SCANDEF
-# and lay them out as items
+# Chain model
+
+# Read the chains back, check them against the SCANDEF and link them
 proc ::escan::reorder::Trace {spec scandef} {
   upvar #0 ::escan::model::cell cell
-  variable item
-  variable items 0
+  variable node
+  variable nodes 0
+  variable head
   variable section
   variable length
   variable limits
-  array unset item
-  array unset section
-  array unset length
-  array set item {}
-  array set section {}
-  array set length {}
+  variable price
+  foreach name {node head section length price} {
+    array unset $name
+    array set $name {}
+  }
 
   set block [::escan::block]
   ::escan::check::reset
@@ -167,85 +184,81 @@ proc ::escan::reorder::Trace {spec scandef} {
     set ::escan::model::chain($c,in) $::escan::model::port($c,in)
     set ::escan::model::chain($c,out) $::escan::model::port($c,out)
     set length($c) 0
-    set bterm [$block findBTerm $::escan::model::port($c,in)]
-    set previous [NewItem in $c [list point $::escan::model::port($c,in_xy)] ""]
-    set item($previous,glue_out) [expr {[NetDontTouch [$bterm getNet]]}]
-    set first $previous
+    set port $::escan::model::port($c,in)
+    set previous [NewNode in $c $port]
+    set node($previous,drive) [list point $::escan::model::port($c,in_xy)]
+    if {[NetDontTouch [[$block findBTerm $port] getNet]]} {
+      set node($previous,fixed_out) 1
+    }
+    set head($c) $previous
     set key ""
+    set vias [dict get [lindex $traced $c] vias]
 
-    foreach element [dict get [lindex $traced $c] elements] {
+    foreach element [dict get [lindex $traced $c] elements] via [lrange $vias 0 end-1] {
       lassign $element kind name
       if {$kind eq "latch"} {
         set inst [$block findInst $name]
         set data [$inst findITerm [dict get $latch_pins data]]
-        set out [$inst findITerm [dict get $latch_pins out]]
-        set id [NewItem latch $c [list point [::escan::read::box_centre [$out getBBox]]] \
-                  [::escan::read::box_centre [$data getBBox]]]
-        set item($id,name) $name
-        set item($id,sink) [list pin $name [dict get $latch_pins data]]
-        set item($id,sink_net) [NetName [$data getNet]]
-
-        # The launching cell keeps its latch, so that link never moves
-        set item($previous,glue_out) 1
-        set item($id,glue_in) 1
-        Link $previous $id
+        set id [NewNode latch $c $name]
+        set node($id,drive) [list point [::escan::read::box_centre \
+                                           [[$inst findITerm [dict get $latch_pins out]] getBBox]]]
+        set node($id,sink) [list pin $name [dict get $latch_pins data]]
+        set node($id,sink_xy) [::escan::read::box_centre [$data getBBox]]
+        set node($id,sink_net) [NetName [$data getNet]]
+        Link $previous $id $via
         set previous $id
         set key ""
         continue
       }
 
       set i $::escan::model::id($name)
-      set inst [$block findInst $name]
-      set in_net [[$inst findITerm $cell($i,in)] getNet]
-      if {$key ne $cell($i,key) || $item($previous,kind) eq "latch"} {
+      set in_net [[[$block findInst $name] findITerm $cell($i,in)] getNet]
+      if {$key ne $cell($i,key) || $node($previous,kind) eq "latch"} {
         incr sections
         set key $cell($i,key)
+        set section($sections,key) $key
         set section($sections,count) 0
       }
-      set id [NewItem block $c {} $cell($i,in_xy)]
-      set item($id,cells) [list $i]
-      set item($id,key) $cell($i,key)
-      set item($id,section) $sections
-      set item($id,sink) [list pin $name $cell($i,in)]
-      set item($id,sink_net) [NetName $in_net]
-      incr section($sections,count)
+      set id [NewNode cell $c $name]
+      set node($id,cell) $i
+      set node($id,key) $cell($i,key)
+      set node($id,section) $sections
+      set node($id,sink) [list pin $name $cell($i,in)]
+      set node($id,sink_xy) $cell($i,in_xy)
+      set node($id,sink_net) [NetName $in_net]
+      set node($id,sink_dont_touch) [NetDontTouch $in_net]
       incr length($c)
-      if {$cell($i,dont_touch) || [NetDontTouch $in_net]} {
-        set item($id,glue_in) 1
-        set item($previous,glue_out) 1
-      }
-      if {$cell($i,dont_touch)} {
-        set item($id,glue_out) 1
-      }
-      Link $previous $id
+      Link $previous $id $via
       set previous $id
     }
 
-    set bterm [$block findBTerm $::escan::model::port($c,out)]
-    set id [NewItem out $c {} $::escan::model::port($c,out_xy)]
-    set item($id,sink) [list port $::escan::model::port($c,out)]
-    set item($id,sink_net) [NetName [$bterm getNet]]
-    if {[NetDontTouch [$bterm getNet]]} {
-      set item($id,glue_in) 1
-      set item($previous,glue_out) 1
-    }
-    Link $previous $id
-    set item($c,first) $first
+    set port $::escan::model::port($c,out)
+    set bterm [$block findBTerm $port]
+    set id [NewNode out $c $port]
+    set node($id,sink) [list port $port]
+    set node($id,sink_xy) $::escan::model::port($c,out_xy)
+    set node($id,sink_net) [NetName [$bterm getNet]]
+    set node($id,sink_dont_touch) [NetDontTouch [$bterm getNet]]
+    Link $previous $id [lindex $vias end]
   }
 
-  # Give every driver its tap: the net on its successor's sink pin
-  for {set id 0} {$id < $items} {incr id} {
-    set next $item($id,next)
-    if {$next eq ""} {
+  # Find the taps and the fixed links
+  set hold_masters $::escan::model::hold_cells
+  for {set id 0} {$id < $nodes} {incr id} {
+    set driver $node($id,driver)
+    if {$driver eq ""} {
       continue
     }
-    set item($id,tap) $item($next,sink_net)
-    if {[NetDontTouch [$block findNet $item($id,tap)]]} {
-      set item($id,glue_out) 1
-      set item($next,glue_in) 1
+    HoldCells $block $id $hold_masters
+    if {$node($driver,kind) eq "cell"} {
+      set node($driver,drive) [TapBoxes $block $driver $node($driver,tap) $node($id,tap_pin)]
     }
-    if {$item($id,kind) eq "block"} {
-      set item($id,drive) [TapBoxes $block $id $item($next,sink)]
+  }
+  for {set id 0} {$id < $nodes} {incr id} {
+    set driver $node($id,driver)
+    if {$driver ne "" && [FixedLink $block $driver $id]} {
+      set node($driver,fixed_out) 1
+      set node($id,fixed_in) 1
     }
   }
 
@@ -255,22 +268,34 @@ proc ::escan::reorder::Trace {spec scandef} {
   set limits [list [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
 }
 
-proc ::escan::reorder::NewItem {kind chain drive sink_xy} {
-  variable item
-  variable items
-  set id $items
-  incr items
-  array set item [list $id,kind $kind $id,chain $chain $id,drive $drive \
-                    $id,sink_xy $sink_xy $id,prev "" $id,next "" $id,glue_in 0 \
-                    $id,glue_out 0 $id,cells {} $id,key "" $id,section "" \
-                    $id,arrival "" $id,required "" $id,sink "" $id,sink_net "" $id,tap ""]
+proc ::escan::reorder::NewNode {kind chain name} {
+  variable node
+  variable nodes
+  set id $nodes
+  incr nodes
+  array set node [list $id,kind $kind $id,chain $chain $id,name $name $id,cell "" \
+                    $id,drive "" $id,sink "" $id,sink_xy "" $id,sink_net "" \
+                    $id,sink_dont_touch 0 $id,prev "" $id,next "" $id,driver "" $id,successor "" \
+                    $id,via {} $id,hold {} $id,kept {} $id,tap "" $id,tap_pin "" \
+                    $id,fixed_in 0 $id,fixed_out 0 $id,key "" $id,section "" \
+                    $id,block "" $id,atom "" $id,arrival "" $id,required ""]
   return $id
 }
 
-proc ::escan::reorder::Link {a b} {
-  variable item
-  set item($a,next) $b
-  set item($b,prev) $a
+# Join two nodes as traced
+proc ::escan::reorder::Link {a b via} {
+  variable node
+  set node($a,next) $b
+  set node($b,prev) $a
+  set node($a,successor) $b
+  set node($b,driver) $a
+  set node($b,via) $via
+}
+
+proc ::escan::reorder::Relink {a b} {
+  variable node
+  set node($a,next) $b
+  set node($b,prev) $a
 }
 
 proc ::escan::reorder::NetName {net} {
@@ -281,13 +306,116 @@ proc ::escan::reorder::NetDontTouch {net} {
   return [expr {$net ne "NULL" && $net ne "" && [$net isDoNotTouch]}]
 }
 
-# Boxes of the spanning tree of a tap net, less the sink that the link
-# feeds now, since that pin moves with the link
-proc ::escan::reorder::TapBoxes {block id sink} {
-  variable item
-  set net [$block findNet $item($id,tap)]
-  set cell [lindex $item($id,cells) end]
+# Loads of a net as INST/PIN and port names
+proc ::escan::reorder::Loads {net} {
+  set loads {}
+  if {$net eq "NULL" || $net eq ""} {
+    return $loads
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend loads [$bterm getName]
+    }
+  }
+  return $loads
+}
+
+# Hold cells, kept cells and tap of the link into a sink
+proc ::escan::reorder::HoldCells {block id masters} {
+  variable node
+  lassign $node($id,sink) kind name pin
+  set next [expr {$kind eq "port" ? $name : "$name/$pin"}]
+  set via $node($id,via)
+  set reasons {}
+  set stays 0
+  set hold {}
+  for {set k [expr {[llength $via] - 1}]} {$k >= 0} {incr k -1} {
+    set cell [lindex $via $k]
+    set inst [$block findInst $cell]
+    set master [[$inst getMaster] getName]
+    set pins [::escan::liberty::buffer_pins $master]
+    set out [[$inst findITerm [dict get $pins out]] getNet]
+    set reason ""
+    if {$master in $masters} {
+      if {[$inst isDoNotTouch]} {
+        set reason dont-touch
+      } elseif {[NetDontTouch $out]} {
+        set reason "dont-touch net"
+      } elseif {[Loads $out] ne [list $next]} {
+        set reason "drives other loads"
+      } elseif {$stays} {
+        set reason "ahead of a cell that stays"
+      }
+    } else {
+      set stays 1
+    }
+    if {$reason ne ""} {
+      set stays 1
+      lappend reasons [list $cell $master $reason]
+    } elseif {!$stays} {
+      set hold [linsert $hold 0 $cell]
+    }
+    set next "$cell/[dict get $pins in]"
+  }
+  set node($id,hold) $hold
+  set node($id,kept) $reasons
+
+  # Find the tap ahead of the hold cells
+  set driver $node($id,driver)
+  if {[llength $hold] > 0} {
+    set first [lindex $hold 0]
+    set in [dict get [::escan::liberty::buffer_pins [[[$block findInst $first] getMaster] getName]] in]
+    set node($driver,tap) [NetName [[[$block findInst $first] findITerm $in] getNet]]
+    set node($id,tap_pin) [list pin $first $in]
+  } else {
+    set node($driver,tap) $node($id,sink_net)
+    set node($id,tap_pin) $node($id,sink)
+  }
+}
+
+# Fixed links
+proc ::escan::reorder::FixedLink {block a b} {
+  upvar #0 ::escan::model::cell cell
+  variable node
+  if {$node($b,kind) in {cell out} && $node($b,sink_dont_touch)} {
+    return 1
+  }
+  if {$node($b,kind) eq "cell" && $cell($node($b,cell),dont_touch)} {
+    return 1
+  }
+  if {$node($a,kind) eq "cell" && $cell($node($a,cell),dont_touch)} {
+    return 1
+  }
+  if {$node($a,fixed_out) || [NetDontTouch [$block findNet $node($a,tap)]]} {
+    return 1
+  }
+
+  # The launching cell keeps its latch
+  if {$node($b,kind) eq "latch"} {
+    return 1
+  }
+
+  # A segment stays whole, through any latch inside it
+  set before [expr {$node($a,kind) eq "latch" ? $node($a,driver) : $a}]
+  if {$before eq "" || $node($before,kind) ne "cell" || $node($b,kind) ne "cell"} {
+    return 0
+  }
+  set segment $cell($node($before,cell),segment)
+  return [expr {$segment ne "" && $segment eq $cell($node($b,cell),segment)}]
+}
+
+# Boxes of the spanning tree of a driver's tap net, less the pin that the
+# driver's link takes from it now, since that pin moves with the link
+proc ::escan::reorder::TapBoxes {block id tap sink} {
+  variable node
+  set cell $node($id,cell)
   set points [list $::escan::model::cell($cell,out_xy)]
+  set net [$block findNet $tap]
   if {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && $driver ne ""} {
@@ -318,67 +446,166 @@ proc ::escan::reorder::TapBoxes {block id sink} {
   return [list boxes [::escan::cost::tree_boxes $tree $x $y]]
 }
 
-# Merge neighbouring cells that must stay together: glued links, runs of
-# one segment and, unless the order is interleaved, runs of one gate
+# Blocks and atoms of the chains
 proc ::escan::reorder::Blocks {} {
   upvar #0 ::escan::model::cell cell
-  variable item
-  variable items
+  variable node
+  variable nodes
+  variable head
+  variable block
+  variable blocks 0
   variable section
-  set interleaved [expr {[::escan::units::gating_order] eq "interleaved"}]
+  array unset block
+  array set block {}
+  set contiguous [expr {[::escan::units::gating_order] eq "contiguous"}]
 
-  for {set c 0} {$c < $::escan::model::chains} {incr c} {
-    set id $item($item($c,first),next)
-    while {$item($id,kind) ne "out"} {
-      set next $item($id,next)
-      if {$item($id,kind) ne "block" || $item($next,kind) ne "block"} {
-        set id $next
+  # Form units without splits
+  set parent {}
+  for {set id 0} {$id < $nodes} {incr id} {
+    if {$node($id,kind) ne "cell"} {
+      continue
+    }
+    set i $node($id,cell)
+    dict set parent $i $i
+    foreach field {gate segment} {
+      set value $cell($i,$field)
+      if {$value eq ""} {
         continue
       }
-      set a [lindex $item($id,cells) end]
-      set b [lindex $item($next,cells) 0]
-      set join [expr {$item($id,glue_out) || $item($next,glue_in)}]
-      if {$cell($a,segment) ne "" && $cell($a,segment) eq $cell($b,segment)} {
-        set join 1
-      }
-      if {!$interleaved && $cell($a,gate) ne "" && $cell($a,gate) eq $cell($b,gate)
-          && $cell($a,segment) eq "" && $cell($b,segment) eq ""} {
-        set join 1
-      }
-      if {!$join} {
-        set id $next
-        continue
-      }
-
-      # Fold the next block into this one. A block that spans two sections
-      # stays where it is.
-      lappend item($id,cells) {*}$item($next,cells)
-      foreach field {glue_out tap drive} {
-        set item($id,$field) $item($next,$field)
-      }
-      if {$item($next,section) eq $item($id,section)} {
-        incr section($item($id,section),count) -1
+      if {[info exists first($field,$value)]} {
+        UnitMerge parent $first($field,$value) $i
       } else {
-        set item($id,key) ""
+        set first($field,$value) $i
       }
-      Link $id $item($next,next)
-      set item($next,kind) gone
+    }
+  }
+  set unit_of {}
+  set members {}
+  foreach i [lsort -integer [dict keys $parent]] {
+    set root [UnitFind parent $i]
+    dict set unit_of $i $root
+    dict lappend members $root $i
+  }
+
+  set atoms 0
+  for {set c 0} {$c < $::escan::model::chains} {incr c} {
+    set previous ""
+    set id $node($head($c),next)
+    while {$node($id,kind) ne "out"} {
+      if {$node($id,kind) ne "cell"} {
+        set previous ""
+        set id $node($id,next)
+        continue
+      }
+      set i $node($id,cell)
+      set join 0
+      set bond 0
+      if {$previous ne ""} {
+        set j $node($previous,cell)
+        set bond [expr {$node($previous,fixed_out)
+                        || ($cell($i,segment) ne "" && $cell($i,segment) eq $cell($j,segment))}]
+        set join [expr {$bond || ($contiguous && [dict get $unit_of $i] == [dict get $unit_of $j])}]
+      }
+      if {$join} {
+        set b $node($previous,block)
+        set block($b,last) $id
+        incr block($b,size)
+        if {$node($id,section) ni $block($b,sections)} {
+          lappend block($b,sections) $node($id,section)
+        }
+      } else {
+        set b $blocks
+        incr blocks
+        array set block [list $b,first $id $b,last $id $b,size 1 $b,chain $c \
+                           $b,sections [list $node($id,section)]]
+      }
+      if {!$bond} {
+        incr atoms
+      }
+      set node($id,block) $b
+      set node($id,atom) $atoms
+      set previous $id
+      set id $node($id,next)
     }
   }
 
-  # Record the blocks as the units of the report
-  set unit 0
-  array unset ::escan::model::unit
-  for {set id 0} {$id < $items} {incr id} {
-    if {$item($id,kind) eq "block"} {
-      set ::escan::model::unit($unit,cells) $item($id,cells)
-      set ::escan::model::unit($unit,runs) {}
-      incr unit
-      set item($id,size) [llength $item($id,cells)]
-      set item($id,movable) [expr {!$item($id,glue_in) && !$item($id,glue_out) && $item($id,key) ne ""}]
+  # Describe the blocks
+  for {set b 0} {$b < $blocks} {incr b} {
+    set roots {}
+    set gates {}
+    set single 1
+    set id $block($b,first)
+    while 1 {
+      set i $node($id,cell)
+      dict incr roots [dict get $unit_of $i]
+      dict set gates $cell($i,gate) 1
+      if {$id != $block($b,first) && $node($id,atom) == $node($node($id,prev),atom)} {
+        set single 0
+      }
+      if {$id == $block($b,last)} {
+        break
+      }
+      set id $node($id,next)
+    }
+    set whole 1
+    dict for {root count} $roots {
+      if {$count != [llength [dict get $members $root]]} {
+        set whole 0
+      }
+    }
+    set block($b,whole) $whole
+    set block($b,turnable) $single
+    set block($b,mixed) [expr {[dict size $gates] > 1}]
+    set block($b,spans) [expr {[llength $block($b,sections)] > 1}]
+    set block($b,key) [expr {$block($b,spans) ? "" : $node($block($b,first),key)}]
+    set block($b,movable) [expr {!$block($b,spans) && !$node($block($b,first),fixed_in)
+                                 && !$node($block($b,last),fixed_out)}]
+    foreach s $block($b,sections) {
+      incr section($s,count)
     }
   }
-  set ::escan::model::units $unit
+
+  # Record the units for the report
+  array unset ::escan::model::unit
+  set u 0
+  foreach root [lsort -integer [dict keys $members]] {
+    set ::escan::model::unit($u,cells) [dict get $members $root]
+    set ::escan::model::unit($u,runs) {}
+    incr u
+  }
+  set ::escan::model::units $u
+  ::escan::log "reorder: $u units in $blocks blocks and $atoms atoms, [MovableCount] blocks movable"
+}
+
+proc ::escan::reorder::MovableCount {} {
+  variable block
+  variable blocks
+  set count 0
+  for {set b 0} {$b < $blocks} {incr b} {
+    incr count $block($b,movable)
+  }
+  return $count
+}
+
+proc ::escan::reorder::UnitFind {parentName i} {
+  upvar 1 $parentName parent
+  while {[set up [dict get $parent $i]] != $i} {
+    set grand [dict get $parent $up]
+    dict set parent $i $grand
+    set i $grand
+  }
+  return $i
+}
+
+proc ::escan::reorder::UnitMerge {parentName a b} {
+  upvar 1 $parentName parent
+  set a [UnitFind parent $a]
+  set b [UnitFind parent $b]
+  if {$a < $b} {
+    dict set parent $b $a
+  } elseif {$b < $a} {
+    dict set parent $a $b
+  }
 }
 
 # Timing
@@ -387,7 +614,8 @@ proc ::escan::reorder::Blocks {} {
 # database. The session keeps its own constraints untouched, because the
 # flow's timing repair follows in it, and because OpenSTA cannot drop an
 # input delay that has a reference pin, which the shift SDC would need.
-proc ::escan::reorder::Time {names} {
+# TAPS names, by sink, the pin on its path whose fast arrival is wanted.
+proc ::escan::reorder::Time {names {taps {}}} {
   variable work
   variable calls
   variable request
@@ -400,6 +628,7 @@ proc ::escan::reorder::Time {names} {
   dict set request odb $odb
   dict set request result $result
   dict set request sinks $names
+  dict set request taps $taps
   set path [file join $work request.tcl]
   set channel [open $path w]
   puts $channel $request
@@ -517,22 +746,28 @@ proc ::escan::reorder::ChildTime {request} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
-  # Time every endpoint, keeping the sinks asked for
+  # Time every endpoint, keeping the sinks and taps asked for
   set wanted {}
   foreach name [dict get $request sinks] {
     dict set wanted $name 1
   }
+  set taps [expr {[dict exists $request taps] ? [dict get $request taps] : {}}]
   set ends {}
   foreach {delay corner} {min fast min slow max slow} {
     set found {}
     foreach path_end [find_timing_paths -path_delay $delay -corner $corner \
                         -group_path_count 100000000 -endpoint_path_count 1] {
       set name [lindex [EndName $path_end] 0]
-      if {[dict exists $wanted $name]} {
-        dict set found $name [list [expr {[$path_end slack] * 1e9}] \
-                                [expr {[$path_end data_arrival_time] * 1e9}] \
-                                [expr {[$path_end data_required_time] * 1e9}]]
+      if {![dict exists $wanted $name]} {
+        continue
       }
+      set values [list [expr {[$path_end slack] * 1e9}] \
+                    [expr {[$path_end data_arrival_time] * 1e9}] \
+                    [expr {[$path_end data_required_time] * 1e9}]]
+      if {$corner eq "fast" && [dict exists $taps $name]} {
+        lappend values [PointArrival $path_end [dict get $taps $name]]
+      }
+      dict set found $name $values
     }
     dict set ends "$delay $corner" $found
   }
@@ -549,6 +784,27 @@ proc ::escan::reorder::ChildTime {request} {
     }
   }
   return [dict create ends $ends hold $hold]
+}
+
+# Arrival in ns at one pin of a path
+proc ::escan::reorder::PointArrival {path_end wanted} {
+  foreach point [get_property $path_end points] {
+    if {[PinName [get_property $point pin]] eq $wanted} {
+      return [expr {[sta::time_ui_sta [get_property $point arrival]] * 1e9}]
+    }
+  }
+  return ""
+}
+
+proc ::escan::reorder::PinName {pin} {
+  if {[$pin is_top_level_port]} {
+    return [get_full_name $pin]
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return [get_full_name $pin]
+  }
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # Endpoint name as the database writes it, with its master and pin name
@@ -572,32 +828,46 @@ proc ::escan::reorder::SinkName {sink} {
   return [expr {$kind eq "port" ? $name : "$name/$pin"}]
 }
 
-proc ::escan::reorder::ItemSinks {} {
-  variable item
-  variable items
+proc ::escan::reorder::SinkNodes {} {
+  variable node
+  variable nodes
   set owners {}
-  for {set id 0} {$id < $items} {incr id} {
-    if {$item($id,kind) in {block latch out}} {
-      dict set owners [SinkName $item($id,sink)] $id
+  for {set id 0} {$id < $nodes} {incr id} {
+    if {$node($id,kind) in {cell latch out}} {
+      dict set owners [SinkName $node($id,sink)] $id
     }
   }
   return $owners
 }
 
-# Keep the arrival at each tap and the hold requirement at each sink, at
-# the fast corner, so that the optimiser prices hold without the timer
+# First hold cell inputs by sink
+proc ::escan::reorder::TapPins {} {
+  variable node
+  variable nodes
+  set taps {}
+  for {set id 0} {$id < $nodes} {incr id} {
+    if {[llength $node($id,hold)] > 0} {
+      dict set taps [SinkName $node($id,sink)] [SinkName $node($id,tap_pin)]
+    }
+  }
+  return $taps
+}
+
+# Keep the fast-corner hold requirement at every sink and the arrival at
+# every driver's tap, so that the searches price hold without the timer
 proc ::escan::reorder::Measure {timing} {
-  variable item
-  set owners [ItemSinks]
+  variable node
+  set owners [SinkNodes]
   set ends [dict get $timing ends {min fast}]
   set known 0
   dict for {name id} $owners {
     if {![dict exists $ends $name]} {
       continue
     }
-    lassign [dict get $ends $name] slack arrival required
-    set item($id,required) $required
-    set item($item($id,prev),arrival) $arrival
+    lassign [dict get $ends $name] slack arrival required tap
+    set node($id,required) $required
+    set driver $node($id,driver)
+    set node($driver,arrival) [expr {[llength $node($id,hold)] > 0 ? $tap : $arrival}]
     incr known
   }
   ::escan::log "reorder: $known of [dict size $owners] scan links timed at the fast corner"
@@ -640,14 +910,18 @@ proc ::escan::reorder::LogHold {when list} {
   ::escan::log "reorder: shift hold endpoints below zero $when: [join $parts {, }]"
 }
 
-# Optimiser
-
+# Link cost of the searches. Neither the trees nor the timing change
+# during the searches, so each price is kept once computed.
 proc ::escan::reorder::Cost {a b} {
-  variable item
+  variable price
+  if {[info exists price($a,$b)]} {
+    return $price($a,$b)
+  }
+  variable node
   variable margin
   variable hold_um_per_ns
-  lassign $item($b,sink_xy) x y
-  lassign $item($a,drive) kind value
+  lassign $node($b,sink_xy) x y
+  lassign $node($a,drive) kind value
   if {$kind eq "point"} {
     lassign $value px py
     set wire [expr {abs($x - $px) + abs($y - $py)}]
@@ -661,169 +935,326 @@ proc ::escan::reorder::Cost {a b} {
       }
     }
   }
-  set arrival $item($a,arrival)
-  set required $item($b,required)
+  set arrival $node($a,arrival)
+  set required $node($b,required)
   if {$arrival ne "" && $required ne ""} {
     set short [expr {$margin - ($arrival - $required)}]
     if {$short > 0} {
       set wire [expr {$wire + $hold_um_per_ns * $short}]
     }
   }
+  set price($a,$b) $wire
   return $wire
 }
 
-# Cost of inserting X between A and B, against the link A to B
-proc ::escan::reorder::InsertCost {x a b} {
-  return [expr {[Cost $a $x] + [Cost $x $b] - [Cost $a $b]}]
+proc ::escan::reorder::Total {} {
+  variable node
+  variable head
+  set total 0.0
+  for {set c 0} {$c < $::escan::model::chains} {incr c} {
+    set id $head($c)
+    while {$node($id,kind) ne "out"} {
+      set total [expr {$total + [Cost $id $node($id,next)]}]
+      set id $node($id,next)
+    }
+  }
+  return $total
 }
 
-# Can X land between A and B: the link is free, and X joins a section of
-# its own clock key
+# Nearest cells by scan-data pin, the lower id first on a tie
+proc ::escan::reorder::Nearest {ids k} {
+  set n [llength $ids]
+  if {$n == 0} {
+    return {}
+  }
+  set xs $::escan::cost::px
+  set ys $::escan::cost::py
+
+  # Compare every pair in a small set
+  if {$n <= 64} {
+    set result {}
+    foreach id $ids {
+      set x [lindex $xs $id]
+      set y [lindex $ys $id]
+      set found {}
+      foreach j $ids {
+        if {$j != $id} {
+          lappend found [expr {abs([lindex $xs $j] - $x) + abs([lindex $ys $j] - $y)}] $j
+        }
+      }
+      set found [lsort -stride 2 -real -index 0 [lsort -stride 2 -integer -index 1 $found]]
+      set near {}
+      foreach {d j} [lrange $found 0 [expr {2 * $k - 1}]] {
+        lappend near $j
+      }
+      lappend result $near
+    }
+    return $result
+  }
+
+  # Lay a larger set into buckets of about two cells each
+  set x0 Inf
+  set y0 Inf
+  set x1 -Inf
+  set y1 -Inf
+  foreach id $ids {
+    set x [lindex $xs $id]
+    set y [lindex $ys $id]
+    if {$x < $x0} {set x0 $x}
+    if {$x > $x1} {set x1 $x}
+    if {$y < $y0} {set y0 $y}
+    if {$y > $y1} {set y1 $y}
+  }
+  set size [expr {max(sqrt(max(($x1 - $x0) * ($y1 - $y0), 1.0) * 2.0 / $n), 1.0)}]
+  set columns [expr {int(($x1 - $x0) / $size) + 1}]
+  set rows [expr {int(($y1 - $y0) / $size) + 1}]
+  set reach [expr {max($columns, $rows)}]
+  foreach id $ids {
+    set x [lindex $xs $id]
+    set y [lindex $ys $id]
+    lappend bucket([expr {int(($x - $x0) / $size)}],[expr {int(($y - $y0) / $size)}]) $id $x $y
+  }
+
+  set result {}
+  foreach id $ids {
+    set x [lindex $xs $id]
+    set y [lindex $ys $id]
+    set ix [expr {int(($x - $x0) / $size)}]
+    set iy [expr {int(($y - $y0) / $size)}]
+    set found {}
+    for {set r 0} {$r <= $reach} {incr r} {
+
+      # Visit the ring of buckets at distance r
+      for {set dy -$r} {$dy <= $r} {incr dy} {
+        set row [expr {$iy + $dy}]
+        if {$row < 0 || $row >= $rows} {
+          continue
+        }
+        set step [expr {($dy == -$r || $dy == $r) ? 1 : 2 * $r}]
+        if {$step == 0} {
+          set step 1
+        }
+        for {set dx -$r} {$dx <= $r} {incr dx $step} {
+          set key [expr {$ix + $dx}],$row
+          if {![info exists bucket($key)]} {
+            continue
+          }
+          foreach {j xj yj} $bucket($key) {
+            if {$j != $id} {
+              lappend found [expr {abs($xj - $x) + abs($yj - $y)}] $j
+            }
+          }
+        }
+      }
+
+      # Stop once the k-th best is strictly nearer than any unseen bucket,
+      # so that no unseen cell can tie with it
+      if {[llength $found] >= 2 * $k} {
+        set found [lrange [lsort -stride 2 -real -index 0 [lsort -stride 2 -integer -index 1 $found]] \
+                     0 [expr {2 * $k - 1}]]
+        if {[lindex $found end-1] < $r * $size} {
+          break
+        }
+      }
+    }
+    set found [lsort -stride 2 -real -index 0 [lsort -stride 2 -integer -index 1 $found]]
+    set near {}
+    foreach {d j} [lrange $found 0 [expr {2 * $k - 1}]] {
+      lappend near $j
+    }
+    lappend result $near
+  }
+  return $result
+}
+
+# Block moves
+
+# Section that block X joins between nodes A and B, or empty
 proc ::escan::reorder::Landing {x a b} {
-  variable item
-  if {$a eq "" || $b eq "" || $item($a,glue_out) || $item($b,glue_in)} {
+  variable node
+  variable block
+  if {$a eq "" || $b eq "" || $node($a,fixed_out) || $node($b,fixed_in)} {
     return ""
   }
-  if {$item($a,kind) eq "block" && $item($a,key) eq $item($x,key)} {
-    return $item($a,section)
+  set key $block($x,key)
+  if {$node($a,kind) eq "cell" && $node($a,key) eq $key} {
+    return $node($a,section)
   }
-  if {$item($b,kind) eq "block" && $item($b,key) eq $item($x,key)} {
-    return $item($b,section)
+  if {$node($b,kind) eq "cell" && $node($b,key) eq $key} {
+    return $node($b,section)
   }
   return ""
 }
 
-proc ::escan::reorder::Fits {x chain} {
-  variable item
+# Section and length rules of a block move
+proc ::escan::reorder::Fits {x target chain} {
+  variable block
   variable length
   variable limits
-  set from $item($x,chain)
+  if {$target == [lindex $block($x,sections) 0]} {
+    return 1
+  }
+  if {!$block($x,whole)} {
+    return 0
+  }
+  set from $block($x,chain)
   if {$from == $chain} {
     return 1
   }
-  set size $item($x,size)
+  set size $block($x,size)
   lassign $limits low high
-  return [expr {$length($from) - $size >= $low && $length($chain) + $size <= $high}]
+  set cap [expr {min($high, $::escan::model::max_length)}]
+  return [expr {$length($from) - $size >= $low && $length($chain) + $size <= $cap}]
 }
 
-proc ::escan::reorder::Unlink {x} {
-  variable item
-  Link $item($x,prev) $item($x,next)
-  set item($x,prev) ""
-  set item($x,next) ""
-}
-
-proc ::escan::reorder::Place {x a section_id} {
-  variable item
+# Count a block into its new section
+proc ::escan::reorder::Settle {x target chain} {
+  variable node
+  variable block
   variable length
   variable section
-  set b $item($a,next)
-  set from $item($x,chain)
-  set to $item($a,chain)
-  incr length($from) -$item($x,size)
-  incr length($to) $item($x,size)
-  incr section($item($x,section),count) -1
-  incr section($section_id,count)
-  set item($x,chain) $to
-  set item($x,section) $section_id
-  Link $a $x
-  Link $x $b
+  set from [lindex $block($x,sections) 0]
+  incr section($from,count) -1
+  incr section($target,count)
+  incr length($block($x,chain)) -$block($x,size)
+  incr length($chain) $block($x,size)
+  set block($x,chain) $chain
+  set block($x,sections) [list $target]
+  set id $block($x,first)
+  while 1 {
+    set node($id,section) $target
+    set node($id,chain) $chain
+    if {$id == $block($x,last)} {
+      break
+    }
+    set id $node($id,next)
+  }
 }
 
-proc ::escan::reorder::Optimise {seed} {
-  upvar #0 ::escan::model::cell cell
-  variable item
-  variable items
-  variable section
-  variable neighbours
-  variable passes
-
-  # Find each block's nearest blocks of the same clock key
-  ::escan::cost::prepare
-  set owner {}
+proc ::escan::reorder::NearBlocks {} {
+  variable node
+  variable nodes
+  variable block
+  variable blocks
+  variable near_blocks
   set by_key {}
-  for {set id 0} {$id < $items} {incr id} {
-    if {$item($id,kind) ne "block"} {
+  for {set b 0} {$b < $blocks} {incr b} {
+    if {$block($b,spans)} {
       continue
     }
-    foreach i $item($id,cells) {
-      dict set owner $i $id
-    }
-    if {$item($id,key) ne ""} {
-      dict lappend by_key $item($id,key) {*}$item($id,cells)
+    set id $block($b,first)
+    while 1 {
+      dict lappend by_key $block($b,key) $node($id,cell)
+      set owner($node($id,cell)) $b
+      if {$id == $block($b,last)} {
+        break
+      }
+      set id $node($id,next)
     }
   }
-  array set near {}
+  set result {}
   dict for {key ids} $by_key {
-    foreach i $ids found [::escan::cluster::knn $ids [expr {2 * $neighbours}]] {
-      set x [dict get $owner $i]
+    foreach i $ids found [Nearest $ids $near_blocks] {
+      set x $owner($i)
+      if {![dict exists $result $x]} {
+        dict set result $x {}
+      }
+      set list [dict get $result $x]
+      if {[llength $list] >= $near_blocks} {
+        continue
+      }
       foreach j $found {
-        set y [dict get $owner $j]
-        if {$y == $x} {
-          continue
-        }
-        if {![info exists near($x)]} {
-          set near($x) {}
-        }
-        if {$y ni $near($x) && [llength $near($x)] < 2 * $neighbours} {
-          lappend near($x) $y
+        set y $owner($j)
+        if {$y != $x && $y ni $list && [llength $list] < $near_blocks} {
+          lappend list $y
         }
       }
+      dict set result $x $list
     }
   }
+  return $result
+}
 
+# Block moves, returning the cost before them
+proc ::escan::reorder::MoveBlocks {seed} {
+  variable node
+  variable block
+  variable blocks
+  variable section
+  variable passes
+  variable epsilon
+  variable moves
+
+  ::escan::cost::prepare
+  set near [NearBlocks]
   set order {}
-  for {set id 0} {$id < $items} {incr id} {
-    if {$item($id,kind) eq "block" && $item($id,movable)} {
-      lappend order $id
+  for {set b 0} {$b < $blocks} {incr b} {
+    if {$block($b,movable)} {
+      lappend order $b
     }
   }
   expr {srand($seed)}
   set before [Total]
+  set applied 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set gained 0.0
-    set moves 0
+    set moved 0
     foreach x [Shuffle $order] {
-      if {![info exists near($x)]} {
+      if {![dict exists $near $x]} {
         continue
       }
-      set p $item($x,prev)
-      set n $item($x,next)
-      set removal [expr {[Cost $p $x] + [Cost $x $n] - [Cost $p $n]}]
-      set best 1e-6
+      set fx $block($x,first)
+      set lx $block($x,last)
+      set p $node($fx,prev)
+      set n $node($lx,next)
+      set removal [expr {[Cost $p $fx] + [Cost $lx $n] - [Cost $p $n]}]
+      set best $epsilon
       set choice {}
 
       # Try a move next to each near block
-      if {$section($item($x,section),count) > 1} {
-        foreach y $near($x) {
-          foreach a [list $y $item($y,prev)] {
-            set b $item($a,next)
-            if {$a == $x || $b == $x || $a eq "" || $b eq ""} {
+      if {$section([lindex $block($x,sections) 0],count) > 1} {
+        foreach y [dict get $near $x] {
+          set fy $block($y,first)
+          set ly $block($y,last)
+          foreach {a b} [list $ly $node($ly,next) $node($fy,prev) $fy] {
+            if {$a eq "" || $b eq "" || $a == $lx || $b == $fx} {
               continue
             }
-            set landing [Landing $x $a $b]
-            if {$landing eq "" || ![Fits $x $item($a,chain)]} {
+            set target [Landing $x $a $b]
+            set chain $node($a,chain)
+            if {$target eq "" || ![Fits $x $target $chain]} {
               continue
             }
-            set gain [expr {$removal - [InsertCost $x $a $b]}]
+            set gain [expr {$removal - [Cost $a $fx] - [Cost $lx $b] + [Cost $a $b]}]
             if {$gain > $best} {
               set best $gain
-              set choice [list move $a $landing]
+              set choice [list move $a $b $target $chain]
             }
           }
         }
       }
 
       # Try a swap with each near block of the same size
-      foreach y $near($x) {
-        if {!$item($y,movable) || $item($y,size) != $item($x,size)
-            || $item($y,key) ne $item($x,key) || $item($x,next) == $y || $item($y,next) == $x} {
+      set here_cost [expr {[Cost $p $fx] + [Cost $lx $n]}]
+      foreach y [dict get $near $x] {
+        if {!$block($y,movable) || $block($y,size) != $block($x,size)
+            || $block($y,key) ne $block($x,key)} {
           continue
         }
-        set q $item($y,prev)
-        set r $item($y,next)
-        set now [expr {[Cost $p $x] + [Cost $x $n] + [Cost $q $y] + [Cost $y $r]}]
-        set then [expr {[Cost $p $y] + [Cost $y $n] + [Cost $q $x] + [Cost $x $r]}]
+        set fy $block($y,first)
+        set ly $block($y,last)
+        set q $node($fy,prev)
+        set r $node($ly,next)
+        if {$r == $fx || $n == $fy} {
+          continue
+        }
+        set here [lindex $block($x,sections) 0]
+        set there [lindex $block($y,sections) 0]
+        if {$here != $there && !($block($x,whole) && $block($y,whole))} {
+          continue
+        }
+        set now [expr {$here_cost + [Cost $q $fy] + [Cost $ly $r]}]
+        set then [expr {[Cost $p $fy] + [Cost $ly $n] + [Cost $q $fx] + [Cost $lx $r]}]
         set gain [expr {$now - $then}]
         if {$gain > $best} {
           set best $gain
@@ -833,42 +1264,64 @@ proc ::escan::reorder::Optimise {seed} {
 
       switch -- [lindex $choice 0] {
         move {
-          lassign $choice kind a landing
-          Unlink $x
-          Place $x $a $landing
+          lassign $choice kind a b target chain
+          Relink $p $n
+          Relink $a $fx
+          Relink $lx $b
+          Settle $x $target $chain
         }
         swap {
           set y [lindex $choice 1]
-          set q $item($y,prev)
-          set r $item($y,next)
-          set section_x $item($x,section)
-          set chain_x $item($x,chain)
-          Unlink $x
-          Unlink $y
-          Link $p $y
-          Link $y $n
-          Link $q $x
-          Link $x $r
-          set item($x,section) $item($y,section)
-          set item($y,section) $section_x
-          set item($x,chain) $item($y,chain)
-          set item($y,chain) $chain_x
+          set fy $block($y,first)
+          set ly $block($y,last)
+          set q $node($fy,prev)
+          set r $node($ly,next)
+          set here [lindex $block($x,sections) 0]
+          set there [lindex $block($y,sections) 0]
+          set chain_x $block($x,chain)
+          set chain_y $block($y,chain)
+          Relink $p $fy
+          Relink $ly $n
+          Relink $q $fx
+          Relink $lx $r
+          Settle $x $there $chain_y
+          Settle $y $here $chain_x
         }
         default {
           continue
         }
       }
       set gained [expr {$gained + $best}]
-      incr moves
+      incr moved
     }
-    ::escan::log "reorder: pass $pass moved $moves blocks, cost down [format %.1f $gained]"
-    if {$moves == 0} {
+    incr applied $moved
+    ::escan::log "reorder: pass $pass moved $moved blocks, cost down [format %.1f $gained]"
+    if {$moved == 0} {
       break
     }
   }
+  set moves [dict create block $applied section 0 inner 0 rounds 0 bound_reached 0]
+  return $before
+}
+
+proc ::escan::reorder::Shuffle {list} {
+  set keyed {}
+  foreach value $list {
+    lappend keyed [list [expr {rand()}] $value]
+  }
+  return [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+}
+
+# Record the new order and count the changed links
+proc ::escan::reorder::Finish {before} {
+  variable node
+  variable head
+  variable moves
+  variable inner_order
+  variable hold_um_per_ns
   set after [Total]
   ::escan::log "reorder: cost [format %.1f $before] before, [format %.1f $after] after, hold priced at\
-    $::escan::reorder::hold_um_per_ns um/ns"
+    $hold_um_per_ns um/ns"
 
   set wire [Elements]
   ::escan::log "reorder: scan wire estimate [format %.1f [lindex $wire 0]] um before and\
@@ -877,22 +1330,30 @@ proc ::escan::reorder::Optimise {seed} {
 
   set changed 0
   for {set c 0} {$c < $::escan::model::chains} {incr c} {
-    set id $item($c,first)
-    while {$item($id,kind) ne "out"} {
-      set next $item($id,next)
-      if {$item($next,sink_net) ne $item($id,tap)} {
+    set id $node($head($c),next)
+    while 1 {
+      if {$node($id,prev) != $node($id,driver)} {
         incr changed
       }
-      set id $next
+      if {$node($id,kind) eq "out"} {
+        break
+      }
+      set id $node($id,next)
     }
   }
+  dict set moves inner_order $inner_order
+  dict set moves links_changed $changed
+  dict set moves cost_before_um $before
+  dict set moves cost_after_um $after
+  set ::escan::model::moves $moves
   return $changed
 }
 
-# Write the item order into the model's chains, and return the link cost
+# Write the node order into the model's chains, and return the link cost
 # and pin-to-pin totals of the order before and after
 proc ::escan::reorder::Elements {} {
-  variable item
+  variable node
+  variable head
   set totals {0.0 0.0 0.0 0.0}
   for {set c 0} {$c < $::escan::model::chains} {incr c} {
     set before {cost 0.0 manhattan 0.0}
@@ -900,17 +1361,13 @@ proc ::escan::reorder::Elements {} {
       set before [::escan::cost::chain_totals $c]
     }
     set elements {}
-    set id $item($c,first)
-    while {$item($id,kind) ne "out"} {
-      set id $item($id,next)
-      switch -- $item($id,kind) {
-        latch { lappend elements [list latch $item($id,name)] }
-        block {
-          foreach i $item($id,cells) {
-            lappend elements [list cell $i]
-          }
-        }
+    set id $node($head($c),next)
+    while {$node($id,kind) ne "out"} {
+      switch -- $node($id,kind) {
+        latch { lappend elements [list latch $node($id,name)] }
+        cell { lappend elements [list cell $node($id,cell)] }
       }
+      set id $node($id,next)
     }
     set ::escan::model::chain($c,elements) $elements
     set after [::escan::cost::chain_totals $c]
@@ -922,62 +1379,107 @@ proc ::escan::reorder::Elements {} {
   return $totals
 }
 
-proc ::escan::reorder::Shuffle {list} {
-  set keyed {}
-  foreach value $list {
-    lappend keyed [list [expr {rand()}] $value]
-  }
-  return [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
-}
-
-proc ::escan::reorder::Total {} {
-  variable item
-  set total 0.0
-  for {set c 0} {$c < $::escan::model::chains} {incr c} {
-    set id $item($c,first)
-    while {$item($id,kind) ne "out"} {
-      set total [expr {$total + [Cost $id $item($id,next)]}]
-      set id $item($id,next)
-    }
-  }
-  return $total
-}
-
 # Edits
 
-# Move every sink whose driver changed onto its new driver's tap. All pins
-# leave their old nets before any joins a new one, so that no net ever
+# Move every sink whose driver changed onto its new driver's tap. All
+# pins leave their old nets before any joins a new one, so that no net ever
 # holds two scan loads.
 proc ::escan::reorder::PlanLinks {} {
-  variable item
-  variable items
-  set moves {}
+  variable node
+  variable head
+  set block [::escan::block]
+  set sinks {}
   for {set c 0} {$c < $::escan::model::chains} {incr c} {
-    set id $item($c,first)
-    while {$item($id,kind) ne "out"} {
-      set next $item($id,next)
-      if {$item($next,sink_net) ne $item($id,tap)} {
-        lappend moves $next $item($id,tap)
+    set id $node($head($c),next)
+    while 1 {
+      if {$node($id,prev) != $node($id,driver)} {
+        lappend sinks $id
       }
-      set id $next
+      if {$node($id,kind) eq "out"} {
+        break
+      }
+      set id $node($id,next)
     }
   }
-  foreach {id net} $moves {
-    lassign $item($id,sink) kind name pin
+
+  # Disconnect the sinks
+  foreach id $sinks {
+    lassign $node($id,sink) kind name pin
     if {$kind eq "port"} {
       ::escan::plan::PortDisconnect $name
     } else {
       ::escan::plan::Disconnect $name $pin
     }
   }
-  foreach {id net} $moves {
-    lassign $item($id,sink) kind name pin
+
+  # Delete the hold cells of the links left, nearest the sink first
+  set removed {}
+  set kept {}
+  foreach id $sinks {
+    set link "$node($node($id,driver),name) -> $node($id,name)"
+    foreach cell [lreverse $node($id,hold)] {
+      set master [[[$block findInst $cell] getMaster] getName]
+      set pins [::escan::liberty::buffer_pins $master]
+      set out [::escan::plan::PinNet $cell [dict get $pins out]]
+      ::escan::plan::Disconnect $cell [dict get $pins in]
+      ::escan::plan::Disconnect $cell [dict get $pins out] 0
+      ::escan::journal::add inst_delete $cell
+      ::escan::journal::add net_delete $out
+      set ::escan::model::retired($cell) 1
+      set ::escan::model::retired($out) 1
+      lappend removed [dict create instance $cell master $master link $link]
+    }
+    foreach entry $node($id,kept) {
+      lassign $entry cell master reason
+      lappend kept [dict create instance $cell master $master link $link reason $reason]
+    }
+  }
+  set ::escan::model::removed_hold $removed
+  set ::escan::model::kept_hold $kept
+
+  # Connect each sink to its new driver's tap
+  foreach id $sinks {
+    lassign $node($id,sink) kind name pin
+    set net $node($node($id,prev),tap)
     if {$kind eq "port"} {
       ::escan::plan::PortConnect $name $net
     } else {
       ::escan::plan::Connect $name $pin $net
     }
-    set item($id,sink_net) $net
+  }
+  ::escan::log "reorder: [llength $sinks] sinks get a new driver,\
+    [llength $removed] hold cells of their old links deleted, [llength $kept] kept"
+}
+
+# Hold-master cells on the new links. A new link passes the cells that its
+# driver's old link had ahead of the tap.
+proc ::escan::reorder::HoldCounts {} {
+  variable node
+  variable head
+  set masters $::escan::model::hold_cells
+  set block [::escan::block]
+  for {set c 0} {$c < $::escan::model::chains} {incr c} {
+    set cells {}
+    set id $node($head($c),next)
+    while 1 {
+      set driver $node($id,prev)
+      if {$driver == $node($id,driver)} {
+        set via $node($id,via)
+      } else {
+        set old $node($driver,successor)
+        set via [lrange $node($old,via) 0 end-[llength $node($old,hold)]]
+      }
+      foreach name $via {
+        if {[[[$block findInst $name] getMaster] getName] in $masters} {
+          lappend cells $name
+        }
+      }
+      if {$node($id,kind) eq "out"} {
+        break
+      }
+      set id $node($id,next)
+    }
+    set ::escan::model::chain($c,hold_cells) $cells
   }
 }
 
@@ -1046,9 +1548,6 @@ proc ::escan::reorder::FixHold {} {
   set added {}
   set reasons {}
   array set ::escan::plan::counter {escan_hold_ 0}
-  for {set c 0} {$c < $::escan::model::chains} {incr c} {
-    set ::escan::model::chain($c,hold_cells) {}
-  }
 
   set owners [EndpointNames]
   set timing ""
@@ -1133,6 +1632,7 @@ proc ::escan::reorder::FixHold {} {
     set timing [Time [dict keys $owners]]
   }
   ::escan::log "reorder: [llength $added] hold cells in all"
+  set ::escan::model::hold_added [llength $added]
 
   # List the scan endpoints left below the margin
   foreach entry [Unfixed $timing $reasons] {

@@ -175,7 +175,9 @@ proc ::escan::report::Collect {command} {
         min_length "" max_length "" lockup_latches 0 hold_cells 0 \
         crossings 0 gate_changes 0 cost_um 0.0 manhattan_um 0.0 units [Model units 0] \
         gating_groups [dict size $gates] segments [llength [Model segments {}]] \
-        edits [::escan::journal::count] gate_clones 0]
+        edits [::escan::journal::count] gate_clones 0 \
+        hold_cells_added [Model hold_added 0] \
+        hold_cells_removed [llength [Model removed_hold {}]]]
     set clones [Model clones {}]
     foreach entry $clones {
         dict incr totals gate_clones [llength [dict get $entry clones]]
@@ -215,6 +217,8 @@ proc ::escan::report::Collect {command} {
         clones $clones \
         splits [Model splits {}] open $open hold [Model hold ""] \
         timed [info exists ::escan::model::hold] \
+        moves [Model moves {}] removed_hold [Model removed_hold {}] \
+        kept_hold [Model kept_hold {}] \
         runtime [array get ::escan::model::runtime]]
 }
 
@@ -314,6 +318,34 @@ proc ::escan::report::Json {report} {
         set hold null
     }
 
+    # Give the searches of a reorder, null for the other commands
+    set moves [dict get $report moves]
+    if {[llength $moves] == 0} {
+        set moves null
+    } else {
+        set pairs [list inner_order [Text [dict get $moves inner_order]]]
+        foreach key {block section inner rounds bound_reached links_changed} {
+            lappend pairs $key [Number [dict get $moves $key]]
+        }
+        foreach key {cost_before_um cost_after_um} {
+            lappend pairs $key [Number [dict get $moves $key]]
+        }
+        set moves [Object $pairs "  "]
+    }
+    set removed {}
+    foreach item [dict get $report removed_hold] {
+        lappend removed [Object [list instance [Text [dict get $item instance]] \
+            master [Text [dict get $item master]] \
+            link [Text [dict get $item link]]] "  "]
+    }
+    set kept {}
+    foreach item [dict get $report kept_hold] {
+        lappend kept [Object [list instance [Text [dict get $item instance]] \
+            master [Text [dict get $item master]] \
+            link [Text [dict get $item link]] \
+            reason [Text [dict get $item reason]]] "  "]
+    }
+
     set runtime {}
     foreach {step seconds} [dict get $report runtime] {
         lappend runtime $step [Number $seconds]
@@ -332,6 +364,9 @@ proc ::escan::report::Json {report} {
         splits [Array $splits "  "] \
         open [Array $open "  "] \
         hold $hold \
+        moves $moves \
+        removed_hold_cells [Array $removed "  "] \
+        kept_hold_cells [Array $kept "  "] \
         runtime_s [Object $runtime "  "]]]
 }
 
@@ -360,6 +395,17 @@ proc ::escan::report::Rpt {report} {
         lassign [dict get $spec clone_gates] span flops
         lappend lines "Clock gates spread over $span um are cloned by region,\
             at least $flops scan cells a region"
+    }
+    set moves [dict get $report moves]
+    if {[llength $moves] > 0} {
+        lappend lines [format "Moves: %d between blocks, %d in section order,\
+            %d inside blocks, %d rounds, inner order %s" [dict get $moves block] \
+            [dict get $moves section] [dict get $moves inner] \
+            [dict get $moves rounds] [dict get $moves inner_order]]
+        lappend lines [format "Reorder cost: %.1f um before, %.1f um after,\
+            hold priced at %s um/ns" [dict get $moves cost_before_um] \
+            [dict get $moves cost_after_um] \
+            [format %g $::escan::reorder::hold_um_per_ns]]
     }
     lappend lines ""
 
@@ -421,6 +467,19 @@ proc ::escan::report::Rpt {report} {
             pieces: [dict get $item reason]"
     }
     lappend lines ""
+    if {[dict get $report command] eq "reorder"} {
+        lappend lines "Removed hold cells: [llength [dict get $report removed_hold]]"
+        foreach item [dict get $report removed_hold] {
+            lappend lines "  [dict get $item instance] ([dict get $item master])\
+                on link [dict get $item link]"
+        }
+        lappend lines "Kept hold cells: [llength [dict get $report kept_hold]]"
+        foreach item [dict get $report kept_hold] {
+            lappend lines "  [dict get $item instance] ([dict get $item master])\
+                on link [dict get $item link]: [dict get $item reason]"
+        }
+        lappend lines ""
+    }
     lappend lines "Open items: [llength [dict get $report open]]"
     foreach item [dict get $report open] {
         lappend lines "  [dict get $item kind] [dict get $item object]:\
@@ -458,7 +517,7 @@ proc ::escan::report::write {dir command} {
     set runtime [dict get $report runtime]
     set steps {
         spec liberty read previous units cluster balance repair ports order
-        exchange lockup optimise plan validate apply write
+        exchange lockup timing optimise inner plan validate apply hold write
     }
     set ordered {}
     foreach step [concat $steps [lsort [dict keys $runtime]]] {
