@@ -499,6 +499,13 @@ proc ::escan::reorder::Improve {outName inName allow} {
     lset succ $a [Cost [lindex $last $a] [lindex $first [lindex $path $i+1]]]
   }
 
+  # Running sums along the path price a reversal in constant time. They
+  # are brought up to date from position DIRTY when a reversal is priced.
+  set fixed_sum [lrepeat $n 0]
+  set turn_sum [lrepeat $n 0.0]
+  set link_sum [lrepeat $n 0.0]
+  set dirty 1
+
   set queue [lrange $path 1 end-1]
   set queued [lrepeat $count 0]
   foreach a $queue {
@@ -598,21 +605,17 @@ proc ::escan::reorder::Improve {outName inName allow} {
         set added [Cost [lindex $last $u] [lindex $last $w]]
         set other $cost
       }
-      set delta [expr {$added + $other - [lindex $succ $u] - [lindex $succ $w]}]
-      set ok 1
-      for {set k [expr {$lo + 1}]} {$k <= $hi} {incr k} {
-        set b [lindex $path $k]
-        if {![lindex $turn $b]} {
-          set ok 0
-          break
-        }
-        set delta [expr {$delta + [lindex $bwd $b] - [lindex $fwd $b]}]
-        if {$k < $hi} {
-          set delta [expr {$delta + [Cost [lindex $first [lindex $path $k+1]] [lindex $last $b]]
-                           - [lindex $succ $b]}]
-        }
+      if {$dirty < $n} {
+        lassign [Sums $path $dirty $fixed_sum $turn_sum $link_sum $succ] fixed_sum turn_sum link_sum
+        set dirty $n
       }
-      if {!$ok || $delta >= -$epsilon} {
+      if {[lindex $fixed_sum $hi] != [lindex $fixed_sum $lo]} {
+        continue
+      }
+      set delta [expr {$added + $other - [lindex $succ $u] - [lindex $succ $w]
+                       + [lindex $turn_sum $hi] - [lindex $turn_sum $lo]
+                       + [lindex $link_sum $hi-1] - [lindex $link_sum $lo]}]
+      if {$delta >= -$epsilon} {
         continue
       }
       if {$allow ne "" && ![{*}$allow [Reversed $path $lo $hi]]} {
@@ -732,6 +735,7 @@ proc ::escan::reorder::Improve {outName inName allow} {
       set b [lindex $path $m]
       lset succ $b [Cost [lindex $last $b] [lindex $first [lindex $path $m+1]]]
     }
+    set dirty [expr {min($dirty, max($from, 1))}]
     foreach b $touched {
       set at [lindex $pos $b]
       if {$at >= 1 && $at <= $n - 2 && ![lindex $queued $b]} {
@@ -741,6 +745,30 @@ proc ::escan::reorder::Improve {outName inName allow} {
     }
   }
   return [list $applied $reached]
+}
+
+# Running sums from position FROM on: items that may not be reversed, the
+# inner cost change of reversing each item, and the cost change of turning
+# each link to the next item
+proc ::escan::reorder::Sums {order from fixed_sum turn_sum link_sum succ} {
+  variable first
+  variable last
+  variable fwd
+  variable bwd
+  variable turn
+  set n [llength $order]
+  for {set k $from} {$k < $n - 1} {incr k} {
+    set b [lindex $order $k]
+    set previous [expr {$k - 1}]
+    lset fixed_sum $k [expr {[lindex $fixed_sum $previous] + ![lindex $turn $b]}]
+    lset turn_sum $k [expr {[lindex $turn_sum $previous] + [lindex $bwd $b] - [lindex $fwd $b]}]
+    set change 0.0
+    if {$k < $n - 2} {
+      set change [expr {[Cost [lindex $first [lindex $order $k+1]] [lindex $last $b]] - [lindex $succ $b]}]
+    }
+    lset link_sum $k [expr {[lindex $link_sum $previous] + $change}]
+  }
+  return [list $fixed_sum $turn_sum $link_sum]
 }
 
 proc ::escan::reorder::Reversed {order lo hi} {
