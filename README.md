@@ -181,15 +181,18 @@ built or a weakness found in a review or a run.
    runs), so the zero-width band understates how far a small netlist
    change moves the routed figures that bar 4 compares.
 3. `escan reorder` moves whole blocks (a gating group, a segment, the cell
-   that launches into a lockup latch) and keeps their inner order, with no
-   2-opt, so its gains are modest (1.5% of the scan wire estimate at full
-   size). It requires `-shift_sdc`, names its hold cells `escan_hold_K`,
-   and times shift mode in a child OpenROAD process on a copy of the
-   database. The unit test `fanout_reorder_adds_no_load` stays a known miss:
-   it flags the clock, reset and scan-enable nets, which drive 9 loads
-   before reorder runs because the case's `repair_design` leaves them
-   unbuffered, while reorder adds no load. On the full router it put a port buffer
-   and eight delay cells between `scan_in[8]` and its first flop.
+   that launches into a lockup latch), then improves the order of the
+   blocks in each section and of the cells inside each block by 2-opt and
+   Or-opt, and `-inner_order off` runs the block moves alone. The block
+   moves alone gave 1.5% of the scan wire estimate at full size, and the
+   inner order has not been run on the full router yet. It requires
+   `-shift_sdc`, names its hold cells `escan_hold_K`, and times shift mode
+   in a child OpenROAD process on a copy of the database. The unit test
+   `fanout_reorder_adds_no_load` stays a known miss: it flags the clock,
+   reset and scan-enable nets, which drive 9 loads before reorder runs
+   because the case's `repair_design` leaves them unbuffered, while reorder
+   adds no load. On the full router it put a port buffer and eight delay
+   cells between `scan_in[8]` and its first flop.
 4. signoff's early constraint checks pass on the reduced router since the
    design file's clocks and the reset bound were corrected; the planted
    constraint fault is judged against these verdicts. Whole signoff runs of the routed full-size variants fail slack, clocks
