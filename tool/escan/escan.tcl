@@ -18,11 +18,13 @@ namespace eval ::escan {
     -shift_sdc     file   {reorder check}         {}
     -hold_margin   ns     {reorder}               {}
     -hold_margin_stage ns {reorder}               {}
+    -inner_order   switch {reorder}               {}
     -seed          count  {stitch reorder}        {}
   }
   variable option_defaults {
     -hold_margin 0.05
     -hold_margin_stage 0
+    -inner_order on
     -seed 1
   }
 }
@@ -97,6 +99,11 @@ proc ::escan::parse_options {command words} {
       files {
         if {[catch {llength $value}]} {
           fail option "$option must be a list of files"
+        }
+      }
+      switch {
+        if {$value ni {on off}} {
+          fail option "$option must be on or off, not '$value'"
         }
       }
       default {

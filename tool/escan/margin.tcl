@@ -161,27 +161,27 @@ proc ::escan::margin::of {stages} {
   return [expr {$base + $stage * $stages}]
 }
 
-# Margin of the link between two items of the reorder. Only a link from a
-# scan cell or latch to a scan cell has stages.
+# Margin of the link from node A to node B of the reorder. Only a link
+# from a scan cell or latch to a scan cell has stages.
 proc ::escan::margin::link {a b} {
   variable base
   variable stage
   if {$stage == 0} {
     return $base
   }
-  upvar #0 ::escan::reorder::item item ::escan::model::cell cell
+  upvar #0 ::escan::reorder::node node ::escan::model::cell cell
   variable apart
-  if {$item($b,kind) ne "block"} {
+  if {$node($b,kind) ne "cell"} {
     return $base
   }
-  if {$item($a,kind) eq "block"} {
-    set launch $cell([lindex $item($a,cells) end],clock)
-  } elseif {$item($a,kind) eq "latch"} {
-    set launch [latch_clock $item($a,name)]
+  if {$node($a,kind) eq "cell"} {
+    set launch $cell($node($a,cell),clock)
+  } elseif {$node($a,kind) eq "latch"} {
+    set launch [latch_clock $node($a,name)]
   } else {
     return $base
   }
-  set capture $cell([lindex $item($b,cells) 0],clock)
+  set capture $cell($node($b,cell),clock)
   if {![info exists apart($launch\n$capture)]} {
     stages $launch $capture
   }
