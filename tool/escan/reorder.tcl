@@ -1184,6 +1184,7 @@ proc ::escan::reorder::MoveBlocks {seed} {
   variable passes
   variable epsilon
   variable moves
+  variable price
 
   ::escan::cost::prepare
   set near [NearBlocks]
@@ -1225,7 +1226,10 @@ proc ::escan::reorder::MoveBlocks {seed} {
             if {$target eq "" || ![Fits $x $target $chain]} {
               continue
             }
-            set gain [expr {$removal - [Cost $a $fx] - [Cost $lx $b] + [Cost $a $b]}]
+            set gain [expr {$removal
+                            - ([info exists price($a,$fx)] ? $price($a,$fx) : [Cost $a $fx])
+                            - ([info exists price($lx,$b)] ? $price($lx,$b) : [Cost $lx $b])
+                            + ([info exists price($a,$b)] ? $price($a,$b) : [Cost $a $b])}]
             if {$gain > $best} {
               set best $gain
               set choice [list move $a $b $target $chain]
@@ -1253,8 +1257,13 @@ proc ::escan::reorder::MoveBlocks {seed} {
         if {$here != $there && !($block($x,whole) && $block($y,whole))} {
           continue
         }
-        set now [expr {$here_cost + [Cost $q $fy] + [Cost $ly $r]}]
-        set then [expr {[Cost $p $fy] + [Cost $ly $n] + [Cost $q $fx] + [Cost $lx $r]}]
+        set now [expr {$here_cost
+                       + ([info exists price($q,$fy)] ? $price($q,$fy) : [Cost $q $fy])
+                       + ([info exists price($ly,$r)] ? $price($ly,$r) : [Cost $ly $r])}]
+        set then [expr {([info exists price($p,$fy)] ? $price($p,$fy) : [Cost $p $fy])
+                        + ([info exists price($ly,$n)] ? $price($ly,$n) : [Cost $ly $n])
+                        + ([info exists price($q,$fx)] ? $price($q,$fx) : [Cost $q $fx])
+                        + ([info exists price($lx,$r)] ? $price($lx,$r) : [Cost $lx $r])}]
         set gain [expr {$now - $then}]
         if {$gain > $best} {
           set best $gain
