@@ -635,10 +635,13 @@ scan cells, so a latch does not end a run.
 
 Section order and inner order both take the first improving change. The items
 of the path (blocks or atoms) are queued in path order. The item at the head
-of the queue is taken, and the changes that give its first or last cell a new
-neighbour among that cell's candidates are priced: 2-opt first, then Or-opt of
-the runs of one, two and three items that start at it. The candidates of a
-cell are the 12 nearest cells of its own section (section order) or of its own
+of the queue is taken, and its changes are priced in this order: the 2-opt
+changes that give its last and then its first cell a new successor and then a
+new predecessor among that cell's candidates, then, for the runs of one, two
+and three items that start at it in turn, the Or-opt changes that move the run
+to just after a candidate of the run's first cell and then those that move it
+to just before a candidate of the run's last cell. The candidates of a cell
+are the 12 nearest cells of its own section (section order) or of its own
 block (inner order), by Manhattan distance between scan-data pins, the lower
 cell id first on a tie. They are tried in ascending link cost, only while the
 candidate's link costs less than the link that it would replace (the cell's
