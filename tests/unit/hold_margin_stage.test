@@ -170,6 +170,33 @@ proc option_refused {option value args} {
     return $problems
 }
 
+# Links of the reorder's final chains whose link cost and hold repair
+# take different margins, and the count of links with clock stages. This
+# reads the reorder's own nodes, since no output gives the margin that the
+# searches priced a link at.
+proc cost_margin_problems {base} {
+    upvar #0 ::escan::reorder::node node ::escan::reorder::head head
+    set problems {}
+    set staged 0
+    foreach chain [lsort -integer [array names head]] {
+        set id $head($chain)
+        while {$node($id,kind) ne "out"} {
+            set next $node($id,next)
+            set sink [::escan::reorder::SinkName $node($next,sink)]
+            set priced [::escan::margin::link $id $next]
+            set repaired [::escan::margin::endpoint $sink]
+            if {abs($priced - $repaired) > 1e-9} {
+                lappend problems "$sink priced at $priced ns, repaired at $repaired ns"
+            }
+            if {$repaired > $base + 1e-9} {
+                incr staged
+            }
+            set id $next
+        }
+    }
+    list $staged $problems
+}
+
 test hold_margin_stage_leaf_base_only {a link whose registers share a leaf net keeps the base margin however large the per-stage figure, so only the link three buffers apart gets hold cells} -body {
     ::test::stitch_case stage_margin stage_margin
     ::test::escan_ok reorder {*}[stage_options stage_margin single_clock -hold_margin 0.02 -hold_margin_stage 0.25]
@@ -345,5 +372,21 @@ test hold_margin_stage_counts_branches {the stage counts of the report take the 
     set found [stage_rows [reorder_text]]
     expr {$found eq $expected ? "same" : "report $found, traced $expected"}
 } -result same
+
+test hold_margin_stage_link_cost_deep {the searches price each link of the final chains at the margin that the hold repair gives its endpoint, on a capture branch three buffers deep} -body {
+    ::test::stitch_case stage_margin stage_margin
+    ::test::escan_ok reorder {*}[stage_options stage_margin single_clock -hold_margin 0.02 -hold_margin_stage 0.05]
+    lassign [cost_margin_problems 0.02] staged problems
+    ::test::expect {$staged > 0} "no link of the case has clock stages"
+    set problems
+} -result {}
+
+test hold_margin_stage_link_cost_trees {the searches price each link of the final chains at the margin that the hold repair gives its endpoint, across clock gates, lockup latches and two trees} -body {
+    ::test::stitch_case two_gates two_gates
+    ::test::escan_ok reorder {*}[stage_options two_gates two_gates -hold_margin_stage 0.03]
+    lassign [cost_margin_problems 0.05] staged problems
+    ::test::expect {$staged > 0} "no link of the case has clock stages"
+    set problems
+} -result {}
 
 ::test::finish
