@@ -164,6 +164,8 @@ on an input error or a failed check and 2 on an internal error.
    ``-hold_margin NS``     reorder                 hold margin, default 0.05 ns
    ``-hold_margin_stage``  reorder                 margin in ns added for each clock stage that launch and capture do not share,
                                                    default 0
+   ``-inner_order MODE``   reorder                 ``on`` (default) also orders the blocks of each section and the cells inside
+                                                   each block, ``off`` runs the block moves alone
    ``-seed N``             stitch, reorder         seed of the tie-breaking order, default 1
    ======================  ======================  ==================================================================================
 
@@ -262,9 +264,13 @@ every hold path left open carries a reason.
    ``over_limit``                                 the reason, for a chain over its limit
    Totals                                         the same figures for the block, with the counts of scan flops, excluded flops,
                                                   units, groups, segments, edits and clones
+   Moves, Reorder cost                            (reorder) the changes that each search applied, the rounds, the ``-inner_order``
+                                                  setting, and the searches' link cost before and after
    Hold margin                                    (reorder) both margins, the scan links counted by clock stages with each count's
                                                   margin, and every link that got hold cells
    Excluded scan cells, Gate clones, Split units  each flop left off the chains, cloning candidate and split unit, with its reason
+   Removed hold cells, Kept hold cells            (reorder) hold cells deleted with the links that the new order removed, and those
+                                                  that stayed on such a link, with the reason
    Open items                                     what stays open (next table)
    Shift-mode hold                                endpoints below zero by corner, slack and class, or a note that the command timed
                                                   nothing
