@@ -40,7 +40,7 @@ ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys 
   router-signoff-escan-reorder router-judge-reverse router-escan-clone \
   router-judge-escan-clone router-signoff-escan-clone router-escan-interleave \
   router-judge-escan-interleave router-signoff-escan-interleave router-wire-budget \
-  router-bar4
+  router-bar4 router-escan-inner router-judge-escan-inner router-signoff-escan-inner
 
 # SRAM Liberty copies with a readable load limit
 router-views: $(ROUTER_VIEWS)
@@ -106,13 +106,28 @@ router-escan: router-start
 	  -- env STITCH_MODE=escan ESCAN_REORDER=$(ESCAN_REORDER) \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan base stitch
 
-# The tool's whole pass: escan stitch on the frozen start, then escan
-# reorder on the built tree, in the same flow
+# The first attempt at bar 1: escan stitch on the frozen start, then escan
+# reorder on the built tree moving whole blocks only, in the same flow
 router-escan-reorder: router-start
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/escan_reorder.sha $(ROUTER_RESULTS)/escan_reorder/6_final.odb \
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
-	  -- env STITCH_MODE=escan ESCAN_REORDER=1 \
+	  -- env STITCH_MODE=escan ESCAN_REORDER=1 ESCAN_INNER_ORDER=off \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan_reorder base stitch
+
+# The tool's whole pass, judged on every bar, and the third attempt at bar
+# 1: escan stitch, then escan reorder with the order inside blocks
+router-escan-inner: router-start
+	$(ROUTER_STAGE) $(ROUTER_STAMPS)/escan_inner.sha $(ROUTER_RESULTS)/escan_inner/6_final.odb \
+	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
+	  -- env STITCH_MODE=escan ESCAN_REORDER=1 ESCAN_INNER_ORDER=on \
+	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan_inner base stitch
+
+router-judge-escan-inner: router-escan-inner
+	flow/judge.sh escan_inner $(ROUTER_REPORTS)/escan_inner/escan_reorder/reorder.scandef \
+	  build/judge/router-escan_inner
+
+router-signoff-escan-inner: router-escan-inner
+	$(call ROUTER_SIGNOFF,escan_inner)
 
 # The tool's whole pass with each clock gate cloned by region, as in the
 # wire budget's second attempt at bar 1
@@ -123,7 +138,7 @@ router-escan-clone: router-start
 	{ cat blocks/router/constraints/chains.tcl; echo "clone_gates 150 16"; } > $(ROUTER_CLONE_SPEC)
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/escan_clone.sha $(ROUTER_RESULTS)/escan_clone/6_final.odb \
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_CLONE_SPEC) $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
-	  -- env STITCH_MODE=escan ESCAN_REORDER=1 SCAN_SPEC=$(ROUTER_CLONE_SPEC) \
+	  -- env STITCH_MODE=escan ESCAN_REORDER=1 ESCAN_INNER_ORDER=off SCAN_SPEC=$(ROUTER_CLONE_SPEC) \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan_clone base stitch
 
 router-judge-escan-clone: router-escan-clone
@@ -142,7 +157,7 @@ router-escan-interleave: router-start
 	{ cat blocks/router/constraints/chains.tcl; echo "gating_order interleaved"; } > $(ROUTER_INTERLEAVE_SPEC)
 	$(ROUTER_STAGE) $(ROUTER_STAMPS)/escan_interleave.sha $(ROUTER_RESULTS)/escan_interleave/6_final.odb \
 	  -- $(ROUTER_STAMPS)/start.sha $(ROUTER_INTERLEAVE_SPEC) $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
-	  -- env STITCH_MODE=escan ESCAN_REORDER=1 SCAN_SPEC=$(ROUTER_INTERLEAVE_SPEC) \
+	  -- env STITCH_MODE=escan ESCAN_REORDER=1 ESCAN_INNER_ORDER=on SCAN_SPEC=$(ROUTER_INTERLEAVE_SPEC) \
 	  flow/variant.sh $(ROUTER_CONFIG) $(ROUTER_WORK) escan_interleave base stitch
 
 router-judge-escan-interleave: router-escan-interleave
@@ -210,10 +225,10 @@ router-band: router-signoff-baseline router-signoff-seed2 router-signoff-seed3 r
 	cat build/signoff/router-band.txt
 
 # Bar 4 table of the tool's whole pass against the baseline and its seeds
-router-bar4: router-signoff-baseline router-signoff-seed2 router-signoff-seed3 router-signoff-escan-reorder
+router-bar4: router-signoff-baseline router-signoff-seed2 router-signoff-seed3 router-signoff-escan-inner
 	$(PYTHON_EXE) scripts/bar4_table.py --baseline build/signoff/router-baseline \
 	  --band build/signoff/router-stock_seed2 build/signoff/router-stock_seed3 \
-	  --run build/signoff/router-escan_reorder --out build/signoff/router-bar4.rst
+	  --run build/signoff/router-escan_inner --out build/signoff/router-bar4.rst
 
 # Reduced block through the same scripts, for CI
 router-reduced:
@@ -238,4 +253,5 @@ ROUTER_PERIOD_STUDY := router-period-10.0_8.0 router-period-11.0_9.0
 router-all: router-baseline router-reruns router-band router-reduced router-judge-baseline \
   router-judge-reverse router-signoff-escan-reorder router-judge-escan-reorder \
   router-signoff-escan-clone router-judge-escan-clone router-signoff-escan-interleave \
-  router-judge-escan-interleave router-wire-budget router-bar4 $(ROUTER_PERIOD_STUDY)
+  router-judge-escan-interleave router-signoff-escan-inner router-judge-escan-inner \
+  router-wire-budget router-bar4 $(ROUTER_PERIOD_STUDY)

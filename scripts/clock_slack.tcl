@@ -1,0 +1,49 @@
+# Worst slack by capture clock in a sign-off run
+
+# Take the libraries, database, parasitics and constraints that sign-off
+# timed for this mode and corner, as flow/signoff_sta.tcl does
+set folder $::env(SIGNOFF_OUT)/timing/$::env(SIGNOFF_MODE)/$::env(SIGNOFF_CORNER)
+set session [read [open $folder/sta.tcl]]
+foreach name {libs odb spef sdc vars} {
+  if {![regexp "\nset ::so::$name (\[^\n\]*)" $session -> value]} {
+    error "clock_slack: no $name in $folder/sta.tcl"
+  }
+  eval [list set signoff($name)] $value
+}
+suppress_message STA 1212
+foreach lib $signoff(libs) {
+  read_liberty $lib
+}
+read_db $signoff(odb)
+read_spef $signoff(spef)
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+foreach {name value} $signoff(vars) {
+  set ::$name $value
+  set ::env($name) $value
+}
+foreach sdc $signoff(sdc) {
+  source $sdc
+}
+set_propagated_clock [all_clocks]
+
+# Keep the worst slack of each capture clock, setup and recovery apart
+foreach side {max min} {
+  array unset worst
+  array unset count
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000 \
+      -endpoint_path_count 1] {
+    set clock [sta::get_property $end endpoint_clock]
+    set name [expr {$clock eq "NULL" || $clock eq "" ? "none" : [get_name $clock]}]
+    set slack [sta::get_property $end slack]
+    if {![info exists worst($name)] || $slack < $worst($name)} {
+      set worst($name) $slack
+    }
+    incr count($name)
+  }
+  foreach name [lsort [array names worst]] {
+    puts [format "clock_slack: %s %s %s %s worst %.3f ns over %d endpoints" $::env(SIGNOFF_MODE) \
+      $::env(SIGNOFF_CORNER) [expr {$side eq "max" ? "setup" : "hold"}] $name \
+      $worst($name) $count($name)]
+  }
+}
