@@ -46,15 +46,25 @@ set_case_analysis 0 [get_ports scan_en]
 # Scan data
 # With scan_en at 0 no scan flop captures SCD, and the lockup latches
 # between chain segments feed only SCD pins. The kit's Liberty times SCD
-# against CLK whatever SCE holds, so drop every check at those pins here;
-# the router testbench asserts that scan_en stays at 0 in functional
-# traffic. Before the scan flops are swapped in there is no such pin.
+# against CLK whatever SCE holds, so drop the hold checks at those pins,
+# which repair would otherwise pad; the router testbench asserts that
+# scan_en stays at 0 in functional traffic. Setup stays timed there: it
+# costs nothing on these short links, and a crossing into a scan flop keeps
+# the bound below. Before the scan flops are swapped in there is no such
+# pin.
 set scan_data_pins [get_pins -quiet */SCD]
 foreach latch [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1"] {
   lappend scan_data_pins [get_pins [get_full_name $latch]/D]
 }
 if {[llength $scan_data_pins] > 0} {
-  set_false_path -to $scan_data_pins
+  set_false_path -hold -to $scan_data_pins
+}
+
+# The scan inputs reach only SCD pins, so in this mode they carry nothing:
+# drop them whole, since a port must keep its hold check while it is timed
+set scan_inputs [get_ports -quiet scan_in*]
+if {[llength $scan_inputs] > 0} {
+  set_false_path -from $scan_inputs
 }
 
 # Port groups

@@ -33,6 +33,7 @@ export ADDITIONAL_SLOW_LIBS = $(ROUTER_VIEWS)/$(ROUTER_SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(ROUTER_VIEWS)/$(ROUTER_SRAM)_fast_1p32V_m55C.lib
 endif
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(ROUTER_ROOT)/flow/layer_rc.tcl
 
 # Synthesis
 export SYNTH_HIERARCHICAL = 0

@@ -20,7 +20,7 @@ ROUTER_RTL := $(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.loa
 ROUTER_START_INPUTS := designs/router.json $(ROUTER_RTL) blocks/router/flow/config.mk \
   blocks/router/flow/macros.tcl blocks/router/constraints/router.sdc \
   flow/scan_replace.tcl flow/dont_touch.tcl flow/post_global_place.tcl flow/tapcell.tcl \
-  flow/make_tracks.tcl flow/pdn.tcl flow/sram_liberty.sh flow/start.sh flow/start_record.tcl \
+  flow/make_tracks.tcl flow/pdn.tcl flow/layer_rc.tcl flow/sram_liberty.sh flow/start.sh flow/start_record.tcl \
   $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk
 ROUTER_FLOW_INPUTS := blocks/router/flow/config.mk blocks/router/constraints/router.sdc \
   blocks/router/constraints/chains.tcl flow/stitch.tcl flow/scan_chains.tcl flow/dont_touch.tcl \
@@ -62,11 +62,13 @@ ROUTER_PERIOD_WORK = $(CURDIR)/build/router_period/$(1)
 ROUTER_PERIOD_ENV = ROUTER_CLK_PERIOD=$(word 1,$(subst _, ,$(1))) \
   ROUTER_NI_CLK_PERIOD=$(word 2,$(subst _, ,$(1)))
 
-router-period-%: router-views
+router-period-start-%: router-views
 	$(ROUTER_STAGE) $(call ROUTER_PERIOD_WORK,$*)/stamps/start.sha \
 	  $(call ROUTER_PERIOD_WORK,$*)/results/ihp-sg13g2/router/base/3_3_place_gp.odb \
 	  -- $(ROUTER_START_INPUTS) -- env $(call ROUTER_PERIOD_ENV,$*) \
 	  flow/start.sh $(ROUTER_CONFIG) $(call ROUTER_PERIOD_WORK,$*)
+
+router-period-%: router-period-start-%
 	$(ROUTER_STAGE) $(call ROUTER_PERIOD_WORK,$*)/stamps/stock.sha \
 	  $(call ROUTER_PERIOD_WORK,$*)/results/ihp-sg13g2/router/stock/6_final.odb \
 	  -- $(call ROUTER_PERIOD_WORK,$*)/stamps/start.sha $(ROUTER_FLOW_INPUTS) \
@@ -74,6 +76,15 @@ router-period-%: router-views
 	  flow/variant.sh $(ROUTER_CONFIG) $(call ROUTER_PERIOD_WORK,$*) stock base stitch
 	env $(call ROUTER_PERIOD_ENV,$*) flow/signoff_variant.sh build/signoff/router-period-$* stock \
 	  build/router_period/$* timing,routing,placement
+
+# The tool's whole pass on a candidate's start, so that the chosen period's
+# start has it without a rerun
+router-period-escan-%: router-period-start-%
+	$(ROUTER_STAGE) $(call ROUTER_PERIOD_WORK,$*)/stamps/escan_inner.sha \
+	  $(call ROUTER_PERIOD_WORK,$*)/results/ihp-sg13g2/router/escan_inner/6_final.odb \
+	  -- $(call ROUTER_PERIOD_WORK,$*)/stamps/start.sha $(ROUTER_FLOW_INPUTS) $(ROUTER_TOOL_INPUTS) \
+	  -- env $(call ROUTER_PERIOD_ENV,$*) STITCH_MODE=escan ESCAN_REORDER=1 ESCAN_INNER_ORDER=on \
+	  flow/variant.sh $(ROUTER_CONFIG) $(call ROUTER_PERIOD_WORK,$*) escan_inner base stitch
 
 # Stock stitch on the frozen start, then the stock flow to the end
 router-baseline: router-start
