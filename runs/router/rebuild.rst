@@ -194,3 +194,81 @@ and global routing met the scan-enable net with 8,347 terminals
 now frees both test pins for design repair only (``flow/pre_resize.tcl``,
 commit ``983c082``), and the slew and capacitance margins went in with it
 (commit ``cc7e08f``) before the runs were started again.
+
+Clock study, first round
+------------------------
+
+Three complete flows ran side by side from synthesis on commit ``d176e31``
+(``make router-baseline`` at the committed 10.5 ns and 8.5 ns, and
+``make router-period-10.0_8.0`` and ``router-period-11.0_9.0``), each with
+the stock stitch, and sign-off timed each routed block. Every one routed
+to zero detailed-routing violations at the stock iteration limit, and
+every one passed sign-off's routing, clocks (clock slew within 150 ps) and
+placement checks.
+
+.. list-table:: First round, sign-off of the routed baseline at each pair of periods
+   :header-rows: 1
+
+   * - Figure
+     - 10.0 / 8.0 ns
+     - 10.5 / 8.5 ns
+     - 11.0 / 9.0 ns
+   * - Detailed routing: time, iterations to zero, antenna rounds
+     - 68 min, 26, 5
+     - 52 min, 14, 2
+     - 46 min, 17, 2
+   * - Cells, cell area, utilisation after routing
+     - 51,567, 954,320 um2, 75.0%
+     - 51,037, 944,923 um2, 74.3%
+     - 51,158, 948,641 um2, 74.5%
+   * - Hold buffers after the tree and after global routing
+     - 1,465 and 50
+     - 1,410 and 85
+     - 1,443 and 75
+   * - ``clk`` setup, slow corner: worst slack
+     - -0.219 ns
+     - -0.718 ns
+     - -0.579 ns
+   * - ``ni_clk`` setup, slow corner: worst slack
+     - +0.238 ns
+     - +0.452 ns
+     - +0.907 ns
+   * - Functional hold, both corners: worst slack
+     - +0.053 ns
+     - +0.013 ns
+     - +0.045 ns
+
+(Worst slack by capture clock from ``scripts/clock_slack.tcl`` on each
+sign-off folder.) ``ni_clk`` behaves as a clock near its limit should:
+its slack grows with the period, and 8.0 ns leaves 0.238 ns (3.0%). The
+``clk`` slack does not. Its worst paths in all three runs start at the
+``link_out_ready`` inputs and end at the output registers
+(``link_out_data``, ``out_data_q``), through a select tree that repair
+built from ``sg13g2_buf_1`` stages with 0.5 to 0.7 ns slews. At global
+route the flow's own estimate read +0.051 ns (10.0), -0.121 ns (10.5) and
++0.050 ns (11.0) on the same paths, so the routed slack differs from the
+flow's estimate by 0.3 to 0.6 ns, more than the 0.5 ns between the
+candidates.
+
+Two faults of the constraints showed in this round, and the electrical
+check failed on SRAM pins in every run:
+
+- With every check at the scan-data pins cut, the paths that cross from
+  one clock into a scan flop lost their bound, and sign-off's constrained
+  check failed (``clk to ni_clk: no bound on the paths to ... /SCD``). With
+  hold alone cut there (a later sign-off of the 10.0 ns run read the new
+  file), the scan inputs were timed for setup with their hold cut, which
+  the same check also refuses.
+- SRAM data inputs broke their 0.595 ns slew limit at the slow corner
+  (26 pins, worst 0.90 ns) and data outputs their 64 fF load (13 pins,
+  worst 112 fF). The worst input is driven by a hold delay cell that repair
+  placed beside its launching register, 389 um from the SRAM pin.
+
+The second round therefore cuts only hold at the scan-data pins, drops the
+scan inputs whole in the functional mode, and estimates Metal5 at Metal4's
+capacitance (``flow/layer_rc.tcl``): the technology LEF draws both layers
+at the same width, thickness and pitch, but the platform's correlated
+values give Metal5 about half, and extraction read 0.193 fF per routed
+micron against the estimate's 0.173 fF. Its candidates are 10.0, 10.5 and
+11.0 ns for ``clk``, each with 8.0 ns for ``ni_clk``, and each also runs the
+tool's whole pass on its own start, so that the chosen start has both.

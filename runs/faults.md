@@ -33,3 +33,20 @@ no item fails. What changes is the set of endpoints that the exceptions
 cover (1,846 to 2,190). signoff's record check would see that, but an early
 run does not run it, so `check_sdc.sh` now also compares the early run's
 figures with the committed tree's. F04 was then caught.
+
+## Row F06, 23 December
+
+F06 was drawn into `tool/escan/inner.tcl`, the order inside blocks, with
+`python3 tests/faults/draw.py --seed 1223 --group tool:1:unit:tool/escan/inner.tcl`,
+and the table was committed (commit `2b8dd1b`) before its first run.
+
+| Row | Place | Operator | Check | Result |
+|---|---|---|---|---|
+| F06 | `tool/escan/inner.tcl`, the test that a gating group has no owning block yet | negate | unit tests | caught, the unit tests failed with status 1 (118 s) |
+
+`python3 tests/faults/run.py --only F06` on commit `2b8dd1b`:
+
+```
+fault F06: caught, unit failed with status 1 (118 s)
+faults: 1 passed, 0 failed
+```
