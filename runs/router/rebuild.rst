@@ -272,3 +272,14 @@ values give Metal5 about half, and extraction read 0.193 fF per routed
 micron against the estimate's 0.173 fF. Its candidates are 10.0, 10.5 and
 11.0 ns for ``clk``, each with 8.0 ns for ``ni_clk``, and each also runs the
 tool's whole pass on its own start, so that the chosen start has both.
+
+The 10.5 ns baseline of this round also ran the DRC deck and the
+equivalence check (``make router-signoff-baseline``): both passed, with no
+DRC marker, so the new floorplan routes clean by the deck as well as by the
+router's checker. The tool's first-attempt run on the same start (commit
+``d176e31``, whole blocks only, reorder margin 0.05 ns) failed global
+routing: after 30 extra iterations 15 overflows were left (Metal2 8,
+Metal3 4, Metal5 3) on 4,807,173 um of global route, against the baseline's
+4,414,291 um and no overflow. The cause was not traced. The tool's runs of
+the second round (below) routed globally with no overflow on the same
+floorplan.
