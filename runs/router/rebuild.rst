@@ -283,3 +283,72 @@ Metal3 4, Metal5 3) on 4,807,173 um of global route, against the baseline's
 4,414,291 um and no overflow. The cause was not traced. The tool's runs of
 the second round (below) routed globally with no overflow on the same
 floorplan.
+
+Clock study, second round
+-------------------------
+
+The second round ran on commit ``acad209`` (merged into main as
+``6736fef``): ``make router-period-10.0_8.0``, ``router-period-10.5_8.0``
+and ``router-period-11.0_8.0``, each a complete flow from synthesis, and
+``make router-period-escan-10.5_8.0``, the tool's whole pass on the
+10.5 ns start. The tool's runs on the 10.0 and 11.0 ns starts were stopped
+in detailed routing to free the machine. Sign-off ran timing, routing and
+placement; the DRC deck and equivalence were not run in this round.
+Excerpts are in ``runs/router/fourteenth``.
+
+.. list-table:: Second round, sign-off of the routed blocks
+   :header-rows: 1
+
+   * - Figure
+     - 10.0 / 8.0 ns
+     - 10.5 / 8.0 ns
+     - 11.0 / 8.0 ns
+     - Tool, 10.5 / 8.0 ns
+   * - Functional setup, slow corner: worst slack, TNS
+     - -0.223 ns, -0.855 ns
+     - +0.201 ns
+     - +0.205 ns
+     - -0.137 ns, -0.137 ns
+   * - Functional hold, worst of both corners
+     - +0.036 ns
+     - +0.051 ns
+     - +0.061 ns
+     - +0.064 ns
+   * - Shift hold, scan links below zero (slow, fast)
+     - 7, 75
+     - 0, 3
+     - 1, 15
+     - 0, 0
+   * - Routing check, clock slew
+     - pass, 1 pin at 180 ps
+     - pass, 1 pin at 228 ps
+     - pass, pass
+     - pass, pass
+   * - Cell area
+     -
+     - 954,728 um2
+     -
+     - 965,168 um2 (+1.09%)
+   * - Routed scan wire, pin-to-pin
+     -
+     - 236,795 um, 302,833 um
+     -
+     - 306,631 um (+29.5%), 367,542 um
+
+At 10.5 ns and 8.0 ns the baseline meets functional setup and hold at both
+corners in sign-off with 0.201 ns to spare (1.9% of 10.5 ns), and 10.0 ns
+misses, so these are the periods that the study points to. They are not
+yet committed as the design's periods, and the frozen start and baseline
+are not yet rebuilt at them. Every run still fails sign-off's constrained
+check on crossings into scan-data pins (``clk to ni_clk: no bound on the
+paths to .../SCD``), with only hold cut there, and its electrical check on
+SRAM pins; neither cause was traced further in this round.
+
+The tool's whole pass (stitch 9.0 s, reorder 254 s: timing 33 s, block
+moves 72 s, order inside blocks 16 s, hold repair 127 s) moved 771 blocks,
+140 sections and 928 atoms, added 574 hold cells at margins of 0.150 to
+0.230 ns, and left no shift-mode hold endpoint below zero at either corner
+in sign-off. ``escan check``, the shift testbench and the wirelength script
+pass on its routed netlist, and the stock chains fail the first two. Its
+routed scan wire is 29.5% above the stock chains', so bar 1 is missed on
+this start too.
