@@ -259,7 +259,8 @@ router-wire-budget: router-baseline
 	openroad -no_init -no_splash -exit scripts/wire_budget.tcl
 
 # Clock study candidates beside the committed periods
-ROUTER_PERIOD_STUDY := router-period-10.0_8.0 router-period-11.0_9.0
+ROUTER_PERIOD_STUDY := router-period-10.0_8.0 router-period-10.5_8.0 router-period-11.0_8.0 \
+  router-period-escan-10.5_8.0
 
 router-all: router-baseline router-reruns router-band router-reduced router-judge-baseline \
   router-judge-reverse router-signoff-escan-reorder router-judge-escan-reorder \
