@@ -7,6 +7,11 @@ source $::env(ESCAN_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Give each register clock pin left on a long tree wire a buffer of its own,
+# before the reorder and repair read the clock arrivals
+source $::env(ESCAN_FLOW_DIR)/clock_sinks.tcl
+repair_clock_sinks 0.10 8 150 sg13g2_buf_4
+
 # Reorder the chains on the built tree, in the tool's run only. The
 # synchronisers are dont-touch for the reorder and free for the repair.
 source $::env(ESCAN_FLOW_DIR)/dont_touch.tcl

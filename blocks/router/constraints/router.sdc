@@ -1,7 +1,7 @@
 # Router functional constraints
 
 set clk_period 10.5
-set ni_clk_period 8.5
+set ni_clk_period 8.0
 set port_share 0.2
 
 # Candidate periods for the clock study replace the committed ones
@@ -60,12 +60,6 @@ if {[llength $scan_data_pins] > 0} {
   set_false_path -hold -to $scan_data_pins
 }
 
-# The scan inputs reach only SCD pins, so in this mode they carry nothing:
-# drop them whole, since a port must keep its hold check while it is timed
-set scan_inputs [get_ports -quiet scan_in*]
-if {[llength $scan_inputs] > 0} {
-  set_false_path -from $scan_inputs
-}
 
 # Port groups
 set router_inputs {}
@@ -122,3 +116,14 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ni_clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ni_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ni_clk] -to [get_clocks clk]
+
+# Scan inputs
+# The scan inputs reach only SCD pins, so in this mode they carry nothing.
+# Their port budgets are clk's, and a chain that begins in the ni_clk domain
+# makes each of them a crossing: bound them like the resets, and drop hold
+# as on every SCD pin. A false path here would leave the crossing unbounded.
+set scan_inputs [get_ports -quiet scan_in*]
+if {[llength $scan_inputs] > 0} {
+  set_max_delay -ignore_clock_latency $crossing_bound -from $scan_inputs
+  set_false_path -hold -from $scan_inputs
+}

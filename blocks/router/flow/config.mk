@@ -88,5 +88,10 @@ export SKIP_REPORT_METRICS = 1
 # pair overflowed there (GRT-0116).
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(ROUTER_ROOT)/flow/pre_global_route.tcl
+# Repair slew and capacitance once more after global route's timing repair,
+# to 35% under the limits: the extraction of long SRAM nets read 1.47 times
+# the global-route estimate (see flow/post_global_route.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(ROUTER_ROOT)/flow/post_global_route.tcl
+export POST_GRT_DESIGN_MARGIN = 35
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export OR_SEED ?= 1

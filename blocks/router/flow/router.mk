@@ -24,8 +24,8 @@ ROUTER_START_INPUTS := designs/router.json $(ROUTER_RTL) blocks/router/flow/conf
   $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk
 ROUTER_FLOW_INPUTS := blocks/router/flow/config.mk blocks/router/constraints/router.sdc \
   blocks/router/constraints/chains.tcl flow/stitch.tcl flow/scan_chains.tcl flow/dont_touch.tcl \
-  flow/pre_resize.tcl flow/post_cts.tcl flow/functional_clocks.tcl flow/pre_global_route.tcl \
-  flow/variant.sh
+  flow/pre_resize.tcl flow/post_cts.tcl flow/clock_sinks.tcl flow/functional_clocks.tcl \
+  flow/pre_global_route.tcl flow/post_global_route.tcl flow/variant.sh
 ROUTER_TOOL_INPUTS := $(sort $(wildcard tool/escan/*.tcl)) flow/escan_stitch.tcl \
   flow/escan_reorder.tcl blocks/router/constraints/router_shift.sdc
 ROUTER_CHECKS := timing,routing,drc,placement,equiv
@@ -258,12 +258,15 @@ router-reduced:
 router-wire-budget: router-baseline
 	openroad -no_init -no_splash -exit scripts/wire_budget.tcl
 
-# Clock study candidates beside the committed periods
-ROUTER_PERIOD_STUDY := router-period-10.0_8.0 router-period-10.5_8.0 router-period-11.0_8.0 \
-  router-period-escan-10.5_8.0
+# Clock study: the committed periods (clk 10.5 ns, ni_clk 8.0 ns) are the
+# baseline itself, and the candidate beside them is the next shorter clk
+# period. The other candidates of the study stay as targets of their own
+# (router-period-11.0_8.0, router-period-escan-10.5_8.0 and so on).
+ROUTER_PERIOD_STUDY := router-period-10.0_8.0
 
-router-all: router-baseline router-reruns router-band router-reduced router-judge-baseline \
+# Every full-size result of the router, the judged runs first
+router-all: router-baseline router-escan-inner router-reruns router-signoff-escan-inner \
+  router-judge-escan-inner router-band router-bar4 router-judge-baseline \
   router-judge-reverse router-signoff-escan-reorder router-judge-escan-reorder \
   router-signoff-escan-clone router-judge-escan-clone router-signoff-escan-interleave \
-  router-judge-escan-interleave router-signoff-escan-inner router-judge-escan-inner \
-  router-wire-budget router-bar4 $(ROUTER_PERIOD_STUDY)
+  router-judge-escan-interleave router-wire-budget router-reduced $(ROUTER_PERIOD_STUDY)

@@ -1,0 +1,46 @@
+# Repair after global routing's timing repair
+#
+# The stock flow repairs slew and capacitance at global route and then
+# setup and hold, and nothing repairs the nets that timing repair changed
+# after that. In the router's second round of the clock study every run
+# failed sign-off's electrical check at SRAM pins (runs/router/rebuild.rst,
+# section SRAM pins): hold cells put in at global route beside the
+# launching register drove SRAM data inputs 700 um away (0.72 ns against
+# the limit of 0.595 ns at the slow corner), and SRAM outputs that the
+# estimate held at 51 fF, the flow's margin of 20% under 64 fF, extracted
+# at up to 75 fF at the slow corner. The extraction of those long nets read
+# 1.47 times the global-route estimate, so this repair works to a margin of
+# 35%: 64 fF / 1.47 is 43.5 fF, 32% under the limit.
+#
+# Slew and capacitance first, then hold once more for what the new buffers
+# sped up, then slew and capacitance again for the hold cells, each
+# followed by legalisation and an incremental global route as in the stock
+# step.
+
+set margin $::env(POST_GRT_DESIGN_MARGIN)
+
+proc post_grt_reroute {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+proc post_grt_violations {label} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts "post_global_route: $label: $slew slew, $cap capacitance violations"
+}
+
+estimate_parasitics -global_routing
+post_grt_violations "before"
+repair_design -cap_margin $margin -slew_margin $margin -verbose
+post_grt_reroute
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+post_grt_reroute
+repair_design -cap_margin $margin -slew_margin $margin -verbose
+post_grt_reroute
+post_grt_violations "after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
