@@ -352,3 +352,56 @@ in sign-off. ``escan check``, the shift testbench and the wirelength script
 pass on its routed netlist, and the stock chains fail the first two. Its
 routed scan wire is 29.5% above the stock chains', so bar 1 is missed on
 this start too.
+
+Causes of the second round's sign-off failures
+----------------------------------------------
+
+Read from the second round's sign-off folders and databases (commit
+``6736fef``) before any change; the diagnosis sessions loaded sign-off's
+own libraries, database, parasitics and constraints.
+
+Crossings into scan-data pins
+  ``report_checks -to`` each listed ``SCD`` pin found no path, constrained
+  or not. Each of those pins is the first flop of a chain in the
+  ``ni_clk`` domain, driven from a ``scan_in`` port through the port
+  buffer and a repair buffer. The scan inputs took ``clk``'s port budget
+  and were then cut whole by ``set_false_path -from``, so sign-off saw a
+  ``clk`` to ``ni_clk`` crossing with no bound. Fix: the scan inputs are
+  bounded like the resets (``set_max_delay -ignore_clock_latency`` of one
+  period of the faster clock, hold cut). ``signoff run --only
+  constrained`` with the new constraints on the second round's baseline
+  database passed all 19 items, both crossings items among them.
+
+SRAM pins
+  The two data inputs over the slew limit (0.72 ns at the slow corner
+  against 0.595 ns) were each driven by a hold cell
+  (``sg13g2_dlygate4sd3_1``) that timing repair at global route had put
+  beside the launching register, about 700 um from the SRAM pin. The
+  stock global-route step repairs slew and capacitance before its timing
+  repair and not after, so nothing repaired these nets: the estimate at
+  the end of global route read 0.570 ns on one of them, inside the limit
+  but not inside the flow's 20% margin. The SRAM outputs over 64 fF were
+  nets that the estimate held at 51 fF, exactly the 20% margin, and that
+  extracted at up to 75 fF at the slow corner: 1.47 times the estimate.
+  Fix: ``flow/post_global_route.tcl`` repairs slew and capacitance after
+  the stock timing repair at a margin of 35%, then hold, then slew and
+  capacitance again. Run on the second round's baseline ``5_1_grt.odb``
+  it took 31 s, added 152 buffers on 190 nets and 2 hold buffers; the
+  worst SRAM output net then read 26.7 fF and the worst SRAM input slew
+  0.142 ns in the estimate.
+
+Clock slew
+  The one register clock pin over 150 ps (228 ps at the typical corner) sat
+  on a level-7 net of the tree, 417 um from the buffer that drove it; the
+  tree builder put it there, and the flow never moved it. The placement
+  estimate read such pins up to 1.8 times below their extracted slew.
+  Fix: ``flow/clock_sinks.tcl``, run after the tree and before the reorder
+  and repair, moves each register clock pin whose estimated slow-corner
+  slew is over 0.10 ns to the nearest leaf net of the same tree with fewer
+  than 8 loads within 150 um, or gives it a buffer of its own where there
+  is none. On the second round's baseline ``4_1_cts.odb`` it moved 16
+  pins and buffered 7, and no register clock pin was left over 0.10 ns.
+
+These fixes change the flow after the frozen start and the functional
+constraints that the start's timing-driven steps read, so the start, the
+baseline and every run on them are rebuilt by the release run.

@@ -11,6 +11,70 @@ its inputs changes (``flow/stage.sh`` keeps the digest in
 Record
 ------
 
+Release 1.0 start
+~~~~~~~~~~~~~~~~~
+
+The router's flow was rebuilt for a fixed baseline (Router rebuild for a
+fixed baseline, in ``runs/router/rebuild.rst``), and the start changed with
+it: a new floorplan with the SRAMs in one column at the left edge, the stock
+flow's timing-driven global placement and floorplan timing repair back on
+(``GPL_TIMING_DRIVEN`` and ``REMOVE_ABC_BUFFERS`` at their defaults), and the
+clocks that the clock study chose (``clk`` 10.5 ns, ``ni_clk`` 8.0 ns), which
+those timing steps read. The constraints' bound on the scan inputs, which
+replaced a false path, also reaches timing-driven placement, so this start's
+DEF differs from the study's 10.5 ns candidate start
+(``e1d9eb1b...``). The sections below this one describe the earlier starts
+and stay as the record of those runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Run
+     - ``make full`` in a clean clone of commit ``8f30a1b`` with an empty
+       ``build/`` (the release 1.0 run)
+   * - Stamp digest
+     - ``38a7a63913ae7adbcc85a66bfc73e3efd1dc36a66f25479879b516b5f3936f01``
+       (``build/router/stamps/start.sha``, which lists the SHA-256 of every
+       input)
+   * - Database hash
+     - SHA-256 of the DEF written from ``3_3_place_gp.odb``:
+       ``0a5346150b98d441cea1ed3da1b6ab4180e2201b753af94fe59cff1a32b19fa6``
+   * - Core and die
+     - core 18.24 18.9 1668.48 1334.34, die 0 0 1686.72 1353.24 (um)
+   * - Placement and synthesis
+     - ``PLACE_DENSITY 0.70``, timing-driven and routability-driven global
+       placement, ``ABC_AREA 1``, ``ABC_CLOCK_PERIOD_IN_PS 5000``
+   * - Run time
+     - about 9 minutes (synthesis 14 s, global placement without pins 97 s,
+       global placement 7 min 4 s), beside the other runs of ``make full``
+   * - Cells, with and without buffers
+     - 43,355 and 38,258
+   * - Cell area, with and without buffers
+     - 821,941 um2 and 782,288 um2
+   * - Utilisation (cell area over row area)
+     - 64.6% (1,272,533 um2 of rows)
+   * - Scan flops and plain flops
+     - 8,308 and 48
+
+The chain count and limit are as below: the domains hold 5,829 (``clk``)
+and 2,479 (``ni_clk``) flops, so L = 530 is still the smallest limit that
+gives exactly M = 16 chains (11 + 5). ``report_dft_plan`` on this start, in
+the baseline's ``dft_plan.rpt``, gives 16 chains (ten of 530 flops, one of
+529, four of 496 and one of 495), and the stitch step traced all 16 from
+``scan_in[k]`` to ``scan_out[k]``: ``stitch: 16 chains, 8308 of 8308 scan
+flops, lengths 495 to 530``.
+
+.. image:: start_placement.png
+
+The picture is made by ``flow/picture.sh`` from the release 1.0 start:
+the ten SRAMs in one column at the left edge, each port's pair facing
+across its own channel, and the logic to their right.
+
+Earlier starts
+~~~~~~~~~~~~~~
+
 The start is deterministic: rebuilt after a change to the clock-tree
 settings alone, it gave the same DEF hash. All figures below come from the
 run of ``make router-start`` that wrote the
@@ -113,9 +177,8 @@ inner bands 0.6 each. ``blocks/router/flow/macros.tcl`` derives every
 position from the core box, and ``flow/io_exclusions.tcl`` keeps pins off
 the edge stretches that the SRAMs run along.
 
-.. image:: start_placement.png
-
-The picture is made by ``flow/picture.sh`` from the frozen start.
+The picture of that floorplan was replaced by the release 1.0 start's
+(above).
 
 Clock periods
 -------------
