@@ -328,8 +328,9 @@ five findings below are all *serious*.
        asserts that ``scan_en`` stays at 0 in functional mode.
      - The testbench assertion, seen to fail with ``scan_en`` raised in
        mid-traffic (Router rebuild for a fixed baseline, section Fixes);
-       the baseline's functional hold report shows no scan endpoint
-       (Router rebuild, section Baseline)
+       the release 1.0 baseline's functional hold reports at both corners
+       list no ``SCD`` endpoint (Router rebuild, section Release 1.0 runs,
+       Baseline)
    * - Repair after ``reorder`` could run in the shift mode
      - Reading the shift constraints makes the test clock the session's
        only clock, and a repair after the hook would then repair the wrong
@@ -350,8 +351,11 @@ five findings below are all *serious*.
      - The stock steps stay on. Each candidate period runs as a complete
        flow from synthesis, and the chosen period's global-placement
        database becomes the frozen start.
-     - Router rebuild, section Clock study, with each candidate's complete
-       run (targets ``router-period-*``)
+     - Router rebuild, sections Clock study and Release 1.0 runs, with each
+       candidate's complete run (targets ``router-period-*``); in the
+       release run the 10.0 ns candidate met functional setup where the
+       10.5 ns baseline missed, so the committed period is not yet the
+       shortest (README, known issues)
    * - DRC compared by count hides new violations
      - The baseline's deck reports five markers of one rule. In the tool's
        run one goes and a new one appears beside a lockup latch, and the
@@ -362,7 +366,8 @@ five findings below are all *serious*.
      - ``scripts/bar4_table.py``, seen to fail on a report with one moved
        marker at an equal count (``new_drc_marker`` in
        ``tests/checks/check_bar4_table.py``); the bar 4 table of the routed
-       runs (Router rebuild, section Bar 4)
+       runs (Router rebuild, section Release 1.0 runs, The tool's whole pass:
+       no marker in either run)
    * - The first two bar 1 attempts were not measured on a valid start
      - Both were routed with detailed routing stopped after iteration 4 on
        a start that the revision replaces, so a third miss on the new start
@@ -371,4 +376,6 @@ five findings below are all *serious*.
      - Contiguous groups with reorder and gate cloning by region run again
        on the new start, and only attempts routed to completion and judged
        there count.
-     - Router rebuild, section Tool runs
+     - Router rebuild, section Release 1.0 runs, Attempts one and two: both
+       reran routed to zero violations on the release start and were
+       judged; both miss bar 1 (+37.2% and +31.8%)

@@ -98,95 +98,114 @@ content of one of its inputs changes.
 | `router-baseline` | the stock stitcher on the frozen start and the rest of the stock flow |
 | `router-reruns` | the baseline with two other router seeds, and the stock chains reversed |
 | `router-escan` | `escan stitch` on the frozen start and the same flow |
-| `router-escan-reorder` | `escan stitch`, then `escan reorder` after the tree, in the same flow |
-| `router-escan-clone`, `router-signoff-escan-clone`, `router-judge-escan-clone` | the same whole pass with `clone_gates 150 16` added to the chain specification, its sign-off (with equivalence, without the DRC deck) and its judge |
+| `router-escan-reorder` | `escan stitch`, then `escan reorder` after the tree moving whole blocks only, in the same flow |
+| `router-escan-inner`, `router-signoff-escan-inner`, `router-judge-escan-inner` | the tool's whole pass with the order inside blocks (the judged run), its sign-off and its judge |
+| `router-escan-interleave`, `router-signoff-escan-interleave`, `router-judge-escan-interleave` | the whole pass with `gating_order interleaved`, for information |
+| `router-escan-clone`, `router-signoff-escan-clone`, `router-judge-escan-clone` | the same whole pass with `clone_gates 150 16` added to the chain specification, its sign-off and its judge |
 | `router-signoff-baseline`, `router-signoff-escan`, `router-signoff-escan-reorder` | `signoff` on each, then slack totals and shift-mode hold by class |
 | `router-judge-baseline`, `router-judge-escan`, `router-judge-escan-reorder`, `router-judge-reverse` | `escan check`, the shift testbench and the routed scan wirelength on each |
 | `router-band` | sign-off of the seed reruns and the noise band |
 | `router-bar4` | the bar 4 table of the tool's stitch-and-reorder run against the baseline and its seed reruns, in `build/signoff/router-bar4.rst` (`scripts/bar4_table.py --help` gives the rules) |
+| `router-wire-budget` | the wire budget and the gating groups' spanning trees on the frozen start |
+| `router-period-10.0_8.0` | the clock study's candidate beside the committed periods, a complete flow from synthesis with its sign-off (other candidates: `router-period-CLK_NICLK`) |
 | `full` | every result above from committed files |
 
 ## Status
 
-The router's flow was rebuilt for a baseline that holds still (Router
-rebuild for a fixed baseline, in `runs/router/rebuild.rst`): the SRAMs stand
-in one column at the left edge, the functional constraints hold `test_mode`
-and `scan_en` at 0 in the flow as in sign-off, the stock flow's timing
-steps are back on and detailed routing runs to the stock limit. The figures
-below are the clock study's second round (commit `6736fef`, section Clock
-study, second round), on the start at 10.5 ns and 8.0 ns. That start is not
-yet the committed frozen start, the band (seed reruns), the reversed
-chains, gate cloning and the interleaved order have not run on it, and its
-sign-off left out the DRC deck and equivalence, so every bar below is
-provisional and the figures of earlier starts are superseded.
+Release 1.0. Every router figure below comes from the release 1.0 run:
+`make full` in a clean clone of commit `8f30a1b` with an empty `build/`
+(Router rebuild for a fixed baseline, section Release 1.0 runs, in
+`runs/router/rebuild.rst`; excerpts in `runs/router/release`). That make
+stopped at the interleaved run's global-route failure, and the rest of
+`router-all` was run by make with the targets named, in the same checkout
+and build folder. The router's frozen start, at `clk` 10.5 ns and `ni_clk`
+8.0 ns, is recorded in `runs/router/start.rst`, section Release 1.0 start.
+Figures of earlier starts are superseded and stay in the records.
 
 | Item | Status | Figure and record |
 |---|---|---|
-| Baseline routes clean | met on every run of the new floorplan | zero detailed-routing violations at the stock iteration limit in all six stock runs; the first round's 10.5 ns baseline also passed the DRC deck and equivalence |
-| Clocks near their limit | found, not yet committed | 10.5 ns and 8.0 ns meet functional setup and hold at both corners with 0.201 ns (1.9%) to spare; 10.0 ns misses by 0.223 ns |
-| `escan stitch` and `escan reorder` at full size | run | stitch 9.0 s, reorder 254 s with the order inside blocks (16 s of it) |
-| Bar 1, scan wire 10% below the stock order | not met, third attempt | routed 306,631 um against 236,795 um (+29.5%) with the order inside blocks; the first two attempts were not rerun on the new start |
-| Bar 2, no shift-mode hold violation | met on this run | no shift-mode hold endpoint below zero at either corner; the stock chains leave 3 at the fast corner |
+| Baseline routes clean | met | zero detailed-routing violations at the stock iteration limit in every routed run; the baseline passes the DRC deck (0 markers), routing, equivalence and clock slew (worst 66 ps against 150 ps) |
+| Baseline meets functional timing near its clock limit | not met | functional hold met at every corner; setup at the slow corner misses by 0.439 ns (49 endpoints, TNS -9.151 ns), while the 10.0 ns candidate of the same run meets by +0.012 ns |
+| Noise band | run | seeds 2 and 3 give every sign-off figure equal to the baseline's (band zero); the reversed stock chains move setup TNS by 9 ns |
+| `escan stitch` and `escan reorder` at full size | run | stitch 12.3 s, reorder 275 s with the order inside blocks (22 s of it) |
+| Bar 1, scan wire 10% below the stock order | not met, third attempt | routed 304,898 um against 235,622 um (+29.4%); whole blocks only +37.2%, gate cloning +31.8% |
+| Bar 2, no shift-mode hold violation | met | no shift-mode hold endpoint below zero at either corner; the stock chains leave 1 at the slow corner and 5 at the fast one |
 | Bar 3, lengths, balance and shifting | met | chains of 519 to 520, `escan check` and the shift testbench pass on the routed netlist; the stock chains fail both |
-| Bar 4, functional timing, DRC, area | not met | area +1.09%, functional hold met, but setup at the slow corner misses by 0.137 ns on one endpoint where the baseline meets; DRC not run; no band |
+| Bar 4, functional timing, DRC, area | met by the plan's rule | no figure worse than the baseline's, no new routing or DRC marker, area +0.68% (`runs/router/release/bar4.rst`); the baseline itself misses setup |
+| Equivalence of the tool's runs | fails | a loop through `scan_out[15]` in the written netlist (known issue 3) |
+| Electrical check at SRAM pins | fails in every run | baseline 1 SRAM output over 64 fF; tool's run 4 outputs and 2 inputs (known issue 4) |
 | Reduced router in CI | passes | stitch, reorder, flow, `escan check`, shift testbench and scan wirelength |
 | Planted faults | caught | 6 of 6 (`runs/faults.md`) |
-| Release 1.0 run from a clean checkout | not run | |
-| The scratchpad block, the netlist drop | not built | |
+| The scratchpad block, the netlist drop | not built | the next release |
 
 ## Known issues
 
 Each entry is a missed target, a failing or missing check, a part not yet
 built or a weakness found in a review or a run.
 
-1. Bar 1 is missed on the router after three attempts. On the second
-   round's 10.5 ns start the tool's whole pass with the order inside blocks
-   routes 306,631 um of scan wire against the stock chains' 236,795 um
-   (+29.5%). The wire budget on the new start prices contiguous gating
-   groups 22.2% above the stock order, and their spanning trees alone leave
-   the tool 3.0% above it (`runs/router/wire_budget.md`, section New start):
-   the interface FIFOs are gated one entry at a time and their entries are
-   interleaved bit by bit in the placement. Contiguous groups with whole
-   blocks and gate cloning by region were not rerun on the new start.
-2. The new frozen start and baseline are not committed. The clock study
-   points to 10.5 ns and 8.0 ns (Router rebuild, section Clock study,
-   second round), but the design's constraints, design file and limits
-   still hold 10.5 ns and 8.5 ns, and the seed reruns, the reversed chains,
-   the interleaved order and the gate-cloning run have not run there.
-3. Every routed run fails sign-off's constrained check on paths that cross
-   from `clk` into scan-data pins of `ni_clk` flops, with only hold cut at
-   those pins, and the electrical check on SRAM data pins (slew at
-   `A_DIN`, load at `A_DOUT`). Neither cause was traced to its end.
-4. Bar 4 is not met on the one judged run: its slow-corner setup misses by
-   0.137 ns on one endpoint where the baseline meets, and no DRC deck,
-   equivalence or band was run in the second round. The first round showed
-   the routed `clk` slack moving by 0.5 ns between periods 0.5 ns apart.
-5. The first-attempt run of the tool on the first round's start failed
-   global routing with 15 overflows; the cause was not traced.
-6. The stock stitcher reads falling-edge flops as rising and builds
+1. Bar 1 is missed on the router after three attempts. In the release run
+   the tool's whole pass with the order inside blocks routes 304,898 um of
+   scan wire against the stock chains' 235,622 um (+29.4%). The wire budget
+   on the release start prices contiguous gating groups 30.2% above the
+   stock order, and their spanning trees alone leave the tool about 10.1%
+   above it (Router rebuild, section Release 1.0 runs, Wire budget): the
+   interface FIFOs are gated one entry at a time and their entries are
+   interleaved bit by bit in the placement.
+2. The baseline misses functional setup at the slow corner by 0.439 ns at
+   10.5 ns, while the 10.0 ns candidate of the same run meets by 0.012 ns,
+   so the committed period is neither met nor the shortest. The routed
+   slack of the input paths from `link_out_ready` moves by about 0.5 ns
+   between runs whose periods differ by 0.5 ns, in both rounds of the
+   study. The period was not changed again, since every run rebuilds from
+   the start.
+3. Equivalence fails on every run of the tool: where the reorder puts a
+   hold cell in front of an output port, the port's old net keeps the
+   port's name on the driver side, and the written netlist reads as a loop
+   through `scan_out[15]`. The database is right and the shift testbench
+   passes on the netlist. Not fixed.
+4. Sign-off's electrical check still fails at SRAM pins after the added
+   repair at global route: SRAM outputs extract at up to 73.4 fF against
+   64 fF and two SRAM data inputs reach 0.693 ns against 0.595 ns in the
+   tool's run (one output at 69.6 fF in the baseline). The estimate at the
+   end of global route read 49 fF on such a net, whose buffer stands about
+   330 um from the SRAM pin across the channel's placement blockage. The
+   tool's run also ended global route with 7 slew and 1 capacitance
+   violations in the estimate; not traced.
+5. The interleaved gating order (information only) failed global routing
+   (GRT-0232) after its reorder added 3,396 hold cells on scan links
+   against 523 in the contiguous run, so it has no routed figure. The
+   hold cells are the likely cause; not traced further.
+6. `make full` ends with errors: the interleaved run above, and the two
+   judges of the stock chains, whose `escan check` and shift testbench
+   fail as a result (the judge target fails where sign-off's wrapper keeps
+   a FAIL verdict).
+7. The stock stitcher reads falling-edge flops as rising and builds
    rising-to-falling links without latches, so the stock chains fail
    `escan check` and the shift testbench. The SCANDEF that
    `scripts/stock_scandef.py` writes for them gives every chain one
    partition.
-7. The shift-mode exclusions are false paths inside one clock; their
+8. The shift-mode exclusions are false paths inside one clock; their
    evidence is the shift testbench's functional-activity check. The
    functional cut at the scan-data pins rests on the testbench assertion
    that `scan_en` stays at 0.
-8. `stitch` leaves Liberty's fanout, capacitance and slew limits to the
+9. `stitch` leaves Liberty's fanout, capacitance and slew limits to the
    flow's `repair_design`, which follows it. Reorder keeps every net's load
    count but does not check the capacitance or slew of a net whose wire
    grows.
-9. A clock root is refused only when no source reaches it in one polarity,
-   and a select held constant by an SDC is not seen by stitch.
-10. The shift testbench runs with zero delay, so a missing latch between two
+10. A clock root is refused only when no source reaches it in one polarity,
+    and a select held constant by an SDC is not seen by stitch.
+11. The shift testbench runs with zero delay, so a missing latch between two
     rising trees still shifts there.
-11. The reduced router is judged by CI's own checks and signoff's early
+12. The reduced router is judged by CI's own checks and signoff's early
     checks, not by a whole signoff run.
-12. The reorder's hold margins (0.15 ns and 0.005 ns a clock stage) come
-    from the thirteenth runs' measurement (`runs/router/scan_hold_margin.md`),
-    where no margin within the area budget left zero predicted misses; on
-    the new start they left none, on one run.
-13. The flow's hold margin at the SRAM inputs (0.25 ns) comes from the
+13. The reorder's hold margins (0.15 ns and 0.005 ns a clock stage) come
+    from the thirteenth runs' measurement (`runs/router/scan_hold_margin.md`);
+    on the release start they left no shift hold miss, on one run.
+14. The flow's hold margin at the SRAM inputs (0.25 ns) comes from the
     eleventh runs and was not measured again on the new floorplan.
-14. The banked scratchpad, the router netlist drop with a third virtual
-    channel and the release run from a clean checkout are not built or run.
+15. The flow's clock-sink repair (`flow/clock_sinks.tcl`) and post-route
+    repair (`flow/post_global_route.tcl`) have no test of their own; they
+    were run on saved databases of the second round and in every run of
+    the release.
+16. The banked scratchpad and the router netlist drop with a third virtual
+    channel are not built.
