@@ -407,41 +407,43 @@ interleaved link depends on the skew between two gated branches, which is
 known only once the tree is built, so use it only where ``escan reorder`` or
 your flow's hold repair with sign-off's derates follows.
 
-The table gives the figures that you can weigh. The routed figures come from
-runs with detailed routing stopped after iteration 4 on an earlier start of
-the router (Router baseline, sections Twelfth baseline and Thirteenth runs).
-No routed figure exists yet on the router's current start. The estimates are
-the link cost on the same placement, before resizing and the tree (Router
-scan wire budget, sections Results and Gate cloning). The clones are those of
-``clone_gates 150 16``. Each percentage compares with the stock stitcher's
-figure in the same column.
+The table gives the figures that you can weigh, from the router's release
+1.0 run (Router rebuild for a fixed baseline, section Release 1.0 runs).
+The link-cost estimates are the reorder's own cost before and after it ran
+on the built tree, from each run's ``4_1_cts.log``; the stock figure is the
+wire budget's on the same start. The clones are those of ``clone_gates 150
+16``. Each percentage compares with the stock stitcher's figure in the same
+column.
 
-.. table:: Scan wire by gating order on the router
+.. table:: Scan wire by gating order on the router, release 1.0 run
 
-   ======================================  ======================  ==================  ===================  ==================
-   Chains                                  Run                     Link-cost estimate  Routed scan wire     Shift-mode hold
-                                                                                                            below zero, slow /
-                                                                                                            fast
-   ======================================  ======================  ==================  ===================  ==================
-   stock stitcher                          twelfth runs, baseline  287,963 um          267,788 um           2 / 16 scan links
-   contiguous, stitch only                 twelfth runs            361,531 um (+26%)   341,218 um (+27.4%)  1 scan port / none
-   contiguous, stitch and reorder          twelfth runs            not estimated       336,625 um (+25.7%)  none / none
-   contiguous, clones, stitch and reorder  thirteenth runs         356,633 um (+24%)   338,338 um (+26.3%)  none / none
-   interleaved, stitch only                wire budget, groups on  234,134 um (-19%)   not routed           not timed
-                                           their chain but not
-                                           contiguous
-   ======================================  ======================  ==================  ===================  ==================
+   ======================================  ===================  ===================  ==================  =========
+   Chains                                  Link cost after      Routed scan wire     Shift-mode hold     Hold
+                                           reorder                                   below zero, slow /  cells on
+                                                                                     fast                scan links
+   ======================================  ===================  ===================  ==================  =========
+   stock stitcher                          258,747 um (stitch)  235,622 um           1 / 5               none
+   contiguous, whole blocks                306,182 um           323,256 um (+37.2%)  none / none         524
+   contiguous, order inside blocks         288,948 um           304,898 um (+29.4%)  none / none         523
+   contiguous, clones, whole blocks        294,762 um           310,484 um (+31.8%)  none / none         587
+   interleaved, order inside blocks        220,344 um           not routed           not timed           3,396
+   ======================================  ===================  ===================  ==================  =========
 
-The interleaved order has no routed figure yet, and its shift hold after the
-tree has not been timed on the router. A review found that the reorder's
-hold term may pull its groups contiguous again (Design review, section
-Review of an interleaved gating order).
+The interleaved order has no routed figure: its run failed global routing
+(GRT-0232), most likely on the 3,396 hold cells that its links between
+gated branches needed, against about 520 with contiguous groups. Its link
+cost is 24% below the contiguous order's, which is what you would give up
+for the gating rule, and the hold cells are what you would pay for it.
+A review found that the reorder's hold term may pull interleaved groups
+contiguous again (Design review, section Review of an interleaved gating
+order).
 
 Known limits
 ------------
 
 - Where placement interleaves entries gated one at a time, contiguous groups
-  cost more scan wire than the stock order (25.7 to 27.4% on the router).
+  cost more scan wire than the stock order (29.4 to 37.2% routed on the
+  router's release 1.0 run).
 - ``escan stitch`` leaves Liberty's fanout, capacitance and slew limits to
   the ``repair_design`` that follows it. Run after repair, it would break
   them.
@@ -473,6 +475,12 @@ Known limits
 - ``-previous`` has not been run on a netlist drop of a full-size block. The
   report does not yet count the surviving flops that changed chain or
   neighbour, which the specification promises.
-- Gate clones add clock-tree wire. On the router, detailed routing left 969
-  violations after iteration 4 with clones against 185 without (Router
-  baseline, section Thirteenth runs), and the routed scan wire did not fall.
+- Gate clones add clock-tree wire. In the router's release 1.0 run the run
+  with clones routed clean, but its detailed routing took 2 h 9 min against
+  1 h 16 min for the judged run, its area was 0.63% higher, and its routed
+  scan wire (310,484 um) was above the judged run's 304,898 um.
+- Where ``escan reorder`` puts a hold cell in front of an output port, the
+  port's old net keeps the port's name, and ``write_verilog`` then writes a
+  netlist that reads as a loop through the port (equivalence fails on it in
+  the router's release 1.0 run; the database is right). Rename that net
+  before you write the netlist, until this is fixed.
