@@ -406,6 +406,13 @@ These fixes change the flow after the frozen start and the functional
 constraints that the start's timing-driven steps read, so the start, the
 baseline and every run on them are rebuilt by the release run.
 
+In the release run (next section) the crossing check passed in every run,
+every register clock pin stayed at or under 70 ps at the typical corner,
+and the SRAM pins improved but still fail: one to four SRAM outputs over
+64 fF (up to 73.4 fF) and, in the tool's run, two SRAM inputs over the slew
+limit. The margin of 35% at global route is not enough where a buffer
+cannot stand near the SRAM pin.
+
 Release 1.0 runs
 ----------------
 
