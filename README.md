@@ -132,8 +132,8 @@ Figures of earlier starts are superseded and stay in the records.
 | Bar 2, no shift-mode hold violation | met | no shift-mode hold endpoint below zero at either corner; the stock chains leave 1 at the slow corner and 5 at the fast one |
 | Bar 3, lengths, balance and shifting | met | chains of 519 to 520, `escan check` and the shift testbench pass on the routed netlist; the stock chains fail both |
 | Bar 4, functional timing, DRC, area | met by the plan's rule | no figure worse than the baseline's, no new routing or DRC marker, area +0.68% (`runs/router/release/bar4.rst`); the baseline itself misses setup |
-| Equivalence of the tool's runs | fails | a loop through `scan_out[15]` in the written netlist (known issue 3) |
-| Electrical check at SRAM pins | fails in every run | baseline 1 SRAM output over 64 fF; tool's run 4 outputs and 2 inputs (known issue 4) |
+| Equivalence of the tool's runs | fails | a loop through `scan_out[15]` in the written netlist (known issues, item 3) |
+| Electrical check at SRAM pins | fails in every run | baseline 1 SRAM output over 64 fF; tool's run 4 outputs and 2 inputs (known issues, item 4) |
 | Reduced router in CI | passes | stitch, reorder, flow, `escan check`, shift testbench and scan wirelength |
 | Planted faults | caught | 6 of 6 (`runs/faults.md`) |
 | The scratchpad block, the netlist drop | not built | the next release |
