@@ -4,6 +4,9 @@
 # usage: judge.sh VARIANT SCANDEF OUT
 #   Traces the chains against the SCANDEF, shifts them in zero-delay
 #   simulation of the final netlist and measures the routed scan wirelength.
+#   A check that runs and fails is a result: it is kept in OUT/summary.txt
+#   with a last line JUDGE PASS or JUDGE FAIL, and the script succeeds. It
+#   fails when an input is missing or a check gives no verdict.
 
 variant=$1
 scandef=$2
@@ -20,9 +23,15 @@ rm -rf "$out"
 mkdir -p "$out"
 passed=0
 failed=0
+broken=0
 
+# A check without a verdict ran into trouble, which is no result
 result() {
-  if [ "$2" -eq 0 ]; then
+  if [ "$2" -eq 2 ]; then
+    echo "ERROR $1 gave no verdict: see $3" | tee -a "$out/summary.txt"
+    tail -5 "$3"
+    broken=$((broken + 1))
+  elif [ "$2" -eq 0 ]; then
     echo "PASS $1" | tee -a "$out/summary.txt"
     passed=$((passed + 1))
   else
@@ -45,7 +54,14 @@ sha256sum $results/6_final.odb $results/6_final.v "$scandef" > "$out/inputs.sha2
 echo "judge: escan check on $variant"
 bin/escan check -db $results/6_final.odb -spec $spec -scandef "$scandef" \
   -slow_liberty "$slow" -fast_liberty "$fast" -out "$out/check" > "$out/check.log" 2>&1
-result escan_check $? "$out/check.log"
+if grep -qx "CHECK PASS" "$out/check.log"; then
+  status=0
+elif grep -q "^CHECK FAIL: " "$out/check.log"; then
+  status=1
+else
+  status=2
+fi
+result escan_check $status "$out/check.log"
 
 # Shift every chain in zero-delay simulation
 echo "judge: shift testbench on the routed netlist of $variant"
@@ -53,9 +69,15 @@ python3 scripts/shift_bench.py --scandef "$scandef" --netlist $results/6_final.v
   --scan-in scan_in --scan-out scan_out --scan-enable scan_en --test-mode test_mode \
   --test-clock test_clk --max-length "$max_length" --liberty "$typical" \
   --out "$out/shift" --run > "$out/shift.log" 2>&1
-status=$?
-grep -qx "SHIFT PASS" "$out/shift.log" || status=1
-grep -q "SHIFT FAIL" "$out/shift.log" && status=1
+code=$?
+# Only the simulation's own verdict counts as a result
+if grep -qx "SHIFT PASS" "$out/shift.log" && [ "$code" -eq 0 ]; then
+  status=0
+elif grep -qE "^SHIFT FAIL: .* \([0-9]+ errors\)$" "$out/shift.log"; then
+  status=1
+else
+  status=2
+fi
 result shift_bench $status "$out/shift.log"
 
 # Measure the routed scan wirelength
@@ -64,8 +86,15 @@ openroad -python -no_splash -exit scripts/scan_wirelength.py --db $results/6_fin
   --scandef "$scandef" --liberty "$typical" --json "$out/wirelength.json" \
   --report "$out/wirelength.rpt" > "$out/wirelength.log" 2>&1
 status=$?
-[ -s "$out/wirelength.json" ] || status=1
+[ -s "$out/wirelength.json" ] || status=2
+[ "$status" -ne 0 ] && status=2
 result scan_wirelength $status "$out/wirelength.log"
 
-echo "$passed passed, $failed failed" | tee -a "$out/summary.txt"
-[ "$failed" -eq 0 ]
+echo "$passed passed, $failed failed, $broken without a verdict" | tee -a "$out/summary.txt"
+if [ "$broken" -ne 0 ]; then
+  exit 1
+elif [ "$failed" -eq 0 ]; then
+  echo "JUDGE PASS" | tee -a "$out/summary.txt"
+else
+  echo "JUDGE FAIL" | tee -a "$out/summary.txt"
+fi
