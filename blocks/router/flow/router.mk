@@ -39,7 +39,7 @@ ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys 
   router-judge-baseline router-judge-escan router-escan-reorder router-judge-escan-reorder \
   router-signoff-escan-reorder router-judge-reverse router-escan-clone \
   router-judge-escan-clone router-signoff-escan-clone router-escan-interleave \
-  router-judge-escan-interleave router-signoff-escan-interleave router-wire-budget \
+  router-judge-escan-interleave router-signoff-escan-interleave router-interleave-outcome router-wire-budget \
   router-bar4 router-escan-inner router-judge-escan-inner router-signoff-escan-inner
 
 # SRAM Liberty copies with a readable load limit
@@ -178,6 +178,22 @@ router-judge-escan-interleave: router-escan-interleave
 router-signoff-escan-interleave: router-escan-interleave
 	$(call ROUTER_SIGNOFF,escan_interleave)
 
+# The interleaved order's outcome. Its flow may stop, as global routing did
+# when its hold cells crowded the rows, and that stop is its result, kept
+# with the flow's error lines in build/judge/router-escan_interleave.outcome.
+ROUTER_INTERLEAVE_OUTCOME := build/judge/router-escan_interleave.outcome
+
+router-interleave-outcome: router-start
+	mkdir -p build/judge
+	if $(MAKE) router-judge-escan-interleave router-signoff-escan-interleave; then \
+	  echo "ROUTED: judged and signed off" > $(ROUTER_INTERLEAVE_OUTCOME); \
+	else \
+	  { echo "STOPPED: the flow, judge or sign-off of escan_interleave failed"; \
+	    grep -h "^\[ERROR\|^Error" $(ROUTER_WORK)/logs/ihp-sg13g2/router/escan_interleave/*.log \
+	      || echo "no error line in the flow's logs"; } > $(ROUTER_INTERLEAVE_OUTCOME); \
+	fi
+	cat $(ROUTER_INTERLEAVE_OUTCOME)
+
 # Sign-off of the baseline in a fresh process, then slack totals and shift
 # hold classes from sign-off's own views. A FAIL verdict is a result, kept
 # in the folder's verdict.txt, and the target fails only when sign-off
@@ -258,15 +274,15 @@ router-reduced:
 router-wire-budget: router-baseline
 	openroad -no_init -no_splash -exit scripts/wire_budget.tcl
 
-# Clock study: the committed periods (clk 10.5 ns, ni_clk 8.0 ns) are the
+# Clock study: the committed periods (clk 10.0 ns, ni_clk 8.0 ns) are the
 # baseline itself, and the candidate beside them is the next shorter clk
 # period. The other candidates of the study stay as targets of their own
-# (router-period-11.0_8.0, router-period-escan-10.5_8.0 and so on).
-ROUTER_PERIOD_STUDY := router-period-10.0_8.0
+# (router-period-10.5_8.0, router-period-escan-10.0_8.0 and so on).
+ROUTER_PERIOD_STUDY := router-period-9.5_8.0
 
 # Every full-size result of the router, the judged runs first
 router-all: router-baseline router-escan-inner router-reruns router-signoff-escan-inner \
   router-judge-escan-inner router-band router-bar4 router-judge-baseline \
   router-judge-reverse router-signoff-escan-reorder router-judge-escan-reorder \
-  router-signoff-escan-clone router-judge-escan-clone router-signoff-escan-interleave \
-  router-judge-escan-interleave router-wire-budget router-reduced $(ROUTER_PERIOD_STUDY)
+  router-signoff-escan-clone router-judge-escan-clone router-interleave-outcome \
+  router-wire-budget router-reduced $(ROUTER_PERIOD_STUDY)
