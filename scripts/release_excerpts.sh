@@ -5,8 +5,9 @@
 #   Writes into OUT, from the build folder BUILD of a make full run: each
 #   sign-off folder's verdict lines (scripts/signoff_excerpt.py) and slack
 #   totals, each judge's summary and routed scan wirelength, the noise band,
-#   the bar 4 table, the wire budget's summary, and the detailed-routing and
-#   reorder times from the flow logs. Fails when any of these is missing.
+#   the interleaved order's outcome, the bar 4 table, the wire budget, and
+#   the detailed-routing and reorder times from the flow logs. Fails when
+#   any of these is missing.
 set -euo pipefail
 build=$1
 out=$2
@@ -35,6 +36,10 @@ for folder in "$build"/judge/router-*/; do
   need "$folder/summary.txt" && cp "$folder/summary.txt" "$out/judge_$name.txt"
   need "$folder/wirelength.json" && cp "$folder/wirelength.json" "$out/wirelength_$name.json"
 done
+need "$build/judge/router-escan_interleave.outcome" \
+  && cp "$build/judge/router-escan_interleave.outcome" "$out/interleave_outcome.txt"
+need "$build/eval/wire_budget/budget.txt" && cp "$build/eval/wire_budget/budget.txt" "$out/wire_budget.txt"
+need "$build/eval/wire_budget/budget.tsv" && cp "$build/eval/wire_budget/budget.tsv" "$out/wire_budget.tsv"
 need "$build/signoff/router-band.txt" && cp "$build/signoff/router-band.txt" "$out/band.txt"
 need "$build/signoff/router-bar4.rst" && cp "$build/signoff/router-bar4.rst" "$out/bar4.rst"
 # Detailed-routing and reorder times
