@@ -16,6 +16,13 @@
 # sped up, then slew and capacitance again for the hold cells, each
 # followed by legalisation and an incremental global route as in the stock
 # step.
+#
+# Setup comes last, to a margin over the estimate. In the release 1.0 run
+# these repairs took the flow's worst setup slack from +0.05 ns to -0.06 ns,
+# and sign-off's extracted slack on the worst paths (port inputs through
+# chains of placement buffers into the output data registers) read up to
+# 0.43 ns below the flow's estimate (runs/router/rebuild.rst, section Setup
+# after global route). The margin is set from that gap.
 
 set margin $::env(POST_GRT_DESIGN_MARGIN)
 
@@ -39,6 +46,9 @@ post_grt_reroute
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 post_grt_reroute
 repair_design -cap_margin $margin -slew_margin $margin -verbose
+post_grt_reroute
+repair_timing -setup_margin $::env(POST_GRT_SETUP_MARGIN) \
+  -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 post_grt_reroute
 post_grt_violations "after"
 report_worst_slack -max

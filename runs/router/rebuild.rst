@@ -586,3 +586,54 @@ Baseline 1 h 15 min, reversed 1 h 37 min, tool's whole pass 1 h 16 min,
 whole blocks 1 h 39 min, clones 2 h 9 min, 10.0 ns candidate 1 h 37 min,
 with six or seven detailed routes side by side on 15 cores; the seed
 reruns, two side by side, 56 min each. Every run ended at zero violations.
+
+Setup after global route
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read from the release 1.0 run's global-route logs and sign-off folders
+after it ended. The stock step's timing repair at global route ends at the
+flow's margin, +0.050 ns of estimated setup slack, in every run. The
+repairs of ``flow/post_global_route.tcl`` that follow it (slew and
+capacitance, hold, slew and capacitance again) leave the flow's own worst
+setup slack below zero, and nothing repairs setup after them. Sign-off's
+extracted slack on the routed block then reads lower still:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow's worst setup slack at the end of global route
+     - Sign-off, slow corner
+   * - Baseline (10.5 ns)
+     - -0.06 ns
+     - -0.439 ns
+   * - Reversed stock chains
+     - -0.07 ns
+     - -0.072 ns
+   * - Tool's whole pass
+     - -0.03 ns
+     - -0.235 ns
+   * - Whole blocks only
+     - -0.08 ns
+     - -0.244 ns
+   * - Gate cloning by region
+     - -0.06 ns
+     - -0.490 ns
+   * - 10.0 ns candidate
+     - 0.00 ns
+     - +0.012 ns
+
+The worst sign-off paths of every failing run start at ``link_out_ready[3]``
+and reach the output data registers through a chain of nine placement
+buffers, mostly ``sg13g2_buf_1`` driving eight loads each at slews of 0.3
+to 0.65 ns, on the select line of the output multiplexers. A few
+percent of wire capacitance more in extraction than in the estimate adds up
+over those stages, so the gap between the flow's estimate and sign-off
+goes from nothing to 0.43 ns, and whether a run meets setup at sign-off
+turns on how repair happened to size that one tree.
+
+Fix for the next run: the post-route hook ends with one more timing repair,
+setup to a margin of 0.4 ns over the estimate (``POST_GRT_SETUP_MARGIN``,
+the largest gap seen, rounded down) and hold to the flow's margin, then
+legalisation and an incremental global route. The margin applies to the
+baseline and the tool's runs alike, and to the clock study's candidates.

@@ -93,5 +93,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(ROUTER_ROOT)/flow/pre_global_route.tcl
 # the global-route estimate (see flow/post_global_route.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(ROUTER_ROOT)/flow/post_global_route.tcl
 export POST_GRT_DESIGN_MARGIN = 35
+export POST_GRT_SETUP_MARGIN = 0.4
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export OR_SEED ?= 1
