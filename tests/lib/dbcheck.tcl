@@ -788,8 +788,40 @@ proc ::test::hand_stitch {enable_port chains} {
             set launch $element
         }
         set bterm [$block findBTerm $out_port]
+        set old [$bterm getNet]
         $bterm disconnect
         $bterm connect $net
+        sweep_tie $old
+    }
+}
+
+# Delete a net left with no load, with the tie cell or buffers that drive
+# it, as the stitch's sweep does. A net that kept the port's name would
+# otherwise be joined to the port in a Verilog netlist.
+proc ::test::sweep_tie {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                return
+            }
+            set driver [$iterm getInst]
+        }
+        set next "NULL"
+        if {$driver ne ""} {
+            if {![string match *tie* [[$driver getMaster] getName]]
+                    && ![string match *buf* [[$driver getMaster] getName]]} {
+                return
+            }
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set next [$iterm getNet]
+                }
+            }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $next
     }
 }
 

@@ -96,8 +96,42 @@ proc ::escan::journal::validate {args} {
         }
         incr index
     }
+    PortNames
     VirtualReset
     return $index
+}
+
+# Refuse a list that leaves a port off the net that bears its name while
+# that net lives on. A Verilog netlist joins a port and the net of its name
+# into one wire, so the two nets would short.
+proc ::escan::journal::PortNames {} {
+    variable ops
+    variable class
+    variable block
+    variable vport
+
+    # Find the ports that the list moves or names a new net after
+    set ports [array names vport]
+    foreach entry $ops {
+        if {[lindex $entry 0] eq "net_create"
+                && [$block findBTerm [lindex $entry 1]] ne "NULL"} {
+            lappend ports [lindex $entry 1]
+        }
+    }
+
+    foreach port [lsort -unique $ports] {
+        set net [PortNet $port]
+        if {$net eq $port || [lindex [NetState $port] 0] ni {db new}} {
+            continue
+        }
+        set held [expr {$net eq "" ? "no net" : "net $net"}]
+        set message "escan: the edits leave port $port on $held while the\
+            net $port lives on, so a Verilog netlist would join the two nets"
+        if {$class eq "changes"} {
+            error $message {} {ESCAN INPUT changes}
+        }
+        error $message {} {ESCAN INTERNAL}
+    }
 }
 
 proc ::escan::journal::Block {class} {
