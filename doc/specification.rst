@@ -570,9 +570,16 @@ After the reorder, every scan endpoint (scan-data pins, latch data pins and
 scan-out ports) is timed in shift mode at both corners. An endpoint below
 its link's hold margin at either corner gets hold cells on a new net that
 drives only its scan-data pin, until it reaches the margin at both corners
-or shift setup slack runs out. New cells are legalised with every other
-cell locked. A path that cannot be fixed is listed with its reason (a
-dont-touch net, a setup limit, a port budget).
+or shift setup slack runs out. At a scan-out port, the port keeps its net,
+which may bear the port's name. The hold cell drives that net, and the
+net's driver and its other loads move to the new net ``escan_net_K``. No
+port ever leaves a net that bears its name while that net lives on, since a
+Verilog netlist would then join the two nets into one. New cells are
+legalised with every other cell locked. A path that cannot be fixed is
+listed with its reason (a dont-touch net, a dont-touch cell, a setup limit,
+a port budget, or a scan-in port on the scan-out port's net). At a
+scan-out port, a dont-touch cell is one that has any pin on the port's net,
+because that pin would have to move.
 
 Order inside blocks
 ~~~~~~~~~~~~~~~~~~~
@@ -900,7 +907,11 @@ driver, and supply pins and supply nets are never edited. The tool plans all edi
 them (no dont-touch instance or net is touched, every new master has slow and
 fast Liberty, every new name is unused), and applies them. An error during
 the apply undoes the journal in reverse, so the database is either fully
-edited or untouched. The results are written after the apply. Where one of
+edited or untouched. The check also refuses a journal that leaves a port
+on a net other than the one that bears its name while that net lives on,
+because a Verilog netlist would join the two nets. In ``stitch`` and
+``reorder`` this is an internal error and nothing is applied. In
+``replay`` it is a ``changes`` error. The results are written after the apply. Where one of
 them cannot be written (the ``-out`` folder has gone or a result path is a
 folder), every edit of the run is undone, the result files that it wrote are
 removed, and the command stops with a ``file`` error that names the folder.

@@ -290,8 +290,9 @@ every hold path left open carries a reason.
                      rising-to-falling link crosses trees, or a   or none
                      pinned dont-touch link keeps no latch
    ``hold``          reorder leaves a scan endpoint below the     its slack and ``dont-touch net``, ``dont-touch cell``,
-                     hold margin                                  ``setup limit``, ``port budget`` or ``below the hold
-                                                                  margin after N rounds of hold cells``
+                     hold margin                                  ``setup limit``, ``port budget``, ``scan-in port on
+                                                                  its net`` or ``below the hold margin after N rounds
+                                                                  of hold cells``
    ``dropped_name``  a name of the ``-previous`` SCANDEF is gone  ``not in the netlist``, ``no longer a scan cell`` or
                                                                   ``lockup latch of the earlier netlist, derived again``
    ================  ===========================================  ==========================================================

@@ -174,6 +174,75 @@ proc ::escan::plan::PortDisconnect {port} {
     lappend orphans $net
 }
 
+# Signal pins and ports on a net after the planned edits, as INST/PIN
+# with 1 for a driver and 0 for a load, and as port names
+proc ::escan::plan::NetPins {name} {
+    variable block
+    variable pin_net
+    variable port_net
+    set pins {}
+    set ports {}
+
+    # Keep the database's pins that the plan leaves in place
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {![info exists pin_net($key)]} {
+                dict set pins $key [$iterm isOutputSignal]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {![info exists port_net([$bterm getName])]} {
+                lappend ports [$bterm getName]
+            }
+        }
+    }
+
+    # Add the pins that the plan puts there
+    foreach key [array names pin_net] {
+        if {$pin_net($key) eq $name} {
+            set split [string last / $key]
+            dict set pins $key [PinDrives [string range $key 0 [expr {$split - 1}]] \
+                [string range $key [expr {$split + 1}] end]]
+        }
+    }
+    foreach port [array names port_net] {
+        if {$port_net($port) eq $name} {
+            lappend ports $port
+        }
+    }
+    return [list [lsort -stride 2 -index 0 $pins] [lsort $ports]]
+}
+
+# Whether a pin is an output, for a cell in the design or planned
+proc ::escan::plan::PinDrives {inst pin} {
+    variable block
+    set handle [$block findInst $inst]
+    if {$handle ne "NULL"} {
+        set master [$handle getMaster]
+    } else {
+        set master ""
+        foreach entry [::escan::journal::ops] {
+            if {[lindex $entry 0] eq "inst_create" && [lindex $entry 1] eq $inst} {
+                set master [[$block getDataBase] findMaster [lindex $entry 2]]
+            }
+        }
+        if {$master eq "" || $master eq "NULL"} {
+            error "escan: planned pin $inst/$pin belongs to no known cell" {} \
+                {ESCAN INTERNAL}
+        }
+    }
+    set mterm [$master findMTerm $pin]
+    if {$mterm eq "NULL"} {
+        error "escan: cell $inst has no pin $pin" {} {ESCAN INTERNAL}
+    }
+    return [expr {[$mterm getIoType] eq "OUTPUT"}]
+}
+
 # Move an input pin onto a net, leaving it alone when it is there already
 proc ::escan::plan::Drive {inst pin net} {
     set current [PinNet $inst $pin]

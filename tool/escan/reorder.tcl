@@ -1608,6 +1608,10 @@ proc ::escan::reorder::FixHold {} {
         dict set reasons $name "dont-touch cell"
         continue
       }
+      if {$kind eq "port" && [set fixed [PortNetFixed $net $inst]] ne ""} {
+        dict set reasons $name $fixed
+        continue
+      }
 
       # Take cells, largest that the shortfall needs, while setup allows
       set cells {}
@@ -1713,8 +1717,9 @@ proc ::escan::reorder::EndpointNames {} {
   return $owners
 }
 
-# Put one hold cell ahead of an endpoint, on a new net that drives only
-# the endpoint
+# Put one hold cell ahead of an endpoint. A scan-data pin moves to a new
+# net that the cell drives. A scan-out port stays on its net, and the cell
+# drives that net.
 proc ::escan::reorder::HoldCell {id master} {
   variable endpoint
   set pins [::escan::liberty::buffer_pins $master]
@@ -1730,12 +1735,31 @@ proc ::escan::reorder::HoldCell {id master} {
       [expr {round($y * $::escan::model::dbu)}] R0
   }
   ::escan::journal::add net_create $net
-  ::escan::plan::Connect $name [dict get $pins in] $endpoint($id,net)
-  ::escan::plan::Connect $name [dict get $pins out] $net 0
   if {$kind eq "port"} {
-    ::escan::plan::PortDisconnect $inst
-    ::escan::plan::PortConnect $inst $net
+
+    # Keep the port on its net, which may bear the port's name, and move
+    # the net's driver and other loads ahead of the hold cell instead
+    set named $endpoint($id,net)
+    lassign [::escan::plan::NetPins $named] others ports
+    dict for {key drives} $others {
+      set split [string last / $key]
+      set other [string range $key 0 [expr {$split - 1}]]
+      set other_pin [string range $key [expr {$split + 1}] end]
+      ::escan::plan::Disconnect $other $other_pin [expr {!$drives}]
+      ::escan::plan::Connect $other $other_pin $net [expr {!$drives}]
+    }
+    foreach port $ports {
+      if {$port ne $inst} {
+        ::escan::plan::PortDisconnect $port
+        ::escan::plan::PortConnect $port $net
+      }
+    }
+    ::escan::plan::Connect $name [dict get $pins in] $net
+    ::escan::plan::Connect $name [dict get $pins out] $named 0
+    set net $named
   } else {
+    ::escan::plan::Connect $name [dict get $pins in] $endpoint($id,net)
+    ::escan::plan::Connect $name [dict get $pins out] $net 0
     ::escan::plan::Disconnect $inst $pin
     ::escan::plan::Connect $inst $pin $net
   }
@@ -1743,6 +1767,27 @@ proc ::escan::reorder::HoldCell {id master} {
   lappend ::escan::model::chain($endpoint($id,chain),hold_cells) $name
   ::escan::margin::add_hold_cell [SinkName $endpoint($id,sink)] $name
   return $name
+}
+
+# Why a hold cell cannot go ahead of a scan-out port, or empty. Every pin of
+# the port's net but the port itself moves ahead of the cell, so none of
+# them may belong to a dont-touch cell, and an input port must not leave a
+# net that may bear its name.
+proc ::escan::reorder::PortNetFixed {net port} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      return "dont-touch cell"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] ne $port && [$bterm getIoType] ne "OUTPUT"} {
+      return "scan-in port on its net"
+    }
+  }
+  return ""
 }
 
 # Scan endpoints still below the margin, with the reason each stays open
