@@ -603,7 +603,8 @@ A fixed link is never changed. These links are fixed:
   dont-touch, a link out of a dont-touch scan cell, and a link whose
   driver's tap net is dont-touch;
 - a link from a scan-in port or into a scan-out port whose net is
-  dont-touch;
+  dont-touch, and a link into a scan-out port whose net bears the port's
+  name, since the port never leaves that net while it lives on;
 - the link from a cell into the lockup latch that it launches;
 - a link between two cells of one segment, and where a lockup latch stands
   between them, the links into and out of that latch.

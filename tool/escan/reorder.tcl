@@ -389,6 +389,11 @@ proc ::escan::reorder::FixedLink {block a b} {
   if {$node($b,kind) in {cell out} && $node($b,sink_dont_touch)} {
     return 1
   }
+
+  # A scan-out port on the net of its own name cannot leave it
+  if {$node($b,kind) eq "out" && $node($b,sink_net) eq $node($b,name)} {
+    return 1
+  }
   if {$node($b,kind) eq "cell" && $cell($node($b,cell),dont_touch)} {
     return 1
   }
