@@ -100,14 +100,14 @@ content of one of its inputs changes.
 | `router-escan` | `escan stitch` on the frozen start and the same flow |
 | `router-escan-reorder` | `escan stitch`, then `escan reorder` after the tree moving whole blocks only, in the same flow |
 | `router-escan-inner`, `router-signoff-escan-inner`, `router-judge-escan-inner` | the tool's whole pass with the order inside blocks (the judged run), its sign-off and its judge |
-| `router-escan-interleave`, `router-signoff-escan-interleave`, `router-judge-escan-interleave` | the whole pass with `gating_order interleaved`, for information |
+| `router-escan-interleave`, `router-signoff-escan-interleave`, `router-judge-escan-interleave`, `router-interleave-outcome` | the whole pass with `gating_order interleaved`, for information; the last keeps its outcome (routed, or the flow's error lines where it stops) in `build/judge/router-escan_interleave.outcome` |
 | `router-escan-clone`, `router-signoff-escan-clone`, `router-judge-escan-clone` | the same whole pass with `clone_gates 150 16` added to the chain specification, its sign-off and its judge |
 | `router-signoff-baseline`, `router-signoff-escan`, `router-signoff-escan-reorder` | `signoff` on each, then slack totals and shift-mode hold by class |
-| `router-judge-baseline`, `router-judge-escan`, `router-judge-escan-reorder`, `router-judge-reverse` | `escan check`, the shift testbench and the routed scan wirelength on each |
+| `router-judge-baseline`, `router-judge-escan`, `router-judge-escan-reorder`, `router-judge-reverse` | `escan check`, the shift testbench and the routed scan wirelength on each; a check that fails is kept as JUDGE FAIL in the folder's `summary.txt`, and the target fails only when a check gives no verdict |
 | `router-band` | sign-off of the seed reruns and the noise band |
 | `router-bar4` | the bar 4 table of the tool's stitch-and-reorder run against the baseline and its seed reruns, in `build/signoff/router-bar4.rst` (`scripts/bar4_table.py --help` gives the rules) |
 | `router-wire-budget` | the wire budget and the gating groups' spanning trees on the frozen start |
-| `router-period-10.0_8.0` | the clock study's candidate beside the committed periods, a complete flow from synthesis with its sign-off (other candidates: `router-period-CLK_NICLK`) |
+| `router-period-9.5_8.0` | the clock study's candidate beside the committed periods, a complete flow from synthesis with its sign-off (other candidates: `router-period-CLK_NICLK`) |
 | `full` | every result above from committed files |
 
 ## Status
