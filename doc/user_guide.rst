@@ -480,8 +480,8 @@ Known limits
   with clones routed clean, but its detailed routing took 2 h 9 min against
   1 h 16 min for the judged run, its area was 0.63% higher, and its routed
   scan wire (310,484 um) was above the judged run's 304,898 um.
-- Where ``escan reorder`` puts a hold cell in front of an output port, the
-  port's old net keeps the port's name, and ``write_verilog`` then writes a
-  netlist that reads as a loop through the port (equivalence fails on it in
-  the router's release 1.0 run; the database is right). Rename that net
-  before you write the netlist, until this is fixed.
+- Once your flow has buffered a scan-out port, the port's net bears the
+  port's name. ``escan reorder`` then keeps the chain's last cell before that
+  port, and a hold cell there drives the port's own net. The reorder's link
+  cost prices that last link from the buffer's output, so its estimate
+  leaves out the wire from the last cell to the port buffer.
