@@ -1,0 +1,180 @@
+# Repair after global routing
+
+source [file join [file dirname [file normalize [info script]]] .. lib setup.tcl]
+
+# The case's own limits, from its SDC
+set cap_limit 0.05
+set slew_limit 0.4
+
+# Open the long-net case, placed, and global-route it unless told not to
+proc open_case {route} {
+    set_thread_count 1
+    ::test::case_open post_global_route
+    define_corners slow fast
+    foreach path [::test::slow_libs] {
+        read_liberty -corner slow $path
+    }
+    foreach path [::test::fast_libs] {
+        read_liberty -corner fast $path
+    }
+    set ::env(PLATFORM_DIR) [::test::platform]
+    source [file join $::test::root flow layer_rc.tcl]
+    read_sdc [file join $::test::cases post_global_route.sdc]
+    source [file join $::env(PLATFORM_DIR) make_tracks.tcl]
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    if {$route} {
+        global_route
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+
+    # Take the router's settings for the hook
+    set ::env(POST_GRT_DESIGN_MARGIN) 35
+    set ::env(HOLD_SLACK_MARGIN) 0.05
+}
+
+# Source the hook, keeping the lines it prints about violations
+proc run_hook {} {
+    set ::hook_lines {}
+    rename ::puts ::test_puts
+    proc ::puts {args} {
+        if {[string match post_global_route:* [lindex $args end]]} {
+            lappend ::hook_lines [lindex $args end]
+        }
+        ::test_puts {*}$args
+    }
+    set code [catch {uplevel #0 [list source [file join $::test::root flow post_global_route.tcl]]} message]
+    rename ::puts {}
+    rename ::test_puts ::puts
+    return [list $code $message]
+}
+
+# Violation counts that the hook printed for one label
+proc hook_counts {label} {
+    foreach line $::hook_lines {
+        if {[regexp "^post_global_route: $label: (\\d+) slew, (\\d+) capacitance violations$" $line -> slew cap]} {
+            return [list $slew $cap]
+        }
+    }
+    error "the hook printed no '$label' counts"
+}
+
+# Slew and capacitance of every checked pin, read from the timer's report
+# with the limits lowered until every pin is listed
+proc pin_loads {} {
+    set_max_capacitance 1e-6 [current_design]
+    set_max_transition 1e-6 [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -digits 5
+    set text [sta::redirect_string_end]
+    set_max_capacitance $::cap_limit [current_design]
+    set_max_transition $::slew_limit [current_design]
+    set values [dict create slew {} capacitance {}]
+    set section ""
+    foreach line [split $text \n] {
+        if {[regexp {^max (slew|capacitance)$} [string trim $line] -> section]} {
+            continue
+        }
+        if {[regexp {^(\S+)\s+[-0-9.e]+\s+([-0-9.e]+)\s+[-0-9.e]+ \(VIOLATED\)} $line -> pin value]} {
+            if {$section eq ""} {
+                error "pin line before any section: $line"
+            }
+            dict lappend values $section [list $pin $value]
+        }
+    }
+    if {[llength [dict get $values slew]] == 0 || [llength [dict get $values capacitance]] == 0} {
+        error "the timer's report listed no pin:\n$text"
+    }
+    return $values
+}
+
+# Worst pin of a kind as a fraction of the case's limit
+proc worst_fraction {values kind limit} {
+    set worst {"" 0.0}
+    foreach entry [dict get $values $kind] {
+        if {[lindex $entry 1] / $limit > [lindex $worst 1]} {
+            set worst [list [lindex $entry 0] [expr {[lindex $entry 1] / $limit}]]
+        }
+    }
+    return $worst
+}
+
+proc worst_hold_slack {} {
+    sta::redirect_string_begin
+    report_worst_slack -min -digits 4
+    set text [sta::redirect_string_end]
+    if {![regexp {worst slack min (\S+)} $text -> slack]} {
+        error "no worst hold slack in: $text"
+    }
+    return $slack
+}
+
+# Signal nets with two or more pins and no global route
+proc unrouted_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[llength [$net getGuides]] == 0} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+test post_global_route_repairs_reported {the hook reports the case's slew and capacitance violations as fixed, the timer finds none left, hold is met and every net keeps a global route} -body {
+    open_case 1
+    set hold_before [worst_hold_slack]
+    ::test::expect {$hold_before < 0} "the case meets hold before the hook ($hold_before ns)"
+    lassign [run_hook] code message
+    ::test::expect {$code == 0} "the hook failed: $message"
+    lassign [hook_counts before] slew_before cap_before
+    lassign [hook_counts after] slew_after cap_after
+    ::test::expect {$slew_before > 0 && $cap_before > 0} "the case had $slew_before slew and $cap_before capacitance violations"
+
+    # Count again from a fresh estimate of the final routes
+    estimate_parasitics -global_routing
+    set values [pin_loads]
+    set over {}
+    foreach {kind limit} [list slew $::slew_limit capacitance $::cap_limit] {
+        foreach entry [dict get $values $kind] {
+            if {[lindex $entry 1] > $limit} {
+                lappend over "$kind [lindex $entry 0] [lindex $entry 1]"
+            }
+        }
+    }
+    set hold_after [worst_hold_slack]
+    set unrouted [unrouted_nets]
+    puts "hook: $slew_before slew and $cap_before capacitance violations before, $slew_after and $cap_after after;\
+        over the limits: $over; worst hold slack $hold_before ns, then $hold_after ns; unrouted: $unrouted"
+    list $slew_after $cap_after $over [expr {$hold_after >= 0}] $unrouted
+} -result {0 0 {} 1 {}}
+
+test post_global_route_keeps_margin {after the hook every pin's slew and capacitance stays 35% under the case's limits in the final global-route estimate} -body {
+    open_case 1
+    lassign [run_hook] code message
+    ::test::expect {$code == 0} "the hook failed: $message"
+    estimate_parasitics -global_routing
+    set values [pin_loads]
+    lassign [worst_fraction $values slew $::slew_limit] slew_pin slew_fraction
+    lassign [worst_fraction $values capacitance $::cap_limit] cap_pin cap_fraction
+    puts [format "worst slew %s at %.1f%% of the limit, worst capacitance %s at %.1f%%" \
+        $slew_pin [expr {100 * $slew_fraction}] $cap_pin [expr {100 * $cap_fraction}]]
+    list [expr {$slew_fraction <= 0.65}] [expr {$cap_fraction <= 0.65}]
+} -result {1 1}
+
+test post_global_route_fails_without_routes {the hook stops with the parasitics error and adds nothing when the session has no global routes} -body {
+    open_case 0
+    set instances [llength [[ord::get_db_block] getInsts]]
+    lassign [run_hook] code message
+    puts "hook without global routes: code $code, $message"
+    list $code [string match *EST-0005* $message] \
+        [expr {[llength [[ord::get_db_block] getInsts]] - $instances}] $::hook_lines
+} -result {1 1 0 {}}
+
+::test::finish

@@ -204,8 +204,12 @@ built or a weakness found in a review or a run.
 14. The flow's hold margin at the SRAM inputs (0.25 ns) comes from the
     eleventh runs and was not measured again on the new floorplan.
 15. The flow's clock-sink repair (`flow/clock_sinks.tcl`) and post-route
-    repair (`flow/post_global_route.tcl`) have no test of their own; they
-    were run on saved databases of the second round and in every run of
-    the release.
+    repair (`flow/post_global_route.tcl`) are tested on small hand-placed
+    cases, with two known misses. The clock-sink repair passes over a leaf
+    that stands exactly at its distance limit. The post-route repair
+    leaves the nets of the repeaters it inserts at up to 70.7% of the
+    case's capacitance limit in the final global-route estimate, over the
+    65% that its margin of 35% gives, and its closing count uses the bare
+    limit, so it reports them as clean.
 16. The banked scratchpad and the router netlist drop with a third virtual
     channel are not built.
