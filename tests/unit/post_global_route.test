@@ -32,6 +32,7 @@ proc open_case {route} {
     # Take the router's settings for the hook
     set ::env(POST_GRT_DESIGN_MARGIN) 35
     set ::env(HOLD_SLACK_MARGIN) 0.05
+    set ::env(POST_GRT_SETUP_MARGIN) 0.4
 }
 
 # Source the hook, keeping the lines it prints about violations
