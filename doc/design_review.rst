@@ -328,8 +328,8 @@ five findings below are all *serious*.
        asserts that ``scan_en`` stays at 0 in functional mode.
      - The testbench assertion, seen to fail with ``scan_en`` raised in
        mid-traffic (Router rebuild for a fixed baseline, section Fixes);
-       the release 1.0 baseline's functional hold reports at both corners
-       list no ``SCD`` endpoint (Router rebuild, section Release 1.0 runs,
+       the first release run's baseline functional hold reports at both corners
+       list no ``SCD`` endpoint (Router rebuild, section First release run,
        Baseline)
    * - Repair after ``reorder`` could run in the shift mode
      - Reading the shift constraints makes the test clock the session's
@@ -351,7 +351,7 @@ five findings below are all *serious*.
      - The stock steps stay on. Each candidate period runs as a complete
        flow from synthesis, and the chosen period's global-placement
        database becomes the frozen start.
-     - Router rebuild, sections Clock study and Release 1.0 runs, with each
+     - Router rebuild, sections Clock study and First release run, with each
        candidate's complete run (targets ``router-period-*``); in the
        release run the 10.0 ns candidate met functional setup where the
        10.5 ns baseline missed, so the committed period is not yet the
@@ -366,7 +366,7 @@ five findings below are all *serious*.
      - ``scripts/bar4_table.py``, seen to fail on a report with one moved
        marker at an equal count (``new_drc_marker`` in
        ``tests/checks/check_bar4_table.py``); the bar 4 table of the routed
-       runs (Router rebuild, section Release 1.0 runs, The tool's whole pass:
+       runs (Router rebuild, section First release run, The tool's whole pass:
        no marker in either run)
    * - The first two bar 1 attempts were not measured on a valid start
      - Both were routed with detailed routing stopped after iteration 4 on
@@ -376,6 +376,6 @@ five findings below are all *serious*.
      - Contiguous groups with reorder and gate cloning by region run again
        on the new start, and only attempts routed to completion and judged
        there count.
-     - Router rebuild, section Release 1.0 runs, Attempts one and two: both
+     - Router rebuild, section First release run, Attempts one and two: both
        reran routed to zero violations on the release start and were
        judged; both miss bar 1 (+37.2% and +31.8%)

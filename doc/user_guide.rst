@@ -408,15 +408,15 @@ interleaved link depends on the skew between two gated branches, which is
 known only once the tree is built, so use it only where ``escan reorder`` or
 your flow's hold repair with sign-off's derates follows.
 
-The table gives the figures that you can weigh, from the router's release
-1.0 run (Router rebuild for a fixed baseline, section Release 1.0 runs).
+The table gives the figures that you can weigh, from the router's first
+release run (Router rebuild for a fixed baseline, section First release run).
 The link-cost estimates are the reorder's own cost before and after it ran
 on the built tree, from each run's ``4_1_cts.log``; the stock figure is the
 wire budget's on the same start. The clones are those of ``clone_gates 150
 16``. Each percentage compares with the stock stitcher's figure in the same
 column.
 
-.. table:: Scan wire by gating order on the router, release 1.0 run
+.. table:: Scan wire by gating order on the router, first release run
 
    ======================================  ===================  ===================  ==================  =========
    Chains                                  Link cost after      Routed scan wire     Shift-mode hold     Hold
@@ -444,7 +444,7 @@ Known limits
 
 - Where placement interleaves entries gated one at a time, contiguous groups
   cost more scan wire than the stock order (29.4 to 37.2% routed on the
-  router's release 1.0 run).
+  router's first release run).
 - ``escan stitch`` leaves Liberty's fanout, capacitance and slew limits to
   the ``repair_design`` that follows it. Run after repair, it would break
   them.
@@ -452,12 +452,12 @@ Known limits
   that launches into a lockup latch) and, with ``-inner_order on`` (the
   default), improves the order inside each block and among single cells.
   Its gains stay within what the gating rule leaves: in the router's
-  release 1.0 run it cut its link cost from 312,234 um to 306,182 um (-1.9%)
+  first release run it cut its link cost from 312,234 um to 306,182 um (-1.9%)
   with whole blocks only and to 288,948 um (-7.5%) with the order inside
   blocks (each run's ``4_1_cts.log``). It needs ``-shift_sdc``.
 - Before the flow's hold repair, the reorder's shift-mode timing of the
   router listed 628 (slow) and 573 (fast) endpoints below zero that are not
-  scan endpoints (release 1.0 run, the judged run's ``4_1_cts.log``); in an
+  scan endpoints (first release run, the judged run's ``4_1_cts.log``); in an
   earlier run the worst of them were SRAM data inputs at the fast corner
   (Router: the reorder pass at full size). The reorder does not repair them.
 - A design linked with its module nets (``link_design -hier``) is refused
@@ -476,7 +476,7 @@ Known limits
 - ``-previous`` has not been run on a netlist drop of a full-size block. The
   report does not yet count the surviving flops that changed chain or
   neighbour, which the specification promises.
-- Gate clones add clock-tree wire. In the router's release 1.0 run the run
+- Gate clones add clock-tree wire. In the router's first release run the run
   with clones routed clean, but its detailed routing took 2 h 9 min against
   1 h 16 min for the judged run, its area was 0.63% higher, and its routed
   scan wire (310,484 um) was above the judged run's 304,898 um.

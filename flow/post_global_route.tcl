@@ -17,7 +17,7 @@
 # followed by legalisation and an incremental global route as in the stock
 # step.
 #
-# Setup comes last, to a margin over the estimate. In the release 1.0 run
+# Setup comes last, to a margin over the estimate. In the first release run
 # these repairs took the flow's worst setup slack from +0.05 ns to -0.06 ns,
 # and sign-off's extracted slack on the worst paths (port inputs through
 # chains of placement buffers into the output data registers) read up to

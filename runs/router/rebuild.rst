@@ -413,10 +413,10 @@ and the SRAM pins improved but still fail: one to four SRAM outputs over
 limit. The margin of 35% at global route is not enough where a buffer
 cannot stand near the SRAM pin.
 
-Release 1.0 runs
-----------------
+First release run
+-----------------
 
-Every figure in this section comes from the release 1.0 run: ``make -j7
+Every figure in this section comes from the first release run: ``make -j7
 full`` in a clean clone of commit ``8f30a1b`` with an empty ``build/``,
 started at 13:35 UTC. That make stopped starting new targets after the
 interleaved run failed global routing (below), so the rest of the
@@ -425,13 +425,13 @@ the same checkout and build folder, and the two seed reruns by ``make -j2
 router-seed2 router-seed3`` there too, once free slots allowed it. Each
 stage rebuilt only what its stamp asked for; no file was edited between
 them. Excerpts of every sign-off, judge, band, bar 4 table, wire budget
-and time are in ``runs/router/release`` (gathered by
+and time are in ``runs/router/release_first`` (gathered by
 ``scripts/release_excerpts.sh``).
 
 Baseline
 ~~~~~~~~
 
-The start is recorded in the Router frozen start, section Release 1.0
+The start is recorded in the Router frozen start, section First release
 start. The baseline (stock stitch, 10.5 ns and 8.0 ns) detailed-routed to
 zero violations in 12 iterations at the stock limit (1 h 15 min, beside six
 other detailed routes) and sign-off passed placement, routing (0
@@ -477,7 +477,7 @@ inside blocks 22 s, hold 123 s): 969 moves between blocks, 166 in section
 order and 770 inside blocks, 2,998 links changed, 523 hold cells. The run
 routed to zero violations (1 h 16 min) and was judged:
 
-.. list-table:: Tool's whole pass against the baseline, release 1.0 run
+.. list-table:: Tool's whole pass against the baseline, first release run
    :header-rows: 1
 
    * - Figure
@@ -590,7 +590,7 @@ reruns, two side by side, 56 min each. Every run ended at zero violations.
 Setup after global route
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Read from the release 1.0 run's global-route logs and sign-off folders
+Read from the first release run's global-route logs and sign-off folders
 after it ended. The stock step's timing repair at global route ends at the
 flow's margin, +0.050 ns of estimated setup slack, in every run. The
 repairs of ``flow/post_global_route.tcl`` that follow it (slew and

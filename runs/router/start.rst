@@ -11,8 +11,8 @@ its inputs changes (``flow/stage.sh`` keeps the digest in
 Record
 ------
 
-Release 1.0 start
-~~~~~~~~~~~~~~~~~
+First release start
+~~~~~~~~~~~~~~~~~~~
 
 The router's flow was rebuilt for a fixed baseline (Router rebuild for a
 fixed baseline, in ``runs/router/rebuild.rst``), and the start changed with
@@ -33,7 +33,7 @@ and stay as the record of those runs.
      - Value
    * - Run
      - ``make full`` in a clean clone of commit ``8f30a1b`` with an empty
-       ``build/`` (the release 1.0 run)
+       ``build/`` (the first release run)
    * - Stamp digest
      - ``38a7a63913ae7adbcc85a66bfc73e3efd1dc36a66f25479879b516b5f3936f01``
        (``build/router/stamps/start.sha``, which lists the SHA-256 of every
@@ -68,7 +68,7 @@ flops, lengths 495 to 530``.
 
 .. image:: start_placement.png
 
-The picture is made by ``flow/picture.sh`` from the release 1.0 start:
+The picture is made by ``flow/picture.sh`` from the first release start:
 the ten SRAMs in one column at the left edge, each port's pair facing
 across its own channel, and the logic to their right.
 
@@ -177,7 +177,7 @@ inner bands 0.6 each. ``blocks/router/flow/macros.tcl`` derives every
 position from the core box, and ``flow/io_exclusions.tcl`` keeps pins off
 the edge stretches that the SRAMs run along.
 
-The picture of that floorplan was replaced by the release 1.0 start's
+The picture of that floorplan was replaced by the first release start's
 (above).
 
 Clock periods

@@ -112,14 +112,14 @@ content of one of its inputs changes.
 
 ## Status
 
-Release 1.0. Every router figure below comes from the release 1.0 run:
+Release 1.0. Every router figure below comes from the first release run:
 `make full` in a clean clone of commit `8f30a1b` with an empty `build/`
-(Router rebuild for a fixed baseline, section Release 1.0 runs, in
-`runs/router/rebuild.rst`; excerpts in `runs/router/release`). That make
+(Router rebuild for a fixed baseline, section First release run, in
+`runs/router/rebuild.rst`; excerpts in `runs/router/release_first`). That make
 stopped at the interleaved run's global-route failure, and the rest of
 `router-all` was run by make with the targets named, in the same checkout
 and build folder. The router's frozen start, at `clk` 10.5 ns and `ni_clk`
-8.0 ns, is recorded in `runs/router/start.rst`, section Release 1.0 start.
+8.0 ns, is recorded in `runs/router/start.rst`, section First release start.
 Figures of earlier starts are superseded and stay in the records.
 
 | Item | Status | Figure and record |
@@ -148,7 +148,7 @@ built or a weakness found in a review or a run.
    scan wire against the stock chains' 235,622 um (+29.4%). The wire budget
    on the release start prices contiguous gating groups 30.2% above the
    stock order, and their spanning trees alone leave the tool about 10.1%
-   above it (Router rebuild, section Release 1.0 runs, Wire budget): the
+   above it (Router rebuild, section First release run, Wire budget): the
    interface FIFOs are gated one entry at a time and their entries are
    interleaved bit by bit in the placement.
 2. The baseline misses functional setup at the slow corner by 0.439 ns at
