@@ -637,3 +637,35 @@ setup to a margin of 0.4 ns over the estimate (``POST_GRT_SETUP_MARGIN``,
 the largest gap seen, rounded down) and hold to the flow's margin, then
 legalisation and an incremental global route. The margin applies to the
 baseline and the tool's runs alike, and to the clock study's candidates.
+
+SRAM output capacitance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Measured on the first release run's routed baseline and its slow-corner
+SPEF from sign-off, with ``scripts/layer_capacitance.py``
+(``runs/router/release_first/layer_capacitance.txt``). The script prices
+each routed net with the flow's own layer values and sets that beside the
+extracted capacitance.
+
+- Sign-off's slow-corner SPEF carries a capacitance unit of 1.12 pF, the
+  kit's extraction spread at that corner, which the flow's estimate does
+  not have. Divided by it, the extraction of nets on Metal2 to Metal5
+  matches the flow's layer values to within 2% (ratio 0.992 to 1.021).
+- TopMetal1 has no value in the platform's ``setRC.tcl``, so the estimate
+  takes the technology LEF's 0.111 fF/um. Over an SRAM it extracts at
+  about 1.14 times that at the nominal corner (247 nets), elsewhere at
+  1.02 (61 nets).
+- Only two SRAM outputs fail sign-off here, ``A_DOUT[19]`` and
+  ``A_DOUT[17]`` of port 4's first SRAM (69.6 and 64.5 fF with the load
+  pin). Their pins face up and their loads stand below the macro, so each
+  net crosses the SRAM on Metal5 and TopMetal1. Re-estimated on the saved
+  global-route database, ``A_DOUT[19]`` reads 59.2 fF, 92% of its limit,
+  after the post-route repair that works to 35% under it: that repair
+  did not buffer it, and its closing count is taken at the bare limit.
+  The detailed route then moved length to lower layers (+11%), and the
+  slow corner's unit adds 12%.
+
+So the remaining SRAM output violations are ones that repair could have
+fixed: a buffer beside the pin, above the macro in the channel, would cut
+the crossing off the SRAM's pin. Not fixed in this release; the tests of
+the post-route hook list the margin not kept as a known miss.
