@@ -11,6 +11,57 @@ its inputs changes (``flow/stage.sh`` keeps the digest in
 Record
 ------
 
+Release 1.0 start
+~~~~~~~~~~~~~~~~~
+
+The first release run's baseline missed functional setup at ``clk``
+10.5 ns while the clock study's 10.0 ns candidate of the same run met it
+(Router rebuild for a fixed baseline, section First release run), so
+``clk`` is now 10.0 ns, with ``ni_clk`` at 8.0 ns. Timing-driven placement
+reads the period, so the start changed with it. Its other inputs are those
+of the first release start. The flow after the start also changed (a setup
+repair closing the post-route hook and the reorder's handling of a
+buffered scan-out port), which does not reach the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Run
+     - ``make full`` in a clean clone of commit ``ffb4bac`` with an empty
+       ``build/`` (the release 1.0 run)
+   * - Stamp digest
+     - ``91ad98b330c773dfc431aa96db792d98f953bcc3d26a056218e1af1884fc2b9e``
+       (``build/router/stamps/start.sha``, which lists the SHA-256 of every
+       input)
+   * - Database hash
+     - SHA-256 of the DEF written from ``3_3_place_gp.odb``:
+       ``3e640718fa2da8a2909bc707a7f8a2236592dec5ac7b75902bbbccf8e7de2838``
+   * - Core and die
+     - core 18.24 18.9 1668.48 1334.34, die 0 0 1686.72 1353.24 (um)
+   * - Placement and synthesis
+     - ``PLACE_DENSITY 0.70``, timing-driven and routability-driven global
+       placement, ``ABC_AREA 1``, ``ABC_CLOCK_PERIOD_IN_PS 5000``
+   * - Cells, with and without buffers
+     - 43,618 and 38,258
+   * - Cell area, with and without buffers
+     - 824,253 um2 and 782,288 um2
+   * - Utilisation (cell area over row area)
+     - 64.8% (1,272,533 um2 of rows)
+   * - Scan flops and plain flops
+     - 8,308 and 48
+
+The domains hold 5,829 (``clk``) and 2,479 (``ni_clk``) flops, as on the
+first release start, so L = 530 is still the smallest limit that gives
+exactly M = 16 chains (11 + 5).
+
+.. image:: start_placement.png
+
+The picture is made by ``flow/picture.sh`` from the release 1.0 start:
+the ten SRAMs in one column at the left edge, each port's pair facing
+across its own channel, and the logic to their right.
+
 First release start
 ~~~~~~~~~~~~~~~~~~~
 
@@ -66,11 +117,7 @@ the baseline's ``dft_plan.rpt``, gives 16 chains (ten of 530 flops, one of
 ``scan_in[k]`` to ``scan_out[k]``: ``stitch: 16 chains, 8308 of 8308 scan
 flops, lengths 495 to 530``.
 
-.. image:: start_placement.png
-
-The picture is made by ``flow/picture.sh`` from the first release start:
-the ten SRAMs in one column at the left edge, each port's pair facing
-across its own channel, and the logic to their right.
+The picture above, from the release 1.0 start, replaced this start's.
 
 Earlier starts
 ~~~~~~~~~~~~~~
