@@ -669,3 +669,65 @@ So the remaining SRAM output violations are ones that repair could have
 fixed: a buffer beside the pin, above the macro in the channel, would cut
 the crossing off the SRAM's pin. Not fixed in this release; the tests of
 the post-route hook list the margin not kept as a known miss.
+
+Release 1.0 run
+---------------
+
+Every figure in this section comes from the release 1.0 run: ``make -k
+-j7 full`` in a clean clone of commit ``ffb4bac`` with an empty
+``build/``, started at 18:46 UTC. At 21:39 the machine's out-of-memory
+killer stopped one detailed route, and at 22:12 the rest of that make was
+stopped with the shell that ran it. ``make -k -j5 full`` then ran again in
+the same checkout and build folder from 22:14. Each stage rebuilt only
+what its stamp asked for, so the start, the routed variants and the judges
+that had ended were kept; the seed reruns' detailed routes and every
+sign-off that had not given a verdict ran again. No file was edited
+between the two. Excerpts of every sign-off, judge, band, bar 4 table,
+wire budget and time are in ``runs/router/release`` (gathered by
+``scripts/release_excerpts.sh``).
+
+What changed since the first release run: ``clk`` at 10.0 ns, a setup
+repair to 0.4 ns over the estimate at the end of the post-route hook
+(section Setup after global route above), and the reorder's handling of a
+buffered scan-out port (a hold cell there drives the port's own net, and
+the link into it is fixed). The start is recorded in the Router frozen
+start, section Release 1.0 start.
+
+The setup repair did what it was put in for. At the end of global route the
+flow's own worst setup slack was +0.23 ns (baseline), +0.12 (reversed),
++0.22 (tool's whole pass), +0.17 (whole blocks only) and +0.12
+(interleaved), where the first release run ended every run below zero. The
+hook took 615 s on the baseline.
+
+Results (excerpts in ``runs/router/release``):
+
+- Baseline (stock stitch, 10.0 and 8.0 ns): detailed routing to zero
+  violations (1 h 42 min), routing, DRC deck, placement and equivalence
+  pass; functional setup met at both corners (+0.192 ns at the slow
+  corner, 1.9% of the period) and functional hold met (+0.059 ns). It fails
+  sign-off's shift hold (17 scan links at the slow corner, 84 at the fast
+  one, from the stock chains) and its electrical check at SRAM outputs.
+- Band: the seed reruns give every bar 4 figure equal to the baseline's.
+- The clock study's 9.5 ns candidate also meets functional setup (+0.108 ns)
+  and hold, so 10.0 ns is not the shortest period that meets.
+- Tool's whole pass (``escan_inner``): stitch 12.9 s, reorder 325 s (hold
+  181 s), 592 hold cells; routed to zero violations (1 h 44 min); sign-off
+  passes equivalence, DRC deck, routing and every slack item, with no
+  shift hold endpoint below zero at either corner; it fails only the
+  electrical check at SRAM outputs (3 pins, worst 69.8 fF). ``escan
+  check``, the shift testbench and the wirelength script pass. Routed scan
+  wire 306,868 um against the stock chains' 240,571 um (+27.6%). Area
+  969,008 um2 (+0.98%). Bar 4 table: met (``bar4.rst``).
+- Whole blocks only (``escan_reorder``): 329,748 um (+37.1%); judge passes.
+- Gate cloning (``escan_clone``): the first make stopped in the post-route
+  hook's incremental global route after its second slew and capacitance
+  repair (GRT-0232, congestion); its rerun in the second make was stopped
+  by hand, since the stage would fail the same way, and its logs were
+  cleared by that rerun. No figure.
+- Interleaved order (information only): 3,472 hold cells, routed, judge
+  passes, routed scan wire 487,269 um (+102.5%), area +5.2%.
+- Wire budget on this start: stock 265,013 um link cost, tool 342,656 um
+  (+29.3%), groups not kept contiguous 233,373 um; the groups' spanning
+  trees (190,508 um) against the tool's 248,757 um inside groups leave
+  contiguous groups near 284,407 um, 7.3% above the stock order, where
+  bar 1 needs 10% below.
