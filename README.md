@@ -112,30 +112,26 @@ content of one of its inputs changes.
 
 ## Status
 
-Release 1.0. Every router figure below comes from the first release run:
-`make full` in a clean clone of commit `8f30a1b` with an empty `build/`
-(Router rebuild for a fixed baseline, section First release run, in
-`runs/router/rebuild.rst`; excerpts in `runs/router/release_first`). That make
-stopped at the interleaved run's global-route failure, and the rest of
-`router-all` was run by make with the targets named, in the same checkout
-and build folder. The router's frozen start, at `clk` 10.5 ns and `ni_clk`
-8.0 ns, is recorded in `runs/router/start.rst`, section First release start.
-Figures of earlier starts are superseded and stay in the records.
+Release 1.0. Every router figure below comes from the release 1.0 run:
+`make full` in a clean clone of commit `ffb4bac` with an empty `build/`,
+continued by a second `make -k full` in the same checkout after an
+out-of-memory stop (Router rebuild for a fixed baseline, section Release
+1.0 run, in `runs/router/rebuild.rst`; excerpts in `runs/router/release`).
+The start is in `runs/router/start.rst`, section Release 1.0 start. The
+first release run (commit `8f30a1b`) is superseded and stays in the records.
 
 | Item | Status | Figure and record |
 |---|---|---|
-| Baseline routes clean | met | zero detailed-routing violations at the stock iteration limit in every routed run; the baseline passes the DRC deck (0 markers), routing, equivalence and clock slew (worst 66 ps against 150 ps) |
-| Baseline meets functional timing near its clock limit | not met | functional hold met at every corner; setup at the slow corner misses by 0.439 ns (49 endpoints, TNS -9.151 ns), while the 10.0 ns candidate of the same run meets by +0.012 ns |
-| Noise band | run | seeds 2 and 3 give every sign-off figure equal to the baseline's (band zero); the reversed stock chains move setup TNS by 9 ns |
-| `escan stitch` and `escan reorder` at full size | run | stitch 12.3 s, reorder 275 s with the order inside blocks (22 s of it) |
-| Bar 1, scan wire 10% below the stock order | not met, third attempt | routed 304,898 um against 235,622 um (+29.4%); whole blocks only +37.2%, gate cloning +31.8% |
-| Bar 2, no shift-mode hold violation | met | no shift-mode hold endpoint below zero at either corner; the stock chains leave 1 at the slow corner and 5 at the fast one |
-| Bar 3, lengths, balance and shifting | met | chains of 519 to 520, `escan check` and the shift testbench pass on the routed netlist; the stock chains fail both |
-| Bar 4, functional timing, DRC, area | met by the plan's rule | no figure worse than the baseline's, no new routing or DRC marker, area +0.68% (`runs/router/release/bar4.rst`); the baseline itself misses setup |
-| Equivalence of the tool's runs | fails | a loop through `scan_out[15]` in the written netlist (known issues, item 3) |
-| Electrical check at SRAM pins | fails in every run | baseline 1 SRAM output over 64 fF; tool's run 4 outputs and 2 inputs (known issues, item 4) |
-| Reduced router in CI | passes | stitch, reorder, flow, `escan check`, shift testbench and scan wirelength |
-| Planted faults | caught | 6 of 6 (`runs/faults.md`) |
+| Baseline routes clean | met | zero detailed-routing violations in every routed run; DRC deck, routing and equivalence pass |
+| Baseline meets functional timing near its clock limit | met at 10.0 ns, not the shortest | setup +0.192 ns, hold +0.059 ns; the 9.5 ns candidate also meets (+0.108 ns) |
+| Noise band | run | seeds 2 and 3 equal to the baseline in every bar 4 figure |
+| Bar 1, scan wire 10% below the stock order | not met, third attempt | 306,868 um against 240,571 um (+27.6%); whole blocks only +37.1% |
+| Bar 2, no shift-mode hold violation | met | none at either corner; the stock chains leave 17 (slow) and 84 (fast) |
+| Bar 3, lengths, balance and shifting | met | chains of 519 to 520; check and shift testbench pass |
+| Bar 4, functional timing, DRC, area | met | `runs/router/release/bar4.rst`, area +0.98% |
+| Equivalence of the tool's run | passes | |
+| Electrical check at SRAM outputs | fails in every run | tool's run 3 pins, worst 69.8 fF against 64 fF (known issues, item 4) |
+| Gate cloning run | failed global routing | known issues, item 5 |
 | The scratchpad block, the netlist drop | not built | the next release |
 
 ## Known issues
@@ -151,14 +147,16 @@ built or a weakness found in a review or a run.
    above it (Router rebuild, section First release run, Wire budget): the
    interface FIFOs are gated one entry at a time and their entries are
    interleaved bit by bit in the placement.
-2. The baseline misses functional setup at the slow corner by 0.439 ns at
+2. (Superseded by the release 1.0 run, where the baseline meets at 10.0 ns
+   but the 9.5 ns candidate also meets, so 10.0 ns is not the shortest
+   period.) The first release run's baseline missed functional setup at the slow corner by 0.439 ns at
    10.5 ns, while the 10.0 ns candidate of the same run meets by 0.012 ns,
    so the committed period is neither met nor the shortest. The routed
    slack of the input paths from `link_out_ready` moves by about 0.5 ns
    between runs whose periods differ by 0.5 ns, in both rounds of the
    study. The period was not changed again, since every run rebuilds from
    the start.
-3. Equivalence fails on every run of the tool: where the reorder puts a
+3. (Fixed after the first release run.) Equivalence failed on every run of the tool: where the reorder puts a
    hold cell in front of an output port, the port's old net keeps the
    port's name on the driver side, and the written netlist reads as a loop
    through `scan_out[15]`. The database is right and the shift testbench
@@ -171,7 +169,9 @@ built or a weakness found in a review or a run.
    330 um from the SRAM pin across the channel's placement blockage. The
    tool's run also ended global route with 7 slew and 1 capacitance
    violations in the estimate; not traced.
-5. The interleaved gating order (information only) failed global routing
+5. The gate-cloning run of the release 1.0 run failed the post-route
+   hook's incremental global route (GRT-0232); no figure. In the first
+   release run the interleaved gating order (information only) failed global routing
    (GRT-0232) after its reorder added 3,396 hold cells on scan links
    against 523 in the contiguous run, so it has no routed figure. The
    hold cells are the likely cause; not traced further.
