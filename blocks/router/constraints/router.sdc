@@ -1,6 +1,6 @@
 # Router functional constraints
 
-set clk_period 10.0
+set clk_period 9.5
 set ni_clk_period 8.0
 set port_share 0.2
 

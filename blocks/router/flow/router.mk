@@ -274,11 +274,13 @@ router-reduced:
 router-wire-budget: router-baseline
 	openroad -no_init -no_splash -exit scripts/wire_budget.tcl
 
-# Clock study: the committed periods (clk 10.0 ns, ni_clk 8.0 ns) are the
+# Clock study: the committed periods (clk 9.5 ns, ni_clk 8.0 ns) are the
 # baseline itself, and the candidate beside them is the next shorter clk
-# period. The other candidates of the study stay as targets of their own
-# (router-period-10.5_8.0, router-period-escan-10.0_8.0 and so on).
-ROUTER_PERIOD_STUDY := router-period-9.5_8.0
+# period. The release 1.0 run at clk 10.0 ns found that 9.5 ns also meets
+# (runs/router/rebuild.rst, section Release 1.0 run). The other candidates
+# of the study stay as targets of their own (router-period-10.0_8.0,
+# router-period-escan-9.5_8.0 and so on).
+ROUTER_PERIOD_STUDY := router-period-9.0_8.0
 
 # Every full-size result of the router, the judged runs first
 router-all: router-baseline router-escan-inner router-reruns router-signoff-escan-inner \
