@@ -107,7 +107,7 @@ content of one of its inputs changes.
 | `router-band` | sign-off of the seed reruns and the noise band |
 | `router-bar4` | the bar 4 table of the tool's stitch-and-reorder run against the baseline and its seed reruns, in `build/signoff/router-bar4.rst` (`scripts/bar4_table.py --help` gives the rules) |
 | `router-wire-budget` | the wire budget and the gating groups' spanning trees on the frozen start |
-| `router-period-9.5_8.0` | the clock study's candidate beside the committed periods, a complete flow from synthesis with its sign-off (other candidates: `router-period-CLK_NICLK`) |
+| `router-period-9.0_8.0` | the clock study's candidate beside the committed periods, a complete flow from synthesis with its sign-off (other candidates: `router-period-CLK_NICLK`) |
 | `full` | every result above from committed files |
 
 ## Status
@@ -119,71 +119,72 @@ out-of-memory stop (Router rebuild for a fixed baseline, section Release
 1.0 run, in `runs/router/rebuild.rst`; excerpts in `runs/router/release`).
 The start is in `runs/router/start.rst`, section Release 1.0 start. The
 first release run (commit `8f30a1b`) is superseded and stays in the records.
+Commit `cedb0a7` then set clk to 9.5 ns and changed the post-route hook
+(known issues 2 to 4); no figure below comes from it.
 
 | Item | Status | Figure and record |
 |---|---|---|
 | Baseline routes clean | met | zero detailed-routing violations in every routed run; DRC deck, routing and equivalence pass |
-| Baseline meets functional timing near its clock limit | met at 10.0 ns, not the shortest | setup +0.192 ns, hold +0.059 ns; the 9.5 ns candidate also meets (+0.108 ns) |
-| Noise band | run | seeds 2 and 3 equal to the baseline in every bar 4 figure |
-| Bar 1, scan wire 10% below the stock order | not met, third attempt | 306,868 um against 240,571 um (+27.6%); whole blocks only +37.1% |
+| Baseline meets functional timing near its clock limit | met at 10.0 ns, not the shortest | setup +0.192 ns, hold +0.059 ns; the 9.5 ns candidate also meets (+0.108 ns); known issues, item 2 |
+| Noise band | run, zero width | seeds 2 and 3 equal to the baseline in every bar 4 figure; known issues, item 6 |
+| Bar 1, scan wire 10% below the stock order | not met, third attempt | 306,868 um against 240,571 um (+27.6%); whole blocks only +37.1%; known issues, item 1 |
 | Bar 2, no shift-mode hold violation | met | none at either corner; the stock chains leave 17 (slow) and 84 (fast) |
 | Bar 3, lengths, balance and shifting | met | chains of 519 to 520; check and shift testbench pass |
 | Bar 4, functional timing, DRC, area | met | `runs/router/release/bar4.rst`, area +0.98% |
 | Equivalence of the tool's run | passes | |
-| Electrical check at SRAM outputs | fails in every run | tool's run 3 pins, worst 69.8 fF against 64 fF (known issues, item 4) |
-| Gate cloning run | failed global routing | known issues, item 5 |
+| Electrical check at SRAM outputs | fails in every run | tool's run 3 pins, worst 69.8 fF against 64 fF; known issues, item 3 |
+| Gate cloning run | stopped at global route | known issues, item 4 |
 | The scratchpad block, the netlist drop | not built | the next release |
 
 ## Known issues
 
 Each entry is a missed target, a failing or missing check, a part not yet
-built or a weakness found in a review or a run.
+built or a weakness found in a review or a run. Figures name their run;
+"the release 1.0 run" is the run of commit `ffb4bac` at clk 10.0 ns
+(Router rebuild for a fixed baseline, section Release 1.0 run).
 
-1. Bar 1 is missed on the router after three attempts. In the release run
-   the tool's whole pass with the order inside blocks routes 304,898 um of
-   scan wire against the stock chains' 235,622 um (+29.4%). The wire budget
-   on the release start prices contiguous gating groups 30.2% above the
-   stock order, and their spanning trees alone leave the tool about 10.1%
-   above it (Router rebuild, section First release run, Wire budget): the
+1. Bar 1 is missed on the router after three attempts. In the release 1.0
+   run the tool's whole pass (order inside blocks) routes 306,868 um of
+   scan wire against the stock chains' 240,571 um (+27.6%); whole blocks
+   only route 329,748 um (+37.1%). The wire budget on the same start
+   prices the tool's order 29.3% above the stock order in link cost, and
+   the gating groups' spanning trees would still leave contiguous groups
+   near 284,407 um, 7.3% above it, where bar 1 needs 10% below: the
    interface FIFOs are gated one entry at a time and their entries are
-   interleaved bit by bit in the placement.
-2. (Superseded by the release 1.0 run, where the baseline meets at 10.0 ns
-   but the 9.5 ns candidate also meets, so 10.0 ns is not the shortest
-   period.) The first release run's baseline missed functional setup at the slow corner by 0.439 ns at
-   10.5 ns, while the 10.0 ns candidate of the same run meets by 0.012 ns,
-   so the committed period is neither met nor the shortest. The routed
-   slack of the input paths from `link_out_ready` moves by about 0.5 ns
-   between runs whose periods differ by 0.5 ns, in both rounds of the
-   study. The period was not changed again, since every run rebuilds from
-   the start.
-3. (Fixed after the first release run.) Equivalence failed on every run of the tool: where the reorder puts a
-   hold cell in front of an output port, the port's old net keeps the
-   port's name on the driver side, and the written netlist reads as a loop
-   through `scan_out[15]`. The database is right and the shift testbench
-   passes on the netlist. Not fixed.
-4. Sign-off's electrical check still fails at SRAM pins after the added
-   repair at global route: SRAM outputs extract at up to 73.4 fF against
-   64 fF and two SRAM data inputs reach 0.693 ns against 0.595 ns in the
-   tool's run (one output at 69.6 fF in the baseline). The estimate at the
-   end of global route read 49 fF on such a net, whose buffer stands about
-   330 um from the SRAM pin across the channel's placement blockage. The
-   tool's run also ended global route with 7 slew and 1 capacitance
-   violations in the estimate; not traced.
-5. The gate-cloning run of the release 1.0 run failed the post-route
-   hook's incremental global route (GRT-0232); no figure. In the first
-   release run the interleaved gating order (information only) failed global routing
-   (GRT-0232) after its reorder added 3,396 hold cells on scan links
-   against 523 in the contiguous run, so it has no routed figure. The
-   hold cells are the likely cause; not traced further.
-6. `make full` ends with errors: the interleaved run above, and the two
-   judges of the stock chains, whose `escan check` and shift testbench
-   fail as a result (the judge target fails where sign-off's wrapper keeps
-   a FAIL verdict).
+   interleaved bit by bit in the placement, so the gating rule costs more
+   than ordering can win back. The interleaved order, outside the rule,
+   routed 487,269 um (+102.5%) with 3,472 hold cells on its links.
+2. The committed clock was not the shortest that meets. In the release 1.0
+   run the baseline met functional setup at 10.0 ns (+0.192 ns) and the
+   9.5 ns candidate met too (+0.108 ns). Commit `cedb0a7` sets clk to
+   9.5 ns, with 9.0 ns as the study's candidate; the runs at that commit
+   are listed in the status above where they ended.
+3. Sign-off's electrical check fails at SRAM outputs in every routed run
+   of the release 1.0 run (tool's run 3 pins, worst 69.8 fF against
+   64 fF). Cause (Router rebuild, section SRAM output capacitance): the
+   nets cross their SRAM on Metal5 and TopMetal1, which extract above the
+   estimate, and the post-route repair keeps its margin only when it picks
+   nets, so one net was left at 92% of the limit in the estimate. Commit
+   `cedb0a7` gives these pins a flow-only limit of 43.5 fF for that
+   repair.
+4. The gate-cloning run of the release 1.0 run stopped in the post-route
+   hook's incremental global route (GRT-0232, congestion) after its second
+   slew and capacitance repair; no figure, and its logs were cleared by a
+   rerun. Commit `cedb0a7` allows congestion in those reroutes, so that
+   detailed routing and sign-off's routing check judge what is left.
+5. `make full` in the release 1.0 run ended with errors (exit 2): the
+   gate-cloning targets above.
+6. The band comes from seed reruns whose databases equal the baseline's,
+   so it has zero width, while a stitch order alone (the reversed stock
+   chains) moves slow-corner setup from +0.192 ns to -0.044 ns in the
+   release 1.0 run. Bar 4's verdict therefore rests on a band that does
+   not measure the spread of chain orders.
 7. The stock stitcher reads falling-edge flops as rising and builds
    rising-to-falling links without latches, so the stock chains fail
-   `escan check` and the shift testbench. The SCANDEF that
-   `scripts/stock_scandef.py` writes for them gives every chain one
-   partition.
+   `escan check` and the shift testbench, and the baseline fails sign-off's
+   shift-mode hold (17 scan links at the slow corner, 84 at the fast one,
+   release 1.0 run). The SCANDEF that `scripts/stock_scandef.py` writes for
+   them gives every chain one partition.
 8. The shift-mode exclusions are false paths inside one clock; their
    evidence is the shift testbench's functional-activity check. The
    functional cut at the scan-data pins rests on the testbench assertion
@@ -200,7 +201,7 @@ built or a weakness found in a review or a run.
     checks, not by a whole signoff run.
 13. The reorder's hold margins (0.15 ns and 0.005 ns a clock stage) come
     from the thirteenth runs' measurement (`runs/router/scan_hold_margin.md`);
-    on the release start they left no shift hold miss, on one run.
+    on the release 1.0 start they left no shift hold miss, on one run.
 14. The flow's hold margin at the SRAM inputs (0.25 ns) comes from the
     eleventh runs and was not measured again on the new floorplan.
 15. The flow's clock-sink repair (`flow/clock_sinks.tcl`) and post-route
@@ -210,6 +211,13 @@ built or a weakness found in a review or a run.
     leaves the nets of the repeaters it inserts at up to 70.7% of the
     case's capacitance limit in the final global-route estimate, over the
     65% that its margin of 35% gives, and its closing count uses the bare
-    limit, so it reports them as clean.
-16. The banked scratchpad and the router netlist drop with a third virtual
+    limit, so it reports them as clean. The hook's closing setup repair is
+    run by those tests but no test asserts its effect; its effect is read
+    from the routed runs only.
+16. A hold cell at a buffered scan-out port keeps the port on its own net,
+    and the link into the port is fixed, so the chain's last cell is kept
+    and the last link is priced from the port buffer. This is exercised by
+    unit tests only: no hold cell landed at a scan-out port in the release
+    1.0 run.
+17. The banked scratchpad and the router netlist drop with a third virtual
     channel are not built.
