@@ -731,3 +731,28 @@ Results (excerpts in ``runs/router/release``):
   trees (190,508 um) against the tool's 248,757 um inside groups leave
   contiguous groups near 284,407 um, 7.3% above the stock order, where
   bar 1 needs 10% below.
+
+Changes after the release 1.0 run
+---------------------------------
+
+Commit ``cedb0a7`` made three changes, each from a cause found in the
+release 1.0 run or the first release run:
+
+- ``clk`` at 9.5 ns. The release 1.0 run's baseline met functional setup
+  at 10.0 ns with 0.192 ns to spare, and its 9.5 ns candidate, a complete
+  flow from synthesis, met too (+0.108 ns at the slow corner, hold
+  +0.063 ns and +0.037 ns), so 10.0 ns was not the shortest period that
+  meets. The study's next candidate is 9.0 ns (``make
+  router-period-9.0_8.0``). ``ni_clk`` stays at 8.0 ns: in the clock
+  study's first round it had 0.238 ns (3.0%) to spare there (section
+  Clock study, first round).
+- A flow-only load limit of 43.5 fF on the SRAM data outputs for the
+  post-route repair (``POST_GRT_SRAM_OUTPUT_CAP``). Cause: section SRAM
+  output capacitance. The value is sign-off's 64 fF divided by 1.47, the
+  ratio of extraction to estimate measured on the long SRAM nets (comment
+  of ``flow/post_global_route.tcl``). Sign-off keeps 64 fF.
+- ``-allow_congestion`` on the post-route hook's incremental global
+  routes, where the gate-cloning variant of the release 1.0 run stopped
+  with GRT-0232 after the hook's second slew and capacitance repair. The
+  detailed router and sign-off's routing check then judge what is left.
+  In a run without congestion the flag changes nothing.
