@@ -755,4 +755,3 @@ release 1.0 run or the first release run:
   routes, where the gate-cloning variant of the release 1.0 run stopped
   with GRT-0232 after the hook's second slew and capacitance repair. The
   detailed router and sign-off's routing check then judge what is left.
-  In a run without congestion the flag changes nothing.
