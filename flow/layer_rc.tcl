@@ -8,3 +8,13 @@
 # long Metal5 routes too weak.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.66454E-04
+
+# Give TopMetal1 the technology LEF's values: RPERSQ 0.021 ohm over the
+# 1.64 um width, and CPERSQDIST times the width plus two edges (0.111 fF/um).
+# The platform sets none. estimate_parasitics then took the LEF's values,
+# but repair_design's buffering priced TopMetal1 wire at zero, so it left
+# SRAM outputs whose nets cross the macro on TopMetal1 unbuffered; they
+# failed sign-off's 64 fF in every routed run of the release 1.0 run
+# (runs/router/rebuild.rst, section SRAM output capacitance, and the tests
+# in tests/unit/post_global_route_sram.test).
+set_layer_rc -layer TopMetal1 -resistance 1.28049E-05 -capacitance 1.10850E-04

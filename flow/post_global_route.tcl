@@ -25,17 +25,9 @@
 # after global route). The margin is set from that gap.
 
 #
-# SRAM data outputs get a tighter load limit here than sign-off's 64 fF.
-# Their nets cross the macro on Metal5 and TopMetal1, where extraction
-# reads more than the estimate (TopMetal1 over an SRAM at 1.14 times the
-# LEF value, and the slow corner's unit of 1.12), and repair_design keeps
-# its margin only when it decides which nets to repair, not on the wire it
-# leaves between the pin and its first buffer. In the first release run
-# one such net was left at 92% of the limit in the estimate and failed
-# sign-off (runs/router/rebuild.rst, section SRAM output capacitance).
-# A limit that repair itself works to, 64 fF / 1.47 (the ratio of
-# extraction to estimate measured on these nets), reaches the pin's wire
-# too. The limit is the flow's alone: sign-off keeps the views' 64 fF.
+# The closing setup repair does not remove buffers: on a small case it
+# removed the buffers that design repair had just put on SRAM outputs,
+# and nothing repairs capacitance after it (tests/unit/post_global_route_sram.test).
 #
 # Each incremental reroute allows congestion. In the release 1.0 run the
 # gate-cloning variant stopped here with GRT-0232 after the second design
@@ -43,13 +35,6 @@
 # sign-off's routing check shows what is left.
 
 set margin $::env(POST_GRT_DESIGN_MARGIN)
-
-set sram_outputs [get_pins -quiet */A_DOUT*]
-if {[llength $sram_outputs] > 0} {
-  set_max_capacitance $::env(POST_GRT_SRAM_OUTPUT_CAP) $sram_outputs
-  puts "post_global_route: [llength $sram_outputs] SRAM outputs limited to\
-    $::env(POST_GRT_SRAM_OUTPUT_CAP) pF for repair"
-}
 
 proc post_grt_reroute {} {
   global_route -start_incremental
@@ -73,7 +58,7 @@ post_grt_reroute
 repair_design -cap_margin $margin -slew_margin $margin -verbose
 post_grt_reroute
 repair_timing -setup_margin $::env(POST_GRT_SETUP_MARGIN) \
-  -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+  -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 post_grt_reroute
 post_grt_violations "after"
 report_worst_slack -max

@@ -33,7 +33,6 @@ proc open_case {route} {
     set ::env(POST_GRT_DESIGN_MARGIN) 35
     set ::env(HOLD_SLACK_MARGIN) 0.05
     set ::env(POST_GRT_SETUP_MARGIN) 0.4
-    set ::env(POST_GRT_SRAM_OUTPUT_CAP) 0.0435
 }
 
 # Source the hook, keeping the lines it prints about violations

@@ -94,8 +94,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(ROUTER_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROUTER_ROOT)/flow/post_global_route.tcl
 export POST_GRT_DESIGN_MARGIN = 35
 export POST_GRT_SETUP_MARGIN = 0.4
-# SRAM data outputs' load limit for that repair, in pF: 64 fF / 1.47, the
-# ratio of extraction to estimate on these nets (sign-off keeps 64 fF)
-export POST_GRT_SRAM_OUTPUT_CAP = 0.0435
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export OR_SEED ?= 1
