@@ -28,6 +28,7 @@ proc ::case::reset {} {
     variable wires {}
     variable ring {}
     variable dont_touch {}
+    variable lefs {}
     variable flop_q
     array unset port_at
     array unset inst_master
@@ -46,6 +47,12 @@ proc ::case::design {name args} {
 # Use a hand-written netlist instead of a generated one
 proc ::case::verilog {file} {
     variable verilog $file
+}
+
+# Read a macro's LEF from the platform after the standard cells
+proc ::case::lef {file} {
+    variable lefs
+    lappend lefs $file
 }
 
 # Link the hand-written netlist with its modules kept

@@ -69,6 +69,9 @@ proc ::test::case_open {name} {
     # Read and link the netlist
     read_lef [file join $platform lef sg13g2_tech.lef]
     read_lef [file join $platform lef sg13g2_stdcell.lef]
+    foreach file $::case::lefs {
+        read_lef [file join $platform lef $file]
+    }
     read_verilog $netlist
     if {$::case::hierarchy} {
         link_design -hier $::case::design

@@ -168,7 +168,10 @@ built or a weakness found in a review or a run.
    end of global route read 49 fF on such a net, whose buffer stands about
    330 um from the SRAM pin across the channel's placement blockage. The
    tool's run also ended global route with 7 slew and 1 capacitance
-   violations in the estimate; not traced.
+   violations in the estimate; not traced. The flow's tighter limit on
+   SRAM outputs does not take effect, and repair does not buffer a net
+   routed across an SRAM on TopMetal1 (item 15). That this is what left the
+   router's failing outputs was not checked on its database.
 5. The gate-cloning run of the release 1.0 run failed the post-route
    hook's incremental global route (GRT-0232); no figure. In the first
    release run the interleaved gating order (information only) failed global routing
@@ -205,11 +208,19 @@ built or a weakness found in a review or a run.
     eleventh runs and was not measured again on the new floorplan.
 15. The flow's clock-sink repair (`flow/clock_sinks.tcl`) and post-route
     repair (`flow/post_global_route.tcl`) are tested on small hand-placed
-    cases, with two known misses. The clock-sink repair passes over a leaf
+    cases, with five known misses. The clock-sink repair passes over a leaf
     that stands exactly at its distance limit. The post-route repair
     leaves the nets of the repeaters it inserts at up to 70.7% of the
     case's capacitance limit in the final global-route estimate, over the
     65% that its margin of 35% gives, and its closing count uses the bare
-    limit, so it reports them as clean.
+    limit, so it reports them as clean. On a case with one SRAM whose
+    outputs drive loads 300 to 390 um away, the hook's 43.5 fF limit on
+    the SRAM outputs changes nothing, because the installed OpenROAD's
+    timer never reads a capacitance limit set on an instance pin. Repair
+    and the closing count keep the views' 64 fF. The two outputs whose
+    nets cross the macro stay at 53.8 and 54.8 fF in the estimate, because
+    repair_design reads the TopMetal1 part of a route, which the platform
+    gives no parasitics, as free wire and finds no place for a buffer.
+    With TopMetal1 given its LEF values the same repair buffers both.
 16. The banked scratchpad and the router netlist drop with a third virtual
     channel are not built.
