@@ -6,8 +6,10 @@ source [file join [file dirname [file normalize [info script]]] .. lib setup.tcl
 set cap_limit 0.05
 set slew_limit 0.4
 
-# Open the long-net case, placed, and global-route it unless told not to
-proc open_case {route} {
+# Open the long-net case, placed, and global-route it unless told not to.
+# A wall splits the die across all routing layers if asked, so that every
+# global route that crosses it overflows.
+proc open_case {route {wall 0}} {
     set_thread_count 1
     ::test::case_open post_global_route
     define_corners slow fast
@@ -22,7 +24,17 @@ proc open_case {route} {
     read_sdc [file join $::test::cases post_global_route.sdc]
     source [file join $::env(PLATFORM_DIR) make_tracks.tcl]
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-    if {$route} {
+    if {$wall} {
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set die [$block getDieArea]
+        foreach name {Metal2 Metal3 Metal4 Metal5} {
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+                [$die xMin] [expr {195 * $dbu}] [$die xMax] [expr {205 * $dbu}]
+        }
+        global_route -allow_congestion
+        estimate_parasitics -global_routing
+    } elseif {$route} {
         global_route
         estimate_parasitics -global_routing
     } else {
@@ -36,8 +48,11 @@ proc open_case {route} {
     set ::env(POST_GRT_SRAM_OUTPUT_CAP) 0.0435
 }
 
-# Source the hook, keeping the lines it prints about violations
-proc run_hook {} {
+# Source the hook, or a copy of it, keeping the lines it prints about violations
+proc run_hook {{path ""}} {
+    if {$path eq ""} {
+        set path [file join $::test::root flow post_global_route.tcl]
+    }
     set ::hook_lines {}
     rename ::puts ::test_puts
     proc ::puts {args} {
@@ -46,7 +61,7 @@ proc run_hook {} {
         }
         ::test_puts {*}$args
     }
-    set code [catch {uplevel #0 [list source [file join $::test::root flow post_global_route.tcl]]} message]
+    set code [catch {uplevel #0 [list source $path]} message]
     rename ::puts {}
     rename ::test_puts ::puts
     return [list $code $message]
@@ -178,5 +193,22 @@ test post_global_route_fails_without_routes {the hook stops with the parasitics 
     list $code [string match *EST-0005* $message] \
         [expr {[llength [[ord::get_db_block] getInsts]] - $instances}] $::hook_lines
 } -result {1 1 0 {}}
+
+test post_global_route_congested_completes {the hook completes on a case whose global route overflows, and its reroutes keep a global route on every net} -body {
+    open_case 1 1
+    lassign [run_hook] code message
+    puts "hook on the congested case: code $code, $message"
+    list $code [unrouted_nets]
+} -result {0 {}}
+
+test post_global_route_congested_needs_allow {a copy of the hook whose reroutes do not allow congestion stops with a global routing error on a case whose global route overflows} -body {
+    open_case 1 1
+    set text [::test::read_file [file join $::test::root flow post_global_route.tcl]]
+    set count [regsub -all { -allow_congestion} $text "" copy]
+    ::test::expect {$count == 1} "the hook allows congestion in $count places, not in its one reroute"
+    lassign [run_hook [::test::write_file post_global_route_strict.tcl $copy]] code message
+    puts "strict copy on the congested case: code $code, $message"
+    list $code [regexp {^GRT-\d+$} $message]
+} -result {1 1}
 
 ::test::finish

@@ -177,7 +177,10 @@ built or a weakness found in a review or a run.
    release run the interleaved gating order (information only) failed global routing
    (GRT-0232) after its reorder added 3,396 hold cells on scan links
    against 523 in the contiguous run, so it has no routed figure. The
-   hold cells are the likely cause; not traced further.
+   hold cells are the likely cause; not traced further. The hook's
+   reroutes now allow congestion. On a small case whose global route
+   overflows, the hook completes with that and a copy without it stops
+   with GRT-0116. The cloning run has not been run again since.
 6. `make full` ends with errors: the interleaved run above, and the two
    judges of the stock chains, whose `escan check` and shift testbench
    fail as a result (the judge target fails where sign-off's wrapper keeps
