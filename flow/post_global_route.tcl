@@ -25,9 +25,10 @@
 # after global route). The margin is set from that gap.
 
 #
-# The closing setup repair does not remove buffers: on a small case it
-# removed the buffers that design repair had just put on SRAM outputs,
-# and nothing repairs capacitance after it (tests/unit/post_global_route_sram.test).
+# The closing setup repair does not remove buffers: on the SRAM case of
+# tests/unit/post_global_route_sram.test, run once at a 5 ns clock, it
+# removed the buffers that design repair had just put on SRAM outputs, and
+# nothing repairs capacitance after it. That run is not kept as a test.
 #
 # Each incremental reroute allows congestion. In the release 1.0 run the
 # gate-cloning variant stopped here with GRT-0232 after the second design
