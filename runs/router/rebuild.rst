@@ -735,8 +735,8 @@ Results (excerpts in ``runs/router/release``):
 Changes after the release 1.0 run
 ---------------------------------
 
-Commit ``cedb0a7`` made three changes, each from a cause found in the
-release 1.0 run or the first release run:
+Commits ``cedb0a7`` and ``489d3ea`` made these changes, each from a cause
+found in the release 1.0 run or the first release run:
 
 - ``clk`` at 9.5 ns. The release 1.0 run's baseline met functional setup
   at 10.0 ns with 0.192 ns to spare, and its 9.5 ns candidate, a complete
@@ -746,12 +746,29 @@ release 1.0 run or the first release run:
   router-period-9.0_8.0``). ``ni_clk`` stays at 8.0 ns: in the clock
   study's first round it had 0.238 ns (3.0%) to spare there (section
   Clock study, first round).
-- A flow-only load limit of 43.5 fF on the SRAM data outputs for the
-  post-route repair (``POST_GRT_SRAM_OUTPUT_CAP``). Cause: section SRAM
-  output capacitance. The value is sign-off's 64 fF divided by 1.47, the
-  ratio of extraction to estimate measured on the long SRAM nets (comment
-  of ``flow/post_global_route.tcl``). Sign-off keeps 64 fF.
+- TopMetal1 priced at its technology LEF values in ``flow/layer_rc.tcl``
+  (0.0128 ohm/um, 0.111 fF/um). The platform's ``setRC.tcl`` gives it
+  none. The estimate then took the LEF's values, but ``repair_design``'s
+  buffering priced TopMetal1 wire at zero, so an SRAM output whose net
+  crosses its macro on TopMetal1 looked short enough to leave alone
+  (section SRAM output capacitance). On a one-SRAM case
+  (``tests/unit/post_global_route_sram.test``) the post-route hook left
+  the two crossing outputs at 53.9 and 54.8 fF in the estimate with
+  TopMetal1 unpriced, and at 18.9 and 20.3 fF with it priced. The change
+  reaches every stage that estimates parasitics, the start's placement
+  included.
+- ``cedb0a7`` had first given the SRAM outputs a flow-only
+  ``set_max_capacitance`` of 43.5 fF for the post-route repair. The same
+  tests showed that the installed timer stores a limit on an instance pin
+  but never reads it, so that commit changed nothing; ``489d3ea`` removed
+  it. The run started from ``cedb0a7`` was stopped in its first stages and
+  gave no figure.
+- ``-skip_buffer_removal`` on the post-route hook's closing setup repair,
+  which on the same case, run once at a 5 ns clock, removed the buffers
+  that design repair had just put on the SRAM outputs.
 - ``-allow_congestion`` on the post-route hook's incremental global
   routes, where the gate-cloning variant of the release 1.0 run stopped
   with GRT-0232 after the hook's second slew and capacitance repair. The
   detailed router and sign-off's routing check then judge what is left.
+  A congested case (``post_global_route_congested_*``) completes with the
+  flag, and a copy of the hook without it stops.

@@ -119,8 +119,10 @@ out-of-memory stop (Router rebuild for a fixed baseline, section Release
 1.0 run, in `runs/router/rebuild.rst`; excerpts in `runs/router/release`).
 The start is in `runs/router/start.rst`, section Release 1.0 start. The
 first release run (commit `8f30a1b`) is superseded and stays in the records.
-Commit `cedb0a7` then set clk to 9.5 ns and changed the post-route hook
-(known issues 2 to 4); no figure below comes from it.
+Commits `cedb0a7` and `489d3ea` then set clk to 9.5 ns, priced TopMetal1
+in the flow's parasitics and changed the post-route hook (known issues 2
+to 4; Router rebuild, section Changes after the release 1.0 run); no
+figure below comes from them.
 
 | Item | Status | Figure and record |
 |---|---|---|
@@ -157,21 +159,27 @@ built or a weakness found in a review or a run. Figures name their run;
 2. The committed clock was not the shortest that meets. In the release 1.0
    run the baseline met functional setup at 10.0 ns (+0.192 ns) and the
    9.5 ns candidate met too (+0.108 ns). Commit `cedb0a7` sets clk to
-   9.5 ns, with 9.0 ns as the study's candidate; the runs at that commit
-   are listed in the status above where they ended.
+   9.5 ns, with 9.0 ns as the study's candidate.
 3. Sign-off's electrical check fails at SRAM outputs in every routed run
    of the release 1.0 run (tool's run 3 pins, worst 69.8 fF against
    64 fF). Cause (Router rebuild, section SRAM output capacitance): the
    nets cross their SRAM on Metal5 and TopMetal1, which extract above the
-   estimate, and the post-route repair keeps its margin only when it picks
-   nets, so one net was left at 92% of the limit in the estimate. Commit
-   `cedb0a7` gives these pins a flow-only limit of 43.5 fF for that
-   repair.
+   estimate, and `repair_design` priced TopMetal1 wire at zero, since the
+   platform gives that layer no parasitics, so it left such nets
+   unbuffered (one at 92% of the limit in the estimate). Commit `489d3ea`
+   prices TopMetal1 at its LEF values; on a one-SRAM case the hook then
+   buffers both crossing outputs (`tests/unit/post_global_route_sram.test`).
+   The router's constraints also set 64 fF on these pins with
+   `set_max_capacitance`, which the installed timer stores but never reads
+   (known miss `post_global_route_sram_limit_reaches_timer`); the flow's
+   limit comes from the run-time copy of the SRAM views.
 4. The gate-cloning run of the release 1.0 run stopped in the post-route
    hook's incremental global route (GRT-0232, congestion) after its second
    slew and capacitance repair; no figure, and its logs were cleared by a
    rerun. Commit `cedb0a7` allows congestion in those reroutes, so that
-   detailed routing and sign-off's routing check judge what is left.
+   detailed routing and sign-off's routing check judge what is left. Its
+   test builds a case whose first global route already overflows, not one
+   that overflows only after the hook's repairs.
 5. `make full` in the release 1.0 run ended with errors (exit 2): the
    gate-cloning targets above.
 6. The band comes from seed reruns whose databases equal the baseline's,
@@ -206,14 +214,17 @@ built or a weakness found in a review or a run. Figures name their run;
     eleventh runs and was not measured again on the new floorplan.
 15. The flow's clock-sink repair (`flow/clock_sinks.tcl`) and post-route
     repair (`flow/post_global_route.tcl`) are tested on small hand-placed
-    cases, with two known misses. The clock-sink repair passes over a leaf
+    cases, with three known misses (the third is the ignored pin limit of
+    item 3). The clock-sink repair passes over a leaf
     that stands exactly at its distance limit. The post-route repair
     leaves the nets of the repeaters it inserts at up to 70.7% of the
     case's capacitance limit in the final global-route estimate, over the
     65% that its margin of 35% gives, and its closing count uses the bare
     limit, so it reports them as clean. The hook's closing setup repair is
-    run by those tests but no test asserts its effect; its effect is read
-    from the routed runs only.
+    run by those tests but no test asserts its effect, nor that it keeps
+    the SRAM output buffers (`-skip_buffer_removal`, from one run of the
+    SRAM case at a 5 ns clock); its effect is read from the routed runs
+    only.
 16. A hold cell at a buffered scan-out port keeps the port on its own net,
     and the link into the port is fixed, so the chain's last cell is kept
     and the last link is priced from the port buffer. This is exercised by
