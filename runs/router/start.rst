@@ -11,6 +11,57 @@ its inputs changes (``flow/stage.sh`` keeps the digest in
 Record
 ------
 
+Start at clk 9.5 ns
+~~~~~~~~~~~~~~~~~~
+
+The release 1.0 run's clock study showed that the baseline also meets
+functional timing at ``clk`` 9.5 ns (Router rebuild for a fixed baseline,
+section Release 1.0 run), so ``clk`` is now 9.5 ns, with ``ni_clk`` at
+8.0 ns. Timing-driven placement reads the period, and the flow's layer
+parasitics now price TopMetal1 (same record, section Changes after the
+release 1.0 run), which the placer's timing reads too, so the start changed.
+Its other inputs are those of the release 1.0 start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Run
+     - ``make full`` in a clean clone of commit ``489d3ea`` with an empty
+       ``build/`` (the 9.5 ns release run)
+   * - Stamp digest
+     - ``ef99cfd695820276d4556220d99951b7a38a0a300a66cc8b34f3bc6209daa9ab``
+       (``build/router/stamps/start.sha``, which lists the SHA-256 of every
+       input)
+   * - Database hash
+     - SHA-256 of the DEF written from ``3_3_place_gp.odb``:
+       ``2c3801a8379232a3a113005c1373340fdb572ecb970e38d4243636b97d0d84ce``
+   * - Core and die
+     - core 18.24 18.9 1668.48 1334.34, die 0 0 1686.72 1353.24 (um)
+   * - Placement and synthesis
+     - ``PLACE_DENSITY 0.70``, timing-driven and routability-driven global
+       placement, ``ABC_AREA 1``, ``ABC_CLOCK_PERIOD_IN_PS 5000``
+   * - Cells, with and without buffers
+     - 43,821 and 38,258
+   * - Cell area, with and without buffers
+     - 828,236 um2 and 782,288 um2
+   * - Utilisation (cell area over row area)
+     - 65.1% (1,272,533 um2 of rows)
+   * - Scan flops and plain flops
+     - 8,308 and 48
+
+The domains hold 5,829 (``clk``) and 2,479 (``ni_clk``) flops, as on the
+release 1.0 start, so L = 530 is still the smallest limit that gives
+exactly M = 16 chains (11 + 5). Read from ``build/router/reports/
+ihp-sg13g2/router/base/start.txt`` of that run.
+
+.. image:: start_placement.png
+
+The picture is made by ``flow/picture.sh`` from this start: the ten SRAMs
+in one column at the left edge, each port's pair facing across its own
+channel, and the logic to their right.
+
 Release 1.0 start
 ~~~~~~~~~~~~~~~~~
 
@@ -56,11 +107,8 @@ The domains hold 5,829 (``clk``) and 2,479 (``ni_clk``) flops, as on the
 first release start, so L = 530 is still the smallest limit that gives
 exactly M = 16 chains (11 + 5).
 
-.. image:: start_placement.png
-
-The picture is made by ``flow/picture.sh`` from the release 1.0 start:
-the ten SRAMs in one column at the left edge, each port's pair facing
-across its own channel, and the logic to their right.
+The placement picture of the release 1.0 start is in the repository's
+history at commit ``617cfd1``; the picture above replaced it.
 
 First release start
 ~~~~~~~~~~~~~~~~~~~
