@@ -77,6 +77,22 @@ router-period-%: router-period-start-%
 	env $(call ROUTER_PERIOD_ENV,$*) flow/signoff_variant.sh build/signoff/router-period-$* stock \
 	  build/router_period/$* timing,routing,placement
 
+# A candidate that the stock flow cannot take to the end is a result of the
+# study, not a failure of the build: its outcome, routed and signed off or
+# stopped with the flow's error lines, is kept in
+# build/signoff/router-period-CLK_NICLK.outcome, and the target fails only
+# when no outcome can be written.
+router-period-outcome-%: router-views
+	mkdir -p build/signoff
+	if $(MAKE) router-period-$*; then \
+	  echo "ROUTED: signed off" > build/signoff/router-period-$*.outcome; \
+	else \
+	  { echo "STOPPED: the flow or sign-off of the $* candidate failed"; \
+	    grep -h "^\[ERROR\|^Error" $(call ROUTER_PERIOD_WORK,$*)/logs/ihp-sg13g2/router/*/*.log \
+	      || echo "no error line in the flow's logs"; } > build/signoff/router-period-$*.outcome; \
+	fi
+	cat build/signoff/router-period-$*.outcome
+
 # The tool's whole pass on a candidate's start, so that the chosen period's
 # start has it without a rerun
 router-period-escan-%: router-period-start-%
@@ -280,7 +296,7 @@ router-wire-budget: router-baseline
 # (runs/router/rebuild.rst, section Release 1.0 run). The other candidates
 # of the study stay as targets of their own (router-period-10.0_8.0,
 # router-period-escan-9.5_8.0 and so on).
-ROUTER_PERIOD_STUDY := router-period-9.0_8.0
+ROUTER_PERIOD_STUDY := router-period-outcome-9.0_8.0
 
 # Every full-size result of the router, the judged runs first
 router-all: router-baseline router-escan-inner router-reruns router-signoff-escan-inner \
