@@ -408,43 +408,47 @@ interleaved link depends on the skew between two gated branches, which is
 known only once the tree is built, so use it only where ``escan reorder`` or
 your flow's hold repair with sign-off's derates follows.
 
-The table gives the figures that you can weigh, from the router's first
-release run (Router rebuild for a fixed baseline, section First release run).
-The link-cost estimates are the reorder's own cost before and after it ran
-on the built tree, from each run's ``4_1_cts.log``; the stock figure is the
-wire budget's on the same start. The clones are those of ``clone_gates 150
-16``. Each percentage compares with the stock stitcher's figure in the same
-column.
+The table gives the figures that you can weigh, from the router's 9.5 ns
+release run (Router rebuild for a fixed baseline, section The 9.5 ns
+release run). The link-cost estimates are the reorder's own cost before
+and after it ran on the built tree, from each run's ``4_1_cts.log``; the
+stock figure is the wire budget's on the same start. The clones are those
+of ``clone_gates 150 16``, with whole blocks only. Each percentage compares
+with the stock stitcher's figure in the same column.
 
-.. table:: Scan wire by gating order on the router, first release run
+.. table:: Scan wire by gating order on the router, 9.5 ns release run
 
-   ======================================  ===================  ===================  ==================  =========
-   Chains                                  Link cost after      Routed scan wire     Shift-mode hold     Hold
-                                           reorder                                   below zero, slow /  cells on
-                                                                                     fast                scan links
-   ======================================  ===================  ===================  ==================  =========
-   stock stitcher                          258,747 um (stitch)  235,622 um           1 / 5               none
-   contiguous, whole blocks                306,182 um           323,256 um (+37.2%)  none / none         524
-   contiguous, order inside blocks         288,948 um           304,898 um (+29.4%)  none / none         523
-   contiguous, clones, whole blocks        294,762 um           310,484 um (+31.8%)  none / none         587
-   interleaved, order inside blocks        220,344 um           not routed           not timed           3,396
-   ======================================  ===================  ===================  ==================  =========
+   ======================================  ===================  ===================  =========
+   Chains                                  Link cost after      Routed scan wire     Hold
+                                           reorder                                   cells on
+                                                                                     scan links
+   ======================================  ===================  ===================  =========
+   stock stitcher                          269,042 um (stitch)  237,487 um           none
+   contiguous, whole blocks                305,452 um           322,503 um (+35.8%)  681
+   contiguous, order inside blocks         286,316 um           306,310 um (+29.0%)  687
+   contiguous, clones, whole blocks        297,840 um           316,275 um (+33.2%)  602
+   interleaved, order inside blocks        208,544 um           not routed           3,631
+   ======================================  ===================  ===================  =========
 
-The interleaved order has no routed figure: its run failed global routing
-(GRT-0232), most likely on the 3,396 hold cells that its links between
-gated branches needed, against about 520 with contiguous groups. Its link
-cost is 24% below the contiguous order's, which is what you would give up
-for the gating rule, and the hold cells are what you would pay for it.
-A review found that the reorder's hold term may pull interleaved groups
-contiguous again (Design review, section Review of an interleaved gating
-order).
+The interleaved order has no routed figure in this run: the stock flow's
+first global route stopped with congestion (GRT-0116) after the reorder
+had put 3,631 hold cells on its links between gated branches, against
+about 600 to 690 with contiguous groups; the first release run stopped
+the same way. In the release 1.0 run (clk 10.0 ns) it did route, with
+3,472 hold cells, to 487,269 um of scan wire, 102.5% above the stock
+chains' 240,571 um, and 5.2% more cell area. Its link cost is 27% below
+the contiguous order's, which is what you would give up for the gating
+rule; the hold cells, and the routing they crowd, are what you would pay
+for it. A review found that the reorder's hold term may pull interleaved
+groups contiguous again (Design review, section Review of an interleaved
+gating order).
 
 Known limits
 ------------
 
 - Where placement interleaves entries gated one at a time, contiguous groups
-  cost more scan wire than the stock order (29.4 to 37.2% routed on the
-  router's first release run).
+  cost more scan wire than the stock order (29.0 to 35.8% routed on the
+  router's 9.5 ns release run).
 - ``escan stitch`` leaves Liberty's fanout, capacitance and slew limits to
   the ``repair_design`` that follows it. Run after repair, it would break
   them.
@@ -452,12 +456,12 @@ Known limits
   that launches into a lockup latch) and, with ``-inner_order on`` (the
   default), improves the order inside each block and among single cells.
   Its gains stay within what the gating rule leaves: in the router's
-  first release run it cut its link cost from 312,234 um to 306,182 um (-1.9%)
-  with whole blocks only and to 288,948 um (-7.5%) with the order inside
-  blocks (each run's ``4_1_cts.log``). It needs ``-shift_sdc``.
+  9.5 ns release run it cut its link cost from 310,197 um to 305,452 um
+  (-1.5%) with whole blocks only and to 286,316 um (-7.7%) with the order
+  inside blocks (each run's ``4_1_cts.log``). It needs ``-shift_sdc``.
 - Before the flow's hold repair, the reorder's shift-mode timing of the
-  router listed 628 (slow) and 573 (fast) endpoints below zero that are not
-  scan endpoints (first release run, the judged run's ``4_1_cts.log``); in an
+  router listed 631 (slow) and 625 (fast) endpoints below zero that are not
+  scan endpoints (9.5 ns release run, the judged run's ``4_1_cts.log``); in an
   earlier run the worst of them were SRAM data inputs at the fast corner
   (Router: the reorder pass at full size). The reorder does not repair them.
 - A design linked with its module nets (``link_design -hier``) is refused
@@ -476,10 +480,12 @@ Known limits
 - ``-previous`` has not been run on a netlist drop of a full-size block. The
   report does not yet count the surviving flops that changed chain or
   neighbour, which the specification promises.
-- Gate clones add clock-tree wire. In the router's first release run the run
-  with clones routed clean, but its detailed routing took 2 h 9 min against
-  1 h 16 min for the judged run, its area was 0.63% higher, and its routed
-  scan wire (310,484 um) was above the judged run's 304,898 um.
+- Gate clones add clock-tree wire. In the router's 9.5 ns release run the
+  run with clones routed clean, but its detailed routing took 2 h 29 min
+  against 1 h 53 min for the judged run, and its routed scan wire
+  (316,275 um, whole blocks only) was above the judged run's 306,310 um.
+  Its cell area was 0.67% below the judged run's. In the first release run
+  its area was 0.63% above.
 - Once your flow has buffered a scan-out port, the port's net bears the
   port's name. ``escan reorder`` then keeps the chain's last cell before that
   port, and a hold cell there drives the port's own net. The reorder's link
