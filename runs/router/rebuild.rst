@@ -772,3 +772,95 @@ found in the release 1.0 run or the first release run:
   detailed router and sign-off's routing check then judge what is left.
   A congested case (``post_global_route_congested_*``) completes with the
   flag, and a copy of the hook without it stops.
+
+The 9.5 ns release run
+----------------------
+
+Every figure in this section comes from the 9.5 ns release run: ``make -k
+-j6 full`` in a clean clone of commit ``489d3ea`` with an empty ``build/``,
+started at 03:09 UTC on one machine, with nothing else running there but
+one CI run (a clean clone, 21 min) in its first half hour. Its start is
+recorded in the Router frozen start, section Start at clk 9.5 ns; what
+changed since the release 1.0 run is in the section above. Excerpts are in
+``runs/router/release_9p5`` (gathered by ``scripts/release_excerpts.sh``).
+
+Run times: the start took about 12 minutes from synthesis. Detailed routing took
+1 h 25 min (baseline), 2 h 14 min (reversed), 1 h 53 min (tool's whole
+pass), 2 h 29 min (whole blocks), 2 h 29 min (clones), and 1 h 23 min and
+1 h 25 min (seed reruns), with five or six detailed routes side by side
+on 15 cores. Every routed run ended at zero violations. ``escan stitch``
+took 25.0 s and ``escan reorder`` 310 s in the judged run (timing 27 s,
+moves between blocks 27 s, order inside blocks 9 s, hold cells 242 s).
+
+At the end of global route the flow's own worst setup slack read -0.31 ns
+(baseline), -0.16 (reversed), -0.34 (tool's whole pass), -0.39 (whole
+blocks) and -0.23 (clones); the post-route hook's setup repair to 0.4 ns
+over the estimate did not reach zero at 9.5 ns. Every hook ended with no
+slew or capacitance violation in the estimate except the reversed run's
+(one capacitance violation).
+
+Results (excerpts in ``runs/router/release_9p5``):
+
+- Baseline (stock stitch, 9.5 and 8.0 ns): sign-off passes equivalence,
+  placement, routing, the DRC deck, and the electrical check, with no SRAM
+  pin over its limit; functional setup is met at both corners (+0.115 ns
+  at the slow corner, 1.2% of the period; +1.884 ns fast) and functional
+  hold too (+0.023 ns slow, +0.035 ns fast). It fails only sign-off's
+  shift hold, on scan links of the stock chains (1 at the slow corner,
+  5 at the fast one). Cells 52,565, cell area 972,415 um2, utilisation
+  76.4%. Routed scan wire of the stock chains 237,487 um.
+- Tool's whole pass (``escan_inner``): 687 hold cells; sign-off passes
+  every check that it ran (equivalence, placement, routing, DRC deck,
+  electrical, slack and the constraint checks), with no shift hold
+  endpoint below zero (worst +0.307 ns slow, +0.085 ns fast); functional
+  setup +0.103 ns slow, +1.872 ns fast, hold +0.074 ns and +0.046 ns.
+  ``escan check``, the shift testbench and the wirelength script pass.
+  Chains of 519 to 520. Routed scan wire 306,310 um against the stock
+  chains' 237,487 um (+29.0%): bar 1 missed. Cells 53,288, cell area
+  982,381 um2 (+1.02%). Bar 4 table (``bar4.rst``): met; it was computed
+  apart from the make with the committed script and a band of zero, since
+  the make's band had no seed 2 (below).
+- Whole blocks only (``escan_reorder``): 681 hold cells; sign-off passes
+  every check that it ran; setup +0.045 ns slow; judge passes; routed scan
+  wire 322,503 um (+35.8%).
+- Gate cloning (``escan_clone``, ``clone_gates 150 16``, whole blocks):
+  602 hold cells; routed to zero violations; judge passes; routed scan
+  wire 316,275 um (+33.2%), cell area 975,822 um2. Its sign-off in the
+  make was stopped by the out-of-memory killer during the DRC deck. A
+  sign-off of the timing checks alone, run apart on the same database
+  (``signoff run --only timing``), passes all of them: setup +0.109 ns
+  slow, hold +0.029 ns, shift hold +0.313 ns and +0.093 ns, electrical
+  pass (``signoff_timing_only_escan_clone.txt``). Its DRC deck, routing
+  check and equivalence were not run.
+- Reversed stock chains (information only): routed scan wire 257,191 um
+  (+8.3%). Its sign-off in the make was stopped the same way; the timing
+  checks run apart read functional setup +0.174 ns, hold +0.021 ns,
+  shift hold misses on 5 (slow) and 9 (fast) scan links, and one SRAM
+  output at 74.2 fF against 64 fF (``signoff_timing_only_stock_reverse.txt``).
+  Its post-route hook had ended with one capacitance violation in its own
+  estimate.
+- Seed reruns: seed 2's detailed route was stopped by the out-of-memory
+  killer at 1 h 23 min, in its first optimisation iteration with 11
+  violations left, together with the two sign-offs above, while three to
+  four sign-offs ran their DRC deck beside it. @@SEED3@@
+- ``make -k -j6 full`` ended with errors: seed 2, the two sign-offs above,
+  the noise band and bar 4 targets that needed them, the 9.0 ns candidate
+  and the interleaved run's flow (its outcome target kept STOPPED with the
+  flow's error lines).
+- Clock study: the 9.0 ns candidate (``make router-period-9.0_8.0``, a
+  complete flow from synthesis) stopped at the stock flow's first global
+  route with 6 overflows on Metal3 and Metal5 (GRT-0116), with 4,841,676 um
+  of global route against the 9.5 ns baseline's 4,491,172 um
+  (``period-9.0_8.0_grt.txt``). It has no timing figure: the stock flow
+  does not take the block to the end at 9.0 ns.
+- Interleaved gating order (information only): the reorder added 3,631
+  hold cells on its scan links (687 in the judged run), and the stock
+  flow's first global route then stopped with 4 overflows (GRT-0116;
+  ``interleave_grt.txt``), as in the first release run. No routed figure.
+- Wire budget on this start (``wire_budget.txt``, ``wire_budget.tsv``):
+  the stock order costs 269,042 um of link cost, the tool with every
+  constraint 335,597 um (+24.7%), no gating groups 167,970 um. The 38
+  gating groups' spanning trees add up to 190,336 um and the tool spends
+  247,748 um inside groups, so contiguous groups ordered as short as their
+  trees would leave the tool near 335,597 - 247,748 + 190,336 =
+  278,185 um, 3.4% above the stock order, where bar 1 needs 10% below.

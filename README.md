@@ -112,86 +112,98 @@ content of one of its inputs changes.
 
 ## Status
 
-Release 1.0. Every router figure below comes from the release 1.0 run:
-`make full` in a clean clone of commit `ffb4bac` with an empty `build/`,
-continued by a second `make -k full` in the same checkout after an
-out-of-memory stop (Router rebuild for a fixed baseline, section Release
-1.0 run, in `runs/router/rebuild.rst`; excerpts in `runs/router/release`).
-The start is in `runs/router/start.rst`, section Release 1.0 start. The
-first release run (commit `8f30a1b`) is superseded and stays in the records.
-Commits `cedb0a7` and `489d3ea` then set clk to 9.5 ns, priced TopMetal1
-in the flow's parasitics and changed the post-route hook (known issues 2
-to 4; Router rebuild, section Changes after the release 1.0 run); no
-figure below comes from them.
+Release 1.0. Every router figure below comes from the 9.5 ns release run:
+`make -k -j6 full` in a clean clone of commit `489d3ea` with an empty
+`build/` (Router rebuild for a fixed baseline, section The 9.5 ns release
+run, in `runs/router/rebuild.rst`; excerpts in `runs/router/release_9p5`).
+The start is in `runs/router/start.rst`, section Start at clk 9.5 ns. The
+machine's out-of-memory killer stopped one seed rerun's detailed route and
+the full sign-off of two information-only runs in that make (known issues,
+item 5); where a figure comes from a sign-off run apart, the record says
+so. The release 1.0 run at clk 10.0 ns (commit `ffb4bac`,
+`runs/router/release`) and the first release run (commit `8f30a1b`) are
+superseded and stay in the records.
 
 | Item | Status | Figure and record |
 |---|---|---|
-| Baseline routes clean | met | zero detailed-routing violations in every routed run; DRC deck, routing and equivalence pass |
-| Baseline meets functional timing near its clock limit | met at 10.0 ns, not the shortest | setup +0.192 ns, hold +0.059 ns; the 9.5 ns candidate also meets (+0.108 ns); known issues, item 2 |
-| Noise band | run, zero width | seeds 2 and 3 equal to the baseline in every bar 4 figure; known issues, item 6 |
-| Bar 1, scan wire 10% below the stock order | not met, third attempt | 306,868 um against 240,571 um (+27.6%); whole blocks only +37.1%; known issues, item 1 |
-| Bar 2, no shift-mode hold violation | met | none at either corner; the stock chains leave 17 (slow) and 84 (fast) |
-| Bar 3, lengths, balance and shifting | met | chains of 519 to 520; check and shift testbench pass |
-| Bar 4, functional timing, DRC, area | met | `runs/router/release/bar4.rst`, area +0.98% |
+| Baseline routes clean | met | zero detailed-routing violations in every routed run; on the baseline, DRC deck, routing, placement, equivalence and the electrical check pass |
+| Baseline meets functional timing near its clock limit | met at 9.5 ns | setup +0.115 ns (1.2% of the period), hold +0.023 ns; the 9.0 ns candidate stopped at the stock flow's global route with congestion |
+| Noise band | not complete | seed 2's detailed route was killed by the out-of-memory killer; seed 3 @@SEED3@@; bar 4 below is judged with a band of zero, the strictest |
+| Bar 1, scan wire 10% below the stock order | not met, third attempt | 306,310 um against 237,487 um (+29.0%); whole blocks +35.8%, clones +33.2%; known issues, item 1 |
+| Bar 2, no shift-mode hold violation | met | none at either corner (worst +0.307 ns slow, +0.085 ns fast); the stock chains leave 1 (slow) and 5 (fast) |
+| Bar 3, lengths, balance and shifting | met | chains of 519 to 520 against the limit of 530; `escan check` and the shift testbench pass |
+| Bar 4, functional timing, DRC, area | met | `runs/router/release_9p5/bar4.rst`: setup WNS +0.103 ns against +0.115, no new marker, area +1.02% |
 | Equivalence of the tool's run | passes | |
-| Electrical check at SRAM outputs | fails in every run | tool's run 3 pins, worst 69.8 fF against 64 fF; known issues, item 3 |
-| Gate cloning run | stopped at global route | known issues, item 4 |
+| Electrical check | passes in the baseline and the tool's runs | the reversed stock chains (information) fail at one SRAM output, 74.2 fF; known issues, item 3 |
+| Gate cloning run | routed, judged | +33.2% routed scan wire; judge passes; timing sign-off run apart passes |
+| Interleaved gating order | stopped at global route | 3,631 hold cells; information only |
 | The scratchpad block, the netlist drop | not built | the next release |
 
 ## Known issues
 
 Each entry is a missed target, a failing or missing check, a part not yet
 built or a weakness found in a review or a run. Figures name their run;
-"the release 1.0 run" is the run of commit `ffb4bac` at clk 10.0 ns
-(Router rebuild for a fixed baseline, section Release 1.0 run).
+"the 9.5 ns release run" is the run of commit `489d3ea`, "the release 1.0
+run" that of commit `ffb4bac` at clk 10.0 ns (Router rebuild for a fixed
+baseline, sections The 9.5 ns release run and Release 1.0 run).
 
-1. Bar 1 is missed on the router after three attempts. In the release 1.0
-   run the tool's whole pass (order inside blocks) routes 306,868 um of
-   scan wire against the stock chains' 240,571 um (+27.6%); whole blocks
-   only route 329,748 um (+37.1%). The wire budget on the same start
-   prices the tool's order 29.3% above the stock order in link cost, and
-   the gating groups' spanning trees would still leave contiguous groups
-   near 284,407 um, 7.3% above it, where bar 1 needs 10% below: the
-   interface FIFOs are gated one entry at a time and their entries are
-   interleaved bit by bit in the placement, so the gating rule costs more
-   than ordering can win back. The interleaved order, outside the rule,
-   routed 487,269 um (+102.5%) with 3,472 hold cells on its links.
-2. The committed clock was not the shortest that meets. In the release 1.0
-   run the baseline met functional setup at 10.0 ns (+0.192 ns) and the
-   9.5 ns candidate met too (+0.108 ns). Commit `cedb0a7` sets clk to
-   9.5 ns, with 9.0 ns as the study's candidate.
-3. Sign-off's electrical check fails at SRAM outputs in every routed run
-   of the release 1.0 run (tool's run 3 pins, worst 69.8 fF against
-   64 fF). Cause (Router rebuild, section SRAM output capacitance): the
-   nets cross their SRAM on Metal5 and TopMetal1, which extract above the
-   estimate, and `repair_design` priced TopMetal1 wire at zero, since the
-   platform gives that layer no parasitics, so it left such nets
-   unbuffered (one at 92% of the limit in the estimate). Commit `489d3ea`
-   prices TopMetal1 at its LEF values; on a one-SRAM case the hook then
-   buffers both crossing outputs (`tests/unit/post_global_route_sram.test`).
-   The router's constraints also set 64 fF on these pins with
-   `set_max_capacitance`, which the installed timer stores but never reads
-   (known miss `post_global_route_sram_limit_reaches_timer`); the flow's
-   limit comes from the run-time copy of the SRAM views.
-4. The gate-cloning run of the release 1.0 run stopped in the post-route
-   hook's incremental global route (GRT-0232, congestion) after its second
-   slew and capacitance repair; no figure, and its logs were cleared by a
-   rerun. Commit `cedb0a7` allows congestion in those reroutes, so that
-   detailed routing and sign-off's routing check judge what is left. Its
-   test builds a case whose first global route already overflows, not one
-   that overflows only after the hook's repairs.
-5. `make full` in the release 1.0 run ended with errors (exit 2): the
-   gate-cloning targets above.
-6. The band comes from seed reruns whose databases equal the baseline's,
-   so it has zero width, while a stitch order alone (the reversed stock
-   chains) moves slow-corner setup from +0.192 ns to -0.044 ns in the
-   release 1.0 run. Bar 4's verdict therefore rests on a band that does
-   not measure the spread of chain orders.
+1. Bar 1 is missed on the router after three attempts. In the 9.5 ns
+   release run the tool's whole pass (order inside blocks) routes
+   306,310 um of scan wire against the stock chains' 237,487 um (+29.0%);
+   whole blocks only route 322,503 um (+35.8%) and gate cloning by region
+   316,275 um (+33.2%). The wire budget on the same start prices the
+   tool's order 24.7% above the stock order in link cost, and the gating
+   groups' spanning trees would still leave contiguous groups near
+   278,185 um, 3.4% above it, where bar 1 needs 10% below: the interface
+   FIFOs are gated one entry at a time and their entries are interleaved
+   bit by bit in the placement, so the gating rule costs more than
+   ordering can win back. The interleaved order, outside the rule,
+   stopped at global route in the 9.5 ns release run (3,631 hold cells on
+   its links) and routed 487,269 um (+102.5%) in the release 1.0 run.
+2. The clock study's step is 0.5 ns. At 9.5 ns the baseline meets with
+   1.2% of the period to spare; the 9.0 ns candidate stopped at the stock
+   flow's first global route with congestion, so no period between them
+   was timed. The flow's own estimate at the end of global route read
+   -0.31 ns on the baseline where sign-off read +0.115 ns, so the
+   post-route hook's setup repair works against a pessimistic estimate.
+3. The electrical check passes in the baseline and in every tool run of
+   the 9.5 ns release run, after TopMetal1 was priced in the flow's
+   parasitics. The reversed stock chains (information only) still fail it
+   at one SRAM output (74.2 fF against 64 fF at the slow corner); their
+   post-route hook ended with one capacitance violation in its own
+   estimate, left after its closing setup repair. Not traced. The router's
+   constraints set 64 fF on the SRAM outputs with `set_max_capacitance`,
+   which the installed timer stores but never reads (known miss
+   `post_global_route_sram_limit_reaches_timer`); the flow's limit comes
+   from the run-time copy of the SRAM views.
+4. The gate-cloning run routed and was judged in the 9.5 ns release run,
+   after the hook's reroutes were allowed to keep congestion; whether its
+   reroutes overflowed was not read. Its full sign-off was stopped by the
+   out-of-memory killer (item 5); a timing sign-off run apart passes every
+   timing, electrical and constraint check, and its DRC deck, routing
+   check and equivalence were not run. The hook's congestion test builds a
+   case whose first global route already overflows, not one that
+   overflows only after the hook's repairs.
+5. `make -k -j6 full` runs out of memory on this 47 GB machine: with
+   three or four sign-offs running their DRC deck (KLayout, up to about
+   10 GB each) beside detailed routes, the out-of-memory killer stopped
+   seed 2's detailed route and the sign-offs of the gate-cloning run and
+   the reversed chains, and the noise band and bar 4 targets then failed
+   in that make. Bar 4 was computed apart with the same script. The make
+   also failed on the 9.0 ns candidate, since commit `489d3ea` had no
+   outcome target for the study yet (added after the run). No lower job
+   count was tried.
+6. The band comes from seed reruns, whose databases equalled the
+   baseline's in the release 1.0 run, so it has zero width, while a stitch
+   order alone (the reversed stock chains) moves slow-corner setup WNS
+   from +0.115 ns to +0.174 ns in the 9.5 ns release run (from +0.192 ns
+   to -0.044 ns in the release 1.0 run). Bar 4's verdict therefore rests
+   on a band that does not measure the spread of chain orders.
 7. The stock stitcher reads falling-edge flops as rising and builds
    rising-to-falling links without latches, so the stock chains fail
    `escan check` and the shift testbench, and the baseline fails sign-off's
-   shift-mode hold (17 scan links at the slow corner, 84 at the fast one,
-   release 1.0 run). The SCANDEF that `scripts/stock_scandef.py` writes for
+   shift-mode hold (1 scan link at the slow corner, 5 at the fast one,
+   9.5 ns release run). The SCANDEF that `scripts/stock_scandef.py` writes for
    them gives every chain one partition.
 8. The shift-mode exclusions are false paths inside one clock; their
    evidence is the shift testbench's functional-activity check. The
@@ -209,7 +221,8 @@ built or a weakness found in a review or a run. Figures name their run;
     checks, not by a whole signoff run.
 13. The reorder's hold margins (0.15 ns and 0.005 ns a clock stage) come
     from the thirteenth runs' measurement (`runs/router/scan_hold_margin.md`);
-    on the release 1.0 start they left no shift hold miss, on one run.
+    on the 9.5 ns start they left no shift hold miss in the three tool
+    runs that were timed.
 14. The flow's hold margin at the SRAM inputs (0.25 ns) comes from the
     eleventh runs and was not measured again on the new floorplan.
 15. The flow's clock-sink repair (`flow/clock_sinks.tcl`) and post-route
@@ -229,6 +242,6 @@ built or a weakness found in a review or a run. Figures name their run;
     and the link into the port is fixed, so the chain's last cell is kept
     and the last link is priced from the port buffer. This is exercised by
     unit tests only: no hold cell landed at a scan-out port in the release
-    1.0 run.
+    1.0 run, and the 9.5 ns release run was not read for it.
 17. The banked scratchpad and the router netlist drop with a third virtual
     channel are not built.
