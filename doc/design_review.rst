@@ -330,7 +330,9 @@ five findings below are all *serious*.
        mid-traffic (Router rebuild for a fixed baseline, section Fixes);
        the first release run's baseline functional hold reports at both corners
        list no ``SCD`` endpoint (Router rebuild, section First release run,
-       Baseline)
+       Baseline); in the 9.5 ns release run the baseline's functional hold
+       is met at both corners while its shift hold fails on 1 and 5 scan
+       links (``runs/router/release_9p5/slack_baseline.txt``)
    * - Repair after ``reorder`` could run in the shift mode
      - Reading the shift constraints makes the test clock the session's
        only clock, and a repair after the hook would then repair the wrong
@@ -351,11 +353,12 @@ five findings below are all *serious*.
      - The stock steps stay on. Each candidate period runs as a complete
        flow from synthesis, and the chosen period's global-placement
        database becomes the frozen start.
-     - Router rebuild, sections Clock study and First release run, with each
-       candidate's complete run (targets ``router-period-*``); in the
-       release run the 10.0 ns candidate met functional setup where the
-       10.5 ns baseline missed, so the committed period is not yet the
-       shortest (README, known issues)
+     - Router rebuild, sections Clock study, First release run, Release 1.0
+       run and The 9.5 ns release run, with each candidate's complete run
+       (targets ``router-period-*``): the 9.5 ns candidate met in the
+       release 1.0 run, so the start was rebuilt from synthesis at 9.5 ns,
+       where the baseline meets with 1.2% to spare; the 9.0 ns candidate
+       stopped at global route
    * - DRC compared by count hides new violations
      - The baseline's deck reports five markers of one rule. In the tool's
        run one goes and a new one appears beside a lockup latch, and the
@@ -366,8 +369,8 @@ five findings below are all *serious*.
      - ``scripts/bar4_table.py``, seen to fail on a report with one moved
        marker at an equal count (``new_drc_marker`` in
        ``tests/checks/check_bar4_table.py``); the bar 4 table of the routed
-       runs (Router rebuild, section First release run, The tool's whole pass:
-       no marker in either run)
+       runs (Router rebuild, section The 9.5 ns release run: no marker in
+       the baseline or the tool's whole pass)
    * - The first two bar 1 attempts were not measured on a valid start
      - Both were routed with detailed routing stopped after iteration 4 on
        a start that the revision replaces, so a third miss on the new start
@@ -378,4 +381,7 @@ five findings below are all *serious*.
        there count.
      - Router rebuild, section First release run, Attempts one and two: both
        reran routed to zero violations on the release start and were
-       judged; both miss bar 1 (+37.2% and +31.8%)
+       judged; both miss bar 1 (+37.2% and +31.8%). In the 9.5 ns release
+       run, on the 9.5 ns start, whole blocks route +35.8%, clones +33.2%
+       and the third attempt, the order inside blocks, +29.0%, each routed
+       to zero violations and judged
