@@ -818,8 +818,8 @@ Results (excerpts in ``runs/router/release_9p5``):
   Chains of 519 to 520. Routed scan wire 306,310 um against the stock
   chains' 237,487 um (+29.0%): bar 1 missed. Cells 53,288, cell area
   982,381 um2 (+1.02%). Bar 4 table (``bar4.rst``): met; it was computed
-  apart from the make with the committed script and a band of zero, since
-  the make's band had no seed 2 (below).
+  apart from the make with the committed script and seed 3 alone as the
+  band, since the make's bar 4 target needed seed 2 (below).
 - Whole blocks only (``escan_reorder``): 681 hold cells; sign-off passes
   every check that it ran; setup +0.045 ns slow; judge passes; routed scan
   wire 322,503 um (+35.8%).
@@ -842,7 +842,12 @@ Results (excerpts in ``runs/router/release_9p5``):
 - Seed reruns: seed 2's detailed route was stopped by the out-of-memory
   killer at 1 h 23 min, in its first optimisation iteration with 11
   violations left, together with the two sign-offs above, while three to
-  four sign-offs ran their DRC deck beside it. @@SEED3@@
+  four sign-offs ran their DRC deck beside it.
+  Seed 3 routed (1 h 25 min) to a ``6_final.odb`` identical byte for byte
+  to the baseline's (SHA-256 ``68cbfa88d885...``), and its sign-off gives
+  every figure equal to the baseline's (``slack_stock_seed3.txt``,
+  ``signoff_stock_seed3.txt``), so the band from that one rerun has zero
+  width, as in the release 1.0 run.
 - ``make -k -j6 full`` ended with errors: seed 2, the two sign-offs above,
   the noise band and bar 4 targets that needed them, the 9.0 ns candidate
   and the interleaved run's flow (its outcome target kept STOPPED with the

@@ -1,5 +1,5 @@
 Bar 4, router-escan_inner against router-baseline
-Band: largest spread over the baseline and 0 seed reruns
+Band: largest spread over the baseline and 1 seed rerun (router-stock_seed3)
 
 =======================  ===============  ========  =========  =================  =======
 figure                   corner           baseline  band       run                verdict

@@ -128,11 +128,11 @@ superseded and stay in the records.
 |---|---|---|
 | Baseline routes clean | met | zero detailed-routing violations in every routed run; on the baseline, DRC deck, routing, placement, equivalence and the electrical check pass |
 | Baseline meets functional timing near its clock limit | met at 9.5 ns | setup +0.115 ns (1.2% of the period), hold +0.023 ns; the 9.0 ns candidate stopped at the stock flow's global route with congestion |
-| Noise band | not complete | seed 2's detailed route was killed by the out-of-memory killer; seed 3 @@SEED3@@; bar 4 below is judged with a band of zero, the strictest |
+| Noise band | one seed of two | seed 2's detailed route was killed by the out-of-memory killer; seed 3 gives a routed database identical to the baseline's, so the band has zero width (known issues, item 6) |
 | Bar 1, scan wire 10% below the stock order | not met, third attempt | 306,310 um against 237,487 um (+29.0%); whole blocks +35.8%, clones +33.2%; known issues, item 1 |
 | Bar 2, no shift-mode hold violation | met | none at either corner (worst +0.307 ns slow, +0.085 ns fast); the stock chains leave 1 (slow) and 5 (fast) |
 | Bar 3, lengths, balance and shifting | met | chains of 519 to 520 against the limit of 530; `escan check` and the shift testbench pass |
-| Bar 4, functional timing, DRC, area | met | `runs/router/release_9p5/bar4.rst`: setup WNS +0.103 ns against +0.115, no new marker, area +1.02% |
+| Bar 4, functional timing, DRC, area | met | `runs/router/release_9p5/bar4.rst` (band from seed 3, computed apart from the make): setup WNS +0.103 ns against +0.115, no new marker, area +1.02% |
 | Equivalence of the tool's run | passes | |
 | Electrical check | passes in the baseline and the tool's runs | the reversed stock chains (information) fail at one SRAM output, 74.2 fF; known issues, item 3 |
 | Gate cloning run | routed, judged | +33.2% routed scan wire; judge passes; timing sign-off run apart passes |
@@ -193,8 +193,10 @@ baseline, sections The 9.5 ns release run and Release 1.0 run).
    also failed on the 9.0 ns candidate, since commit `489d3ea` had no
    outcome target for the study yet (added after the run). No lower job
    count was tried.
-6. The band comes from seed reruns, whose databases equalled the
-   baseline's in the release 1.0 run, so it has zero width, while a stitch
+6. The band comes from seed reruns, whose routed databases equal the
+   baseline's (both seeds in the release 1.0 run, seed 3 in the 9.5 ns
+   release run, where seed 2 was lost to item 5), so it has zero width,
+   while a stitch
    order alone (the reversed stock chains) moves slow-corner setup WNS
    from +0.115 ns to +0.174 ns in the 9.5 ns release run (from +0.192 ns
    to -0.044 ns in the release 1.0 run). Bar 4's verdict therefore rests
