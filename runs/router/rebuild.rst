@@ -808,7 +808,11 @@ Results (excerpts in ``runs/router/release_9p5``):
   hold too (+0.023 ns slow, +0.035 ns fast). It fails only sign-off's
   shift hold, on scan links of the stock chains (1 at the slow corner,
   5 at the fast one). Cells 52,565, cell area 972,415 um2, utilisation
-  76.4%. Routed scan wire of the stock chains 237,487 um.
+  76.4%. Routed scan wire of the stock chains 237,487 um. By capture
+  clock (``scripts/clock_slack.tcl`` on its sign-off folder,
+  ``clock_slack_baseline.txt``): ``clk`` +0.115 ns, ``ni_clk`` +0.824 ns
+  (10.3% of 8.0 ns), so ``ni_clk`` is not within 5% of its limit; the
+  first round of the clock study had read +0.238 ns there.
 - Tool's whole pass (``escan_inner``): 687 hold cells; sign-off passes
   every check that it ran (equivalence, placement, routing, DRC deck,
   electrical, slack and the constraint checks), with no shift hold

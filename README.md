@@ -127,7 +127,7 @@ superseded and stay in the records.
 | Item | Status | Figure and record |
 |---|---|---|
 | Baseline routes clean | met | zero detailed-routing violations in every routed run; on the baseline, DRC deck, routing, placement, equivalence and the electrical check pass |
-| Baseline meets functional timing near its clock limit | met at 9.5 ns | setup +0.115 ns (1.2% of the period), hold +0.023 ns; the 9.0 ns candidate stopped at the stock flow's global route with congestion |
+| Baseline meets functional timing near its clock limit | met for `clk` at 9.5 ns, not for `ni_clk` | `clk` setup +0.115 ns (1.2% of the period), hold +0.023 ns, the 9.0 ns candidate stopped at the stock flow's global route with congestion; `ni_clk` +0.824 ns at 8.0 ns (10.3%); known issues, item 2 |
 | Noise band | one seed of two | seed 2's detailed route was killed by the out-of-memory killer; seed 3 gives a routed database identical to the baseline's, so the band has zero width (known issues, item 6) |
 | Bar 1, scan wire 10% below the stock order | not met, third attempt | 306,310 um against 237,487 um (+29.0%); whole blocks +35.8%, clones +33.2%; known issues, item 1 |
 | Bar 2, no shift-mode hold violation | met | none at either corner (worst +0.307 ns slow, +0.085 ns fast); the stock chains leave 1 (slow) and 5 (fast) |
@@ -160,10 +160,15 @@ baseline, sections The 9.5 ns release run and Release 1.0 run).
    ordering can win back. The interleaved order, outside the rule,
    stopped at global route in the 9.5 ns release run (3,631 hold cells on
    its links) and routed 487,269 um (+102.5%) in the release 1.0 run.
-2. The clock study's step is 0.5 ns. At 9.5 ns the baseline meets with
-   1.2% of the period to spare; the 9.0 ns candidate stopped at the stock
-   flow's first global route with congestion, so no period between them
-   was timed. The flow's own estimate at the end of global route read
+2. `ni_clk` is not near its limit. In the 9.5 ns release run its worst
+   setup slack at the slow corner is +0.824 ns, 10.3% of its 8.0 ns
+   period (`scripts/clock_slack.tcl`,
+   `runs/router/release_9p5/clock_slack_baseline.txt`), where the clock
+   study's first round read +0.238 ns (3.0%) and the period was kept.
+   No shorter `ni_clk` period was run. For `clk` the study's step is
+   0.5 ns: at 9.5 ns the baseline meets with 1.2% of the period to spare,
+   and the 9.0 ns candidate stopped at the stock flow's first global route
+   with congestion, so no period between them was timed. The flow's own estimate at the end of global route read
    -0.31 ns on the baseline where sign-off read +0.115 ns, so the
    post-route hook's setup repair works against a pessimistic estimate.
 3. The electrical check passes in the baseline and in every tool run of
