@@ -852,7 +852,8 @@ Results (excerpts in ``runs/router/release_9p5``):
   every figure equal to the baseline's (``slack_stock_seed3.txt``,
   ``signoff_stock_seed3.txt``), so the band from that one rerun has zero
   width, as in the release 1.0 run.
-- ``make -k -j6 full`` ended with errors: seed 2, the two sign-offs above,
+- ``make -k -j6 full`` ended at 07:38 UTC (4 h 29 min) with exit status
+  2, from these errors: seed 2, the two sign-offs above,
   the noise band and bar 4 targets that needed them, the 9.0 ns candidate
   and the interleaved run's flow (its outcome target kept STOPPED with the
   flow's error lines).
