@@ -834,8 +834,9 @@ Results (excerpts in ``runs/router/release_9p5``):
   sign-off of the timing checks alone, run apart on the same database
   (``signoff run --only timing``), passes all of them: setup +0.109 ns
   slow, hold +0.029 ns, shift hold +0.313 ns and +0.093 ns, electrical
-  pass (``signoff_timing_only_escan_clone.txt``). Its DRC deck, routing
-  check and equivalence were not run.
+  pass (``signoff_timing_only_escan_clone.txt``). A second run apart,
+  after the make had ended, passes equivalence, placement, routing and the
+  DRC deck (``signoff_rest_escan_clone.txt``).
 - Reversed stock chains (information only): routed scan wire 257,191 um
   (+8.3%). Its sign-off in the make was stopped the same way; the timing
   checks run apart read functional setup +0.174 ns, hold +0.021 ns,

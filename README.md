@@ -135,7 +135,7 @@ superseded and stay in the records.
 | Bar 4, functional timing, DRC, area | met | `runs/router/release_9p5/bar4.rst` (band from seed 3, computed apart from the make): setup WNS +0.103 ns against +0.115, no new marker, area +1.02% |
 | Equivalence of the tool's run | passes | |
 | Electrical check | passes in the baseline and the tool's runs | the reversed stock chains (information) fail at one SRAM output, 74.2 fF; known issues, item 3 |
-| Gate cloning run | routed, judged | +33.2% routed scan wire; judge passes; timing sign-off run apart passes |
+| Gate cloning run | routed, judged | +33.2% routed scan wire; judge passes; sign-off, run apart in two parts, passes every check it ran |
 | Interleaved gating order | stopped at global route | 3,631 hold cells; information only |
 | The scratchpad block, the netlist drop | not built | the next release |
 
@@ -184,9 +184,10 @@ baseline, sections The 9.5 ns release run and Release 1.0 run).
 4. The gate-cloning run routed and was judged in the 9.5 ns release run,
    after the hook's reroutes were allowed to keep congestion; whether its
    reroutes overflowed was not read. Its full sign-off was stopped by the
-   out-of-memory killer (item 5); a timing sign-off run apart passes every
-   timing, electrical and constraint check, and its DRC deck, routing
-   check and equivalence were not run. The hook's congestion test builds a
+   out-of-memory killer (item 5); two sign-off runs apart on the same
+   database pass every check that the make's sign-off runs (timing,
+   electrical and constraint checks; equivalence, placement, routing and
+   the DRC deck). The hook's congestion test builds a
    case whose first global route already overflows, not one that
    overflows only after the hook's repairs.
 5. `make -k -j6 full` runs out of memory on this 47 GB machine: with
