@@ -30,6 +30,17 @@
 # removed the buffers that design repair had just put on SRAM outputs, and
 # nothing repairs capacitance after it. That run is not kept as a test.
 #
+# Slew and capacitance once more at the end. The setup repair and its
+# reroute leave nets that nothing repairs after them: in the 7.5 ns ni_clk
+# release run the hook's own count after the setup repair was 1 slew and 4
+# capacitance violations in the baseline, and sign-off's electrical check
+# failed on the same nets (an SRAM output at 221 fF against 64 fF, a hold
+# cell's output at 376 fF, a placement buffer's input at 3.05 ns). The
+# SRAM output's net, 2 pins, read 272 fF in the estimate of the hook's
+# final database; repair_design at the hook's margin on that database
+# buffered it to 15 fF (runs/router/rebuild.rst, section "The 7.5 ns ni_clk
+# release run").
+#
 # Each incremental reroute allows congestion. In the release 1.0 run the
 # gate-cloning variant stopped here with GRT-0232 after the second design
 # repair; with the overflow allowed, the detailed router clears it or
@@ -60,6 +71,8 @@ repair_design -cap_margin $margin -slew_margin $margin -verbose
 post_grt_reroute
 repair_timing -setup_margin $::env(POST_GRT_SETUP_MARGIN) \
   -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+post_grt_reroute
+repair_design -cap_margin $margin -slew_margin $margin -verbose
 post_grt_reroute
 post_grt_violations "after"
 report_worst_slack -max

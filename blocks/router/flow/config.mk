@@ -77,7 +77,15 @@ export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROUTER_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Repair hold to 0.2 ns over the estimate. In the 7.5 ns ni_clk release run
+# the baseline's port input link_in_data[67] held +0.110 ns at the fast
+# corner in the estimate of the post-route hook's database and -0.045 ns in
+# sign-off, a gap of 0.155 ns in the clock latencies of the input delay's
+# reference register and the capturing register; 7 port endpoints missed
+# at each corner with the margin at 0.05 ns. That database had 863 hold
+# endpoints under 0.2 ns (runs/router/rebuild.rst, section "The 7.5 ns
+# ni_clk release run").
+export HOLD_SLACK_MARGIN = 0.2
 export SETUP_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
