@@ -1,7 +1,7 @@
 # Router functional constraints
 
-set clk_period 9.5
-set ni_clk_period 7.5
+set clk_period 9.7
+set ni_clk_period 6.5
 set port_share 0.2
 
 # Candidate periods for the clock study replace the committed ones

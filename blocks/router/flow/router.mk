@@ -290,20 +290,20 @@ router-reduced:
 router-wire-budget: router-baseline
 	openroad -no_init -no_splash -exit scripts/wire_budget.tcl
 
-# Clock study: the committed periods (clk 9.5 ns, ni_clk 7.5 ns) are the
-# baseline itself, and the candidates beside them come from the 7.5 ns
-# ni_clk release run (runs/router/rebuild.rst, section "The 7.5 ns ni_clk
-# release run"). There the baseline missed clk setup by 0.021 ns at 9.5 ns
-# (+0.115 ns in the 9.5 ns release run, -0.114 ns in the 7.0 ns ni_clk
-# candidate), so clk goes to 9.7 ns, about 0.2 ns over the limit that the
-# three runs bracket, and to 9.9 ns in case the larger hold margin costs
-# setup. ni_clk kept 0.585 ns (7.8%) at 7.5 ns and 0.670 ns (9.6%) at
-# 7.0 ns, a limit near 6.3 ns, so ni_clk goes to 6.5 ns and 6.2 ns. Each is
-# a complete flow from synthesis. Earlier candidates stay as targets of
-# their own (router-period-outcome-9.5_7.0, router-period-outcome-9.0_8.0,
+# Clock study: the committed periods (clk 9.7 ns, ni_clk 6.5 ns) are the
+# baseline itself, and the candidates beside them differ in one clock each.
+# They come from the 7.5 ns ni_clk release run (runs/router/rebuild.rst,
+# section "The 7.5 ns ni_clk release run"). There the baseline missed clk
+# setup by 0.021 ns at 9.5 ns (+0.115 ns in the 9.5 ns release run,
+# -0.114 ns in the 7.0 ns ni_clk candidate), so clk goes to 9.7 ns, about
+# 0.2 ns over the limit that the three runs bracket, and to 9.9 ns in case
+# the larger hold margin costs setup. ni_clk kept 0.585 ns (7.8%) at 7.5 ns
+# and 0.670 ns (9.6%) at 7.0 ns, a limit near 6.3 ns, so ni_clk goes to
+# 6.5 ns and 6.2 ns. Each candidate is a complete flow from synthesis.
+# Earlier candidates stay as targets of their own
+# (router-period-outcome-9.5_7.0, router-period-outcome-9.0_8.0,
 # router-period-escan-9.5_8.0 and so on).
-ROUTER_PERIOD_STUDY := router-period-outcome-9.7_6.5 router-period-outcome-9.7_6.2 \
-  router-period-outcome-9.9_6.5
+ROUTER_PERIOD_STUDY := router-period-outcome-9.7_6.2 router-period-outcome-9.9_6.5
 
 # Every full-size result of the router. Under make -j the judged runs and
 # the clock study come first, then the seeds, then the runs for information.
