@@ -27,6 +27,28 @@ foreach sdc $signoff(sdc) {
 }
 set_propagated_clock [all_clocks]
 
+# The constraints read their periods from the environment of the run that
+# signed off (a clock-study candidate sets ROUTER_CLK_PERIOD and
+# ROUTER_NI_CLK_PERIOD), which sta.tcl does not keep. Stop unless every
+# clock has the period that sign-off timed, from its effective.sdc.
+set timed [read [open $folder/effective.sdc]]
+set checked 0
+foreach {line name period} [regexp -all -inline -line {^create_clock -name (\S+) -period (\S+)} $timed] {
+  set clock [get_clocks -quiet $name]
+  if {$clock eq ""} {
+    error "clock_slack: sign-off timed clock $name, which these constraints do not create"
+  }
+  set loaded [get_property $clock period]
+  if {abs($loaded - $period) > 1e-6} {
+    error "clock_slack: $name has period $loaded here but $period in $folder/effective.sdc;\
+      set the run's period variables"
+  }
+  incr checked
+}
+if {$checked == 0} {
+  error "clock_slack: no create_clock line in $folder/effective.sdc"
+}
+
 # Keep the worst slack of each capture clock, setup and recovery apart
 foreach side {max min} {
   array unset worst

@@ -41,6 +41,7 @@ need "$build/judge/router-escan_interleave.outcome" \
 need "$build/eval/wire_budget/budget.txt" && cp "$build/eval/wire_budget/budget.txt" "$out/wire_budget.txt"
 need "$build/eval/wire_budget/budget.tsv" && cp "$build/eval/wire_budget/budget.tsv" "$out/wire_budget.tsv"
 need "$build/signoff/router-band.txt" && cp "$build/signoff/router-band.txt" "$out/band.txt"
+need "$build/signoff/router-band-reverse.txt" && cp "$build/signoff/router-band-reverse.txt" "$out/band_reverse.txt"
 need "$build/signoff/router-bar4.rst" && cp "$build/signoff/router-bar4.rst" "$out/bar4.rst"
 # Detailed-routing and reorder times
 {

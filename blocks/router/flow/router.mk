@@ -35,7 +35,7 @@ ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys 
 
 .PHONY: router-views router-start router-baseline router-reruns router-seed2 router-seed3 \
   router-reverse router-escan router-signoff-baseline router-signoff-seed2 router-signoff-seed3 \
-  router-signoff-reverse router-band router-reduced router-all router-signoff-escan \
+  router-signoff-reverse router-band router-band-reverse router-reduced router-all router-signoff-escan \
   router-judge-baseline router-judge-escan router-escan-reorder router-judge-escan-reorder \
   router-signoff-escan-reorder router-judge-reverse router-escan-clone \
   router-judge-escan-clone router-signoff-escan-clone router-escan-interleave \
@@ -261,11 +261,19 @@ router-signoff-reverse: router-reverse
 
 # Noise band: the largest spread of each figure over the baseline and its
 # two seeds, with the reversed chains beside it for information
-router-band: router-signoff-baseline router-signoff-seed2 router-signoff-seed3 router-signoff-reverse
+router-band: router-signoff-baseline router-signoff-seed2 router-signoff-seed3
+	tclsh flow/noise_band.tcl build/signoff/router-baseline build/signoff/router-stock_seed2 \
+	  build/signoff/router-stock_seed3 > build/signoff/router-band.txt
+	cat build/signoff/router-band.txt
+
+# The band with the reversed stock chains beside it, for information. Apart
+# from the band, since the reversed run stopped at global route in the 7.5 ns
+# ni_clk release run and the band then had no target of its own.
+router-band-reverse: router-signoff-baseline router-signoff-seed2 router-signoff-seed3 router-signoff-reverse
 	tclsh flow/noise_band.tcl build/signoff/router-baseline build/signoff/router-stock_seed2 \
 	  build/signoff/router-stock_seed3 -- build/signoff/router-stock_reverse \
-	  > build/signoff/router-band.txt
-	cat build/signoff/router-band.txt
+	  > build/signoff/router-band-reverse.txt
+	cat build/signoff/router-band-reverse.txt
 
 # Bar 4 table of the tool's whole pass against the baseline and its seeds
 router-bar4: router-signoff-baseline router-signoff-seed2 router-signoff-seed3 router-signoff-escan-inner
@@ -297,9 +305,14 @@ router-wire-budget: router-baseline
 # setup by 0.021 ns at 9.5 ns (+0.115 ns in the 9.5 ns release run,
 # -0.114 ns in the 7.0 ns ni_clk candidate), so clk goes to 9.7 ns, about
 # 0.2 ns over the limit that the three runs bracket, and to 9.9 ns in case
-# the larger hold margin costs setup. ni_clk kept 0.585 ns (7.8%) at 7.5 ns
-# and 0.670 ns (9.6%) at 7.0 ns, a limit near 6.3 ns, so ni_clk goes to
-# 6.5 ns and 6.2 ns. Each candidate is a complete flow from synthesis.
+# the larger hold margin costs setup. ni_clk kept 0.824 ns at 8.0 ns,
+# 0.585 ns (7.8%) at 7.5 ns and 0.516 ns (7.4%) at 7.0 ns: repair took up
+# most of each step, so its limit lies below 6.5 ns by the last two runs'
+# trend, and ni_clk goes to 6.5 ns and 6.2 ns. (This comment first gave
+# 0.670 ns at 7.0 ns, the worst path of sign-off's ni_clk path group, which
+# leaves out paths into ni_clk registers from clk; the 0.516 ns is
+# scripts/clock_slack.tcl's worst by capture clock.) Each candidate is a
+# complete flow from synthesis.
 # Earlier candidates stay as targets of their own
 # (router-period-outcome-9.5_7.0, router-period-outcome-9.0_8.0,
 # router-period-escan-9.5_8.0 and so on).
@@ -309,6 +322,6 @@ ROUTER_PERIOD_STUDY := router-period-outcome-9.7_6.2 router-period-outcome-9.9_6
 # the clock study come first, then the seeds, then the runs for information.
 router-all: router-baseline router-escan-inner $(ROUTER_PERIOD_STUDY) router-reruns \
   router-signoff-escan-inner router-judge-escan-inner router-band router-bar4 router-judge-baseline \
-  router-judge-reverse router-signoff-escan-reorder router-judge-escan-reorder \
+  router-judge-reverse router-band-reverse router-signoff-escan-reorder router-judge-escan-reorder \
   router-signoff-escan-clone router-judge-escan-clone router-interleave-outcome \
   router-wire-budget router-reduced
