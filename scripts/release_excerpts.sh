@@ -40,6 +40,7 @@ need "$build/judge/router-escan_interleave.outcome" \
   && cp "$build/judge/router-escan_interleave.outcome" "$out/interleave_outcome.txt"
 need "$build/eval/wire_budget/budget.txt" && cp "$build/eval/wire_budget/budget.txt" "$out/wire_budget.txt"
 need "$build/eval/wire_budget/budget.tsv" && cp "$build/eval/wire_budget/budget.tsv" "$out/wire_budget.tsv"
+need "$build/eval/wire_budget/groups.txt" && cp "$build/eval/wire_budget/groups.txt" "$out/wire_budget_groups.txt"
 need "$build/signoff/router-band.txt" && cp "$build/signoff/router-band.txt" "$out/band.txt"
 need "$build/signoff/router-band-reverse.txt" && cp "$build/signoff/router-band-reverse.txt" "$out/band_reverse.txt"
 need "$build/signoff/router-bar4.rst" && cp "$build/signoff/router-bar4.rst" "$out/bar4.rst"
