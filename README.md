@@ -107,114 +107,129 @@ sign-off's DRC deck takes about 10 GB beside detailed routes of 5 to 6 GB.
 | `router-escan-clone`, `router-signoff-escan-clone`, `router-judge-escan-clone` | the same whole pass with `clone_gates 150 16` added to the chain specification, its sign-off and its judge |
 | `router-signoff-baseline`, `router-signoff-escan`, `router-signoff-escan-reorder` | `signoff` on each, then slack totals and shift-mode hold by class |
 | `router-judge-baseline`, `router-judge-escan`, `router-judge-escan-reorder`, `router-judge-reverse` | `escan check`, the shift testbench and the routed scan wirelength on each; a check that fails is kept as JUDGE FAIL in the folder's `summary.txt`, and the target fails only when a check gives no verdict |
-| `router-band` | sign-off of the seed reruns and the noise band |
+| `router-band`, `router-band-reverse` | sign-off of the seed reruns and the noise band; the second prints the reversed stock chains beside it, for information |
 | `router-bar4` | the bar 4 table of the tool's stitch-and-reorder run against the baseline and its seed reruns, in `build/signoff/router-bar4.rst` (`scripts/bar4_table.py --help` gives the rules) |
 | `router-wire-budget` | the wire budget and the gating groups' spanning trees on the frozen start |
-| `router-period-outcome-9.5_7.0` | the clock study's candidate beside the committed periods (clk 9.5 ns, ni_clk 7.0 ns), a complete flow from synthesis with its sign-off (`router-period-9.5_7.0`); its outcome, routed or stopped with the flow's error lines, is kept in `build/signoff/router-period-9.5_7.0.outcome` (other candidates: `router-period-CLK_NICLK`, `router-period-outcome-CLK_NICLK`) |
+| `router-period-outcome-9.7_6.2`, `router-period-outcome-9.9_6.5` | the clock study's candidates beside the committed periods (clk 9.7 ns, ni_clk 6.5 ns), each a complete flow from synthesis with its sign-off (`build/signoff/router-period-CLK_NICLK`); the outcome, routed or stopped with the flow's error lines, is kept in `build/signoff/router-period-CLK_NICLK.outcome` (any other pair: `router-period-CLK_NICLK`, `router-period-outcome-CLK_NICLK`) |
 | `full` | every result above from committed files |
 
 ## Status
 
-Release 1.0. Every router figure below comes from the 9.5 ns release run:
-`make -k -j6 full` in a clean clone of commit `489d3ea` with an empty
-`build/` (Router rebuild for a fixed baseline, section The 9.5 ns release
-run, in `runs/router/rebuild.rst`; excerpts in `runs/router/release_9p5`).
-The start is in `runs/router/start.rst`, section Start at clk 9.5 ns. The
-machine's out-of-memory killer stopped one seed rerun's detailed route and
-the full sign-off of two information-only runs in that make (known issues,
-item 5); where a figure comes from a sign-off run apart, the record says
-so. The release 1.0 run at clk 10.0 ns (commit `ffb4bac`,
-`runs/router/release`) and the first release run (commit `8f30a1b`) are
-superseded and stay in the records.
+Release 1.0. Every router figure below comes from the 7.5 ns ni_clk
+release run: `make -k -j5 full` at commit `bd58b81` (clk 9.5 ns, ni_clk
+7.5 ns), in a clean clone whose empty `build/` had received the start from
+a first make at commit `3e8101c` with the same start inputs (Router
+rebuild for a fixed baseline, section The 7.5 ns ni_clk release run, in
+`runs/router/rebuild.rst`; excerpts in `runs/router/release_7p5`). The
+start is in `runs/router/start.rst`, section Start at clk 9.5 ns and
+ni_clk 7.5 ns. The 9.5 ns release run (commit `489d3ea`,
+`runs/router/release_9p5`), the release 1.0 run at clk 10.0 ns (commit
+`ffb4bac`) and the first release run (commit `8f30a1b`) are superseded
+and stay in the records.
+
+The committed periods are now clk 9.7 ns and ni_clk 6.5 ns, with two
+fixes to the flow's repair (commits `4623c6d` and `f40baaa`, from the
+causes in that section); no full-size figure in this README comes from
+them yet.
 
 | Item | Status | Figure and record |
 |---|---|---|
-| Baseline routes clean | met | zero detailed-routing violations in every routed run; on the baseline, DRC deck, routing, placement, equivalence and the electrical check pass |
-| Baseline meets functional timing near its clock limit | met for `clk` at 9.5 ns, not for `ni_clk` | `clk` setup +0.115 ns (1.2% of the period), hold +0.023 ns, the 9.0 ns candidate stopped at the stock flow's global route with congestion; `ni_clk` +0.824 ns at 8.0 ns (10.3%); known issues, item 2 |
-| Noise band | one seed of two | seed 2's detailed route was killed by the out-of-memory killer; seed 3 gives a routed database identical to the baseline's, so the band has zero width (known issues, item 6) |
-| Bar 1, scan wire 10% below the stock order | not met, third attempt | 306,310 um against 237,487 um (+29.0%); whole blocks +35.8%, clones +33.2%; known issues, item 1 |
-| Bar 2, no shift-mode hold violation | met | none at either corner (worst +0.307 ns slow, +0.085 ns fast); the stock chains leave 1 (slow) and 5 (fast) |
+| Baseline routes clean | met | zero detailed-routing violations in every routed run; the baseline passes the DRC deck, routing, placement and equivalence |
+| Baseline has no repairable slew or capacitance violation | not met | 8 slew pins (3.05 ns against 2.51 ns) and 5 capacitance pins (an SRAM output at 221 fF against 64 fF) left by the post-route hook's setup repair, which repair could fix; known issues, item 3 |
+| Baseline meets functional timing near its clock limit | not met | `clk` setup -0.021 ns at 9.5 ns, port hold -0.046 ns (slow) and -0.045 ns (fast); `ni_clk` +0.585 ns at 7.5 ns (7.8%); known issues, item 2 |
+| Noise band | both seeds | both seed reruns give a routed database identical to the baseline's, so the band has zero width (known issues, item 6) |
+| Bar 1, scan wire 10% below the stock order | not met, third attempt | 303,142 um against 242,099 um (+25.2%); whole blocks +35.1%, clones +31.6%; known issues, item 1 |
+| Bar 2, no shift-mode hold violation | met | none at either corner (worst +0.251 ns slow, +0.041 ns fast); the stock chains leave 11 (fast) and 4 (typical) |
 | Bar 3, lengths, balance and shifting | met | chains of 519 to 520 against the limit of 530; `escan check` and the shift testbench pass |
-| Bar 4, functional timing, DRC, area | met | `runs/router/release_9p5/bar4.rst` (band from seed 3, computed apart from the make): setup WNS +0.103 ns against +0.115, no new marker, area +1.02% |
+| Bar 4, functional timing, DRC, area | met | `runs/router/release_7p5/bar4.rst`: every figure at or better than the baseline's, no new marker, area +0.48%; the tool's run meets functional setup and hold at both corners (+0.141 ns slow) where the baseline misses |
 | Equivalence of the tool's run | passes | |
-| Electrical check | passes in the baseline and the tool's runs | the reversed stock chains (information) fail at one SRAM output, 74.2 fF; known issues, item 3 |
-| Gate cloning run | routed, judged | +33.2% routed scan wire; judge passes; sign-off, run apart in two parts, passes every check it ran |
-| Interleaved gating order | stopped at global route | 3,631 hold cells; information only |
+| Electrical check | passes in the tool's runs (order inside blocks, whole blocks, clones) | fails in the baseline and its seeds (above), the interleaved order and the 7.0 ns candidate (one SRAM output each); known issues, item 3 |
+| Gate cloning run | routed, judged | +31.6% routed scan wire; judge passes; sign-off fails one functional setup endpoint by 0.354 ns (`ni_clk` into `clk`), not traced |
+| Interleaved gating order | routed, judged | +107.7% routed scan wire, 3,385 links with hold cells; information only |
+| Reversed stock chains | stopped at global route | GRT-0232 after antenna repair; information only |
 | The scratchpad block, the netlist drop | not built | the next release |
 
 ## Known issues
 
 Each entry is a missed target, a failing or missing check, a part not yet
 built or a weakness found in a review or a run. Figures name their run;
-"the 9.5 ns release run" is the run of commit `489d3ea`, "the release 1.0
-run" that of commit `ffb4bac` at clk 10.0 ns (Router rebuild for a fixed
-baseline, sections The 9.5 ns release run and Release 1.0 run).
+"the 7.5 ns run" is the 7.5 ns ni_clk release run of commit `bd58b81`,
+"the 9.5 ns release run" that of commit `489d3ea` (Router rebuild for a
+fixed baseline, sections The 7.5 ns ni_clk release run and The 9.5 ns
+release run).
 
-1. Bar 1 is missed on the router after three attempts. In the 9.5 ns
-   release run the tool's whole pass (order inside blocks) routes
-   306,310 um of scan wire against the stock chains' 237,487 um (+29.0%);
-   whole blocks only route 322,503 um (+35.8%) and gate cloning by region
-   316,275 um (+33.2%). The wire budget on the same start prices the
-   tool's order 24.7% above the stock order in link cost, and the gating
-   groups' spanning trees would still leave contiguous groups near
-   278,185 um, 3.4% above it, where bar 1 needs 10% below: the interface
-   FIFOs are gated one entry at a time and their entries are interleaved
-   bit by bit in the placement, so the gating rule costs more than
-   ordering can win back. The interleaved order, outside the rule,
-   stopped at global route in the 9.5 ns release run (3,631 hold cells on
-   its links) and routed 487,269 um (+102.5%) in the release 1.0 run.
-2. `ni_clk` is not near its limit. In the 9.5 ns release run its worst
-   setup slack at the slow corner is +0.824 ns, 10.3% of its 8.0 ns
-   period (`scripts/clock_slack.tcl`,
-   `runs/router/release_9p5/clock_slack_baseline.txt`), where the clock
-   study's first round read +0.238 ns (3.0%) and the period was kept.
-   No shorter `ni_clk` period was run. For `clk` the study's step is
-   0.5 ns: at 9.5 ns the baseline meets with 1.2% of the period to spare,
-   and the 9.0 ns candidate stopped at the stock flow's first global route
-   with congestion, so no period between them was timed. The flow's own estimate at the end of global route read
-   -0.31 ns on the baseline where sign-off read +0.115 ns, so the
-   post-route hook's setup repair works against a pessimistic estimate.
-3. The electrical check passes in the baseline and in every tool run of
-   the 9.5 ns release run, after TopMetal1 was priced in the flow's
-   parasitics. The reversed stock chains (information only) still fail it
-   at one SRAM output (74.2 fF against 64 fF at the slow corner); their
-   post-route hook ended with one capacitance violation in its own
-   estimate, left after its closing setup repair. Not traced. The router's
-   constraints set 64 fF on the SRAM outputs with `set_max_capacitance`,
-   which the installed timer stores but never reads (known miss
+1. Bar 1 is missed on the router after three attempts. In the 7.5 ns run
+   the tool's whole pass (order inside blocks) routes 303,142 um of scan
+   wire against the stock chains' 242,099 um (+25.2%); whole blocks only
+   route 326,999 um (+35.1%) and gate cloning by region 318,642 um
+   (+31.6%). The wire budget on the same start prices the tool's order
+   26.5% above the stock order in link cost, and the gating groups'
+   spanning trees would still leave contiguous groups near 282,514 um,
+   5.7% above it, where bar 1 needs 10% below: the interface FIFOs are
+   gated one entry at a time and their entries are interleaved bit by bit
+   in the placement, so the gating rule costs more than ordering can win
+   back. The interleaved order, outside the rule, routes 502,825 um
+   (+107.7%) with hold cells on 3,385 links.
+2. The baseline does not meet functional timing near its clock limits.
+   In the 7.5 ns run it misses `clk` setup by 0.021 ns at 9.5 ns (one
+   port input into a packet counter) and port hold by 0.046 ns (slow) and
+   0.045 ns (fast) on 6 to 8 `link_in_data` inputs, while `ni_clk` keeps
+   0.585 ns (7.8%) of 7.5 ns; the 7.0 ns candidate keeps 0.516 ns (7.4%)
+   of `ni_clk` and misses `clk` setup by 0.114 ns. Three routed baselines
+   at clk 9.5 ns read +0.115, -0.021 and -0.114 ns, so the spread between
+   starts is as large as the misses. The port hold miss comes from the
+   flow's constraints keeping the input delays' reference register chosen
+   after the tree while sign-off chooses it again on the routed block:
+   the capturing register's clock arrived 0.155 ns later against the
+   reference in sign-off than in the flow's estimate, and hold was
+   repaired to 0.05 ns over the estimate. The committed periods are now
+   9.7 and 6.5 ns and hold is repaired to 0.2 ns over the estimate, with
+   the candidates 9.7/6.2 and 9.9/6.5 beside them; no full-size result of
+   these is recorded here. The flow's estimate at the end of the
+   post-route hook read -0.48 ns where sign-off read -0.021 ns, so the
+   hook's setup repair works against a pessimistic estimate.
+3. The baseline fails the electrical check in the 7.5 ns run: 8 slew pins
+   on one placement buffer's net (3.05 ns against 2.51 ns) and 5
+   capacitance pins (an SRAM output at 221 fF against 64 fF, a hold cell
+   at 376 fF against 300 fF). The post-route hook's setup repair and its
+   reroute left them (the hook's own count after it: 1 slew, 4
+   capacitance), and `repair_design` at the hook's margin on the same
+   database buffered the SRAM output's net from 272 fF to 15 fF in a
+   probe. The hook now ends with that repair (commit `4623c6d`), which no
+   full-size run has used yet, and the unit test for it is listed in
+   item 15. The interleaved order and the 7.0 ns candidate fail at one
+   SRAM output each (90.9 fF and 67.0 fF); the candidate's hook had ended
+   with none in its estimate, so there the estimate's margin of 35% fell
+   short. Not traced further. The router's constraints set 64 fF on the
+   SRAM outputs with `set_max_capacitance`, which the installed timer
+   stores but never reads (known miss
    `post_global_route_sram_limit_reaches_timer`); the flow's limit comes
    from the run-time copy of the SRAM views.
-4. The gate-cloning run routed and was judged in the 9.5 ns release run,
-   after the hook's reroutes were allowed to keep congestion; whether its
-   reroutes overflowed was not read. Its full sign-off was stopped by the
-   out-of-memory killer (item 5); two sign-off runs apart on the same
-   database pass every check that the make's sign-off runs (timing,
-   electrical and constraint checks; equivalence, placement, routing and
-   the DRC deck). The hook's congestion test builds a
-   case whose first global route already overflows, not one that
-   overflows only after the hook's repairs.
-5. `make -k -j6 full` runs out of memory on this 47 GB machine: with
-   three or four sign-offs running their DRC deck (KLayout, up to about
-   10 GB each) beside detailed routes, the out-of-memory killer stopped
-   seed 2's detailed route and the sign-offs of the gate-cloning run and
-   the reversed chains, and the noise band and bar 4 targets then failed
-   in that make. Bar 4 was computed apart with the same script. The make
-   also failed on the 9.0 ns candidate, since commit `489d3ea` had no
-   outcome target for the study yet (added after the run). No lower job
-   count was tried.
-6. The band comes from seed reruns, whose routed databases equal the
-   baseline's (both seeds in the release 1.0 run, seed 3 in the 9.5 ns
-   release run, where seed 2 was lost to item 5), so it has zero width,
-   while a stitch
-   order alone (the reversed stock chains) moves slow-corner setup WNS
-   from +0.115 ns to +0.174 ns in the 9.5 ns release run (from +0.192 ns
-   to -0.044 ns in the release 1.0 run). Bar 4's verdict therefore rests
-   on a band that does not measure the spread of chain orders.
+4. The gate-cloning run routes and is judged in the 7.5 ns run, but
+   sign-off fails one functional setup endpoint by 0.354 ns at the slow
+   corner (`u_ni.u_inject_fifo.read_bin_q[0]` into
+   `g_input[4].u_port.in_data_q[22]`, from `ni_clk` into `clk`). Not
+   traced. The hook's congestion test builds a case whose first global
+   route already overflows, not one that overflows only after the hook's
+   repairs.
+5. `make -k -j6 full` ran out of memory on this 47 GB machine in the
+   9.5 ns release run (three or four sign-offs running their DRC deck,
+   KLayout at up to about 10 GB each, beside detailed routes). The 7.5 ns
+   run used `make -k -j5 full` with two sign-off slots and the kernel log
+   shows no out-of-memory stop in it. No other job count was tried.
+6. The band comes from seed reruns whose routed databases equal the
+   baseline's (both seeds in the 7.5 ns run), so it has zero width, while
+   a stitch order alone (the reversed stock chains) moved slow-corner
+   setup WNS from +0.115 ns to +0.174 ns in the 9.5 ns release run. In the
+   7.5 ns run the reversed chains stopped at the stock flow's global route
+   after antenna repair (GRT-0232) and have no figure. Bar 4's verdict
+   therefore rests on a band that does not measure the spread of chain
+   orders.
 7. The stock stitcher reads falling-edge flops as rising and builds
    rising-to-falling links without latches, so the stock chains fail
    `escan check` and the shift testbench, and the baseline fails sign-off's
-   shift-mode hold (1 scan link at the slow corner, 5 at the fast one,
-   9.5 ns release run). The SCANDEF that `scripts/stock_scandef.py` writes for
+   shift-mode hold (11 scan links at the fast corner and 4 at the typical
+   one in the 7.5 ns run). The SCANDEF that `scripts/stock_scandef.py` writes for
    them gives every chain one partition.
 8. The shift-mode exclusions are false paths inside one clock; their
    evidence is the shift testbench's functional-activity check. The
@@ -232,7 +247,7 @@ baseline, sections The 9.5 ns release run and Release 1.0 run).
     checks, not by a whole signoff run.
 13. The reorder's hold margins (0.15 ns and 0.005 ns a clock stage) come
     from the thirteenth runs' measurement (`runs/router/scan_hold_margin.md`);
-    on the 9.5 ns start they left no shift hold miss in the three tool
+    on the 7.5 ns start they left no shift hold miss in the four tool
     runs that were timed.
 14. The flow's hold margin at the SRAM inputs (0.25 ns) comes from the
     eleventh runs and was not measured again on the new floorplan.
@@ -253,6 +268,6 @@ baseline, sections The 9.5 ns release run and Release 1.0 run).
     and the link into the port is fixed, so the chain's last cell is kept
     and the last link is priced from the port buffer. This is exercised by
     unit tests only: no hold cell landed at a scan-out port in the release
-    1.0 run, and the 9.5 ns release run was not read for it.
+    1.0 run, and the later runs were not read for it.
 17. The banked scratchpad and the router netlist drop with a third virtual
     channel are not built.
