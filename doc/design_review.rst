@@ -332,7 +332,10 @@ five findings below are all *serious*.
        list no ``SCD`` endpoint (Router rebuild, section First release run,
        Baseline); in the 9.5 ns release run the baseline's functional hold
        is met at both corners while its shift hold fails on 1 and 5 scan
-       links (``runs/router/release_9p5/slack_baseline.txt``)
+       links (``runs/router/release_9p5/slack_baseline.txt``). In the
+       7.5 ns ni_clk release run the baseline's functional hold misses
+       only at port inputs (``link_in_data``), none at an ``SCD`` pin
+       (``runs/router/release_7p5/slack_baseline.txt``, hold by class)
    * - Repair after ``reorder`` could run in the shift mode
      - Reading the shift constraints makes the test clock the session's
        only clock, and a repair after the hook would then repair the wrong
@@ -358,7 +361,11 @@ five findings below are all *serious*.
        (targets ``router-period-*``): the 9.5 ns candidate met in the
        release 1.0 run, so the start was rebuilt from synthesis at 9.5 ns,
        where the baseline meets with 1.2% to spare; the 9.0 ns candidate
-       stopped at global route
+       stopped at global route. Section The 7.5 ns ni_clk release run: the
+       start rebuilt from synthesis at ni_clk 7.5 ns, and the 7.0 ns
+       candidate run beside it as a complete flow (routed; ``ni_clk``
+       +0.516 ns, ``clk`` -0.114 ns). The periods 9.7/6.5 and the
+       candidates 9.7/6.2 and 9.9/6.5 have no recorded result yet
    * - DRC compared by count hides new violations
      - The baseline's deck reports five markers of one rule. In the tool's
        run one goes and a new one appears beside a lockup latch, and the
@@ -369,8 +376,9 @@ five findings below are all *serious*.
      - ``scripts/bar4_table.py``, seen to fail on a report with one moved
        marker at an equal count (``new_drc_marker`` in
        ``tests/checks/check_bar4_table.py``); the bar 4 table of the routed
-       runs (Router rebuild, section The 9.5 ns release run: no marker in
-       the baseline or the tool's whole pass)
+       runs (Router rebuild, sections The 9.5 ns release run and The 7.5 ns
+       ni_clk release run: no marker in the baseline or the tool's whole
+       pass)
    * - The first two bar 1 attempts were not measured on a valid start
      - Both were routed with detailed routing stopped after iteration 4 on
        a start that the revision replaces, so a third miss on the new start
@@ -384,4 +392,5 @@ five findings below are all *serious*.
        judged; both miss bar 1 (+37.2% and +31.8%). In the 9.5 ns release
        run, on the 9.5 ns start, whole blocks route +35.8%, clones +33.2%
        and the third attempt, the order inside blocks, +29.0%, each routed
-       to zero violations and judged
+       to zero violations and judged; in the 7.5 ns ni_clk release run
+       +35.1%, +31.6% and +25.2%
