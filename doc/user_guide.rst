@@ -408,47 +408,47 @@ interleaved link depends on the skew between two gated branches, which is
 known only once the tree is built, so use it only where ``escan reorder`` or
 your flow's hold repair with sign-off's derates follows.
 
-The table gives the figures that you can weigh, from the router's 9.5 ns
-release run (Router rebuild for a fixed baseline, section The 9.5 ns
-release run). The link-cost estimates are the reorder's own cost before
-and after it ran on the built tree, from each run's ``4_1_cts.log``; the
-stock figure is the wire budget's on the same start. The clones are those
-of ``clone_gates 150 16``, with whole blocks only. Each percentage compares
-with the stock stitcher's figure in the same column.
+The table gives the figures that you can weigh, from the router's 7.5 ns
+ni_clk release run (Router rebuild for a fixed baseline, section The 7.5 ns
+ni_clk release run; clk 9.5 ns, ni_clk 7.5 ns). The link-cost estimates
+are the reorder's own cost after it ran on the built tree, from each run's
+``4_1_cts.log``; the stock figure is the wire budget's on the same start.
+The clones are those of ``clone_gates 150 16``, with whole blocks only.
+Each percentage compares with the stock stitcher's figure in the same
+column.
 
-.. table:: Scan wire by gating order on the router, 9.5 ns release run
+.. table:: Scan wire by gating order on the router, 7.5 ns ni_clk release run
 
-   ======================================  ===================  ===================  =========
-   Chains                                  Link cost after      Routed scan wire     Hold
-                                           reorder                                   cells on
-                                                                                     scan links
-   ======================================  ===================  ===================  =========
-   stock stitcher                          269,042 um (stitch)  237,487 um           none
-   contiguous, whole blocks                305,452 um           322,503 um (+35.8%)  681
-   contiguous, order inside blocks         286,316 um           306,310 um (+29.0%)  687
-   contiguous, clones, whole blocks        297,840 um           316,275 um (+33.2%)  602
-   interleaved, order inside blocks        208,544 um           not routed           3,631
-   ======================================  ===================  ===================  =========
+   ======================================  ===================  ====================  ==========
+   Chains                                  Link cost after      Routed scan wire      Scan links
+                                           reorder                                    with hold
+                                                                                      cells
+   ======================================  ===================  ====================  ==========
+   stock stitcher                          267,315 um (stitch)  242,099 um            none
+   contiguous, whole blocks                309,957 um           326,999 um (+35.1%)   692
+   contiguous, order inside blocks         287,320 um           303,142 um (+25.2%)   700
+   contiguous, clones, whole blocks        299,134 um           318,642 um (+31.6%)   612
+   interleaved, order inside blocks        219,760 um           502,825 um (+107.7%)  3,385
+   ======================================  ===================  ====================  ==========
 
-The interleaved order has no routed figure in this run: the stock flow's
-first global route stopped with congestion (GRT-0116) after the reorder
-had put 3,631 hold cells on its links between gated branches, against
-about 600 to 690 with contiguous groups; the first release run stopped
-the same way. In the release 1.0 run (clk 10.0 ns) it did route, with
-3,472 hold cells, to 487,269 um of scan wire, 102.5% above the stock
-chains' 240,571 um, and 5.2% more cell area. Its link cost is 27% below
-the contiguous order's, which is what you would give up for the gating
-rule; the hold cells, and the routing they crowd, are what you would pay
-for it. A review found that the reorder's hold term may pull interleaved
-groups contiguous again (Design review, section Review of an interleaved
-gating order).
+The interleaved order's link cost is 24% below the contiguous order's,
+which is what you would give up for the gating rule. The hold cells on
+its links between gated branches, five times as many as with contiguous
+groups, and the routing they crowd are what you would pay for it: its
+routed scan wire is twice the stock chains' and its cell area 4.0% above
+the contiguous order's. In the 9.5 ns release run the stock flow's first
+global route stopped on it with congestion (GRT-0116), with 3,631 hold
+cells; in the release 1.0 run (clk 10.0 ns) it routed 487,269 um, 102.5%
+above the stock chains. A review found that the reorder's hold term may
+pull interleaved groups contiguous again (Design review, section Review
+of an interleaved gating order).
 
 Known limits
 ------------
 
 - Where placement interleaves entries gated one at a time, contiguous groups
-  cost more scan wire than the stock order (29.0 to 35.8% routed on the
-  router's 9.5 ns release run).
+  cost more scan wire than the stock order (25.2 to 35.1% routed on the
+  router's 7.5 ns ni_clk release run).
 - ``escan stitch`` leaves Liberty's fanout, capacitance and slew limits to
   the ``repair_design`` that follows it. Run after repair, it would break
   them.
@@ -456,12 +456,13 @@ Known limits
   that launches into a lockup latch) and, with ``-inner_order on`` (the
   default), improves the order inside each block and among single cells.
   Its gains stay within what the gating rule leaves: in the router's
-  9.5 ns release run it cut its link cost from 310,197 um to 305,452 um
-  (-1.5%) with whole blocks only and to 286,316 um (-7.7%) with the order
-  inside blocks (each run's ``4_1_cts.log``). It needs ``-shift_sdc``.
+  7.5 ns ni_clk release run it cut its link cost from 315,360 um to
+  309,957 um (-1.7%) with whole blocks only and to 287,320 um (-8.9%) with
+  the order inside blocks (each run's ``4_1_cts.log``). It needs ``-shift_sdc``.
 - Before the flow's hold repair, the reorder's shift-mode timing of the
-  router listed 631 (slow) and 625 (fast) endpoints below zero that are not
-  scan endpoints (9.5 ns release run, the judged run's ``4_1_cts.log``); in an
+  router listed 628 (slow) and 623 (fast) endpoints below zero that are not
+  scan endpoints (7.5 ns ni_clk release run, the judged run's
+  ``4_1_cts.log``); in an
   earlier run the worst of them were SRAM data inputs at the fast corner
   (Router: the reorder pass at full size). The reorder does not repair them.
 - A design linked with its module nets (``link_design -hier``) is refused
@@ -480,12 +481,14 @@ Known limits
 - ``-previous`` has not been run on a netlist drop of a full-size block. The
   report does not yet count the surviving flops that changed chain or
   neighbour, which the specification promises.
-- Gate clones add clock-tree wire. In the router's 9.5 ns release run the
-  run with clones routed clean, but its detailed routing took 2 h 29 min
-  against 1 h 53 min for the judged run, and its routed scan wire
-  (316,275 um, whole blocks only) was above the judged run's 306,310 um.
-  Its cell area was 0.67% below the judged run's. In the first release run
-  its area was 0.63% above.
+- Gate clones add clock-tree wire. In the router's 7.5 ns ni_clk release
+  run the run with clones routed clean, its detailed routing took 1 h
+  14 min against 1 h 7 min for the judged run, and its routed scan wire
+  (318,642 um, whole blocks only) was above the judged run's 303,142 um.
+  Its cell area was 0.76% below the judged run's, and sign-off found one
+  functional setup endpoint 0.354 ns short, from ``ni_clk`` into ``clk``,
+  not traced. In the 9.5 ns release run its area was 0.67% below the
+  judged run's and in the first release run 0.63% above.
 - Once your flow has buffered a scan-out port, the port's net bears the
   port's name. ``escan reorder`` then keeps the chain's last cell before that
   port, and a hold cell there drives the port's own net. The reorder's link
