@@ -9,7 +9,7 @@ set slew_limit 0.4
 # Open the long-net case, placed, and global-route it unless told not to.
 # A wall splits the die across all routing layers if asked, so that every
 # global route that crosses it overflows.
-proc open_case {route {wall 0}} {
+proc open_case {route {wall 0} {sdc post_global_route.sdc}} {
     set_thread_count 1
     ::test::case_open post_global_route
     define_corners slow fast
@@ -21,7 +21,7 @@ proc open_case {route {wall 0}} {
     }
     set ::env(PLATFORM_DIR) [::test::platform]
     source [file join $::test::root flow layer_rc.tcl]
-    read_sdc [file join $::test::cases post_global_route.sdc]
+    read_sdc [file join $::test::cases $sdc]
     source [file join $::env(PLATFORM_DIR) make_tracks.tcl]
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     if {$wall} {
@@ -105,6 +105,20 @@ proc pin_loads {} {
     return $values
 }
 
+# Pins over the case's limits, as {kind pin value}
+proc pins_over_limits {} {
+    set values [pin_loads]
+    set over {}
+    foreach {kind limit} [list slew $::slew_limit capacitance $::cap_limit] {
+        foreach entry [dict get $values $kind] {
+            if {[lindex $entry 1] > $limit} {
+                lappend over [list $kind {*}$entry]
+            }
+        }
+    }
+    return $over
+}
+
 # Worst pin of a kind as a fraction of the case's limit
 proc worst_fraction {values kind limit} {
     set worst {"" 0.0}
@@ -116,12 +130,13 @@ proc worst_fraction {values kind limit} {
     return $worst
 }
 
-proc worst_hold_slack {} {
+# Worst slack of the min (hold) or max (setup) checks
+proc worst_slack {min_max} {
     sta::redirect_string_begin
-    report_worst_slack -min -digits 4
+    report_worst_slack -$min_max -digits 4
     set text [sta::redirect_string_end]
-    if {![regexp {worst slack min (\S+)} $text -> slack]} {
-        error "no worst hold slack in: $text"
+    if {![regexp "worst slack $min_max (\\S+)" $text -> slack]} {
+        error "no worst $min_max slack in: $text"
     }
     return $slack
 }
@@ -145,7 +160,7 @@ proc unrouted_nets {} {
 
 test post_global_route_repairs_reported {the hook reports the case's slew and capacitance violations as fixed, the timer finds none left, hold is met and every net keeps a global route} -body {
     open_case 1
-    set hold_before [worst_hold_slack]
+    set hold_before [worst_slack min]
     ::test::expect {$hold_before < 0} "the case meets hold before the hook ($hold_before ns)"
     lassign [run_hook] code message
     ::test::expect {$code == 0} "the hook failed: $message"
@@ -155,16 +170,8 @@ test post_global_route_repairs_reported {the hook reports the case's slew and ca
 
     # Count again from a fresh estimate of the final routes
     estimate_parasitics -global_routing
-    set values [pin_loads]
-    set over {}
-    foreach {kind limit} [list slew $::slew_limit capacitance $::cap_limit] {
-        foreach entry [dict get $values $kind] {
-            if {[lindex $entry 1] > $limit} {
-                lappend over "$kind [lindex $entry 0] [lindex $entry 1]"
-            }
-        }
-    }
-    set hold_after [worst_hold_slack]
+    set over [pins_over_limits]
+    set hold_after [worst_slack min]
     set unrouted [unrouted_nets]
     puts "hook: $slew_before slew and $cap_before capacitance violations before, $slew_after and $cap_after after;\
         over the limits: $over; worst hold slack $hold_before ns, then $hold_after ns; unrouted: $unrouted"
