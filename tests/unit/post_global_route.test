@@ -141,6 +141,37 @@ proc worst_slack {min_max} {
     return $slack
 }
 
+# Keep the master of every instance, for a copy of the hook to call
+proc record_masters {} {
+    set ::recorded_masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::recorded_masters [$inst getName] [[$inst getMaster] getName]
+    }
+}
+
+# Loads of the net that an output pin drives whose master differs from the
+# recorded one, as {instance recorded master}
+proc resized_loads {pin} {
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+        error "no instance for pin $pin"
+    }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    set resized {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set name [$load getName]
+        set master [[$load getMaster] getName]
+        if {[dict exists $::recorded_masters $name] && [dict get $::recorded_masters $name] ne $master} {
+            lappend resized [list $name [dict get $::recorded_masters $name] $master]
+        }
+    }
+    return $resized
+}
+
 # Signal nets with two or more pins and no global route
 proc unrouted_nets {} {
     set names {}
@@ -216,5 +247,57 @@ test post_global_route_congested_needs_allow {a copy of the hook whose reroutes 
     puts "strict copy on the congested case: code $code, $message"
     list $code [regexp {^GRT-\d+$} $message]
 } -result {1 1}
+
+# At 2.7 ns the recovery paths from rst_n fall inside the setup margin, and
+# the setup repair upsizes the reset repeaters that design repair built from
+# sg13g2_buf_2 to sg13g2_buf_16. Each upsized input adds 13.5 fF to the net of
+# the repeater before it, which design repair had left at 33 to 35 fF, and
+# four of those nets end at 51 to 53 fF against the 50 fF limit.
+test post_global_route_repairs_after_setup {on a case whose setup repair leaves capacitance violations, the hook reports none at its end and the timer finds no pin over the limits} -body {
+    open_case 1 0 post_global_route_setup.sdc
+    lassign [run_hook] code message
+    ::test::expect {$code == 0} "the hook failed: $message"
+    lassign [hook_counts after] slew_after cap_after
+
+    # Count again from a fresh estimate of the final routes
+    estimate_parasitics -global_routing
+    set over [pins_over_limits]
+    puts "hook at a 2.7 ns clock: $slew_after slew and $cap_after capacitance violations after;\
+        over the limits: $over; worst setup slack [worst_slack max] ns"
+    list $slew_after $cap_after $over
+} -result {0 0 {}}
+
+test post_global_route_setup_repair_leaves_violations {a copy of the hook without the repair after its setup repair ends with capacitance violations on that case, on nets that met the limits before the setup repair and drive a load that it resized} -body {
+    open_case 1 0 post_global_route_setup.sdc
+
+    # Cut the closing repair and its reroute, and count before the setup repair
+    set text [::test::read_file [file join $::test::root flow post_global_route.tcl]]
+    set count [regsub {(-skip_buffer_removal -verbose\npost_grt_reroute\n)repair_design [^\n]*\npost_grt_reroute\n} \
+        $text {\1} copy]
+    ::test::expect {$count == 1} "the hook has no repair_design and reroute right after its setup repair's reroute"
+    set count [regsub {\nrepair_timing -setup_margin} $copy \
+        "\nrecord_masters\npost_grt_violations {before setup}\nrepair_timing -setup_margin" copy]
+    ::test::expect {$count == 1} "the hook's setup repair was not found"
+    lassign [run_hook [::test::write_file post_global_route_without_closing_repair.tcl $copy]] code message
+    ::test::expect {$code == 0} "the copy failed: $message"
+    lassign [hook_counts "before setup"] slew_before cap_before
+    lassign [hook_counts after] slew_after cap_after
+
+    # Find what the setup repair resized behind each pin left over the limits
+    estimate_parasitics -global_routing
+    set over [pins_over_limits]
+    set unexplained {}
+    foreach entry $over {
+        lassign $entry kind pin value
+        set resized [resized_loads $pin]
+        puts "over the $kind limit: $pin at $value, loads resized by the setup repair: $resized"
+        if {[llength $resized] == 0} {
+            lappend unexplained $pin
+        }
+    }
+    puts "copy without the closing repair: $slew_before slew and $cap_before capacitance violations before\
+        the setup repair, $slew_after and $cap_after after; [llength $over] pins over the limits"
+    list $slew_before $cap_before [expr {$slew_after + $cap_after > 0}] [expr {[llength $over] > 0}] $unexplained
+} -result {0 0 1 1 {}}
 
 ::test::finish
