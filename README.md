@@ -259,11 +259,19 @@ release run).
     leaves the nets of the repeaters it inserts at up to 70.7% of the
     case's capacitance limit in the final global-route estimate, over the
     65% that its margin of 35% gives, and its closing count uses the bare
-    limit, so it reports them as clean. The hook's closing setup repair is
-    run by those tests but no test asserts its effect, nor that it keeps
-    the SRAM output buffers (`-skip_buffer_removal`, from one run of the
-    SRAM case at a 5 ns clock); its effect is read from the routed runs
-    only.
+    limit, so it reports them as clean. The closing design repair after
+    the setup repair has two tests on the long-net case at a 2.7 ns clock,
+    where the setup repair upsizes reset repeaters and leaves four nets at
+    51 to 53 fF against 50 fF: the hook ends with none, and a copy without
+    the closing repair (the hook before it, with two counting lines) ends
+    with all four. On that case the closing repair takes worst setup slack
+    from +0.396 ns to -0.249 ns (read in runs apart from the tests, which
+    do not check it), and nothing repairs setup after it; the routed runs
+    with it will show what it costs at full size. The tests keep a hold
+    margin of 0.05 ns where the router now uses 0.2 ns. No test asserts
+    that the setup repair keeps the SRAM output buffers
+    (`-skip_buffer_removal`, from one run of the SRAM case at a 5 ns
+    clock).
 16. A hold cell at a buffered scan-out port keeps the port on its own net,
     and the link into the port is fixed, so the chain's last cell is kept
     and the last link is priced from the port buffer. This is exercised by
