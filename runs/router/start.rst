@@ -11,8 +11,55 @@ its inputs changes (``flow/stage.sh`` keeps the digest in
 Record
 ------
 
+Start at clk 9.7 ns and ni_clk 6.5 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the 7.5 ns ni_clk release run the baseline missed ``clk`` setup by
+0.021 ns at 9.5 ns and kept 7.8% of ``ni_clk``, so the committed periods
+are now clk 9.7 ns and ni_clk 6.5 ns, one of three candidates of the clock
+study run as complete flows side by side (Router rebuild for a fixed
+baseline, section The 7.5 ns ni_clk release run). Synthesis and
+timing-driven placement read the periods, so the start changed. Its other
+inputs are those of the start at clk 9.5 ns and ni_clk 7.5 ns below; the
+flow's repair changes of the same commits act after the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Run
+     - ``make -k -j5 full`` in a clean clone of commit ``f40baaa`` with an
+       empty ``build/`` (started 14:49 UTC), start finished at 15:02 UTC
+   * - Stamp digest
+     - ``45515b9bb181adc15916b2e7e0f07a03c49f41dc4f963a9bf378dbdd506e9d51``
+       (SHA-256 of ``build/router/stamps/start.sha``)
+   * - Database hash
+     - SHA-256 of the DEF written from ``3_3_place_gp.odb``:
+       ``296ce32232aa493859574960c2aedf8468c78d1e8aa60dc3167a83f19f9a2032``
+   * - Core and die
+     - unchanged (die 0 0 1686.72 1353.24 um, the same DIEAREA line)
+   * - Cells, with and without buffers
+     - 43,757 and 38,258
+   * - Cell area, with and without buffers
+     - 826,668 um2 and 782,288 um2
+   * - Utilisation (cell area over row area)
+     - 65.0% (1,272,533 um2 of rows)
+   * - Scan flops and plain flops
+     - 8,308 and 48
+
+The domains hold 5,829 (``clk``) and 2,479 (``ni_clk``) flops, as before,
+so L = 530 is still the smallest limit that gives exactly M = 16 chains
+(11 + 5). Read from ``build/router/reports/ihp-sg13g2/router/base/start.txt``
+of that run. The picture below (``flow/picture.sh``) is of this start; the
+starts below it had the same floorplan.
+
+.. image:: start_placement.png
+
 Start at clk 9.5 ns and ni_clk 7.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Superseded by the start above when the periods moved to 9.7 and 6.5 ns.
 
 The 9.5 ns release run left ``ni_clk`` with 10.3% of its 8.0 ns period to
 spare, so ``ni_clk`` is now 7.5 ns (Router rebuild for a fixed baseline,
@@ -53,10 +100,7 @@ clk 9.5 ns below.
 The domains hold 5,829 (``clk``) and 2,479 (``ni_clk``) flops, as before,
 so L = 530 is still the smallest limit that gives exactly M = 16 chains
 (11 + 5). Read from ``build/router/reports/ihp-sg13g2/router/base/start.txt``
-of that run. The picture below (``flow/picture.sh``) is of this start; the
-starts below it had the same floorplan.
-
-.. image:: start_placement.png
+of that run.
 
 Start at clk 9.5 ns
 ~~~~~~~~~~~~~~~~~~
