@@ -40,10 +40,20 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 # edge of the SRAM column where the read data leave the channels (capacity
 # 24 to 26, usage one more), and the router suggested 17%; at 0.15 they have
 # one or two tracks more there (runs/router/rebuild.rst, section The first
-# 7.5 ns ni_clk make).
+# 7.5 ns ni_clk make). At 0.15 the stock flow's global route still stopped
+# three times on one-track overflows at the same edge (capacity 25, usage
+# 26, horizontal Metal3 and Metal5), each time with the router suggesting
+# 11%: the reversed chains at 9.5/7.5 ns and the baseline at 9.7/6.5 ns in
+# the incremental routes after repair (GRT-0232), and the 9.7/6.2 ns
+# candidate in its first route (GRT-0116), with Metal3 at 49.7% and Metal5
+# at 15.9% of their capacity over the whole block (runs/router/rebuild.rst,
+# section The first make at 9.7 and 6.5 ns). At 0.10 a global-route cell
+# there of about 29 tracks offers 26 in place of 25, one point below the
+# router's 11%. Every routed run so far ended at zero detailed-routing
+# violations, in 37 min to 2 h.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal3 0.10
 set_global_routing_layer_adjustment Metal4 0.3
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.10
 set_global_routing_layer_adjustment TopMetal1 0.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
