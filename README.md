@@ -277,5 +277,15 @@ release run).
     and the last link is priced from the port buffer. This is exercised by
     unit tests only: no hold cell landed at a scan-out port in the release
     1.0 run, and the later runs were not read for it.
-17. The banked scratchpad and the router netlist drop with a third virtual
+17. The floorplan has no margin for the stock flow's global route at the
+    right edge of the SRAM column, where the read data leave their
+    channels. Runs stopped there on one-track overflows (GRT-0116 in the
+    first route, GRT-0232 in the incremental routes after repair) with
+    Metal3 and Metal5 derated by 20% (the 7.5 ns start), then by 15% (the
+    reversed chains of the 7.5 ns run; the baseline and the 9.7/6.2 ns
+    candidate at 9.7/6.5 ns), while those layers are 16 to 50% used over
+    the block. The derate is now 10%, one point under the router's
+    request; wider channels at that edge would change the start and have
+    not been tried.
+18. The banked scratchpad and the router netlist drop with a third virtual
     channel are not built.
