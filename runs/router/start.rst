@@ -51,8 +51,14 @@ flow's repair changes of the same commits act after the start.
 The domains hold 5,829 (``clk``) and 2,479 (``ni_clk``) flops, as before,
 so L = 530 is still the smallest limit that gives exactly M = 16 chains
 (11 + 5). Read from ``build/router/reports/ihp-sg13g2/router/base/start.txt``
-of that run. The picture below (``flow/picture.sh``) is of this start; the
-starts below it had the same floorplan.
+of that run. ``report_dft_plan`` on this start, in the baseline's
+``dft_plan.rpt`` of the second make at commit ``70d4694`` (Router rebuild
+for a fixed baseline, section The first make at 9.7 and 6.5 ns), gives 16
+chains (ten of 530 flops, one of 529, four of 496 and one of 495), and the
+stitch step traced all 16 from ``scan_in[k]`` to ``scan_out[k]``
+(``stitch: 16 chains, 8308 of 8308 scan flops, lengths 495 to 530``). The
+picture below (``flow/picture.sh``) is of this start; the starts below it
+had the same floorplan.
 
 .. image:: start_placement.png
 
