@@ -115,121 +115,112 @@ sign-off's DRC deck takes about 10 GB beside detailed routes of 5 to 6 GB.
 
 ## Status
 
-Release 1.0. Every router figure below comes from the 7.5 ns ni_clk
-release run: `make -k -j5 full` at commit `bd58b81` (clk 9.5 ns, ni_clk
-7.5 ns), in a clean clone whose empty `build/` had received the start from
-a first make at commit `3e8101c` with the same start inputs (Router
-rebuild for a fixed baseline, section The 7.5 ns ni_clk release run, in
-`runs/router/rebuild.rst`; excerpts in `runs/router/release_7p5`). The
-start is in `runs/router/start.rst`, section Start at clk 9.5 ns and
-ni_clk 7.5 ns. The 9.5 ns release run (commit `489d3ea`,
-`runs/router/release_9p5`), the release 1.0 run at clk 10.0 ns (commit
-`ffb4bac`) and the first release run (commit `8f30a1b`) are superseded
-and stay in the records.
-
-The committed periods are now clk 9.7 ns and ni_clk 6.5 ns, with two
-fixes to the flow's repair (commits `4623c6d` and `f40baaa`, from the
-causes in that section); no full-size figure in this README comes from
-them yet.
+Release 1.0. Every router figure below comes from the 9.7 and 6.5 ns
+release run: `make -k -j5 full` at commit `70d4694` (clk 9.7 ns, ni_clk
+6.5 ns), in a clean clone whose empty `build/` had received the start
+from a first make at commit `f40baaa` with the same start inputs (Router
+rebuild for a fixed baseline, sections The first make at 9.7 and 6.5 ns
+and The 9.7 and 6.5 ns release run, in `runs/router/rebuild.rst`;
+excerpts in `runs/router/release_9p7`). The start is in
+`runs/router/start.rst`, section Start at clk 9.7 ns and ni_clk 6.5 ns.
+Bar 4 and the band were made with the committed scripts apart from the
+make, from a sign-off of seed 3 run apart on the same database, because
+the make's own sign-off of seed 3 had not ended when these records were
+written. The 7.5 ns ni_clk release run (commit `bd58b81`,
+`runs/router/release_7p5`), the 9.5 ns release run (commit `489d3ea`) and
+the earlier runs are superseded and stay in the records. The user
+guide's gating-order figures come from the 7.5 ns ni_clk release run,
+where the clone and interleaved runs routed.
 
 | Item | Status | Figure and record |
 |---|---|---|
-| Baseline routes clean | met | zero detailed-routing violations in every routed run; the baseline passes the DRC deck, routing, placement and equivalence |
-| Baseline has no repairable slew or capacitance violation | not met | 8 slew pins (3.05 ns against 2.51 ns) and 5 capacitance pins (an SRAM output at 221 fF against 64 fF) left by the post-route hook's setup repair, which repair could fix; known issues, item 3 |
-| Baseline meets functional timing near its clock limit | not met | `clk` setup -0.021 ns at 9.5 ns, port hold -0.046 ns (slow) and -0.045 ns (fast); `ni_clk` +0.585 ns at 7.5 ns (7.8%); known issues, item 2 |
+| Baseline routes clean | met | zero detailed-routing violations in the baseline and its seeds; DRC deck, routing, placement and equivalence pass |
+| Baseline has no repairable slew or capacitance violation | met | sign-off's electrical check passes at every corner in both modes |
+| Baseline meets functional timing near its clock limit | met | `clk` +0.230 ns at 9.7 ns (2.4%), `ni_clk` +0.214 ns at 6.5 ns (3.3%), hold +0.157 ns or more; `clk` 9.5 ns missed in the 7.5 ns ni_clk run, the 9.7/6.2 ns candidate stopped at the stock flow's global route; known issues, item 2 |
 | Noise band | both seeds | both seed reruns give a routed database identical to the baseline's, so the band has zero width (known issues, item 6) |
-| Bar 1, scan wire 10% below the stock order | not met, third attempt | 303,142 um against 242,099 um (+25.2%); whole blocks +35.1%, clones +31.6%; known issues, item 1 |
-| Bar 2, no shift-mode hold violation | met | none at either corner (worst +0.251 ns slow, +0.041 ns fast); the stock chains leave 11 (fast) and 4 (typical) |
+| Bar 1, scan wire 10% below the stock order | not met, third attempt | 311,291 um against 237,234 um (+31.2%); whole blocks +39.7%; clones stopped at global route; known issues, item 1 |
+| Bar 2, no shift-mode hold violation | met | none at either corner in the tool's whole pass; on this start the stock chains leave none either |
 | Bar 3, lengths, balance and shifting | met | chains of 519 to 520 against the limit of 530; `escan check` and the shift testbench pass |
-| Bar 4, functional timing, DRC, area | met | `runs/router/release_7p5/bar4.rst`: every figure at or better than the baseline's, no new marker, area +0.48%; the tool's run meets functional setup and hold at both corners (+0.141 ns slow) where the baseline misses |
+| Bar 4, functional timing, DRC, area | not met | `runs/router/release_9p7/bar4_apart.rst`: timing met at both corners (setup WNS +0.143 ns against +0.214 ns), no DRC marker, area +1.49%, but sign-off's routing check finds 2 Metal5 shorts that the baseline lacks; known issues, item 19 |
+| Tool's whole pass routes clean | not met | 4 detailed-routing violations left after the stock flow's antenna repair; known issues, item 19 |
 | Equivalence of the tool's run | passes | |
-| Electrical check | passes in the tool's runs (order inside blocks, whole blocks, clones) | fails in the baseline and its seeds (above), the interleaved order and the 7.0 ns candidate (one SRAM output each); known issues, item 3 |
-| Gate cloning run | routed, judged | +31.6% routed scan wire; judge passes; sign-off fails one functional setup endpoint by 0.354 ns (`ni_clk` into `clk`), not traced |
-| Interleaved gating order | routed, judged | +107.7% routed scan wire, 3,385 links with hold cells; information only |
-| Reversed stock chains | stopped at global route | GRT-0232 after antenna repair; information only |
+| Electrical check | passes in the baseline and the tool's whole pass | |
+| Gate cloning run | stopped at global route | GRT-0116 in the first route; routed +31.6% in the 7.5 ns ni_clk run |
+| Interleaved gating order | stopped at global route | GRT-0232 after design repair, 3,458 links with hold cells; information only; routed +107.7% in the 7.5 ns ni_clk run |
+| Reversed stock chains | routed | +5.1% routed scan wire; sign-off stopped by hand (known issues, item 5); information only |
 | The scratchpad block, the netlist drop | not built | the next release |
 
 ## Known issues
 
 Each entry is a missed target, a failing or missing check, a part not yet
 built or a weakness found in a review or a run. Figures name their run;
-"the 7.5 ns run" is the 7.5 ns ni_clk release run of commit `bd58b81`,
-"the 9.5 ns release run" that of commit `489d3ea` (Router rebuild for a
-fixed baseline, sections The 7.5 ns ni_clk release run and The 9.5 ns
-release run).
+"the 9.7 ns run" is the 9.7 and 6.5 ns release run of commit `70d4694`,
+"the 7.5 ns run" the 7.5 ns ni_clk release run of commit `bd58b81`, "the
+9.5 ns release run" that of commit `489d3ea` (Router rebuild for a fixed
+baseline, sections of the same names).
 
-1. Bar 1 is missed on the router after three attempts. In the 7.5 ns run
-   the tool's whole pass (order inside blocks) routes 303,142 um of scan
-   wire against the stock chains' 242,099 um (+25.2%); whole blocks only
-   route 326,999 um (+35.1%) and gate cloning by region 318,642 um
-   (+31.6%). The wire budget on the same start prices the tool's order
-   26.5% above the stock order in link cost, and the gating groups'
-   spanning trees would still leave contiguous groups near 282,514 um,
-   5.7% above it, where bar 1 needs 10% below: the interface FIFOs are
-   gated one entry at a time and their entries are interleaved bit by bit
-   in the placement, so the gating rule costs more than ordering can win
-   back. The interleaved order, outside the rule, routes 502,825 um
-   (+107.7%) with hold cells on 3,385 links.
-2. The baseline does not meet functional timing near its clock limits.
-   In the 7.5 ns run it misses `clk` setup by 0.021 ns at 9.5 ns (one
-   port input into a packet counter) and port hold by 0.046 ns (slow) and
-   0.045 ns (fast) on 6 to 8 `link_in_data` inputs, while `ni_clk` keeps
-   0.585 ns (7.8%) of 7.5 ns; the 7.0 ns candidate keeps 0.516 ns (7.4%)
-   of `ni_clk` and misses `clk` setup by 0.114 ns. Three routed baselines
-   at clk 9.5 ns read +0.115, -0.021 and -0.114 ns, so the spread between
-   starts is as large as the misses. The port hold miss comes from the
-   flow's constraints keeping the input delays' reference register chosen
-   after the tree while sign-off chooses it again on the routed block:
-   the capturing register's clock arrived 0.155 ns later against the
-   reference in sign-off than in the flow's estimate, and hold was
-   repaired to 0.05 ns over the estimate. The committed periods are now
-   9.7 and 6.5 ns and hold is repaired to 0.2 ns over the estimate, with
-   the candidates 9.7/6.2 and 9.9/6.5 beside them; no full-size result of
-   these is recorded here. The flow's estimate at the end of the
-   post-route hook read -0.48 ns where sign-off read -0.021 ns, so the
-   hook's setup repair works against a pessimistic estimate.
-3. The baseline fails the electrical check in the 7.5 ns run: 8 slew pins
-   on one placement buffer's net (3.05 ns against 2.51 ns) and 5
-   capacitance pins (an SRAM output at 221 fF against 64 fF, a hold cell
-   at 376 fF against 300 fF). The post-route hook's setup repair and its
-   reroute left them (the hook's own count after it: 1 slew, 4
-   capacitance), and `repair_design` at the hook's margin on the same
-   database buffered the SRAM output's net from 272 fF to 15 fF in a
-   probe. The hook now ends with that repair (commit `4623c6d`), which no
-   full-size run has used yet, and the unit test for it is listed in
-   item 15. The interleaved order and the 7.0 ns candidate fail at one
-   SRAM output each (90.9 fF and 67.0 fF); the candidate's hook had ended
-   with none in its estimate, so there the estimate's margin of 35% fell
-   short. Not traced further. The router's constraints set 64 fF on the
-   SRAM outputs with `set_max_capacitance`, which the installed timer
+1. Bar 1 is missed on the router after three attempts. In the 9.7 ns run
+   the tool's whole pass (order inside blocks) routes 311,291 um of scan
+   wire against the stock chains' 237,234 um (+31.2%), whole blocks only
+   331,434 um (+39.7%); in the 7.5 ns run the whole pass routed +25.2%,
+   whole blocks +35.1% and gate cloning by region +31.6%. The wire budget
+   on the 9.7 ns start prices the tool's order 32.3% above the stock order
+   in link cost, and the gating groups' spanning trees would still leave
+   contiguous groups near 287,948 um, 10.6% above it, where bar 1 needs
+   10% below: the interface FIFOs are gated one entry at a time and their
+   entries are interleaved bit by bit in the placement, so the gating
+   rule costs more than ordering can win back. The interleaved order,
+   outside the rule, routed +107.7% with hold cells on 3,385 links in the
+   7.5 ns run.
+2. The clocks are at the shortest periods that the stock flow routed to a
+   sign-off that meets, not at a timing limit measured below them. In the
+   9.7 ns run the baseline keeps 0.230 ns of `clk` (2.4%) and 0.214 ns of
+   `ni_clk` (3.3%). `clk` at 9.5 ns missed by 0.021 ns in the 7.5 ns run
+   (+0.115 and -0.114 ns in two other runs), and the 9.7/6.2 ns candidate
+   stopped at the stock flow's global route (item 17), so no shorter
+   `ni_clk` was timed. The 9.9/6.5 ns candidate met too (+0.228 and
+   +0.279 ns). The flow's constraints keep the input delays' reference
+   register chosen after the tree while sign-off chooses it again on the
+   routed block; in the 7.5 ns run that left port hold misses of
+   0.046 ns, and hold is now repaired to 0.2 ns over the estimate to cover
+   the measured gap of 0.155 ns.
+3. The baseline failed the electrical check in the 7.5 ns run (an SRAM
+   output at 221 fF, a hold cell at 376 fF, a buffer input at 3.05 ns),
+   left by the post-route hook's setup repair and its reroute. The hook
+   now ends with a design repair; in the 9.7 ns run the electrical check
+   passes in the baseline and the tool's whole pass. What that repair
+   costs in setup at full size was not measured apart (item 15). The
+   interleaved order and the 7.0 ns candidate of the 7.5 ns run failed at
+   one SRAM output each, not traced. The router's constraints set 64 fF on
+   the SRAM outputs with `set_max_capacitance`, which the installed timer
    stores but never reads (known miss
    `post_global_route_sram_limit_reaches_timer`); the flow's limit comes
    from the run-time copy of the SRAM views.
-4. The gate-cloning run routes and is judged in the 7.5 ns run, but
-   sign-off fails one functional setup endpoint by 0.354 ns at the slow
-   corner (`u_ni.u_inject_fifo.read_bin_q[0]` into
-   `g_input[4].u_port.in_data_q[22]`, from `ni_clk` into `clk`). Not
-   traced. The hook's congestion test builds a case whose first global
-   route already overflows, not one that overflows only after the hook's
-   repairs.
+4. Gate cloning stopped at the stock flow's first global route in the
+   9.7 ns run (GRT-0116, 11 overflows, 5,091,782 um against the baseline's
+   4,554,352 um): the clones' extra clock wire does not fit at the SRAM
+   column's edge (item 17). In the 7.5 ns run it routed, and sign-off
+   failed one functional setup endpoint by 0.354 ns, not traced. The
+   hook's congestion test builds a case whose first global route already
+   overflows, not one that overflows only after the hook's repairs.
 5. `make -k -j6 full` ran out of memory on this 47 GB machine in the
-   9.5 ns release run (three or four sign-offs running their DRC deck,
-   KLayout at up to about 10 GB each, beside detailed routes). The 7.5 ns
-   run used `make -k -j5 full` with two sign-off slots and the kernel log
-   shows no out-of-memory stop in it. No other job count was tried.
+   9.5 ns release run; with `-j5` and two sign-off slots the 7.5 ns and
+   9.7 ns runs had no out-of-memory stop. The sign-offs queue for their
+   slots behind the flows, so in the 9.7 ns run the sign-offs of the
+   whole-blocks run and of the reversed chains were stopped by hand to
+   let the judged run and the seeds through, and seed 3's sign-off was run
+   apart in a third slot. Those two runs have no sign-off figure.
 6. The band comes from seed reruns whose routed databases equal the
-   baseline's (both seeds in the 7.5 ns run), so it has zero width, while
-   a stitch order alone (the reversed stock chains) moved slow-corner
-   setup WNS from +0.115 ns to +0.174 ns in the 9.5 ns release run. In the
-   7.5 ns run the reversed chains stopped at the stock flow's global route
-   after antenna repair (GRT-0232) and have no figure. Bar 4's verdict
-   therefore rests on a band that does not measure the spread of chain
-   orders.
+   baseline's (both seeds in the 7.5 ns and 9.7 ns runs), so it has zero
+   width, while a stitch order alone (the reversed stock chains) moved
+   slow-corner setup WNS from +0.115 ns to +0.174 ns in the 9.5 ns release
+   run. Bar 4's verdict therefore rests on a band that does not measure
+   the spread of chain orders.
 7. The stock stitcher reads falling-edge flops as rising and builds
    rising-to-falling links without latches, so the stock chains fail
    `escan check` and the shift testbench, and the baseline fails sign-off's
-   shift-mode hold (11 scan links at the fast corner and 4 at the typical
-   one in the 7.5 ns run). The SCANDEF that `scripts/stock_scandef.py` writes for
+   shift-mode hold on some starts (11 scan links at the fast corner and 4
+   at the typical one in the 7.5 ns run; none in the 9.7 ns run). The SCANDEF that `scripts/stock_scandef.py` writes for
    them gives every chain one partition.
 8. The shift-mode exclusions are false paths inside one clock; their
    evidence is the shift testbench's functional-activity check. The
@@ -248,7 +239,7 @@ release run).
 13. The reorder's hold margins (0.15 ns and 0.005 ns a clock stage) come
     from the thirteenth runs' measurement (`runs/router/scan_hold_margin.md`);
     on the 7.5 ns start they left no shift hold miss in the four tool
-    runs that were timed.
+    runs that were timed, and on the 9.7 ns start none in the judged run.
 14. The flow's hold margin at the SRAM inputs (0.25 ns) comes from the
     eleventh runs and was not measured again on the new floorplan.
 15. The flow's clock-sink repair (`flow/clock_sinks.tcl`) and post-route
@@ -289,3 +280,14 @@ release run).
     not been tried.
 18. The banked scratchpad and the router netlist drop with a third virtual
     channel are not built.
+19. The tool's whole pass does not route clean in the 9.7 ns run, so bar 4
+    is not met there. Its first detailed route ended at zero violations;
+    the stock flow's antenna repair then inserted 121 diodes, and the
+    incremental detailed route ended at the iteration limit with 4
+    violations, shorts between signal nets and the supplies over the SRAM
+    column: two on TopMetal1 at x = 135 to 137 um and two on Metal5 at
+    x = 120 um (`runs/router/release_9p7/route_drc_escan_inner.rpt`).
+    Sign-off's routing check counts the two Metal5 shorts. Every timing
+    figure of bar 4 is met at both corners, with no DRC deck marker and
+    area +1.49%. In the 7.5 ns run the same pass routed clean and met
+    bar 4. The cause of the shorts is not traced.
