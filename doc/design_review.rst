@@ -364,8 +364,11 @@ five findings below are all *serious*.
        stopped at global route. Section The 7.5 ns ni_clk release run: the
        start rebuilt from synthesis at ni_clk 7.5 ns, and the 7.0 ns
        candidate run beside it as a complete flow (routed; ``ni_clk``
-       +0.516 ns, ``clk`` -0.114 ns). The periods 9.7/6.5 and the
-       candidates 9.7/6.2 and 9.9/6.5 have no recorded result yet
+       +0.516 ns, ``clk`` -0.114 ns). Sections The first make at 9.7 and
+       6.5 ns and The 9.7 and 6.5 ns release run: the start rebuilt from
+       synthesis at 9.7/6.5 ns, where the baseline meets with 2.4% and
+       3.3% to spare, beside the candidates 9.9/6.5 ns (meets) and
+       9.7/6.2 ns (stopped at global route), each a complete flow
    * - DRC compared by count hides new violations
      - The baseline's deck reports five markers of one rule. In the tool's
        run one goes and a new one appears beside a lockup latch, and the
@@ -378,7 +381,8 @@ five findings below are all *serious*.
        ``tests/checks/check_bar4_table.py``); the bar 4 table of the routed
        runs (Router rebuild, sections The 9.5 ns release run and The 7.5 ns
        ni_clk release run: no marker in the baseline or the tool's whole
-       pass)
+       pass; The 9.7 and 6.5 ns release run: no DRC marker, two new routing
+       markers in the tool's whole pass, which fail bar 4)
    * - The first two bar 1 attempts were not measured on a valid start
      - Both were routed with detailed routing stopped after iteration 4 on
        a start that the revision replaces, so a third miss on the new start
@@ -393,4 +397,6 @@ five findings below are all *serious*.
        run, on the 9.5 ns start, whole blocks route +35.8%, clones +33.2%
        and the third attempt, the order inside blocks, +29.0%, each routed
        to zero violations and judged; in the 7.5 ns ni_clk release run
-       +35.1%, +31.6% and +25.2%
+       +35.1%, +31.6% and +25.2%; in the 9.7 and 6.5 ns release run whole
+       blocks +39.7% and the order inside blocks +31.2%, while clones
+       stopped at global route
