@@ -123,10 +123,10 @@ rebuild for a fixed baseline, sections The first make at 9.7 and 6.5 ns
 and The 9.7 and 6.5 ns release run, in `runs/router/rebuild.rst`;
 excerpts in `runs/router/release_9p7`). The start is in
 `runs/router/start.rst`, section Start at clk 9.7 ns and ni_clk 6.5 ns.
-Bar 4 and the band were made with the committed scripts apart from the
-make, from a sign-off of seed 3 run apart on the same database, because
-the make's own sign-off of seed 3 had not ended when these records were
-written. The 7.5 ns ni_clk release run (commit `bd58b81`,
+Bar 4 and the band were first made apart from the make, from a sign-off
+of seed 3 run apart on the same database while the make's own waited for
+a slot; the make's bar 4 and band targets then gave the same tables. The
+7.5 ns ni_clk release run (commit `bd58b81`,
 `runs/router/release_7p5`), the 9.5 ns release run (commit `489d3ea`) and
 the earlier runs are superseded and stay in the records. The user
 guide's gating-order figures come from the 7.5 ns ni_clk release run,
@@ -141,7 +141,7 @@ where the clone and interleaved runs routed.
 | Bar 1, scan wire 10% below the stock order | not met, third attempt | 311,291 um against 237,234 um (+31.2%); whole blocks +39.7%; clones stopped at global route; known issues, item 1 |
 | Bar 2, no shift-mode hold violation | met | none at either corner in the tool's whole pass; on this start the stock chains leave none either |
 | Bar 3, lengths, balance and shifting | met | chains of 519 to 520 against the limit of 530; `escan check` and the shift testbench pass |
-| Bar 4, functional timing, DRC, area | not met | `runs/router/release_9p7/bar4_apart.rst`: timing met at both corners (setup WNS +0.143 ns against +0.214 ns), no DRC marker, area +1.49%, but sign-off's routing check finds 2 Metal5 shorts that the baseline lacks; known issues, item 19 |
+| Bar 4, functional timing, DRC, area | not met | `runs/router/release_9p7/bar4.rst`: timing met at both corners (setup WNS +0.143 ns against +0.214 ns), no DRC marker, area +1.49%, but sign-off's routing check finds 2 Metal5 shorts that the baseline lacks; known issues, item 19 |
 | Tool's whole pass routes clean | not met | 4 detailed-routing violations left after the stock flow's antenna repair; known issues, item 19 |
 | Equivalence of the tool's run | passes | |
 | Electrical check | passes in the baseline and the tool's whole pass | |
@@ -208,8 +208,9 @@ baseline, sections of the same names).
    9.7 ns runs had no out-of-memory stop. The sign-offs queue for their
    slots behind the flows, so in the 9.7 ns run the sign-offs of the
    whole-blocks run and of the reversed chains were stopped by hand to
-   let the judged run and the seeds through, and seed 3's sign-off was run
-   apart in a third slot. Those two runs have no sign-off figure.
+   let the judged run and the seeds through, and seed 3's sign-off was
+   also run apart in a third slot. Those two runs have no sign-off
+   figure.
 6. The band comes from seed reruns whose routed databases equal the
    baseline's (both seeds in the 7.5 ns and 9.7 ns runs), so it has zero
    width, while a stitch order alone (the reversed stock chains) moved
