@@ -4,6 +4,10 @@
 # tree's real arrival. ORFS unsets SDC_FILE by this stage.
 set ::clock_tree_built 1
 source $::env(ESCAN_FUNC_SDC)
+
+# Legalise in each cell's own channel from here on (flow/legalise.tcl)
+source $::env(ESCAN_FLOW_DIR)/legalise.tcl
+escan_flow_wrap_legaliser
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -43,11 +47,12 @@ if {[llength $sram_clock_pins] > 0} {
   set_clock_uncertainty -hold 0.25 $sram_clock_pins
 }
 
-# Repair setup and hold, then legalise within 500 um. Hold buffers crowd
-# the flop arrays, and the default window (240 um by 378 um) left cells
-# there unplaced (DPL-0036).
+# Repair setup and hold, then legalise in the channel window, and within
+# 500 um where that leaves cells unplaced. Hold buffers crowd the flop
+# arrays, and the default window (240 um by 378 um) left cells there
+# unplaced (DPL-0036).
 repair_timing_helper
-detailed_placement -max_displacement {500 500}
+escan_flow_legalise {500 500}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -57,3 +57,8 @@ set_global_routing_layer_adjustment Metal4 0.3
 set_global_routing_layer_adjustment Metal5 0.10
 set_global_routing_layer_adjustment TopMetal1 0.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Legalise in each cell's own channel in the stock step's repairs and in
+# the post-route hook (flow/legalise.tcl)
+source [file join [file dirname [info script]] legalise.tcl]
+escan_flow_wrap_legaliser
