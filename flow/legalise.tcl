@@ -24,8 +24,14 @@
 #
 # escan_flow_wrap_legaliser routes the stock flow's own calls of
 # detailed_placement without arguments through escan_flow_legalise, so that
-# the stock steps at the tree and at global route keep cells in their
-# channel too. It wraps once however often it is sourced.
+# the stock step's repairs at global route keep cells in their channel too.
+# It wraps once however often it is sourced. Not covered: the stock call
+# right after the tree is built, which runs before the post-tree hook
+# installs the wrapper (it legalises the tree's buffers), and the
+# legalisations inside the stock flow's antenna repair, which OpenROAD
+# makes with its default window (in a global-route step run with this file
+# on the tool's pass of the 9.7 and 6.5 ns start, five tie cells still
+# moved over the SRAMs there).
 
 proc escan_flow_channel_window {} {
   set block [ord::get_db_block]
@@ -42,9 +48,14 @@ proc escan_flow_channel_window {} {
   set rows [expr {$lowest / $row_height - 1}]
   if {$rows < 1} { return {} }
   set dbu [$block getDbUnitsPerMicron]
-  # detailed_placement takes whole microns
+  # detailed_placement takes whole microns and turns them into rows by
+  # integer division, 0 rows being its default window: floor to whole
+  # microns, and where that gives no row (a macro two rows high), take one
+  # row rounded up
   set height [expr {($rows * $row_height) / $dbu}]
-  if {$height < 1} { return {} }
+  if {($height * $dbu) / $row_height < 1} {
+    set height [expr {($row_height + $dbu - 1) / $dbu}]
+  }
   return [list 960 $height]
 }
 
@@ -66,6 +77,15 @@ proc escan_flow_legalise {{window {}}} {
     return [escan_flow_dpl {*}$fallback]
   }
   puts "escan_flow_legalise: channel window $channel um"
+  # Where the first attempt fails it leaves the cells it could not place
+  # where its search ended; the second attempt starts from the positions
+  # before it
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED SUGGESTED}} {
+      lappend before $inst [$inst getLocation] [$inst getOrient]
+    }
+  }
   if {[catch {escan_flow_dpl -max_displacement $channel} message options]} {
     # Only a legalisation that left cells unplaced is tried again
     if {![string match "*DPL-0036*" $message]
@@ -73,7 +93,12 @@ proc escan_flow_legalise {{window {}}} {
       return -options $options $message
     }
     puts "escan_flow_legalise: channel window left cells unplaced ($message);\
-      again with window [expr {$window eq {} ? {stock} : $window}]"
+      again with window [expr {$window eq {} ? {stock} : $window}] from the\
+      positions before it"
+    foreach {inst location orient} $before {
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+    }
     return [escan_flow_dpl {*}$fallback]
   }
   return {}
