@@ -382,7 +382,10 @@ five findings below are all *serious*.
        runs (Router rebuild, sections The 9.5 ns release run and The 7.5 ns
        ni_clk release run: no marker in the baseline or the tool's whole
        pass; The 9.7 and 6.5 ns release run: no DRC marker, two new routing
-       markers in the tool's whole pass, which fail bar 4)
+       markers in the tool's whole pass, which fail bar 4; The
+       channel-legaliser release run: no DRC or routing marker in the
+       baseline or the tool's whole pass, bar 4 met with a zero-width
+       band)
    * - The first two bar 1 attempts were not measured on a valid start
      - Both were routed with detailed routing stopped after iteration 4 on
        a start that the revision replaces, so a third miss on the new start

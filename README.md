@@ -115,113 +115,133 @@ sign-off's DRC deck takes about 10 GB beside detailed routes of 5 to 6 GB.
 
 ## Status
 
-Release 1.0. Every router figure below comes from the 9.7 and 6.5 ns
-release run: `make -k -j5 full` at commit `70d4694` (clk 9.7 ns, ni_clk
-6.5 ns), in a clean clone whose empty `build/` had received the start
-from a first make at commit `f40baaa` with the same start inputs (Router
-rebuild for a fixed baseline, sections The first make at 9.7 and 6.5 ns
-and The 9.7 and 6.5 ns release run, in `runs/router/rebuild.rst`;
-excerpts in `runs/router/release_9p7`). The start is in
-`runs/router/start.rst`, section Start at clk 9.7 ns and ni_clk 6.5 ns.
-Bar 4 and the band were first made apart from the make, from a sign-off
-of seed 3 run apart on the same database while the make's own waited for
-a slot; the make's bar 4 and band targets then gave the same tables. The
-7.5 ns ni_clk release run (commit `bd58b81`,
-`runs/router/release_7p5`), the 9.5 ns release run (commit `489d3ea`) and
-the earlier runs are superseded and stay in the records. The user
-guide's gating-order figures come from the 7.5 ns ni_clk release run,
-where the clone and interleaved runs routed.
+Release 1.0. Every router figure below comes from the channel-legaliser
+release run: `make -k -j5 full` at commit `3133ac8` (clk 9.7 ns, ni_clk
+6.5 ns) in a clean clone with an empty `build/`, the start rebuilt from
+synthesis to the recorded DEF (Router rebuild for a fixed baseline,
+sections Shorts over the SRAM column and The channel-legaliser release
+run, in `runs/router/rebuild.rst`; excerpts in
+`runs/router/release_legalise`). Commit `d7da390` changed the legaliser
+only where this run never went (no fallback in any of its logs; the
+router's window is unchanged). When these figures were recorded the two
+seed reruns were still in detailed routing: the band and the make's own
+bar 4 table are not yet made, and bar 4 below is the committed script's
+table with a band of zero width, the strictest reading (known issues,
+item 6). The 9.7 and 6.5 ns release run (commit `70d4694`,
+`runs/router/release_9p7`), the 7.5 ns ni_clk release run (commit
+`bd58b81`, `runs/router/release_7p5`) and the earlier runs are superseded
+and stay in the records. The user guide's gating-order figures come from
+the 7.5 ns ni_clk release run, the last in which the clone and interleaved
+runs routed.
 
 | Item | Status | Figure and record |
 |---|---|---|
-| Baseline routes clean | met | zero detailed-routing violations in the baseline and its seeds; DRC deck, routing, placement and equivalence pass |
-| Baseline has no repairable slew or capacitance violation | met | sign-off's electrical check passes at every corner in both modes |
-| Baseline meets functional timing near its clock limit | met | `clk` +0.230 ns at 9.7 ns (2.4%), `ni_clk` +0.214 ns at 6.5 ns (3.3%), hold +0.157 ns or more; `clk` 9.5 ns missed in the 7.5 ns ni_clk run, the 9.7/6.2 ns candidate stopped at the stock flow's global route; known issues, item 2 |
-| Noise band | both seeds | both seed reruns give a routed database identical to the baseline's, so the band has zero width (known issues, item 6) |
-| Bar 1, scan wire 10% below the stock order | not met, third attempt | 311,291 um against 237,234 um (+31.2%); whole blocks +39.7%; clones stopped at global route; known issues, item 1 |
-| Bar 2, no shift-mode hold violation | met | none at either corner in the tool's whole pass; on this start the stock chains leave none either |
+| Baseline routes clean | met | zero detailed-routing violations; DRC deck, routing, placement and equivalence pass |
+| Baseline has no repairable slew or capacitance violation | not met | sign-off's electrical check fails: 6 slew pins at the slow corner (worst 3.59 ns on a net with an antenna diode), one SRAM output at 274 fF, one SRAM input's slew; port skew fails on 4 registers; known issues, item 3 |
+| Baseline meets functional timing near its clock limit | met | `clk` +0.022 ns at 9.7 ns (0.2%), `ni_clk` +0.218 ns at 6.5 ns (3.4%), hold +0.162 ns or more; the 9.7/6.2 ns candidate stopped at global route; known issues, item 2 |
+| Noise band | not yet made | the seed reruns were still routing; known issues, item 6 |
+| Bar 1, scan wire 10% below the stock order | not met, third attempt | 309,826 um against 236,446 um (+31.0%); whole blocks +40.2%; clones stopped at global route; known issues, item 1 |
+| Bar 2, no shift-mode hold violation | met | none at either corner in the tool's whole pass (the stock chains leave 6) |
 | Bar 3, lengths, balance and shifting | met | chains of 519 to 520 against the limit of 530; `escan check` and the shift testbench pass |
-| Bar 4, functional timing, DRC, area | not met | `runs/router/release_9p7/bar4.rst`: timing met at both corners (setup WNS +0.143 ns against +0.214 ns), no DRC marker, area +1.49%, but sign-off's routing check finds 2 Metal5 shorts that the baseline lacks; known issues, item 19 |
-| Tool's whole pass routes clean | not met | 4 detailed-routing violations left after the stock flow's antenna repair; known issues, item 19 |
+| Bar 4, functional timing, DRC, area | met with a zero-width band | `runs/router/release_legalise/bar4_zero_band.rst`: no failing endpoint at either corner, setup WNS +0.107 ns against the baseline's +0.022 ns, no router or DRC marker in either run, area +0.74%; the make's table with the seeds is not yet made |
+| Tool's whole pass routes clean | met | zero detailed-routing violations; sign-off passes every check it ran |
 | Equivalence of the tool's run | passes | |
-| Electrical check | passes in the baseline and the tool's whole pass | |
-| Gate cloning run | stopped at global route | GRT-0116 in the first route; routed +31.6% in the 7.5 ns ni_clk run |
-| Interleaved gating order | stopped at global route | GRT-0232 after design repair, 3,458 links with hold cells; information only; routed +107.7% in the 7.5 ns ni_clk run |
-| Reversed stock chains | routed | +5.1% routed scan wire; sign-off stopped by hand (known issues, item 5); information only |
+| Electrical check | passes in the tool's whole pass, fails in the baseline | known issues, item 3 |
+| Gate cloning run | stopped at global route | GRT-0116 in the first route, three one-track overflows in port 3's channel; routed +31.6% in the 7.5 ns ni_clk run; known issues, item 4 |
+| Interleaved gating order | stopped at global route | GRT-0232 after design repair; information only; routed +107.7% in the 7.5 ns ni_clk run |
+| Reversed stock chains | routed | +3.6% routed scan wire; misses functional setup by 0.219 ns; information only |
 | The scratchpad block, the netlist drop | not built | the next release |
 
 ## Known issues
 
 Each entry is a missed target, a failing or missing check, a part not yet
 built or a weakness found in a review or a run. Figures name their run;
-"the 9.7 ns run" is the 9.7 and 6.5 ns release run of commit `70d4694`,
-"the 7.5 ns run" the 7.5 ns ni_clk release run of commit `bd58b81`, "the
-9.5 ns release run" that of commit `489d3ea` (Router rebuild for a fixed
-baseline, sections of the same names).
+"the legaliser run" is the channel-legaliser release run of commit
+`3133ac8`, "the 9.7 ns run" the 9.7 and 6.5 ns release run of commit
+`70d4694`, "the 7.5 ns run" the 7.5 ns ni_clk release run of commit
+`bd58b81`, "the 9.5 ns release run" that of commit `489d3ea` (Router
+rebuild for a fixed baseline, sections of the same names).
 
-1. Bar 1 is missed on the router after three attempts. In the 9.7 ns run
-   the tool's whole pass (order inside blocks) routes 311,291 um of scan
-   wire against the stock chains' 237,234 um (+31.2%), whole blocks only
-   331,434 um (+39.7%); in the 7.5 ns run the whole pass routed +25.2%,
-   whole blocks +35.1% and gate cloning by region +31.6%. The wire budget
-   on the 9.7 ns start prices the tool's order 32.3% above the stock order
-   in link cost, and the gating groups' spanning trees would still leave
-   contiguous groups near 287,948 um, 10.6% above it, where bar 1 needs
-   10% below: the interface FIFOs are gated one entry at a time and their
-   entries are interleaved bit by bit in the placement, so the gating
-   rule costs more than ordering can win back. The interleaved order,
-   outside the rule, routed +107.7% with hold cells on 3,385 links in the
-   7.5 ns run.
+1. Bar 1 is missed on the router after three attempts. In the legaliser
+   run the tool's whole pass (order inside blocks) routes 309,826 um of
+   scan wire against the stock chains' 236,446 um (+31.0%), whole blocks
+   only 331,381 um (+40.2%); in the 9.7 ns run +31.2% and +39.7%; in the
+   7.5 ns run the whole pass routed +25.2%, whole blocks +35.1% and gate
+   cloning by region +31.6%. The wire budget on the 9.7 ns start prices
+   the tool's order 32.3% above the stock order in link cost, and the
+   gating groups' spanning trees would still leave contiguous groups near
+   287,948 um, 10.6% above it, where bar 1 needs 10% below: the interface
+   FIFOs are gated one entry at a time and their entries are interleaved
+   bit by bit in the placement, so the gating rule costs more than
+   ordering can win back. The interleaved order, outside the rule, routed
+   +107.7% with hold cells on 3,385 links in the 7.5 ns run.
 2. The clocks are at the shortest periods that the stock flow routed to a
    sign-off that meets, not at a timing limit measured below them. In the
-   9.7 ns run the baseline keeps 0.230 ns of `clk` (2.4%) and 0.214 ns of
-   `ni_clk` (3.3%). `clk` at 9.5 ns missed by 0.021 ns in the 7.5 ns run
-   (+0.115 and -0.114 ns in two other runs), and the 9.7/6.2 ns candidate
-   stopped at the stock flow's global route (item 17), so no shorter
-   `ni_clk` was timed. The 9.9/6.5 ns candidate met too (+0.228 and
-   +0.279 ns). The flow's constraints keep the input delays' reference
-   register chosen after the tree while sign-off chooses it again on the
-   routed block; in the 7.5 ns run that left port hold misses of
-   0.046 ns, and hold is now repaired to 0.2 ns over the estimate to cover
-   the measured gap of 0.155 ns.
-3. The baseline failed the electrical check in the 7.5 ns run (an SRAM
-   output at 221 fF, a hold cell at 376 fF, a buffer input at 3.05 ns),
-   left by the post-route hook's setup repair and its reroute. The hook
-   now ends with a design repair; in the 9.7 ns run the electrical check
-   passes in the baseline and the tool's whole pass. What that repair
-   costs in setup at full size was not measured apart (item 15). The
-   interleaved order and the 7.0 ns candidate of the 7.5 ns run failed at
-   one SRAM output each, not traced. The router's constraints set 64 fF on
+   legaliser run the baseline keeps 0.022 ns of `clk` (0.2%) and 0.218 ns
+   of `ni_clk` (3.4%); in the 9.7 ns run 0.230 ns and 0.214 ns. `clk` at
+   9.5 ns missed by 0.021 ns in the 7.5 ns run, and the 9.7/6.2 ns
+   candidate stopped at the stock flow's global route in both later runs
+   (item 17), so no shorter `ni_clk` was timed. The 9.9/6.5 ns candidate
+   met in both. The reversed stock chains missed `clk` setup by 0.219 ns
+   in the legaliser run on the same start, so 9.7 ns sits at the edge of
+   what stitch orders give (item 6). The flow's constraints keep the input
+   delays' reference register chosen after the tree while sign-off
+   chooses it again on the routed block; in the 7.5 ns run that left port
+   hold misses of 0.046 ns, and hold is now repaired to 0.2 ns over the
+   estimate to cover the measured gap of 0.155 ns.
+3. The baseline fails sign-off's electrical check in the legaliser run,
+   where it passed in the 9.7 ns run: at the slow corner six pins over
+   the slew limit (worst 3.59 ns against 2.51 ns on a 300 um net from a
+   `sg13g2_nor2_1` that carries a diode of the detailed router's antenna
+   repair), port 4's first SRAM output `A_DOUT[4]` at 274 fF against
+   64 fF (its one load a repeater in port 3's channel), and an SRAM
+   `A_BIST_DIN` input over the slew limit at the typical and fast
+   corners. It also fails the port-skew check on 4 of 1,473 `clk` port
+   registers (0.729 ns against 0.5 ns). Nothing repairs after detailed
+   routing, and its antenna repair took five rounds and 261 diodes there.
+   Where the repeater and the long net come from was not traced; the
+   channel legaliser lets a cell move up to 960 um along its channel
+   (item 19), which may have made them, and that was not checked. The
+   tool's whole pass passes both checks. In the 7.5 ns run the baseline
+   had failed the electrical check too, and the post-route hook now ends
+   with a design repair; what that repair costs in setup at full size was
+   not measured apart (item 15). The router's constraints set 64 fF on
    the SRAM outputs with `set_max_capacitance`, which the installed timer
    stores but never reads (known miss
    `post_global_route_sram_limit_reaches_timer`); the flow's limit comes
    from the run-time copy of the SRAM views.
 4. Gate cloning stopped at the stock flow's first global route in the
-   9.7 ns run (GRT-0116, 11 overflows, 5,091,782 um against the baseline's
-   4,554,352 um): the clones' extra clock wire does not fit at the SRAM
-   column's edge (item 17). In the 7.5 ns run it routed, and sign-off
-   failed one functional setup endpoint by 0.354 ns, not traced. The
-   hook's congestion test builds a case whose first global route already
-   overflows, not one that overflows only after the hook's repairs.
+   legaliser run (GRT-0116: three one-track horizontal overflows at
+   x = 518 to 526 um, y = 878 to 943 um, inside port 3's channel) and in
+   the 9.7 ns run (11 overflows at the SRAM column's edge): the clones'
+   extra clock wire does not fit (item 17). In the 7.5 ns run it routed,
+   and sign-off failed one functional setup endpoint by 0.354 ns, not
+   traced. The hook's congestion test builds a case whose first global
+   route already overflows, not one that overflows only after the hook's
+   repairs.
 5. `make -k -j6 full` ran out of memory on this 47 GB machine in the
-   9.5 ns release run; with `-j5` and two sign-off slots the 7.5 ns and
-   9.7 ns runs had no out-of-memory stop. The sign-offs queue for their
-   slots behind the flows, so in the 9.7 ns run the sign-offs of the
-   whole-blocks run and of the reversed chains were stopped by hand to
-   let the judged run and the seeds through, and seed 3's sign-off was
-   also run apart in a third slot. Those two runs have no sign-off
-   figure.
-6. The band comes from seed reruns whose routed databases equal the
-   baseline's (both seeds in the 7.5 ns and 9.7 ns runs), so it has zero
-   width, while a stitch order alone (the reversed stock chains) moved
-   slow-corner setup WNS from +0.115 ns to +0.174 ns in the 9.5 ns release
-   run. Bar 4's verdict therefore rests on a band that does not measure
-   the spread of chain orders.
+   9.5 ns release run; with `-j5` and two sign-off slots the later runs
+   had none. The sign-offs queue for their slots behind the flows, and
+   the baseline's detailed route took 3 h in the legaliser run, so the
+   whole make takes longer than a working session: the seed reruns were
+   still routing when its figures were recorded, and the tool's whole
+   pass was also signed off apart in a third slot (same verdicts). In the
+   9.7 ns run the sign-offs of the whole-blocks run and of the reversed
+   chains were stopped by hand.
+6. The band is not made in the legaliser run (item 5); bar 4 there is
+   judged with a band of zero width. In the 7.5 ns and 9.7 ns runs both
+   seed reruns gave routed databases equal to the baseline's, so the band
+   had zero width, while a stitch order alone moves timing: the reversed
+   stock chains moved slow-corner setup WNS from +0.022 ns to -0.219 ns
+   in the legaliser run and from +0.115 ns to +0.174 ns in the 9.5 ns
+   release run. Bar 4's verdict therefore rests on a band that does not
+   measure the spread of chain orders.
 7. The stock stitcher reads falling-edge flops as rising and builds
    rising-to-falling links without latches, so the stock chains fail
    `escan check` and the shift testbench, and the baseline fails sign-off's
    shift-mode hold on some starts (11 scan links at the fast corner and 4
-   at the typical one in the 7.5 ns run; none in the 9.7 ns run). The SCANDEF that `scripts/stock_scandef.py` writes for
+   at the typical one in the 7.5 ns run; none in the 9.7 ns run; 5 to 6
+   at each corner in the legaliser run). The SCANDEF that `scripts/stock_scandef.py` writes for
    them gives every chain one partition.
 8. The shift-mode exclusions are false paths inside one clock; their
    evidence is the shift testbench's functional-activity check. The
@@ -271,24 +291,24 @@ baseline, sections of the same names).
     1.0 run, and the later runs were not read for it.
 17. The floorplan has no margin for the stock flow's global route at the
     right edge of the SRAM column, where the read data leave their
-    channels. Runs stopped there on one-track overflows (GRT-0116 in the
-    first route, GRT-0232 in the incremental routes after repair) with
-    Metal3 and Metal5 derated by 20% (the 7.5 ns start), then by 15% (the
-    reversed chains of the 7.5 ns run; the baseline and the 9.7/6.2 ns
-    candidate at 9.7/6.5 ns), while those layers are 16 to 50% used over
-    the block. The derate is now 10%, one point under the router's
-    request; wider channels at that edge would change the start and have
-    not been tried.
+    channels, and little inside the channels. Runs stopped there on
+    one-track overflows (GRT-0116 in the first route, GRT-0232 in the
+    incremental routes after repair) with Metal3 and Metal5 derated by
+    20%, then by 15%, and now 10% (the gate-cloning run stops inside port
+    3's channel, the interleaved order and the 9.7/6.2 ns candidate after
+    design repair), while those layers are 15 to 50% used over the block.
+    Wider channels would change the start and have not been tried.
 18. The banked scratchpad and the router netlist drop with a third virtual
     channel are not built.
-19. The tool's whole pass does not route clean in the 9.7 ns run, so bar 4
-    is not met there. Its first detailed route ended at zero violations;
-    the stock flow's antenna repair then inserted 121 diodes, and the
-    incremental detailed route ended at the iteration limit with 4
-    violations, shorts between signal nets and the supplies over the SRAM
-    column: two on TopMetal1 at x = 135 to 137 um and two on Metal5 at
-    x = 120 um (`runs/router/release_9p7/route_drc_escan_inner.rpt`).
-    Sign-off's routing check counts the two Metal5 shorts. Every timing
-    figure of bar 4 is met at both corners, with no DRC deck marker and
-    area +1.49%. In the 7.5 ns run the same pass routed clean and met
-    bar 4. The cause of the shorts is not traced.
+19. Legalisation used to move cells over the SRAMs into the next port's
+    channel, and in the 9.7 ns run every short that the tool's whole pass
+    kept ran over the SRAM column from such a cell, so bar 4 was not met
+    there. The flow now legalises after the tree and at global route in a
+    window 60 um high (one row less than an SRAM) and 960 um wide
+    (`flow/legalise.tcl`, 12 unit tests), and in the legaliser run no
+    cell moved over an SRAM and every routed variant ended at zero
+    violations. Not reached: the stock legalisation right after the tree
+    (the tree's buffers) and those inside the stock antenna repair, which
+    moved five tie cells over the SRAMs in a probe of the global-route
+    step; and the channels' crowding at the SRAMs' pin end, which pushes
+    cells along the channel instead (item 3).
