@@ -74,7 +74,11 @@ The router's flow shows where the passes go. Its settings are in
    Clock tree        the stock tree and detailed placement, with no repair              ``SKIP_CTS_REPAIR_TIMING = 1``
    After the tree    ``flow/post_cts.tcl`` reads the functional constraints, runs       ``POST_CTS_TCL``
                      ``flow/escan_reorder.tcl`` when ``ESCAN_REORDER`` is 1, then
-                     ``repair_timing_helper`` and ``detailed_placement``
+                     ``repair_timing_helper`` and the channel legaliser
+                     (``flow/legalise.tcl``)
+   Global route      ``flow/pre_global_route.tcl`` sets the layers' capacity and        ``PRE_GLOBAL_ROUTE_TCL``
+                     routes the stock step's legalisations through the channel
+                     legaliser
    ================  =================================================================  ==============================
 
 The stock flow repairs timing after the tree and only then calls
@@ -116,6 +120,20 @@ with ``flow/start.sh CONFIG WORK_HOME`` and the stitched variant with::
 Note that ``flow/post_cts.tcl`` also sets a hold uncertainty of 0.25 ns on
 the SRAM clock pins (``*/A_CLK``), which the router's SRAM inputs needed.
 Check that it suits your macros.
+
+If your macros stand in rows with logic between them, note that both hooks
+legalise in a window one row lower than your lowest macro and 960 um wide,
+so that no cell is moved over a macro into the next channel; only where
+that leaves a cell unplaced do they use the wider window. On the router,
+cells moved over the SRAMs made the nets that the detailed router left
+shorted in the 9.7 and 6.5 ns release run, and none moved in the
+channel-legaliser release run (Router rebuild for a fixed baseline,
+sections Shorts over the SRAM column and The channel-legaliser release
+run). The legalisations inside the stock antenna repair keep the stock
+window. Set ``PRE_GLOBAL_ROUTE_TCL`` to ``flow/pre_global_route.tcl``, or
+source ``flow/legalise.tcl`` and call ``escan_flow_wrap_legaliser`` from
+your own hook. The first of these also sets the router's layer capacity,
+so check it against your block.
 
 Functional constraints
 ~~~~~~~~~~~~~~~~~~~~~~
