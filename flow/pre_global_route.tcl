@@ -30,27 +30,14 @@ set topmetal1 [[[ord::get_db] getTech] findLayer TopMetal1]
 odb::dbTrackGrid_destroy [$block findTrackGrid $topmetal1]
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 
-# Derate Metal2 by half, to keep pin access open on it, and the other layers
-# by 20 to 30%. Set here and not at the floorplan, so that the placer does
-# not inflate cells for it. Metal2 at 0.65 with Metal3 at 0.5 left overflow
-# beside and over the SRAM blocks (GRT-0116), and Metal2 at 0.3 left the
-# detailed router 34,000 violations to clear. Metal3 and Metal5, the
-# horizontal layers, at 0.2 left the baseline at clk 9.5 ns and ni_clk 7.5 ns
-# with five global-route cells one track over (GRT-0116), all at the right
-# edge of the SRAM column where the read data leave the channels (capacity
-# 24 to 26, usage one more), and the router suggested 17%; at 0.15 they have
-# one or two tracks more there (runs/router/rebuild.rst, section The first
-# 7.5 ns ni_clk make). At 0.15 the stock flow's global route still stopped
-# three times on one-track overflows at the same edge (capacity 25, usage
-# 26, horizontal Metal3 and Metal5), each time with the router suggesting
-# 11%: the reversed chains at 9.5/7.5 ns and the baseline at 9.7/6.5 ns in
-# the incremental routes after repair (GRT-0232), and the 9.7/6.2 ns
-# candidate in its first route (GRT-0116), with Metal3 at 49.7% and Metal5
-# at 15.9% of their capacity over the whole block (runs/router/rebuild.rst,
-# section The first make at 9.7 and 6.5 ns). At 0.10 a global-route cell
-# there of about 29 tracks offers 26 in place of 25, one point below the
-# router's 11%. Every routed run so far ended at zero detailed-routing
-# violations, in 37 min to 2 h.
+# Derate Metal2 by half, to keep pin access open on it, Metal4 by 30%, and
+# Metal3 and Metal5, the horizontal layers, by 10%. Set here and not at the
+# floorplan, so that the placer does not inflate cells for it. At the right
+# edge of the SRAM column, where the read data leave the channels, a
+# global-route cell has about 29 horizontal tracks, and larger derates on
+# Metal3 and Metal5 stopped the stock flow's global route there on
+# one-track overflows (runs/router/rebuild.rst, sections The first 7.5 ns
+# ni_clk make and The first make at 9.7 and 6.5 ns).
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.10
 set_global_routing_layer_adjustment Metal4 0.3

@@ -58,8 +58,13 @@ reason = "scan outputs carry data only in shift mode, where one test clock drive
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ni.u_inject_fifo.commit_gray_q", "u_ni.u_inject_fifo.read_gray_q", "u_ni.u_eject_fifo.commit_gray_q", "u_ni.u_eject_fifo.read_gray_q", "u_ni.u_inject_fifo.commit_q", "u_ni.u_eject_fifo.commit_q", "u_ni.u_inject_fifo.read_bin_q", "u_ni.u_eject_fifo.read_bin_q"]
+from = ["u_ni.u_inject_fifo.commit_gray_q", "u_ni.u_inject_fifo.read_gray_q", "u_ni.u_eject_fifo.commit_gray_q", "u_ni.u_eject_fifo.read_gray_q", "u_ni.u_inject_fifo.commit_q[4]", "u_ni.u_eject_fifo.commit_q[4]", "u_ni.u_inject_fifo.read_bin_q[4]", "u_ni.u_eject_fifo.read_bin_q[4]"]
 reason = "Gray-coded FIFO pointers; synthesis merges each pointer's top bit with the top bit of its binary count, which then stands in for it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_router_rst.sync_ff2", "u_ni_rst.sync_ff2"]
+reason = "each domain's own reset, brought into the other domain to clear the half of the crossing FIFO that the first domain reads"
 
 [[crossing]]
 scheme = "qualified"

@@ -95,12 +95,12 @@ set_output_delay {*}$ni_io -max [expr {$port_share * $ni_clk_period}] $ni_output
 set_output_delay {*}$ni_io -min 0.0 $ni_outputs
 
 # Resets
-# Both resets are asynchronous and reach only their synchronisers' clear
-# pins, in both domains: bound the wire delay and leave the release to the
-# synchronisers. Their port budgets above stay for the check that every
-# input has one. The bound is the faster clock's period for both, which
-# keeps it under the specification's 10 ns limit on a crossing or
-# asynchronous input.
+# Both resets are asynchronous and reach only the first stage of their own
+# domain's synchroniser, which brings both edges onto a clock edge. Bound
+# the wire delay and leave the rest to the synchroniser. Their port budgets
+# above stay for the check that every input has one. The bound is the
+# faster clock's period for both, which keeps it under the specification's
+# 10 ns limit on a crossing or asynchronous input.
 set reset_bound [expr {min($clk_period, $ni_clk_period)}]
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -26,8 +26,9 @@ set_load 0.010 [all_outputs]
 set_max_capacitance 0.064 [get_pins -quiet */A_DOUT*]
 
 # Shift mode
-# test_mode selects test_clk and holds both reset bypasses inactive, and
-# scan_en selects the scan-data input of every scan flop.
+# test_mode selects test_clk and, through the reset bypasses, holds every
+# internal reset released, and scan_en selects the scan-data input of every
+# scan flop.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -61,8 +62,8 @@ set_output_delay {*}$tester -max [expr {$port_share * $shift_period}] $other_out
 set_output_delay {*}$tester -min 0.0 $other_outputs
 
 # Resets
-# The resets reach only their synchronisers' clear pins, whose outputs the
-# bypass holds inactive here: bound the wire and drop hold.
+# The resets reach only their synchronisers' first stages, whose outputs
+# the bypass overrides here: bound the wire and drop hold.
 set_max_delay -ignore_clock_latency [expr {$shift_period / 2}] -from [get_ports {rst_n ni_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ni_rst_n}]
 

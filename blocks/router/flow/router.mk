@@ -28,7 +28,10 @@ ROUTER_FLOW_INPUTS := blocks/router/flow/config.mk blocks/router/constraints/rou
   flow/pre_global_route.tcl flow/post_global_route.tcl flow/legalise.tcl flow/variant.sh
 ROUTER_TOOL_INPUTS := $(sort $(wildcard tool/escan/*.tcl)) flow/escan_stitch.tcl \
   flow/escan_reorder.tcl blocks/router/constraints/router_shift.sdc
+# The baseline and the judged run get every block check of a release; the
+# other variants get those that bar 4 and the band read
 ROUTER_CHECKS := timing,routing,drc,placement,equiv
+ROUTER_RELEASE_CHECKS := $(ROUTER_CHECKS),crossings,structure,gatesim,macros,grid,antenna,power,ir,lvs
 ROUTER_SIGNOFF = flow/signoff_variant.sh build/signoff/router-$(1) $(1) build/router $(ROUTER_CHECKS)
 ROUTER_STAGE := STAGE_KEY="$$(openroad -version 2>/dev/null | head -1) $$(yosys -V 2>/dev/null)" \
   flow/stage.sh
@@ -154,7 +157,7 @@ router-judge-escan-inner: router-escan-inner
 	  build/judge/router-escan_inner
 
 router-signoff-escan-inner: router-escan-inner
-	$(call ROUTER_SIGNOFF,escan_inner)
+	flow/signoff_variant.sh build/signoff/router-escan_inner escan_inner build/router $(ROUTER_RELEASE_CHECKS)
 
 # The tool's whole pass with each clock gate cloned by region, as in the
 # wire budget's second attempt at bar 1
@@ -215,7 +218,7 @@ router-interleave-outcome: router-start
 # in the folder's verdict.txt, and the target fails only when sign-off
 # gives no verdict.
 router-signoff-baseline: router-baseline
-	flow/signoff_variant.sh build/signoff/router-baseline stock build/router $(ROUTER_CHECKS)
+	flow/signoff_variant.sh build/signoff/router-baseline stock build/router $(ROUTER_RELEASE_CHECKS)
 
 # Sign-off of the tool's run, as for the baseline
 router-signoff-escan: router-escan

@@ -7,7 +7,7 @@ module async_fifo #(
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
-  input  logic             write_abort_n,
+  input  logic             write_open,
   input  logic             scan_en,
   input  logic             write,
   input  logic             write_commit,
@@ -42,19 +42,21 @@ module async_fifo #(
   logic [ADDR_W:0] read_gray_q;
   logic [ADDR_W:0] write_gray_sync;
   logic [DEPTH-1:0][WIDTH-1:0] words;
-  logic            offset_rst_n;
+  logic            write_enable;
 
   // Track uncommitted words as an offset from the published pointer.
-  // The writer's own reset clears only the offset, so that it drops a partial
-  // packet without moving the pointer that the reader sees.
-  assign offset_rst_n = write_rst_n & write_abort_n;
+  // A closing writer clears only the offset, so that it drops a partial packet
+  // without moving the pointer that the reader sees. The writer's reset acts
+  // here only through write_open, which falls on a write clock edge a cycle
+  // ahead of that reset, so the pointer and the entry gates never see it.
+  assign write_enable = write && write_open;
   assign work         = commit_q + offset_q;
   assign write_free   = (ADDR_W + 1)'(DEPTH) - (work - from_gray(read_gray_sync));
 
-  always_ff @(posedge write_clk or negedge offset_rst_n)
-    if (!offset_rst_n)
+  always_ff @(posedge write_clk or negedge write_rst_n)
+    if (!write_rst_n)
       offset_q <= '0;
-    else if (write && write_commit)
+    else if (!write_open || (write && write_commit))
       offset_q <= '0;
     else if (write)
       offset_q <= offset_q + 1'b1;
@@ -64,7 +66,7 @@ module async_fifo #(
     if (!write_rst_n) begin
       commit_q      <= '0;
       commit_gray_q <= '0;
-    end else if (write && write_commit) begin
+    end else if (write_enable && write_commit) begin
       commit_q      <= work + 1'b1;
       commit_gray_q <= to_gray(work + 1'b1);
     end
@@ -75,7 +77,7 @@ module async_fifo #(
     logic [WIDTH-1:0] word_q;
 
     sg13g2_slgcp_1 u_entry_cg (
-      .GATE (write && work[ADDR_W-1:0] == ADDR_W'(i)),
+      .GATE (write_enable && work[ADDR_W-1:0] == ADDR_W'(i)),
       .SCE  (scan_en),
       .CLK  (write_clk),
       .GCLK (entry_clk)

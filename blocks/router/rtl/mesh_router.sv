@@ -80,23 +80,33 @@ module mesh_router #(
   sg13g2_mux2_2 u_clk_mux    (.A0(clk),    .A1(test_clk), .S(test_mode), .X(clk_int));
   sg13g2_mux2_2 u_ni_clk_mux (.A0(ni_clk), .A1(test_clk), .S(test_mode), .X(ni_clk_int));
 
-  // Reset synchronisers, each reset into both domains
+  // Reset synchronisers
   logic router_rst_n;
-  logic ni_side_rst_n;
+  logic router_open;
   logic ni_core_rst_n;
+  logic ni_open;
+  logic ni_side_rst_n;
+  logic ni_side_open;
   logic router_side_rst_n;
+  logic router_side_open;
 
-  reset_sync u_router_rst     (.clk(clk_int),    .rst_n(rst_n),    .test_mode(test_mode), .rst_sync_n(router_rst_n));
-  reset_sync u_ni_side_rst    (.clk(clk_int),    .rst_n(ni_rst_n), .test_mode(test_mode), .rst_sync_n(ni_side_rst_n));
-  reset_sync u_ni_rst         (.clk(ni_clk_int), .rst_n(ni_rst_n), .test_mode(test_mode), .rst_sync_n(ni_core_rst_n));
-  reset_sync u_router_side_rst(.clk(ni_clk_int), .rst_n(rst_n),    .test_mode(test_mode), .rst_sync_n(router_side_rst_n));
+  reset_sync u_router_rst (.clk(clk_int),    .rst_n(rst_n),    .test_mode(test_mode), .open_sync(router_open), .rst_sync_n(router_rst_n));
+  reset_sync u_ni_rst     (.clk(ni_clk_int), .rst_n(ni_rst_n), .test_mode(test_mode), .open_sync(ni_open),     .rst_sync_n(ni_core_rst_n));
+
+  // Bring each domain's own reset into the other domain, where it clears the half of the
+  // crossing FIFO that it reads. Taking it from the domain's reset rather than from the pin
+  // holds the reader's pointer synchronisers in reset before that half changes.
+  reset_sync u_ni_side_rst     (.clk(clk_int),    .rst_n(ni_core_rst_n), .test_mode(test_mode),
+                                .open_sync(ni_side_open),     .rst_sync_n(ni_side_rst_n));
+  reset_sync u_router_side_rst (.clk(ni_clk_int), .rst_n(router_rst_n),  .test_mode(test_mode),
+                                .open_sync(router_side_open), .rst_sync_n(router_side_rst_n));
 
   // Tell the link partners when the input ports are out of reset
   always_ff @(posedge clk_int or negedge router_rst_n)
     if (!router_rst_n)
       link_ready <= 1'b0;
     else
-      link_ready <= 1'b1;
+      link_ready <= router_open;
 
   // Network interface
   logic                  inject_read;
@@ -125,7 +135,9 @@ module mesh_router #(
     .node_y            (node_y),
     .clk               (clk_int),
     .rst_n             (router_rst_n),
+    .router_open       (router_open),
     .ni_side_rst_n     (ni_side_rst_n),
+    .ni_side_open      (ni_side_open),
     .inject_read       (inject_read),
     .inject_valid      (inject_valid),
     .inject_vc         (inject_vc),
@@ -139,7 +151,9 @@ module mesh_router #(
     .eject_free        (eject_free),
     .ni_clk            (ni_clk_int),
     .ni_rst_n          (ni_core_rst_n),
+    .ni_open           (ni_open),
     .router_side_rst_n (router_side_rst_n),
+    .router_side_open  (router_side_open),
     .tx_valid          (ni_tx_valid),
     .tx_ready          (ni_tx_ready),
     .tx_data           (ni_tx_data),
@@ -257,7 +271,7 @@ module mesh_router #(
   logic                                       eject_ok;
 
   // Keep room for the flit already in the output register
-  assign eject_ok = ni_side_rst_n && eject_free > FREE_W'(out_valid_q[LOCAL]);
+  assign eject_ok = ni_side_open && eject_free > FREE_W'(out_valid_q[LOCAL]);
 
   always_comb
     for (int o = 0; o < PORTS; o++)

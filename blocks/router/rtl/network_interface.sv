@@ -17,7 +17,9 @@ module network_interface #(
   // Router side
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   router_open,
   input  logic                   ni_side_rst_n,
+  input  logic                   ni_side_open,
   input  logic                   inject_read,
   output logic                   inject_valid,
   output logic [VC_W-1:0]        inject_vc,
@@ -33,7 +35,9 @@ module network_interface #(
   // Interface side
   input  logic                   ni_clk,
   input  logic                   ni_rst_n,
+  input  logic                   ni_open,
   input  logic                   router_side_rst_n,
+  input  logic                   router_side_open,
   input  logic                   tx_valid,
   output logic                   tx_ready,
   input  logic [WORD_WIDTH-1:0]  tx_data,
@@ -65,7 +69,7 @@ module network_interface #(
   ) u_inject_fifo (
     .write_clk     (ni_clk),
     .write_rst_n   (router_side_rst_n),
-    .write_abort_n (ni_rst_n),
+    .write_open    (ni_open && router_side_open),
     .scan_en       (scan_en),
     .write         (inject_write),
     .write_commit  (inject_commit),
@@ -94,7 +98,7 @@ module network_interface #(
   ) u_eject_fifo (
     .write_clk     (clk),
     .write_rst_n   (ni_side_rst_n),
-    .write_abort_n (rst_n),
+    .write_open    (router_open && ni_side_open),
     .scan_en       (scan_en),
     .write         (eject_write),
     .write_commit  (eject_tail),
@@ -126,7 +130,7 @@ module network_interface #(
   logic [FLIT_WIDTH-1:0]  assembly;
   logic [FLIT_WIDTH-1:0]  header;
 
-  assign crossing_up = router_side_rst_n;
+  assign crossing_up = router_side_open;
   assign can_write   = inject_free != '0;
   assign last_word   = in_message_q ? (words_left_q == '0) : (tx_len == '0);
   assign flit_full   = last_word || lane_q == LANE_W'(LANES - 1);
@@ -142,7 +146,7 @@ module network_interface #(
   // so that a message whose last word was accepted is committed one cycle later.
   // A first word always asks for two entries to keep the ready free of the length input.
   always_comb
-    if (!tx_enabled_q || !crossing_up)
+    if (!ni_open || !tx_enabled_q || !crossing_up)
       tx_ready = 1'b0;
     else if (discard_q)
       tx_ready = 1'b1;

@@ -477,10 +477,28 @@ module router_harness #(
 
   always @(posedge ni_clk) begin
     if (!ni_rst_n) begin
+      // Count what the port still takes before it closes. A message whose last word goes
+      // then is committed only if the port had not closed by its commit.
+      if (ni_tx_valid && ni_tx_ready && ni_current >= 0) begin
+        if (ni_position == 0) begin
+          p_started[ni_current]    = 1'b1;
+          p_start_time[ni_current] = $realtime;
+        end
+        ni_position++;
+        if (ni_position > p_len[ni_current]) begin
+          p_accepted_at[ni_current] = ni_cycle;
+          p_must_drop[ni_current]   = 1'b0;
+          p_uncertain[ni_current]   = 1'b1;
+          ni_current = -1;
+        end
+      end
+
       // Drop a message cut by the reset, and hold the next one at the port so that it is
       // offered in the first cycle after the reset ends
-      if (ni_current >= 0 && ni_position > 0)
+      if (ni_current >= 0 && ni_position > 0) begin
+        p_must_drop[ni_current] = 1'b1;
         ni_current = -1;
+      end
       ni_tx_valid <= 1'b0;
       if (ni_current < 0 && queue_size(NI_SOURCE) > 0 && sending) begin
         ni_current  = queue_pop(NI_SOURCE);
@@ -492,9 +510,13 @@ module router_harness #(
       bit taken;
       taken = ni_tx_valid && ni_tx_ready;
       if (taken) begin
+        // A message begun after the router reset falls and before the port closes is
+        // dropped with the injection FIFO, or taken and discarded
         if (ni_position == 0) begin
           p_started[ni_current]    = 1'b1;
           p_start_time[ni_current] = $realtime;
+          if (!rst_n)
+            p_uncertain[ni_current] = 1'b1;
         end
         ni_position++;
         if (ni_position > p_len[ni_current]) begin
@@ -562,23 +584,43 @@ module router_harness #(
     ni_rx_ready <= !stall_outputs && int'($urandom % 100) < rx_ready_rate;
   end
 
-  // Ports must refuse transfers while the logic behind them is in reset
-  int ni_edges_since_release;
-  int ni_edges_since_router_release;
-  int edges_since_release;
+  // Ports must refuse transfers while the logic behind them is in reset. A reset pin
+  // closes its own domain's ports from the third edge of that domain's clock after it
+  // falls, and opens them no earlier than the fifth edge after it rises. The router
+  // reset reaches ni_tx_ready through both synchronisers in turn.
+  int      ni_edges_in_reset;
+  int      ni_edges_since_release;
+  int      edges_in_reset;
+  int      edges_since_release;
+  realtime router_pin_fall;
+  realtime router_pin_rise;
+
+  always @(negedge rst_n) router_pin_fall = $realtime;
+  always @(posedge rst_n) router_pin_rise = $realtime;
 
   always @(posedge ni_clk) begin
-    ni_edges_since_release        = ni_rst_n ? ni_edges_since_release + 1 : 0;
-    ni_edges_since_router_release = rst_n ? ni_edges_since_router_release + 1 : 0;
-    if (!test_mode && ni_tx_ready && (ni_edges_since_release <= 3 || ni_edges_since_router_release <= 2))
-      fail("ni_tx_ready was high while the interface or the router was in reset");
+    bit router_closed;
+    ni_edges_in_reset      = ni_rst_n ? 0 : ni_edges_in_reset + 1;
+    ni_edges_since_release = ni_rst_n ? ni_edges_since_release + 1 : 0;
+    router_closed = rst_n ? $realtime - router_pin_rise < 2 * clk_period + 3 * ni_period
+                          : $realtime - router_pin_fall > 3 * clk_period + 3 * ni_period;
+    if (!test_mode && ni_tx_ready && (ni_rst_n ? ni_edges_since_release <= 4 : ni_edges_in_reset >= 3))
+      fail("ni_tx_ready was high while the interface was in reset");
+    if (!test_mode && ni_tx_ready && router_closed)
+      fail("ni_tx_ready was high while the router was in reset");
   end
 
   always @(posedge clk) begin
+    edges_in_reset      = rst_n ? 0 : edges_in_reset + 1;
     edges_since_release = rst_n ? edges_since_release + 1 : 0;
-    if (!test_mode && link_ready && edges_since_release <= 3)
+    if (!test_mode && link_ready && (rst_n ? edges_since_release <= 4 : edges_in_reset >= 4))
       fail("link_ready was high while the router was in reset");
   end
+
+  // Hold each reset pin for the specified minimum, five periods of the slower clock
+  function automatic int reset_cycles(input real period, input int extra);
+    return int'($ceil(5.0 * (clk_period > ni_period ? clk_period : ni_period) / period)) + extra;
+  endfunction
 
   // Hold scan_en low in functional mode. The functional constraints drop
   // every check at the scan-data pins on that condition.
@@ -731,7 +773,7 @@ module router_harness #(
     send_tail      = '{default: 0};
 
     // Power-on reset of both domains
-    repeat (5) @(posedge clk);
+    repeat (reset_cycles(clk_period, 3)) @(posedge clk);
     #(ni_period * 0.4) ni_rst_n = 1'b1;
     #(clk_period * 0.7) rst_n = 1'b1;
     router_release_time = $realtime;
@@ -745,7 +787,7 @@ module router_harness #(
     link_out_ready = 4'b1111;
     while (delivered_total < packet_total / 3)
       @(posedge clk);
-    interface_reset(5 + int'($urandom % 12));
+    interface_reset(reset_cycles(ni_period, int'($urandom % 12)));
     drain("phase 1");
 
     // Reset the router alone in mid-traffic
@@ -753,7 +795,7 @@ module router_harness #(
     enqueue_all_pairs(rounds);
     while (delivered_total < packet_total * 2 / 3)
       @(posedge clk);
-    router_reset(4 + int'($urandom % 10));
+    router_reset(reset_cycles(clk_period, int'($urandom % 10)));
     drain("phase 2");
 
     // Clean traffic after both resets, then read the counters
