@@ -30,7 +30,9 @@ Ports
 -----
 
 Buses that serve the four links are indexed by port (0 north, 1 east,
-2 south, 3 west). ``VC_W`` is ``$clog2(NUM_VC)``, and at least 1.
+2 south, 3 west). Port p holds bits ``[p*W +: W]`` of a bus of W bits a
+port, and channel v of port p is bit ``p*NUM_VC + v`` of ``link_in_credit``
+and ``link_out_credit``. ``VC_W`` is ``$clog2(NUM_VC)``, and at least 1.
 
 .. list-table::
    :header-rows: 1
@@ -55,15 +57,15 @@ Buses that serve the four links are indexed by port (0 north, 1 east,
    * - ``rst_n``
      - in
      - 1
-     - Router-domain reset, active low, asynchronous assertion
+     - Router-domain reset, active low, asynchronous to ``clk``
    * - ``ni_rst_n``
      - in
      - 1
-     - Interface-domain reset, active low, asynchronous assertion
+     - Interface-domain reset, active low, asynchronous to ``ni_clk``
    * - ``test_mode``
      - in
      - 1
-     - Selects ``test_clk`` and holds both internal resets released
+     - Selects ``test_clk`` and holds every internal reset released
    * - ``scan_en``
      - in
      - 1
@@ -236,7 +238,7 @@ The parameters must satisfy these rules:
 * With ``USE_SRAM = 1``, ``BUF_DEPTH`` is 64 and each port takes
   ``FLIT_WIDTH / 64`` macros.
 * A whole packet fits in a crossing FIFO, so ``NI_FIFO_DEPTH`` is at least
-  ``1 + 2**LEN_WIDTH / (FLIT_WIDTH / WORD_WIDTH)``.
+  ``1 + ceil(2**LEN_WIDTH / (FLIT_WIDTH / WORD_WIDTH))``.
 
 Each channel owns ``BUF_DEPTH / NUM_VC`` buffer entries (32 in the full block,
 21 with three channels, where one entry stays unused).
@@ -365,8 +367,8 @@ the falling edge of ``clk``, so the upstream router takes them half a cycle
 earlier than it would from a rising-edge register.
 
 A flit that arrives while ``link_ready`` is low is ignored and returns no
-credit. The router sends nothing on a link in a cycle after it has seen that
-link's ``link_out_ready`` low. Both signals only show that the partner is out
+credit. The router launches no flit on a link at a ``clk`` rising edge at
+which that link's ``link_out_ready`` is low. Both signals only show that the partner is out
 of reset. The router-domain reset is shared by every router of a mesh, and
 each link partner clears its credits and packet state with it.
 
@@ -408,10 +410,29 @@ the interface through one FIFO in each direction with Gray-coded pointers and
 two-stage synchronisers. Each FIFO publishes its write pointer only when a
 tail flit is written, so the reader never sees part of a packet.
 
-Each reset is asserted asynchronously and released through a two-stage
-synchroniser in every domain that it reaches. Each crossing FIFO is reset with
-the domain that reads it, which lets the other domain reset alone without
-losing the FIFO's committed packets.
+Each reset pin may change at any time against the clocks. Its own domain
+samples it as data in a reset synchroniser of three flops that have no clear
+of their own (``u_router_rst`` on ``clk``, ``u_ni_rst`` on ``ni_clk``), so
+the domain enters and leaves reset on edges of its own clock. A second
+synchroniser carries each domain's reset into the other domain
+(``u_router_side_rst`` on ``ni_clk``, ``u_ni_side_rst`` on ``clk``), where
+it clears the half of the crossing FIFO that its own domain reads. Each
+crossing FIFO is reset with the domain that reads it, which lets the other
+domain reset alone without losing the FIFO's committed packets, and its
+writer's half is cleared only after the reader's pointer synchronisers are
+held in reset.
+
+Hold each reset pin low for at least five periods of the slower of ``clk``
+and ``ni_clk``, with both clocks running, at power-up too. A shorter pulse
+may be missed, or may clear one half of a crossing FIFO and not the other.
+
+In the table, E1 is the first rising edge of the domain's clock after the pin
+changes, or the second when the change falls inside the first flop's setup
+and hold window, and E2, E3 and E4 are the edges after it. Each synchroniser
+closes its domain's ports and writes into the crossing FIFOs one edge before
+it clears the domain's registers, and opens them once the registers are
+released, so that a register of one reset domain does not see another
+domain's reset while that reset asserts.
 
 .. list-table::
    :header-rows: 1
@@ -420,44 +441,62 @@ losing the FIFO's committed packets.
    * - Event
      - ``rst_n`` alone
      - ``ni_rst_n`` alone
-   * - Dropped
+   * - Domain in reset
+     - ``clk`` E3 after the pin falls to E3 after it rises. Its outputs
+       clear at E3: ``link_ready``, ``link_out_valid``, ``link_in_credit``
+       and ``status_valid``.
+     - ``ni_clk`` E3 after the pin falls to E3 after it rises. Its outputs
+       clear at E3: ``ni_rx_valid`` and ``ni_rx_last``, and ``ni_tx_ready``
+       is already low (below).
+   * - Dropped, never delivered
      - Every flit in the router's registers and buffers, every packet in the
-       injection FIFO, any message whose first word the interface had taken,
-       and the status counters
-     - The message being taken on ``ni_tx``, the message being delivered on
-       ``ni_rx`` (it ends without ``ni_rx_last``), every flit in the ejection
-       FIFO, and the rest of a packet that was partly in it
+       injection FIFO, every message that the interface had begun or begins to
+       take before ``ni_tx_ready`` falls, and the status counters
+     - The message being taken on ``ni_tx``, up to its commit one ``ni_clk``
+       cycle after its last word (a message committed after E2), the message
+       being delivered on ``ni_rx`` (it ends without ``ni_rx_last``), and
+       every flit in the ejection FIFO or in the local output register, and
+       the rest of a packet that was partly in them
    * - Kept
-     - Messages in the ejection FIFO, which the interface delivers whole
-     - Messages committed to the injection FIFO (the last word taken at least
-       one ``ni_clk`` cycle before the reset), which the router forwards
+     - Messages committed to the ejection FIFO by the router's E2, which the
+       interface delivers whole
+     - Messages committed to the injection FIFO by the interface's E2 (the
+       last word taken at E1 or earlier), which the router forwards
    * - Seen by the other domain
-     - ``ni_tx_ready`` is low from the assertion until two ``ni_clk`` rising
-       edges after the release. The interface takes and discards the
-       remaining words of a message cut by the reset. No new packet arrives
-       on ``ni_rx`` meanwhile.
-     - The router keeps routing between its links. Packets for the local
-       port wait in the router until the interface is out of reset.
+     - ``ni_tx_ready`` is low from the second ``ni_clk`` rising edge after
+       the router domain enters reset until the third after it leaves reset,
+       and words taken before it falls are dropped. The interface then takes
+       and discards the remaining words of a message cut by the reset. No new
+       packet arrives on ``ni_rx`` meanwhile.
+     - The router keeps routing between its links. From its second ``clk``
+       rising edge after the interface domain enters reset, packets for the
+       local port wait in the router until the ejection FIFO's half on
+       ``clk`` is released, three ``clk`` edges after the interface domain
+       leaves reset.
    * - Port closed
-     - ``link_ready`` is low from the assertion until three ``clk`` rising
-       edges after the release
-     - ``ni_tx_ready`` is low from the assertion until three ``ni_clk``
-       rising edges after the release
+     - ``link_ready`` is low from E3 until E4 after the pin rises. A flit
+       taken at E1 to E3 is dropped.
+     - ``ni_tx_ready`` is low from E2 until E4 after the pin rises. A word
+       can be taken at E1 and E2.
 
 No port takes a transfer while the logic behind it is in reset: a flit
 presented while ``link_ready`` is low is ignored, and a word is never taken
-while ``ni_tx_ready`` is low.
+while ``ni_tx_ready`` is low. A message cut by ``ni_rst_n`` is not resumed.
+The first word taken after the release starts a new message.
 
 
 Test mode and scan
 ------------------
 
 With ``test_mode`` high, the clock muxes ``u_clk_mux`` and ``u_ni_clk_mux``
-(``sg13g2_mux2_2``) clock both domains from ``test_clk``, and both internal
-resets are held released after their synchronisers, so that a reset pin cannot
-disturb shifting. ``scan_en`` drives the test enable (``SCE``) of every clock
-gate. The scan ports stand in the RTL and are connected when the chains are
-stitched after placement.
+(``sg13g2_mux2_2``) clock both domains from ``test_clk``, and every internal
+reset is held released after its synchroniser, so that a reset pin cannot
+disturb shifting. The clock muxes are plain muxes, so change ``test_mode``
+only while ``clk``, ``ni_clk`` and ``test_clk`` are stopped low. With
+``scan_en`` low, ``test_clk`` runs both domains as in normal use.
+``scan_en`` drives the test enable (``SCE``) of every clock gate. The scan
+ports stand in the RTL and are connected when the chains are stitched after
+placement.
 
 The block contains these structures for the scan tool:
 
@@ -486,13 +525,17 @@ The block contains these structures for the scan tool:
        drives ``status_data``
    * - Synchronisers
      - Every stage is an ``sg13g2_dfrbp_1`` named ``sync_ff0`` or ``sync_ff1``
-       in a ``sync_cell``. They must stay dont-touch and out of the chains.
+       in a ``sync_cell``, or ``sync_ff2``, the third stage of a reset
+       synchroniser. They must stay dont-touch and out of the chains.
 
 The status word holds the count of packets (bits 31 to 16) and of flits
 (bits 15 to 0) that the switch has forwarded since the router-domain reset,
-each wrapping at 16 bits. A one-cycle ``status_request`` pulse loads it, and
-``status_valid`` is then high for the 32 cycles in which ``status_data``
-shows it, most significant bit first.
+each wrapping at 16 bits. A packet counts when its tail flit leaves the
+switch. A one-cycle ``status_request`` pulse loads it, and ``status_valid`` is
+then high for the 32 cycles in which ``status_data`` shows it, most
+significant bit first. ``status_valid`` rises at the ``clk`` edge that samples
+the request, and the word holds the counts as they stood before that edge. A
+request while ``status_valid`` is high is ignored.
 
 
 Scan ports
@@ -630,8 +673,8 @@ local loopback included, with random lengths, gaps and credit and
    is sent to it,
 2. resets the interface alone in mid-traffic, with a message held on
    ``ni_tx`` across the release,
-3. resets the router alone in mid-traffic, with a probe packet presented in
-   the three cycles after the release in which ``link_ready`` must stay low,
+3. resets the router alone in mid-traffic, with a probe packet presented
+   across the release while ``link_ready`` must stay low,
 4. sends traffic while every output holds back its credits and
    ``ni_rx_ready`` for 400 cycles, so that all buffers and crossings fill,
 5. reads the status word and compares its counts with the traffic since the
@@ -640,10 +683,10 @@ local loopback included, with random lengths, gaps and credit and
    logic.
 
 Every packet must arrive once, complete, in order and at the port that its
-destination selects. A packet that a reset may drop, as the reset table
-above allows, may be missing but never partial at the interface, and a packet
-that a reset must drop (the probe, or a message cut on ``ni_tx``) may never
-arrive. The bench also checks the credit limit of each downstream channel,
+destination selects. A packet that the reset table drops never arrives (the
+probe, or a message cut on ``ni_tx``). Where the bench cannot tell on which
+side of a reset's E2 a packet was committed or forwarded, the packet may
+arrive or be missing, but never partial at the interface. The bench also checks the credit limit of each downstream channel,
 the stability of ``ni_rx`` while a word waits, ``link_ready`` and
 ``ni_tx_ready`` after each release, and a watchdog of 60,000 cycles.
 
@@ -662,51 +705,51 @@ Results of ``make -f blocks/router/tb/bench.mk router-bench`` on this RTL:
    * - Full
      - ``+seed=1``
      - pass
-     - 811
-     - 90
-     - 4,862
+     - 819
+     - 82
+     - 4,631
    * - Full
      - ``+seed=2 +ni_period_ns=3.7``
      - pass
-     - 836
-     - 65
-     - 4,974
+     - 851
+     - 50
+     - 4,851
    * - Full
      - ``+seed=3 +ni_period_ns=9.1``
      - pass
-     - 808
-     - 93
-     - 6,880
+     - 802
+     - 99
+     - 6,912
    * - Full
      - ``+seed=4 +ni_period_ns=5.3``
      - pass
-     - 812
-     - 89
-     - 4,930
+     - 826
+     - 75
+     - 4,637
    * - Reduced
      - ``+seed=1``
      - pass
-     - 883
-     - 18
-     - 4,433
+     - 884
+     - 17
+     - 4,289
    * - Reduced
      - ``+seed=2 +ni_period_ns=3.7``
      - pass
-     - 882
-     - 19
-     - 4,657
+     - 879
+     - 22
+     - 4,567
    * - Reduced
      - ``+seed=3 +ni_period_ns=9.1``
      - pass
-     - 882
-     - 19
-     - 5,995
+     - 883
+     - 18
+     - 6,141
    * - Reduced
      - ``+seed=4 +ni_period_ns=5.3``
      - pass
-     - 882
-     - 19
-     - 4,435
+     - 883
+     - 18
+     - 4,567
 
 The bench also passed seeds 10 to 60 at both sizes, with ``ni_clk`` periods
 drawn between 2.5 and 12 ns, and five seeds of the full block with
