@@ -726,6 +726,12 @@ Results of ``make -f blocks/router/tb/bench.mk router-bench`` on this RTL:
      - 826
      - 75
      - 4,637
+   * - Full
+     - ``+seed=5 +ni_period_ns=6.5``
+     - pass
+     - 808
+     - 93
+     - 6,531
    * - Reduced
      - ``+seed=1``
      - pass
@@ -750,6 +756,12 @@ Results of ``make -f blocks/router/tb/bench.mk router-bench`` on this RTL:
      - 883
      - 18
      - 4,567
+   * - Reduced
+     - ``+seed=5 +ni_period_ns=6.5``
+     - pass
+     - 883
+     - 18
+     - 5,555
 
 The bench also passed seeds 10 to 60 at both sizes, with ``ni_clk`` periods
 drawn between 2.5 and 12 ns, and five seeds of the full block with

@@ -6,7 +6,7 @@ ROUTER_TB_DIR := blocks/router/tb
 ROUTER_TB_OUT := build/router_rtl
 ROUTER_SRAM_MODELS := $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-ROUTER_BENCH_RUNS := "+seed=1" "+seed=2 +ni_period_ns=3.7" "+seed=3 +ni_period_ns=9.1" "+seed=4 +ni_period_ns=5.3"
+ROUTER_BENCH_RUNS := "+seed=1" "+seed=2 +ni_period_ns=3.7" "+seed=3 +ni_period_ns=9.1" "+seed=4 +ni_period_ns=5.3" "+seed=5 +ni_period_ns=6.5"
 ROUTER_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 0 \
                           +define+FUNCTIONAL -I$(ROUTER_TB_DIR)
 
