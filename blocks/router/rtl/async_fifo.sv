@@ -33,6 +33,7 @@ module async_fifo #(
     return result;
   endfunction
 
+  logic [ADDR_W:0] target_q;
   logic [ADDR_W:0] commit_q;
   logic [ADDR_W:0] commit_gray_q;
   logic [ADDR_W:0] offset_q;
@@ -44,13 +45,13 @@ module async_fifo #(
   logic [DEPTH-1:0][WIDTH-1:0] words;
   logic            write_enable;
 
-  // Track uncommitted words as an offset from the published pointer.
+  // Track uncommitted words as an offset from the committed pointer.
   // A closing writer clears only the offset, so that it drops a partial packet
   // without moving the pointer that the reader sees. The writer's reset acts
   // here only through write_open, which falls on a write clock edge a cycle
-  // ahead of that reset, so the pointer and the entry gates never see it.
+  // ahead of that reset, so the pointers and the entry gates never see it.
   assign write_enable = write && write_open;
-  assign work         = commit_q + offset_q;
+  assign work         = target_q + offset_q;
   assign write_free   = (ADDR_W + 1)'(DEPTH) - (work - from_gray(read_gray_sync));
 
   always_ff @(posedge write_clk or negedge write_rst_n)
@@ -61,14 +62,23 @@ module async_fifo #(
     else if (write)
       offset_q <= offset_q + 1'b1;
 
-  // Publish the pointer at the end of each packet
+  // Commit each packet with its tail flit
+  always_ff @(posedge write_clk or negedge write_rst_n)
+    if (!write_rst_n)
+      target_q <= '0;
+    else if (write_enable && write_commit)
+      target_q <= work + 1'b1;
+
+  // Publish committed entries one a cycle. A commit moves the pointer by a
+  // whole packet, and the Gray pointer that the reader synchronises may
+  // change only one bit at a time.
   always_ff @(posedge write_clk or negedge write_rst_n)
     if (!write_rst_n) begin
       commit_q      <= '0;
       commit_gray_q <= '0;
-    end else if (write_enable && write_commit) begin
-      commit_q      <= work + 1'b1;
-      commit_gray_q <= to_gray(work + 1'b1);
+    end else if (commit_q != target_q) begin
+      commit_q      <= commit_q + 1'b1;
+      commit_gray_q <= to_gray(commit_q + 1'b1);
     end
 
   // Store each entry behind its own clock gate

@@ -10,9 +10,9 @@ ROUTER_BENCH_RUNS := "+seed=1" "+seed=2 +ni_period_ns=3.7" "+seed=3 +ni_period_n
 ROUTER_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 0 \
                           +define+FUNCTIONAL -I$(ROUTER_TB_DIR)
 
-.PHONY: router-bench router-bench-full router-bench-small
+.PHONY: router-bench router-bench-full router-bench-small router-bench-fifo
 
-router-bench: router-bench-full router-bench-small
+router-bench: router-bench-full router-bench-small router-bench-fifo
 
 # Build one bench top and run each seed. A run passes only if it prints no BENCH FAIL and
 # its last line, ahead of Verilator's closing report, is BENCH PASS.
@@ -40,3 +40,25 @@ endef
 
 $(eval $(call router_bench_rules,bench_full,router_tb,full))
 $(eval $(call router_bench_rules,bench_small,router_small_tb,small))
+
+# Crossing FIFO alone, at several clock ratios, with writer aborts
+ROUTER_FIFO_RUNS := "+seed=1" "+seed=2 +write_period_ns=2.5 +read_period_ns=12" \
+                    "+seed=3 +write_period_ns=12 +read_period_ns=2.5" "+seed=4 +write_period_ns=6.5 +read_period_ns=9.7"
+
+$(ROUTER_TB_OUT)/bench_fifo/Vfifo_tb: blocks/router/rtl/sync_cell.sv blocks/router/rtl/async_fifo.sv \
+  $(ROUTER_TB_DIR)/kit_cells.sv $(ROUTER_TB_DIR)/fifo_tb.sv
+	@echo "building fifo_tb"
+	@mkdir -p $(ROUTER_TB_OUT)/bench_fifo
+	verilator $(ROUTER_VERILATOR_FLAGS) --top-module fifo_tb --Mdir $(ROUTER_TB_OUT)/bench_fifo $^ \
+	  > $(ROUTER_TB_OUT)/bench_fifo/build.log 2>&1 || { tail -20 $(ROUTER_TB_OUT)/bench_fifo/build.log; exit 1; }
+
+router-bench-fifo: $(ROUTER_TB_OUT)/bench_fifo/Vfifo_tb
+	@for run in $(ROUTER_FIFO_RUNS); do \
+	  name=$$(echo $$run | tr -d '+ ' | tr '=' '-'); \
+	  echo "running fifo_tb $$run"; \
+	  $(ROUTER_TB_OUT)/bench_fifo/Vfifo_tb $$run > $(ROUTER_TB_OUT)/bench_fifo/$$name.log 2>&1; \
+	  verdict=$$(grep -m1 '^BENCH FAIL' $(ROUTER_TB_OUT)/bench_fifo/$$name.log || \
+	            grep -v -e '^- ' $(ROUTER_TB_OUT)/bench_fifo/$$name.log | tail -1); \
+	  echo "  $$verdict"; \
+	  test "$$verdict" = "BENCH PASS" || exit 1; \
+	done
