@@ -105,7 +105,8 @@ and ``link_out_credit``. ``VC_W`` is ``$clog2(NUM_VC)``, and at least 1.
    * - ``link_ready``
      - out
      - 1
-     - The input ports take flits; low while the router domain is in reset
+     - The input ports take flits; low from E3 after ``rst_n`` falls until E4
+       after it rises (Clocks and resets)
    * - ``link_out_valid``
      - out
      - 4
@@ -358,10 +359,11 @@ so packets reach the interface one at a time.
 Flow control
 ------------
 
-Each link channel runs on credits. After ``link_ready`` of the downstream
-router has risen, the upstream router starts with ``BUF_DEPTH / NUM_VC``
-credits for every channel, spends one for each flit and gets one back for each
-pulse on ``link_in_credit``. The router returns a credit when a flit leaves
+Each link channel runs on credits. The upstream router leaves reset with
+``BUF_DEPTH / NUM_VC`` credits for every channel, spends one for each flit and
+gets one back for each pulse on ``link_in_credit``. Since it launches flits
+only while the downstream ``link_ready`` is high, two partners that leave
+reset one edge apart still start in step. The router returns a credit when a flit leaves
 its buffer for the buffer read register. The credit pulses are launched on
 the falling edge of ``clk``, so the upstream router takes them half a cycle
 earlier than it would from a rising-edge register.
@@ -407,8 +409,11 @@ Clocks and resets
 
 ``clk`` and ``ni_clk`` are asynchronous. Flits cross between the router and
 the interface through one FIFO in each direction with Gray-coded pointers and
-two-stage synchronisers. Each FIFO publishes its write pointer only when a
-tail flit is written, so the reader never sees part of a packet.
+two-stage synchronisers. Each FIFO commits a packet when its tail flit is
+written and then publishes the committed entries one a cycle, so that its
+Gray pointer changes one bit at a time and the reader never sees an entry of
+a packet that is not committed. A writer that closes drops the entries of the
+packet it has not committed.
 
 Each reset pin may change at any time against the clocks. Its own domain
 samples it as data in a reset synchroniser of three flops that have no clear
@@ -428,11 +433,19 @@ may be missed, or may clear one half of a crossing FIFO and not the other.
 
 In the table, E1 is the first rising edge of the domain's clock after the pin
 changes, or the second when the change falls inside the first flop's setup
-and hold window, and E2, E3 and E4 are the edges after it. Each synchroniser
-closes its domain's ports and writes into the crossing FIFOs one edge before
-it clears the domain's registers, and opens them once the registers are
-released, so that a register of one reset domain does not see another
-domain's reset while that reset asserts.
+and hold window, and E2, E3 and E4 are the edges after it. At power-up, with
+the pin low, E1 is the first edge of the running clock, and the outputs are
+unknown until E3. Edges of the other domain that the table counts from the
+domain's E3 may come one later in the same way.
+
+Each synchroniser closes ``ni_tx_ready``, the writes into the crossing FIFOs
+and the router's local output at E2, one edge before it clears the domain's
+registers at E3, and opens them once the registers are released, so that a
+register of one reset domain does not see another domain's reset while that
+reset asserts. ``link_ready`` and the other outputs follow the domain's
+registers. While the reader's half of a crossing FIFO is in reset and the
+writer's half is not yet, the writer's free count is undefined, and nothing
+in that FIFO is kept.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +464,8 @@ domain's reset while that reset asserts.
    * - Dropped, never delivered
      - Every flit in the router's registers and buffers, every packet in the
        injection FIFO, every message that the interface had begun or begins to
-       take before ``ni_tx_ready`` falls, and the status counters
+       take before ``ni_tx_ready`` falls, a packet partly written into the
+       ejection FIFO by E2, and the status counters
      - The message being taken on ``ni_tx``, up to its commit one ``ni_clk``
        cycle after its last word (a message committed after E2), the message
        being delivered on ``ni_rx`` (it ends without ``ni_rx_last``), and
@@ -481,8 +495,10 @@ domain's reset while that reset asserts.
 
 No port takes a transfer while the logic behind it is in reset: a flit
 presented while ``link_ready`` is low is ignored, and a word is never taken
-while ``ni_tx_ready`` is low. A message cut by ``ni_rst_n`` is not resumed.
-The first word taken after the release starts a new message.
+while ``ni_tx_ready`` is low, which it is while either reset holds it. A
+message cut by ``ni_rst_n`` is not resumed. The first word taken after the
+release starts a new message. The first ``status_request`` taken after
+``rst_n`` rises is the one at E4.
 
 
 Test mode and scan
@@ -491,9 +507,12 @@ Test mode and scan
 With ``test_mode`` high, the clock muxes ``u_clk_mux`` and ``u_ni_clk_mux``
 (``sg13g2_mux2_2``) clock both domains from ``test_clk``, and every internal
 reset is held released after its synchroniser, so that a reset pin cannot
-disturb shifting. The clock muxes are plain muxes, so change ``test_mode``
-only while ``clk``, ``ni_clk`` and ``test_clk`` are stopped low. With
-``scan_en`` low, ``test_clk`` runs both domains as in normal use.
+disturb shifting. Every internal reset and every qualifier that closes a
+port is held released. The clock muxes are plain muxes, so change
+``test_mode`` only while ``clk``, ``ni_clk`` and ``test_clk`` are stopped
+low. With ``scan_en`` low, ``test_clk`` runs both domains as in normal use.
+Shifting leaves the two halves of each crossing FIFO in unrelated states, so
+reset both domains after you leave test mode.
 ``scan_en`` drives the test enable (``SCE``) of every clock gate. The scan
 ports stand in the RTL and are connected when the chains are stitched after
 placement.
