@@ -403,3 +403,84 @@ five findings below are all *serious*.
        +35.1%, +31.6% and +25.2%; in the 9.7 and 6.5 ns release run whole
        blocks +39.7% and the order inside blocks +31.2%, while clones
        stopped at global route
+
+Review of the synchronised resets
+---------------------------------
+
+The reset scheme was rebuilt after a listing of the synthesised netlist
+showed a reset of one domain reaching registers of the other reset domain
+through logic, where an assertion just before a clock edge could be taken by
+some registers and missed by others. Each reset is now sampled as data in its
+own domain, a qualifier closes the domain's ports and crossing writes one
+edge before its clear, and each domain's reset clears the other domain's
+FIFO half through a second synchroniser. A reviewer who had no part in the
+change read it in the block document with the requirements, and worked
+pulses, clock ratios, overlapping resets, power-up and test mode through it
+by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 24 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A packet's commit moved the Gray pointer by several bits
+     - A five-flit packet moved the published pointer from 0 to 5 in one
+       edge, Gray 00000 to 00111. The reader's synchroniser could settle on
+       00100 (7) and read two entries that were never written.
+     - serious
+     - The FIFO commits a packet with its tail flit and publishes the
+       committed entries one a cycle.
+     - The FIFO bench (``make router-bench-fifo``) checks that each
+       synchronised pointer changes one bit a cycle at four clock ratios
+       with writer aborts; it fails on the earlier FIFO at its first
+       multi-entry commit and passes 144 of 144 seeded runs on this one
+       (Router reset crossings, section Benches)
+   * - A writer's own reset could leave unpublished entries
+     - With ``ni_rst_n`` alone, a message whose head was written at E1 and
+       whose commit would fall at E3 stays in the writer's private pointer,
+       and the next message's flits follow it.
+     - serious
+     - The RTL already drops them: the writer's qualifier clears the
+       uncommitted offset at E3. The block document now says so, and lists
+       a partly written packet as dropped.
+     - The FIFO bench closes the writer in mid-packet about once in 200
+       cycles and checks that no aborted packet is read (Router reset
+       crossings, section Benches)
+   * - Partners that leave reset one edge apart could start without credits
+     - A router that loads its credits while ``link_out_ready`` is low
+       never loads them when its partner rises one edge before it.
+     - moderate
+     - The RTL resets every credit count to full and launches only while
+       ``link_out_ready`` is high. The block document now says so.
+     - None: the bench's link partners leave reset on the same edge as
+       the router (known issues)
+   * - Edge counts through the second synchroniser ignored its window
+     - ``ni_clk`` at 12 ns and ``clk`` at 2.5 ns: the router's reset
+       changes inside the first stage's window of ``u_router_side_rst``,
+       and ``ni_tx_ready`` falls one edge later than the table said.
+     - moderate
+     - The table counts those edges like E1, and states that the writer's
+       free count is undefined while only the reader's half is in reset.
+     - The bench's port rules allow that edge (Router reset crossings,
+       section Benches); zero-delay simulation never produces the window
+   * - The prose and the table disagreed on when ports close
+     - The prose closed every port at E2, while ``link_ready`` falls at E3
+       and a flit is taken at E3.
+     - moderate
+     - The document names what closes at E2 and what follows the
+       registers, and the ports table gives ``link_ready``'s edges.
+     - Document only
+   * - Power-up, test-mode exit and overlapping resets were not covered
+     - At power-up the pin does not change, so E1 is undefined; after test
+       mode the FIFO halves hold unrelated scanned states; the table did not
+       say that test mode also bypasses the qualifiers.
+     - moderate
+     - The document counts power-up from the first clock edge, asks for a
+       reset after test mode, and says that test mode holds every internal
+       reset and qualifier released.
+     - The bench's fourth phase asserts both reset pins in test mode and
+       checks that ``link_ready`` and ``ni_tx_ready`` stay high
