@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export PYTHON_EXE ?= /opt/eda/bin/python3
 export TMPDIR := /tmp
 
-.PHONY: all test unit checks reduced-checks early-reference faults ci full
+.PHONY: all test unit checks reset-crossings reduced-checks early-reference faults ci full
 
 all: test
 
@@ -18,7 +18,19 @@ unit:
 checks:
 	bash tests/checks/run.sh
 
-test: unit checks
+# Reset-domain crossings of the full-size router in functional mode
+RESET_CROSSINGS_OUT ?= build/reset_crossings
+RESET_CROSSINGS_RTL := $(shell $(PYTHON_EXE) -c \
+  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/router.json)
+
+reset-crossings:
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME must be set"; exit 1; }
+	$(PYTHON_EXE) scripts/reset_crossings.py --top mesh_router --out $(RESET_CROSSINGS_OUT) \
+	  --tie test_mode=0 --tie scan_en=0 --cells blocks/router/tb/kit_cells.sv \
+	  --blackbox $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	  --synchronisers '*sync_ff*' $(RESET_CROSSINGS_RTL)
+
+test: unit checks reset-crossings
 
 # Chains, shifting and scan wire of the reduced router after routing
 reduced-checks:
