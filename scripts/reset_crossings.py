@@ -141,8 +141,7 @@ GATES = {
     "$_MUX16_": ("ABCDEFGHIJKLMNOPSTUV", lambda *v: mux_tree(v[0:16], v[16:20], v[20])),
 }
 
-# Flip-flop and latch kinds: name pattern, pins of each role, next-state function
-# of (D, E, R, Q) where present. Letters are the polarities and reset values.
+# Flip-flop and latch kinds by cell name, whose letters are polarities and reset values
 REGISTER_KINDS = [
     (r"\$_DFF_([NP])_", "plain"),
     (r"\$_DFF_([NP])([NP])([01])_", "clear"),
