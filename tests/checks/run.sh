@@ -18,7 +18,7 @@ done
 
 # Run each check script and count its results
 for script in check_readers.py check_shift_bench.py check_scan_wirelength.py check_bar4_table.py \
-    check_scan_hold_compare.py; do
+    check_scan_hold_compare.py check_reset_crossings.py; do
   echo "run.sh: $script"
   output=$(python3 "tests/checks/$script" 2>&1)
   status=$?
