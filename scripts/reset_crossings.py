@@ -53,9 +53,9 @@ rules:
   no synchroniser, with a clear of its own or driving a register or clock gate
   of another domain, or a clock gate that clocks such a register or a register
   with a clear) violates rule B when the support of its data pins, enable and
-  clock gate GATE holds the output of a register in C(X). A clock gate whose
-  registers all have a clear is judged only for resets that clear none of
-  them, and a register or gate behind a GATE held at 0 is not judged. Only
+  clock gate GATE holds the output of a register in C(X). A clock gate is
+  judged for X only when it clocks such a register that X does not clear,
+  and a register or gate behind a GATE held at 0 is not judged. Only
   GATE is judged, not SCE. The stage walk stops at a register with a clear,
   not at a clock domain, so a synchroniser fed by another domain's
   synchroniser takes those stages too. The domain of a source that is no
@@ -871,18 +871,14 @@ class Check:
 
         # Judge the clock gates
         for gate in netlist.clock_gates:
-            if not gate.registers:
+            # A gate counts for X only through a judged register behind it that X does not clear
+            judged = [register for register in gate.registers
+                      if not register.synchroniser and (register.clears or register.crosses)]
+            if not any(id(register) not in members for register in judged):
                 continue
-            if all(register.clears for register in gate.registers):
-                if any(id(register) in members for register in gate.registers):
-                    continue
-                common = set.intersection(*(register.resets for register in gate.registers))
-                label = self.resets_label(common)
+            if all(register.clears for register in judged):
+                label = self.resets_label(set.intersection(*(register.resets for register in judged)))
             else:
-                if not any(register.clears or (register.crosses and not register.synchroniser
-                                               and id(register) not in members)
-                           for register in gate.registers):
-                    continue
                 label = "none"
             nets = [gate.gate_net] + [upstream.gate_net for upstream in gate.upstream]
             if any(values[net] == 0 for net in nets):

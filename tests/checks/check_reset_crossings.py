@@ -84,6 +84,10 @@ CASE_TABLE = [
          rule_b_lines=['b_q (resets b_sync3) reached by a_sync3 through a_q',
                        'u_gate (resets b_sync3) reached by a_sync3 through a_q'],
          resets=[synchroniser('a_sync3', 'clk'), synchroniser('b_sync3', 'clk')]),
+    # Gate opened by its own domain's register, clocking a register that the same reset clears and a data register
+    dict(name='gate_own_reset', source='gate_own_reset.sv', top='gate_own_reset', cells=True,
+         ties=['scan_en=0'], synchronisers=RTL_SYNCHRONISERS, status=0,
+         resets=[r'a_sync3 clock clk asserted 0 stages 3 clears 2']),
     # Active-high reset of domain 1 drives a_q's set: asserted 1, so a_open = ~a_sync2 & ~a_sync3 closes
     dict(name='active_high_qualified', source='active_high.sv', top='active_high', synchronisers=RTL_SYNCHRONISERS,
          status=0, resets=[r'a_sync3 clock clk asserted 1 stages 3 clears 1', synchroniser('b_sync3', 'clk')]),

@@ -83,7 +83,7 @@ It runs, in order:
 | Target | What it runs |
 |---|---|
 | `unit` | the tool's unit tests (`tests/run_unit.tcl`, small placed cases in `tests/cases`) |
-| `checks` | the tests of the independent shift testbench generator, the wirelength script, the bar 4 table and the scan hold comparison (`tests/checks`) |
+| `checks` | the tests of the independent shift testbench generator, the wirelength script, the bar 4 table, the scan hold comparison and the reset-domain crossing check (`tests/checks`) |
 | `reset-crossings` | the reset-domain crossing check on the full-size router's RTL with `test_mode` and `scan_en` at 0, in `build/reset_crossings` (`scripts/reset_crossings.py --help` gives the rules) |
 | `router-bench` | the router's self-checking testbench at full size and in the reduced configuration |
 | `router-reduced` | the reduced router (about 7,500 cells) through the stock flow, stitched by `escan stitch` and reordered by `escan reorder` after the tree, to a routed database |
@@ -313,15 +313,10 @@ rebuild for a fixed baseline, sections of the same names).
     moved five tie cells over the SRAMs in a probe of the global-route
     step; and the channels' crowding at the SRAMs' pin end, which pushes
     cells along the channel instead (item 3).
-20. The reset-domain crossing check fails on the router with one report
-    that is no crossing: the clock gate `u_ni.u_header_cg` is reached by
-    the interface reset through `u_ni.out_valid_q`. The gate clocks
-    `source_q`, which has no clear and feeds only `rx_src_x` and
-    `rx_src_y`, and those two are cleared by the same reset, so nothing
-    behind the gate keeps a value that the assertion changed, and the
-    reset asserts on an `ni_clk` edge, so the path is timed. The check
-    makes a gate a sink when it clocks any register with a clear, and
-    exempts it only when every register behind it has one. Until that rule
-    is narrowed, `make test` fails on this line. The check is structural:
-    it sees no logical masking beyond constants, and a latch ends the
-    support like a flip-flop although it is transparent.
+20. The reset-domain crossing check (`make reset-crossings`) is
+    structural. It sees no logical masking beyond constants propagated from
+    a reset's synchroniser stages, ends a path at a latch as at a
+    flip-flop, and does not judge data registers without a clear that only
+    their own clock domain reads (3,555 in the router), output ports, or
+    the delay from a reset's last stage through the clear pins, which
+    sign-off's timer does not time either.
