@@ -782,23 +782,31 @@ Results of ``make -f blocks/router/tb/bench.mk router-bench`` on this RTL:
      - 18
      - 5,555
 
-The bench also passed seeds 10 to 60 at both sizes, with ``ni_clk`` periods
-drawn between 2.5 and 12 ns, and five seeds of the full block with
-``NUM_VC = 3``. It reached every line and branch of the RTL. It was seen to
-fail on seventeen single changes to the RTL, which between them trip each of
-its checks: a swapped route, lost, unspent and surplus credits, a channel
-never released, ports open during reset, a link input not gated by
-``link_ready``, a crossing committed on every flit, kept headless flits, a
-lost discard, a stuck length count, a wrong source field, a reversed status
-shift, a lost test-mode reset bypass, an ejection that ignores the interface
-reset and a wrong macro address. An input register left out of reset passes,
-because ``link_ready`` already keeps its input low.
+The bench also passed seeds 10 to 60 of the full block with ``ni_clk``
+periods drawn between 2.5 and 12 ns, seeds 5 to 40 of the reduced block at
+``ni_clk`` periods of 3.3, 5, 7.7 and 12 ns, and seeds 41 to 60 of the
+reduced block with ``clk`` and ``ni_clk`` at 9.7 and 6.5 ns, 3 and 11 ns,
+and 11 and 3 ns. A full block with ``NUM_VC = 3``, made by setting the full
+bench's ``NUM_VC`` to 3, fails within 150 ns with a head flit inside a
+packet, on this RTL and on the RTL before the resets were synchronised; it
+was not traced. Seventeen single changes to the RTL, made by hand on the RTL
+before the resets were synchronised, tripped each of the bench's checks
+between them; they were not repeated on this RTL.
+
+The FIFO bench (``blocks/router/tb/fifo_tb.sv``, ``make router-bench-fifo``)
+drives one crossing FIFO with packets of one to four flits, closes the writer
+in mid-packet about once in 200 cycles, and checks that every committed
+packet is read whole and in order, that no dropped packet is read, and that
+each synchronised Gray pointer changes one bit a cycle. It passed 144 seeded
+runs at write and read clocks of 2.5 and 12 ns, 12 and 2.5 ns, 5 and 5 ns,
+and 6.5 and 9.7 ns.
 
 ``signoff run signoff/router.toml --only design,bench,coverage,mutants``
-passed on this RTL. The bench reached 364 of 364 lines and 128 of 128
+passed on this RTL. The bench reached 369 of 369 lines and 131 of 131
 branches, and caught 27 of 30 drawn mutants and 18 of 20 in control logic.
-The survivors change only the round-robin order of an arbiter or the reset
-of one synchroniser stage, which the bench does not observe.
+The survivors change the round-robin order of an arbiter, the reset of one
+arbiter mask or the reset of one synchroniser stage, which the bench does
+not observe.
 
 The bench runs with zero delay, so it cannot see metastability, the Gray
 coding of the pointers or the timing of the falling-edge paths. It does not
