@@ -1,7 +1,7 @@
 # Router scan chains
 
 chains 16
-max_length 530
+max_length 531
 scan_ports scan_in scan_out
 scan_enable scan_en
 test_mode test_mode

@@ -232,13 +232,13 @@ ROUTER_REPORTS := $(ROUTER_WORK)/reports/ihp-sg13g2/router
 router-judge-baseline: router-baseline
 	mkdir -p build/judge
 	$(PYTHON_EXE) scripts/stock_scandef.py --report $(ROUTER_REPORTS)/stock/scan_chains.rpt \
-	  --design mesh_router --max-length 530 --out build/judge/stock.scandef
+	  --design mesh_router --max-length 531 --out build/judge/stock.scandef
 	flow/judge.sh stock build/judge/stock.scandef build/judge/router-stock
 
 router-judge-reverse: router-reverse
 	mkdir -p build/judge
 	$(PYTHON_EXE) scripts/stock_scandef.py --report $(ROUTER_REPORTS)/stock_reverse/scan_chains.rpt \
-	  --design mesh_router --max-length 530 --out build/judge/stock_reverse.scandef
+	  --design mesh_router --max-length 531 --out build/judge/stock_reverse.scandef
 	flow/judge.sh stock_reverse build/judge/stock_reverse.scandef build/judge/router-stock_reverse
 
 router-judge-escan: router-escan
