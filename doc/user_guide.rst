@@ -218,7 +218,7 @@ knows only these commands. Any other command stops the run.
 The router's specification (``blocks/router/constraints/chains.tcl``)::
 
     chains 16
-    max_length 530
+    max_length 531
     scan_ports scan_in scan_out
     scan_enable scan_en
     test_mode test_mode

@@ -11,6 +11,52 @@ its inputs changes (``flow/stage.sh`` keeps the digest in
 Record
 ------
 
+Start of the synchronised resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset synchronisers were rebuilt and the crossing FIFOs now publish
+committed entries one a cycle (Router reset crossings), so the RTL and the
+start changed. The periods, floorplan and flow settings are those of the
+start at clk 9.7 ns and ni_clk 6.5 ns below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Run
+     - ``make -k -j4`` of the baseline's and the tool's whole pass's judge
+       and sign-off targets in a clean clone of commit ``dca971b`` with an
+       empty ``build/`` (started 09:24 UTC), start finished at 09:37 UTC
+   * - Stamp digest
+     - ``f740341537b7ec53158c73c1697736d4b438bb367e31a920adfb176de2647cbc``
+       (SHA-256 of ``build/router/stamps/start.sha``)
+   * - Database hash
+     - SHA-256 of the DEF written from ``3_3_place_gp.odb``:
+       ``dc9df571f44ee45caa127003227fca5ad66c27d68b452bb94e18b54f3dbeaef5``,
+       the same as that of a start built from commit ``7ff5885`` earlier in
+       the same session, whose RTL and start inputs are the same
+   * - Core and die
+     - unchanged (die 0 0 1686.72 1353.24 um)
+   * - Cells, with and without buffers
+     - 43,987 and 38,392
+   * - Cell area, with and without buffers
+     - 828,061 um2 and 783,683 um2
+   * - Utilisation (cell area over row area)
+     - 65.1% (1,272,533 um2 of rows)
+   * - Scan flops and plain flops
+     - 8,318 and 52
+
+The committed pointers add five scan flops in each domain, which now hold
+5,834 (``clk``) and 2,484 (``ni_clk``) flops. At L = 530 the stock stitcher
+builds ceil(5834 / 530) = 12 chains for ``clk`` and 17 in all, and the
+baseline's stitch stopped on the extra port pair (FLW-0923). L = 531 gives
+11 + 5 = 16, and every chain needs at least ceil(8318 / 16) = 520 flops, so
+``chains.tcl`` now holds ``max_length 531`` (``stock_length_for_chains 16
+531`` in the start record). The plain flops are the 40 stages of the FIFO
+pointer synchronisers and the 12 of the four reset synchronisers. The
+picture below is of this start.
+
 Start at clk 9.7 ns and ni_clk 6.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -52,7 +52,7 @@ A chain specification is a short Tcl file:
 
 ```tcl
 chains 16
-max_length 530
+max_length 531
 scan_ports scan_in scan_out
 scan_enable scan_en
 segment status {status_shift_q[*]*}
