@@ -55,7 +55,10 @@ baseline's stitch stopped on the extra port pair (FLW-0923). L = 531 gives
 ``chains.tcl`` now holds ``max_length 531`` (``stock_length_for_chains 16
 531`` in the start record). The plain flops are the 40 stages of the FIFO
 pointer synchronisers and the 12 of the four reset synchronisers. The
-picture below is of this start.
+picture below (``flow/picture.sh``) is of this start; the starts below had
+the same floorplan.
+
+.. image:: start_placement.png
 
 Start at clk 9.7 ns and ni_clk 6.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,11 +105,7 @@ of that run. ``report_dft_plan`` on this start, in the baseline's
 for a fixed baseline, section The first make at 9.7 and 6.5 ns), gives 16
 chains (ten of 530 flops, one of 529, four of 496 and one of 495), and the
 stitch step traced all 16 from ``scan_in[k]`` to ``scan_out[k]``
-(``stitch: 16 chains, 8308 of 8308 scan flops, lengths 495 to 530``). The
-picture below (``flow/picture.sh``) is of this start; the starts below it
-had the same floorplan.
-
-.. image:: start_placement.png
+(``stitch: 16 chains, 8308 of 8308 scan flops, lengths 495 to 530``). Its floorplan is that of the start above.
 
 Start at clk 9.5 ns and ni_clk 7.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
