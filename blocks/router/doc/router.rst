@@ -246,53 +246,43 @@ Each channel owns ``BUF_DEPTH / NUM_VC`` buffer entries (32 in the full block,
 
 Synthesis with OpenROAD-flow-scripts (``ABC_AREA = 1``, flat, typical corner)
 gave the figures below. Cell counts include the buffers that ABC leaves in the
-netlist. The synchronisers are counted apart from the other flops.
+netlist. The synchronisers are counted apart from the other flops. The full
+block with ``NUM_VC = 3`` was not synthesised on this RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - Figure
      - Full
      - Reduced
-     - Full, ``NUM_VC = 3``
    * - Cells
-     - 31,859
-     - 7,526
-     - 43,704
+     - 31,960
+     - 7,625
    * - Cells without ``sg13g2_buf_*``
-     - 28,493
-     - 6,898
-     - 34,802
+     - 28,620
+     - 6,993
    * - Macros
      - 10
      - 0
-     - 10
    * - Flops on ``clk``, rising
-     - 5,821
-     - 1,288
-     - 6,654
+     - 5,826
+     - 1,292
    * - Flops on ``clk``, falling
      - 8
      - 8
-     - 12
    * - Flops on ``ni_clk``, rising
-     - 2,437
-     - 232
-     - 2,454
+     - 2,442
+     - 236
    * - Flops on ``ni_clk``, falling
      - 42
      - 14
-     - 42
    * - Synchroniser stages
-     - 48
-     - 40
-     - 48
+     - 52
+     - 44
    * - Clock gates
      - 38
      - 20
-     - 38
-
 
 Flit format
 -----------
