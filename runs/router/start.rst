@@ -27,7 +27,7 @@ start at clk 9.7 ns and ni_clk 6.5 ns below.
    * - Run
      - ``make -k -j4`` of the baseline's and the tool's whole pass's judge
        and sign-off targets in a clean clone of commit ``dca971b`` with an
-       empty ``build/`` (started 09:24 UTC), start finished at 09:37 UTC
+       empty ``build/`` (started 09:24 UTC), start finished at 09:31 UTC
    * - Stamp digest
      - ``f740341537b7ec53158c73c1697736d4b438bb367e31a920adfb176de2647cbc``
        (SHA-256 of ``build/router/stamps/start.sha``)
