@@ -85,7 +85,7 @@ It runs, in order:
 | `unit` | the tool's unit tests (`tests/run_unit.tcl`, small placed cases in `tests/cases`) |
 | `checks` | the tests of the independent shift testbench generator, the wirelength script, the bar 4 table, the scan hold comparison and the reset-domain crossing check (`tests/checks`) |
 | `reset-crossings` | the reset-domain crossing check on the full-size router's RTL with `test_mode` and `scan_en` at 0, in `build/reset_crossings` (`scripts/reset_crossings.py --help` gives the rules) |
-| `router-bench` | the router's self-checking testbench at full size and in the reduced configuration |
+| `router-bench` | the router's self-checking testbench at full size and in the reduced configuration, and the crossing FIFO's own bench |
 | `router-reduced` | the reduced router (about 7,500 cells) through the stock flow, stitched by `escan stitch` and reordered by `escan reorder` after the tree, to a routed database |
 | `reduced-checks` | `escan check`, the shift testbench and the routed scan wirelength on that database, against the reorder SCANDEF |
 | `faults` | every planted fault of `tests/faults/faults.tsv` in a copy of the tree, each of which must make its check fail |
@@ -106,7 +106,7 @@ sign-off's DRC deck takes about 10 GB beside detailed routes of 5 to 6 GB.
 | `router-escan-inner`, `router-signoff-escan-inner`, `router-judge-escan-inner` | the tool's whole pass with the order inside blocks (the judged run), its sign-off and its judge |
 | `router-escan-interleave`, `router-signoff-escan-interleave`, `router-judge-escan-interleave`, `router-interleave-outcome` | the whole pass with `gating_order interleaved`, for information; the last keeps its outcome (routed, or the flow's error lines where it stops) in `build/judge/router-escan_interleave.outcome` |
 | `router-escan-clone`, `router-signoff-escan-clone`, `router-judge-escan-clone` | the same whole pass with `clone_gates 150 16` added to the chain specification, its sign-off and its judge |
-| `router-signoff-baseline`, `router-signoff-escan`, `router-signoff-escan-reorder` | `signoff` on each, then slack totals and shift-mode hold by class |
+| `router-signoff-baseline`, `router-signoff-escan`, `router-signoff-escan-reorder` | `signoff` on each, then slack totals and shift-mode hold by class; the baseline and the tool's whole pass get every block check of a release (timing, routing, drc, placement, equiv, crossings, structure, gatesim, macros, grid, antenna, power, ir, lvs), the others the first five |
 | `router-judge-baseline`, `router-judge-escan`, `router-judge-escan-reorder`, `router-judge-reverse` | `escan check`, the shift testbench and the routed scan wirelength on each; a check that fails is kept as JUDGE FAIL in the folder's `summary.txt`, and the target fails only when a check gives no verdict |
 | `router-band`, `router-band-reverse` | sign-off of the seed reruns and the noise band; the second prints the reversed stock chains beside it, for information |
 | `router-bar4` | the bar 4 table of the tool's stitch-and-reorder run against the baseline and its seed reruns, in `build/signoff/router-bar4.rst` (`scripts/bar4_table.py --help` gives the rules) |
