@@ -58,11 +58,11 @@ proc scan_bterm_name {pattern index} {
   return [string map [list "{}" $index] $pattern]
 }
 
-# Through cells followed in series from one net. Hold repair puts strings of
-# delay cells on scan links: reorder put a port buffer and eight delay cells
-# between one scan-in port and its first flop on the full router, one more
-# than the first limit of 8.
-set ::scan_through_depth 32
+# Through cells followed in series from one net. Repair puts strings of
+# buffers on scan links: the stock setup repair put 34 rebuffer cells between
+# a FIFO offset flop and the next flop of its chain on the full router, two
+# more than the earlier limit of 32. The limit only stops a runaway search.
+set ::scan_through_depth 256
 
 # Scan pins on one net: {flop inst}, {through inst out_pin} and {port bterm}.
 # A buffer, delay cell or latch counts only if its output leads on to a

@@ -19,23 +19,27 @@ if {[llength $clear_pins] == 0} {
   error "reset_assertion_timing: no RESET_B pin in the design"
 }
 
-# Report each stage's worst path through a clear pin to a data pin
+# Report each stage's worst path through a clear pin to a data pin, against
+# a required slack (RESET_TIMING_MARGIN in ns, default 0)
+set margin [expr {[info exists ::env(RESET_TIMING_MARGIN)] ? $::env(RESET_TIMING_MARGIN) : 0.0}]
 set failed 0
 foreach stage $stages {
   set name [get_full_name $stage]
   set paths [sta::find_timing_paths -from [get_pins $name/CLK] -through $clear_pins \
       -path_delay max -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
-    puts "reset_assertion_timing: $name: no path through a clear pin"
-    continue
+    error "reset_assertion_timing: $name: no path through a clear pin"
   }
   set path [lindex $paths 0]
   set slack [sta::get_property $path slack]
   set end [get_full_name [sta::get_property $path endpoint]]
   puts [format "reset_assertion_timing: %s %s %s worst %.3f ns to %s" $::env(SIGNOFF_MODE) \
     $::env(SIGNOFF_CORNER) $name $slack $end]
-  if {$slack < 0} {
+  if {$slack < $margin} {
     incr failed
   }
 }
-puts "reset_assertion_timing: [llength $stages] stages, $failed with negative slack"
+puts "reset_assertion_timing: [llength $stages] stages, $failed below $margin ns"
+if {$failed > 0} {
+  error "reset_assertion_timing: $failed reset stages with slack below $margin ns"
+}
