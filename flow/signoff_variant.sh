@@ -36,7 +36,12 @@ while :; do
   sleep 30
 done
 echo "signoff_variant: $variant holds sign-off slot $slot of $slots"
-signoff run signoff/router.toml --only "$checks" --out "$out" -D variant="$variant" -D work="$work" \
+# Runs stitched by the tool have lockup latches, which their configuration allows
+config=signoff/router.toml
+if [[ $variant == escan* ]]; then
+  config=signoff/router_escan.toml
+fi
+signoff run "$config" --only "$checks" --out "$out" -D variant="$variant" -D work="$work" \
   2>&1 | tee "$log"
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL)' "$log" | tail -1)
 if [[ -z $verdict || ! -f $out/report.json ]]; then

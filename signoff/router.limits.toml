@@ -45,11 +45,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
 
-[[allow]]
-what = "latch"
-names = ["escan_lockup_*"]
-reason = "lockup latches (sg13g2_dllrq_1) between clock sections of a scan chain, transparent only while the launching clock is low"
-
 [[crossing]]
 scheme = "other"
 from = ["*"]
