@@ -104,3 +104,104 @@ design,bench,coverage,mutants`` passed: lines 369 of 369, branches 131 of
 Not run or not met here: a bench with link partners that leave reset one
 edge apart from the router; the three-channel bench, which fails on both
 RTLs (Mesh router block, section Verification).
+
+The synchronised-reset run
+--------------------------
+
+In a clean clone of commit ``dca971b`` with an empty ``build/``, started at
+09:24 UTC: ``make -k -j4 router-judge-baseline router-judge-escan-inner
+router-signoff-baseline router-signoff-escan-inner``, clk 9.7 ns and ni_clk
+6.5 ns. Two earlier starts of the same run were stopped: the first when the
+review found the FIFO's Gray step (commit ``68ce26d``), the second when the
+baseline's stitch stopped on a seventeenth chain (commit ``7ff5885``, chain
+limit 530; Router frozen start, section Start of the synchronised resets).
+Excerpts are in ``release_resets``.
+
+- Start rebuilt from synthesis in 7 minutes (DEF sha256 ``dc9df571...``).
+- Baseline: detailed routing 54 min, five rounds of antenna repair with 137
+  diodes, zero violations at the end, one antenna net left
+  (``link_in_data[348]`` into ``hold29446``, ratio 630 against 200).
+- The tool's whole pass (``escan_inner``): ``escan stitch`` in 8.6 s,
+  ``escan reorder`` in 138.6 s (82.3 s of it hold), 2,959 links changed,
+  576 hold cells, chains of 519 to 520 against the limit of 531. Its final
+  figures step stopped (FLW-0912): the stock setup repair had strung 34
+  ``rebuffer`` cells between ``u_ni.u_inject_fifo.offset_q[1]`` and the
+  next flop of chain 1, and the flow's chain tracer followed at most 32.
+  Commit ``eb5575d`` raised that limit, which nothing else reads, and the
+  pass was rebuilt from the same start: detailed routing 48 min, two
+  rounds of antenna repair with 133 diodes, zero violations, no antenna net
+  left.
+- Judge: the tool's pass passes ``escan check``, the shift testbench and
+  the wirelength script. The stock chains fail ``escan check`` and the
+  shift testbench, as before (README, known issues).
+- Bar 1: routed scan wire 312,269 um against the stock chains' 248,335 um
+  (+25.7%), not met.
+
+Sign-off ran every block check on both layouts but ``lock``, which compares
+the project with a folder outside it, and ``record``, which stopped on the
+tool's pass for want of a committed row of figures in ``runs/signoff.csv``:
+the make's sign-offs ran the timing group, routing, drc, placement, equiv,
+crossings, structure, gatesim, macros, grid, antenna, power, ir and lvs;
+``rtl`` and ``size`` ran apart, and ``frozen``, ``rebuilt``, ``levels``,
+``goals`` and ``faults`` have nothing to judge (``N/A``). ``design``,
+``bench``, ``coverage`` and ``mutants`` ran on the RTL (section Benches).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Baseline
+     - Tool's whole pass
+   * - crossings, equiv, rtl, gatesim, size
+     - pass
+     - pass
+   * - placement, macros, grid, routing, drc, lvs
+     - pass
+     - pass
+   * - electrical, clocks, sdc, constrained, exceptions, corners,
+       parasitics
+     - pass
+     - pass
+   * - structure
+     - fail, then pass
+     - pass
+   * - power (mW), ir
+     - fail, then pass (45.2 mW)
+     - pass
+   * - antenna
+     - fail: one net
+     - pass
+   * - slack
+     - fail: clk setup -0.610 ns (14 endpoints), shift hold -0.029 ns
+       (2 scan links of the stock chains)
+     - fail: clk setup -0.245 ns (9 endpoints)
+
+The baseline's structure check failed on the lockup latches' ``[[allow]]``
+entry, which matches nothing in the stock chains, and its power check on
+the workload, which ran ``ni_clk`` at the bench's 5 ns against the
+signed-off 6.5 ns, and the drop check with it. Commit ``0316adb`` allows the
+latches only for runs stitched by the tool and runs the workload at 6.5 ns;
+the three checks then passed on the same layout
+(``signoff_baseline_apart.txt``). The tool's pass was signed off by the
+make before that commit, with the latches allowed and a workload that its
+power check accepted.
+
+Both layouts miss ``clk`` setup at the slow corner on paths from
+``link_out_ready[3]``. The baseline's worst (``link_out_data[337]``) starts
+from an input delay of 1.94 ns on a reference register at 2.68 ns of clock
+latency and passes an ``sg13g2_o21ai_1`` that drives 147 fF with a slew of
+2.2 ns (1.74 ns of delay). ``ni_clk`` keeps 0.168 ns (baseline) and
+0.012 ns (tool) at 6.5 ns. Hold is met at both corners in both
+(``clock_slack_*.txt``).
+
+Bar 4 with a band of zero width (``bar4_zero_band.rst``): met. Setup WNS
+-0.245 ns against -0.610 ns and TNS -0.944 ns against -4.194 ns at the slow
+corner, no hold miss, no router or DRC marker in either layout, cell area
+991,889 um2 against 983,047 um2 (+0.90%). Bar 2: no shift hold endpoint
+below zero at either corner in the tool's pass (worst +0.104 ns fast).
+
+An OpenSTA search with preset and clear arcs enabled, to time each reset's
+last stage through the clear pins to the next registers, did not end for
+20 paths of one stage within four minutes on the routed baseline, and a
+script over all four stages was stopped after 35 minutes, so those paths
+stay untimed.
