@@ -116,133 +116,115 @@ sign-off's DRC deck takes about 10 GB beside detailed routes of 5 to 6 GB.
 
 ## Status
 
-Release 1.0. Every router figure below comes from the channel-legaliser
-release run: `make -k -j5 full` at commit `3133ac8` (clk 9.7 ns, ni_clk
-6.5 ns) in a clean clone with an empty `build/`, the start rebuilt from
-synthesis to the recorded DEF (Router rebuild for a fixed baseline,
-sections Shorts over the SRAM column and The channel-legaliser release
-run, in `runs/router/rebuild.rst`; excerpts in
-`runs/router/release_legalise`). Commit `d7da390` changed the legaliser
-only where this run never went (no fallback in any of its logs; the
-router's window is unchanged). When these figures were recorded the two
-seed reruns were still in detailed routing: the band and the make's own
-bar 4 table are not yet made, and bar 4 below is the committed script's
-table with a band of zero width, the strictest reading (known issues,
-item 6). The 9.7 and 6.5 ns release run (commit `70d4694`,
-`runs/router/release_9p7`), the 7.5 ns ni_clk release run (commit
-`bd58b81`, `runs/router/release_7p5`) and the earlier runs are superseded
-and stay in the records. The user guide's gating-order figures come from
-the 7.5 ns ni_clk release run, the last in which the clone and interleaved
-runs routed.
+Release 1.0. Every router figure below comes from the synchronised-reset
+run (Router reset crossings, section The synchronised-reset run, in
+`runs/router/resets.rst`; excerpts in `runs/router/release_resets`): in a
+clean clone of commit `dca971b` with an empty `build/` (clk 9.7 ns, ni_clk
+6.5 ns), `make -k -j4` of the baseline's and the tool's whole pass's judge
+and sign-off targets, which rebuilt the start from synthesis. The tool's
+whole pass was rebuilt from the same start at commit `eb5575d`, which only
+raises the flow's chain-tracing limit, after its final figures step had
+stopped on a link through 34 repair buffers. The baseline's structure,
+power and drop checks were run again apart at commit `0316adb`, whose
+sign-off configuration allows lockup latches only in the tool's runs and
+runs the power workload at the signed-off `ni_clk` period. Later commits
+change documents, tests and scripts that the run does not read. The other
+targets of `make full` (the reversed chains, the stitch alone, whole blocks,
+gate cloning, the interleaved order, the wire budget and the clock study's
+candidates) were not run on this RTL; their figures in the records come
+from the earlier RTL and are superseded.
 
 | Item | Status | Figure and record |
 |---|---|---|
-| Baseline routes clean | met | zero detailed-routing violations; DRC deck, routing, placement and equivalence pass |
-| Baseline has no repairable slew or capacitance violation | not met | sign-off's electrical check fails: 6 slew pins at the slow corner (worst 3.59 ns on a net with an antenna diode), one SRAM output at 274 fF, one SRAM input's slew; port skew fails on 4 registers; known issues, item 3 |
-| Baseline meets functional timing near its clock limit | met | `clk` +0.022 ns at 9.7 ns (0.2%), `ni_clk` +0.218 ns at 6.5 ns (3.4%), hold +0.162 ns or more; the 9.7/6.2 ns candidate stopped at global route; known issues, item 2 |
-| Noise band | not yet made | the seed reruns were still routing; known issues, item 6 |
-| Bar 1, scan wire 10% below the stock order | not met, third attempt | 309,826 um against 236,446 um (+31.0%); whole blocks +40.2%; clones stopped at global route; known issues, item 1 |
-| Bar 2, no shift-mode hold violation | met | none at either corner in the tool's whole pass (the stock chains leave 6) |
-| Bar 3, lengths, balance and shifting | met | chains of 519 to 520 against the limit of 530; `escan check` and the shift testbench pass |
-| Bar 4, functional timing, DRC, area | met with a zero-width band | `runs/router/release_legalise/bar4_zero_band.rst`: no failing endpoint at either corner, setup WNS +0.107 ns against the baseline's +0.022 ns, no router or DRC marker in either run, area +0.74%; the make's table with the seeds is not yet made |
-| Tool's whole pass routes clean | met | zero detailed-routing violations; sign-off passes every check it ran |
-| Equivalence of the tool's run | passes | |
-| Electrical check | passes in the tool's whole pass, fails in the baseline | known issues, item 3 |
-| Gate cloning run | stopped at global route | GRT-0116 in the first route, three one-track overflows in port 3's channel; routed +31.6% in the 7.5 ns ni_clk run; known issues, item 4 |
-| Interleaved gating order | stopped at global route | GRT-0232 after design repair; information only; routed +107.7% in the 7.5 ns ni_clk run |
-| Reversed stock chains | routed | +3.6% routed scan wire; misses functional setup by 0.219 ns; information only |
+| Baseline routes clean | met | zero detailed-routing violations; routing, DRC deck and LVS pass; one antenna net left (known issues, item 3) |
+| Baseline meets functional timing near its clock limit | not met | `clk` -0.610 ns at 9.7 ns on 14 endpoints from `link_out_ready[3]`, `ni_clk` +0.168 ns at 6.5 ns (2.6%), hold +0.147 ns or more; known issues, item 2 |
+| Noise band | SEEDS_STATUS |
+| Bar 1, scan wire 10% below the stock order | not met, third attempt | 312,269 um against 248,335 um (+25.7%); known issues, item 1 |
+| Bar 2, no shift-mode hold violation | met | none at either corner in the tool's whole pass, worst +0.104 ns (the stock chains leave 2 at the fast corner) |
+| Bar 3, lengths, balance and shifting | met | chains of 519 to 520 against the limit of 531; `escan check` and the shift testbench pass |
+| Bar 4, functional timing, DRC, area | BAR4_STATUS |
+| Tool's whole pass routes clean | met | zero detailed-routing violations, no antenna net; every sign-off check run passes but slack: `clk` setup -0.245 ns on 9 endpoints from `link_out_ready[3]` |
+| Sign-off checks run on both layouts | listed | crossings, structure, equiv, rtl, size, gatesim, placement, macros, grid, routing, antenna, power, ir, drc, lvs and the timing group (corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions); `design`, `bench`, `coverage` and `mutants` pass on the RTL; `frozen`, `rebuilt`, `levels`, `goals` and `faults` have nothing to judge |
+| Sign-off checks not run | listed | `lock` (compares the project with a folder outside it) and `record` (no committed row of figures in `runs/signoff.csv`; known issues, item 22) |
+| Reset-domain crossings | pass | `make reset-crossings` on the RTL; sign-off's `crossings` on both layouts |
+| Gate cloning, interleaved order, reversed chains | not run on this RTL | last routed in the 7.5 ns ni_clk run (+31.6% and +107.7%); known issues, item 4 |
 | The scratchpad block, the netlist drop | not built | the next release |
 
 ## Known issues
 
 Each entry is a missed target, a failing or missing check, a part not yet
 built or a weakness found in a review or a run. Figures name their run;
-"the legaliser run" is the channel-legaliser release run of commit
-`3133ac8`, "the 9.7 ns run" the 9.7 and 6.5 ns release run of commit
-`70d4694`, "the 7.5 ns run" the 7.5 ns ni_clk release run of commit
-`bd58b81`, "the 9.5 ns release run" that of commit `489d3ea` (Router
-rebuild for a fixed baseline, sections of the same names).
+"the reset run" is the synchronised-reset run of commits `dca971b` and
+`eb5575d` (Router reset crossings), "the legaliser run" the
+channel-legaliser release run of commit `3133ac8`, "the 9.7 ns run" the 9.7
+and 6.5 ns release run of commit `70d4694`, "the 7.5 ns run" the 7.5 ns
+ni_clk release run of commit `bd58b81`, "the 9.5 ns release run" that of
+commit `489d3ea` (Router rebuild for a fixed baseline, sections of the same
+names).
 
-1. Bar 1 is missed on the router after three attempts. In the legaliser
-   run the tool's whole pass (order inside blocks) routes 309,826 um of
-   scan wire against the stock chains' 236,446 um (+31.0%), whole blocks
-   only 331,381 um (+40.2%); in the 9.7 ns run +31.2% and +39.7%; in the
-   7.5 ns run the whole pass routed +25.2%, whole blocks +35.1% and gate
-   cloning by region +31.6%. The wire budget on the 9.7 ns start prices
-   the tool's order 32.3% above the stock order in link cost, and the
-   gating groups' spanning trees would still leave contiguous groups near
-   287,948 um, 10.6% above it, where bar 1 needs 10% below: the interface
-   FIFOs are gated one entry at a time and their entries are interleaved
-   bit by bit in the placement, so the gating rule costs more than
-   ordering can win back. The interleaved order, outside the rule, routed
-   +107.7% with hold cells on 3,385 links in the 7.5 ns run.
-2. The clocks are at the shortest periods that the stock flow routed to a
-   sign-off that meets, not at a timing limit measured below them. In the
-   legaliser run the baseline keeps 0.022 ns of `clk` (0.2%) and 0.218 ns
-   of `ni_clk` (3.4%); in the 9.7 ns run 0.230 ns and 0.214 ns. `clk` at
-   9.5 ns missed by 0.021 ns in the 7.5 ns run, and the 9.7/6.2 ns
-   candidate stopped at the stock flow's global route in both later runs
-   (item 17), so no shorter `ni_clk` was timed. The 9.9/6.5 ns candidate
-   met in both. The reversed stock chains missed `clk` setup by 0.219 ns
-   in the legaliser run on the same start, so 9.7 ns sits at the edge of
-   what stitch orders give (item 6). The flow's constraints keep the input
+1. Bar 1 is missed on the router after three attempts. In the reset run
+   the tool's whole pass (order inside blocks) routes 312,269 um of scan
+   wire against the stock chains' 248,335 um (+25.7%); in the legaliser run
+   +31.0% and whole blocks +40.2%; in the 7.5 ns run the whole pass routed
+   +25.2%, whole blocks +35.1% and gate cloning by region +31.6%. The wire
+   budget on the 9.7 ns start priced the tool's order 32.3% above the stock
+   order in link cost, and the gating groups' spanning trees would still
+   leave contiguous groups near 287,948 um, 10.6% above it, where bar 1
+   needs 10% below: the interface FIFOs are gated one entry at a time and
+   their entries are interleaved bit by bit in the placement, so the gating
+   rule costs more than ordering can win back. The interleaved order,
+   outside the rule, routed +107.7% with hold cells on 3,385 links in the
+   7.5 ns run. The wire budget was not rerun on the reset run's start.
+2. Both layouts of the reset run miss `clk` setup at 9.7 ns at the slow
+   corner on paths from `link_out_ready[3]`: the baseline by 0.610 ns on
+   14 endpoints, the tool's whole pass by 0.245 ns on 9. The baseline's
+   worst path (to `link_out_data[337]`) starts from the port's input
+   delay, taken on a reference register at 2.68 ns of clock latency
+   behind an ejection FIFO entry gate, and passes an `sg13g2_o21ai_1`
+   that drives 147 fF with a slew of 2.2 ns; the stock repair left it so,
+   and this was not traced further. `ni_clk` keeps 0.168 ns (2.6%) in the
+   baseline and 0.012 ns in the tool's pass. On the earlier RTL the
+   baseline met `clk` by 0.022 ns (legaliser run), so 9.7 ns is at or
+   beyond what the stock flow closes on this block; the clock study
+   (9.9/6.5 ns met, 9.7/6.2 ns stopped at global route in the legaliser
+   run) was not rerun on this RTL. The flow's constraints keep the input
    delays' reference register chosen after the tree while sign-off
-   chooses it again on the routed block; in the 7.5 ns run that left port
-   hold misses of 0.046 ns, and hold is now repaired to 0.2 ns over the
-   estimate to cover the measured gap of 0.155 ns.
-3. The baseline fails sign-off's electrical check in the legaliser run,
-   where it passed in the 9.7 ns run: at the slow corner six pins over
-   the slew limit (worst 3.59 ns against 2.51 ns on a 300 um net from a
-   `sg13g2_nor2_1` that carries a diode of the detailed router's antenna
-   repair), port 4's first SRAM output `A_DOUT[4]` at 274 fF against
-   64 fF (its one load a repeater in port 3's channel), and an SRAM
-   `A_BIST_DIN` input over the slew limit at the typical and fast
-   corners. It also fails the port-skew check on 4 of 1,473 `clk` port
-   registers (0.729 ns against 0.5 ns). Nothing repairs after detailed
-   routing, and its antenna repair took five rounds and 261 diodes there.
-   Where the repeater and the long net come from was not traced; the
-   channel legaliser lets a cell move up to 960 um along its channel
-   (item 19), which may have made them, and that was not checked. The
-   tool's whole pass passes both checks. In the 7.5 ns run the baseline
-   had failed the electrical check too, and the post-route hook now ends
-   with a design repair; what that repair costs in setup at full size was
-   not measured apart (item 15). The router's constraints set 64 fF on
-   the SRAM outputs with `set_max_capacitance`, which the installed timer
-   stores but never reads (known miss
-   `post_global_route_sram_limit_reaches_timer`); the flow's limit comes
-   from the run-time copy of the SRAM views.
-4. Gate cloning stopped at the stock flow's first global route in the
-   legaliser run (GRT-0116: three one-track horizontal overflows at
-   x = 518 to 526 um, y = 878 to 943 um, inside port 3's channel) and in
-   the 9.7 ns run (11 overflows at the SRAM column's edge): the clones'
-   extra clock wire does not fit (item 17). In the 7.5 ns run it routed,
-   and sign-off failed one functional setup endpoint by 0.354 ns, not
-   traced. The hook's congestion test builds a case whose first global
-   route already overflows, not one that overflows only after the hook's
-   repairs.
+   chooses it again on the routed block; hold is repaired to 0.2 ns over
+   the estimate to cover the gap measured in the 7.5 ns run (0.155 ns).
+3. The baseline of the reset run keeps one antenna net after five rounds
+   of the detailed router's antenna repair (137 diodes): `link_in_data[348]`
+   on Metal4 into `hold29446`, ratio 630 against 200, so sign-off's
+   antenna check fails on it; the tool's whole pass has none after two
+   rounds (133 diodes). Both pass the electrical check in the reset run.
+   In the legaliser run the baseline had failed the electrical check (a
+   300 um net with an antenna diode at 3.59 ns of slew, an SRAM output at
+   274 fF) and port skew on 4 registers, whose cause was not traced. The
+   router's constraints set 64 fF on the SRAM outputs with
+   `set_max_capacitance`, which the installed timer stores but never reads
+   (known miss `post_global_route_sram_limit_reaches_timer`); the flow's
+   limit comes from the run-time copy of the SRAM views.
+4. Gate cloning, the interleaved order, the reversed stock chains, the
+   stitch alone and whole blocks were not run on the reset run's RTL. In
+   the legaliser run gate cloning stopped at the stock flow's first global
+   route (GRT-0116: three one-track horizontal overflows inside port 3's
+   channel) and the interleaved order at the incremental route after
+   design repair (GRT-0232); both routed in the 7.5 ns run. The hook's
+   congestion test builds a case whose first global route already
+   overflows, not one that overflows only after the hook's repairs.
 5. `make -k -j6 full` ran out of memory on this 47 GB machine in the
    9.5 ns release run; with `-j5` and two sign-off slots the later runs
-   had none. The sign-offs queue for their slots behind the flows, and
-   the baseline's detailed route took 3 h in the legaliser run, so the
-   whole make takes longer than a working session: the seed reruns were
-   still routing when its figures were recorded, and the tool's whole
-   pass was also signed off apart in a third slot (same verdicts). In the
-   9.7 ns run the sign-offs of the whole-blocks run and of the reversed
-   chains were stopped by hand.
-6. The band is not made in the legaliser run (item 5); bar 4 there is
-   judged with a band of zero width. In the 7.5 ns and 9.7 ns runs both
-   seed reruns gave routed databases equal to the baseline's, so the band
-   had zero width, while a stitch order alone moves timing: the reversed
-   stock chains moved slow-corner setup WNS from +0.022 ns to -0.219 ns
-   in the legaliser run and from +0.115 ns to +0.174 ns in the 9.5 ns
-   release run. Bar 4's verdict therefore rests on a band that does not
-   measure the spread of chain orders.
+   had none. No `make full` ran to its end in one session: in the
+   legaliser run the baseline's detailed route alone took 3 h beside the
+   other variants. In the reset run, with only the baseline, the tool's
+   whole pass and then the two seed reruns, the start took 7 minutes and
+   the detailed routes 48 to 55 minutes.
+6. SEEDS_ITEM
 7. The stock stitcher reads falling-edge flops as rising and builds
    rising-to-falling links without latches, so the stock chains fail
    `escan check` and the shift testbench, and the baseline fails sign-off's
-   shift-mode hold on some starts (11 scan links at the fast corner and 4
-   at the typical one in the 7.5 ns run; none in the 9.7 ns run; 5 to 6
-   at each corner in the legaliser run). The SCANDEF that `scripts/stock_scandef.py` writes for
+   shift-mode hold on some starts (2 scan links at the fast corner in the
+   reset run, 5 to 6 at each corner in the legaliser run, none in the
+   9.7 ns run). The SCANDEF that `scripts/stock_scandef.py` writes for
    them gives every chain one partition.
 8. The shift-mode exclusions are false paths inside one clock; their
    evidence is the shift testbench's functional-activity check. The
@@ -260,8 +242,8 @@ rebuild for a fixed baseline, sections of the same names).
     checks, not by a whole signoff run.
 13. The reorder's hold margins (0.15 ns and 0.005 ns a clock stage) come
     from the thirteenth runs' measurement (`runs/router/scan_hold_margin.md`);
-    on the 7.5 ns start they left no shift hold miss in the four tool
-    runs that were timed, and on the 9.7 ns start none in the judged run.
+    they left no shift hold miss in the judged run of the 9.7 ns, the
+    legaliser and the reset runs.
 14. The flow's hold margin at the SRAM inputs (0.25 ns) comes from the
     eleventh runs and was not measured again on the new floorplan.
 15. The flow's clock-sink repair (`flow/clock_sinks.tcl`) and post-route
@@ -312,11 +294,37 @@ rebuild for a fixed baseline, sections of the same names).
     (the tree's buffers) and those inside the stock antenna repair, which
     moved five tie cells over the SRAMs in a probe of the global-route
     step; and the channels' crowding at the SRAMs' pin end, which pushes
-    cells along the channel instead (item 3).
+    cells along the channel instead.
 20. The reset-domain crossing check (`make reset-crossings`) is
     structural. It sees no logical masking beyond constants propagated from
     a reset's synchroniser stages, ends a path at a latch as at a
     flip-flop, and does not judge data registers without a clear that only
-    their own clock domain reads (3,555 in the router), output ports, or
-    the delay from a reset's last stage through the clear pins, which
-    sign-off's timer does not time either.
+    their own clock domain reads (3,555 in the router), or output ports.
+21. The resets are synchronised on both edges, so each reset pin must be
+    held low for five periods of the slower clock with both clocks running
+    (Mesh router block, section Clocks and resets); a shorter pulse can
+    clear one half of a crossing FIFO and not the other, and no check
+    enforces the rule at the ports. Each domain's registers are cleared
+    from its synchroniser's last stage through the clear pins, a path that
+    sign-off's timer does not time: an OpenSTA search with preset and clear
+    arcs enabled did not end in 35 minutes on the routed baseline. The
+    registers of other reset domains see those clears only through
+    qualifiers that close one edge earlier, which the reset crossing check
+    confirms on the RTL. Link partners that leave reset one edge apart from
+    the router, and the edges one later that a synchroniser's window can
+    add, are not exercised by the zero-delay bench.
+22. Sign-off on the reset run's layouts fails `slack` on both (item 2)
+    and `antenna` on the baseline (item 3). `record` stops for want of a
+    committed row in `runs/signoff.csv`, and `lock` was not run. The
+    baseline passes `structure`, `power` and `ir` only with the sign-off
+    configuration of commit `0316adb`, run apart from the make.
+23. The stock setup repair strings long chains of `rebuffer` cells: in the
+    tool's whole pass of the reset run, 34 in series from
+    `u_ni.u_inject_fifo.offset_q[1]`, which also carry a scan link. The
+    flow's chain tracer followed at most 32 and stopped the run's final
+    figures step; it now follows up to 256. The chains themselves were not
+    removed or traced to their cause.
+24. A full-size bench with `NUM_VC = 3`, made by setting the full bench's
+    `NUM_VC` to 3, fails within 150 ns (a head flit inside a packet) on this
+    RTL and on the RTL before the resets were synchronised; it was not
+    traced, and the netlist drop with a third channel needs it.
