@@ -205,3 +205,17 @@ last stage through the clear pins to the next registers, did not end for
 20 paths of one stage within four minutes on the routed baseline, and a
 script over all four stages was stopped after 35 minutes, so those paths
 stay untimed.
+
+Seed reruns and band
+~~~~~~~~~~~~~~~~~~~~
+
+At commit ``eb5575d``, ``make -k -j2 -o router-baseline -o router-start
+router-signoff-seed2 router-signoff-seed3`` rerouted the baseline's global
+route with ``OR_SEED`` 2 and 3, holding the baseline as built at
+``dca971b`` (its stage inputs differ only in the chain-tracing limit). Both
+gave a ``6_final.odb`` and ``6_final.v`` byte-identical to the baseline's,
+and their sign-offs the same figures, so the band has zero width
+(``band.txt``). The bar 4 table with that band (``bar4.rst``, made with
+``scripts/bar4_table.py`` apart from the make, whose ``router-bar4`` target
+would sign the baseline off again) is met, with the same rows as the table
+with no seed.

@@ -124,10 +124,13 @@ clean clone of commit `dca971b` with an empty `build/` (clk 9.7 ns, ni_clk
 and sign-off targets, which rebuilt the start from synthesis. The tool's
 whole pass was rebuilt from the same start at commit `eb5575d`, which only
 raises the flow's chain-tracing limit, after its final figures step had
-stopped on a link through 34 repair buffers. The baseline's structure,
+stopped on a link through 34 repair buffers, and the two seed reruns
+were made and signed off at that commit from the baseline as built
+(`make -o router-baseline`). The baseline's structure,
 power and drop checks were run again apart at commit `0316adb`, whose
 sign-off configuration allows lockup latches only in the tool's runs and
-runs the power workload at the signed-off `ni_clk` period. Later commits
+runs the power workload at the signed-off `ni_clk` period, and the `rtl`
+and `size` checks of both layouts apart at commit `1121bda`. Later commits
 change documents, tests and scripts that the run does not read. The other
 targets of `make full` (the reversed chains, the stitch alone, whole blocks,
 gate cloning, the interleaved order, the wire budget and the clock study's
@@ -138,11 +141,11 @@ from the earlier RTL and are superseded.
 |---|---|---|
 | Baseline routes clean | met | zero detailed-routing violations; routing, DRC deck and LVS pass; one antenna net left (known issues, item 3) |
 | Baseline meets functional timing near its clock limit | not met | `clk` -0.610 ns at 9.7 ns on 14 endpoints from `link_out_ready[3]`, `ni_clk` +0.168 ns at 6.5 ns (2.6%), hold +0.147 ns or more; known issues, item 2 |
-| Noise band | SEEDS_STATUS |
+| Noise band | zero width | both seed reruns (`OR_SEED` 2 and 3 from the baseline's global route) give a routed database byte-identical to the baseline's, and their sign-offs the same figures (`runs/router/release_resets/band.txt`); known issues, item 6 |
 | Bar 1, scan wire 10% below the stock order | not met, third attempt | 312,269 um against 248,335 um (+25.7%); known issues, item 1 |
 | Bar 2, no shift-mode hold violation | met | none at either corner in the tool's whole pass, worst +0.104 ns (the stock chains leave 2 at the fast corner) |
 | Bar 3, lengths, balance and shifting | met | chains of 519 to 520 against the limit of 531; `escan check` and the shift testbench pass |
-| Bar 4, functional timing, DRC, area | BAR4_STATUS |
+| Bar 4, functional timing, DRC, area | met | `runs/router/release_resets/bar4.rst`, band of the two seed reruns: setup WNS -0.245 ns against -0.610 ns and TNS -0.944 ns against -4.194 ns at the slow corner (9 failing endpoints against 14), no hold miss, no router or DRC marker in either layout, area +0.90% |
 | Tool's whole pass routes clean | met | zero detailed-routing violations, no antenna net; every sign-off check run passes but slack: `clk` setup -0.245 ns on 9 endpoints from `link_out_ready[3]` |
 | Sign-off checks run on both layouts | listed | crossings, structure, equiv, rtl, size, gatesim, placement, macros, grid, routing, antenna, power, ir, drc, lvs and the timing group (corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions); `design`, `bench`, `coverage` and `mutants` pass on the RTL; `frozen`, `rebuilt`, `levels`, `goals` and `faults` have nothing to judge |
 | Sign-off checks not run | listed | `lock` (compares the project with a folder outside it) and `record` (no committed row of figures in `runs/signoff.csv`; known issues, item 22) |
@@ -218,7 +221,14 @@ names).
    other variants. In the reset run, with only the baseline, the tool's
    whole pass and then the two seed reruns, the start took 7 minutes and
    the detailed routes 48 to 55 minutes.
-6. SEEDS_ITEM
+6. The band has zero width: in the reset run, as in the 7.5 ns and 9.7 ns
+   runs, both seed reruns gave routed databases byte-identical to the
+   baseline's, while a stitch order alone moves timing (the reversed stock
+   chains moved slow-corner setup WNS by 0.24 ns in the legaliser run).
+   Bar 4's verdict therefore rests on a band that does not measure the
+   spread of chain orders. The seed reruns were made at commit `eb5575d`
+   from the baseline built at `dca971b`, whose stage inputs differ only in
+   the chain-tracing limit.
 7. The stock stitcher reads falling-edge flops as rising and builds
    rising-to-falling links without latches, so the stock chains fail
    `escan check` and the shift testbench, and the baseline fails sign-off's
