@@ -35,6 +35,13 @@ scan_mark_dont_touch 0
 source $::env(ESCAN_FLOW_DIR)/functional_clocks.tcl
 scan_check_functional_clocks $::env(ESCAN_FUNC_CLOCKS)
 
+# Repair on parasitics fitted to sign-off's extraction at each corner, to a
+# slew limit of its own (flow/repair_parasitics.tcl). Set after the
+# reorder, whose hold margin was measured against the nominal estimate.
+source $::env(ESCAN_FLOW_DIR)/repair_parasitics.tcl
+escan_flow_repair_parasitics
+estimate_parasitics -placement
+
 # Repair hold into the SRAMs with 0.25 ns of margin. With the flow's
 # 0.05 ns the routed router's SRAM inputs missed hold at sign-off by up to
 # 0.13 ns, about 0.19 ns below the estimate at global route, because the

@@ -49,3 +49,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # the post-route hook (flow/legalise.tcl)
 source [file join [file dirname [info script]] legalise.tcl]
 escan_flow_wrap_legaliser
+
+# Repair at global route on parasitics fitted to sign-off's extraction at
+# each corner, to a slew limit of its own (flow/repair_parasitics.tcl)
+source [file join [file dirname [info script]] repair_parasitics.tcl]
+escan_flow_repair_parasitics

@@ -9,3 +9,8 @@
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 puts "pre_resize: test_mode and scan_en free for design repair"
+
+# Repair on parasitics fitted to sign-off's extraction at each corner, to a
+# slew limit of its own (flow/repair_parasitics.tcl)
+source [file join [file dirname [info script]] repair_parasitics.tcl]
+escan_flow_repair_parasitics

@@ -25,7 +25,8 @@ ROUTER_START_INPUTS := designs/router.json $(ROUTER_RTL) blocks/router/flow/conf
 ROUTER_FLOW_INPUTS := blocks/router/flow/config.mk blocks/router/constraints/router.sdc \
   blocks/router/constraints/chains.tcl flow/stitch.tcl flow/scan_chains.tcl flow/dont_touch.tcl \
   flow/pre_resize.tcl flow/post_cts.tcl flow/clock_sinks.tcl flow/functional_clocks.tcl \
-  flow/pre_global_route.tcl flow/post_global_route.tcl flow/legalise.tcl flow/variant.sh
+  flow/pre_global_route.tcl flow/post_global_route.tcl flow/legalise.tcl flow/repair_parasitics.tcl \
+  flow/variant.sh
 ROUTER_TOOL_INPUTS := $(sort $(wildcard tool/escan/*.tcl)) flow/escan_stitch.tcl \
   flow/escan_reorder.tcl blocks/router/constraints/router_shift.sdc
 # The baseline and the judged run get every block check of a release; the
