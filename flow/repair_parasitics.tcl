@@ -33,19 +33,25 @@ proc escan_flow_repair_parasitics {} {
     }
   }
 
-  # Set each layer and wire
+  # Check the layers before changing any
   set tech [ord::get_db_tech]
+  dict for {corner values} $::escan_flow::repair_rc {
+    foreach layer [dict keys $values] {
+      if {$layer ni {signal clock} && [$tech findLayer $layer] eq "NULL"} {
+        error "escan_flow_repair_parasitics: no layer $layer in the technology"
+      }
+    }
+  }
+
+  # Set each layer and wire
   dict for {corner values} $::escan_flow::repair_rc {
     dict for {layer rc} $values {
       lassign $rc capacitance resistance
       if {$layer in {signal clock}} {
         set_wire_rc -corner $corner -$layer -capacitance $capacitance -resistance $resistance
-        continue
+      } else {
+        set_layer_rc -corner $corner -layer $layer -capacitance $capacitance -resistance $resistance
       }
-      if {[$tech findLayer $layer] eq "NULL"} {
-        error "escan_flow_repair_parasitics: no layer $layer in the technology"
-      }
-      set_layer_rc -corner $corner -layer $layer -capacitance $capacitance -resistance $resistance
     }
   }
 
