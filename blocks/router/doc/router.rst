@@ -361,7 +361,11 @@ earlier than it would from a rising-edge register.
 A flit that arrives while ``link_ready`` is low is ignored and returns no
 credit. The router launches no flit on a link at a ``clk`` rising edge at
 which that link's ``link_out_ready`` is low. Both signals only show that the partner is out
-of reset. The router-domain reset is shared by every router of a mesh, and
+of reset. A channel asks for a link output only if ``link_out_ready`` was
+high at the edge before, so the router sends its first flit one cycle after
+the partner's ``link_ready`` rises. A flit that wins the output at an edge at
+which ``link_out_ready`` has fallen stays in its buffer and keeps its credit,
+so the late port reaches only the launch and not the allocators. The router-domain reset is shared by every router of a mesh, and
 each link partner clears its credits and packet state with it.
 
 Injected flits enter the local input port when the target channel has a free

@@ -273,13 +273,28 @@ module mesh_router #(
   // Keep room for the flit already in the output register
   assign eject_ok = ni_side_open && eject_free > FREE_W'(out_valid_q[LOCAL]);
 
+  // Request on the link partner's ready as registered at the last edge, and
+  // launch only if it is still high at this one. link_out_ready arrives late
+  // in the cycle, and through both allocators it was the slowest input of
+  // the crossbar and the traffic counters; now it reaches only the launch.
+  logic [LINKS-1:0] link_ready_q;
+  logic [PORTS-1:0] launch_ok;
+
+  always_ff @(posedge clk_int or negedge router_rst_n)
+    if (!router_rst_n)
+      link_ready_q <= '0;
+    else
+      link_ready_q <= link_out_ready;
+
+  assign launch_ok = {1'b1, link_out_ready};
+
   always_comb
     for (int o = 0; o < PORTS; o++)
       for (int w = 0; w < NUM_VC; w++)
         if (o == LOCAL)
           out_ready[o][w] = eject_ok;
         else
-          out_ready[o][w] = link_out_ready[o] && credit_q[o][w] != '0;
+          out_ready[o][w] = link_ready_q[o] && credit_q[o][w] != '0;
 
   // Channel allocation, one grant per output each cycle
   logic [PORTS-1:0][REQUESTS-1:0] va_out_grant;
@@ -376,7 +391,7 @@ module mesh_router #(
     for (int p = 0; p < PORTS; p++) begin
       won[p] = 1'b0;
       for (int o = 0; o < PORTS; o++)
-        won[p] |= sa_output_grant[o][p];
+        won[p] |= sa_output_grant[o][p] && launch_ok[o];
       depart[p]    = won[p];
       depart_vc[p] = offer_vc[p];
     end
@@ -409,7 +424,7 @@ module mesh_router #(
       out_valid_q <= '0;
     else
       for (int o = 0; o < PORTS; o++)
-        out_valid_q[o] <= |sa_output_grant[o];
+        out_valid_q[o] <= |sa_output_grant[o] && launch_ok[o];
 
   always_ff @(posedge clk_int)
     for (int o = 0; o < PORTS; o++) begin
