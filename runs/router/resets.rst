@@ -219,3 +219,122 @@ and their sign-offs the same figures, so the band has zero width
 ``scripts/bar4_table.py`` apart from the make, whose ``router-bar4`` target
 would sign the baseline off again) is met, with the same rows as the table
 with no seed.
+
+Setup at clk
+------------
+
+Both layouts of the synchronised-reset run missed ``clk`` setup at the slow
+corner, where the layouts of commit ``f01c732`` had met it (baseline
++0.022 ns). Sign-off's timing session of each layout was read again
+(``scripts/signoff_session.tcl``). Every ``clk`` endpoint within 0.3 ns of
+its limit started at a ``link_out_ready`` port: 63 in the baseline (14
+below zero, worst -0.610 ns) and 36 in the tool's pass (9 below zero, worst
+-0.245 ns). The port's input delay is 20% of the period, and the port fed
+both allocators ahead of the crossbar into the output registers and ahead of
+the traffic counters. In the baseline ``packet_count_q[15]`` kept only
++0.011 ns on such a path.
+
+The baseline's worst path lost most of its time on one net. An
+``sg13g2_o21ai_1`` of the crossbar (``_44685_``) drove 528 um of routed wire
+(Metal3 151 um, Metal4 86 um, Metal5 288 um) to an inverter that global
+placement had put 440 um away, with 147 fF, a slew of 2.20 ns and 1.74 ns of
+delay. The flow's own database after global route
+(``5_1_grt.odb``, ``5_1_grt.sdc``, global-route estimate) gave the same path
++0.283 ns, with 97 fF and 1.19 ns on that cell, so repair left it alone.
+
+.. list-table:: The baseline's worst path, flow estimate and sign-off
+   :header-rows: 1
+
+   * - Item
+     - Flow, global route
+     - Sign-off, extracted
+   * - Slack (ns)
+     - +0.283
+     - -0.610
+   * - Port to register (ns)
+     - 6.71
+     - 7.63
+   * - ``_44685_`` load (fF), slew (ns), delay (ns)
+     - 97, 1.46, 1.19
+     - 147, 2.20, 1.74
+   * - Reference register minus capture clock (ns)
+     - 0.154
+     - 0.130
+
+The input delays' reference register differs as the README had suspected:
+the flow's constraints name ``u_ni.u_eject_fifo.g_entry[13].word_q[75]``,
+chosen after the tree, and sign-off names ``g_entry[4].word_q[89]``. In
+sign-off's extraction their clocks arrive at 2.624 and 2.677 ns, so the
+flow's choice gives these port paths 0.053 ns more than sign-off does, a
+small part of the gap.
+
+``scripts/layer_capacitance.py`` compared the flow's layer values with
+sign-off's extraction of the same routed wires of the baseline. Sign-off
+extracts the slow corner at maximum RC and the fast corner at minimum RC
+(capacitance units of 1.12 and 0.88 pF), while ``flow/layer_rc.tcl`` is
+nominal at both:
+
+.. list-table:: Wire capacitance, fF per routed um
+   :header-rows: 1
+
+   * - Layer
+     - Flow
+     - Fit, slow
+     - Fit, fast
+   * - Metal2
+     - 0.169
+     - 0.158
+     - 0.124
+   * - Metal3
+     - 0.183
+     - 0.219
+     - 0.172
+   * - Metal4
+     - 0.167
+     - 0.181
+     - 0.142
+   * - Metal5
+     - 0.167
+     - 0.210
+     - 0.165
+   * - TopMetal1
+     - 0.111
+     - 0.135 to 0.146
+     - 0.106 to 0.115
+   * - Via (fF each)
+     - none
+     - 0.106
+     - 0.083
+
+Over all nets of at least 20 um, extraction read 1.167 times the estimate at
+the slow corner and 0.917 times at the fast corner. With those fits (via
+capacitance spread over the wire, about one via every 10.6 um) the flow's
+global-route database gives the worst path -0.174 ns, so the estimate keeps
+0.44 ns of the gap on that one net, and it gives ``packet_count_q[15]``
+-0.40 ns where sign-off reads +0.011 ns.
+
+The tool's worst path, into ``out_tail_q[4]``, ran through 20 ``rebuffer``
+cells in series (2.3 ns) that the setup repair at global route had left.
+Removing such chains was tried on the tool's global-route database and
+dropped: the chain from ``u_ni.u_inject_fifo.offset_q[1]`` repeated a long
+scan link, and without it that flop drove 371 fF and ``ni_clk`` fell to
+-2.85 ns.
+
+Fix
+~~~
+
+``flow/repair_parasitics.tcl`` gives repair the fitted capacitance at each
+corner and a slew limit of 1.5 ns, from the resizing step on (commit
+``51550db``). A first run with that alone (clean clone, commit ``51550db``)
+was stopped at global route: the stock setup repair there ended at
+-0.649 ns (baseline) and -0.670 ns (tool's pass), both on
+``packet_count_q[15]``, and could not repair further (RSZ-0062). Repair with a
+truer estimate could not make up a port path through both allocators.
+
+Commit ``0413ced`` takes the late port out of the allocators. A channel
+asks for a link output on ``link_out_ready`` as registered at the edge before
+(``link_ready_q``), and a granted flit is launched, taken from its buffer
+and charged a credit only if ``link_out_ready`` is high at that edge. The
+block document's Flow control section gives the behaviour. The router
+benches at both sizes, the FIFO bench, ``make reset-crossings`` and
+sign-off's ``design``, ``bench`` and ``coverage`` pass on the new RTL.

@@ -11,6 +11,48 @@ its inputs changes (``flow/stage.sh`` keeps the digest in
 Record
 ------
 
+Start of the registered link ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The allocators now read ``link_out_ready`` through a register (Router reset
+crossings, section Setup at clk), so the RTL and the start changed. The
+periods, floorplan and start inputs are otherwise those of the start of the
+synchronised resets below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Run
+     - ``make -k -j6`` of the baseline's and the tool's whole pass's judge
+       and sign-off targets and the two seed reruns' sign-offs, in a clean
+       clone of commit ``0413ced`` with an empty ``build/`` (started
+       20:10 UTC), start finished at 20:15 UTC
+   * - Stamp digest
+     - ``4492415c4543d806465361a26963f74fe49a1bc2df9884af49cf198b5fc02f92``
+       (SHA-256 of ``build/router/stamps/start.sha``)
+   * - Database hash
+     - SHA-256 of the DEF written from ``3_3_place_gp.odb``:
+       ``13691db63cc3d02ef13152020390e86da50394f8dab3ecff8c074d06bf189aee``
+   * - Core and die
+     - unchanged (die 0 0 1686.72 1353.24 um)
+   * - Cells, with and without buffers
+     - 43,465 and 38,299
+   * - Cell area, with and without buffers
+     - 824,135 um2 and 783,463 um2
+   * - Utilisation (cell area over row area)
+     - 64.8% (1,272,533 um2 of rows)
+   * - Scan flops and plain flops
+     - 8,322 and 52
+
+The four ``link_ready_q`` flops are in ``clk``, which now holds 5,838 flops
+(``ni_clk`` 2,484). The stock stitcher still needs a limit of 531 for 16
+chains (``stock_length_for_chains 16 531``), so ``chains.tcl`` is unchanged.
+The picture below (``flow/picture.sh``) is of this start.
+
+.. image:: start_placement.png
+
 Start of the synchronised resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -55,10 +97,8 @@ baseline's stitch stopped on the extra port pair (FLW-0923). L = 531 gives
 ``chains.tcl`` now holds ``max_length 531`` (``stock_length_for_chains 16
 531`` in the start record). The plain flops are the 40 stages of the FIFO
 pointer synchronisers and the 12 of the four reset synchronisers. The
-picture below (``flow/picture.sh``) is of this start; the starts below had
-the same floorplan.
-
-.. image:: start_placement.png
+picture above replaced this start's; the starts below had the same
+floorplan.
 
 Start at clk 9.7 ns and ni_clk 6.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
