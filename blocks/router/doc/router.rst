@@ -257,17 +257,17 @@ block with ``NUM_VC = 3`` was not synthesised on this RTL.
      - Full
      - Reduced
    * - Cells
-     - 31,960
-     - 7,625
+     - 31,860
+     - 7,716
    * - Cells without ``sg13g2_buf_*``
-     - 28,620
-     - 6,993
+     - 28,527
+     - 7,099
    * - Macros
      - 10
      - 0
    * - Flops on ``clk``, rising
-     - 5,826
-     - 1,292
+     - 5,830
+     - 1,296
    * - Flops on ``clk``, falling
      - 8
      - 8
