@@ -338,3 +338,70 @@ and charged a credit only if ``link_out_ready`` is high at that edge. The
 block document's Flow control section gives the behaviour. The router
 benches at both sizes, the FIFO bench, ``make reset-crossings`` and
 sign-off's ``design``, ``bench`` and ``coverage`` pass on the new RTL.
+
+The registered-ready run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a clean clone of commit ``0413ced`` with an empty ``build/``, started at
+20:10 UTC: ``make -k -j6 router-judge-baseline router-judge-escan-inner
+router-signoff-baseline router-signoff-escan-inner router-signoff-seed2
+router-signoff-seed3``, clk 9.7 ns and ni_clk 6.5 ns. The start was rebuilt
+from synthesis (Router frozen start, section Start of the registered link
+ready). ``rtl`` and ``size`` were run apart on both layouts at the same
+commit (``signoff_*_rtl_size.txt``), and ``design``, ``bench``,
+``coverage`` and ``mutants`` on the RTL at commit ``0413ced``. Excerpts are in
+``release_registered``.
+
+The repair after the tree ended at -0.00 ns (baseline) and -0.02 ns (tool's
+pass) after hold repair, against -0.63 and -0.79 ns in the run with the
+fitted parasitics alone. At global route the flow's own estimate ended at
+-0.27 and -0.24 ns, on the interface's entry gates and the traffic counters,
+both of which sign-off then read with slack to spare. Both layouts routed
+to zero violations with no antenna net left.
+
+.. list-table:: Sign-off slack at the slow corner, functional mode (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Baseline before
+     - Baseline after
+     - Tool's pass before
+     - Tool's pass after
+   * - ``clk`` setup
+     - -0.610 (14 endpoints)
+     - +0.284
+     - -0.245 (9 endpoints)
+     - +0.392
+   * - ``ni_clk`` setup
+     - +0.168
+     - +0.259
+     - +0.012
+     - +0.290
+   * - Hold, worst of both clocks and corners
+     - +0.147
+     - +0.117
+     - not recorded
+     - +0.111
+
+"Before" is the synchronised-reset run above, "after" this run
+(``clock_slack_*.txt``). The worst ``clk`` path of the baseline now runs
+from an SRAM's read data into ``front_data[2]`` of port 4, and that of the
+tool's pass from the ejection FIFO's ``offset_q[0]`` into the output
+register. Sign-off's slack check passes on both layouts, and so does every
+other block check that the make ran (timing group, routing, drc,
+placement, equiv, crossings, structure, gatesim, macros, grid, antenna,
+power, ir, lvs), with ``rtl`` and ``size`` apart.
+
+- Judge: the tool's pass passes ``escan check``, the shift testbench and the
+  wirelength script; the stock chains fail ``escan check`` and the shift
+  testbench as before.
+- Bar 1: routed scan wire 309,153 um against the stock chains' 240,734 um
+  (+28.4%), not met.
+- Bar 2: no shift hold endpoint below zero in the tool's pass (worst
+  +0.057 ns, fast corner).
+- Bar 3: chains of 520 to 521 against the limit of 531.
+- Bar 4 (``bar4.rst``): met, setup and hold met in both layouts, no router
+  or DRC marker, cell area 1,000,790 um2 against 991,236 um2 (+0.96%).
+- Seed reruns: ``OR_SEED`` 2 and 3 from the baseline's global route gave a
+  ``6_final.odb`` and ``6_final.v`` byte-identical to the baseline's, so the
+  band again has zero width (``band.txt``).
