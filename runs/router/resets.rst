@@ -380,7 +380,7 @@ to zero violations with no antenna net left.
    * - Hold, worst of both clocks and corners
      - +0.147
      - +0.117
-     - not recorded
+     - +0.136
      - +0.111
 
 "Before" is the synchronised-reset run above, "after" this run
