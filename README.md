@@ -116,38 +116,30 @@ sign-off's DRC deck takes about 10 GB beside detailed routes of 5 to 6 GB.
 
 ## Status
 
-Release 1.0. Every router figure below comes from the synchronised-reset
-run (Router reset crossings, section The synchronised-reset run, in
-`runs/router/resets.rst`; excerpts in `runs/router/release_resets`): in a
-clean clone of commit `dca971b` with an empty `build/` (clk 9.7 ns, ni_clk
-6.5 ns), `make -k -j4` of the baseline's and the tool's whole pass's judge
-and sign-off targets, which rebuilt the start from synthesis. The tool's
-whole pass was rebuilt from the same start at commit `eb5575d`, which only
-raises the flow's chain-tracing limit, after its final figures step had
-stopped on a link through 34 repair buffers, and the two seed reruns
-were made and signed off at that commit from the baseline as built
-(`make -o router-baseline`). The baseline's structure,
-power and drop checks were run again apart at commit `0316adb`, whose
-sign-off configuration allows lockup latches only in the tool's runs and
-runs the power workload at the signed-off `ni_clk` period, and the `rtl`
-and `size` checks of both layouts apart at commit `1121bda`. Later commits
-change documents, tests and scripts that the run does not read. The other
-targets of `make full` (the reversed chains, the stitch alone, whole blocks,
-gate cloning, the interleaved order, the wire budget and the clock study's
-candidates) were not run on this RTL; their figures in the records come
-from the earlier RTL and are superseded.
+Release 1.0. Every router figure below comes from the registered-ready run
+(Router reset crossings, section The registered-ready run, in
+`runs/router/resets.rst`; excerpts in `runs/router/release_registered`): in
+a clean clone of commit `0413ced` with an empty `build/` (clk 9.7 ns,
+ni_clk 6.5 ns), `make -k -j6` of the baseline's and the tool's whole
+pass's judge and sign-off targets and of the two seed reruns' sign-offs,
+which rebuilt the start from synthesis. The `rtl` and `size` checks of both
+layouts ran apart at the same commit. Later commits change documents and
+records only. The other targets of `make full` (the reversed chains, the
+stitch alone, whole blocks, gate cloning, the interleaved order, the wire
+budget and the clock study's candidates) were not run on this RTL; their
+figures in the records come from earlier RTL and are superseded.
 
 | Item | Status | Figure and record |
 |---|---|---|
-| Baseline routes clean | met | zero detailed-routing violations; routing, DRC deck and LVS pass; one antenna net left (known issues, item 3) |
-| Baseline meets functional timing near its clock limit | not met | `clk` -0.610 ns at 9.7 ns on 14 endpoints from `link_out_ready[3]`, `ni_clk` +0.168 ns at 6.5 ns (2.6%), hold +0.147 ns or more; known issues, item 2 |
-| Noise band | zero width | both seed reruns (`OR_SEED` 2 and 3 from the baseline's global route) give a routed database byte-identical to the baseline's, and their sign-offs the same figures (`runs/router/release_resets/band.txt`); known issues, item 6 |
-| Bar 1, scan wire 10% below the stock order | not met, third attempt | 312,269 um against 248,335 um (+25.7%); known issues, item 1 |
-| Bar 2, no shift-mode hold violation | met | none at either corner in the tool's whole pass, worst +0.104 ns (the stock chains leave 2 at the fast corner) |
-| Bar 3, lengths, balance and shifting | met | chains of 519 to 520 against the limit of 531; `escan check` and the shift testbench pass |
-| Bar 4, functional timing, DRC, area | met | `runs/router/release_resets/bar4.rst`, band of the two seed reruns: setup WNS -0.245 ns against -0.610 ns and TNS -0.944 ns against -4.194 ns at the slow corner (9 failing endpoints against 14), no hold miss, no router or DRC marker in either layout, area +0.90% |
-| Tool's whole pass routes clean | met | zero detailed-routing violations, no antenna net; every sign-off check run passes but slack: `clk` setup -0.245 ns on 9 endpoints from `link_out_ready[3]` |
-| Sign-off checks run on both layouts | listed | crossings, structure, equiv, rtl, size, gatesim, placement, macros, grid, routing, antenna, power, ir, drc, lvs and the timing group (corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions); `design`, `bench`, `coverage` and `mutants` pass on the RTL; `frozen`, `rebuilt`, `levels`, `goals` and `faults` have nothing to judge |
+| Baseline routes clean | met | zero detailed-routing violations, no antenna net left; routing, DRC deck, antenna and LVS pass |
+| Baseline meets functional timing near its clock limit | met | `clk` +0.284 ns at 9.7 ns (2.9%), `ni_clk` +0.259 ns at 6.5 ns (4.0%), hold +0.117 ns or more at both corners; before the change -0.610 ns on `clk` (known issues, item 2) |
+| Noise band | zero width | both seed reruns (`OR_SEED` 2 and 3 from the baseline's global route) give a routed database byte-identical to the baseline's, and their sign-offs the same figures (`runs/router/release_registered/band.txt`); known issues, item 6 |
+| Bar 1, scan wire 10% below the stock order | not met, third attempt | 309,153 um against 240,734 um (+28.4%); known issues, item 1 |
+| Bar 2, no shift-mode hold violation | met | none at either corner in the tool's whole pass, worst +0.057 ns |
+| Bar 3, lengths, balance and shifting | met | chains of 520 to 521 against the limit of 531; `escan check` and the shift testbench pass |
+| Bar 4, functional timing, DRC, area | met | `runs/router/release_registered/bar4.rst`, band of the two seed reruns: no setup or hold miss in either layout (setup WNS +0.290 ns against +0.259 ns at the slow corner), no router or DRC marker, area +0.96% |
+| Tool's whole pass routes clean | met | zero detailed-routing violations, no antenna net; every sign-off check run passes, `clk` setup +0.392 ns, `ni_clk` +0.290 ns |
+| Sign-off checks run on both layouts | pass | crossings, structure, equiv, rtl, size, gatesim, placement, macros, grid, routing, antenna, power, ir, drc, lvs and the timing group (corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions); `design`, `bench`, `coverage` and `mutants` pass on the RTL; `frozen`, `rebuilt`, `levels`, `goals` and `faults` have nothing to judge |
 | Sign-off checks not run | listed | `lock` (compares the project with a folder outside it) and `record` (no committed row of figures in `runs/signoff.csv`; known issues, item 22) |
 | Reset-domain crossings | pass | `make reset-crossings` on the RTL; sign-off's `crossings` on both layouts |
 | Gate cloning, interleaved order, reversed chains | not run on this RTL | last routed in the 7.5 ns ni_clk run (+31.6% and +107.7%); known issues, item 4 |
@@ -157,17 +149,19 @@ from the earlier RTL and are superseded.
 
 Each entry is a missed target, a failing or missing check, a part not yet
 built or a weakness found in a review or a run. Figures name their run;
-"the reset run" is the synchronised-reset run of commits `dca971b` and
-`eb5575d` (Router reset crossings), "the legaliser run" the
+"the registered-ready run" is that of commit `0413ced` and "the reset run"
+the synchronised-reset run of commits `dca971b` and `eb5575d` (Router reset
+crossings, sections of the same names), "the legaliser run" the
 channel-legaliser release run of commit `3133ac8`, "the 9.7 ns run" the 9.7
 and 6.5 ns release run of commit `70d4694`, "the 7.5 ns run" the 7.5 ns
 ni_clk release run of commit `bd58b81`, "the 9.5 ns release run" that of
 commit `489d3ea` (Router rebuild for a fixed baseline, sections of the same
 names).
 
-1. Bar 1 is missed on the router after three attempts. In the reset run
-   the tool's whole pass (order inside blocks) routes 312,269 um of scan
-   wire against the stock chains' 248,335 um (+25.7%); in the legaliser run
+1. Bar 1 is missed on the router after three attempts. In the
+   registered-ready run the tool's whole pass (order inside blocks) routes
+   309,153 um of scan wire against the stock chains' 240,734 um (+28.4%),
+   in the reset run +25.7%; in the legaliser run
    +31.0% and whole blocks +40.2%; in the 7.5 ns run the whole pass routed
    +25.2%, whole blocks +35.1% and gate cloning by region +31.6%. The wire
    budget on the 9.7 ns start priced the tool's order 32.3% above the stock
@@ -177,37 +171,34 @@ names).
    their entries are interleaved bit by bit in the placement, so the gating
    rule costs more than ordering can win back. The interleaved order,
    outside the rule, routed +107.7% with hold cells on 3,385 links in the
-   7.5 ns run. The wire budget was not rerun on the reset run's start.
-2. Both layouts of the reset run miss `clk` setup at 9.7 ns at the slow
-   corner on paths from `link_out_ready[3]`: the baseline by 0.610 ns on
-   14 endpoints, the tool's whole pass by 0.245 ns on 9. The baseline's
-   worst path (to `link_out_data[337]`) starts from the port's input
-   delay, taken on a reference register at 2.68 ns of clock latency
-   behind an ejection FIFO entry gate, and passes an `sg13g2_o21ai_1`
-   that drives 147 fF with a slew of 2.2 ns; the stock repair left it so,
-   and this was not traced further. `ni_clk` keeps 0.168 ns (2.6%) in the
-   baseline and 0.012 ns in the tool's pass. On the earlier RTL the
-   baseline met `clk` by 0.022 ns (legaliser run), so 9.7 ns is at or
-   beyond what the stock flow closes on this block; the clock study
-   (9.9/6.5 ns met, 9.7/6.2 ns stopped at global route in the legaliser
-   run) was not rerun on this RTL. The flow's constraints keep the input
-   delays' reference register chosen after the tree while sign-off
-   chooses it again on the routed block; hold is repaired to 0.2 ns over
-   the estimate to cover the gap measured in the 7.5 ns run (0.155 ns).
-3. The baseline of the reset run keeps one antenna net after five rounds
-   of the detailed router's antenna repair (137 diodes): `link_in_data[348]`
-   on Metal4 into `hold29446`, ratio 630 against 200, so sign-off's
-   antenna check fails on it; the tool's whole pass has none after two
-   rounds (133 diodes). Both pass the electrical check in the reset run.
-   In the legaliser run the baseline had failed the electrical check (a
-   300 um net with an antenna diode at 3.59 ns of slew, an SRAM output at
-   274 fF) and port skew on 4 registers, whose cause was not traced. The
-   router's constraints set 64 fF on the SRAM outputs with
-   `set_max_capacitance`, which the installed timer stores but never reads
-   (known miss `post_global_route_sram_limit_reaches_timer`); the flow's
-   limit comes from the run-time copy of the SRAM views.
+   7.5 ns run. The wire budget was not rerun on the last two starts.
+2. Both layouts of the reset run missed `clk` setup at 9.7 ns on paths
+   from `link_out_ready` (baseline -0.610 ns). The allocators now read that
+   port through a register and it gates only the launch, and repair works
+   on wire capacitance fitted to sign-off's extraction at each corner
+   (`flow/repair_parasitics.tcl`); both layouts of the registered-ready
+   run meet every clock with 0.26 ns or more. The fit comes from one
+   routed layout (the reset run's baseline), the resistances were not
+   fitted, and the flow's global-route estimate still disagrees with
+   sign-off path by path: on the reset run's baseline it read one long
+   crossbar net 0.44 ns too fast and the traffic counters 0.4 ns too slow
+   after the fit. The flow's constraints keep the input delays' reference
+   register chosen after the tree while sign-off chooses it again on the
+   routed block (0.053 ns on the reset run's worst path); hold is repaired
+   to 0.2 ns over the estimate to cover such gaps. The clock study was not
+   rerun on this RTL.
+3. Neither layout of the registered-ready run keeps an antenna net after
+   the detailed router's repair; the reset run's baseline kept one
+   (`link_in_data[348]`, ratio 630 against 200). In the legaliser run the
+   baseline had failed the electrical check (a 300 um net with an antenna
+   diode at 3.59 ns of slew, an SRAM output at 274 fF) and port skew on 4
+   registers, whose cause was not traced. The router's constraints set
+   64 fF on the SRAM outputs with `set_max_capacitance`, which the
+   installed timer stores but never reads (known miss
+   `post_global_route_sram_limit_reaches_timer`); the flow's limit comes
+   from the run-time copy of the SRAM views.
 4. Gate cloning, the interleaved order, the reversed stock chains, the
-   stitch alone and whole blocks were not run on the reset run's RTL. In
+   stitch alone and whole blocks were not run on the last two RTLs. In
    the legaliser run gate cloning stopped at the stock flow's first global
    route (GRT-0116: three one-track horizontal overflows inside port 3's
    channel) and the interleaved order at the incremental route after
@@ -218,23 +209,21 @@ names).
    9.5 ns release run; with `-j5` and two sign-off slots the later runs
    had none. No `make full` ran to its end in one session: in the
    legaliser run the baseline's detailed route alone took 3 h beside the
-   other variants. In the reset run, with only the baseline, the tool's
-   whole pass and then the two seed reruns, the start took 7 minutes and
-   the detailed routes 48 to 55 minutes.
-6. The band has zero width: in the reset run, as in the 7.5 ns and 9.7 ns
-   runs, both seed reruns gave routed databases byte-identical to the
-   baseline's, while a stitch order alone moves timing (the reversed stock
+   other variants. In the registered-ready run, with only the baseline, the
+   tool's whole pass and then the two seed reruns, the start took 5 minutes
+   and each detailed route's first pass about 25 minutes.
+6. The band has zero width: in the registered-ready run, as in the reset,
+   7.5 ns and 9.7 ns runs, both seed reruns gave routed databases
+   byte-identical to the baseline's, while a stitch order alone moves timing (the reversed stock
    chains moved slow-corner setup WNS by 0.24 ns in the legaliser run).
    Bar 4's verdict therefore rests on a band that does not measure the
-   spread of chain orders. The seed reruns were made at commit `eb5575d`
-   from the baseline built at `dca971b`, whose stage inputs differ only in
-   the chain-tracing limit.
+   spread of chain orders.
 7. The stock stitcher reads falling-edge flops as rising and builds
    rising-to-falling links without latches, so the stock chains fail
    `escan check` and the shift testbench, and the baseline fails sign-off's
    shift-mode hold on some starts (2 scan links at the fast corner in the
    reset run, 5 to 6 at each corner in the legaliser run, none in the
-   9.7 ns run). The SCANDEF that `scripts/stock_scandef.py` writes for
+   9.7 ns and registered-ready runs). The SCANDEF that `scripts/stock_scandef.py` writes for
    them gives every chain one partition.
 8. The shift-mode exclusions are false paths inside one clock; their
    evidence is the shift testbench's functional-activity check. The
@@ -258,8 +247,13 @@ names).
     eleventh runs and was not measured again on the new floorplan.
 15. The flow's clock-sink repair (`flow/clock_sinks.tcl`) and post-route
     repair (`flow/post_global_route.tcl`) are tested on small hand-placed
-    cases, with three known misses (the third is the ignored pin limit of
-    item 3). The clock-sink repair passes over a leaf
+    cases, with five known misses (the third is the ignored pin limit of
+    item 3). Two SRAM tests of the post-route repair no longer start inside
+    their own bounds: with the fitted slow-corner capacitance at global
+    route the case's SRAM outputs start at up to 67.6 fF, over the views'
+    64 fF, and the target of 64 fF / 1.47 that they check against was
+    measured on the nominal estimate and not again. In copies without the
+    starting check the hook left every output at 36.2 fF or less. The clock-sink repair passes over a leaf
     that stands exactly at its distance limit. The post-route repair
     leaves the nets of the repeaters it inserts at up to 70.7% of the
     case's capacitance limit in the final global-route estimate, over the
@@ -323,18 +317,28 @@ names).
     confirms on the RTL. Link partners that leave reset one edge apart from
     the router, and the edges one later that a synchroniser's window can
     add, are not exercised by the zero-delay bench.
-22. Sign-off on the reset run's layouts fails `slack` on both (item 2)
-    and `antenna` on the baseline (item 3). `record` stops for want of a
-    committed row in `runs/signoff.csv`, and `lock` was not run. The
-    baseline passes `structure`, `power` and `ir` only with the sign-off
-    configuration of commit `0316adb`, run apart from the make.
-23. The stock setup repair strings long chains of `rebuffer` cells: in the
-    tool's whole pass of the reset run, 34 in series from
-    `u_ni.u_inject_fifo.offset_q[1]`, which also carry a scan link. The
-    flow's chain tracer followed at most 32 and stopped the run's final
-    figures step; it now follows up to 256. The chains themselves were not
-    removed or traced to their cause.
+22. Sign-off passes every block check that ran on both layouts of the
+    registered-ready run. `record` was not run for want of a committed row
+    in `runs/signoff.csv`, and `lock` was not run.
+23. The stock setup repair strings long chains of `rebuffer` cells, each
+    driving only the next: five of 21 to 32 cells in the tool's whole pass
+    of the reset run, one of which lay on its worst path (2.3 ns). The
+    flow's chain tracer follows up to 256 in series. Removing all but the
+    last cell of each chain was tried on that pass's global-route database
+    and dropped, because the chain from `u_ni.u_inject_fifo.offset_q[1]`
+    repeated a long scan link and `ni_clk` fell to -2.85 ns without it. The
+    chains are not removed, and their cause in the repair was not traced.
 24. A full-size bench with `NUM_VC = 3`, made by setting the full bench's
     `NUM_VC` to 3, fails within 150 ns (a head flit inside a packet) on this
     RTL and on the RTL before the resets were synchronised; it was not
     traced, and the netlist drop with a third channel needs it.
+25. A channel now asks for a link output only if `link_out_ready` was high
+    at the edge before, and a granted flit stays in its buffer if the port
+    has fallen at the launch edge. The benches raise `link_out_ready` and
+    never lower it in traffic, so that second case is not exercised.
+    Sign-off's coverage check, which counts lines and branches, passes
+    without it.
+26. The repair parasitics set a 1.5 ns slew limit on the whole design,
+    which would loosen a tighter one if the constraints set it (they set
+    none), give a third corner the nominal values, and repeat the
+    resistances of `flow/layer_rc.tcl`, which a unit test compares.
