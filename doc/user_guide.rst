@@ -70,7 +70,8 @@ The router's flow shows where the passes go. Its settings are in
                      chains, buffers the scan ports, clears the dont-touch mark         ``flow/variant.sh``
    Resizing          ``flow/pre_resize.tcl`` frees ``test_mode`` and ``scan_en``, so    ``PRE_RESIZE_TCL``
                      that the stock ``repair_design`` buffers the scan-enable net and
-                     the nets that the stitch took over a Liberty limit
+                     the nets that the stitch took over a Liberty limit, and sets the
+                     repair parasitics (``flow/repair_parasitics.tcl``)
    Clock tree        the stock tree and detailed placement, with no repair              ``SKIP_CTS_REPAIR_TIMING = 1``
    After the tree    ``flow/post_cts.tcl`` reads the functional constraints, runs       ``POST_CTS_TCL``
                      ``flow/escan_reorder.tcl`` when ``ESCAN_REORDER`` is 1, then
@@ -120,6 +121,17 @@ with ``flow/start.sh CONFIG WORK_HOME`` and the stitched variant with::
 Note that ``flow/post_cts.tcl`` also sets a hold uncertainty of 0.25 ns on
 the SRAM clock pins (``*/A_CLK``), which the router's SRAM inputs needed.
 Check that it suits your macros.
+
+From resizing on, the hooks give repair the wire capacitance that
+sign-off's extraction gave the router at each corner, about 17% above the
+platform's nominal values at the slow corner and 8% below them at the fast
+one, and a slew limit of 1.5 ns (``flow/repair_parasitics.tcl``). The
+values were fitted on the routed router, and the corners must be named
+``slow`` and ``fast``. Refit them with ``scripts/layer_capacitance.py`` on a
+routed block of your own, since they depend on its layers' use
+(Router reset crossings, section Setup at clk). The hook after the tree
+sets them after the reorder, so the reorder's hold pricing reads the
+nominal estimate that its margins were measured on.
 
 If your macros stand in rows with logic between them, note that both hooks
 legalise in a window one row lower than your lowest macro and 960 um wide,
