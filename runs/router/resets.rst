@@ -337,7 +337,10 @@ asks for a link output on ``link_out_ready`` as registered at the edge before
 and charged a credit only if ``link_out_ready`` is high at that edge. The
 block document's Flow control section gives the behaviour. The router
 benches at both sizes, the FIFO bench, ``make reset-crossings`` and
-sign-off's ``design``, ``bench`` and ``coverage`` pass on the new RTL.
+sign-off's ``design``, ``bench``, ``coverage`` (373 of 373 lines, 133 of 133
+branches) and ``mutants`` (26 of 30, 18 of 20 in control logic) pass on the
+new RTL. One surviving mutant holds link 0's launch open while
+``link_out_ready`` is low, a case that the benches never drive.
 
 The registered-ready run
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -796,11 +796,12 @@ runs at write and read clocks of 2.5 and 12 ns, 12 and 2.5 ns, 5 and 5 ns,
 and 6.5 and 9.7 ns.
 
 ``signoff run signoff/router.toml --only design,bench,coverage,mutants``
-passed on this RTL. The bench reached 369 of 369 lines and 131 of 131
-branches, and caught 27 of 30 drawn mutants and 18 of 20 in control logic.
+passed on this RTL. The bench reached 373 of 373 lines and 133 of 133
+branches, and caught 26 of 30 drawn mutants and 18 of 20 in control logic.
 The survivors change the round-robin order of an arbiter, the reset of one
 arbiter mask or the reset of one synchroniser stage, which the bench does
-not observe.
+not observe, or hold one link's launch open while ``link_out_ready`` is
+low, which the bench never drives low in traffic.
 
 The bench runs with zero delay, so it cannot see metastability, the Gray
 coding of the pointers or the timing of the falling-edge paths. It does not

@@ -337,7 +337,8 @@ names).
     has fallen at the launch edge. The benches raise `link_out_ready` and
     never lower it in traffic, so that second case is not exercised.
     Sign-off's coverage check, which counts lines and branches, passes
-    without it.
+    without it, and a mutant that holds link 0's launch open survived
+    sign-off's mutants check (26 of 30 caught, 18 of 20 in control logic).
 26. The repair parasitics set a 1.5 ns slew limit on the whole design,
     which would loosen a tighter one if the constraints set it (they set
     none), give a third corner the nominal values, and repeat the
