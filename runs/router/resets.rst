@@ -338,9 +338,14 @@ and charged a credit only if ``link_out_ready`` is high at that edge. The
 block document's Flow control section gives the behaviour. The router
 benches at both sizes, the FIFO bench, ``make reset-crossings`` and
 sign-off's ``design``, ``bench``, ``coverage`` (373 of 373 lines, 133 of 133
-branches) and ``mutants`` (26 of 30, 18 of 20 in control logic) pass on the
-new RTL. One surviving mutant holds link 0's launch open while
-``link_out_ready`` is low, a case that the benches never drive.
+branches) and ``mutants`` pass on the new RTL. The mutants check first
+caught 26 of 30 (18 of 20 in control logic), and one survivor let link 0
+take a flit from its buffer while ``link_out_ready`` was low, which no bench
+drove. The bench now lowers two partners' ready 16 times in traffic; with
+that the survivor is caught (27 of 30, 18 of 20), and a copy of the RTL with
+the launch never gated fails the bench (``port 3 sent a flit while its
+partner was not ready``). The layouts below were signed off with the bench
+before that change.
 
 The registered-ready run
 ~~~~~~~~~~~~~~~~~~~~~~~~

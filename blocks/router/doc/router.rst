@@ -683,7 +683,9 @@ local loopback included, with random lengths, gaps and credit and
 ``ni_rx_ready`` back-pressure. It then:
 
 1. holds one link partner out of reset at the start and checks that nothing
-   is sent to it,
+   is sent to it, then lowers two partners' ``link_out_ready`` for one to
+   eight cycles, 16 times in mid-traffic, and checks that nothing is
+   launched on them while it is low,
 2. resets the interface alone in mid-traffic, with a message held on
    ``ni_tx`` across the release,
 3. resets the router alone in mid-traffic, with a probe packet presented
@@ -797,11 +799,10 @@ and 6.5 and 9.7 ns.
 
 ``signoff run signoff/router.toml --only design,bench,coverage,mutants``
 passed on this RTL. The bench reached 373 of 373 lines and 133 of 133
-branches, and caught 26 of 30 drawn mutants and 18 of 20 in control logic.
+branches, and caught 27 of 30 drawn mutants and 18 of 20 in control logic.
 The survivors change the round-robin order of an arbiter, the reset of one
 arbiter mask or the reset of one synchroniser stage, which the bench does
-not observe, or hold one link's launch open while ``link_out_ready`` is
-low, which the bench never drives low in traffic.
+not observe.
 
 The bench runs with zero delay, so it cannot see metastability, the Gray
 coding of the pointers or the timing of the falling-edge paths. It does not

@@ -785,6 +785,17 @@ module router_harness #(
     repeat (150) @(posedge clk);
     @(negedge clk);
     link_out_ready = 4'b1111;
+
+    // Lower two partners' ready now and then in mid-traffic: nothing may
+    // launch on them, and a flit granted as one falls must stay buffered
+    repeat (16) begin
+      repeat (10 + $urandom % 20) @(posedge clk);
+      @(negedge clk);
+      link_out_ready = 4'b0110;
+      repeat (1 + $urandom % 8) @(posedge clk);
+      @(negedge clk);
+      link_out_ready = 4'b1111;
+    end
     while (delivered_total < packet_total / 3)
       @(posedge clk);
     interface_reset(reset_cycles(ni_period, int'($urandom % 12)));

@@ -334,11 +334,12 @@ names).
     traced, and the netlist drop with a third channel needs it.
 25. A channel now asks for a link output only if `link_out_ready` was high
     at the edge before, and a granted flit stays in its buffer if the port
-    has fallen at the launch edge. The benches raise `link_out_ready` and
-    never lower it in traffic, so that second case is not exercised.
-    Sign-off's coverage check, which counts lines and branches, passes
-    without it, and a mutant that holds link 0's launch open survived
-    sign-off's mutants check (26 of 30 caught, 18 of 20 in control logic).
+    has fallen at the launch edge. The benches lower two partners' ready 16
+    times in traffic, and a mutant that lets link 0 take a flit from its
+    buffer while the port is low is caught (sign-off's mutants, 27 of 30
+    and 18 of 20 in control logic); before those pulses were added it
+    survived. The routed layouts' gate-level simulation ran the bench
+    without them.
 26. The repair parasitics set a 1.5 ns slew limit on the whole design,
     which would loosen a tighter one if the constraints set it (they set
     none), give a third corner the nominal values, and repeat the
