@@ -123,11 +123,12 @@ a clean clone of commit `0413ced` with an empty `build/` (clk 9.7 ns,
 ni_clk 6.5 ns), `make -k -j6` of the baseline's and the tool's whole
 pass's judge and sign-off targets and of the two seed reruns' sign-offs,
 which rebuilt the start from synthesis. The `rtl` and `size` checks of both
-layouts ran apart at the same commit. Later commits change documents and
-records only. The other targets of `make full` (the reversed chains, the
-stitch alone, whole blocks, gate cloning, the interleaved order, the wire
-budget and the clock study's candidates) were not run on this RTL; their
-figures in the records come from earlier RTL and are superseded.
+layouts ran apart at the same commit. Later commits change documents,
+records and the router bench only. The other targets of `make full` (the
+reversed chains, the stitch alone, whole blocks, gate cloning, the
+interleaved order, the wire budget and the clock study's candidates) were
+not run on this RTL; their figures in the records come from earlier RTL and
+are superseded.
 
 | Item | Status | Figure and record |
 |---|---|---|
