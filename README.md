@@ -243,7 +243,9 @@ names).
 13. The reorder's hold margins (0.15 ns and 0.005 ns a clock stage) come
     from the thirteenth runs' measurement (`runs/router/scan_hold_margin.md`);
     they left no shift hold miss in the judged run of the 9.7 ns, the
-    legaliser and the reset runs.
+    legaliser, the reset and the registered-ready runs. The repair after
+    the tree now works on fitted parasitics, but the reorder before it still
+    reads the nominal estimate that the margins were measured on.
 14. The flow's hold margin at the SRAM inputs (0.25 ns) comes from the
     eleventh runs and was not measured again on the new floorplan.
 15. The flow's clock-sink repair (`flow/clock_sinks.tcl`) and post-route
